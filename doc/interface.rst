@@ -1,0 +1,558 @@
+Ixora-PRU interface
+===================
+
+Ixora-PRU refines a camera pose against up to 1,024 3D-2D correspondences by
+iteratively reweighted Levenberg-Marquardt on SE(3). A host writes a
+configuration packet and a record packet into the correspondence stream. The
+block loads the records into an idle SRAM set, refines the pose, and returns a
+header packet with the pose and a summary, followed by one result entry per
+correspondence, on the result stream. While one problem is refined the next one
+can load.
+
+This note gives everything that is seen at the ports and in the test access
+port's registers. All numbers in it are binding for the testbench.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - correspondence stream data
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - correspondence stream valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a packet
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - high on every beat of a configuration packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - correspondence stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - result stream data
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - result stream valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a result packet
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk``
+     - high on header beats
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - result stream ready
+   * - ``status_busy``
+     - out
+     - 1
+     - ``clk``
+     - a problem is held or memory BIST runs
+   * - ``status_done``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse when a result packet ends
+   * - ``status_converged``
+     - out
+     - 1
+     - ``clk``
+     - the last finished problem converged
+   * - ``status_error``
+     - out
+     - 1
+     - ``clk``
+     - an error was seen (see Errors)
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 100 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - test reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - TAP mode select and data in
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - TAP data out, changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - selects ``tck`` as core clock; changes only while ``rst_n`` is low
+   * - ``scan_en``
+     - in
+     - 1
+     - ``tck``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``tck``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``tck``
+     - scan chain outputs
+
+In functional mode ``test_mode`` and ``scan_en`` are low. Every output is
+driven from a flop. Both streams follow AXI4-Stream: a beat transfers on a
+rising edge of ``clk`` where valid and ready are both high, and a source never
+drops valid or changes data before its beat transfers.
+
+Correspondence stream
+---------------------
+
+The host sends problems as a configuration packet followed by a record packet.
+A packet ends with the beat that has ``s_axis_tlast`` high.
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+Seven beats, all with ``s_axis_tuser`` high, ``s_axis_tlast`` on beat 6. Word
+*w* of a beat is ``tdata[32w+31:32w]``. All real values are IEEE 754 binary32
+(FP32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - word 0
+     - word 1
+     - word 2
+     - word 3
+   * - 0
+     - fx (px)
+     - fy (px)
+     - cx (px)
+     - cy (px)
+   * - 1
+     - R00
+     - R01
+     - R02
+     - t0 (m)
+   * - 2
+     - R10
+     - R11
+     - R12
+     - t1 (m)
+   * - 3
+     - R20
+     - R21
+     - R22
+     - t2 (m)
+   * - 4
+     - robust threshold k (px)
+     - starting damping lambda0
+     - damping increase factor
+     - damping decrease factor
+   * - 5
+     - damping minimum
+     - damping maximum
+     - minimum depth z_min (m)
+     - convergence threshold eps
+   * - 6
+     - control word
+     - reserved, 0
+     - reserved, 0
+     - reserved, 0
+
+The pose maps a point from the world frame to the camera frame,
+``P' = R X + t``. Control word fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - correspondence count, 0 to 2047 (counts above 1,024 load 1,024)
+   * - 23:16
+     - iteration limit, the largest number of solve attempts
+   * - 24
+     - robust function: 0 Huber, 1 Cauchy
+   * - others
+     - reserved, ignored
+
+Legal values are those a host would send for a real camera: fx and fy from 16 to
+8,192 px, cx and cy from 0 to 4,096 px, R orthonormal within 1e-6, |t| at most
+256 m, k from 0.25 to 256 px, damping values positive with minimum at most
+lambda0 at most maximum, factors above 1 (increase) and below 1 (decrease),
+z_min from 0.0625 to 64 m and eps non-negative. The block does not check these
+ranges; results for values outside them are not specified.
+
+Record packet
+~~~~~~~~~~~~~
+
+One beat per correspondence, ``s_axis_tuser`` low, ``s_axis_tlast`` on the
+last record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 23:0
+     - X
+     - signed, 14 fraction bits (m), range +-512 m
+   * - 47:24
+     - Y
+     - as X
+   * - 71:48
+     - Z
+     - as X
+   * - 87:72
+     - u (observed column)
+     - unsigned, 4 fraction bits (px)
+   * - 103:88
+     - v (observed row)
+     - unsigned, 4 fraction bits (px)
+   * - 119:104
+     - prior weight
+     - unsigned, 16 fraction bits, 0 to 65535/65536
+   * - 120
+     - exclude
+     - 1: the record takes no part in any pass
+   * - 127:121
+     - reserved
+     - ignored
+
+Loading rules
+~~~~~~~~~~~~~
+
+- A record packet belongs to the configuration packet before it. The pair is a
+  problem.
+- ``s_axis_tlast`` always ends loading. The number of records used, *n*, is the
+  smallest of the configured count, the number received and 1,024.
+- Records beyond the configured count or beyond 1,024 are accepted and dropped
+  until ``s_axis_tlast``, and the problem reports the surplus error.
+- If fewer records arrive than the configured count, *n* is the number
+  received and the problem reports the short-packet error.
+- A record packet with no configuration packet before it is accepted and
+  dropped, and raises ``status_error``. No problem and no result packet come of
+  it.
+- A configuration packet of fewer than seven beats is dropped, and raises
+  ``status_error``. A configuration packet of more than seven beats keeps its
+  first seven and drops the rest, and the problem reports the configuration
+  error.
+- A second configuration packet before the record packet replaces the first,
+  and the problem reports the configuration error.
+
+Flow control
+~~~~~~~~~~~~
+
+The block holds up to two problems: one that is refined and one that loads.
+A configuration packet waits (``s_axis_tready`` low at its first beat) while
+the previous problem's configuration has not yet been taken by the solver,
+which happens when that problem starts. A record packet waits while both SRAM
+sets are owned. Inside a packet, ``s_axis_tready`` may fall at any beat, and
+the block accepts one beat per cycle while it is high. Records load at one beat
+per cycle, so a full problem loads in 1,024 cycles.
+
+Result stream
+-------------
+
+Each problem returns one packet: four header beats with ``m_axis_tuser`` high,
+then ceil(n/2) result beats with ``m_axis_tuser`` low. ``m_axis_tlast`` is on
+the last beat (the fourth header beat when n is 0). Packets leave in the order
+in which their configuration packets arrived. ``m_axis_tready`` may change in
+any cycle, and each beat is presented until it transfers.
+
+Header beats
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - word 0
+     - word 1
+     - word 2
+     - word 3
+   * - 0
+     - R00
+     - R01
+     - R02
+     - t0
+   * - 1
+     - R10
+     - R11
+     - R12
+     - t1
+   * - 2
+     - R20
+     - R21
+     - R22
+     - t2
+   * - 3
+     - accepted cost
+     - final damping
+     - summary word
+     - 0
+
+The pose is the accepted pose in FP32. The accepted cost is the sum of
+prior weight times rho over the n records at that pose, in px squared. Summary
+word fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - n, the records used
+   * - 15:11
+     - 0
+   * - 23:16
+     - solve attempts
+   * - 24
+     - converged
+   * - 25
+     - error, the OR of bits 26 to 31
+   * - 26
+     - the iteration limit was reached by solves with a pivot that is not positive or not finite
+   * - 27
+     - short record packet
+   * - 28
+     - surplus records dropped
+   * - 29
+     - configuration error
+   * - 30
+     - an accumulator saturated in the starting pass
+   * - 31
+     - n is 0
+
+Result beats
+~~~~~~~~~~~~
+
+Result beat *b* carries entry 2b in bits 63:0 and entry 2b+1 in bits 127:64.
+When n is odd, the upper half of the last beat is 0. Entry *i* belongs to the
+*i*-th record of the problem.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 23:0
+     - weight w, prior weight times robust weight
+     - unsigned, 24 fraction bits, saturating at 0xFFFFFF
+   * - 47:24
+     - residual norm
+     - unsigned, 8 fraction bits (px), saturating
+   * - 48
+     - excluded
+     -
+   * - 49
+     - behind z_min
+     -
+   * - 50
+     - residual saturated
+     -
+   * - 63:51
+     - 0
+     -
+
+Refinement
+----------
+
+The residual of record *i* at pose (R, t) is the observed point minus the
+projection of ``P' = R X + t``: ``r = (u - (fx x'/z' + cx), v - (fy y'/z' + cy))``.
+The robust weight follows from the residual norm ``|r|``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - weight
+     - rho
+   * - Huber
+     - 1 if ``|r| <= k``, else ``k/|r|``
+     - ``|r|^2/2`` if ``|r| <= k``, else ``k(|r| - k/2)``
+   * - Cauchy
+     - ``1/(1 + |r|^2/k^2)``
+     - ``(k^2/2) ln(1 + |r|^2/k^2)``
+
+A record with its exclude bit set contributes nothing, and its entry has weight
+0 and residual norm 0. A record whose ``z'`` is below z_min contributes no
+normal-equation terms, but adds prior times rho at the largest residual norm,
+4,096 px, to the cost, and its entry has weight 0 and that norm. The cost of a
+pose is the sum of prior weight times rho. The step is the twist
+``delta = (v, omega)``, translation first, applied on the left:
+``T_new = exp(delta) T``.
+
+A problem runs as follows:
+
+1. A pass at the starting pose gives the accepted cost and the normal
+   equations ``H = sum w J^T J``, ``g = sum w J^T r``.
+2. Each solve attempt damps the diagonal (``H_jj (1 + lambda)``), factors by
+   Cholesky and solves ``H_damped delta = g``. A pivot that is not positive or
+   not finite rejects the attempt without a pass.
+3. Otherwise a pass at the candidate pose gives its cost. If that cost is below
+   the accepted cost and no accumulator saturated, the candidate is accepted:
+   its pose, cost and normal equations become the accepted ones and lambda is
+   multiplied by the decrease factor, down to the minimum. Otherwise lambda is
+   multiplied by the increase factor, up to the maximum, and the accepted
+   equations are solved again.
+4. The problem converges when an accepted step has ``|delta|^2 <= eps``. It
+   stops at convergence or when the solve attempts reach the iteration limit.
+   If the limit is reached and every attempt since the last accepted step had a
+   bad pivot, the problem reports error bit 26.
+5. A final pass at the accepted pose writes every entry, and the header is
+   loaded.
+
+If the starting pass saturates an accumulator, no step is tried and the
+problem reports bit 30. A problem with n of 0 runs no pass and reports bit 31.
+A problem's numbers are those of the reference model, bit for bit: fixed-point
+projection, weight and accumulation, and an FP32 solver whose multiply-add
+rounds once to nearest even.
+
+Status lines
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - behaviour
+   * - ``status_busy``
+     - high from the first beat of a configuration packet until its problem's
+       last result beat transfers, and while memory BIST runs
+   * - ``status_done``
+     - high for one cycle after the last beat of a result packet transfers
+   * - ``status_converged``
+     - the converged bit of the last finished problem, updated with
+       ``status_done``; low after reset
+   * - ``status_error``
+     - the error bit of the last finished problem, updated with
+       ``status_done``; also set by an error that belongs to no problem (a
+       record packet with no configuration, a short configuration packet)
+       until the next ``status_done``; low after reset
+
+Test access port
+----------------
+
+The TAP follows the IEEE 1149.1 state machine on ``tck``, with a 4-bit
+instruction register that captures ``0001``. There is no boundary scan
+register. Instructions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - ``0001``
+     - IDCODE (after reset)
+     - 32 bits, ``0x1A0C_E001``: version 1, part 0xA0CE, manufacturer field 0
+   * - ``1000``
+     - BIST_CTRL
+     - 8 bits, see below, held through Update-DR
+   * - ``1001``
+     - BIST_STATUS
+     - 16 bits, read only
+   * - ``1111`` and all others
+     - BYPASS
+     - 1 bit
+
+BIST_CTRL: bit 0 is the run request, bit 1 enables a fault injection, bits 5:2
+select the macro (0 to 7 the record macros, set A then set B, 8 to 11 the
+result macros), bits 7:6 are ignored. With injection on, bit 0 of every word
+written to the selected macro is inverted, so that March C- must report it.
+
+BIST_STATUS: bit 0 done, bit 1 pass (all macros good), bit 2 aborted, bit 3
+refused, bits 15:4 the fail bit of each macro, in the order above.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run starts on a rising edge of the run request that the core sees outside
+reset. The core then closes ``s_axis_tready``, and starts March C- on all twelve
+macros at once if it is idle: no configuration, record or result held, nothing
+in the input skid buffer and no problem running. If not, it answers refused.
+While BIST runs, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
+``status_busy`` is high. A run takes 10 x 256 macro operations plus a few cycles of pipeline, under 2,600 ``clk`` cycles. Done, pass, fail,
+aborted and refused stay until the run request falls, and the next run needs a
+new rising edge. A request that is high when a reset of either domain ends is
+answered aborted without a run. BIST leaves both SRAM sets free.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every core flop returns to its reset value; both streams close, queued
+       problems and results are lost, BIST stops. The TAP keeps its state, and
+       an outstanding run request is answered aborted.
+   * - ``trst_n``
+     - 4 ``tck`` cycles and 4 ``clk`` cycles
+     - the TAP goes to Test-Logic-Reset with IDCODE selected and BIST_CTRL at
+       0. The core sees every TAP control at its reset value from the
+       synchronized ``trst_n``, even with ``tck`` stopped; a BIST run in
+       progress stops and reports aborted. Problems are not affected.
+
+Each reset is synchronized in its own domain. The stream ports close one
+``clk`` edge before the logic behind them enters reset and open only after it
+has left reset. The synchronizer has three stages: the port flops take their
+reset from the second and the logic from the third. ``s_axis_tready`` and
+``m_axis_tvalid`` are low from the third ``clk`` edge after ``rst_n`` falls
+(one edge later if the first stage resolves late) until the third edge after
+it rises, and a beat offered in the first cycle that ``s_axis_tready`` is high
+is taken.

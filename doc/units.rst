@@ -1,0 +1,306 @@
+Ixora-PRU units
+===============
+
+This note fixes the modules of ``ixora_pru`` and the signals between them. The
+behaviour at the ports is in the interface note. Each unit's own chapter of the
+plan gives its pipeline and number formats.
+
+Common rules
+------------
+
+- Every module is in its own file ``rtl/NAME.sv``, with one statement per line.
+  Shared constants and types are in the package ``pru_pkg``.
+- Every flop has a synchronous reset. Core logic takes ``rst_n`` (active low,
+  third synchronizer stage). The stream port ready and valid flops take
+  ``port_rst_n`` (second stage). TAP logic takes ``tap_rst_n`` in the ``tck``
+  domain.
+- Clock gating: each unit, lane group and the solver has a ``pru_clock_gate``.
+  Its enable is the unit's activity OR ``!rst_n``, so that synchronous resets
+  reach gated flops, and its test enable is ``scan_en``.
+- SRAMs, clock gates, clock mux and synchronizers are reached only through
+  their wrappers.
+- No ``initial`` blocks, no system tasks, no ``ifdef`` on tools in RTL.
+  Assertions are allowed.
+- Pipelined for 1.25 ns at SS: an 18x18 multiply takes two stages, a 48-bit
+  accumulate one.
+
+Module list
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``ixora_pru``
+     - top: ports, clocking, resets, unit instances
+   * - ``pru_pkg``
+     - constants, widths, parameter map addresses
+   * - ``pru_clock_mux``
+     - ``clk`` or ``tck`` (when ``test_mode``) onto the core tree
+   * - ``pru_clock_gate``
+     - ICG wrapper
+   * - ``pru_sync``
+     - two-flop synchronizer for one bit
+   * - ``pru_reset_sync``
+     - three-stage reset synchronizer with second-stage tap
+   * - ``pru_tap``
+     - IEEE 1149.1 controller, IR, IDCODE, BYPASS, BIST_CTRL, BIST_STATUS
+   * - ``pru_bist_link``
+     - request/acknowledge crossing between ``tck`` and ``clk``
+   * - ``pru_bist``
+     - March C- controller for the twelve macros, at ``clk``
+   * - ``pru_sram_256x128``, ``pru_sram_256x64``
+     - macro wrappers: BIST multiplexers, comparator, macro clock gate
+   * - ``pru_stream_in``
+     - input port flops and skid buffer
+   * - ``pru_loader``
+     - configuration parser, shadow configuration, record writes, errors
+   * - ``pru_record_set``
+     - one SRAM set: four record macros, bank mux, read register
+   * - ``pru_result_store``
+     - four result macros, write port, read port
+   * - ``pru_stream_out``
+     - header registers, result reader, output register stage
+   * - ``pru_pass_ctrl``
+     - issues record reads for a pass at the lane rate
+   * - ``pru_projection``
+     - ``R X + t``, reciprocal depth, intrinsics, residual, Jacobian
+   * - ``pru_robust_weight``
+     - robust weight, square-root scaling, cost
+   * - ``pru_accumulator``
+     - ``ACC_LANES`` multiply lanes, 27 term accumulators, cost accumulator
+   * - ``pru_fma``
+     - FP32 fused multiply-add, five stages, dependent result in 5 cycles
+   * - ``pru_solver``
+     - microcoded sequencer, FP32 register file, conversions
+   * - ``pru_solver_rom``
+     - solver microcode (generated)
+   * - ``pru_problem_ctrl``
+     - problem start, passes, accept/reject, damping, limits, release
+
+Record read path
+----------------
+
+``pru_pass_ctrl`` issues one read every ``P = max(7, ceil(54 / ACC_LANES))``
+cycles, for index 0 to n-1 of the pass's set. The index maps to macro
+``index[9:8]`` and row ``index[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``rd_valid``, ``rd_set``, ``rd_index[9:0]``
+     - pass control
+     - record sets
+     - read request in this cycle
+   * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
+     - record sets
+     - projection
+     - the record, two cycles after the request (macro, then bank mux register)
+
+A pass has no stall: the final pass starts only when the result store is free.
+
+Projection to robust weight
+---------------------------
+
+One beat per record, a one-cycle ``pr_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - format
+   * - ``pr_index[9:0]``
+     - record index
+   * - ``pr_res_u``, ``pr_res_v``
+     - signed 18 bits, LSB 2^-4 px (``RES_EXP = -4``), saturating
+   * - ``pr_res_sat``
+     - a residual saturated
+   * - ``pr_jac_u[0:5]``, ``pr_jac_v[0:5]``
+     - signed 18 bits, column j has LSB ``2^jac_exp[j]``
+   * - ``pr_prior[15:0]``
+     - prior weight, 16 fraction bits
+   * - ``pr_excluded``
+     - the record's exclude bit
+   * - ``pr_behind``
+     - ``z'`` below z_min (its Jacobian and residual are don't care)
+
+``jac_exp[0:5]`` (signed 8 bits each) is set by the projection from fx, fy and
+z_min when the parameters are loaded, and is constant through a problem. The
+Jacobian columns are, with ``x' y' z'`` the camera-frame point:
+
+- ``Ju = [fx/z', 0, -fx x'/z'^2, -fx x'y'/z'^2, fx (1 + x'^2/z'^2), -fx y'/z']``
+- ``Jv = [0, fy/z', -fy y'/z'^2, -fy (1 + y'^2/z'^2), fy x'y'/z'^2, fy x'/z']``
+
+Robust weight to accumulator and result store
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - format
+   * - ``rw_valid``, ``rw_index[9:0]``
+     - one beat per record
+   * - ``rw_sj_u[0:5]``, ``rw_sj_v[0:5]``
+     - ``s * J``, signed 18 bits, same LSB as J; 0 for excluded or behind
+   * - ``rw_sr_u``, ``rw_sr_v``
+     - ``s * r``, signed 18 bits, LSB 2^-4 px
+   * - ``rw_cost[31:0]``
+     - prior times rho, unsigned, LSB 2^-8 px^2 (``COST_EXP = -8``), saturating
+   * - ``rw_entry[63:0]``
+     - the result entry of the interface note (w, norm, flags)
+
+``s = sqrt(prior * robust weight)`` is unsigned with 17 fraction bits, at most
+1.0.
+
+Accumulator to solver
+---------------------
+
+``pru_accumulator`` clears on ``pass_start`` and raises ``pass_done`` when the
+last record's products are summed. Its sums are held until the next
+``pass_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - format
+   * - ``acc_sum[0:26]``
+     - signed 48 bits: H upper triangle row by row (00 01 02 03 04 05 11 12 ..
+       55), then g 0 to 5. ``H_jk = acc * 2^(jac_exp[j] + jac_exp[k])``,
+       ``g_j = acc * 2^(jac_exp[j] + RES_EXP)``
+   * - ``acc_cost``
+     - unsigned 48 bits, ``cost = acc * 2^COST_EXP``
+   * - ``acc_saturated``
+     - an accumulator saturated during the pass
+
+Each term sums two products per record (u row and v row). The products of a
+record are scheduled in a fixed order over the lanes, and two products of one
+term that land in the same cycle are added before the accumulator.
+
+Solver parameters to the front end
+----------------------------------
+
+The solver writes fixed-point parameters through a write port
+(``param_we``, ``param_addr[4:0]``, ``param_data[31:0]``), each a signed
+32-bit value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - parameter
+     - LSB
+   * - 0 to 8
+     - R00 R01 R02 R10 R11 R12 R20 R21 R22
+     - 2^-30
+   * - 9 to 11
+     - t0 t1 t2
+     - 2^-14 m
+   * - 12 to 15
+     - fx fy cx cy
+     - 2^-8 px
+   * - 16
+     - z_min
+     - 2^-14 m
+   * - 17
+     - k
+     - 2^-8 px
+   * - 18
+     - bit 0: robust function (0 Huber, 1 Cauchy)
+     -
+
+Values are rounded to nearest, ties away from zero, and saturate.
+
+Problem control
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``prob_ready``, ``prob_set``, ``prob_received[10:0]``, ``prob_errors[3:0]``
+     - loader
+     - problem control
+     - a loaded set and its shadow configuration wait; errors are short packet,
+       surplus, configuration error, in header bit order 27 to 29 (bit 3 spare)
+   * - ``shadow_addr[4:0]``, ``shadow_data[31:0]``
+     - problem control, loader
+     - loader, solver
+     - read port on the 28 configuration words (beat * 4 + word)
+   * - ``prob_take``
+     - problem control
+     - loader
+     - the shadow configuration is copied; the loader may take the next one
+   * - ``set_release``, ``release_set``
+     - problem control
+     - loader
+     - the final pass of the set has ended
+   * - ``pass_start``, ``pass_set``, ``pass_final``, ``pass_count[10:0]``
+     - problem control
+     - pass control, accumulator, result store
+     - start a pass
+   * - ``pass_done``
+     - accumulator
+     - problem control
+     - sums ready
+   * - ``results_free``
+     - stream output
+     - problem control
+     - previous header and results have drained
+   * - ``header_load``, ``header_data[0:3][127:0]``, ``header_count[10:0]``
+     - problem control
+     - stream output
+     - load the header registers; streaming then starts
+   * - ``core_idle``
+     - loader, problem control, stream in/out
+     - BIST
+     - nothing held anywhere
+   * - ``bist_active``
+     - BIST
+     - stream in, stream out, wrappers
+     - ports closed, wrappers switched to BIST
+
+Macro wrappers
+--------------
+
+``pru_sram_256x128`` (``pru_sram_256x64`` alike, 64-bit data):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``scan_en``
+     - in
+     - core clock; test enable of the macro's clock gate
+   * - ``ce``, ``we``, ``addr[7:0]``, ``wdata``
+     - in
+     - functional access
+   * - ``rdata``
+     - out
+     - macro output, valid the cycle after a read
+   * - ``bist_en``, ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``, ``bist_value``
+     - in
+     - BIST access; ``bist_value`` is replicated to every data bit
+   * - ``bist_inject``
+     - in
+     - invert data bit 0 on BIST writes
+   * - ``bist_check``, ``bist_expect``
+     - in
+     - compare ``rdata`` with ``bist_expect`` replicated, this cycle
+   * - ``bist_mismatch``
+     - out
+     - registered compare result
+
+The macro's clock gate is enabled by the chip enable after the BIST
+multiplexer.
