@@ -271,7 +271,7 @@ Loading rules
 ~~~~~~~~~~~~~
 
 - A record packet belongs to the configuration packet before it. The pair is a
-  problem.
+  problem. The first beat's ``s_axis_tuser`` decides the kind of a packet.
 - ``s_axis_tlast`` always ends loading. The number of records used, *n*, is the
   smallest of the configured count, the number received and 1,024.
 - Records beyond the configured count or beyond 1,024 are accepted and dropped
@@ -281,8 +281,8 @@ Loading rules
 - A record packet with no configuration packet before it is accepted and
   dropped, and raises ``status_error``. No problem and no result packet come of
   it.
-- A configuration packet of fewer than seven beats is dropped, and raises
-  ``status_error``. A configuration packet of more than seven beats keeps its
+- A configuration packet of fewer than seven beats is dropped, leaves the
+  shadow configuration as it was, and raises ``status_error``. A configuration packet of more than seven beats keeps its
   first seven and drops the rest, and the problem reports the configuration
   error.
 - A second configuration packet before the record packet replaces the first,
@@ -293,8 +293,10 @@ Flow control
 
 The block holds up to two problems: one that is refined and one that loads.
 A configuration packet waits (``s_axis_tready`` low at its first beat) while
-the previous problem's configuration has not yet been taken by the solver,
-which happens when that problem starts. A record packet waits while both SRAM
+the shadow configuration belongs to a problem whose record packet has ended
+and which the solver has not yet taken (it takes it when the problem starts).
+A shadow configuration whose record packet has not begun is replaced, as the
+loading rules say. A record packet waits while both SRAM
 sets are owned. Inside a packet, ``s_axis_tready`` may fall at any beat, and
 the block accepts one beat per cycle while it is high. Records load at one beat
 per cycle, so a full problem loads in 1,024 cycles.
