@@ -1,0 +1,169 @@
+Ixora-PRU design review
+=======================
+
+The block plan was reviewed before design work, by reviewers who had only the
+requirements and the plan, and again later on a second reading of the plan.
+Each row gives the failing case, its severity, the fix taken into the
+specification or the reason for none, and the test or run that must cover it.
+The status column says what has run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Residual and Jacobian both scaled by w, so the sums carried w squared.
+       900 inliers at +0.1 px and 124 outliers at -20 px (Huber, k = 1) gave a
+       gradient of the wrong sign and the pose never moved.
+     - high
+     - Both are scaled by s = sqrt(prior x robust weight), the cost is formed
+       from the unscaled residual, and the result memory stores w = s^2.
+     - Bench case ``outliers_r1`` against the model, and the model's pose
+       against the double-precision reference (``tests/cases/summary.txt``).
+   * - R2
+     - The next problem overwrote the pose and summary still being streamed.
+     - high
+     - A header register set, loaded at the end of the iterations. A problem
+       owns its set, configuration copy and header until each is released.
+     - Bench run ``backpressure``: back-to-back problems with ``m_axis_tready``
+       held low across the end of a final pass.
+   * - R3
+     - After a rejection the next candidate was compared with the rejected
+       cost, so a worse pose was accepted; damping compounded on re-solves.
+     - medium
+     - Iteration control keeps the accepted pose, cost, undamped H and g and
+       the damping, and compares every candidate with the accepted cost.
+     - Bench case ``reject_r3`` (an accepted step, then rejected candidates
+       whose costs fall but stay above the accepted cost).
+   * - R4
+     - Gated registers saw no clock edge during reset, so ``status_busy``
+       stayed unknown.
+     - high
+     - Every clock gate enable includes the synchronized reset.
+     - Four-state simulation from all X with both resets at minimum length.
+   * - R5
+     - A registered ``m_axis_tready`` dropped or repeated a beat.
+     - high
+     - ``m_axis_tready`` drives the output stage's load enable directly.
+     - Bench run ``backpressure``: random ready, single-cycle pulses, long
+       holds; beat count, order and ``tlast`` checked.
+   * - R6
+     - At-speed BIST clocked no macro, because the macro clock gates followed
+       functional activity.
+     - high
+     - Each wrapper holds its macro's clock gate, enabled by the chip enable
+       after the BIST multiplexer.
+     - Bench run ``bist``; the BIST simulation on the final netlist checks that
+       every macro clock pin toggles.
+   * - R7
+     - A BIST request mid-load switched the wrappers while the port stayed
+       open; ``rst_n`` alone restarted BIST; a stopped ``tck`` left the request
+       unknown.
+     - high
+     - ``trst_n`` is synchronized into ``clk`` and masks every TAP control.
+       BIST starts only from idle on a request edge seen outside reset, the
+       ports close while it runs, an interrupted request reports aborted.
+     - Bench runs ``bist`` and ``reset_both`` (both resets at minimum length
+       with the request held high, and in each cycle of the handshake).
+   * - R8
+     - A port accepted a beat on the edge that reset the logic behind it.
+     - high
+     - Port ready and valid flops reset one stage earlier than the logic.
+     - Bench run ``reset_core``: ``rst_n`` at every offset of a packet with
+       ``tvalid`` held high, and an access in the first cycle after release.
+   * - R9
+     - The IR run would have used the macros' Liberty power, about a third of
+       the stated 36 mW.
+     - high
+     - The limits give 3.5 and 2.0 mW per macro, which sign-off adds to each
+       instance.
+     - The IR report's power table.
+   * - R10
+     - The feeds depended on where the SoC placed each instance.
+     - high
+     - Instances are placed at a VDD bump site minus (25, 25) um (see R18).
+     - The integration notes and the bump script.
+   * - R11
+     - A 284 um die loses the east bump column; the corner distances to a feed
+       were understated.
+     - medium
+     - A width within 6 um of a whole column is widened to take it; the grid is
+       sized on the feeds the frozen outline gets.
+     - The bump script's count at the frozen outline and the IR map.
+   * - R12
+     - Status outputs against the insertion delay.
+     - none
+     - No change: port budgets count from the mean clock arrival, and the port
+       registers must sit within 30 ps of it.
+     - Port timing and port-register skew in the first full sign-off.
+   * - R13
+     - The lane rule picks 4 lanes on the plan's own estimate.
+     - none
+     - No change: the rule stands and the throughput target follows the lane
+       count chosen after trial synthesis.
+     - The per-unit cell report of the trial synthesis and ``pass_cycles``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - All prior weights 0: the normal matrix is zero, every pivot is 0, and
+       a rejection that runs no pass never advanced a limit that counted
+       passes. The solver looped and the input stalled until reset.
+     - high
+     - Every solve attempt counts against the iteration limit; a limit reached
+       with only bad pivots since the last accepted step ends the problem at
+       the accepted pose with error bit 26.
+     - Bench case ``zero_priors``.
+   * - R15
+     - A record packet shorter than the count either hung the loader or used
+       stale records.
+     - high
+     - ``s_axis_tlast`` always ends loading; n is the number received, with
+       the short-packet error.
+     - Bench case ``short_records``.
+   * - R16
+     - Points pushed behind the camera contributed nothing, so a bad step
+       could lower the cost and be accepted.
+     - high
+     - A point below z_min adds no terms but adds prior x rho at the largest
+       residual norm (4,096 px) to the cost, in every pass.
+     - Bench case ``behind_camera`` and the model.
+   * - R17
+     - Port flops reset from the first, possibly metastable, synchronizer
+       stage could open a port while the logic behind it was in reset.
+     - high
+     - A three-stage reset synchronizer: port flops from stage two, logic
+       from stage three.
+     - Bench run ``reset_core`` and the synchronizer's unit test.
+   * - R18
+     - The placement rule allowed an instance whose VDD and VSS bumps were
+       swapped (a corner at (350, 0) um).
+     - high
+     - Each instance is unrotated and unmirrored, with its lower-left corner
+       at a VDD bump site minus (25, 25) um.
+     - The integration notes and the bump script.
+   * - R19
+     - BIST could overwrite a partly loaded problem that then ran as valid.
+     - high
+     - Idle means no configuration, record or result held anywhere, the skid
+       buffer included. BIST closes the port, rechecks idle, and otherwise
+       answers refused.
+     - Bench run ``bist`` (a request while a problem is held is refused).

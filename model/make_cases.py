@@ -1,0 +1,247 @@
+"""Writes the bench's stimulus and expected results into tests/cases/ from the bit-accurate model.
+
+Run as `python3 -m model.make_cases --out tests/cases`. Every file it writes is
+generated; the double-precision reference checks that the fixed-point model
+reaches the right pose.
+"""
+
+import argparse
+import struct
+from pathlib import Path
+
+import numpy as np
+
+from model import lm_reference, stream
+from model.problem import run_problem
+
+LANES = 6
+DEPTH = 8192
+IMAGE = (1280.0, 720.0)
+INTRINSICS = (800.0, 800.0, 640.0, 360.0)
+
+
+def fp32_bits(value):
+    return struct.unpack("<I", struct.pack("<f", float(value)))[0]
+
+
+def fp32_value(bits):
+    return struct.unpack("<f", struct.pack("<I", bits))[0]
+
+
+def words_to_beats(words):
+    beats = []
+    for base in range(0, len(words), 4):
+        beat = 0
+        for index, word in enumerate(words[base:base + 4]):
+            beat |= (word & 0xFFFFFFFF) << (32 * index)
+        beats.append(beat)
+    return beats
+
+
+def rotation_from_vector(omega):
+    rotation, _ = lm_reference.exp_se3(np.concatenate([np.zeros(3), omega]))
+    return rotation
+
+
+def signed_field(value, bits):
+    return int(value) & ((1 << bits) - 1)
+
+
+# SCENES
+
+def make_scene(rng, count, k=2.0, cauchy=False, noise=0.3, priors=None,
+               outliers=0, outlier_offset=(-20.0, 0.0), rotation_error=0.03,
+               translation_error=0.10, behind=0, depth=(2.0, 20.0)):
+    """Points in front of a true camera, observed with noise, and a perturbed start."""
+    fx, fy, cx, cy = INTRINSICS
+    true_rotation = rotation_from_vector(rng.normal(0.0, 0.05, 3))
+    true_translation = rng.normal(0.0, 0.5, 3)
+    points = []
+    observed = []
+    for index in range(count):
+        z = rng.uniform(*depth)
+        u = rng.uniform(40.0, IMAGE[0] - 40.0)
+        v = rng.uniform(40.0, IMAGE[1] - 40.0)
+        if index < behind:
+            z = 0.04
+        camera = np.array([(u - cx) * z / fx, (v - cy) * z / fy, z])
+        world = true_rotation.T @ (camera - true_translation)
+        points.append(world)
+        offset = np.array(outlier_offset) if index >= count - outliers else np.zeros(2)
+        observed.append(np.array([u, v]) + rng.normal(0.0, noise, 2) + offset)
+    start_rotation = rotation_from_vector(rng.normal(0.0, rotation_error, 3)) @ true_rotation
+    start_translation = true_translation + rng.normal(0.0, translation_error, 3)
+    if priors is None:
+        priors = np.full(count, 0.999)
+    return {"points": points, "observed": observed, "priors": list(priors),
+            "excluded": [False] * count, "rotation": start_rotation,
+            "translation": start_translation, "k": k, "cauchy": cauchy}
+
+
+def encode_record(point, observed, prior, excluded):
+    fields = [signed_field(round(coordinate * 2 ** 14), 24) for coordinate in point]
+    record = fields[0] | (fields[1] << 24) | (fields[2] << 48)
+    u = min(max(round(observed[0] * 16), 0), 0xFFFF)
+    v = min(max(round(observed[1] * 16), 0), 0xFFFF)
+    weight = min(max(round(prior * 65536), 0), 0xFFFF)
+    record |= (u << 72) | (v << 88) | (weight << 104) | (int(excluded) << 120)
+    return record
+
+
+def decode_record(record):
+    def signed(value, bits):
+        return value - (1 << bits) if value >> (bits - 1) else value
+    point = np.array([signed((record >> shift) & 0xFFFFFF, 24) / 2 ** 14 for shift in (0, 24, 48)])
+    observed = np.array([((record >> 72) & 0xFFFF) / 16.0, ((record >> 88) & 0xFFFF) / 16.0])
+    prior = ((record >> 104) & 0xFFFF) / 65536.0
+    return point, observed, prior, bool((record >> 120) & 1)
+
+
+def encode_config(scene, count, limit, lambda0=1e-3, lambda_up=10.0, lambda_down=0.1,
+                  lambda_min=1e-7, lambda_max=1e7, z_min=0.1, eps=1e-10):
+    fx, fy, cx, cy = INTRINSICS
+    rotation = scene["rotation"]
+    translation = scene["translation"]
+    values = [fx, fy, cx, cy]
+    for row in range(3):
+        values += [rotation[row][0], rotation[row][1], rotation[row][2], translation[row]]
+    values += [scene["k"], lambda0, lambda_up, lambda_down, lambda_min, lambda_max, z_min, eps]
+    words = [fp32_bits(value) for value in values]
+    control = (count & 0x7FF) | ((limit & 0xFF) << 16) | (int(scene["cauchy"]) << 24)
+    words += [control, 0, 0, 0]
+    return words
+
+
+def reference_problem(config, records):
+    """The double-precision problem that the fixed-point model sees."""
+    values = [fp32_value(word) for word in config[:24]]
+    decoded = [decode_record(record) for record in records]
+    return {"intrinsics": values[0:4],
+            "rotation": [values[4:7], values[8:11], values[12:15]],
+            "translation": [values[7], values[11], values[15]],
+            "k": values[16], "lambda0": values[17], "lambda_up": values[18],
+            "lambda_down": values[19], "lambda_min": values[20], "lambda_max": values[21],
+            "z_min": values[22], "eps": values[23], "limit": (config[24] >> 16) & 0xFF,
+            "cauchy": bool((config[24] >> 24) & 1),
+            "points": [item[0] for item in decoded], "observed": [item[1] for item in decoded],
+            "priors": [item[2] for item in decoded], "excluded": [item[3] for item in decoded]}
+
+
+# PACKETS
+
+def config_packet(words, beats=stream.CONFIG_BEATS):
+    data = words_to_beats(words)
+    while len(data) < beats:
+        data.append(0)
+    data = data[:beats]
+    return [(1, int(index == len(data) - 1), beat) for index, beat in enumerate(data)]
+
+
+def record_packet(records):
+    return [(0, int(index == len(records) - 1), record) for index, record in enumerate(records)]
+
+
+def scene_records(scene):
+    return [encode_record(*fields) for fields in zip(scene["points"], scene["observed"], scene["priors"], scene["excluded"])]
+
+
+def problem_packets(rng, count, limit, sent=None, config_options=None, **scene_options):
+    scene = make_scene(rng, max(count, sent or 0, 1), **scene_options)
+    records = scene_records(scene)
+    if sent is not None:
+        records = records[:sent]
+    config = encode_config(scene, count, limit, **(config_options or {}))
+    return config_packet(config) + record_packet(records)
+
+
+# EXPECTED RESULTS
+
+def expected_output(beats, report):
+    problems, orphans = stream.load_problems(beats)
+    output = []
+    for config, records, errors in problems:
+        header, entries = run_problem(config, records, errors, LANES)
+        output += stream.result_beats(header, entries)
+        report.append(summarize(config, records, header))
+    if orphans:
+        report.append(f"  {orphans} error event(s) with no problem")
+    return output
+
+
+def summarize(config, records, header):
+    summary = (header[3] >> 64) & 0xFFFFFFFF
+    pose = [fp32_value((header[row] >> (32 * column)) & 0xFFFFFFFF) for row in range(3) for column in range(4)]
+    line = (f"  n={summary & 0x7FF} attempts={(summary >> 16) & 0xFF} converged={(summary >> 24) & 1} "
+            f"errors=0x{(summary >> 25) & 0x7F:02x} cost={fp32_value(header[3] & 0xFFFFFFFF):.6g}")
+    if records and ((summary >> 24) & 1):
+        reference = lm_reference.refine(reference_problem(config, records))
+        rotation = np.array([pose[0:3], pose[4:7], pose[8:11]])
+        translation = np.array([pose[3], pose[7], pose[11]])
+        rotation_gap = np.linalg.norm(rotation - reference["rotation"])
+        translation_gap = np.linalg.norm(translation - reference["translation"])
+        line += f" | reference attempts={reference['attempts']} rotation gap={rotation_gap:.2e} translation gap={translation_gap:.2e} m"
+    return line
+
+
+def write_beats(path, beats):
+    lines = [f"{len(beats):033x}"]
+    for tuser, tlast, tdata in beats:
+        lines.append(f"{(tuser << 129) | (tlast << 128) | tdata:033x}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+# CASES
+
+def cases():
+    rng = np.random.default_rng(20261222)
+    yield "huber_small", problem_packets(rng, 64, 12)
+    yield "cauchy_small", problem_packets(rng, 64, 12, cauchy=True)
+    yield "outliers_r1", problem_packets(rng, 1024, 8, k=1.0, noise=0.1, outliers=124, rotation_error=0.01, translation_error=0.03)
+    # seed found by search: an accepted step, then four rejected candidates whose costs fall but stay above it
+    yield "reject_r3", problem_packets(np.random.default_rng(304), 16, 12, config_options={"lambda0": 1e-9},
+                                       rotation_error=0.6, translation_error=0.5, depth=(0.5, 1.5), cauchy=True)
+    yield "priors_unequal", problem_packets(rng, 64, 12, priors=rng.uniform(0.05, 1.0, 64))
+    yield "behind_camera", problem_packets(rng, 64, 12, behind=6)
+    yield "zero_priors", problem_packets(rng, 16, 5, priors=np.zeros(16))
+    yield "count_0", problem_packets(rng, 0, 4, sent=1)
+    yield "count_1", problem_packets(rng, 1, 3)
+    yield "count_1024", problem_packets(rng, 1024, 1)
+    yield "count_over", problem_packets(rng, 1024, 0, sent=1030)
+    yield "short_records", problem_packets(rng, 64, 4, sent=50)
+    first = problem_packets(rng, 32, 4)
+    second = problem_packets(rng, 32, 4)
+    yield "repeated_config", first[:stream.CONFIG_BEATS] + second
+    short = problem_packets(rng, 32, 4)
+    yield "short_config", [(1, int(index == 4), beat) for index, (_, _, beat) in enumerate(short[:5])]
+    scene = make_scene(rng, 32)
+    long_packet = config_packet(encode_config(scene, 32, 4), beats=9)
+    yield "long_config", long_packet + record_packet(scene_records(scene))
+    orphan = problem_packets(rng, 16, 4)
+    yield "records_no_config", orphan[stream.CONFIG_BEATS:]
+    yield "back_to_back", problem_packets(rng, 64, 6) + problem_packets(rng, 48, 6) + problem_packets(rng, 80, 6, cauchy=True)
+    yield "workload", problem_packets(rng, 1024, 2, noise=1.0) + problem_packets(rng, 1024, 2, noise=1.0)
+    yield "pass_n1024", problem_packets(rng, 1024, 0)
+    yield "pass_n0", problem_packets(rng, 0, 0, sent=1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    report = ["Generated by model/make_cases.py: the bit-accurate model's summary of each case, against the double-precision reference."]
+    for name, beats in cases():
+        if arguments.only and name not in arguments.only:
+            continue
+        report.append(name)
+        output = expected_output(beats, report)
+        write_beats(folder / f"{name}.in.hex", beats)
+        write_beats(folder / f"{name}.out.hex", output)
+        print(report[-1] if len(report) > 1 else name, flush=True)
+    (folder / "summary.txt").write_text("\n".join(report) + "\n")
+
+
+if __name__ == "__main__":
+    main()
