@@ -15,7 +15,7 @@ model:
 cases: model
 
 # FLOW AND TOOL RULES
-include tools/tools.mk
+-include tools/tools.mk
 -include flow/flow.mk
 
 clean:
