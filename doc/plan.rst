@@ -1,0 +1,214 @@
+Ixora-PRU plan
+==============
+
+Ixora-PRU is the robust pose refinement unit of an automotive camera SoC. It
+refines a camera pose against up to 1,024 3D-2D correspondences by
+iteratively reweighted Levenberg-Marquardt on SE(3). It is one flat ASAP7
+block, ``ixora_pru``, clocked at 800 MHz at the slow corner, with twelve SRAM
+macros and a power grid fed from the package bumps. The SoC carries two of
+them, one per vision cluster.
+
+This plan is the specification of the block. The interface note gives what is
+seen at the ports and registers, the unit note the modules and the signals
+between them, and the chapters below each unit's pipeline and formats.
+
+Data flow
+---------
+
+A problem arrives on the 128-bit correspondence stream as a configuration
+packet and a record packet. The loader parses the configuration into a shadow
+copy and writes the records, one beat per cycle, into whichever of the two
+SRAM sets is free. Each set is four 256x128 macros with a registered 4:1 bank
+mux. While one problem is refined from one set, the next loads into the
+other.
+
+A pass reads every record of the problem's set once. The projection pipeline
+transforms the point by the current pose, divides by depth, applies the
+intrinsics and forms the residual and the 2x6 Jacobian in 18-bit block-scaled
+fixed point. The robust weight unit forms ``w = prior x robust weight``,
+scales residual and Jacobian by ``s = sqrt(w)`` so that every product carries
+w once, and forms the cost from the unscaled residual. The accumulator array
+sums the 21 distinct terms of ``H = J^T W J`` and the 6 of ``g = J^T W r``,
+two products each, into 48-bit accumulators, with ``ACC_LANES`` 18x18
+multiply lanes, and sums the cost beside them.
+
+After a pass the FP32 solver converts the sums, damps the diagonal, factors
+the 6x6 system by Cholesky, solves for the twist and applies it through a
+series-form exponential map. The next pass's cost decides whether the step
+stands. When the problem ends, a final pass at the accepted pose writes each
+record's weight and residual norm to four 256x64 result macros. The header
+(pose and summary) is copied into its own registers and streams out on the
+result stream, followed by the entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - rate and latency
+     - chapter
+   * - stream input and loader
+     - one beat per cycle; 1,024 records load in 1,024 cycles
+     - Stream ports, loader and result path
+   * - record sets A and B
+     - one read per record; data two cycles after the request
+     - Stream ports, loader and result path
+   * - pass control
+     - one record every ``P = max(7, ceil(54 / ACC_LANES))`` cycles
+     - Projection
+   * - projection
+     - one record every 7 cycles, fixed latency
+     - Projection
+   * - robust weight
+     - one record every 7 cycles, fixed latency
+     - Robust weight
+   * - accumulator array
+     - ``ceil(54 / ACC_LANES)`` cycles per record
+     - Accumulator array
+   * - FP32 solver and problem control
+     - a few thousand cycles per solve attempt
+     - Solver
+   * - result store and stream output
+     - two entries per beat
+     - Stream ports, loader and result path
+   * - memory BIST and TAP
+     - under 2,600 cycles per BIST run
+     - Clocks, resets and test
+
+Refinement schedule
+-------------------
+
+The schedule, the accept rule, the damping, the iteration limit and the
+convergence rule are stated in the interface note, Refinement, because the
+bench checks them. The points that the unit chapters depend on are:
+
+- Every solve attempt counts against the iteration limit, including one whose
+  pivot is not positive or not finite. A rejected attempt solves the stored
+  undamped equations again with the new damping, without a pass.
+- A candidate is always compared with the accepted cost, never with the last
+  rejected one.
+- A point below z_min contributes no terms but a fixed cost (prior x rho at
+  4,096 px), so that a step cannot lower the cost by pushing points behind
+  the camera.
+- A pass takes ``n x P`` cycles plus the pipeline fill. At 6 lanes a 1,024-record
+  pass takes 9,216 cycles plus the fill, within the target of 9,400.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - record point X, Y, Z
+     - signed 24 bits, LSB 2^-14 m
+   * - observation u, v
+     - unsigned 16 bits, LSB 2^-4 px
+   * - prior weight
+     - unsigned 16 bits, LSB 2^-16
+   * - pose and intrinsics to the front end
+     - signed 32 bits: R at 2^-30, t and z_min at 2^-14 m, fx fy cx cy and k at 2^-8 px
+   * - residual
+     - signed 18 bits, LSB 2^-4 px
+   * - Jacobian column j
+     - signed 18 bits, LSB ``2^jac_exp[j]`` for the whole problem
+   * - scale s
+     - unsigned 18 bits, 17 fraction bits, at most 1.0
+   * - cost of one record
+     - unsigned 32 bits, LSB 2^-8 px^2
+   * - term and cost sums
+     - 48 bits, saturating
+   * - solver
+     - IEEE 754 binary32, one rounding per multiply-add
+
+With 18-bit operands every product is below 2^34, and a term sums at most
+2,048 of them, so a 48-bit accumulator saturates only if the scale is wrong.
+The column exponents are chosen from fx, fy and z_min so that the largest
+Jacobian entry of a legal problem uses the top bits of the 18.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``clk``
+     - 1.25 ns
+     - west pin, through the test clock mux
+     - every core flop, the macros
+   * - ``tck``
+     - 10 ns
+     - west pin
+     - TAP and BIST control; in shift mode the core tree through the mux
+
+``clk`` and ``tck`` are asynchronous. Only the BIST request and acknowledge
+and the synchronized ``trst_n`` cross between them. Each reset has a
+synchronizer in its own domain; the core reset has three stages, so that the
+stream port flops leave and enter reset one edge before the logic behind
+them. In ``func`` mode ``test_mode`` and ``scan_en`` are 0; in ``shift`` both
+are 1 and every scan flop shifts on ``tck``. Clock gating is used throughout,
+with every gate's enable including the synchronized reset.
+
+Timing budget per stage
+-----------------------
+
+At SS, 0.63 V, 100 C the period is 1,250 ps. We subtract 35 ps of setup
+uncertainty, about 120 ps of scan-flop clock-to-output and setup, and about
+95 ps of skew and 5% OCV on a 1,000 ps path, which leaves about 1,000 ps of
+logic and wire per stage. An 18x18 multiply takes two stages and a 48-bit
+accumulate one. The FP32 multiply-add is five stages with its result
+forwarded to the next dependent operation, which bounds the Cholesky loop.
+The SRAM clock-to-output is 218 ps, 240 ps with the 10% derate of a
+typical-only view, and is registered after the bank mux.
+
+Port budgets count from the mean clock arrival at the port registers: inputs
+arrive 500 ps into the cycle, stream outputs are needed 550 ps and status
+outputs 625 ps before the next edge. ``m_axis_tready`` drives the output
+stage's load enable directly, with about 685 ps of path after its budget.
+The port registers must be clocked within 30 ps of the mean arrival.
+
+Size and outline
+----------------
+
+The plan's cell estimate at 6 lanes is about 56,000 cells (stream and loader
+4,000, wrappers and bank muxes 2,000, projection 13,000, robust weight 5,000,
+accumulator 12,000, solver 14,000, result path 1,500, BIST and TAP 4,500). A
+lane is about 1,000 cells, so ``ACC_LANES`` moves the total by 2,000 either
+way. After the first synthesis ``ACC_LANES`` is set within 4 to 8 to come
+nearest 50,000 cells; the count and the choice are in the run records.
+
+The outline is a rectangle of about 1.8:1, long side north, at 54% starting
+utilization: the standard-cell area of the scan netlist plus the macro area
+(8 x 1,404.5 + 4 x 702.2 = 14,045 um2), over the core area. With about
+9,500 um2 of cells the core is about 280 x 156 um. The bump sites lie at
+(25 + 50i, 25 + 50j) um from the die's lower-left corner, and a site is used
+only if its 20 um pad lies inside the die, so a die narrower than 285 um loses
+the east column. A width within 6 um short of a whole column is widened to
+take it. The floorplan chapter gives the frozen outline and its feeds.
+
+Power and IR budget
+-------------------
+
+The static drop limit is 3% per rail at 1.25 times the peak workload's power,
+which is 2.4% at the workload's power because static drop is linear in
+current. The whole 2.4% belongs to this block. The peak workload is the
+accumulation pass with every lane busy on random data while the other set
+loads at one beat per cycle; the bench's workload run marks that window. The
+macros are counted at 3.5 mW per 256x128 and 2.0 mW per 256x64 (36 mW for the
+twelve, an estimate) on top of their Liberty power.
+
+Unit chapters
+-------------
+
+.. include:: plan_stream.rst
+.. include:: plan_projection.rst
+.. include:: plan_robust.rst
+.. include:: plan_accumulator.rst
+.. include:: plan_fma.rst
+.. include:: plan_solver.rst
+.. include:: plan_test.rst
+.. include:: plan_floorplan.rst
