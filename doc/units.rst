@@ -72,6 +72,10 @@ Module list
      - ``ACC_LANES`` multiply lanes, 27 term accumulators, cost accumulator
    * - ``pru_fma``
      - FP32 fused multiply-add, five stages, dependent result in 5 cycles
+   * - ``pru_fma_multiplier``
+     - Booth mantissa multiplier of ``pru_fma``, carry-save output
+   * - ``pru_fma_lzc``
+     - leading-zero counter of ``pru_fma``
    * - ``pru_solver``
      - microcoded sequencer, FP32 register file, conversions
    * - ``pru_solver_rom``
