@@ -169,9 +169,10 @@ GROUPS = [
 def main():
     parser = argparse.ArgumentParser(description="FMA unit-test vectors")
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--seed", type=int, default=SEED, help="random seed")
     arguments = parser.parse_args()
 
-    generator = random.Random(SEED)
+    generator = random.Random(arguments.seed)
     lines = []
     for make, count in GROUPS:
         for _ in range(count):
