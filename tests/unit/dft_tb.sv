@@ -578,6 +578,20 @@ module dft_tb;
     check(!bist_en_seen && total_edges() == edges_before, "a run started after both resets");
     drop_request();
 
+    // rst_n alone after a finished run, request still high and tck running
+    write_control(8'h01);
+    wait_answer(status);
+    check(status == STATUS_PASS, $sformatf("third pass: status %h", status));
+    clear_monitors();
+    edges_before = total_edges();
+    hold_core_reset(4);
+    for (int poll = 0; poll < 10 && status != STATUS_ABORTED; poll++) begin
+      read_status(status);
+    end
+    check(status == STATUS_ABORTED, $sformatf("rst_n after a finished run: status %h", status));
+    check(!bist_en_seen && total_edges() == edges_before, "a run started after rst_n");
+    drop_request();
+
     // Every output known again at the end
     check(!control_unknown(), "a control output is unknown at the end");
 
