@@ -1,0 +1,176 @@
+"""Projection pipeline: camera-frame point, reciprocal depth, residual and Jacobian.
+
+Bit-exact to rtl/pru_projection.sv. Every value below is an integer held in
+the same width as the register that carries it in the RTL, and every shift
+truncates towards minus infinity unless it is marked as rounded.
+"""
+
+PARAM_R0 = 0
+PARAM_T0 = 9
+PARAM_FX = 12
+PARAM_FY = 13
+PARAM_CX = 14
+PARAM_CY = 15
+PARAM_ZMIN = 16
+
+TERM_MAX = (1 << 17) - 1            # symmetric saturation of residual and Jacobian
+OPERAND_BITS = 25                   # every shared multiplier is 25 x 25 signed
+CAMERA_BITS = 38                    # camera-frame point, LSB 2^-26 m
+INTRINSIC_MAX = (1 << 22) - 1       # fx fy cx cy held as unsigned 22 bits
+ZMIN_MAX = (1 << 23) - 1
+TANGENT_ONE = 1 << 18               # x'/z' and y'/z' carry 18 fraction bits
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def saturate(value, bits):
+    return clamp(value, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+def round_shift(value, amount):
+    """Shift right with rounding half up."""
+    return (value + (1 << (amount - 1))) >> amount
+
+
+def saturate_term(value):
+    return clamp(value, -TERM_MAX, TERM_MAX)
+
+
+def normalize(value):
+    """Leading sign bits of a 38-bit value, and its top 25 bits after the shift."""
+    if value < 0:
+        length = (~value).bit_length()
+    else:
+        length = value.bit_length()
+    shift = CAMERA_BITS - 1 - length
+    mantissa = signed(value << shift, CAMERA_BITS) >> (CAMERA_BITS - OPERAND_BITS)
+    return mantissa, shift
+
+
+def reciprocal(divisor):
+    """floor(2^47 / divisor) for a divisor in [2^23, 2^24), clamped to 24 bits."""
+    return min((1 << 47) // divisor, (1 << 24) - 1)
+
+
+class Projection:
+    def __init__(self, params):
+        def get(address):
+            return signed(params.get(address, 0), 32)
+
+        # pose
+        self.rotation = [get(PARAM_R0 + k) for k in range(9)]
+        self.translation = [get(PARAM_T0 + k) for k in range(3)]
+
+        # intrinsics, scaled so that the larger focal length fills 24 bits
+        self.fx = clamp(get(PARAM_FX), 0, INTRINSIC_MAX)
+        self.fy = clamp(get(PARAM_FY), 0, INTRINSIC_MAX)
+        self.cx = clamp(get(PARAM_CX), 0, INTRINSIC_MAX)
+        self.cy = clamp(get(PARAM_CY), 0, INTRINSIC_MAX)
+        self.focal_exp = max(self.fx, self.fy).bit_length()
+        self.fx_scaled = self.fx << (24 - self.focal_exp)
+        self.fy_scaled = self.fy << (24 - self.focal_exp)
+
+        # minimum depth
+        self.z_min = clamp(get(PARAM_ZMIN), 1, ZMIN_MAX)
+        self.zmin_exp = self.z_min.bit_length()
+
+        # column exponents
+        depth_exp = self.focal_exp - self.zmin_exp - 10
+        focal_exp = self.focal_exp - 22
+        self.jac_exp = [depth_exp, depth_exp, depth_exp + 1, focal_exp, focal_exp, focal_exp - 2]
+
+    def project(self, record):
+        point = [signed(record >> (24 * k), 24) for k in range(3)]
+        obs_u = (record >> 72) & 0xFFFF
+        obs_v = (record >> 88) & 0xFFFF
+        prior = (record >> 104) & 0xFFFF
+        excluded = (record >> 120) & 1
+
+        # camera-frame point at 2^-44 m, then 2^-26 m
+        camera = []
+        for row in range(3):
+            total = self.translation[row] << 30
+            for column in range(3):
+                total += self.rotation[3 * row + column] * point[column]
+            camera.append(saturate(total >> 18, CAMERA_BITS))
+        x_cam, y_cam, z_cam = camera
+
+        # a point behind z_min continues with z' = z_min
+        behind = 1 if z_cam < (self.z_min << 12) else 0
+        if behind:
+            z_cam = self.z_min << 12
+
+        # normalize and divide
+        z_mant, z_shift = normalize(z_cam)
+        y_mant, y_shift = normalize(y_cam)
+        x_mant, x_shift = normalize(x_cam)
+        inverse = reciprocal(z_mant)
+        x_shift_right = 24 - z_shift + x_shift
+        y_shift_right = 24 - z_shift + y_shift
+        u_shift_right = min(47 - self.focal_exp - z_shift + x_shift, 63)
+        v_shift_right = min(47 - self.focal_exp - z_shift + y_shift, 63)
+        depth_shift_right = 49 - z_shift - self.zmin_exp
+
+        # x'/z' and y'/z' mantissas, focal length over depth
+        x_ratio = (x_mant * inverse) >> 24
+        y_ratio = (y_mant * inverse) >> 24
+        a = (self.fx_scaled * inverse) >> depth_shift_right
+        b = (self.fy_scaled * inverse) >> depth_shift_right
+
+        # tangents at 2^-18, clamped at +-64
+        x = saturate((x_ratio << 19) >> x_shift_right, OPERAND_BITS)
+        y = saturate((y_ratio << 19) >> y_shift_right, OPERAND_BITS)
+
+        # predicted offsets from the principal point at 2^-8 px
+        u_pred = saturate((self.fx_scaled * x_ratio) >> u_shift_right, OPERAND_BITS)
+        v_pred = saturate((self.fy_scaled * y_ratio) >> v_shift_right, OPERAND_BITS)
+
+        # residual at 2^-4 px
+        res_u = round_shift((obs_u << 4) - self.cx - u_pred, 4)
+        res_v = round_shift((obs_v << 4) - self.cy - v_pred, 4)
+        res_sat = 1 if saturate_term(res_u) != res_u or saturate_term(res_v) != res_v else 0
+        res_u = saturate_term(res_u)
+        res_v = saturate_term(res_v)
+
+        # second-order tangent terms at 2^-18
+        one_xx = saturate(((x * x) >> 18) + TANGENT_ONE, OPERAND_BITS)
+        one_yy = saturate(((y * y) >> 18) + TANGENT_ONE, OPERAND_BITS)
+        xy = saturate((x * y) >> 18, OPERAND_BITS)
+
+        # Jacobian rows
+        jac_u = [
+            min(round_shift(a, 7), TERM_MAX),
+            0,
+            -saturate_term(round_shift(a * x, 26)),
+            -saturate_term(round_shift(self.fx_scaled * xy, 28)),
+            saturate_term(round_shift(self.fx_scaled * one_xx, 28)),
+            -saturate_term(round_shift(self.fx_scaled * y, 26)),
+        ]
+        jac_v = [
+            0,
+            min(round_shift(b, 7), TERM_MAX),
+            -saturate_term(round_shift(b * y, 26)),
+            -saturate_term(round_shift(self.fy_scaled * one_yy, 28)),
+            saturate_term(round_shift(self.fy_scaled * xy, 28)),
+            saturate_term(round_shift(self.fy_scaled * x, 26)),
+        ]
+
+        return {
+            "res_u": res_u,
+            "res_v": res_v,
+            "res_sat": res_sat,
+            "jac_u": jac_u,
+            "jac_v": jac_v,
+            "prior": prior,
+            "excluded": excluded,
+            "behind": behind,
+        }

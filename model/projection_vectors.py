@@ -1,0 +1,258 @@
+"""Vectors for the projection unit test, and the accuracy check against double precision.
+
+python3 -m model.projection_vectors --out FILE [--seed N]   writes the testbench vectors
+python3 -m model.projection_vectors --accuracy [--seed N]   compares the model with numpy
+"""
+
+import argparse
+import sys
+
+import numpy as np
+
+from model.projection import Projection, TERM_MAX
+
+SETS = 12
+RECORDS_PER_SET = 300
+SCENES = 40
+POINTS_PER_SCENE = 400
+ACCURACY_LIMIT = 1e-3
+TANGENT_LIMIT = 2.0
+
+
+def to_fixed(value, fraction_bits, bits=32):
+    scaled = int(np.floor(value * (1 << fraction_bits) + 0.5))
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, scaled))
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def random_rotation(rng):
+    quaternion = rng.normal(size=4)
+    w, x, y, z = quaternion / np.linalg.norm(quaternion)
+    return np.array([
+        [1 - 2 * (y * y + z * z), 2 * (x * y - z * w), 2 * (x * z + y * w)],
+        [2 * (x * y + z * w), 1 - 2 * (x * x + z * z), 2 * (y * z - x * w)],
+        [2 * (x * z - y * w), 2 * (y * z + x * w), 1 - 2 * (x * x + y * y)],
+    ])
+
+
+# CAMERA AND POSE
+def random_camera(rng, style):
+    if style == "narrow":
+        fx = rng.uniform(2000.0, 8192.0)
+    elif style == "wide":
+        fx = rng.uniform(16.0, 300.0)
+    else:
+        fx = rng.uniform(300.0, 2500.0)
+    fy = min(8192.0, max(16.0, fx * rng.uniform(0.9, 1.1)))
+    cx = min(4096.0, fx * rng.uniform(0.3, 1.2))
+    cy = min(4096.0, fy * rng.uniform(0.3, 1.0))
+    z_min = float(2.0 ** rng.uniform(-4.0, 4.0))
+    rotation = random_rotation(rng)
+    translation = rng.uniform(-1.0, 1.0, size=3) * rng.uniform(0.0, 200.0)
+    return fx, fy, cx, cy, z_min, rotation, translation
+
+
+def parameter_map(camera):
+    fx, fy, cx, cy, z_min, rotation, translation = camera
+    params = {}
+    for k in range(9):
+        params[k] = to_unsigned(to_fixed(rotation.flat[k], 30), 32)
+    for k in range(3):
+        params[9 + k] = to_unsigned(to_fixed(translation[k], 14), 32)
+    for address, value in zip((12, 13, 14, 15), (fx, fy, cx, cy)):
+        params[address] = to_fixed(value, 8)
+    params[16] = to_fixed(z_min, 14)
+    params[17] = to_fixed(2.0, 8)
+    params[18] = 0
+    return params
+
+
+def quantized_pose(params):
+    def value(address, fraction_bits):
+        raw = params[address]
+        if raw >= 1 << 31:
+            raw -= 1 << 32
+        return raw / float(1 << fraction_bits)
+
+    rotation = np.array([value(k, 30) for k in range(9)]).reshape(3, 3)
+    translation = np.array([value(9 + k, 14) for k in range(3)])
+    intrinsics = [value(12 + k, 8) for k in range(4)]
+    return rotation, translation, intrinsics, value(16, 14)
+
+
+# RECORDS
+def make_record(point, u, v, prior, exclude):
+    record = 0
+    for k in range(3):
+        record |= to_unsigned(to_fixed(point[k], 14, 24), 24) << (24 * k)
+    record |= (to_fixed(u, 4, 17) & 0xFFFF) << 72
+    record |= (to_fixed(v, 4, 17) & 0xFFFF) << 88
+    record |= (prior & 0xFFFF) << 104
+    record |= (exclude & 1) << 120
+    return record
+
+
+def camera_point(rng, camera, kind):
+    fx, fy, cx, cy, z_min, _, _ = camera
+    half_width = min(cx / fx, TANGENT_LIMIT)
+    half_height = min(cy / fy, TANGENT_LIMIT)
+    if kind == "near":
+        z = z_min * rng.uniform(0.999, 1.01)
+    elif kind == "behind":
+        z = z_min * rng.uniform(-4.0, 0.999)
+    elif kind == "far":
+        z = z_min * rng.uniform(8.0, 200.0)
+    else:
+        z = z_min * rng.uniform(1.0, 8.0)
+    x_ratio = rng.uniform(-half_width, half_width)
+    y_ratio = rng.uniform(-half_height, half_height)
+    if kind == "edge":
+        x_ratio = half_width * rng.choice([-1.0, 1.0]) * rng.uniform(0.98, 1.0)
+        y_ratio = half_height * rng.choice([-1.0, 1.0]) * rng.uniform(0.98, 1.0)
+    elif kind == "outside":
+        x_ratio = rng.uniform(-1.0, 1.0) * rng.uniform(2.0, 50.0)
+        y_ratio = rng.uniform(-1.0, 1.0) * rng.uniform(2.0, 50.0)
+    depth = max(abs(z), z_min)
+    return np.array([x_ratio * depth, y_ratio * depth, z])
+
+
+def scene_records(rng, camera, params, count, kinds, weights):
+    rotation, translation, _, _ = quantized_pose(params)
+    fx, fy, cx, cy = camera[:4]
+    records = []
+    while len(records) < count:
+        kind = rng.choice(kinds, p=weights)
+        camera_frame = camera_point(rng, camera, kind)
+        world = rotation.T @ (camera_frame - translation)
+        if np.max(np.abs(world)) >= 511.0:
+            continue
+        depth = max(abs(camera_frame[2]), camera[4])
+        u = fx * camera_frame[0] / depth + cx + rng.normal(0.0, 2.0)
+        v = fy * camera_frame[1] / depth + cy + rng.normal(0.0, 2.0)
+        if rng.uniform() < 0.1:
+            u += rng.uniform(-300.0, 300.0)
+            v += rng.uniform(-300.0, 300.0)
+        if kind == "observation-edge":
+            u = rng.choice([0.0, 4095.9375])
+            v = rng.choice([0.0, 4095.9375])
+        u = min(max(u, 0.0), 4095.9375)
+        v = min(max(v, 0.0), 4095.9375)
+        prior = int(rng.integers(0, 1 << 16))
+        exclude = 1 if kind == "excluded" or rng.uniform() < 0.02 else 0
+        records.append(make_record(world, u, v, prior, exclude))
+    return records
+
+
+# TESTBENCH VECTORS
+def write_vectors(path, seed):
+    rng = np.random.default_rng(seed)
+    kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
+    weights = [0.45, 0.1, 0.1, 0.1, 0.08, 0.07, 0.05, 0.05]
+    styles = ["normal", "narrow", "wide"]
+    lines = []
+    total = 0
+    for set_index in range(SETS):
+        camera = random_camera(rng, styles[set_index % 3])
+        params = parameter_map(camera)
+        projection = Projection(params)
+        records = scene_records(rng, camera, params, RECORDS_PER_SET, kinds, weights)
+        exponents = sum((value & 0xFF) << (8 * k) for k, value in enumerate(projection.jac_exp))
+        lines.append("P %012x" % exponents)
+        for address in range(19):
+            lines.append("W %02x %08x" % (address, params.get(address, 0) & 0xFFFFFFFF))
+        for record in records:
+            result = projection.project(record)
+            terms = [result["res_u"], result["res_v"]] + result["jac_u"] + result["jac_v"]
+            packed = 0
+            for k, term in enumerate(terms):
+                packed |= (term & 0x3FFFF) << (18 * k)
+            flags = (result["res_sat"] << 2) | (result["behind"] << 1) | result["excluded"]
+            lines.append("R %032x %063x %04x %x" % (record, packed, result["prior"], flags))
+            total += 1
+    lines.append("E")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("%d records over %d parameter sets written to %s" % (total, SETS, path))
+
+
+# ACCURACY AGAINST DOUBLE PRECISION
+def reference(params, record):
+    rotation, translation, (fx, fy, cx, cy), _ = quantized_pose(params)
+    point = np.array([((record >> (24 * k)) & 0xFFFFFF) for k in range(3)], dtype=float)
+    point = np.where(point >= 1 << 23, point - (1 << 24), point) / (1 << 14)
+    u = ((record >> 72) & 0xFFFF) / 16.0
+    v = ((record >> 88) & 0xFFFF) / 16.0
+    x_cam, y_cam, z_cam = rotation @ point + translation
+    x = x_cam / z_cam
+    y = y_cam / z_cam
+    residual = np.array([u - (fx * x + cx), v - (fy * y + cy)])
+    jac_u = [fx / z_cam, 0.0, -fx * x / z_cam, -fx * x * y, fx * (1 + x * x), -fx * y]
+    jac_v = [0.0, fy / z_cam, -fy * y / z_cam, -fy * (1 + y * y), fy * x * y, fy * x]
+    return residual, np.array([jac_u, jac_v]), max(abs(x), abs(y))
+
+
+def check_accuracy(seed):
+    rng = np.random.default_rng(seed + 1)
+    kinds = ["inside", "near", "edge"]
+    weights = [0.8, 0.1, 0.1]
+    worst_jacobian = 0.0
+    worst_residual = 0.0
+    worst_residual_px = 0.0
+    styles = ["normal", "narrow", "wide"]
+    for scene in range(SCENES):
+        camera = random_camera(rng, styles[scene % 3])
+        params = parameter_map(camera)
+        projection = Projection(params)
+        records = scene_records(rng, camera, params, POINTS_PER_SCENE, kinds, weights)
+        fixed_jacobian = []
+        exact_jacobian = []
+        fixed_residual = []
+        exact_residual = []
+        for record in records:
+            result = projection.project(record)
+            residual, jacobian, tangent = reference(params, record)
+            if result["behind"] or result["res_sat"] or tangent > TANGENT_LIMIT:
+                continue
+            scale = np.array([2.0 ** e for e in projection.jac_exp])
+            fixed_jacobian.append(np.array([result["jac_u"], result["jac_v"]]) * scale)
+            exact_jacobian.append(jacobian)
+            fixed_residual.append(np.array([result["res_u"], result["res_v"]]) / 16.0)
+            exact_residual.append(residual)
+        fixed_jacobian = np.array(fixed_jacobian)
+        exact_jacobian = np.array(exact_jacobian)
+        column_largest = np.max(np.abs(exact_jacobian), axis=(0, 1))
+        column_largest[column_largest == 0.0] = 1.0
+        error = np.max(np.abs(fixed_jacobian - exact_jacobian), axis=(0, 1)) / column_largest
+        worst_jacobian = max(worst_jacobian, float(np.max(error)))
+        residual_error = np.max(np.abs(np.array(fixed_residual) - np.array(exact_residual)))
+        residual_largest = np.max(np.abs(np.array(exact_residual)))
+        worst_residual = max(worst_residual, residual_error / residual_largest)
+        worst_residual_px = max(worst_residual_px, residual_error)
+    print("Jacobian: worst error %.3g of the column's largest value over %d scenes" % (worst_jacobian, SCENES))
+    print("residual: worst error %.4f px, %.3g of the largest residual" % (worst_residual_px, worst_residual))
+    if worst_jacobian > ACCURACY_LIMIT or worst_residual > ACCURACY_LIMIT:
+        print("ACCURACY FAIL")
+        return 1
+    print("ACCURACY PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out")
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--accuracy", action="store_true")
+    arguments = parser.parse_args()
+    if arguments.accuracy:
+        return check_accuracy(arguments.seed)
+    if not arguments.out:
+        parser.error("--out or --accuracy is needed")
+    write_vectors(arguments.out, arguments.seed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
