@@ -91,13 +91,13 @@ Stages
      - product as sum and carry (2 x 48 bits), shift, window exponent, signs,
        special-value class
    * - 2
-     - 48-bit carry-propagate add of the product, forced to zero for a zero
-       operand; addend shifted right into a 74-bit window, with a sticky bit
-       for the bits that leave it
+     - 48-bit carry-propagate add of the product (P), forced to zero for a
+       zero operand; addend (C) shifted right into a 74-bit window, with a
+       sticky bit for the bits that leave it
      - product, aligned addend, sticky
    * - 3
-     - 75-bit add, or both differences of a subtraction with the larger kept,
-       and the result sign
+     - ``P + C`` or ``P - C`` in 76 bits, with ``C - P`` formed beside it and
+       kept when ``P - C`` is negative, and the result sign
      - magnitude, sticky, sign
    * - 4
      - leading-zero count (a balanced tree), left shift to normalize, round and
@@ -151,12 +151,12 @@ cycle:
    * - figure
      - value
    * - cells
-     - 4,099, of which 449 flops
+     - 3,862, of which 449 flops
    * - 1,250 ps period
      - met by the synthesis estimate, with the stage 3 add/subtract the latest
        path
    * - period reached when pushed (500 ps target)
-     - about 520 ps
+     - about 540 ps
 
 To see the depth of each stage we also synthesized for a 500 ps period with
 operands arriving at the clock edge. The arrival times at each stage's
@@ -168,20 +168,21 @@ registers, by ideal clocks and before any repair, were:
    * - stage
      - arrival (ps)
    * - 1, from the operand ports
-     - 615
+     - 622
    * - 2
-     - 510
+     - 528
    * - 3
-     - 502
+     - 515
    * - 4
-     - 510
+     - 527
    * - 5
-     - 500
+     - about 495
 
 Stage 1 is the worst, and its path is the Booth selection and the compressor
-tree behind an operand bit with a large unbuffered fanout. Every stage is well
+tree behind an operand bit with a large unbuffered fanout. The worst paths of
+stages 2 and 3 start at the unbuffered reset input. Every stage is well
 inside the 1,000 ps of logic that the timing budget allows. Stage 1 leaves
-about 385 ps of that budget for the solver's register-file read and operand
+about 380 ps of that budget for the solver's register-file read and operand
 multiplexer. These are
 figures of the unit alone. The block's own runs replace them.
 
