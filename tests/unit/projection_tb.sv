@@ -1,0 +1,394 @@
+// Unit testbench of pru_pass_ctrl and pru_projection against vectors from the projection model.
+module projection_tb;
+
+  parameter int ACC_LANES = 8;
+
+  localparam int PERIOD = pru_pkg::issue_period(ACC_LANES);
+  localparam int LATENCY = 26;
+  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_SETS = 64;
+  localparam int MIN_RECORDS = 3000;
+  localparam int PARAMS = 19;
+  localparam int RESET_SET = 3;
+  localparam int RESET_AFTER = 100;
+
+  // DUT
+  logic               clk;
+  logic               rst_n;
+  logic               pass_start;
+  logic               pass_set;
+  logic [10:0]        pass_count;
+  logic               rd_valid;
+  logic               rd_set;
+  logic [9:0]         rd_index;
+  logic               param_we;
+  logic [4:0]         param_addr;
+  logic [31:0]        param_data;
+  logic [7:0]         jac_exp [0:5];
+  logic               rec_valid;
+  logic [9:0]         rec_index;
+  logic [127:0]       rec_data;
+  logic               pr_valid;
+  logic [9:0]         pr_index;
+  logic signed [17:0] pr_res_u;
+  logic signed [17:0] pr_res_v;
+  logic               pr_res_sat;
+  logic signed [17:0] pr_jac_u [0:5];
+  logic signed [17:0] pr_jac_v [0:5];
+  logic [15:0]        pr_prior;
+  logic               pr_excluded;
+  logic               pr_behind;
+
+  pru_pass_ctrl #(
+    .ACC_LANES(ACC_LANES)
+  ) u_pass_ctrl (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .pass_start(pass_start),
+    .pass_set(pass_set),
+    .pass_count(pass_count),
+    .rd_valid(rd_valid),
+    .rd_set(rd_set),
+    .rd_index(rd_index)
+  );
+
+  pru_projection u_projection (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .param_we(param_we),
+    .param_addr(param_addr),
+    .param_data(param_data),
+    .jac_exp(jac_exp),
+    .rec_valid(rec_valid),
+    .rec_index(rec_index),
+    .rec_data(rec_data),
+    .pr_valid(pr_valid),
+    .pr_index(pr_index),
+    .pr_res_u(pr_res_u),
+    .pr_res_v(pr_res_v),
+    .pr_res_sat(pr_res_sat),
+    .pr_jac_u(pr_jac_u),
+    .pr_jac_v(pr_jac_v),
+    .pr_prior(pr_prior),
+    .pr_excluded(pr_excluded),
+    .pr_behind(pr_behind)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // VECTORS
+  // Per set: the 19 parameter words, the expected column exponents and a range of records.
+  logic [31:0]  set_params [MAX_SETS][PARAMS];
+  logic [47:0]  set_exponents [MAX_SETS];
+  int           set_first [MAX_SETS];
+  int           set_size [MAX_SETS];
+  int           set_count;
+  logic [127:0] records [MAX_RECORDS];
+  logic [251:0] expected_terms [MAX_RECORDS];
+  logic [15:0]  expected_prior [MAX_RECORDS];
+  logic [2:0]   expected_flags [MAX_RECORDS];
+  int           record_count;
+
+  // SCOREBOARD
+  int  cycle;
+  int  base;                         // first record of the running set
+  int  expected_queue [$];           // record numbers in flight, oldest first
+  int  due_queue [$];                // cycle in which each must leave
+  int  read_delay [2];               // requests on their way through the record set model, -1 for none
+  int  reads_seen;
+  int  last_read_cycle;
+  int  checked;
+  bit  expect_set;
+  bit  failed = 0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL: %s", message);
+    end
+    failed = 1;
+    $finish;
+  endtask
+
+  task automatic load_vectors(input string path);
+    int    handle;
+    int    status;
+    string kind;
+    int    address;
+    logic [31:0] word;
+    logic [3:0]  flags;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+    end
+    set_count = 0;
+    record_count = 0;
+    forever begin
+      status = $fscanf(handle, "%s", kind);
+      if (status != 1 || kind == "E") begin
+        break;
+      end
+      if (kind == "P") begin
+        status = $fscanf(handle, "%h", set_exponents[set_count]);
+        set_first[set_count] = record_count;
+        set_size[set_count] = 0;
+        set_count++;
+      end else if (kind == "W") begin
+        status = $fscanf(handle, "%h %h", address, word);
+        set_params[set_count - 1][address] = word;
+      end else if (kind == "R") begin
+        status = $fscanf(handle, "%h %h %h %h", records[record_count], expected_terms[record_count],
+                         expected_prior[record_count], flags);
+        expected_flags[record_count] = flags[2:0];
+        set_size[set_count - 1]++;
+        record_count++;
+      end else begin
+        fail($sformatf("unknown line kind %s in %s", kind, path));
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  // Checks the outputs that the last rising edge produced.
+  task automatic check_outputs();
+    int    number;
+    logic [251:0] terms;
+    if ($isunknown(pr_valid) || $isunknown(rd_valid)) begin
+      fail($sformatf("unknown valid at cycle %0d", cycle));
+    end
+    if (due_queue.size() > 0 && due_queue[0] == cycle) begin
+      if (!pr_valid) begin
+        fail($sformatf("record %0d: no pr_valid %0d cycles after rec_valid", expected_queue[0], LATENCY));
+      end
+      number = expected_queue.pop_front();
+      void'(due_queue.pop_front());
+      terms = {pr_jac_v[5], pr_jac_v[4], pr_jac_v[3], pr_jac_v[2], pr_jac_v[1], pr_jac_v[0],
+               pr_jac_u[5], pr_jac_u[4], pr_jac_u[3], pr_jac_u[2], pr_jac_u[1], pr_jac_u[0],
+               pr_res_v, pr_res_u};
+      if (pr_index !== 10'(number - base)) begin
+        fail($sformatf("record %0d: pr_index %0d, expected %0d", number, pr_index, number - base));
+      end
+      if (terms !== expected_terms[number]) begin
+        fail($sformatf("record %0d (%032h): terms\n  %063h, expected\n  %063h", number, records[number],
+                       terms, expected_terms[number]));
+      end
+      if (pr_prior !== expected_prior[number]
+          || {pr_res_sat, pr_behind, pr_excluded} !== expected_flags[number]) begin
+        fail($sformatf("record %0d: prior %04h flags %b, expected %04h %b", number, pr_prior,
+                       {pr_res_sat, pr_behind, pr_excluded}, expected_prior[number], expected_flags[number]));
+      end
+      checked++;
+    end else if (pr_valid) begin
+      fail($sformatf("pr_valid with no record due at cycle %0d", cycle));
+    end
+  endtask
+
+  // Record set model: data two cycles after the request.
+  task automatic record_set_model();
+    int number;
+    number = read_delay[1];
+    read_delay[1] = read_delay[0];
+    read_delay[0] = -1;
+    if (rd_valid) begin
+      if (rd_set !== expect_set) begin
+        fail($sformatf("rd_set %b, expected %b", rd_set, expect_set));
+      end
+      if (rd_index !== 10'(reads_seen)) begin
+        fail($sformatf("rd_index %0d, expected %0d", rd_index, reads_seen));
+      end
+      if (reads_seen > 0 && cycle - last_read_cycle != PERIOD) begin
+        fail($sformatf("reads %0d cycles apart, expected %0d", cycle - last_read_cycle, PERIOD));
+      end
+      last_read_cycle = cycle;
+      reads_seen++;
+      read_delay[0] = base + int'(rd_index);
+    end
+    if (number >= 0) begin
+      drive_record(number);
+    end
+  endtask
+
+  task automatic drive_record(input int number);
+    rec_valid = 1'b1;
+    rec_index = 10'(number - base);
+    rec_data = records[number];
+    expected_queue.push_back(number);
+    due_queue.push_back(cycle + LATENCY);
+  endtask
+
+  task automatic drive_idle();
+    rec_valid = 1'b0;
+    rec_index = 10'($urandom);
+    rec_data = {$urandom, $urandom, $urandom, $urandom};
+    param_we = 1'b0;
+    param_addr = 5'($urandom);
+    param_data = $urandom;
+    pass_start = 1'b0;
+    pass_count = 11'($urandom);
+    pass_set = 1'($urandom);
+  endtask
+
+  // One clock: outputs of the last edge are checked, then inputs for the next edge are driven.
+  task automatic next_cycle();
+    @(negedge clk);
+    cycle++;
+    check_outputs();
+    drive_idle();
+  endtask
+
+  task automatic write_params(input int set);
+    for (int address = 0; address < PARAMS; address++) begin
+      next_cycle();
+      param_we = 1'b1;
+      param_addr = 5'(address);
+      param_data = set_params[set][address];
+    end
+    repeat (2) begin
+      next_cycle();
+    end
+    for (int column = 0; column < 6; column++) begin
+      if (jac_exp[column] !== set_exponents[set][8*column +: 8]) begin
+        fail($sformatf("set %0d: jac_exp[%0d] %0d, expected %0d", set, column, $signed(jac_exp[column]),
+                       $signed(set_exponents[set][8*column +: 8])));
+      end
+    end
+  endtask
+
+  task automatic drain();
+    while (expected_queue.size() > 0 || read_delay[0] >= 0 || read_delay[1] >= 0) begin
+      next_cycle();
+      record_set_model();
+    end
+    repeat (3) begin
+      next_cycle();
+    end
+  endtask
+
+  // A pass through the pass control at its issue period.
+  task automatic run_pass(input int set);
+    base = set_first[set];
+    reads_seen = 0;
+    expect_set = 1'(set);
+    next_cycle();
+    pass_start = 1'b1;
+    pass_set = 1'(set);
+    pass_count = 11'(set_size[set]);
+    while (reads_seen < set_size[set]) begin
+      next_cycle();
+      record_set_model();
+    end
+    drain();
+    if (reads_seen != set_size[set]) begin
+      fail($sformatf("set %0d: %0d reads, expected %0d", set, reads_seen, set_size[set]));
+    end
+  endtask
+
+  // Records driven directly with random gaps of 7 to 12 cycles, optionally with a reset part way.
+  // The records that the reset flushes are driven again after it.
+  task automatic run_direct(input int set, input bit with_reset);
+    int gap;
+    int number;
+    bit reset_done;
+    base = set_first[set];
+    number = base;
+    reset_done = 0;
+    while (number < base + set_size[set]) begin
+      if (with_reset && !reset_done && number == base + RESET_AFTER) begin
+        reset_done = 1;
+        next_cycle();
+        rst_n = 1'b0;
+        if (expected_queue.size() > 0) begin
+          number = expected_queue[0];
+        end
+        expected_queue.delete();
+        due_queue.delete();
+        repeat (4) begin
+          next_cycle();
+        end
+        rst_n = 1'b1;
+        // the parameter write starts in the first cycle after reset
+        for (int address = 0; address < PARAMS; address++) begin
+          param_we = 1'b1;
+          param_addr = 5'(address);
+          param_data = set_params[set][address];
+          next_cycle();
+        end
+        repeat (2) begin
+          next_cycle();
+        end
+      end
+      next_cycle();
+      drive_record(number);
+      number++;
+      gap = 6 + ($urandom % 6);
+      repeat (gap) begin
+        next_cycle();
+      end
+    end
+    drain();
+  endtask
+
+  // SEQUENCE
+  initial begin
+    string path;
+    int    zero_reads;
+
+    cycle = 0;
+    checked = 0;
+    read_delay[0] = -1;
+    read_delay[1] = -1;
+    rst_n = 1'b0;
+    drive_idle();
+
+    if (!$value$plusargs("vectors=%s", path)) begin
+      fail("no +vectors=FILE given");
+    end
+    load_vectors(path);
+    if (record_count < MIN_RECORDS || set_count <= RESET_SET) begin
+      fail($sformatf("%0d records in %0d sets read from %s, at least %0d needed", record_count, set_count,
+                     path, MIN_RECORDS));
+    end
+
+    repeat (4) begin
+      next_cycle();
+    end
+    rst_n = 1'b1;
+
+    // a pass of no records issues no read
+    next_cycle();
+    pass_start = 1'b1;
+    pass_count = 11'd0;
+    zero_reads = 0;
+    repeat (3 * PERIOD) begin
+      next_cycle();
+      if (rd_valid) begin
+        zero_reads++;
+      end
+    end
+    if (zero_reads != 0) begin
+      fail($sformatf("a pass of 0 records issued %0d reads", zero_reads));
+    end
+
+    for (int set = 0; set < set_count; set++) begin
+      write_params(set);
+      if (set % 2 == 0) begin
+        run_pass(set);
+      end else begin
+        run_direct(set, set == RESET_SET);
+      end
+    end
+
+    if (checked != record_count) begin
+      fail($sformatf("%0d records checked of %0d", checked, record_count));
+    end
+    $display("%0d records in %0d parameter sets checked at a read period of %0d, one reset with records in flight",
+             checked, set_count, PERIOD);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
