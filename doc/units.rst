@@ -267,11 +267,19 @@ Problem control
    * - ``core_idle``
      - loader, problem control, stream in/out
      - BIST
-     - nothing held anywhere
+     - nothing held anywhere, sampled four cycles after ``bist_active`` rises
    * - ``bist_active``
      - BIST
-     - stream in, stream out, wrappers
-     - ports closed, wrappers switched to BIST
+     - stream in, stream out
+     - ports closed, from the request edge through the idle check and the run
+   * - ``bist_en``
+     - BIST
+     - wrappers, loader
+     - wrappers switched to BIST, only in a run; its fall ends the run
+
+``bist_active`` is also high for the four cycles of the idle check when the
+request is then refused, so a unit that clears state at the end of BIST must
+take that from ``bist_en``.
 
 Macro wrappers
 --------------
