@@ -526,7 +526,9 @@ in the input skid buffer and no problem running. If not, it answers refused.
 While BIST runs, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
 ``status_busy`` is high. A run takes 10 x 256 macro operations plus a few cycles of pipeline, under 2,600 ``clk`` cycles. Done, pass, fail,
 aborted and refused stay until the run request falls, and the next run needs a
-new rising edge. A request that is high when a reset of either domain ends is
+new rising edge. A run cut by ``trst_n`` is answered aborted when the reset
+ends. If the reset has also cleared the request (``tck`` running), that answer
+stays until the next rising edge of the request. A request that is high when a reset of either domain ends is
 answered aborted without a run. BIST leaves both SRAM sets free.
 
 Resets
