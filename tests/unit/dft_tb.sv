@@ -527,10 +527,14 @@ module dft_tb;
     tap_move(1'b0);
     dr_scan('0, 32, captured);
     check(captured == IDCODE, "IDCODE not selected after trst_n");
-    set_instruction(IR_BIST_STATUS);
-    read_status(status);
-    check(status == 16'h0000, $sformatf("status %h after trst_n with tck running", status));
-    check(u_bist.state == u_bist.IDLE, "controller not idle after trst_n");
+    clear_monitors();
+    edges_before = total_edges();
+    wait_answer(status);
+    check(status == STATUS_ABORTED, $sformatf("trst_n cut with tck running: status %h", status));
+    check(!bist_en_seen && total_edges() == edges_before, "run restarted after trst_n");
+    repeat (3) read_status(status);
+    check(status == STATUS_ABORTED, "aborted answer did not hold with the request low");
+    run_bist(8'h01, STATUS_PASS, "pass after trst_n");
 
     // trst_n cuts a run with tck stopped, the TAP keeps the request and an injection
     clear_monitors();
