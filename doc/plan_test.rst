@@ -204,7 +204,7 @@ Controller
    * - WAKE
      - 4 after either reset
      - waits out the request synchronizer, then goes to HOLD with aborted if
-       the request is high, else to IDLE
+       the request is high or ``trst_n`` cut a run, else to IDLE
    * - IDLE
      -
      - goes to CHECK on a high request, which here is always a new rising
@@ -220,8 +220,9 @@ Controller
      - 3
      - the last read is compared, then HOLD with done and pass
    * - HOLD
-     - until the request falls
-     - posts the answer and goes to IDLE when the request falls
+     - until the request changes
+     - posts the answer, goes to IDLE when the request falls, or to CHECK
+       when it rises
 
 The special cases are handled as follows:
 
@@ -230,17 +231,18 @@ The special cases are handled as follows:
   therefore answered aborted without a run, and is never taken for a new
   rising edge.
 - A low ``trst_sync_n`` sends the controller to WAKE, stops a run at once and
-  sets aborted. If ``tck`` was stopped, the TAP still holds the request, and
-  the answer aborted follows when the reset ends. If ``tck`` ran, the TAP
-  reset has already cleared the request and its status, so the aborted run
-  leaves no answer.
+  sets aborted, and the answer aborted is posted when the reset ends. If
+  ``tck`` was stopped, the TAP still holds the request and the answer clears
+  when it falls. If ``tck`` ran, the TAP reset has cleared the request, so
+  HOLD waits for the next rising edge instead, which starts a new run.
 - Lowering the request during CHECK, RUN or DRAIN stops the run and gives no
   answer.
-- The answer holds until the request falls, as the interface note requires.
+- Apart from that case, the answer holds until the request falls.
 
 The interface note's bound is under 2,600 ``clk`` cycles a run. From the
 request reaching the controller to the posted answer a run takes 1 + 4 +
-2,560 + 3 = 2,568 cycles, which the unit test measures.
+2,560 + 3 = 2,568 cycles, which the unit test measures (one fewer when the
+run starts from HOLD).
 
 March C- sequence
 ^^^^^^^^^^^^^^^^^
@@ -364,7 +366,8 @@ crossing and the controller. It checks:
 - a refused request while ``core_idle`` is low, with no macro switched or
   clocked
 - a run cut by ``rst_n`` at its minimum length, a run cut by ``trst_n`` with
-  ``tck`` running and with ``tck`` stopped, a request held high through both
+  ``tck`` running (followed by a passing run from HOLD) and with ``tck``
+  stopped, a request held high through both
   resets, and ``rst_n`` alone after a finished run, each answered as above
   and without a new run
 - that no control output is unknown after the resets
