@@ -1,0 +1,196 @@
+"""One problem through the solver microcode and the problem control, bit-exact to the RTL.
+
+Run as `python3 -m model.problem` for the double-precision check of the
+microcode solve and exponential map.
+"""
+
+from model import solver_program as program
+from model.solver import Solver
+
+MASK32 = 0xFFFFFFFF
+MAX_RECORDS = 1024
+
+
+class ProblemControl:
+    """Host of the interpreter: the problem control, the loader's shadow
+    configuration and the front end, as pru_problem_ctrl sees them."""
+
+    def __init__(self, config_words, records, load_errors, lanes, run_pass):
+        self.config_words = list(config_words)
+        control = self.config_words[program.CONFIG_CONTROL]
+        self.count = min(control & 0x7FF, len(records), MAX_RECORDS)
+        self.limit = (control >> 16) & 0xFF
+        self.records = list(records[:self.count])
+        self.load_errors = load_errors & 0x7
+        self.lanes = lanes
+        self.run_pass = run_pass
+        self.params = {}
+        self.param_writes = []
+        self.passes = []
+        self.attempts = 0
+        self.converged = False
+        self.bad_streak = False
+        self.fresh = True
+        self.saturated_start = False
+        self.result = None
+        self.entries = []
+        self.header = None
+        self.taken = False
+        self.released = False
+        self.events = []
+
+    # loader and front end
+    def config_word(self, index):
+        return self.config_words[index]
+
+    def param(self, address, value):
+        self.params[address] = value
+        self.param_writes.append((address, value & MASK32))
+
+    def accumulator(self):
+        sums, cost, saturated, jac_exp, _ = self.result
+        return sums, cost, saturated, jac_exp
+
+    def advance(self):
+        raise RuntimeError("a wait that the model cannot satisfy")
+
+    def condition(self, name):
+        if name == "limit":
+            return self.attempts >= self.limit
+        if name == "empty":
+            return self.count == 0
+        if name in ("pass_idle", "results_free"):
+            return True
+        if name == "saturated":
+            return bool(self.result[2])
+        raise ValueError(name)
+
+    def _pass(self, final):
+        self.result = tuple(self.run_pass(dict(self.params), self.records, self.lanes))
+        self.passes.append((final, self.result))
+        if final:
+            self.entries = list(self.result[4])
+
+    def command(self, name, solver):
+        self.events.append(name)
+        if name == "take":
+            self.taken = True
+        elif name == "pass":
+            self._pass(False)
+        elif name == "final":
+            self._pass(True)
+        elif name == "attempt":
+            self.attempts += 1
+        elif name == "bad_pivot":
+            self.bad_streak = self.bad_streak or self.fresh
+            self.fresh = False
+        elif name == "reject":
+            self.bad_streak = False
+            self.fresh = False
+        elif name == "accept":
+            self.bad_streak = False
+            self.fresh = True
+        elif name == "converged":
+            self.converged = True
+        elif name == "saturated_start":
+            self.saturated_start = True
+        elif name == "header":
+            self.header = self.header_beats(solver)
+        elif name == "release":
+            self.released = True
+
+    def summary(self):
+        errors = (int(self.bad_streak) | (self.load_errors << 1) | (int(self.saturated_start) << 4)
+                  | (int(self.count == 0) << 5))
+        return (self.count | (self.attempts << 16) | (int(self.converged) << 24)
+                | (int(errors != 0) << 25) | (errors << 26))
+
+    def header_beats(self, solver):
+        pose = [solver.registers[index] for index in program.POSE]
+        beats = []
+        for row in range(3):
+            words = pose[3 * row:3 * row + 3] + [pose[9 + row]]
+            beats.append(sum(word << (32 * index) for index, word in enumerate(words)))
+        words = [solver.registers[program.COST], solver.registers[program.LAMBDA], self.summary(), 0]
+        beats.append(sum(word << (32 * index) for index, word in enumerate(words)))
+        return beats
+
+
+def solve_problem(config_words, records, load_errors, lanes, run_pass=None):
+    """Runs a problem and returns the control with its log (param writes, passes, header)."""
+    if run_pass is None:
+        from model.frontend import run_pass
+    control = ProblemControl(config_words, records, load_errors, lanes, run_pass)
+    solver = Solver()
+    solver.run(control)
+    control.solver_cycles = solver.cycles
+    return control
+
+
+def run_problem(config_words, records, load_errors, lanes, run_pass=None):
+    control = solve_problem(config_words, records, load_errors, lanes, run_pass)
+    return control.header, control.entries
+
+
+# DOUBLE-PRECISION CHECK
+
+class _BareHost:
+    def condition(self, name):
+        return False
+
+    def command(self, name, solver):
+        pass
+
+    def param(self, address, value):
+        pass
+
+
+def _check():
+    import numpy as np
+
+    from model import lm_reference
+    from model.fp32 import to_bits, to_float
+
+    _, labels = program.problem_program()
+    rng = np.random.default_rng(7)
+    worst_solve = 0.0
+    worst_map = 0.0
+    for _ in range(200):
+        basis = rng.normal(size=(6, 6))
+        matrix = basis @ basis.T + 6.0 * np.eye(6)
+        matrix *= 10.0 ** rng.uniform(-3, 6)
+        gradient = rng.normal(size=6) * np.sqrt(np.diag(matrix))
+        damping = 10.0 ** rng.uniform(-7, -1)
+        solver = Solver()
+        for term, (row, column) in enumerate((r, c) for r in range(6) for c in range(r, 6)):
+            solver.registers[program.H[term]] = to_bits(matrix[row, column])
+        for index in range(6):
+            solver.registers[program.G[index]] = to_bits(gradient[index])
+        solver.registers[program.LAMBDA] = to_bits(damping)
+        held = np.array([[to_float(to_bits(value)) for value in row] for row in matrix])
+        damped = held + np.diag(np.diag(held)) * to_float(to_bits(damping))
+        expected = np.linalg.solve(damped, [to_float(to_bits(value)) for value in gradient])
+        solver.run(_BareHost(), labels["attempt"], labels["exponential"])
+        step = np.array([to_float(solver.registers[index]) for index in program.Y])
+        worst_solve = max(worst_solve, np.linalg.norm(step - expected) / np.linalg.norm(expected))
+
+        delta = np.concatenate([rng.normal(0.0, 0.5, 3), rng.normal(0.0, 0.3, 3)])
+        for index, value in zip(program.Y, delta):
+            solver.registers[index] = to_bits(value)
+        solver.run(_BareHost(), labels["exponential"], labels["candidate"])
+        held_delta = [to_float(to_bits(value)) for value in delta]
+        rotation, translation = lm_reference.exp_se3(held_delta)
+        got_rotation = np.array([to_float(solver.registers[index]) for index in program.STEP_ROTATION]).reshape(3, 3)
+        got_translation = np.array([to_float(solver.registers[index]) for index in program.STEP_TRANSLATION])
+        gap = max(np.max(np.abs(got_rotation - rotation)),
+                  np.max(np.abs(got_translation - translation)) / max(1.0, np.linalg.norm(translation)))
+        worst_map = max(worst_map, gap)
+    print(f"solve: worst relative error {worst_solve:.2e} (limit 1e-4)")
+    print(f"exponential map: worst error {worst_map:.2e} (limit 1e-5)")
+    passed = worst_solve <= 1e-4 and worst_map <= 1e-5
+    print("SOLVER MODEL PASS" if passed else "SOLVER MODEL FAIL")
+    raise SystemExit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    _check()
