@@ -1,0 +1,405 @@
+// Unit testbench of pru_solver and pru_problem_ctrl against problems from the solver model.
+module solver_tb;
+
+  localparam int MAX_LINES = 65536;
+  localparam int MAX_PROBLEMS = 32;
+  localparam int PASS_LINES = 29;
+  localparam int PASS_DELAY = 40;
+  localparam int BUSY_RESULTS = 150;
+  localparam int TIMEOUT = 2000000;
+
+  // DUT
+  logic         clk;
+  logic         rst_n;
+  logic         prob_ready;
+  logic         prob_set;
+  logic [10:0]  prob_received;
+  logic [3:0]   prob_errors;
+  logic         prob_take;
+  logic [4:0]   shadow_addr;
+  logic [31:0]  shadow_data;
+  logic         set_release;
+  logic         release_set;
+  logic         pass_start;
+  logic         pass_set;
+  logic         pass_final;
+  logic [10:0]  pass_count;
+  logic         pass_done;
+  logic         results_free;
+  logic         header_load;
+  logic [127:0] header_data [0:3];
+  logic [10:0]  header_count;
+  logic         ctrl_idle;
+  logic         param_we;
+  logic [4:0]   param_addr;
+  logic [31:0]  param_data;
+  logic [47:0]  acc_sum [0:26];
+  logic [47:0]  acc_cost;
+  logic         acc_saturated;
+  logic [7:0]   jac_exp [0:5];
+
+  logic         solver_start;
+  logic         solver_running;
+  logic         command_valid;
+  logic [3:0]   command;
+  logic         config_read;
+  logic [4:0]   config_addr;
+  logic         limit_reached;
+  logic         problem_empty;
+  logic         pass_idle;
+  logic [31:0]  pose_word [0:11];
+  logic [31:0]  cost_word;
+  logic [31:0]  damping_word;
+
+  pru_problem_ctrl u_ctrl (
+    .clk(clk),
+    .rst_n(rst_n),
+    .prob_ready(prob_ready),
+    .prob_set(prob_set),
+    .prob_received(prob_received),
+    .prob_errors(prob_errors),
+    .prob_take(prob_take),
+    .shadow_addr(shadow_addr),
+    .shadow_data(shadow_data),
+    .set_release(set_release),
+    .release_set(release_set),
+    .pass_start(pass_start),
+    .pass_set(pass_set),
+    .pass_final(pass_final),
+    .pass_count(pass_count),
+    .pass_done(pass_done),
+    .header_load(header_load),
+    .header_data(header_data),
+    .header_count(header_count),
+    .ctrl_idle(ctrl_idle),
+    .solver_start(solver_start),
+    .solver_running(solver_running),
+    .command_valid(command_valid),
+    .command(command),
+    .config_read(config_read),
+    .config_addr(config_addr),
+    .limit_reached(limit_reached),
+    .problem_empty(problem_empty),
+    .pass_idle(pass_idle),
+    .pose_word(pose_word),
+    .cost_word(cost_word),
+    .damping_word(damping_word)
+  );
+
+  pru_solver u_solver (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .start(solver_start),
+    .running(solver_running),
+    .command_valid(command_valid),
+    .command(command),
+    .config_read(config_read),
+    .config_addr(config_addr),
+    .limit_reached(limit_reached),
+    .problem_empty(problem_empty),
+    .pass_idle(pass_idle),
+    .results_free(results_free),
+    .shadow_data(shadow_data),
+    .param_we(param_we),
+    .param_addr(param_addr),
+    .param_data(param_data),
+    .acc_sum(acc_sum),
+    .acc_cost(acc_cost),
+    .acc_saturated(acc_saturated),
+    .jac_exp(jac_exp),
+    .pose_word(pose_word),
+    .cost_word(cost_word),
+    .damping_word(damping_word)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // VECTORS
+  logic [127:0] lines [MAX_LINES];
+  int problem_count;
+  int config_base [MAX_PROBLEMS];
+  int pass_base [MAX_PROBLEMS];
+  int pass_total [MAX_PROBLEMS];
+  int write_base [MAX_PROBLEMS];
+  int write_total [MAX_PROBLEMS];
+  int header_base [MAX_PROBLEMS];
+
+  bit failed = 0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL: %s", message);
+    end
+    failed = 1;
+    $finish;
+  endtask
+
+  task automatic read_vectors();
+    string path;
+    int line;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      fail("no +vectors=FILE given");
+    end
+    for (int index = 0; index < MAX_LINES; index++) begin
+      lines[index] = '0;
+    end
+    $readmemh(path, lines);
+    if (lines[0] == '0) begin
+      fail($sformatf("no vectors read from %s", path));
+    end
+    problem_count = int'(lines[0]);
+    if (problem_count < 5 || problem_count > MAX_PROBLEMS) begin
+      fail($sformatf("%0d problems in %s, 5 to %0d expected", problem_count, path, MAX_PROBLEMS));
+    end
+    line = 1;
+    for (int problem = 0; problem < problem_count; problem++) begin
+      config_base[problem] = line;
+      line += 29;
+      pass_total[problem] = int'(lines[line]);
+      pass_base[problem] = line + 1;
+      line += 1 + PASS_LINES * pass_total[problem];
+      write_total[problem] = int'(lines[line]);
+      write_base[problem] = line + 1;
+      line += 1 + write_total[problem];
+      header_base[problem] = line;
+      line += 5;
+    end
+    // the file ends in a line of ones
+    if (lines[line] != '1) begin
+      fail($sformatf("%s does not end after %0d problems", path, problem_count));
+    end
+  endtask
+
+  // LOADER
+  // Each problem is offered as soon as the previous one is taken, so the
+  // configuration changes under a running problem.
+  logic [31:0] shadow [0:27];
+  int offered;
+
+  assign shadow_data = (shadow_addr < 5'd28) ? shadow[shadow_addr] : 32'd0;
+
+  task automatic offer(input int problem);
+    for (int word = 0; word < 28; word++) begin
+      shadow[word] = lines[config_base[problem] + word][31:0];
+    end
+    prob_set = 1'(problem);
+    prob_received = lines[config_base[problem] + 28][10:0];
+    prob_errors = lines[config_base[problem] + 28][19:16];
+    prob_ready = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && prob_take) begin
+      if (!prob_ready) begin
+        fail("prob_take with no problem offered");
+      end
+      prob_ready <= 1'b0;
+      offered++;
+      if (offered < problem_count) begin
+        #1 offer(offered);
+      end
+    end
+  end
+
+  // PROBLEM UNDER TEST
+  int current;
+  int passes_seen;
+  int writes_seen;
+  int releases_seen;
+  int headers_seen;
+  int since_start;
+
+  always @(posedge clk) begin
+    if (rst_n && solver_start) begin
+      if (current >= 0 && headers_seen != current + 1) begin
+        fail($sformatf("problem %0d started before problem %0d loaded its header", current + 1, current));
+      end
+      current++;
+      passes_seen = 0;
+      writes_seen = 0;
+      since_start = 0;
+    end else begin
+      since_start++;
+    end
+    results_free <= since_start >= BUSY_RESULTS;
+  end
+
+  // FRONT END
+  // The sums read as a marked pattern while a pass runs, so that a read
+  // before pass_done shows as a mismatch.
+  int pass_line;
+  int pass_wait;
+
+  always @(posedge clk) begin
+    pass_done <= 1'b0;
+    if (rst_n && pass_start) begin
+      if (passes_seen >= pass_total[current]) begin
+        fail($sformatf("problem %0d: pass %0d not in the model", current, passes_seen));
+      end
+      pass_line = pass_base[current] + PASS_LINES * passes_seen;
+      if (pass_final !== lines[pass_line][1]) begin
+        fail($sformatf("problem %0d pass %0d: pass_final %b", current, passes_seen, pass_final));
+      end
+      if (pass_set !== 1'(current) || pass_count !== lines[header_base[current] + 4][10:0]) begin
+        fail($sformatf("problem %0d pass %0d: set %b count %0d", current, passes_seen, pass_set, pass_count));
+      end
+      if (writes_seen == 0) begin
+        fail($sformatf("problem %0d: pass before any parameter write", current));
+      end
+      for (int term = 0; term < 27; term++) begin
+        acc_sum[term] <= 48'hA5A5_A5A5_A5A5;
+      end
+      acc_cost <= 48'hA5A5_A5A5_A5A5;
+      acc_saturated <= 1'b0;
+      passes_seen++;
+      pass_wait = PASS_DELAY;
+    end else if (pass_wait > 0) begin
+      pass_wait--;
+      if (pass_wait == 0) begin
+        acc_saturated <= lines[pass_line][0];
+        acc_cost <= lines[pass_line + 1][47:0];
+        for (int term = 0; term < 27; term++) begin
+          acc_sum[term] <= lines[pass_line + 2 + term][47:0];
+        end
+        for (int column = 0; column < 6; column++) begin
+          jac_exp[column] <= lines[pass_line][8 + 8 * column +: 8];
+        end
+        pass_done <= 1'b1;
+      end
+    end
+  end
+
+  // PARAMETER WRITES
+  logic [127:0] expected_write;
+
+  always @(posedge clk) begin
+    if (rst_n && param_we) begin
+      if (writes_seen >= write_total[current]) begin
+        fail($sformatf("problem %0d: parameter write %0d not in the model", current, writes_seen));
+      end
+      expected_write = lines[write_base[current] + writes_seen];
+      if (param_addr !== expected_write[36:32] || param_data !== expected_write[31:0]) begin
+        fail($sformatf("problem %0d write %0d: address %0d data %08h, expected address %0d data %08h",
+                       current, writes_seen, param_addr, param_data, expected_write[36:32],
+                       expected_write[31:0]));
+      end
+      writes_seen++;
+    end
+  end
+
+  // HEADER AND RELEASE
+  always @(posedge clk) begin
+    if (rst_n && header_load) begin
+      if (!results_free) begin
+        fail($sformatf("problem %0d: header loaded while results were not free", current));
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        if (header_data[beat] !== lines[header_base[current] + beat]) begin
+          fail($sformatf("problem %0d header beat %0d: %032h, expected %032h", current, beat,
+                         header_data[beat], lines[header_base[current] + beat]));
+        end
+      end
+      if (header_count !== lines[header_base[current] + 4][10:0]) begin
+        fail($sformatf("problem %0d: header_count %0d", current, header_count));
+      end
+      if (passes_seen != pass_total[current] || writes_seen != write_total[current]) begin
+        fail($sformatf("problem %0d: %0d passes and %0d writes, expected %0d and %0d", current,
+                       passes_seen, writes_seen, pass_total[current], write_total[current]));
+      end
+      $display("problem %0d: header matches, %0d passes, %0d parameter writes, summary %08h", current,
+               passes_seen, writes_seen, header_data[3][95:64]);
+      headers_seen++;
+    end
+    if (rst_n && set_release) begin
+      if (release_set !== 1'(current) || releases_seen != current || headers_seen != current + 1) begin
+        fail($sformatf("problem %0d: release of set %b out of order", current, release_set));
+      end
+      releases_seen++;
+    end
+  end
+
+  // SOLVE ATTEMPT TIME
+  // Cycles from the attempt command to the candidate pass or the bad-pivot command.
+  int attempt_start;
+  int attempt_count;
+  int attempt_cycles;
+  int attempt_longest;
+  int cycle;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && command_valid && command == 4'd3) begin
+      attempt_start = cycle;
+    end
+    if (rst_n && attempt_start >= 0 && ((pass_start && !pass_final) || (command_valid && command == 4'd4))) begin
+      attempt_count++;
+      attempt_cycles += cycle - attempt_start;
+      if (cycle - attempt_start > attempt_longest) begin
+        attempt_longest = cycle - attempt_start;
+      end
+      attempt_start = -1;
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    rst_n = 1'b0;
+    prob_ready = 1'b0;
+    prob_set = 1'b0;
+    prob_received = '0;
+    prob_errors = '0;
+    pass_done = 1'b0;
+    results_free = 1'b0;
+    acc_cost = '0;
+    acc_saturated = 1'b0;
+    for (int term = 0; term < 27; term++) begin
+      acc_sum[term] = '0;
+    end
+    for (int column = 0; column < 6; column++) begin
+      jac_exp[column] = '0;
+    end
+    current = -1;
+    offered = 0;
+    releases_seen = 0;
+    headers_seen = 0;
+    pass_wait = 0;
+    attempt_start = -1;
+    attempt_count = 0;
+    attempt_cycles = 0;
+    attempt_longest = 0;
+    cycle = 0;
+    read_vectors();
+
+    repeat (4) @(posedge clk);
+    #1 rst_n = 1'b1;
+    offer(0);
+
+    fork
+      begin
+        wait (releases_seen == problem_count);
+        repeat (20) @(posedge clk);
+      end
+      begin
+        repeat (TIMEOUT) @(posedge clk);
+        fail($sformatf("timeout with %0d of %0d problems done", releases_seen, problem_count));
+      end
+    join_any
+
+    if (!ctrl_idle || solver_running) begin
+      fail("problem control not idle at the end");
+    end
+    if (attempt_count > 0) begin
+      $display("FIGURE attempt_cycles mean %0d longest %0d over %0d attempts",
+               attempt_cycles / attempt_count, attempt_longest, attempt_count);
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
