@@ -4,7 +4,7 @@ module projection_tb;
   parameter int ACC_LANES = 8;
 
   localparam int PERIOD = pru_pkg::issue_period(ACC_LANES);
-  localparam int LATENCY = 26;
+  localparam int LATENCY = 23;
   localparam int MAX_RECORDS = 8192;
   localparam int MAX_SETS = 64;
   localparam int MIN_RECORDS = 3000;
@@ -118,9 +118,9 @@ module projection_tb;
     int    handle;
     int    status;
     string kind;
-    int    address;
+    logic [4:0]  address;
     logic [31:0] word;
-    logic [3:0]  flags;
+    logic [2:0]  flags;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -143,7 +143,7 @@ module projection_tb;
       end else if (kind == "R") begin
         status = $fscanf(handle, "%h %h %h %h", records[record_count], expected_terms[record_count],
                          expected_prior[record_count], flags);
-        expected_flags[record_count] = flags[2:0];
+        expected_flags[record_count] = flags;
         set_size[set_count - 1]++;
         record_count++;
       end else begin
