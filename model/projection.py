@@ -118,13 +118,13 @@ class Projection:
         y_shift_right = 24 - z_shift + y_shift
         u_shift_right = min(47 - self.focal_exp - z_shift + x_shift, 63)
         v_shift_right = min(47 - self.focal_exp - z_shift + y_shift, 63)
-        depth_shift_right = 49 - z_shift - self.zmin_exp
+        inverse_shift_right = 25 - z_shift - self.zmin_exp
 
         # x'/z' and y'/z' mantissas, focal length over depth
         x_ratio = (x_mant * inverse) >> 24
         y_ratio = (y_mant * inverse) >> 24
-        a = (self.fx_scaled * inverse) >> depth_shift_right
-        b = (self.fy_scaled * inverse) >> depth_shift_right
+        a = (self.fx_scaled * (inverse >> inverse_shift_right)) >> 24
+        b = (self.fy_scaled * (inverse >> inverse_shift_right)) >> 24
 
         # tangents at 2^-18, clamped at +-64
         x = saturate((x_ratio << 19) >> x_shift_right, OPERAND_BITS)
