@@ -370,7 +370,14 @@ crossing and the controller. It checks:
   stopped, a request held high through both
   resets, and ``rst_n`` alone after a finished run, each answered as above
   and without a new run
+- ``rst_n`` at each of 24 ``clk`` offsets after an answer, each answered
+  aborted
+- at every ``tck`` edge, that BIST_STATUS holds one of the answers the
+  sequence can give, never a mix of two
 - that no control output is unknown after the resets
+
+The bench runs ``tck`` at 9.98 ns, so that the phase between the two clocks
+drifts through every offset in the course of a run.
 
 It ends in ``BENCH PASS``. Build and run take about 15 seconds on two
 threads::

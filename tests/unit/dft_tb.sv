@@ -22,7 +22,8 @@ module dft_tb;
 
   always #0.625 clk = ~clk;
 
-  always #5 begin
+  // Slightly off 100 MHz, so that the phase between the clocks drifts
+  always #4.99 begin
     if (tck_run) begin
       tck = ~tck;
     end
@@ -217,6 +218,15 @@ module dft_tb;
     end
     if (!trst_sync_n && (bist_request || bist_inject_enable || bist_inject_macro != 4'd0)) begin
       request_seen <= 1'b1;
+    end
+  end
+
+  // Every BIST_STATUS value the sequence can give, so that a mixed answer shows
+  always @(posedge tck) begin
+    if (tap_rst_n && !(bist_status inside {16'h0000, STATUS_PASS, STATUS_ABORTED, STATUS_REFUSED,
+                                           16'h0011, 16'h0801, 16'h8001})) begin
+      errors++;
+      $display("FAIL at %t: BIST_STATUS shows %h", $realtime, bist_status);
     end
   end
 
@@ -595,6 +605,21 @@ module dft_tb;
     check(status == STATUS_ABORTED, $sformatf("rst_n after a finished run: status %h", status));
     check(!bist_en_seen && total_edges() == edges_before, "a run started after rst_n");
     drop_request();
+
+    // rst_n at every offset from the answer over three tck cycles
+    for (int offset = 0; offset < 24; offset++) begin
+      write_control(8'h01);
+      wait (bist_answer);
+      repeat (offset) @(posedge clk);
+      hold_core_reset(4);
+      set_instruction(IR_BIST_STATUS);
+      status = '0;
+      for (int poll = 0; poll < 10 && status != STATUS_ABORTED; poll++) begin
+        read_status(status);
+      end
+      check(status == STATUS_ABORTED, $sformatf("rst_n %0d cycles after the answer: status %h", offset, status));
+      drop_request();
+    end
 
     // Every output known again at the end
     check(!control_unknown(), "a control output is unknown at the end");
