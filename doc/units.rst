@@ -66,6 +66,12 @@ Module list
      - issues record reads for a pass at the lane rate
    * - ``pru_projection``
      - ``R X + t``, reciprocal depth, intrinsics, residual, Jacobian
+   * - ``pru_proj_multiplier``
+     - shared two-stage multiplier of ``pru_projection``
+   * - ``pru_proj_normalize``
+     - leading-sign count and normalization of a camera-frame coordinate
+   * - ``pru_proj_reciprocal``
+     - radix-4 reciprocal of the normalized depth
    * - ``pru_robust_weight``
      - robust weight, square-root scaling, cost
    * - ``pru_accumulator``
@@ -220,6 +226,10 @@ The solver writes fixed-point parameters through a write port
      -
 
 Values are rounded to nearest, ties away from zero, and saturate.
+
+The projection applies a write two cycles later, ``jac_exp`` included. Every
+write must therefore end before ``pass_start``, and none may fall inside a
+pass.
 
 Problem control
 ---------------
