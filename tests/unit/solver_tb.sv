@@ -274,14 +274,14 @@ module solver_tb;
   end
 
   // PARAMETER WRITES
-  logic [127:0] expected_write;
+  logic [36:0] expected_write;
 
   always @(posedge clk) begin
     if (rst_n && param_we) begin
       if (writes_seen >= write_total[current]) begin
         fail($sformatf("problem %0d: parameter write %0d not in the model", current, writes_seen));
       end
-      expected_write = lines[write_base[current] + writes_seen];
+      expected_write = lines[write_base[current] + writes_seen][36:0];
       if (param_addr !== expected_write[36:32] || param_data !== expected_write[31:0]) begin
         fail($sformatf("problem %0d write %0d: address %0d data %08h, expected address %0d data %08h",
                        current, writes_seen, param_addr, param_data, expected_write[36:32],
