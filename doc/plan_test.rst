@@ -365,6 +365,7 @@ crossing and the controller. It checks:
   answer within 2,600 cycles
 - a refused request while ``core_idle`` is low, with no macro switched or
   clocked
+- a request lowered during a run, which stops it without an answer
 - a run cut by ``rst_n`` at its minimum length, a run cut by ``trst_n`` with
   ``tck`` running (followed by a passing run from HOLD) and with ``tck``
   stopped, a request held high through both

@@ -505,6 +505,14 @@ module dft_tb;
     drop_request();
     core_idle = 1'b1;
 
+    // Request lowered during a run
+    write_control(8'h01);
+    wait (bist_en);
+    repeat (500) @(posedge clk);
+    drop_request();
+    check(!bist_en && !bist_active, "run not stopped by the request falling");
+    check(!bist_answer, "a cancelled run gave an answer");
+
     // rst_n cuts a run, the request stays high
     clear_monitors();
     write_control(8'h01);
