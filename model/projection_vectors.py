@@ -1,7 +1,10 @@
 """Vectors for the projection unit test, and the accuracy check against double precision.
 
-python3 -m model.projection_vectors --out FILE [--seed N]   writes the testbench vectors
-python3 -m model.projection_vectors --accuracy [--seed N]   compares the model with numpy
+python3 -m model.projection_vectors --out FILE [--seed N] [--any]   writes the testbench vectors
+python3 -m model.projection_vectors --accuracy [--seed N]           compares the model with numpy
+
+With --any, parameter words and records are random bit patterns, most of them
+outside the legal ranges, to hold the model and the RTL together there too.
 """
 
 import argparse
@@ -146,8 +149,29 @@ def scene_records(rng, camera, params, count, kinds, weights):
     return records
 
 
+# ANY BIT PATTERNS
+def random_set(rng):
+    params = {address: int(rng.integers(0, 1 << 32)) for address in range(19)}
+    if rng.uniform() < 0.5:
+        for address in range(9):
+            params[address] = int(rng.integers(-(1 << 30), 1 << 30)) & 0xFFFFFFFF
+        for address in range(12, 17):
+            params[address] = int(rng.integers(-1000, 1 << 24)) & 0xFFFFFFFF
+    records = []
+    for _ in range(RECORDS_PER_SET):
+        record = 0
+        for word in range(4):
+            record |= int(rng.integers(0, 1 << 32)) << (32 * word)
+        if rng.uniform() < 0.5:
+            for k in range(3):
+                record &= ~(0xFFFFFF << (24 * k))
+                record |= (int(rng.integers(-(1 << 12), 1 << 12)) & 0xFFFFFF) << (24 * k)
+        records.append(record)
+    return params, records
+
+
 # TESTBENCH VECTORS
-def write_vectors(path, seed):
+def write_vectors(path, seed, any_pattern):
     rng = np.random.default_rng(seed)
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
     weights = [0.45, 0.1, 0.1, 0.1, 0.08, 0.07, 0.05, 0.05]
@@ -155,10 +179,13 @@ def write_vectors(path, seed):
     lines = []
     total = 0
     for set_index in range(SETS):
-        camera = random_camera(rng, styles[set_index % 3])
-        params = parameter_map(camera)
+        if any_pattern:
+            params, records = random_set(rng)
+        else:
+            camera = random_camera(rng, styles[set_index % 3])
+            params = parameter_map(camera)
+            records = scene_records(rng, camera, params, RECORDS_PER_SET, kinds, weights)
         projection = Projection(params)
-        records = scene_records(rng, camera, params, RECORDS_PER_SET, kinds, weights)
         exponents = sum((value & 0xFF) << (8 * k) for k, value in enumerate(projection.jac_exp))
         lines.append("P %012x" % exponents)
         for address in range(19):
@@ -245,12 +272,13 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--accuracy", action="store_true")
+    parser.add_argument("--any", action="store_true")
     arguments = parser.parse_args()
     if arguments.accuracy:
         return check_accuracy(arguments.seed)
     if not arguments.out:
         parser.error("--out or --accuracy is needed")
-    write_vectors(arguments.out, arguments.seed)
+    write_vectors(arguments.out, arguments.seed, arguments.any)
     return 0
 
 
