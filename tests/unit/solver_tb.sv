@@ -47,6 +47,7 @@ module solver_tb;
   logic         limit_reached;
   logic         problem_empty;
   logic         pass_idle;
+  logic         solver_results_free;
   logic [31:0]  pose_word [0:11];
   logic [31:0]  cost_word;
   logic [31:0]  damping_word;
@@ -68,6 +69,7 @@ module solver_tb;
     .pass_final(pass_final),
     .pass_count(pass_count),
     .pass_done(pass_done),
+    .results_free(results_free),
     .header_load(header_load),
     .header_data(header_data),
     .header_count(header_count),
@@ -81,6 +83,7 @@ module solver_tb;
     .limit_reached(limit_reached),
     .problem_empty(problem_empty),
     .pass_idle(pass_idle),
+    .solver_results_free(solver_results_free),
     .pose_word(pose_word),
     .cost_word(cost_word),
     .damping_word(damping_word)
@@ -99,7 +102,7 @@ module solver_tb;
     .limit_reached(limit_reached),
     .problem_empty(problem_empty),
     .pass_idle(pass_idle),
-    .results_free(results_free),
+    .results_free(solver_results_free),
     .shadow_data(shadow_data),
     .param_we(param_we),
     .param_addr(param_addr),
