@@ -58,6 +58,8 @@ Module list
      - configuration parser, shadow configuration, record writes, errors
    * - ``pru_record_set``
      - one SRAM set: four record macros, bank mux, read register
+   * - ``pru_io_record_merge``
+     - joins the read outputs of the two record sets
    * - ``pru_result_store``
      - four result macros, write port, read port
    * - ``pru_stream_out``
@@ -108,11 +110,57 @@ cycles, for index 0 to n-1 of the pass's set. The index maps to macro
      - record sets
      - read request in this cycle
    * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
-     - record sets
+     - record sets, through ``pru_io_record_merge``
      - projection
      - the record, two cycles after the request (macro, then bank mux register)
 
 A pass has no stall: the final pass starts only when the result store is free.
+
+Loading and result path
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``beat_valid``, ``beat_data[127:0]``, ``beat_last``, ``beat_user``
+     - stream in
+     - loader
+     - oldest beat of the input queue
+   * - ``beat_ready``, ``load_open``
+     - loader
+     - stream in
+     - the beat is taken in this cycle; the next packet can be taken
+   * - ``load_valid``, ``load_write``, ``load_set``, ``load_index[9:0]``, ``load_data[127:0]``
+     - loader
+     - record sets
+     - record write, or configuration staging write and read
+   * - ``staged_valid``, ``staged_data[127:0]``
+     - record sets, through ``pru_io_record_merge``
+     - loader
+     - a staged configuration row, two cycles after its read
+   * - ``entry_read_valid``, ``entry_read_index[9:0]``
+     - stream output
+     - result store
+     - entry read request
+   * - ``entry_valid``, ``entry_data[63:0]``
+     - result store
+     - stream output
+     - the entry, two cycles after the request
+   * - ``stray_error``
+     - loader
+     - stream output
+     - an error that belongs to no problem
+   * - ``busy``, ``idle``
+     - stream in, loader, record sets, result store, stream output
+     - top
+     - ``status_busy`` and ``core_idle`` terms
+
+Record sets and the result store bring out each wrapper's BIST ports as
+arrays of four, in macro order.
 
 Projection to robust weight
 ---------------------------
@@ -257,7 +305,8 @@ Problem control
    * - ``set_release``, ``release_set``
      - problem control
      - loader
-     - the final pass of the set has ended
+     - the final pass of the set has ended; a problem with n of 0 releases its
+       set when it ends
    * - ``pass_start``, ``pass_set``, ``pass_final``, ``pass_count[10:0]``
      - problem control
      - pass control, accumulator, result store
