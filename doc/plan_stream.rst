@@ -142,8 +142,11 @@ Problem hand-over
    * - ``stray_error``
      - one cycle, for an error that belongs to no problem (to the stream output)
 
-Problem control must release the set of every problem it takes, including a
-problem with n of 0 that runs no pass. A set that is never released stops the
+``prob_ready`` rises together with the last record write in the loader's set
+port, and the macro takes that write one edge later, so the first read of the
+set must come at least two cycles after ``prob_ready`` rises. Problem control
+must release the set of every problem it takes, including a problem with n of
+0 that runs no pass. A set that is never released stops the
 loading of every problem after the next one.
 
 Record sets
