@@ -154,11 +154,14 @@ def _check():
     _, labels = program.problem_program()
     rng = np.random.default_rng(7)
     worst_solve = 0.0
+    worst_condition = 0.0
     worst_map = 0.0
     for _ in range(200):
         basis = rng.normal(size=(6, 6))
-        matrix = basis @ basis.T + 6.0 * np.eye(6)
+        scale = np.diag(10.0 ** rng.uniform(-1.0, 1.0, 6))
+        matrix = scale @ (basis @ basis.T + 6.0 * np.eye(6)) @ scale
         matrix *= 10.0 ** rng.uniform(-3, 6)
+        worst_condition = max(worst_condition, np.linalg.cond(matrix))
         gradient = rng.normal(size=6) * np.sqrt(np.diag(matrix))
         damping = 10.0 ** rng.uniform(-7, -1)
         solver = Solver()
@@ -185,7 +188,7 @@ def _check():
         gap = max(np.max(np.abs(got_rotation - rotation)),
                   np.max(np.abs(got_translation - translation)) / max(1.0, np.linalg.norm(translation)))
         worst_map = max(worst_map, gap)
-    print(f"solve: worst relative error {worst_solve:.2e} (limit 1e-4)")
+    print(f"solve: worst relative error {worst_solve:.2e} (limit 1e-4), condition up to {worst_condition:.0f}")
     print(f"exponential map: worst error {worst_map:.2e} (limit 1e-5)")
     passed = worst_solve <= 1e-4 and worst_map <= 1e-5
     print("SOLVER MODEL PASS" if passed else "SOLVER MODEL FAIL")
