@@ -1,0 +1,325 @@
+Pass control and projection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass starts in ``pru_pass_ctrl``, which reads the pass's records from their
+set at the lane rate. Each record reaches ``pru_projection`` two cycles after
+its read. The projection transforms the point by the current pose, divides by
+depth, applies the intrinsics, and hands the residual and the 2x6 Jacobian to
+the robust weight unit. It accepts a record in any cycle that is at least
+seven cycles after the previous one, and ``pr_valid`` follows ``rec_valid``
+by exactly 23 cycles. Neither unit can stall.
+
+Pass control
+^^^^^^^^^^^^
+
+When ``pass_start`` is high in cycle 0, the unit reads index *k* of set
+``pass_set`` in cycle ``1 + k * P``, for *k* from 0 to n - 1, with n the
+smaller of ``pass_count`` and 1,024. A pass of 0 records reads nothing, and a
+``pass_start`` during a pass starts the new pass in its place. ``rd_valid``,
+``rd_set`` and ``rd_index`` come from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACC_LANES``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - read period ``P`` (cycles)
+     - 14
+     - 11
+     - 9
+     - 8
+     - 7
+
+Projection ports
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - core clock, synchronous reset, test enable of the unit's clock gate
+   * - ``param_we``, ``param_addr[4:0]``, ``param_data[31:0]``
+     - in
+     - parameter writes from the solver (the unit note, Solver parameters to
+       the front end); addresses 17 and 18 are ignored here
+   * - ``jac_exp[0:5]``
+     - out
+     - column exponents, two's complement in 8 bits
+   * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
+     - in
+     - a record, at least seven cycles after the previous one
+   * - ``pr_*``
+     - out
+     - the record's results (the unit note, Projection to robust weight), valid
+       in the cycle of ``pr_valid``
+
+Every flop of the unit sits behind one ``pru_clock_gate``, enabled while a
+record is in flight, in the cycle of a parameter write and the one after it,
+and during reset.
+
+Number formats
+^^^^^^^^^^^^^^
+
+Every shared multiplier takes two signed 25-bit operands, except the two that
+rotate the point, which take the 32-bit rotation entries as written and the
+24-bit coordinates. A coordinate of the camera-frame point is normalized
+before the division, so that the reciprocal and the ratios keep 24
+significant bits whatever the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - R, t
+     - as written: signed 32 bits at 2^-30 and at 2^-14 m
+   * - fx, fy, cx, cy
+     - clamped to 0 to 2^22 - 1 at 2^-8 px when written
+   * - z_min
+     - clamped to 1 to 2^23 - 1 at 2^-14 m when written
+   * - products and sums of ``R X + t``
+     - signed 56 and 63 bits at 2^-44 m
+   * - camera-frame point x', y', z'
+     - signed 38 bits at 2^-26 m, saturating at +-2,048 m
+   * - normalized coordinate
+     - signed 25 bits, the top bits after a left shift by its leading sign
+       bits ``s``, so that ``x' = x_n 2^(13 - s)`` in units of 2^-26 m
+   * - reciprocal of depth
+     - unsigned 24 bits, ``floor(2^47 / z_n)``, clamped to 2^24 - 1
+   * - ratio mantissas
+     - signed 25 bits, ``x_n * inv / 2^24``, so that ``x'/z' = ratio 2^(s_z - s_x - 23)``
+   * - scaled focal lengths
+     - unsigned 24 bits, shifted left until the larger one fills bit 23
+   * - tangents x'/z', y'/z'
+     - signed 25 bits at 2^-18, saturating at +-64
+   * - 1 + x'^2/z'^2, 1 + y'^2/z'^2, x'y'/z'^2
+     - signed 25 bits at 2^-18, saturating at +-64
+   * - fx/z', fy/z'
+     - signed 25 bits, LSB ``2^(jac_exp[0] - 7)``
+   * - predicted offsets fx x'/z', fy y'/z'
+     - signed 25 bits at 2^-8 px, saturating at +-65,536 px
+   * - residual
+     - signed 18 bits at 2^-4 px, saturating at +-131,071
+   * - Jacobian column j
+     - signed 18 bits at ``2^jac_exp[j]``, saturating at +-131,071
+
+Shifts truncate towards minus infinity, except the last step of the residual
+and of each Jacobian entry, which rounds half up. A negated entry is rounded
+and saturated first and then negated, so that both rows saturate
+symmetrically.
+
+Schedule
+^^^^^^^^
+
+Cycle 0 is the cycle of ``rec_valid``. The operands of a multiplier are
+registered in the cycle named below, the two partial products one cycle
+later, and the reader adds them in the cycle after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - record captured
+   * - 1 to 6
+     - rotation: one multiplier forms the z' row (cycles 1 to 3), R00 X and
+       R01 Y; the other the y' row (cycles 1 to 3) and R02 Z (cycle 6)
+   * - 3 to 8
+     - row sums with t, z' and y' complete in cycle 5, x' in cycle 8
+   * - 6
+     - depth test: a z' below z_min is replaced by z_min and flagged
+   * - 7, 8, 9
+     - normalizer on z', y', x'
+   * - 8 to 14
+     - reciprocal, one digit in cycle 8 and two in each later cycle
+   * - 14
+     - shift amounts from the three normalizing shifts, fx and z_min
+   * - 15
+     - x/z and y/z mantissas, fx/z', fy/z'
+   * - 17
+     - tangents, fx/z' and fy/z' registered; x x, y y, x y, fx x
+   * - 18
+     - Ju0, Jv1; fy y, (fx/z') x, (fy/z') y, fx y
+   * - 19
+     - u prediction; fx (1 + x x), fy (1 + y y), fx x y, fy x y
+   * - 20
+     - u residual, v prediction, Ju2, Jv2, Ju5; fy x
+   * - 21
+     - v residual, Ju3, Ju4, Jv3, Jv4
+   * - 22
+     - Jv5
+   * - 23
+     - ``pr_valid``
+
+Each multiplier, the normalizer and the reciprocal serve a record within
+seven consecutive cycles (the rotation multipliers in cycles 1 to 6, the
+other four in cycles 15 to 20), so records seven or more cycles apart never
+meet on one. For the same reason no register holds a value for longer than
+seven cycles. The fields that the end of the pipeline needs (u, v, prior,
+exclude, index and the depth flag) are copied forward every seven cycles.
+
+Reciprocal
+^^^^^^^^^^
+
+The reciprocal of the normalized depth ``z_n``, which lies in
+[2^23, 2^24), is ``floor(2^47 / z_n)``, computed by radix-4 restoring
+division. The partial remainder starts at 2^21. Each digit is the largest q
+from 0 to 3 for which ``4r - q z_n`` is not negative, found from three
+subtractions of ``z_n``, ``2 z_n`` and ``3 z_n`` (held from the first
+cycle), and that difference becomes the next remainder. Thirteen digits give
+the exact quotient, which is at most 2^24. The first digit is 1 only for
+``z_n = 2^23``, so it takes the load cycle alone, and the other twelve take
+two per cycle over the next six. The quotient 2^24 is clamped to 2^24 - 1.
+
+The unit reads the reciprocal once, in cycle 15. For fx/z' and fy/z' it is
+first shifted right by ``25 - s_z - e_z`` (``e_z`` below), which puts the
+product in the scale of column 0 with seven guard bits.
+
+Column exponents
+^^^^^^^^^^^^^^^^
+
+The scale is fixed for a problem and follows from the parameters alone.
+Let ``e_f`` be the bit length of the larger of fx and fy (as written, at
+2^-8 px) and ``e_z`` the bit length of z_min (at 2^-14 m). Then
+``max(fx, fy) < 2^(e_f - 8)`` px and ``z_min >= 2^(e_z - 15)`` m. Each
+column's exponent is chosen so that its bound stays below 2^17 LSBs for every
+point with ``z' >= z_min`` and with both tangents within T = 2, that is up to
+63 degrees off the axis in each direction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - columns
+     - bound
+     - ``jac_exp``
+   * - 0, 1
+     - ``f / z_min < 2^(e_f - e_z + 7)``
+     - ``e_f - e_z - 10``
+   * - 2
+     - ``T f / z_min``
+     - ``e_f - e_z - 9``
+   * - 3, 4
+     - ``(1 + T^2) f < 8 f``
+     - ``e_f - 22``
+   * - 5
+     - ``T f``
+     - ``e_f - 24``
+
+The exponents are registered in the cycle after a parameter write. Rounding
+each bound up to a power of two costs at most two of the 18 bits, so a point at
+z_min uses at least 2^15 LSBs of columns 0 and 1. An 18 x 18 product is below
+2^34 and a term sums at most 2,048 of them, so the 48-bit accumulators cannot
+overflow under this or any other scale.
+
+Saturation
+^^^^^^^^^^
+
+- The residual saturates at +-131,071 LSBs and raises ``pr_res_sat``. The
+  predicted offsets saturate at +-65,536 px, which always saturates the
+  residual as well.
+- A Jacobian entry saturates at +-131,071 LSBs without a flag. This happens
+  only for points beyond the tangent bound, for example rotation columns at
+  wide angles. Beyond a tangent of 64 the tangent terms saturate themselves,
+  so such a point gets a clipped Jacobian, not an exact one. Its residual is
+  exact up to its own saturation.
+- A point with ``z' < z_min`` continues with ``z' = z_min``, so that every later
+  step stays in range, and raises ``pr_behind``. Its residual and Jacobian
+  are then those of the clamped point, which the robust weight unit ignores.
+- The camera-frame point saturates at +-2,048 m, and the intrinsics and z_min
+  are clamped when written. Legal problems reach none of these limits.
+
+Accuracy
+^^^^^^^^
+
+The model is compared with double precision on 40 random scenes of 400
+points each, with the same rounded pose, intrinsics and points. The cameras
+range from fx of 16 to 8,192 px, z_min from 1/16 to 16 m, the poses up to
+200 m from the origin, and the points lie in the image within the tangent
+bound, at depths from z_min to 8 z_min. The command is
+``python3 -m model.projection_vectors --accuracy``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - worst case
+   * - Jacobian error, of the column's largest value in the scene
+     - 5.2e-5
+   * - residual error
+     - 0.036 px, which is 1.3e-4 of the scene's largest residual
+
+The residual error is half an LSB of rounding plus about 0.005 px. With the
+rotation rounded to 25 bits the residual error reached 0.48 px on points near
+the camera in a world frame far from the origin, which is why the two rotation
+multipliers take the full 32-bit entries.
+
+Trial synthesis
+^^^^^^^^^^^^^^^
+
+Each unit was synthesized alone with the SS LVT libraries, without the
+``x1p`` and ``xp`` cells. These are figures of the units alone, before
+layout, and the block's runs replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - timing
+   * - ``pru_projection`` at 1,250 ps
+     - 19,789
+     - 2,466
+     - met
+   * - ``pru_projection`` at 1,000 ps
+     - 20,581
+     - 2,466
+     - met, latest arrival 972 ps
+   * - ``pru_pass_ctrl`` at 1,250 ps
+     - 157
+     - 28
+     - met with 599 ps to spare
+
+The latest path is the first stage of a multiplier (an operand register
+through one partial product into its register). With the multipliers and the
+reciprocal left out, the rest of the projection is 9,429 cells of which 1,612
+are flops, and each 25 x 25 multiplier is about 1,500 cells, each 32 x 24
+multiplier about 1,900 and the reciprocal about 1,000.
+
+The plan estimated 13,000 cells for the projection, so the unit is about
+6,800 cells over. The causes are the six multipliers that the seven-cycle
+window needs, the full-precision rotation, and the enable and reset gates of
+the registers that hold values between records. When synthesis inserts clock
+gates for the enabled registers the count falls to 18,419. Narrowing the
+multipliers that serve only the Jacobian would save about 1,000 cells more,
+at the cost of two to four of the 18 bits in columns 3 and 4, and is not
+done.
+
+Verification
+^^^^^^^^^^^^
+
+The unit test drives ``pru_pass_ctrl`` and ``pru_projection`` together with
+3,600 records from the model over twelve parameter sets (normal, narrow and
+wide cameras), and compares every output bit, the latency, and the column
+exponents after each set's parameter writes. The records cover points in
+front of the camera, near z_min, behind it, at the image edge, outside the
+field of view and far away, excluded records, and observations at the image
+border. Even sets run through the pass control, whose read cadence, indices
+and set are checked. Odd sets are driven directly with random gaps of 7 to
+12 cycles. One reset arrives with records in flight, none of them may
+appear, and the parameter write that follows starts in the first cycle after
+it. A pass of 0 records must read nothing.
+
+The test was run at ``ACC_LANES`` of 4, 6 and 8, and with the vectors of
+``--any``, whose parameter words and records are random bit patterns. A
+four-state simulation, gate-level simulation and the equivalence check of the
+unit were not run.
