@@ -320,6 +320,7 @@ appear, and the parameter write that follows starts in the first cycle after
 it. A pass of 0 records must read nothing.
 
 The test was run at ``ACC_LANES`` of 4, 6 and 8, and with the vectors of
-``--any``, whose parameter words and records are random bit patterns. A
-four-state simulation, gate-level simulation and the equivalence check of the
-unit were not run.
+``--any``, whose parameter words and records are random bit patterns. It also
+passes in the four-state simulator, where it checks as well that
+``pr_valid`` and ``rd_valid`` are never unknown after reset. A gate-level
+simulation and an equivalence check of the unit were not run.
