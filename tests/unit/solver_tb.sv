@@ -177,6 +177,16 @@ module solver_tb;
     end
   endtask
 
+  // RUNS
+  // Every problem runs once in order. Problem 1 then runs again and is cut
+  // by rst_n in its second attempt, and runs a third time after the reset.
+  localparam int RESET_AT = 1500;
+  localparam int ABORTED_PROBLEM = 1;
+
+  function automatic int problem_of(input int run);
+    return (run < problem_count) ? run : ABORTED_PROBLEM;
+  endfunction
+
   // LOADER
   // Each problem is offered as soon as the previous one is taken, so the
   // configuration changes under a running problem.
@@ -202,14 +212,16 @@ module solver_tb;
       end
       prob_ready <= 1'b0;
       offered++;
-      if (offered < problem_count) begin
-        #1 offer(offered);
+      if (offered <= problem_count) begin
+        #1 offer(problem_of(offered));
       end
     end
   end
 
   // PROBLEM UNDER TEST
+  int run;
   int current;
+  bit run_closed;
   int passes_seen;
   int writes_seen;
   int releases_seen;
@@ -218,10 +230,12 @@ module solver_tb;
 
   always @(posedge clk) begin
     if (rst_n && solver_start) begin
-      if (current >= 0 && headers_seen != current + 1) begin
-        fail($sformatf("problem %0d started before problem %0d loaded its header", current + 1, current));
+      if (run >= 0 && !run_closed) begin
+        fail($sformatf("run %0d started before run %0d ended", run + 1, run));
       end
-      current++;
+      run++;
+      current = problem_of(run);
+      run_closed = 0;
       passes_seen = 0;
       writes_seen = 0;
       since_start = 0;
@@ -318,10 +332,11 @@ module solver_tb;
       headers_seen++;
     end
     if (rst_n && set_release) begin
-      if (release_set !== 1'(current) || releases_seen != current || headers_seen != current + 1) begin
+      if (release_set !== 1'(current) || run_closed || headers_seen != releases_seen + 1) begin
         fail($sformatf("problem %0d: release of set %b out of order", current, release_set));
       end
       releases_seen++;
+      run_closed = 1;
     end
   end
 
@@ -365,7 +380,9 @@ module solver_tb;
     for (int column = 0; column < 6; column++) begin
       jac_exp[column] = '0;
     end
+    run = -1;
     current = -1;
+    run_closed = 1;
     offered = 0;
     releases_seen = 0;
     headers_seen = 0;
@@ -383,12 +400,32 @@ module solver_tb;
 
     fork
       begin
-        wait (releases_seen == problem_count);
+        // reset in mid-problem, then the same problem from the start
+        wait (run == problem_count && since_start == RESET_AT);
+        @(negedge clk);
+        if (passes_seen < 2) begin
+          fail($sformatf("reset came after %0d passes, not in an attempt", passes_seen));
+        end
+        $display("reset in problem %0d after %0d passes and %0d parameter writes", current, passes_seen,
+                 writes_seen);
+        rst_n = 1'b0;
+        prob_ready = 1'b0;
+        pass_wait = 0;
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+        run_closed = 1;
+        repeat (3) @(negedge clk);
+        if (!ctrl_idle || solver_running || param_we || pass_start || header_load) begin
+          fail("solver or problem control active after reset");
+        end
+        offered = problem_count + 1;
+        offer(ABORTED_PROBLEM);
+        wait (releases_seen == problem_count + 1);
         repeat (20) @(posedge clk);
       end
       begin
         repeat (TIMEOUT) @(posedge clk);
-        fail($sformatf("timeout with %0d of %0d problems done", releases_seen, problem_count));
+        fail($sformatf("timeout with %0d of %0d runs done", releases_seen, problem_count + 1));
       end
     join_any
 
