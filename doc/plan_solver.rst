@@ -401,6 +401,8 @@ parameter write, every pass and all four header beats bit for bit. Its eight
 problems are: two accepted runs that converge, a run with rejections, an
 all-zero H that ends on the limit with bit 26, n of 0 with a short-packet
 error, a saturated starting pass, a limit of 0 with load errors, and a
-saturated candidate pass. The bench sums come from a double-precision
+saturated candidate pass. The run with rejections then starts again and is
+cut by ``rst_n`` in its second attempt; after the reset both units must be
+idle, and the problem must run again from the start to the same header. The bench sums come from a double-precision
 pinhole pass in ``model/solver_vectors.py``, so that the bench does not
 depend on the front-end models. It runs in Verilator and in the simulator.
