@@ -2,7 +2,8 @@
 
 Run as `python3 -m model.solver_program --rom rtl/pru_solver_rom.sv
 --constants rtl/pru_solver_constants.sv` to write the ROM and the constant
-table. The interpreter in model/solver.py runs the same words.
+table, with --check to compare them instead. The interpreter in
+model/solver.py runs the same words.
 """
 
 import argparse
@@ -734,6 +735,8 @@ def main():
     parser.add_argument("--rom", help="write the ROM case table to this file")
     parser.add_argument("--constants", help="write the constant table to this file")
     parser.add_argument("--list", action="store_true", help="print the listing")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files of --rom and --constants with the program instead of writing them")
     arguments = parser.parse_args()
     code, labels = problem_program()
     if arguments.list:
@@ -741,11 +744,19 @@ def main():
             for name in instruction.labels:
                 print(f"{name}:")
             print(f"  {address:3d} +{instruction.delay} {instruction.text()}")
-    if arguments.rom:
-        Path(arguments.rom).write_text(rom_text())
-    if arguments.constants:
-        Path(arguments.constants).write_text(constants_text())
+    outputs = [(arguments.rom, rom_text()), (arguments.constants, constants_text())]
+    stale = []
+    for path, text in outputs:
+        if not path:
+            continue
+        if not arguments.check:
+            Path(path).write_text(text)
+        elif not Path(path).exists() or Path(path).read_text() != text:
+            stale.append(path)
     print(f"{len(code)} words of {WORD_BITS} bits, labels {labels}")
+    if stale:
+        print(f"out of date: {' '.join(stale)}")
+        raise SystemExit(1)
 
 
 if __name__ == "__main__":
