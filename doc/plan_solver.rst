@@ -397,7 +397,8 @@ Verification
 The unit bench ``tests/unit/solver_tb.sv`` drives ``pru_solver`` and
 ``pru_problem_ctrl`` with a behavioural loader and front end that plays back
 the model's sums 40 cycles after each ``pass_start``, and checks every
-parameter write, every pass and all four header beats bit for bit. Its eight
+parameter write, every pass and all four header beats bit for bit, and that
+every accepted step lowers the accepted cost. Its eight
 problems are: two accepted runs that converge, a run with rejections, an
 all-zero H that ends on the limit with bit 26, n of 0 with a short-packet
 error, a saturated starting pass, a limit of 0 with load errors, and a

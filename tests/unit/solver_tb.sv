@@ -340,6 +340,24 @@ module solver_tb;
     end
   end
 
+  // ACCEPTED COST
+  // An accepted step must lower the accepted cost. Costs are non-negative,
+  // so their patterns order as integers.
+  logic [31:0] cost_before;
+  int accepts_seen;
+
+  always @(posedge clk) begin
+    if (rst_n && command_valid && command == 4'd3) begin
+      cost_before = cost_word;
+    end
+    if (rst_n && command_valid && command == 4'd6) begin
+      if (cost_word >= cost_before || cost_word[31]) begin
+        fail($sformatf("problem %0d: accepted cost %08h not below %08h", current, cost_word, cost_before));
+      end
+      accepts_seen++;
+    end
+  end
+
   // SOLVE ATTEMPT TIME
   // Cycles from the attempt command to the candidate pass or the bad-pivot command.
   int attempt_start;
@@ -388,6 +406,7 @@ module solver_tb;
     headers_seen = 0;
     pass_wait = 0;
     attempt_start = -1;
+    accepts_seen = 0;
     attempt_count = 0;
     attempt_cycles = 0;
     attempt_longest = 0;
@@ -431,6 +450,9 @@ module solver_tb;
 
     if (!ctrl_idle || solver_running) begin
       fail("problem control not idle at the end");
+    end
+    if (accepts_seen == 0) begin
+      fail("no accepted step seen");
     end
     if (attempt_count > 0) begin
       $display("FIGURE attempt_cycles mean %0d longest %0d over %0d attempts",
