@@ -1,0 +1,29 @@
+source flow/config.tcl
+source flow/setup.tcl
+read_db $flow_dir/global_place.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# PLACED TIMING
+# Ideal clocks at SS, with the scan flops, clock gates, derates and uncertainty of the functional constraints
+estimate_parasitics -placement
+set reports $flow_dir/reports
+report_worst_slack -max -digits 1 > $reports/place_wns.rpt
+report_tns -digits 1 > $reports/place_tns.rpt
+report_worst_slack -min -digits 1 > $reports/place_hold.rpt
+report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+check_setup -verbose > $reports/place_check_setup.rpt
+report_design_area > $reports/place_area.rpt
+
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+write_verilog $flow_dir/place.v

@@ -1,0 +1,189 @@
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "scan: [$inst getName] has no pin $pin" }
+  $iterm connect $net
+}
+
+# SWAP
+# Each DFFHQN outside the TAP becomes its SDFH twin under the same name; SE goes to scan_en at once and SI is
+# left open until the chains are stitched after global placement. Flops clocked straight from tck belong to the
+# TAP and test control, which are not scanned.
+proc scan_swap {} {
+  global scan_twins scan_skip
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [$block findNet scan_en]
+  set test_clock [[$block findBTerm tck] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master_name]} continue
+    set name [$inst getName]
+    set skip 0
+    foreach pattern $scan_skip { if {[string match $pattern $name]} { set skip 1 } }
+    if {$skip || [[$inst findITerm CLK] getNet] eq $test_clock} continue
+    set nets {}
+    foreach pin {D CLK QN} {
+      set iterm [$inst findITerm $pin]
+      dict set nets $pin [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { connect_pin $twin $pin $net }
+    }
+    connect_pin $twin SE $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops"
+  return $swapped
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc new_buffer {master name input output location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  connect_pin $inst A $input
+  connect_pin $inst Y $output
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc mean_location {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [center_of $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# STITCH
+# After a first global placement the scan flops are cut into horizontal bands of equal count, one chain each,
+# and every band is threaded west to east from its scan_in pin to its scan_out pin. SDFH has QN only, so each
+# chain inverts at every flop.
+proc scan_stitch {} {
+  global scan_chains scan_sync scan_enable_fanout scan_enable_buffer scan_out_buffer flow_dir
+  set block [ord::get_db_block]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [center_of $inst] x y
+      lappend flops [list $y $x $inst]
+    }
+  }
+  set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
+  set count [llength $flops]
+  if {$count < $scan_chains} { error "scan: only $count scan flops for $scan_chains chains" }
+
+  set report [open $flow_dir/reports/scan_chains.rpt w]
+  set start 0
+  set chains {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+    set band [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set members [lmap entry [lsort -integer -index 1 $band] { lindex $entry 2 }]
+
+    # A synchronizer stage never ends a chain: its only reader must stay the next stage
+    set tail [expr {[llength $members] - 1}]
+    while {$tail >= 0 && [string match $scan_sync [[lindex $members $tail] getName]]} { incr tail -1 }
+    if {$tail < 0} { error "scan: chain $chain holds synchronizer stages only" }
+    set last [lindex $members $tail]
+    set members [concat [lreplace $members $tail $tail] [list $last]]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $members {
+      connect_pin $inst SI $previous
+      set previous [output_net $inst QN]
+    }
+
+    # The scan_out port keeps a buffer of its own
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm disconnect }
+    }
+    new_buffer $scan_out_buffer "scan_out_buffer_$chain" $previous $port_net [center_of $last]
+    puts $report [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $members] \
+      [[lindex $members 0] getName] [$last getName]]
+    lappend chains $members
+  }
+  close $report
+  remove_dangling
+  return $chains
+}
+
+# The tie cells and buffers that held scan_out low are left without loads
+proc remove_dangling {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match {TIE*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} continue
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+      if {$loads == 0} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            $iterm disconnect
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+}
+
+# SCAN ENABLE TREE
+# Leaf buffers each drive a run of neighbouring flops of one chain, a buffer per chain drives its leaves, and one
+# root buffer takes scan_en from the pin. The clock gates keep scan_en straight from the pin.
+proc scan_enable_tree {chains} {
+  global scan_enable_fanout scan_enable_buffer
+  set block [ord::get_db_block]
+  set root_net [odb::dbNet_create $block scan_enable_root]
+  set root [new_buffer $scan_enable_buffer scan_enable_root [$block findNet scan_en] $root_net {0 0}]
+  set chain_buffers {}
+  set chain 0
+  foreach members $chains {
+    set chain_net [odb::dbNet_create $block "scan_enable_chain_$chain"]
+    set leaves {}
+    set leaf 0
+    for {set first 0} {$first < [llength $members]} {incr first $scan_enable_fanout} {
+      set group [lrange $members $first [expr {$first + $scan_enable_fanout - 1}]]
+      set net [odb::dbNet_create $block "scan_enable_${chain}_$leaf"]
+      foreach inst $group { connect_pin $inst SE $net }
+      lappend leaves [new_buffer $scan_enable_buffer "scan_enable_${chain}_$leaf" $chain_net $net [mean_location $group]]
+      incr leaf
+    }
+    lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_chain_$chain" $root_net $chain_net [mean_location $leaves]]
+    incr chain
+  }
+  $root setLocation {*}[mean_location $chain_buffers]
+}
