@@ -1,0 +1,18 @@
+#!/usr/bin/env python3
+"""Copy a flat netlist with the named output buses turned into inner wires, for the equivalence check."""
+
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+header_end = text.index(";") + 1
+header = text[:header_end]
+for port in ports:
+    header = re.sub(r"(\(|,)\s*\\?%s\s*(?=,|\))" % re.escape(port), r"\1", header)
+header = re.sub(r",\s*\)", ")", header)
+header = re.sub(r"\(\s*,", "(", header)
+body = text[header_end:]
+for port in ports:
+    body = re.sub(r"\boutput(\s+\[[^\]]*\])?\s+%s\s*;" % re.escape(port), r"wire\1 %s;" % port, body)
+open(target, "w").write(header + body)

@@ -1,0 +1,46 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE RULES
+# Every command that names a tool of the flow is here; flow/flow.mk holds the stages and their stamps.
+
+FLOW_DIR ?= build/ixora_pru
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LAYOUT = $(PINNED) laypnr -exit
+LOGS = $(FLOW_DIR)/logs
+
+# SYNTHESIS
+$(FLOW_DIR)/synth/ixora_pru.v: $(FLOW_DIR)/stamps/synth.sum
+	@mkdir -p $(@D) $(LOGS)
+	rm -rf $(@D)/stages
+	$(PINNED) gatesyn tools/synth.tcl $(@D) $(RTL_LIST) constraints/func.sdc $(THREADS) > $(LOGS)/synth.log 2>&1 \
+	  || { tail -20 $(LOGS)/synth.log; exit 1; }
+	grep -E "FLOW-040" $(LOGS)/synth.log
+
+# LAYOUT
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sum
+	@mkdir -p $(FLOW_DIR)/reports $(LOGS)
+	NETLIST=$(SYNTH_NETLIST) $(LAYOUT) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+	tools/check_log.sh $(LOGS)/floorplan.log
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/stamps/global_place.sum
+	$(LAYOUT) flow/place.tcl > $(LOGS)/global_place.log 2>&1 || { tail -20 $(LOGS)/global_place.log; exit 1; }
+	tools/check_log.sh $(LOGS)/global_place.log
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place.sum
+	$(LAYOUT) flow/place_detail.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	tools/check_log.sh $(LOGS)/place.log
+	cat $(FLOW_DIR)/reports/place_wns.rpt $(FLOW_DIR)/reports/place_tns.rpt
+
+# EQUIVALENCE
+# The checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs
+# one level down. Scan is held off and the scan outputs leave both sides.
+EQUIV_DIR = $(realpath $(FLOW_DIR))/equivalence
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/global_place.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/golden $(EQUIV_DIR)/candidate
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/stages
+	gatesyn ref --top ixora_pru --remove-port scan_out -o $(EQUIV_DIR)/golden/ixora_pru.v \
+	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib --lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeram_256x64.lib $$(cat $(RTL_LIST)) > $(LOGS)/reference.log 2>&1 \
+	  || { tail -20 $(LOGS)/reference.log; exit 1; }
+	$(PYTHON) tools/drop_ports.py $(FLOW_DIR)/global_place.v $(EQUIV_DIR)/candidate/ixora_pru.v scan_out
+	$(PYTHON) tools/equivalence_job.py $(EQUIV_DIR) $(LIB_DIR) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(PINNED) eqcheck --config job.yaml > $(realpath $(LOGS))/equivalence.log 2>&1; \
+	  status=$$?; tail -5 $(realpath $(LOGS))/equivalence.log; exit $$status
