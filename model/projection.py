@@ -123,8 +123,8 @@ class Projection:
         # x'/z' and y'/z' mantissas, focal length over depth
         x_ratio = (x_mant * inverse) >> 24
         y_ratio = (y_mant * inverse) >> 24
-        a = (self.fx_scaled * (inverse >> inverse_shift_right)) >> 24
-        b = (self.fy_scaled * (inverse >> inverse_shift_right)) >> 24
+        fx_over_z = (self.fx_scaled * (inverse >> inverse_shift_right)) >> 24
+        fy_over_z = (self.fy_scaled * (inverse >> inverse_shift_right)) >> 24
 
         # tangents at 2^-18, clamped at +-64
         x = saturate((x_ratio << 19) >> x_shift_right, OPERAND_BITS)
@@ -142,24 +142,24 @@ class Projection:
         res_v = saturate_term(res_v)
 
         # second-order tangent terms at 2^-18
-        one_xx = saturate(((x * x) >> 18) + TANGENT_ONE, OPERAND_BITS)
-        one_yy = saturate(((y * y) >> 18) + TANGENT_ONE, OPERAND_BITS)
+        one_plus_xx = saturate(((x * x) >> 18) + TANGENT_ONE, OPERAND_BITS)
+        one_plus_yy = saturate(((y * y) >> 18) + TANGENT_ONE, OPERAND_BITS)
         xy = saturate((x * y) >> 18, OPERAND_BITS)
 
         # Jacobian rows
         jac_u = [
-            min(round_shift(a, 7), TERM_MAX),
+            min(round_shift(fx_over_z, 7), TERM_MAX),
             0,
-            -saturate_term(round_shift(a * x, 26)),
+            -saturate_term(round_shift(fx_over_z * x, 26)),
             -saturate_term(round_shift(self.fx_scaled * xy, 28)),
-            saturate_term(round_shift(self.fx_scaled * one_xx, 28)),
+            saturate_term(round_shift(self.fx_scaled * one_plus_xx, 28)),
             -saturate_term(round_shift(self.fx_scaled * y, 26)),
         ]
         jac_v = [
             0,
-            min(round_shift(b, 7), TERM_MAX),
-            -saturate_term(round_shift(b * y, 26)),
-            -saturate_term(round_shift(self.fy_scaled * one_yy, 28)),
+            min(round_shift(fy_over_z, 7), TERM_MAX),
+            -saturate_term(round_shift(fy_over_z * y, 26)),
+            -saturate_term(round_shift(self.fy_scaled * one_plus_yy, 28)),
             saturate_term(round_shift(self.fy_scaled * xy, 28)),
             saturate_term(round_shift(self.fy_scaled * x, 26)),
         ]
