@@ -177,6 +177,15 @@ module solver_tb;
     end
   endtask
 
+  // Control outputs must be known and quiet after a reset.
+  task automatic check_idle(input string when);
+    if (ctrl_idle !== 1'b1 || solver_running !== 1'b0 || param_we !== 1'b0 || pass_start !== 1'b0
+        || header_load !== 1'b0 || prob_take !== 1'b0 || set_release !== 1'b0 || solver_start !== 1'b0
+        || command_valid !== 1'b0 || config_read !== 1'b0) begin
+      fail($sformatf("solver or problem control not idle %s", when));
+    end
+  endtask
+
   // RUNS
   // Every problem runs once in order. Problem 1 then runs again and is cut
   // by rst_n in its second attempt, and runs a third time after the reset.
@@ -415,6 +424,8 @@ module solver_tb;
 
     repeat (4) @(posedge clk);
     #1 rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    check_idle("after the first reset");
     offer(0);
 
     fork
@@ -434,9 +445,7 @@ module solver_tb;
         rst_n = 1'b1;
         run_closed = 1;
         repeat (3) @(negedge clk);
-        if (!ctrl_idle || solver_running || param_we || pass_start || header_load) begin
-          fail("solver or problem control active after reset");
-        end
+        check_idle("after the reset in mid-problem");
         offered = problem_count + 1;
         offer(ABORTED_PROBLEM);
         wait (releases_seen == problem_count + 1);
