@@ -102,18 +102,18 @@ class Projection:
             for column in range(3):
                 total += self.rotation[3 * row + column] * point[column]
             camera.append(saturate(total >> 18, CAMERA_BITS))
-        x_cam, y_cam, z_cam = camera
+        x_camera, y_camera, z_camera = camera
 
         # a point behind z_min continues with z' = z_min
-        behind = 1 if z_cam < (self.z_min << 12) else 0
+        behind = 1 if z_camera < (self.z_min << 12) else 0
         if behind:
-            z_cam = self.z_min << 12
+            z_camera = self.z_min << 12
 
         # normalize and divide
-        z_mant, z_shift = normalize(z_cam)
-        y_mant, y_shift = normalize(y_cam)
-        x_mant, x_shift = normalize(x_cam)
-        inverse = reciprocal(z_mant)
+        z_mantissa, z_shift = normalize(z_camera)
+        y_mantissa, y_shift = normalize(y_camera)
+        x_mantissa, x_shift = normalize(x_camera)
+        inverse = reciprocal(z_mantissa)
         x_shift_right = 24 - z_shift + x_shift
         y_shift_right = 24 - z_shift + y_shift
         u_shift_right = min(47 - self.focal_exp - z_shift + x_shift, 63)
@@ -121,8 +121,8 @@ class Projection:
         inverse_shift_right = 25 - z_shift - self.zmin_exp
 
         # x'/z' and y'/z' mantissas, focal length over depth
-        x_ratio = (x_mant * inverse) >> 24
-        y_ratio = (y_mant * inverse) >> 24
+        x_ratio = (x_mantissa * inverse) >> 24
+        y_ratio = (y_mantissa * inverse) >> 24
         fx_over_z = (self.fx_scaled * (inverse >> inverse_shift_right)) >> 24
         fy_over_z = (self.fy_scaled * (inverse >> inverse_shift_right)) >> 24
 
