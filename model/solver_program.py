@@ -381,12 +381,10 @@ def schedule(code):
     results, so no block depends on timing from another."""
     ready = {}
     last_issue = -1
-    latest = -1
     for position, instruction in enumerate(code):
         if instruction.labels:
             ready = {}
             last_issue = -1
-            latest = -1
         earliest = last_issue + 1
         for register in instruction.reads():
             earliest = max(earliest, ready.get(register, 0))
@@ -394,13 +392,12 @@ def schedule(code):
         if position + 1 < len(code) and code[position + 1].labels:
             closes_block = True
         if closes_block:
-            earliest = max(earliest, latest + DRAIN_LATENCY)
+            earliest = max(earliest, last_issue + DRAIN_LATENCY)
         instruction.delay = earliest - (last_issue + 1)
         assert 0 <= instruction.delay < 8, (position, instruction.text(), instruction.delay)
         for register in instruction.writes():
             ready[register] = earliest + RESULT_LATENCY
         last_issue = earliest
-        latest = earliest
 
 
 # PROGRAM
