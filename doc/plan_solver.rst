@@ -104,10 +104,11 @@ fifth cycle after issue.
 
 The sequencer issues in order and has no scoreboard. Each instruction
 carries a 3-bit delay, the number of cycles it waits before it issues. The
-assembler sets it from the operand times, and makes every branch, wait, halt
-and fall-through into a label wait until all earlier results are written, so
-that each labelled block starts with nothing in flight. A taken branch costs
-one more cycle. The interpreter checks every read against the time of its
+assembler sets it from the operand times. A branch, wait or halt issues at
+least five cycles after the instruction before it, and a branch target that
+can also be reached by falling through waits six cycles after the
+instruction before it, so every block entered by a jump starts with nothing
+in flight. A taken branch costs one more cycle. The interpreter checks every read against the time of its
 write, so a scheduling error fails the model before it reaches the RTL.
 
 Conversions
@@ -244,23 +245,23 @@ agree with the unit bench.
    * - part
      - cycles
    * - start, configuration to the starting pass
-     - 97
+     - 94
    * - damping and factor
      - 454
    * - substitution and ``|delta|^2``
      - 163
    * - exponential map
-     - 131
+     - 127
    * - candidate pose and its parameter writes
-     - 58
+     - 54
    * - one attempt, to its candidate pass
-     - 806
+     - 798
    * - accept after the pass
      - about 60
    * - final pass set-up and header
      - about 30
 
-The unit bench measures at most 806 cycles, and 740 on average over its 27
+The unit bench measures at most 798 cycles, and 748 on average over its 41
 attempts, from the attempt command to the candidate's ``pass_start`` or to
 the bad-pivot command. The factor
 dominates: each of its six pivots waits for ten dependent operations of the

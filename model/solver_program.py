@@ -82,8 +82,8 @@ COMMANDNAMES = {code: name for name, code in COMMANDS.items()}
 # An operation issued in cycle c reads its operands in c and its result is
 # written at the end of c + 6, with a bypass into a read in c + 6.
 RESULT_LATENCY = 6
-# A branch or wait issues only when every earlier operation has finished, so
-# that each labelled block starts with nothing in flight.
+# A branch, wait or halt issues at least five cycles after the instruction
+# before it, when every earlier result, flag and command has taken effect.
 DRAIN_LATENCY = 5
 SEED_MAGIC = 0x5F3759DF
 RSQRT_STEPS = 3
@@ -367,31 +367,40 @@ class Assembler:
         for address, instruction in enumerate(self.code):
             for name in instruction.labels:
                 addresses[name] = address
+        targets = set()
         for instruction in self.code:
             if instruction.op == "br":
                 instruction.imm = addresses[instruction.target]
-        schedule(self.code)
+                targets.add(instruction.target)
+        schedule(self.code, targets)
         assert len(self.code) <= (1 << ADDRESS_BITS)
         return addresses
 
 
-def schedule(code):
-    """In-order issue: each instruction waits for its operands, and every
-    branch, wait, halt and fall-through into a label waits for all earlier
-    results, so no block depends on timing from another."""
+def falls_through(instruction):
+    if instruction.op == "halt":
+        return False
+    return not (instruction.op == "br" and instruction.cond == "always" and not instruction.invert)
+
+
+def schedule(code, targets):
+    """In-order issue. Each instruction waits for its operands, and every
+    branch, wait and halt waits until the results and effects of all earlier
+    instructions are in place. A branch target that is also reached by falling
+    through waits a whole result time after the instruction before it, so every
+    block that is entered by a jump starts with nothing in flight. Labels that
+    no branch names only mark an address."""
     ready = {}
     last_issue = -1
     for position, instruction in enumerate(code):
-        if instruction.labels:
-            ready = {}
-            last_issue = -1
         earliest = last_issue + 1
+        if any(name in targets for name in instruction.labels):
+            if position > 0 and falls_through(code[position - 1]):
+                earliest = max(earliest, last_issue + RESULT_LATENCY)
+            ready = {}
         for register in instruction.reads():
-            earliest = max(earliest, ready.get(register, 0))
-        closes_block = instruction.is_boundary()
-        if position + 1 < len(code) and code[position + 1].labels:
-            closes_block = True
-        if closes_block:
+            earliest = max(earliest, ready.get(register, -1))
+        if instruction.is_boundary():
             earliest = max(earliest, last_issue + DRAIN_LATENCY)
         instruction.delay = earliest - (last_issue + 1)
         assert 0 <= instruction.delay < 8, (position, instruction.text(), instruction.delay)
