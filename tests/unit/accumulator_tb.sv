@@ -7,7 +7,7 @@ module accumulator_tb #(
   localparam int NARROW_BITS = 40;
   localparam int CYCLES = (54 + LANES - 1) / LANES;
   localparam int PERIOD = (CYCLES > 7) ? CYCLES : 7;
-  localparam int DONE_DELAY = CYCLES + 5;
+  localparam int DONE_DELAY = CYCLES + 3;
 
   // DUTS
   // The second array is 40 bits wide, so that the model's saturation rule is
