@@ -447,8 +447,13 @@ A problem runs as follows:
    multiplied by the decrease factor, down to the minimum. Otherwise lambda is
    multiplied by the increase factor, up to the maximum, and the accepted
    equations are solved again.
-4. The problem converges when an accepted step has ``|delta|^2 <= eps``. It
-   stops at convergence or when the solve attempts reach the iteration limit.
+4. The problem converges when a solve attempt gives a step with
+   ``|delta|^2 <= eps``. That step is not taken and runs no pass: the problem
+   ends at the accepted pose. Fixed-point costs are exact to 2^-8 px^2, so
+   near the optimum candidates stop improving and are rejected while the
+   damping rises and the steps shrink; the step test ends the problem there.
+   A problem stops at convergence or when the solve attempts reach the
+   iteration limit.
    If the limit is reached and every attempt since the last accepted step had a
    bad pivot, the problem reports error bit 26.
 5. A final pass at the accepted pose writes every entry, and the header is

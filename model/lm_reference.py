@@ -83,6 +83,9 @@ def refine(problem):
             damping = min(damping * problem["lambda_up"], problem["lambda_max"])
             continue
         delta = np.linalg.solve(factor.T, np.linalg.solve(factor, gradient))
+        if float(delta @ delta) <= problem["eps"]:
+            converged = True
+            break
         step_rotation, step_translation = exp_se3(delta)
         new_rotation = step_rotation @ rotation
         new_translation = step_rotation @ translation + step_translation
@@ -92,9 +95,6 @@ def refine(problem):
             cost, normal, gradient = new_cost, new_normal, new_gradient
             damping = max(damping * problem["lambda_down"], problem["lambda_min"])
             accepted += 1
-            if float(delta @ delta) <= problem["eps"]:
-                converged = True
-                break
         else:
             damping = min(damping * problem["lambda_up"], problem["lambda_max"])
     return {"rotation": rotation, "translation": translation, "cost": cost,
