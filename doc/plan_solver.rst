@@ -117,8 +117,9 @@ Conversions
 ``cva`` takes the term as a 48-bit signed value (the cost unsigned), with
 ``H_jk`` scaled by ``2^(jac_exp[j] + jac_exp[k])``, ``g_j`` by
 ``2^(jac_exp[j] + RES_EXP)`` and the cost by ``2^COST_EXP``, as the unit note
-states. It rounds to nearest even in four stages (select and magnitude,
-leading zeros, normalize, round). A result below 2^-126 becomes a signed zero
+states. It rounds to nearest even in five stages (select, magnitude,
+leading zeros, normalize, round). The selected sum is registered before
+anything else, because the 27 sums come from across the block. A result below 2^-126 becomes a signed zero
 and one of 2^128 or more an infinity.
 
 ``par`` rounds to nearest with ties away from zero and saturates to a
@@ -385,8 +386,9 @@ Size
 ^^^^
 
 A trial synthesis of ``pru_solver`` with ``pru_fma`` at a 1,250 ps period
-gives 15,501 cells, 3,684 of them flops, and meets the period with 15 ps to
-spare by the synthesis estimate; the latest path is inside the multiply-add.
+gives 15,640 cells, 3,747 of them flops, and meets the period with 37 ps to
+spare by the synthesis estimate, which trades spare time for area. The
+latest path is inside the multiply-add.
 The multiply-add alone is 3,862 cells and the ROM 991. The register file is
 the largest part, 2,560 flops and three 80-way read multiplexers of about
 1,500 cells each. ``pru_problem_ctrl`` is 763 cells, most of them buffers
