@@ -89,7 +89,7 @@ SEED_MAGIC = 0x5F3759DF
 RSQRT_STEPS = 3
 
 # REGISTER MAP
-REGISTERS = 80
+REGISTERS = 79
 CONSTANT_BASE = 96
 
 
@@ -116,7 +116,7 @@ STEP_NORM = 46
 CANDIDATE_COST = 47
 WORK = list(range(48, 69))             # damped matrix, then its factor
 Y = list(range(69, 75))                # forward result, then the step
-TEMP = list(range(75, 80))
+TEMP = list(range(75, 79))
 
 # The step's rotation and translation and the candidate pose reuse the work
 # area once the factor is no longer needed.
