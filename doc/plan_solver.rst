@@ -2,7 +2,7 @@ Solver and problem control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The solver is a small microcoded machine around the one FP32 multiply-add.
-A sequencer reads 52-bit instructions from a ROM, an 80-entry register file
+A sequencer reads 52-bit instructions from a ROM, a 79-entry register file
 holds every FP32 value of a problem, and a handful of side units convert the
 accumulator sums to FP32, convert the pose and intrinsics to the front end's
 fixed point, compare, and seed the reciprocal square root. The whole
@@ -22,7 +22,7 @@ order. ``model/problem.py`` adds the problem control and gives
 Register file
 ^^^^^^^^^^^^^
 
-Addresses are 7 bits. Entries 0 to 79 are flops, 96 to 112 are constants from
+Addresses are 7 bits. Entries 0 to 78 are flops, 96 to 112 are constants from
 the generated table, and every other address reads as 0.
 
 .. list-table::
@@ -49,7 +49,7 @@ the generated table, and every other address reads as 0.
    * - 69 to 74
      - forward result, then the step ``delta = (v, omega)``; 69 to 71 then
        take the candidate translation
-   * - 75 to 79
+   * - 75 to 78
      - temporaries
    * - 96 to 112
      - 0, 1, 1/2, 3/2 and the 13 series coefficients
@@ -386,11 +386,11 @@ Size
 ^^^^
 
 A trial synthesis of ``pru_solver`` with ``pru_fma`` at a 1,250 ps period
-gives 15,640 cells, 3,747 of them flops, and meets the period with 37 ps to
+gives 15,490 cells, 3,715 of them flops, and meets the period with 52 ps to
 spare by the synthesis estimate, which trades spare time for area. The
 latest path is inside the multiply-add.
 The multiply-add alone is 3,862 cells and the ROM 991. The register file is
-the largest part, 2,560 flops and three 80-way read multiplexers of about
+the largest part, 2,528 flops and three 79-way read multiplexers of about
 1,500 cells each. ``pru_problem_ctrl`` is 763 cells, most of them buffers
 on the header words. The plan's estimate was 14,000 cells for the solver.
 
