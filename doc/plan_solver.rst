@@ -108,8 +108,28 @@ assembler sets it from the operand times. A branch, wait or halt issues at
 least five cycles after the instruction before it, and a branch target that
 can also be reached by falling through waits six cycles after the
 instruction before it, so every block entered by a jump starts with nothing
-in flight. A taken branch costs one more cycle. The interpreter checks every read against the time of its
-write, so a scheduling error fails the model before it reaches the RTL.
+in flight. A taken branch costs one more cycle. The interpreter checks every
+read against the time of its write, so a scheduling error fails the model
+before it reaches the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - opcode
+   * - 11:5, 18:12, 25:19, 32:26
+     - register addresses d, a, b, c
+   * - 33, 34
+     - negate product, negate addend
+   * - 43:35
+     - immediate: branch target, term, configuration word, parameter
+       address or command
+   * - 46:44
+     - issue delay
+   * - 50:47, 51
+     - branch or wait condition, and its inversion
 
 Conversions
 ^^^^^^^^^^^
