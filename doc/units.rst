@@ -296,8 +296,9 @@ Problem control
        surplus, configuration error, in header bit order 27 to 29 (bit 3 spare)
    * - ``shadow_addr[4:0]``, ``shadow_data[31:0]``
      - problem control, loader
-     - loader, solver
-     - read port on the 28 configuration words (beat * 4 + word)
+     - loader, solver and problem control
+     - read port on the 28 configuration words (beat * 4 + word),
+       combinational on the address
    * - ``prob_take``
      - problem control
      - loader
