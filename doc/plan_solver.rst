@@ -421,11 +421,16 @@ The unit bench ``tests/unit/solver_tb.sv`` drives ``pru_solver`` and
 ``pru_problem_ctrl`` with a behavioural loader and front end that plays back
 the model's sums 40 cycles after each ``pass_start``, and checks every
 parameter write, every pass and all four header beats bit for bit, and that
-every accepted step lowers the accepted cost. Its eight
+every accepted step lowers the accepted cost. Its first eight
 problems are: two accepted runs that converge, a run with rejections, an
 all-zero H that ends on the limit with bit 26, n of 0 with a short-packet
 error, a saturated starting pass, a limit of 0 with load errors, and a
-saturated candidate pass. The run with rejections then starts again and is
+saturated candidate pass. Eight more stress the conversions: four with n of 0
+whose configuration words are random patterns and corner values (rounding
+ties, saturation, zeros, subnormals, infinities, NaN), and four whose passes
+return random sums, one with random column exponents from -128 to 127 and
+three with a positive definite H, so that the solve and the exponential map
+run on random values. The run with rejections then starts again and is
 cut by ``rst_n`` in its second attempt; after the reset both units must be
 idle, and the problem must run again from the start to the same header. The bench sums come from a double-precision
 pinhole pass in ``model/solver_vectors.py``, so that the bench does not

@@ -90,6 +90,38 @@ def saturating(run_pass, index):
     return wrapped
 
 
+def corner_word(rng, corners):
+    if rng.uniform() < 0.4:
+        return corners[rng.integers(len(corners))]
+    return int(rng.integers(0, 1 << 32))
+
+
+def random_pass(rng, definite):
+    """Sums of random size and sign with random column exponents, so that the
+    conversions meet rounding, overflow to infinity and flush to zero. With
+    definite set, H is B B^T for a random integer B, so that the solve, the
+    exponential map and the candidate pose run on random values."""
+    state = {"jac_exp": None}
+
+    def run(params, records, lanes):
+        if definite:
+            if state["jac_exp"] is None:
+                state["jac_exp"] = [int(rng.integers(-30, 4)) for _ in range(6)]
+            basis = [[int(rng.integers(-(1 << 20), 1 << 20)) for _ in range(6)] for _ in range(6)]
+            normal = [[sum(basis[row][k] * basis[column][k] for k in range(6)) for column in range(6)]
+                      for row in range(6)]
+            sums = [normal[row][column] for row in range(6) for column in range(row, 6)]
+            sums += [int(rng.integers(-(1 << 40), 1 << 40)) for _ in range(6)]
+        else:
+            state["jac_exp"] = [int(rng.integers(-128, 128)) for _ in range(6)]
+            bits = [int(rng.integers(0, 48)) for _ in range(27)]
+            sums = [int(rng.integers(-(1 << bit), 1 << bit)) for bit in bits]
+        cost = int(rng.integers(0, 1 << int(rng.integers(0, 48))))
+        entries = [index for index in range(len(records))]
+        return sums, cost, False, list(state["jac_exp"]), entries
+    return run
+
+
 # SCENES
 
 def rotation_from_vector(omega):
@@ -162,6 +194,21 @@ def problems():
 
     rotation, translation, records = scene(7, 100, rotation_error=0.1, translation_error=0.3)
     yield "cauchy", config(rotation, translation, 100, 20, cauchy=True, k=1.0, eps=2e-8), records, 0, synthetic_pass
+
+    # conversion corners: ties, saturation, zeros, subnormals, infinities, NaN
+    rng = np.random.default_rng(9)
+    corners = [0x30000000, 0xB0000000, 0x3F800000, 0xBF800000, 0x40000000, 0xC0000000,
+               0x80000000, 0x00000001, 0x7F800000, 0xFF800000, 0x7FC00000, 0x3EFFFFFF,
+               0x4EFFFFFF, 0xCF000000, 0x38800000, 0x38C00000, 0xB8A00000, 0x46FFFE00, 0x3F000000]
+    for index in range(4):
+        words = [corner_word(rng, corners) for _ in range(24)] + [0x01000000 * (index & 1), 0, 0, 0]
+        yield f"random_config_{index}", words, [], 1, synthetic_pass
+
+    # random sums and exponents through the whole solve
+    for index in range(4):
+        rotation, translation, records = scene(10 + index, 10)
+        words = config(rotation, translation, 10, 6, lambda0=1e-3)
+        yield f"random_sums_{index}", words, records, 0, random_pass(np.random.default_rng(20 + index), index > 0)
 
 
 # VECTOR FILE
