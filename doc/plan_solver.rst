@@ -139,8 +139,8 @@ Conversions
 ``2^(jac_exp[j] + RES_EXP)`` and the cost by ``2^COST_EXP``, as the unit note
 states. It rounds to nearest even in five stages (select, magnitude,
 leading zeros, normalize, round). The selected sum is registered before
-anything else, because the 27 sums come from across the block. A result below 2^-126 becomes a signed zero
-and one of 2^128 or more an infinity.
+anything else, because the 27 sums come from across the block. A result
+below 2^-126 becomes a signed zero and one of 2^128 or more an infinity.
 
 ``par`` rounds to nearest with ties away from zero and saturates to a
 signed 32-bit value, at the LSB of the parameter map. Zero and subnormals
@@ -192,8 +192,21 @@ One program of 441 words handles a problem. Its labels are:
 Iteration control
 ^^^^^^^^^^^^^^^^^
 
-The flow follows the interface note, Refinement. These are the decisions
-that the note leaves to the design:
+The flow follows the interface note, Refinement:
+
+1. The start reads the configuration, writes the parameters, takes the
+   configuration and runs the starting pass. With n of 0 it goes straight to
+   the header, and after a saturated starting pass straight to the final
+   pass.
+2. While the attempts are below the limit, an attempt factors the damped
+   system. A bad pivot raises lambda and starts the next attempt. Otherwise
+   the candidate pass runs, and the candidate is accepted (lambda lowered,
+   then the problem ends if ``|delta|^2 <= eps``) or rejected (lambda
+   raised).
+3. The final pass runs at the accepted pose once ``results_free`` is high,
+   then the header is loaded and the set released.
+
+These are the decisions that the note leaves to the design:
 
 - A bad pivot raises lambda by the increase factor, as a rejected pass does.
 - A subnormal pivot is bad, because the multiply-add reads it as zero.
