@@ -1,0 +1,219 @@
+Accumulator array
+~~~~~~~~~~~~~~~~~
+
+``pru_accumulator`` sums the normal equations of a pass. Every record brings
+the 14 scaled terms of the robust weight unit, and their 54 products (27
+terms of two products each, the u row and the v row) run over ``ACC_LANES``
+18x18 multiply lanes in ``C = ceil(54 / ACC_LANES)`` cycles. The sums are
+kept in 27 signed accumulators of 48 bits and one unsigned cost accumulator
+of 48 bits. ``ACC_LANES`` may be 4 to 8, and every value elaborates and
+passes the unit test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - core clock, synchronous reset, test enable of the clock gates
+   * - ``pass_start``, ``pass_count[10:0]``
+     - in
+     - clear the sums and take ``pass_count`` records
+   * - ``pass_done``
+     - out
+     - one cycle, the sums of the pass are final
+   * - ``rw_valid``, ``rw_sj_u[0:5]``, ``rw_sj_v[0:5]``, ``rw_sr_u``,
+       ``rw_sr_v``, ``rw_cost[31:0]``
+     - in
+     - one weighted record (unit note, Robust weight to accumulator and result
+       store)
+   * - ``acc_sum[0:26]``, ``acc_cost``, ``acc_saturated``
+     - out
+     - the sums and the saturation flag (unit note, Accumulator to solver),
+       from flops
+
+A second parameter, ``ACC_WIDTH``, sets the accumulator width and is 48 in
+the block. The unit test also builds the array at 40 bits (see Saturation).
+
+Lane schedule
+^^^^^^^^^^^^^
+
+Product ``p = 2t + row`` of term t (terms in the order of the unit note, H
+upper triangle row by row, then g) runs in cycle ``p div ACC_LANES`` of the
+record on lane ``p mod ACC_LANES``. Its operands are ``sj[j]`` and ``sj[k]``
+of that row for an H term ``(j, k)``, and ``sj[j]`` and ``sr`` for ``g_j``.
+The lane of an even product writes term t. When the odd product of the term
+lies on the next lane in the same cycle, the two products are added first;
+when the even product is on the last lane, the odd one comes on lane 0 of the
+next cycle and writes alone. Every accumulator therefore takes at most one
+write per cycle for any lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACC_LANES``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - cycles per record, C
+     - 14
+     - 11
+     - 9
+     - 8
+     - 7
+   * - record period, ``max(7, C)``
+     - 14
+     - 11
+     - 9
+     - 8
+     - 7
+   * - cycles of a 1,024-record pass
+     - 14,336
+     - 11,264
+     - 9,216
+     - 8,192
+     - 7,168
+   * - idle lane slots per record
+     - 2
+     - 1
+     - 0
+     - 2
+     - 2
+   * - terms split over two cycles
+     - 0
+     - 5
+     - 0
+     - 4
+     - 0
+   * - accumulator writes per cycle, at most
+     - 2
+     - 3
+     - 3
+     - 4
+     - 4
+
+At 6 lanes cycle c carries terms 3c, 3c + 1 and 3c + 2, so H00 to H05 fill
+cycles 0 and 1 and g0 to g5 fill cycles 7 and 8. At 5 lanes terms 2, 7, 12,
+17 and 22 are the split ones. The pass cycles exclude the pipeline fill of
+the front end.
+
+Pipeline
+^^^^^^^^
+
+A record is captured in the cycle of ``rw_valid``. Its C schedule cycles
+follow at once, each passing through three stages:
+
+- stage 0 selects each lane's two operands for the cycle from its group's
+  copy of the record and registers the two partial products of the 18x18
+  product (the high and low nine bits of the second operand),
+- stage 1 adds the partial products, and those of the next lane when they
+  belong to the same term, into the lane's 37-bit pair register,
+- stage 2 reads the target accumulator, adds the pair and writes the
+  saturated sum.
+
+Each lane that writes in a cycle owns one adder, which reads its accumulator
+through a multiplexer of at most C inputs. The record's cost is added to the
+cost accumulator in stage 2 of its first cycle. ``rw_valid`` must come at
+least C cycles after the previous one, which the record period of pass
+control gives. The operand copy of a record is read until its last schedule
+cycle and replaced when the next record arrives.
+
+Pass control
+^^^^^^^^^^^^
+
+``pass_start`` clears the sums, the cost and ``acc_saturated`` and takes
+``pass_count``. The array then takes the next ``pass_count`` records and
+ignores any ``rw_valid`` beyond them or outside a pass. ``pass_done`` is high
+for one cycle, C + 3 cycles after the ``rw_valid`` of the last record, when
+its last write is visible at the outputs. A pass of 0 records gives
+``pass_done`` in the cycle after ``pass_start``. The sums stay as they are
+until the next ``pass_start``.
+
+Saturation
+^^^^^^^^^^
+
+A write whose exact sum lies above ``2^47 - 1`` or below ``-2^47`` stores that
+limit and sets ``acc_saturated``. The cost accumulator stops at ``2^48 - 1``
+in the same way and also sets the flag. Because the limit is applied on every
+write, the sums of a saturating pass depend on the write order, and the
+model (``accumulate`` in ``model/accumulate.py``) follows the schedule above
+exactly.
+
+With 18-bit terms a product is at most 2^34 and a pair 2^35, so 2,047
+records give at most 2^46 per term and 2^43 of cost. A 48-bit array cannot
+saturate in any pass that the block can start, and the flag guards against
+a scale that was chosen wrongly. To test the rule, the unit test runs a
+second array of 40 bits on the same records, against the model at 40 bits.
+
+Clock gating
+^^^^^^^^^^^^
+
+The lanes are built in groups of two, ``ceil(ACC_LANES / 2)`` groups, each
+with its own ``pru_clock_gate``. A group holds its own copy of only the
+operands that its lanes read, so the scaled terms fan out once per group. The
+group gates are enabled from the capture of a record to its last pair sum.
+The accumulators, the cost, the schedule counter and the pass state sit
+behind one more gate, enabled from ``pass_start`` to ``pass_done``. Every
+enable includes ``!rst_n``, and every flop has a synchronous reset.
+
+Verification
+^^^^^^^^^^^^
+
+The unit test runs 22 passes: passes of 0, 1, 2, 3 and 5 records, twelve
+random passes of up to 40 records, passes of 1,024 random and 1,024 extreme
+records, 300 records of all-negative Jacobians with positive residuals,
+2,047 extreme records and a last pass of 7. Terms are random over the whole
+18-bit range, small, zero or at both limits, and costs up to ``2^32 - 1``.
+Records arrive at the record period, with random longer gaps. At each
+``pass_done`` the test checks the timing of the pulse and every sum, the
+cost and the flag of both arrays bit for bit, then offers one record beyond
+the count and checks that the sums are held. Six passes saturate the 40-bit
+array. For each lane count:
+
+.. code-block:: sh
+
+   python3 -m model.accumulator_vectors --out build/unit/accumulator --lanes 6
+   verilator --binary --timing -Wno-fatal -GLANES=6 -f tests/unit/accumulator.f \
+       --top-module accumulator_tb -Mdir build/unit/accumulator/obj6 -o accumulator_tb
+   build/unit/accumulator/obj6/accumulator_tb \
+       +vectors=build/unit/accumulator/accumulator_vectors_6.hex
+
+It passes at 4, 5, 6, 7 and 8 lanes and ends in ``BENCH PASS``.
+
+Trial synthesis
+^^^^^^^^^^^^^^^
+
+One synthesis of the array alone at the slow corner, LVT, 1,250 ps, with the
+smallest drive strengths excluded, at three lane counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACC_LANES``
+     - cells
+     - registers
+     - slack by the estimate
+   * - 4
+     - 11,635
+     - 2,221
+     - 3 ps
+   * - 6
+     - 14,404
+     - 2,546
+     - 26 ps
+   * - 8
+     - 17,898
+     - 2,976
+     - 14 ps
+
+At 6 lanes the plan estimated 12,000 cells. The 27 accumulators and the cost
+hold 1,376 registers in every configuration, and a lane with its share of the
+group copy and its adder adds about 1,570 cells, against the 1,000 the plan
+assumed. The worst paths run through the operand multiplexer into a partial
+product at 4 lanes and through the pair sum into the pair register at 6 and
+8 lanes. The figures are
+from synthesis alone, without placement or scan.

@@ -1,0 +1,278 @@
+Robust weight
+~~~~~~~~~~~~~
+
+``pru_robust_weight`` takes the residual and Jacobian of one record from the
+projection and returns them scaled by ``s = sqrt(w)``, with
+``w = prior x robust weight``, so that every product in the accumulator
+carries w once. Beside them it forms the record's cost, ``prior x rho(|r|)``
+from the unscaled residual, and the 64-bit result entry of the interface note,
+Result beats. It accepts a record in any cycle that is at least seven cycles
+after the previous one, and ``rw_valid`` follows ``pr_valid`` by exactly 30
+cycles. It cannot stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - core clock, synchronous reset, test enable of the unit's clock gate
+   * - ``param_we``, ``param_addr[4:0]``, ``param_data[31:0]``
+     - in
+     - solver parameter port; the unit keeps k (address 17) and the function
+       select (address 18, bit 0)
+   * - ``pr_valid``, ``pr_index``, ``pr_res_u``, ``pr_res_v``, ``pr_res_sat``,
+       ``pr_jac_u[0:5]``, ``pr_jac_v[0:5]``, ``pr_prior``, ``pr_excluded``,
+       ``pr_behind``
+     - in
+     - one record from the projection (unit note, Projection to robust weight)
+   * - ``rw_valid``, ``rw_index``, ``rw_sj_u[0:5]``, ``rw_sj_v[0:5]``,
+       ``rw_sr_u``, ``rw_sr_v``, ``rw_cost[31:0]``, ``rw_entry[63:0]``
+     - out
+     - the weighted record (unit note, Robust weight to accumulator and result
+       store), all from flops
+
+Every output holds its value from ``rw_valid`` until the same output of the
+next record is written, at least seven cycles later.
+
+Functions
+^^^^^^^^^
+
+With k the threshold and ``|r|`` the residual norm, the unit computes the
+functions of the interface note, Refinement:
+
+- Huber: weight 1 and ``rho = |r|^2/2`` for ``|r| <= k``, else weight
+  ``k/|r|`` and ``rho = k(|r| - k/2)``.
+- Cauchy: weight ``1/(1 + x)`` and ``rho = (k^2/2) ln(1 + x)``, with
+  ``x = |r|^2/k^2``.
+
+A record with ``pr_excluded`` gives zero scaled terms, zero cost and an entry
+with weight 0 and norm 0. A record with ``pr_behind`` (and not excluded) is
+weighed as if ``|r|`` were 4,096 px: its cost is ``prior x rho(4,096 px)``,
+its scaled terms and its weight are 0, and its entry carries the norm
+4,096 px. The entry flags are those of the interface note. The saturated flag
+is cleared for a record behind z_min or excluded, and the behind flag for an
+excluded record, because their residuals are not used.
+
+Number formats
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - residual ``r_u``, ``r_v``
+     - signed 18 bits, LSB 2^-4 px
+   * - squared norm ``n2 = r_u^2 + r_v^2``
+     - unsigned 36 bits, LSB 2^-8 px^2; 2^32 for a record behind z_min
+   * - k (``K``)
+     - unsigned 17 bits, LSB 2^-8 px; a written 0 is raised to 1
+   * - ``K2 = K^2``
+     - unsigned 35 bits, LSB 2^-16 px^2
+   * - norm root
+     - unsigned 24 bits, LSB 2^-10 px; the entry keeps its upper 22 bits
+   * - divider quotient ``q``
+     - unsigned 25 bits, 24 fraction bits, 0 to 1.0
+   * - weight w
+     - unsigned 24 bits, 24 fraction bits, saturating at 0xFFFFFF
+   * - ``s``
+     - unsigned 18 bits, 17 fraction bits, at most 1.0
+   * - ``ln(1 + x)`` (Cauchy)
+     - unsigned 25 bits, 20 fraction bits
+   * - rho
+     - unsigned 32 bits, LSB 2^-8 px^2, saturating
+   * - cost
+     - unsigned 32 bits, LSB 2^-8 px^2, saturating
+
+Methods
+^^^^^^^
+
+The reference model, ``model/robust.py``, performs each step below with the
+same integer operations and truncations, and the unit matches it bit for bit.
+
+- The squared norm is exact. The inlier test ``n2 x 2^8 <= K2`` compares it
+  with k squared, also exactly.
+- The norm is the floor square root of ``n2 x 2^12`` by a restoring
+  recurrence, four steps per cycle. It has two more fraction bits than the
+  entry, so that the Huber weight loses less to the truncated root.
+- The weight quotient comes from a restoring divider, four steps per cycle,
+  as ``q = floor(N x 2^24 / D)`` with ``N <= D < 2^24``. For Huber,
+  ``N = 4K`` and D is ``4K`` for an inlier and the norm root otherwise, so
+  ``q = k/|r|``. For Cauchy, ``K2 + n2 x 2^8`` and ``K2`` are both shifted
+  so that their leading one is at bit 23 (truncating), and N is halved when it
+  exceeds D. Then ``1/(1 + x) = q x 2^-shift``, with ``shift`` the difference
+  of their bit lengths, less one when N was halved.
+- The weight is ``w = floor(prior x q / 2^(16 + shift))``, and
+  ``s = floor((isqrt(w x 2^12) + 1) / 2)``, the root to 18 fraction bits
+  rounded to 17.
+- The scaled terms are ``(s x J + 2^16) >> 17``, rounded half up, which
+  never exceeds the magnitude of J.
+- Huber rho is ``n2 >> 1`` for an inlier and
+  ``(K x (2 x root - 4K)) >> 11`` otherwise. Cauchy rho is
+  ``(K2' x L) >> (53 - len(K2))`` with ``K2'`` the normalized K2 and L the
+  logarithm below. The cost is ``(prior x rho) >> 16``.
+
+The Cauchy logarithm is ``ln(1 + x) = shift x ln 2 - ln(q x 2^-24)``. With
+``d = 1 - q x 2^-24``, which lies in 0 to 1/2 after the normalization, the
+second term is ``d x psi(d)`` with ``psi(d) = -ln(1 - d)/d``. psi runs only
+from 1 to 1.386 and is smooth, so a table of 66 entries at steps of 1/128,
+linearly interpolated on the 17 bits of d below the index, gives it to a
+relative error of about 3e-5. Because d multiplies the table value, the
+logarithm keeps that relative accuracy as x goes to 0, which a table of
+``ln`` itself would not. The table is ``rtl/pru_robust_log_table.sv``,
+written by ``python3 -m model.robust_table``; the model reads the same
+values.
+
+The per-problem values ``K2``, its bit length and its normalized form are
+derived by the unit itself in the three cycles after a write of k. The u
+squarer forms ``K^2`` then, so that no multiplier is spent on it. The unit
+note requires every parameter write to end before ``pass_start``, and the
+first record reaches this unit more than 20 cycles after that.
+
+Pipeline
+^^^^^^^^
+
+Stage 0 is the cycle of ``pr_valid``. Each iterative unit and each shared
+multiplier is used by one record within a window of seven cycles, so records
+seven or more cycles apart never meet on it. A value that must live longer
+than six cycles is copied forward at stages 6, 12, 18 and 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 0
+     - capture residual, prior, flags and index; write the Jacobian and
+       residual into a four-entry buffer
+   * - 1 to 2
+     - square ``r_u`` and ``r_v`` (two-stage multipliers), form ``n2``
+   * - 3 to 8
+     - norm root (24 steps); inlier test and Cauchy denominator in stage 3,
+       normalization in stage 4
+   * - 9 to 14
+     - divider (24 steps)
+   * - 15 to 16
+     - weight on the shared multiplier; table lookup in stage 15
+   * - 16 to 21
+     - table slope (16), ``d x psi`` (18) and rho (20) on the shared
+       multiplier
+   * - 17 to 21
+     - square root of the weight (20 steps for 18 bits), ``s`` registered in
+       stage 22
+   * - 22 to 23
+     - cost multiplier, ``rw_cost`` registered in stage 23
+   * - 23 to 29
+     - three multipliers scale the 14 buffered operands in stages 23 to 28;
+       the rounded products are registered in stages 24 to 29
+   * - 30
+     - ``rw_valid``
+
+The buffer holds four records because a record's operands are last read in
+its stage 28, and the fifth record can arrive no earlier than that.
+
+Accuracy
+^^^^^^^^
+
+``python3 -m model.robust_vectors --accuracy 200000`` compares the model with
+double precision on 200,000 random records (k from 0.25 to 256 px, residuals
+from 0 to saturation, all cases but excluded and behind). The worst errors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - Huber
+     - Cauchy
+   * - weight w (absolute)
+     - 1.7e-3
+     - 1.9e-7
+   * - ``s`` (absolute)
+     - 8.9e-4
+     - 2.4e-4
+   * - cost, absolute
+     - 0.25 px^2
+     - 0.30 px^2
+   * - cost, relative, for costs of 1 px^2 and more
+     - 5.6e-3
+     - 2.6e-2
+
+The Huber weight error comes from the norm root's LSB of 2^-10 px. It is
+largest at the smallest k, 0.25 px, where an outlier's norm is under 1 px,
+and falls to about 6e-4 for k of 1 px and more. The error of ``s`` at small
+weights is that of the weight's LSB: a weight below 2^-24 is 0, and its root
+can be 2^-12. The Cauchy cost error is largest for large k and small x,
+where ``ln(1 + x)`` is below 1e-4 and its 20 fraction bits and the 24-bit
+normalized denominator limit it. In absolute terms it stays under about
+``2^-20 x k^2/2``, 0.03 px^2 at k = 256 px, per unit prior.
+
+Clocking and reset
+^^^^^^^^^^^^^^^^^^
+
+All flops sit behind one ``pru_clock_gate``, enabled by ``pr_valid``, a
+parameter write, any record in the pipeline, the derivation after a write of
+k, or ``!rst_n``. Every flop has a synchronous reset. After reset k is one
+LSB and the function is Huber.
+
+Verification
+^^^^^^^^^^^^
+
+The unit test drives the RTL with records from the model and compares every
+output bit for bit, with the latency:
+
+.. code-block:: sh
+
+   python3 -m model.robust_vectors --out build/unit/robust
+   verilator --binary --timing -Wno-fatal -f tests/unit/robust.f \
+       --top-module robust_tb -Mdir build/unit/robust/obj -o robust_tb
+   build/unit/robust/obj/robust_tb +vectors=build/unit/robust/robust_vectors.hex
+
+The vectors hold 16 parameter sets (Huber and Cauchy, k of 0.25, 1, 1.17, 4
+and 256 px and six random values) of 250 records each: inliers, outliers,
+residuals spread over 2^-8 to 2^13 px, saturated residuals, zero residuals,
+residuals at k, records behind z_min, excluded records and both, with prior
+weights of 0 and 65535/65536 among random ones. Records arrive seven cycles
+apart, with random longer gaps. The test passes on all 4,000 records and
+ends in ``BENCH PASS``.
+
+Trial synthesis
+^^^^^^^^^^^^^^^
+
+One synthesis of the unit alone at the slow corner, LVT, 1,250 ps, with the
+smallest drive strengths excluded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - whole unit
+     - 19,824 (2,697 registers)
+   * - two squarers, 18x18
+     - about 1,730
+   * - shared multiplier, 25x26
+     - about 1,520
+   * - cost multiplier, 17x33
+     - about 1,320
+   * - three scale multipliers, 18x19
+     - about 2,720
+   * - norm root, weight root, divider
+     - about 3,240
+   * - two table copies
+     - about 360
+   * - registers elsewhere: operand buffer (1,008), outputs (359), copies
+       forward and control
+     - the rest, about 8,900
+
+The estimate met the clock with 7 ps to spare; the worst path runs from the
+stage flags through the operand buffer's read multiplexer into the first
+stage of a scale multiplier. The unit is four times the plan's estimate of
+5,000 cells. Registers cost about three cells each in this library (flop,
+output inverter, reset and hold gate), and the four-record operand buffer
+alone holds 1,008 of them. The buffer's depth follows from the 28 cycles
+between a record's arrival and the last read of its operands, which the
+square root, the divider and the second square root set. The figures are
+from synthesis alone, without placement or scan.
