@@ -406,6 +406,9 @@ When n is odd, the upper half of the last beat is 0. Entry *i* belongs to the
      - 0
      -
 
+Bit 49 is 0 for an excluded record, and bit 50 is 0 for an excluded record
+and for one behind z_min, because their residuals are not used.
+
 Refinement
 ----------
 

@@ -76,8 +76,18 @@ Module list
      - radix-4 reciprocal of the normalized depth
    * - ``pru_robust_weight``
      - robust weight, square-root scaling, cost
+   * - ``pru_robust_sqrt``
+     - iterative square root of ``pru_robust_weight``
+   * - ``pru_robust_divider``
+     - iterative fraction divider of ``pru_robust_weight``
+   * - ``pru_robust_multiplier``
+     - two-stage multiplier of ``pru_robust_weight``
+   * - ``pru_robust_log_table``
+     - table of ``-ln(1 - d)/d`` for the Cauchy cost (generated)
    * - ``pru_accumulator``
      - ``ACC_LANES`` multiply lanes, 27 term accumulators, cost accumulator
+   * - ``pru_acc_lane``
+     - one multiply lane of ``pru_accumulator``
    * - ``pru_fma``
      - FP32 fused multiply-add, five stages, dependent result in 5 cycles
    * - ``pru_fma_multiplier``
@@ -275,9 +285,10 @@ The solver writes fixed-point parameters through a write port
 
 Values are rounded to nearest, ties away from zero, and saturate.
 
-The projection applies a write two cycles later, ``jac_exp`` included. Every
-write must therefore end before ``pass_start``, and none may fall inside a
-pass.
+The projection applies a write two cycles later, ``jac_exp`` included, and
+the robust weight unit derives k squared from a write of k in the next three
+cycles. Every write must therefore end before ``pass_start``, and none may
+fall inside a pass.
 
 Problem control
 ---------------
