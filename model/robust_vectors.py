@@ -164,7 +164,8 @@ def reference(pr, k_code, cauchy):
 
 
 def accuracy(generator, draws):
-    worst = {"weight": 0.0, "s": 0.0, "cost_abs": 0.0, "cost_rel": 0.0}
+    """Worst errors against double precision, per robust function."""
+    worst = {}
     for _ in range(draws):
         k_code = generator.randint(64, 65536)
         cauchy = generator.getrandbits(1)
@@ -172,12 +173,14 @@ def accuracy(generator, draws):
         pr = draw_record(generator, k_code / 256.0, generator.choice(CASES[:-3]))
         result = unit.weigh(pr)
         weight, root, cost = reference(pr, k_code, cauchy)
-        worst["weight"] = max(worst["weight"], abs(result["weight"] / 2.0 ** 24 - weight))
-        worst["s"] = max(worst["s"], abs(result["s"] / 2.0 ** 17 - root))
+        name = "Cauchy" if cauchy else "Huber"
+        errors = worst.setdefault(name, {"weight": 0.0, "s": 0.0, "cost": 0.0, "cost_relative": 0.0})
+        errors["weight"] = max(errors["weight"], abs(result["weight"] / 2.0 ** 24 - weight))
+        errors["s"] = max(errors["s"], abs(result["s"] / 2.0 ** 17 - root))
         error = abs(result["cost"] / 256.0 - cost)
-        worst["cost_abs"] = max(worst["cost_abs"], error)
-        if cost > 1.0:
-            worst["cost_rel"] = max(worst["cost_rel"], error / cost)
+        errors["cost"] = max(errors["cost"], error)
+        if cost >= 1.0:
+            errors["cost_relative"] = max(errors["cost_relative"], error / cost)
     return worst
 
 
@@ -200,10 +203,10 @@ def main():
         print(f"{path}: {len(lines)} lines, {count} records")
     if arguments.accuracy:
         worst = accuracy(generator, arguments.accuracy)
-        print(f"worst weight error {worst['weight']:.3e}")
-        print(f"worst s error {worst['s']:.3e}")
-        print(f"worst cost error {worst['cost_abs']:.3e} px^2, "
-              f"relative {worst['cost_rel']:.3e} above 1 px^2")
+        for name, errors in sorted(worst.items()):
+            print(f"{name}: weight {errors['weight']:.2e}, s {errors['s']:.2e}, "
+                  f"cost {errors['cost']:.2e} px^2, cost relative {errors['cost_relative']:.2e} "
+                  f"(costs of 1 px^2 and more)")
 
 
 if __name__ == "__main__":

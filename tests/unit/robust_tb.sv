@@ -3,7 +3,7 @@ module robust_tb;
 
   localparam int MAX_LINES = 16384;
   localparam int MIN_RECORDS = 3000;
-  localparam int LATENCY = 31;
+  localparam int LATENCY = 30;
   localparam int DRAIN_CYCLES = 40;
 
   // DUT
