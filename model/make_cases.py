@@ -173,7 +173,7 @@ def summarize(config, records, header):
     pose = [fp32_value((header[row] >> (32 * column)) & 0xFFFFFFFF) for row in range(3) for column in range(4)]
     line = (f"  n={summary & 0x7FF} attempts={(summary >> 16) & 0xFF} converged={(summary >> 24) & 1} "
             f"errors=0x{(summary >> 25) & 0x7F:02x} cost={fp32_value(header[3] & 0xFFFFFFFF):.6g}")
-    if records and ((summary >> 24) & 1):
+    if records and not ((summary >> 25) & 1):
         reference = lm_reference.refine(reference_problem(config, records))
         rotation = np.array([pose[0:3], pose[4:7], pose[8:11]])
         translation = np.array([pose[3], pose[7], pose[11]])
@@ -197,9 +197,9 @@ def cases():
     rng = np.random.default_rng(20261222)
     yield "huber_small", problem_packets(rng, 64, 12)
     yield "cauchy_small", problem_packets(rng, 64, 12, cauchy=True)
-    yield "outliers_r1", problem_packets(rng, 1024, 8, k=1.0, noise=0.1, outliers=124, rotation_error=0.01, translation_error=0.03)
+    yield "outliers_r1", problem_packets(rng, 1024, 14, k=1.0, noise=0.1, outliers=124, rotation_error=0.01, translation_error=0.03)
     # seed found by search: an accepted step, then four rejected candidates whose costs fall but stay above it
-    yield "reject_r3", problem_packets(np.random.default_rng(304), 16, 12, config_options={"lambda0": 1e-9},
+    yield "reject_r3", problem_packets(np.random.default_rng(304), 16, 20, config_options={"lambda0": 1e-9},
                                        rotation_error=0.6, translation_error=0.5, depth=(0.5, 1.5), cauchy=True)
     yield "priors_unequal", problem_packets(rng, 64, 12, priors=rng.uniform(0.05, 1.0, 64))
     yield "behind_camera", problem_packets(rng, 64, 12, behind=6)
@@ -219,7 +219,7 @@ def cases():
     yield "long_config", long_packet + record_packet(scene_records(scene))
     orphan = problem_packets(rng, 16, 4)
     yield "records_no_config", orphan[stream.CONFIG_BEATS:]
-    yield "back_to_back", problem_packets(rng, 64, 6) + problem_packets(rng, 48, 6) + problem_packets(rng, 80, 6, cauchy=True)
+    yield "back_to_back", problem_packets(rng, 64, 12) + problem_packets(rng, 48, 12) + problem_packets(rng, 80, 12, cauchy=True)
     yield "workload", problem_packets(rng, 1024, 2, noise=1.0) + problem_packets(rng, 1024, 2, noise=1.0)
     yield "pass_n1024", problem_packets(rng, 1024, 0)
     yield "pass_n0", problem_packets(rng, 0, 0, sent=1)

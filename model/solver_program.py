@@ -620,6 +620,8 @@ def problem_program():
     asm.label("solve")
     substitute(asm)
     step_norm(asm)
+    asm.less_equal(STEP_NORM, EPS)
+    asm.branch("converged", "flag")
     asm.label("exponential")
     exponential_map(asm)
     asm.label("candidate")
@@ -641,8 +643,11 @@ def problem_program():
     convert_equations(asm)
     damping(asm, LAMBDA_DOWN, LAMBDA_MIN, asm.maximum)
     asm.command("accept")
-    asm.less_equal(STEP_NORM, EPS)
-    asm.branch("attempt", "flag", invert=True)
+    asm.branch("attempt")
+
+    # CONVERGED
+    # a step below the threshold is not taken: the problem ends at the accepted pose
+    asm.label("converged")
     asm.command("converged")
     asm.branch("finish")
 
