@@ -4,22 +4,31 @@ read_db $flow_dir/global_place.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set reports $flow_dir/reports
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
-improve_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/place_before_repair.rpt
+report_tns -digits 1 >> $reports/place_before_repair.rpt
+
+# Setup repair resizes and buffers only, so the netlist keeps its logic for the equivalence check
+repair_timing -setup -skip_pin_swap
+global_connect
+detailed_placement
 check_placement -verbose
 
 # PLACED TIMING
 # Ideal clocks at SS, with the scan flops, clock gates, derates and uncertainty of the functional constraints
 estimate_parasitics -placement
-set reports $flow_dir/reports
 report_worst_slack -max -digits 1 > $reports/place_wns.rpt
 report_tns -digits 1 > $reports/place_tns.rpt
 report_worst_slack -min -digits 1 > $reports/place_hold.rpt
-report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded > $reports/place_paths.rpt
+report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format end > $reports/place_endpoints.rpt
+report_checks -path_delay max -corner ss -path_group clk -group_path_count 20 -format full_clock_expanded > $reports/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
 report_design_area > $reports/place_area.rpt

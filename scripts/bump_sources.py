@@ -60,6 +60,21 @@ def bumps(die):
     return columns, rows, sites
 
 
+def farthest_point(die, feeds):
+    """The point of the die, on a 1 um raster, that lies farthest from its nearest feed."""
+    best = (0.0, 0.0, 0.0)
+    x = die[0]
+    while x <= die[2]:
+        y = die[1]
+        while y <= die[3]:
+            nearest = min(((x - fx) ** 2 + (y - fy) ** 2) ** 0.5 for fx, fy in feeds)
+            if nearest > best[0]:
+                best = (nearest, x, y)
+            y += 1.0
+        x += 1.0
+    return best
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
@@ -89,11 +104,13 @@ def main():
             out.write(f"sources.{net} = [{entries}]\n")
 
     feeds = {net: sum(1 for site in sites if site[2] == net) for net in ("VDD", "VSS")}
+    farthest = {net: farthest_point(die, [(site[3], site[4]) for site in sites if site[2] == net]) for net in ("VDD", "VSS")}
     with open(args.report, "w") as out:
         out.write(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um\n")
         out.write(f"bump columns {columns}, rows inside the die {rows}, feeding rows {rows - 1}\n")
         for net in ("VDD", "VSS"):
-            out.write(f"{net} bumps {feeds[net]}, feed points {len(points[net])}\n")
+            distance, x, y = farthest[net]
+            out.write(f"{net} bumps {feeds[net]}, feed points {len(points[net])}, farthest point {distance:.1f} um from a feed at ({x:.0f}, {y:.0f})\n")
         out.write("\ncolumn  row  net         x        y  straps\n")
         out.write("\n".join(lines) + "\n")
     print(open(args.report).read().split("\n\n")[0])
