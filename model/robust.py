@@ -17,7 +17,6 @@ BEHIND_NORM_SQUARED = 1 << 32       # 4,096 px squared at LSB 2^-8 px^2
 QUOTIENT_ONE = 1 << 24
 LN2_Q20 = 726817                    # ln 2 at 20 fraction bits
 COST_MAX = (1 << 32) - 1
-RHO_MAX = (1 << 32) - 1
 NORM_MAX = (1 << 24) - 1
 
 
@@ -53,6 +52,8 @@ class RobustWeight:
         self.k2 = self.k * self.k
         self.k2_length = bit_length(self.k2)
         self.k2_normal = normalize24(self.k2, self.k2_length)
+        self.k_length = bit_length(self.k)
+        self.k_normal = normalize24(self.k, self.k_length)
 
     # RESIDUAL NORM
     @staticmethod
@@ -91,16 +92,18 @@ class RobustWeight:
         psi = base + ((slope * fraction) >> 17)
         return shift * LN2_Q20 + ((distance * psi) >> 24)
 
-    def rho(self, n2, radicand, root, quotient, shift):
-        if self.cauchy:
-            log_value = self.log_term(quotient, shift)
-            product = self.k2_normal * log_value
-            value = product >> (53 - self.k2_length)
-        elif radicand <= self.k2:
-            value = n2 >> 1
+    def cost(self, prior, n2, radicand, root, quotient, shift):
+        """prior x rho. The prior first scales the normalized k or k^2, whose
+        product keeps 24 bits, so that one multiplier serves both steps."""
+        if not self.cauchy and radicand <= self.k2:
+            value = (prior * n2) >> 17
+        elif self.cauchy:
+            scaled = (prior * self.k2_normal) >> 16
+            value = (scaled * self.log_term(quotient, shift)) >> (53 - self.k2_length)
         else:
-            value = (self.k * (2 * root - 4 * self.k)) >> 11
-        return min(value, RHO_MAX)
+            scaled = (prior * self.k_normal) >> 16
+            value = (scaled * (2 * root - 4 * self.k)) >> (35 - self.k_length)
+        return min(value, COST_MAX)
 
     def weigh(self, pr):
         excluded = 1 if pr["excluded"] else 0
@@ -124,8 +127,7 @@ class RobustWeight:
 
         # COST
         cost_prior = 0 if excluded else prior
-        rho = self.rho(n2, radicand, root, quotient, shift)
-        cost = min((cost_prior * rho) >> 16, COST_MAX)
+        cost = self.cost(cost_prior, n2, radicand, root, quotient, shift)
 
         # SCALED TERMS
         sj_u = [scale(s, value) for value in pr["jac_u"]]
