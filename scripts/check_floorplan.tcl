@@ -157,6 +157,7 @@ proc pin_box {bterm} {
 }
 
 set in_order 1
+set order_detail ""
 set on_edge 1
 set previous ""
 set pitch_ok 1
@@ -167,16 +168,20 @@ foreach port $north {
   if {$box eq "" || [$box yMax] != [$die yMax] || [[$box getTechLayer] getName] ne $north_layer} { set on_edge 0; continue }
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   if {$previous ne ""} {
-    if {$x <= $previous} { set in_order 0 }
+    if {$x <= $previous && $in_order} {
+      set in_order 0
+      set order_detail ", $port lies west of $previous_port"
+    }
     if {abs([um [expr {$x - $previous}]] - $pin_pitch) > 0.002} { set pitch_ok 0 }
   }
   set previous $x
+  set previous_port $port
 }
 set first_box [pin_box [$block findBTerm [lindex $north 0]]]
 set last_box [pin_box [$block findBTerm [lindex $north end]]]
 set centre_error [expr {[um [expr {([$first_box xMin] + [$last_box xMax]) / 2}]] - $die_width / 2}]
 check north_pins [expr {$on_edge && [llength $north] == 268}] "[llength $north] pins of the pin-order file on $north_layer at the north edge"
-check north_order [expr {$in_order && $pitch_ok && abs($centre_error) < 0.1}] [format "west to east in file order at %.3f um, centred within %.3f um" $pin_pitch $centre_error]
+check north_order [expr {$in_order && $pitch_ok && abs($centre_error) < 0.1}] [format "west to east in file order at %.3f um, centred within %.3f um%s" $pin_pitch $centre_error $order_detail]
 
 set sides_ok 1
 set side_detail {}

@@ -6,9 +6,14 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.25 $::env(IMAGE)
+# Supply nets and the upper layers hide the cells, so the picture shows placement and pins
+set hidden {}
+foreach control {Nets/Power Nets/Ground} {
+  lappend hidden [list $control false]
+}
+foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+  lappend hidden [list Layers/$layer false]
+}
+set options {}
+foreach entry $hidden { lappend options -display_option $entry }
+save_image -resolution 0.12 {*}$options $::env(IMAGE)
