@@ -30,7 +30,7 @@ Floorplan
 Timing before repair
 --------------------
 
-After buffering for slew and load, 1,700 endpoints missed setup. The worst
+After buffering for slew and load, 608 endpoints missed setup. The worst
 paths run through the accumulator lanes and the robust weight unit's scale
 multipliers. The worst starts at the lane operand select and passes a
 multiplexer into the partial products::
@@ -39,8 +39,8 @@ multiplexer into the partial products::
   u_accumulator.sum_q[1][0]$_SDFFE_PP0P_/D                            1191.02 1305.80 -114.79 (VIOLATED)
   u_robust_weight.g_scale[2].u_scale_multiplier.low_q[27]$_SDFFE_PP0P_/D 1180.65 1288.42 -107.76 (VIOLATED)
 
-On the worst path the select register drives its fan-out through two
-buffers, which take 166 ps before the first operand gate, and the rest is
+On the worst path the select register drives its fan-out through an
+inverter and a buffer, which take 166 ps before the first operand gate, and the rest is
 the compressor tree of the first multiply stage.
 
 Fix
