@@ -70,7 +70,10 @@ check.
      - 27,037 um2 (55%)
 
 The worst endpoints after repair are the square-root and divider remainders
-of the robust weight unit, at +74.8 ps.
+of the robust weight unit, from +72.6 ps::
+
+  u_robust_weight.u_norm_sqrt.remainder_q[17]$_SDFFE_PP0P_/D  1178.46 1105.90   72.56 (MET)
+  u_robust_weight.u_norm_sqrt.remainder_q[3]$_SDFFE_PP0P_/D   1179.07 1104.32   74.75 (MET)
 
 Not checked
 -----------
