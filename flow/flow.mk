@@ -2,6 +2,7 @@
 # Every stage restarts only when the content of its inputs changes: each one hangs on a stamp of their hashes.
 
 FLOW_DIR ?= build/ixora_pru
+PYTHON ?= python3
 THREADS ?= 8
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
 PINNED := taskset -c $(CPUS)

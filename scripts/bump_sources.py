@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Write the supply feed points of ixora_pru from the package bump rule and the M9 straps of a DEF.
-
-Bump sites lie at (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD at even i + j and VSS at odd.
-A site is used only if its 20 um pad lies inside the die, and the highest used row carries other blocks'
-signals. Each used bump feeds its net where that net's M9 straps pass wholly under its pad.
-"""
 
 import argparse
 import re
@@ -48,6 +42,9 @@ def read_def(path):
     return die, straps
 
 
+# Bump sites lie at (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD at even i + j and VSS at
+# odd. A site is used only if its 20 um pad lies inside the die, and the highest used row carries other
+# blocks' signals, so it feeds nothing.
 def bumps(die):
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -61,7 +58,6 @@ def bumps(die):
 
 
 def farthest_point(die, feeds):
-    """The point of the die, on a 1 um raster, that lies farthest from its nearest feed."""
     best = (0.0, 0.0, 0.0)
     x = die[0]
     while x <= die[2]:
@@ -76,7 +72,7 @@ def farthest_point(die, feeds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Write the supply feed points and the feed report from a floorplan DEF.")
     parser.add_argument("def_file")
     parser.add_argument("sources")
     parser.add_argument("report")
@@ -88,6 +84,7 @@ def main():
         raise SystemExit("bump_sources: the die holds fewer than two bump rows, so no row feeds the grid")
     points = {"VDD": [], "VSS": []}
     lines = []
+    # Each used bump feeds its net where that net's M9 straps pass wholly under its pad
     for i, j, net, x, y in sites:
         under = [strap[0] for strap in straps[net]
                  if strap[0] - strap[1] / 2 >= x - PAD / 2 and strap[0] + strap[1] / 2 <= x + PAD / 2 and strap[2] <= y <= strap[3]]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Print the RTL files of design.json, one a line, for synthesis and the equivalence reference."""
 
 import json
 import sys

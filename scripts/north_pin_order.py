@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
-"""Write the north-edge pin order of ixora_pru, west to east, from the vision-fabric port list."""
 
 import argparse
 
 
 def data_slot(slot):
-    """Port name of data slot k: even slots carry s_axis_tdata, odd ones m_axis_tdata, bit-sliced by byte."""
+    # Even slots carry s_axis_tdata and odd ones m_axis_tdata, bit 0 of every byte first
     bus = "s_axis_tdata" if slot % 2 == 0 else "m_axis_tdata"
     pair = slot // 2
     bit = 8 * (15 - pair % 16) + pair // 16
     return f"{bus}[{bit}]"
 
 
+# The vision-fabric port list, west to east
 def north_order():
     order = ["status_error", "status_converged", "status_done", "status_busy"]
     order += ["s_axis_tuser", "s_axis_tlast", "s_axis_tready", "s_axis_tvalid"]
@@ -21,7 +21,7 @@ def north_order():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the north-edge pin order, west to east, from the vision-fabric port list.")
     parser.add_argument("output")
     args = parser.parse_args()
     order = north_order()

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of a flat netlist by top-level unit, from the instance paths."""
 
 import re
 import sys
