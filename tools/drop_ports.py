@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with the named output buses turned into inner wires, for the equivalence check."""
 
 import re
 import sys

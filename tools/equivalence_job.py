@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the equivalence job for the placed netlist against the RTL reference."""
 
 import glob
 import os

@@ -2,6 +2,8 @@
 # Every command that names a tool of the flow is here; flow/flow.mk holds the stages and their stamps.
 
 FLOW_DIR ?= build/ixora_pru
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LAYOUT = $(PINNED) laypnr -exit
 LOGS = $(FLOW_DIR)/logs
