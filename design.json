@@ -27,6 +27,7 @@
     "rtl/pru_robust_log_table.sv",
     "rtl/pru_robust_multiplier.sv",
     "rtl/pru_robust_sqrt.sv",
+    "rtl/pru_robust_square.sv",
     "rtl/pru_robust_weight.sv",
     "rtl/pru_solver.sv",
     "rtl/pru_solver_constants.sv",
@@ -66,10 +67,10 @@
   "bench": {
     "top": "ixora_pru_tb",
     "files": [
-      "tb/pru_axis_sink.sv",
-      "tb/pru_axis_source.sv",
-      "tb/pru_tap_driver.sv",
       "tb/pru_tb_pkg.sv",
+      "tb/pru_axis_source.sv",
+      "tb/pru_axis_sink.sv",
+      "tb/pru_tap_driver.sv",
       "tb/ixora_pru_tb.sv"
     ],
     "inc": [],
