@@ -115,9 +115,13 @@ follow at once, each passing through three stages:
 - stage 2 reads the target accumulator, adds the pair and writes the
   saturated sum.
 
-Each lane that writes in a cycle owns one adder, which reads its accumulator
-through a multiplexer of at most C inputs. The record's cost is added to the
-cost accumulator in stage 2 of its first cycle. ``rw_valid`` must come at
+The schedule cycle travels with the stages as a one-hot word, which selects
+the operands and the accumulators directly. Each lane that writes in a cycle
+owns one adder, which reads its accumulator through a multiplexer of at most
+C inputs. The record's cost is added to the cost accumulator in two halves,
+the low 24 bits in stage 2 of its first cycle and the upper bits with the
+carry in stage 2 of its second cycle, so that the 48-bit carry chain and the
+saturation are not in one cycle. ``rw_valid`` must come at
 least C cycles after the previous one, which the record period of pass
 control gives. The operand copy of a record is read until its last schedule
 cycle and replaced when the next record arrives.
@@ -152,10 +156,12 @@ second array of 40 bits on the same records, against the model at 40 bits.
 Clock gating
 ^^^^^^^^^^^^
 
-The lanes are built in groups of two, ``ceil(ACC_LANES / 2)`` groups, each
-with its own ``pru_clock_gate``. A group holds its own copy of only the
-operands that its lanes read, so the scaled terms fan out once per group. The
-group gates are enabled from the capture of a record to its last pair sum.
+The lanes are built in two groups, the first ``ceil(ACC_LANES / 2)`` lanes
+and the rest, each with its own ``pru_clock_gate``. A group holds its own copy
+of only the operands that its lanes read, so the scaled terms fan out once per
+group. The two copies hold 26 to 28 of the 14 operands between them at any
+lane count, where groups of two lanes would need 38 to 54. The group gates
+are enabled from the capture of a record to its last pair sum.
 The accumulators, the cost, the schedule counter and the pass state sit
 behind one more gate, enabled from ``pass_start`` to ``pass_done``. Every
 enable includes ``!rst_n``, and every flop has a synchronous reset.
@@ -198,22 +204,21 @@ smallest drive strengths excluded, at three lane counts:
      - registers
      - slack by the estimate
    * - 4
-     - 11,635
-     - 2,221
-     - 3 ps
+     - 11,949
+     - 2,273
+     - 40 ps
    * - 6
-     - 14,404
-     - 2,546
-     - 26 ps
+     - 13,670
+     - 2,367
+     - 21 ps
    * - 8
-     - 17,898
-     - 2,976
-     - 14 ps
+     - 16,420
+     - 2,542
+     - 18 ps
 
 At 6 lanes the plan estimated 12,000 cells. The 27 accumulators and the cost
-hold 1,376 registers in every configuration, and a lane with its share of the
-group copy and its adder adds about 1,570 cells, against the 1,000 the plan
-assumed. The worst paths run through the operand multiplexer into a partial
-product at 4 lanes and through the pair sum into the pair register at 6 and
-8 lanes. The figures are
-from synthesis alone, without placement or scan.
+hold about 1,400 registers in every configuration, and each pair of lanes
+adds about 2,200 cells: two multipliers of about 870 cells, an adder with its
+accumulator multiplexer, and the pair register. The worst paths run from the
+one-hot cycle through a lane's operand multiplexer into its partial products.
+The figures are from synthesis alone, without placement or scan.

@@ -82,8 +82,8 @@ Number formats
      - unsigned 18 bits, 17 fraction bits, at most 1.0
    * - ``ln(1 + x)`` (Cauchy)
      - unsigned 25 bits, 20 fraction bits
-   * - rho
-     - unsigned 32 bits, LSB 2^-8 px^2, saturating
+   * - prior times normalized k or ``K2``
+     - unsigned 24 bits, the upper bits of the 40-bit product
    * - cost
      - unsigned 32 bits, LSB 2^-8 px^2, saturating
 
@@ -110,10 +110,16 @@ same integer operations and truncations, and the unit matches it bit for bit.
   rounded to 17.
 - The scaled terms are ``(s x J + 2^16) >> 17``, rounded half up, which
   never exceeds the magnitude of J.
-- Huber rho is ``n2 >> 1`` for an inlier and
-  ``(K x (2 x root - 4K)) >> 11`` otherwise. Cauchy rho is
-  ``(K2' x L) >> (53 - len(K2))`` with ``K2'`` the normalized K2 and L the
-  logarithm below. The cost is ``(prior x rho) >> 16``.
+- The cost of a Huber inlier is ``(prior x n2) >> 17``. Otherwise the prior
+  first scales k or K2, normalized to a leading one at bit 23 (``K'``,
+  ``K2'``), and the product keeps its upper 24 bits,
+  ``c = (prior x K') >> 16`` or ``(prior x K2') >> 16``. The cost is then
+  ``(c x (2 x root - 4K)) >> (35 - len(K))`` for a Huber outlier and
+  ``(c x L) >> (53 - len(K2))`` for Cauchy, with L the logarithm below and
+  ``len`` the bit length. Both saturate at 32 bits. Forming the cost in two
+  products of 24 bits lets it share the weight's multiplier. The
+  truncation of c costs a relative error of at most 2^-7 divided by the
+  prior's code, about 3e-5 for a prior of 1/256.
 
 The Cauchy logarithm is ``ln(1 + x) = shift x ln 2 - ln(q x 2^-24)``. With
 ``d = 1 - q x 2^-24``, which lies in 0 to 1/2 after the normalization, the
@@ -126,8 +132,9 @@ logarithm keeps that relative accuracy as x goes to 0, which a table of
 written by ``python3 -m model.robust_table``; the model reads the same
 values.
 
-The per-problem values ``K2``, its bit length and its normalized form are
-derived by the unit itself in the three cycles after a write of k. The u
+The per-problem values ``K2``, the bit lengths of K and K2 and their
+normalized forms are derived by the unit itself in the three cycles after a
+write of k. The u
 squarer forms ``K^2`` then, so that no multiplier is spent on it. The unit
 note requires every parameter write to end before ``pass_start``, and the
 first record reaches this unit more than 20 cycles after that.
@@ -135,10 +142,12 @@ first record reaches this unit more than 20 cycles after that.
 Pipeline
 ^^^^^^^^
 
-Stage 0 is the cycle of ``pr_valid``. Each iterative unit and each shared
+Stage 0 is the cycle of ``pr_valid``. Each iterative unit and each
 multiplier is used by one record within a window of seven cycles, so records
 seven or more cycles apart never meet on it. A value that must live longer
-than six cycles is copied forward at stages 6, 12, 18 and 24.
+than six cycles is copied forward, the prior and the flags at stages 6, 12
+and 18. An output is loaded in stage 23 or later, when the previous record's
+value has been presented.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +158,8 @@ than six cycles is copied forward at stages 6, 12, 18 and 24.
      - capture residual, prior, flags and index; write the Jacobian and
        residual into a four-entry buffer
    * - 1 to 2
-     - square ``r_u`` and ``r_v`` (two-stage multipliers), form ``n2``
+     - square the magnitudes of ``r_u`` and ``r_v`` (three registered 9x9
+       products each), form ``n2``
    * - 3 to 8
      - norm root (24 steps); inlier test and Cauchy denominator in stage 3,
        normalization in stage 4
@@ -158,13 +168,13 @@ than six cycles is copied forward at stages 6, 12, 18 and 24.
    * - 15 to 16
      - weight on the shared multiplier; table lookup in stage 15
    * - 16 to 21
-     - table slope (16), ``d x psi`` (18) and rho (20) on the shared
-       multiplier
+     - on the shared multiplier: table slope (16), prior times ``K'`` or
+       ``K2'`` (17), ``d x psi`` (18) and the cost (20, registered in 21)
    * - 17 to 21
      - square root of the weight (20 steps for 18 bits), ``s`` registered in
        stage 22
-   * - 22 to 23
-     - cost multiplier, ``rw_cost`` registered in stage 23
+   * - 23
+     - ``rw_cost``, ``rw_entry`` and ``rw_index`` registered
    * - 23 to 29
      - three multipliers scale the 14 buffered operands in stages 23 to 28;
        the rounded products are registered in stages 24 to 29
@@ -194,11 +204,11 @@ from 0 to saturation, all cases but excluded and behind). The worst errors:
      - 8.9e-4
      - 2.4e-4
    * - cost, absolute
-     - 0.25 px^2
+     - 0.38 px^2
      - 0.30 px^2
    * - cost, relative, for costs of 1 px^2 and more
-     - 5.6e-3
-     - 2.6e-2
+     - 3.8e-3
+     - 2.2e-2
 
 The Huber weight error comes from the norm root's LSB of 2^-10 px. It is
 largest at the smallest k, 0.25 px, where an outlier's norm is under 1 px,
@@ -206,8 +216,10 @@ and falls to about 6e-4 for k of 1 px and more. The error of ``s`` at small
 weights is that of the weight's LSB: a weight below 2^-24 is 0, and its root
 can be 2^-12. The Cauchy cost error is largest for large k and small x,
 where ``ln(1 + x)`` is below 1e-4 and its 20 fraction bits and the 24-bit
-normalized denominator limit it. In absolute terms it stays under about
-``2^-20 x k^2/2``, 0.03 px^2 at k = 256 px, per unit prior.
+normalized denominator limit it. For k up to 16 px, where the denominator is
+exact, the worst Cauchy cost error is 0.005 px^2 and the relative one 3.9e-3,
+about one LSB. The largest absolute errors of both functions belong to costs
+of 10^4 px^2 and more.
 
 Clocking and reset
 ^^^^^^^^^^^^^^^^^^
@@ -250,13 +262,11 @@ smallest drive strengths excluded:
    * - part
      - cells
    * - whole unit
-     - 19,824 (2,697 registers)
-   * - two squarers, 18x18
-     - about 1,730
+     - 17,798 (2,595 registers)
+   * - two squarers
+     - about 1,070
    * - shared multiplier, 25x26
      - about 1,520
-   * - cost multiplier, 17x33
-     - about 1,320
    * - three scale multipliers, 18x19
      - about 2,720
    * - norm root, weight root, divider
@@ -264,15 +274,15 @@ smallest drive strengths excluded:
    * - two table copies
      - about 360
    * - registers elsewhere: operand buffer (1,008), outputs (359), copies
-       forward and control
+       forward, per-problem values and control, with the shared multiplier's
+       operand selection
      - the rest, about 8,900
 
-The estimate met the clock with 7 ps to spare; the worst path runs from the
-stage flags through the operand buffer's read multiplexer into the first
-stage of a scale multiplier. The unit is four times the plan's estimate of
-5,000 cells. Registers cost about three cells each in this library (flop,
-output inverter, reset and hold gate), and the four-record operand buffer
-alone holds 1,008 of them. The buffer's depth follows from the 28 cycles
-between a record's arrival and the last read of its operands, which the
-square root, the divider and the second square root set. The figures are
-from synthesis alone, without placement or scan.
+The estimate met the clock with 18 ps to spare; the worst path runs from the
+stage flags through the shared multiplier's operand selection into its first
+stage. The unit is 3.6 times the plan's estimate of 5,000 cells. Registers
+cost about three cells each in this library (flop, output inverter, reset and
+hold gate), and the four-record operand buffer alone holds 1,008 of them. The
+buffer's depth follows from the 28 cycles between a record's arrival and the
+last read of its operands, which the norm root, the divider and the weight
+root set. The figures are from synthesis alone, without placement or scan.
