@@ -4,7 +4,7 @@ PYTHON ?= python3
 TOP := ixora_pru
 BUILD := build
 
-.PHONY: all model cases bench unit test signoff-ci clean
+.PHONY: all model cases unit ci clean
 
 all: bench
 
@@ -18,8 +18,12 @@ cases: model
 -include tools/tools.mk
 -include flow/flow.mk
 
+# CHECKS OF EVERY LANDING
+ci:
+	scripts/ci.sh
+
 clean:
-	rm -rf $(BUILD)/$(TOP) $(BUILD)/unit $(BUILD)/bench
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/unit $(BUILD)/ci
 
 # UNIT TESTS
 VERILATOR ?= verilator
@@ -29,7 +33,7 @@ UNIT := $(BUILD)/unit
 # a log passes with a BENCH PASS line and no BENCH FAIL
 bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1) && echo "$(1): pass"
 
-unit: unit-fma
+unit: unit-fma unit-dft unit-io unit-solver unit-projection unit-robust unit-accumulator
 
 unit-fma:
 	mkdir -p $(UNIT)/fma
@@ -37,3 +41,27 @@ unit-fma:
 	$(VERILATOR) $(VFLAGS) --top-module fma_tb -Mdir $(UNIT)/fma/obj rtl/pru_fma_lzc.sv rtl/pru_fma_multiplier.sv rtl/pru_fma.sv tests/unit/fma_tb.sv >$(UNIT)/fma/build.log
 	$(UNIT)/fma/obj/Vfma_tb +vectors=$(UNIT)/fma/vectors.hex >$(UNIT)/fma/run.log
 	$(call bench_passed,$(UNIT)/fma/run.log)
+
+unit-dft:
+	mkdir -p $(UNIT)/dft
+	$(VERILATOR) $(VFLAGS) --timescale 1ns/1ps --top-module dft_tb -f tests/unit/dft.f -Mdir $(UNIT)/dft/obj >$(UNIT)/dft/build.log
+	$(UNIT)/dft/obj/Vdft_tb >$(UNIT)/dft/run.log
+	$(call bench_passed,$(UNIT)/dft/run.log)
+
+IO_FILES := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+  rtl/pru_pkg.sv rtl/pru_clock_gate.sv rtl/pru_reset_sync.sv rtl/pru_sram_256x128.sv rtl/pru_sram_256x64.sv \
+  rtl/pru_stream_in.sv rtl/pru_loader.sv rtl/pru_record_set.sv rtl/pru_io_record_merge.sv \
+  rtl/pru_result_store.sv rtl/pru_stream_out.sv tests/unit/io_tb.sv
+
+unit-io:
+	mkdir -p $(UNIT)/io
+	$(VERILATOR) $(VFLAGS) --top-module io_tb -Mdir $(UNIT)/io/obj $(IO_FILES) >$(UNIT)/io/build.log
+	$(UNIT)/io/obj/Vio_tb >$(UNIT)/io/run.log
+	$(call bench_passed,$(UNIT)/io/run.log)
+
+unit-solver:
+	mkdir -p $(UNIT)/solver
+	$(PYTHON) -m model.solver_vectors --out $(UNIT)/solver >$(UNIT)/solver/vectors.log
+	$(VERILATOR) $(VFLAGS) --top-module solver_tb -f tests/unit/solver.f -Mdir $(UNIT)/solver/obj >$(UNIT)/solver/build.log
+	$(UNIT)/solver/obj/Vsolver_tb +vectors=$(UNIT)/solver/vectors.hex >$(UNIT)/solver/run.log
+	$(call bench_passed,$(UNIT)/solver/run.log)

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Every landing check, in order; a failure fails the run unless signoff/pending lists its key.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+listed=0
+
+# pending rows of the project's own checks have a key without a colon
+listed_miss() {
+  grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+step() {
+  local key=$1
+  shift
+  local log="$LOG_DIR/$key.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass    $key ($((SECONDS - start)) s)"
+  elif listed_miss "$key"; then
+    listed=$((listed + 1))
+    echo "listed  $key ($((SECONDS - start)) s): a known miss in signoff/pending"
+    tail -5 "$log" | sed 's/^/        /'
+  else
+    failed=$((failed + 1))
+    echo "FAIL    $key ($((SECONDS - start)) s)"
+    tail -20 "$log" | sed 's/^/        /'
+  fi
+}
+
+# GENERATED FILES
+step microcode python3 -m model.solver_program --check
+step cases bash -c 'rm -rf build/ci/cases && python3 -m model.make_cases --out build/ci/cases && diff -r tests/cases build/ci/cases'
+
+# UNIT TESTS
+for unit in fma dft io solver projection robust accumulator; do
+  step "unit-$unit" make --no-print-directory "unit-$unit"
+done
+
+# LAYOUT THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, EQUIVALENCE, FLOORPLAN CHECK
+step flow make --no-print-directory ci-flow
+
+# SIGN-OFF: LOCK, DESIGN AND BENCH
+step signoff-function signoff run signoff/ixora_pru.toml --only lock,design,bench --out build/signoff/ixora_pru.function
+
+[ "$listed" -eq 0 ] || echo "ci: $listed known misses listed in signoff/pending"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
