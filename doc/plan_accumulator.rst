@@ -188,7 +188,9 @@ array. For each lane count:
    build/unit/accumulator/obj6/accumulator_tb \
        +vectors=build/unit/accumulator/accumulator_vectors_6.hex
 
-It passes at 4, 5, 6, 7 and 8 lanes and ends in ``BENCH PASS``.
+It passes at 4, 5, 6, 7 and 8 lanes and ends in ``BENCH PASS``, in
+Verilator at every lane count and in the four-state simulator at 4, 6 and 8
+lanes.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^

@@ -248,7 +248,7 @@ residuals spread over 2^-8 to 2^13 px, saturated residuals, zero residuals,
 residuals at k, records behind z_min, excluded records and both, with prior
 weights of 0 and 65535/65536 among random ones. Records arrive seven cycles
 apart, with random longer gaps. The test passes on all 4,000 records and
-ends in ``BENCH PASS``.
+ends in ``BENCH PASS``, in Verilator and in the four-state simulator.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^

@@ -76,12 +76,13 @@ module accumulator_tb #(
 
   // VECTORS
   logic [1359:0] vectors [MAX_LINES];
-  int            cycle;
+  int            cycle = 0;
   int            last_record_cycle;
   int            start_cycle;
   int            pass_records;
   int            done_cycle [2];
-  int            done_pulses [2];
+  int            done_pulses [2] = '{0, 0};
+  int            pulses_before [2];
   int            passes_checked;
   int            saturated_passes;
   int            errors;
@@ -132,13 +133,10 @@ module accumulator_tb #(
   initial begin
     string path;
     int lines;
-    cycle = 0;
     errors = 0;
     passes_checked = 0;
     saturated_passes = 0;
     pass_records = 0;
-    done_pulses[0] = 0;
-    done_pulses[1] = 0;
     rst_n = 1'b0;
     pass_start = 1'b0;
     pass_count = '0;
@@ -172,8 +170,8 @@ module accumulator_tb #(
       word = vectors[line];
       case (word[1:0])
         2'd0: begin
-          done_pulses[0] = 0;
-          done_pulses[1] = 0;
+          pulses_before[0] = done_pulses[0];
+          pulses_before[1] = done_pulses[1];
           pass_records = 0;
           pass_start = 1'b1;
           pass_count = word[12:2];
@@ -202,8 +200,9 @@ module accumulator_tb #(
           int dut;
           dut = (word[1:0] == 2'd2) ? 0 : 1;
           repeat (DONE_DELAY + 2) @(negedge clk);
-          if (done_pulses[dut] != 1) begin
-            fail($sformatf("pass %0d width %0d: %0d pass_done pulses", passes_checked, (dut != 0) ? NARROW_BITS : 48, done_pulses[dut]));
+          if (done_pulses[dut] - pulses_before[dut] != 1) begin
+            fail($sformatf("pass %0d width %0d: %0d pass_done pulses", passes_checked, (dut != 0) ? NARROW_BITS : 48,
+                           done_pulses[dut] - pulses_before[dut]));
           end else if (pass_records == 0 && done_cycle[dut] != start_cycle + 1) begin
             fail($sformatf("pass %0d: empty pass done after %0d cycles", passes_checked, done_cycle[dut] - start_cycle));
           end else if (pass_records != 0 && done_cycle[dut] != last_record_cycle + DONE_DELAY) begin

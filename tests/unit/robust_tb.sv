@@ -68,7 +68,7 @@ module robust_tb;
   logic [639:0] vectors [MAX_LINES];
   logic [347:0] expected_queue [$];
   int           issue_queue [$];
-  int           cycle;
+  int           cycle = 0;
   int           records_checked;
   int           errors;
 
@@ -134,7 +134,6 @@ module robust_tb;
     string path;
     int lines;
     int gap;
-    cycle = 0;
     records_checked = 0;
     errors = 0;
     rst_n = 1'b0;
