@@ -60,10 +60,11 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 
 # TEST CLOCK INTERFACE
 # tdo changes on the falling edge of tck, so it has half a period
-set_input_delay -clock tck -max 3000 $tap_inputs
-set_input_delay -clock tck -min 0 $tap_inputs
-set_output_delay -clock tck -max 2500 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set test_outside [at_mean_arrival tck]
+set_input_delay {*}$test_outside -max 3000 $tap_inputs
+set_input_delay {*}$test_outside -min 0 $tap_inputs
+set_output_delay {*}$test_outside -max 2500 [get_ports tdo]
+set_output_delay {*}$test_outside -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
 # rst_n and trst_n are asynchronous at the pins and land only in two-flop synchronizers, so a bound of one
