@@ -1,6 +1,48 @@
 source flow/config.tcl
 source flow/setup.tcl
+read_db $flow_dir/place.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $flow_dir/reports
 
-# The tree is built from the placed database; after it the constraints are read again with
-# ::clock_tree_built set, so that the port budgets count from the tree's mean arrival.
-error "cts: the clock tree step is not run yet"
+# TREE
+# Clock wires are estimated on M5, well below the platform's average clock wire resistance, so the tree is not
+# overbuilt. The skew bound keeps the port registers near the mean arrival that the port budgets count from.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# Read again with the tree built, so that the port delays take the mean arrival's reference pin
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/cts_before_repair.rpt
+report_tns -digits 1 >> $reports/cts_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_before_repair.rpt
+
+# REPAIR
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -skip_pin_swap
+global_connect
+detailed_placement
+check_placement -verbose
+
+# TIMING WITH THE TREE
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/cts_wns.rpt
+report_tns -digits 1 > $reports/cts_tns.rpt
+report_worst_slack -min -digits 1 > $reports/cts_hold.rpt
+report_clock_skew > $reports/cts_skew.rpt
+report_checks -path_delay max -corner ss -path_group clk -group_path_count 20 -format full_clock_expanded > $reports/cts_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -format end > $reports/cts_hold_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area > $reports/cts_area.rpt
+
+write_db $flow_dir/cts.odb
+write_def $flow_dir/cts.def
+write_verilog $flow_dir/cts.v
