@@ -31,6 +31,11 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/stamps/place.sum
 	tools/check_log.sh $(LOGS)/place.log
 	cat $(FLOW_DIR)/reports/place_wns.rpt $(FLOW_DIR)/reports/place_tns.rpt
 
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts.sum
+	$(LAYOUT) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	tools/check_log.sh $(LOGS)/cts.log
+	cat $(FLOW_DIR)/reports/cts_wns.rpt $(FLOW_DIR)/reports/cts_tns.rpt $(FLOW_DIR)/reports/cts_hold.rpt
+
 # EQUIVALENCE
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs
 # one level down. Scan is held off and the scan outputs leave both sides.
