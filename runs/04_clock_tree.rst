@@ -1,0 +1,88 @@
+Run 04: clock tree and repair
+=============================
+
+The clock tree step on the placed database of run 02: the tree is built on
+M5 wire estimates with a 30 ps skew bound, the functional constraints are
+read again with the tree built, and setup and hold are repaired. Timing is
+on placement estimates with propagated clocks, setup at SS and hold at FF.
+
+Tree
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - latency
+     - skew at the registers
+   * - ``clk``
+     - 14,309
+     - 1,104
+     - 423 to 440 ps
+     - 17 ps
+   * - ``tck``
+     - 73
+     - 32
+     - 52 to 461 ps
+     - 409 ps
+
+The tree of ``tck`` is balanced against the core tree behind the clock
+multiplexer, which ``tck`` also reaches, so its TAP branch is late and
+uneven.
+
+First run
+---------
+
+With the TAP ports constrained against the bare ``tck`` edge, hold failed
+by 295 ps at the TAP's data register::
+
+  Startpoint: tdi (input port clocked by tck)
+  Endpoint: u_tap.data_shift[31]$_SDFFE_PP0P_
+          -295.25   slack (VIOLATED)
+
+The TAP ports now take their budgets from the test clock's mean arrival, as
+the stream ports do from the core clock's. The worst hold slack before
+repair became -71.6 ps.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before repair
+     - after repair
+   * - worst setup slack
+     - +46.3 ps
+     - +46.2 ps
+   * - total negative slack
+     - 0
+     - 0
+   * - worst hold slack
+     - -71.6 ps
+     - +3.6 ps
+   * - hold buffers
+     -
+     - 6,314 (on 1,921 endpoints)
+   * - cell area with macros
+     - 27,037 um2
+     - 27,771 um2 (57%)
+   * - SLVT share
+     - 10.0%
+     - 7.7%
+
+Before repair, 1,889 of the 1,963 endpoints that missed hold were scan-data
+inputs, where a chain runs from one flop straight to the next across the
+skew of their branches. Only 53 of the 1,412 macro inputs missed hold.
+
+Open
+----
+
+- The chains are stitched before the tree, so neighbours on a chain often
+  sit on different leaf buffers. Restitching each band by leaf buffer after
+  the tree should remove most of the hold buffers on scan data.
+- The ``tck`` tree's spread of 409 ps has not been examined in shift mode.
+- Routing, extraction and sign-off timing were not run.
