@@ -74,7 +74,7 @@ Result
      - 10.0%
      - 7.7%
 
-Before repair, 1,889 of the 1,963 endpoints that missed hold were scan-data
+In the first run, 1,889 of the 1,963 endpoints that missed hold were scan-data
 inputs, where a chain runs from one flop straight to the next across the
 skew of their branches. Only 53 of the 1,412 macro inputs missed hold.
 
