@@ -4,8 +4,9 @@ Floorplan, pins, power grid and clocks
 Ixora-PRU is one flat block with twelve SRAM macros in a row along the south
 edge, the stream ports along the north edge and the test pins on the west
 edge. The flow derives every size below from the synthesized netlist and the
-package bump rule, so the figures here are those of the current netlist and
-move with it until the outline is frozen at RTL freeze.
+package bump rule, so the figures here are those of the netlist of the
+placement run (run 02 in runs/) and move with it until the outline is frozen
+at RTL freeze.
 
 Outline
 -------
@@ -21,17 +22,17 @@ scan swap follows the floorplan.
    * - quantity
      - value
    * - standard cells, scan netlist
-     - 12,618 um2
+     - 12,350 um2
    * - macros (8 x 1,404.5 + 4 x 702.2)
      - 14,045 um2
    * - core area at 54%
-     - 49,375 um2
+     - 48,880 um2
    * - core at 1.8:1
-     - 298.1 x 165.8 um
+     - 296.6 x 165.2 um
    * - margin, core to die
      - 2.16 um (8 rows, 40 sites)
    * - die
-     - 302.5 x 170.1 um
+     - 300.9 x 169.6 um
 
 The core width is rounded up to whole sites and the height to an even number
 of rows. The margin is a multiple of the M4 track pitch, so the macros' M4
@@ -40,7 +41,7 @@ pins land on tracks when the macros sit on the core's south edge.
 A bump is used only if its 20 um pad lies wholly inside the die, so a die
 that falls just short of the next bump column loses it. When the die width is
 within 6 um of taking another column, the flow widens the die to take it,
-which moves utilization by under one point. At 302.5 um the next column would
+which moves utilization by under one point. At 300.9 um the next column would
 need 335 um, so no widening applies.
 
 Macro row
@@ -166,9 +167,9 @@ under its pad on M9, as the sign-off sources.
    * - VSS bumps, feed points
      - 6, 12
    * - farthest point from a VDD feed
-     - 121 um, at the north-west corner
+     - 120 um, at the north-west corner
    * - farthest point from a VSS feed
-     - 122 um, at the north-east corner
+     - 120 um, at the north-east corner
 
 IR budget
 ---------
@@ -192,9 +193,11 @@ shift mode, the whole core through the same multiplexer. Each unit, lane
 group and solver row has its own clock gate, with its test enable on
 ``scan_en``. The SRAM clock pins are to hang on the register tree.
 
-The clock tree is not built yet. Placement is timed with ideal clocks, and
-the constraints are to be read again after the tree is built, so that the
-port budgets count from the tree's mean arrival.
+Placement is timed with ideal clocks. The tree step estimates clock wires on
+M5 and bounds skew at 30 ps, and then reads the constraints again with the
+tree built, so that the port budgets count from the tree's mean arrival.
+In run 04 the core tree had 1,104 buffers, 423 to 440 ps of latency and
+17 ps of skew at the registers.
 
 Scan
 ----
