@@ -123,7 +123,7 @@ the low 24 bits in stage 2 of its first cycle and the upper bits with the
 carry in stage 2 of its second cycle, so that the 48-bit carry chain and the
 saturation are not in one cycle. ``rw_valid`` must come at
 least C cycles after the previous one, which the record period of pass
-control gives. The operand copy of a record is read until its last schedule
+control gives, and an assertion in the RTL checks it. The operand copy of a record is read until its last schedule
 cycle and replaced when the next record arrives.
 
 Pass control
@@ -183,7 +183,8 @@ array. For each lane count:
 .. code-block:: sh
 
    python3 -m model.accumulator_vectors --out build/unit/accumulator --lanes 6
-   verilator --binary --timing -Wno-fatal -GLANES=6 -f tests/unit/accumulator.f \
+   verilator --binary --timing --assert -Wno-fatal -GLANES=6 \
+       -f tests/unit/accumulator.f \
        --top-module accumulator_tb -Mdir build/unit/accumulator/obj6 -o accumulator_tb
    build/unit/accumulator/obj6/accumulator_tb \
        +vectors=build/unit/accumulator/accumulator_vectors_6.hex

@@ -232,13 +232,15 @@ LSB and the function is Huber.
 Verification
 ^^^^^^^^^^^^
 
-The unit test drives the RTL with records from the model and compares every
-output bit for bit, with the latency:
+Assertions in the RTL check that records come at least seven cycles apart
+and that k is written only while no record is in the unit, three cycles or
+more before the next one. The unit test drives the RTL with records from the
+model and compares every output bit for bit, with the latency:
 
 .. code-block:: sh
 
    python3 -m model.robust_vectors --out build/unit/robust
-   verilator --binary --timing -Wno-fatal -f tests/unit/robust.f \
+   verilator --binary --timing --assert -Wno-fatal -f tests/unit/robust.f \
        --top-module robust_tb -Mdir build/unit/robust/obj -o robust_tb
    build/unit/robust/obj/robust_tb +vectors=build/unit/robust/robust_vectors.hex
 
