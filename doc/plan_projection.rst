@@ -317,7 +317,9 @@ border. Even sets run through the pass control, whose read cadence, indices
 and set are checked. Odd sets are driven directly with random gaps of 7 to
 12 cycles. One reset arrives with records in flight, none of them may
 appear, and the parameter write that follows starts in the first cycle after
-it. A pass of 0 records must read nothing.
+it. A pass of 0 records must read nothing, a count of 2,047 must read 1,024
+records, and a ``pass_start`` after 15 reads must restart the reads at index
+0 of the new set.
 
 The test was run at ``ACC_LANES`` of 4, 6 and 8, and with the vectors of
 ``--any``, whose parameter words and records are random bit patterns. It also

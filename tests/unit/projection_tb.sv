@@ -332,6 +332,45 @@ module projection_tb;
     drain();
   endtask
 
+  // Reads of a pass whose records are not driven. With cut_after below the count, a new
+  // pass_start arrives after that many reads.
+  task automatic count_reads(input logic [10:0] count, input logic set, input int cut_after);
+    int expected;
+    int deadline;
+    expected = (count > 11'd1024) ? 1024 : int'(count);
+    next_cycle();
+    pass_start = 1'b1;
+    pass_set = set;
+    pass_count = count;
+    reads_seen = 0;
+    expect_set = set;
+    deadline = cycle + cut_after * PERIOD + 2;
+    while (reads_seen < cut_after) begin
+      next_cycle();
+      if (cycle > deadline) begin
+        fail($sformatf("pass of %0d: %0d reads, expected %0d", count, reads_seen, cut_after));
+      end
+      if (rd_valid) begin
+        if (rd_set !== expect_set || rd_index !== 10'(reads_seen)
+            || (reads_seen > 0 && cycle - last_read_cycle != PERIOD)) begin
+          fail($sformatf("pass of %0d: read %0d has set %b index %0d, %0d cycles after the last", count,
+                         reads_seen, rd_set, rd_index, cycle - last_read_cycle));
+        end
+        last_read_cycle = cycle;
+        reads_seen++;
+      end
+    end
+    if (cut_after < expected) begin
+      return;
+    end
+    repeat (2 * PERIOD) begin
+      next_cycle();
+      if (rd_valid) begin
+        fail($sformatf("pass of %0d: a read after the last one", count));
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     string path;
@@ -372,6 +411,11 @@ module projection_tb;
     if (zero_reads != 0) begin
       fail($sformatf("a pass of 0 records issued %0d reads", zero_reads));
     end
+
+    // counts above 1,024 read 1,024 records, and a pass_start during a pass restarts it
+    count_reads(11'd2047, 1'b1, 1024);
+    count_reads(11'd40, 1'b0, 15);
+    count_reads(11'd3, 1'b1, 3);
 
     for (int set = 0; set < set_count; set++) begin
       write_params(set);
