@@ -178,7 +178,10 @@ Records arrive at the record period, with random longer gaps. At each
 ``pass_done`` the test checks the timing of the pulse and every sum, the
 cost and the flag of both arrays bit for bit, then offers one record beyond
 the count and checks that the sums are held. Six passes saturate the 40-bit
-array. For each lane count:
+array. In the first 1,024-record pass ``rst_n`` falls for four cycles after
+record 500. The test checks that every sum, the cost, the flag and
+``pass_done`` are 0 after it, and then runs the pass again from its
+``pass_start``. For each lane count:
 
 .. code-block:: sh
 

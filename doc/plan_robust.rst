@@ -249,8 +249,11 @@ and 256 px and six random values) of 250 records each: inliers, outliers,
 residuals spread over 2^-8 to 2^13 px, saturated residuals, zero residuals,
 residuals at k, records behind z_min, excluded records and both, with prior
 weights of 0 and 65535/65536 among random ones. Records arrive seven cycles
-apart, with random longer gaps. The test passes on all 4,000 records and
-ends in ``BENCH PASS``, in Verilator and in the four-state simulator.
+apart, with random longer gaps. After record 2,100 ``rst_n`` falls for four
+cycles with records in flight. None of them may come out, and the test then
+writes the parameters again and goes on. The test passes on the other
+records and ends in ``BENCH PASS``, in Verilator and in the four-state
+simulator.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^

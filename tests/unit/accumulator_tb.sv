@@ -8,6 +8,8 @@ module accumulator_tb #(
   localparam int CYCLES = (54 + LANES - 1) / LANES;
   localparam int PERIOD = (CYCLES > 7) ? CYCLES : 7;
   localparam int DONE_DELAY = CYCLES + 3;
+  localparam int RESET_PASS = 17;        // the first 1,024-record pass
+  localparam int RESET_RECORD = 500;     // rst_n falls after this record of it, then the pass runs again
 
   // DUTS
   // The second array is 40 bits wide, so that the model's saturation rule is
@@ -133,6 +135,13 @@ module accumulator_tb #(
   initial begin
     string path;
     int lines;
+    int line;
+    int pass_line;
+    int pass_index;
+    logic reset_done;
+    pass_index = -1;
+    pass_line = 0;
+    reset_done = 1'b0;
     errors = 0;
     passes_checked = 0;
     saturated_passes = 0;
@@ -165,11 +174,14 @@ module accumulator_tb #(
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    for (int line = 0; line < lines; line++) begin
+    line = 0;
+    while (line < lines) begin
       logic [1359:0] word;
       word = vectors[line];
       case (word[1:0])
         2'd0: begin
+          pass_index++;
+          pass_line = line;
           pulses_before[0] = done_pulses[0];
           pulses_before[1] = done_pulses[1];
           pass_records = 0;
@@ -195,6 +207,26 @@ module accumulator_tb #(
           rw_sr_u = 18'($urandom());
           rw_cost = $urandom();
           repeat (PERIOD - 1 + (($urandom_range(0, 7) == 0) ? $urandom_range(1, 5) : 0)) @(negedge clk);
+          if (pass_index == RESET_PASS && pass_records == RESET_RECORD && !reset_done) begin
+            // Reset in mid-pass clears every sum, and the pass then runs again.
+            reset_done = 1'b1;
+            rst_n = 1'b0;
+            repeat (4) @(negedge clk);
+            rst_n = 1'b1;
+            repeat (2) @(negedge clk);
+            for (int dut = 0; dut < 2; dut++) begin
+              if (acc_cost[dut] !== '0 || acc_saturated[dut] !== 1'b0 || pass_done[dut] !== 1'b0) begin
+                fail($sformatf("width %0d: state after reset", (dut != 0) ? NARROW_BITS : 48));
+              end
+              for (int term = 0; term < 27; term++) begin
+                if (acc_sum[dut][term] !== '0) begin
+                  fail($sformatf("width %0d: term %0d after reset", (dut != 0) ? NARROW_BITS : 48, term));
+                end
+              end
+            end
+            pass_index--;
+            line = pass_line - 1;
+          end
         end
         default: begin
           int dut;
@@ -224,16 +256,20 @@ module accumulator_tb #(
           end
         end
       endcase
+      line++;
     end
 
+    if (!reset_done) begin
+      fail("the reset in mid-pass was never reached");
+    end
     if (passes_checked < 20 || saturated_passes < 2) begin
       fail($sformatf("only %0d passes, %0d saturating", passes_checked, saturated_passes));
     end
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors in %0d passes", errors, passes_checked);
     end else begin
-      $display("accumulator: %0d lanes, %0d passes, %0d saturating at %0d bits", LANES, passes_checked,
-               saturated_passes, NARROW_BITS);
+      $display("accumulator: %0d lanes, %0d passes, %0d saturating at %0d bits, reset in pass %0d", LANES, passes_checked,
+               saturated_passes, NARROW_BITS, RESET_PASS);
       $display("BENCH PASS");
     end
     $finish;

@@ -5,6 +5,7 @@ module robust_tb;
   localparam int MIN_RECORDS = 3000;
   localparam int LATENCY = 30;
   localparam int DRAIN_CYCLES = 40;
+  localparam int RESET_AT = 2100;        // record after which rst_n falls with records in flight
 
   // DUT
   logic               clk;
@@ -130,10 +131,25 @@ module robust_tb;
     pr_valid = 1'b0;
   endtask
 
+  task automatic write_parameter(input logic [4:0] address, input logic [31:0] value);
+    param_we = 1'b1;
+    param_addr = address;
+    param_data = value;
+    @(negedge clk);
+    idle_inputs();
+    repeat (8) @(negedge clk);
+  endtask
+
   initial begin
     string path;
     int lines;
     int gap;
+    int records_sent;
+    logic [31:0] last_k;
+    logic [31:0] last_function;
+    records_sent = 0;
+    last_k = 32'd1;
+    last_function = '0;
     records_checked = 0;
     errors = 0;
     rst_n = 1'b0;
@@ -175,12 +191,12 @@ module robust_tb;
       if (word[0] == 1'b0) begin
         // Parameters change only while no record is in the unit.
         repeat (DRAIN_CYCLES) @(negedge clk);
-        param_we = 1'b1;
-        param_addr = word[5:1];
-        param_data = word[37:6];
-        @(negedge clk);
-        idle_inputs();
-        repeat (8) @(negedge clk);
+        write_parameter(word[5:1], word[37:6]);
+        if (word[5:1] == 5'd17) begin
+          last_k = word[37:6];
+        end else begin
+          last_function = word[37:6];
+        end
       end else begin
         pr_valid = 1'b1;
         pr_index = word[10:1];
@@ -199,6 +215,20 @@ module robust_tb;
         idle_inputs();
         gap = ($urandom_range(0, 3) == 0) ? $urandom_range(6, 12) : 6;
         repeat (gap) @(negedge clk);
+        records_sent++;
+        if (records_sent == RESET_AT) begin
+          // Reset with about four records in flight: none of them may come
+          // out, and the parameters return to their reset values.
+          repeat (5) @(negedge clk);
+          rst_n = 1'b0;
+          expected_queue.delete();
+          issue_queue.delete();
+          repeat (4) @(negedge clk);
+          rst_n = 1'b1;
+          repeat (DRAIN_CYCLES) @(negedge clk);
+          write_parameter(5'd18, last_function);
+          write_parameter(5'd17, last_k);
+        end
       end
     end
 
@@ -206,13 +236,13 @@ module robust_tb;
     if (expected_queue.size() != 0) begin
       fail($sformatf("%0d records never came out", expected_queue.size()));
     end
-    if (records_checked < MIN_RECORDS) begin
-      fail($sformatf("only %0d records checked", records_checked));
+    if (records_checked < MIN_RECORDS || records_checked >= records_sent) begin
+      fail($sformatf("%0d of %0d records checked", records_checked, records_sent));
     end
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors in %0d records", errors, records_checked);
     end else begin
-      $display("robust: %0d records, latency %0d", records_checked, LATENCY);
+      $display("robust: %0d records, latency %0d, reset after record %0d", records_checked, LATENCY, RESET_AT);
       $display("BENCH PASS");
     end
     $finish;
