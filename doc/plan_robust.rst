@@ -81,7 +81,7 @@ Number formats
    * - ``s``
      - unsigned 18 bits, 17 fraction bits, at most 1.0
    * - ``ln(1 + x)`` (Cauchy)
-     - unsigned 25 bits, 20 fraction bits
+     - unsigned 29 bits, 24 fraction bits
    * - prior times normalized k or ``K2``
      - unsigned 24 bits, the upper bits of the 40-bit product
    * - cost
@@ -115,7 +115,7 @@ same integer operations and truncations, and the unit matches it bit for bit.
   ``K2'``), and the product keeps its upper 24 bits,
   ``c = (prior x K') >> 16`` or ``(prior x K2') >> 16``. The cost is then
   ``(c x (2 x root - 4K)) >> (35 - len(K))`` for a Huber outlier and
-  ``(c x L) >> (53 - len(K2))`` for Cauchy, with L the logarithm below and
+  ``(c x L) >> (57 - len(K2))`` for Cauchy, with L the logarithm below and
   ``len`` the bit length. Both saturate at 32 bits. Forming the cost in two
   products of 24 bits lets it share the weight's multiplier. The
   truncation of c costs a relative error of at most 2^-7 divided by the
@@ -205,21 +205,20 @@ from 0 to saturation, all cases but excluded and behind). The worst errors:
      - 2.4e-4
    * - cost, absolute
      - 0.38 px^2
-     - 0.30 px^2
+     - 0.33 px^2
    * - cost, relative, for costs of 1 px^2 and more
      - 3.8e-3
-     - 2.2e-2
+     - 3.8e-3
 
 The Huber weight error comes from the norm root's LSB of 2^-10 px. It is
 largest at the smallest k, 0.25 px, where an outlier's norm is under 1 px,
 and falls to about 6e-4 for k of 1 px and more. The error of ``s`` at small
 weights is that of the weight's LSB: a weight below 2^-24 is 0, and its root
-can be 2^-12. The Cauchy cost error is largest for large k and small x,
-where ``ln(1 + x)`` is below 1e-4 and its 20 fraction bits and the 24-bit
-normalized denominator limit it. For k up to 16 px, where the denominator is
-exact, the worst Cauchy cost error is 0.005 px^2 and the relative one 3.9e-3,
-about one LSB. The largest absolute errors of both functions belong to costs
-of 10^4 px^2 and more.
+can be 2^-12. The relative cost errors of about 4e-3 are one LSB of a cost
+near 1 px^2. The Cauchy cost loses most for large k and small x, where
+``ln(1 + x)`` is below 1e-4 and the 24-bit normalized denominator limits the
+quotient. The largest absolute errors of both functions belong to costs of
+10^4 px^2 and more.
 
 Clocking and reset
 ^^^^^^^^^^^^^^^^^^
@@ -267,11 +266,11 @@ smallest drive strengths excluded:
    * - part
      - cells
    * - whole unit
-     - 17,798 (2,595 registers)
+     - 17,988 (2,624 registers)
    * - two squarers
      - about 1,070
-   * - shared multiplier, 25x26
-     - about 1,520
+   * - shared multiplier, 25x30
+     - about 1,700
    * - three scale multipliers, 18x19
      - about 2,720
    * - norm root, weight root, divider
@@ -283,7 +282,7 @@ smallest drive strengths excluded:
        operand selection
      - the rest, about 8,900
 
-The estimate met the clock with 18 ps to spare; the worst path runs from the
+The estimate met the clock with 13 ps to spare; the worst path runs from the
 stage flags through the shared multiplier's operand selection into its first
 stage. The unit is 3.6 times the plan's estimate of 5,000 cells. Registers
 cost about three cells each in this library (flop, output inverter, reset and

@@ -15,7 +15,7 @@ TERM_BITS = 18
 K_BITS = 17
 BEHIND_NORM_SQUARED = 1 << 32       # 4,096 px squared at LSB 2^-8 px^2
 QUOTIENT_ONE = 1 << 24
-LN2_Q20 = 726817                    # ln 2 at 20 fraction bits
+LN2_Q24 = 11629080                  # ln 2 at 24 fraction bits
 COST_MAX = (1 << 32) - 1
 NORM_MAX = (1 << 24) - 1
 
@@ -90,7 +90,7 @@ class RobustWeight:
         base = TABLE[index]
         slope = TABLE[index + 1] - base
         psi = base + ((slope * fraction) >> 17)
-        return shift * LN2_Q20 + ((distance * psi) >> 24)
+        return shift * LN2_Q24 + ((distance * psi) >> 20)
 
     def cost(self, prior, n2, radicand, root, quotient, shift):
         """prior x rho. The prior first scales the normalized k or k^2, whose
@@ -99,7 +99,7 @@ class RobustWeight:
             value = (prior * n2) >> 17
         elif self.cauchy:
             scaled = (prior * self.k2_normal) >> 16
-            value = (scaled * self.log_term(quotient, shift)) >> (53 - self.k2_length)
+            value = (scaled * self.log_term(quotient, shift)) >> (57 - self.k2_length)
         else:
             scaled = (prior * self.k_normal) >> 16
             value = (scaled * (2 * root - 4 * self.k)) >> (35 - self.k_length)
