@@ -14,7 +14,7 @@ import numpy as np
 from model import lm_reference, stream
 from model.problem import run_problem
 
-LANES = 6
+LANES = 4
 DEPTH = 8192
 IMAGE = (1280.0, 720.0)
 INTRINSICS = (800.0, 800.0, 640.0, 360.0)
