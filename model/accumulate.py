@@ -1,5 +1,3 @@
-"""Accumulator array: the lane schedule and the saturating sums, bit-exact to rtl/pru_accumulator.sv."""
-
 TERMS = 27
 PRODUCTS = 2 * TERMS
 ACC_BITS = 48

@@ -1,10 +1,3 @@
-"""Vectors for the accumulator unit test at one lane count.
-
-A line is one hex word with its kind in bits 1:0: 0 starts a pass (count in
-bits 12:2), 1 is a record, 2 is the expected result of the pass at 48 bits and
-3 at the narrow width that the testbench also builds to reach saturation.
-"""
-
 import argparse
 import os
 import random
@@ -18,6 +11,9 @@ TERM_LOW = -(1 << 17)
 TERM_HIGH = (1 << 17) - 1
 
 
+# A line is one hex word with its kind in bits 1:0: 0 starts a pass (count in
+# bits 12:2), 1 is a record, 2 is the pass's result at 48 bits and 3 at the
+# narrow width that the testbench also builds to reach saturation.
 def pack(values, bits):
     word = 0
     for position, value in enumerate(values):

@@ -1,9 +1,3 @@
-"""Robust weight unit: weight, square-root scaling, cost and result entry.
-
-Bit-exact to rtl/pru_robust_weight.sv. Every step below is an integer
-operation that the RTL performs in the same order with the same truncation.
-"""
-
 import math
 
 from model.robust_table import TABLE

@@ -1,9 +1,3 @@
-"""Table of psi(d) = -ln(1 - d)/d for the Cauchy cost, and its RTL module.
-
-Run ``python3 -m model.robust_table > rtl/pru_robust_log_table.sv`` to write
-the module.
-"""
-
 import math
 
 ENTRIES = 66          # 0 to 64 are used, 65 gives the last slope

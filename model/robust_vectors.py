@@ -1,10 +1,3 @@
-"""Vectors for the robust weight unit test, and a check against double precision.
-
-A line of the vector file is one hex word. Parameter writes carry kind 0,
-records kind 1 with their expected outputs. Field order, from bit 0 upwards,
-is given by RECORD_FIELDS and EXPECTED_FIELDS.
-"""
-
 import argparse
 import math
 import os
@@ -15,6 +8,8 @@ from model.robust import PARAM_K, PARAM_ROBUST, RobustWeight
 SEED = 20261223
 TERM_LIMIT = (1 << 17) - 1
 
+# A line of the vector file is one hex word: a parameter write (kind 0) or a
+# record with its expected outputs (kind 1), fields from bit 0 upwards.
 RECORD_FIELDS = [
     ("kind", 1), ("index", 10), ("res_u", 18), ("res_v", 18), ("res_sat", 1),
     ("jac_u", 6 * 18), ("jac_v", 6 * 18), ("prior", 16), ("excluded", 1), ("behind", 1),
