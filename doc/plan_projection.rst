@@ -68,9 +68,10 @@ and during reset.
 Number formats
 ^^^^^^^^^^^^^^
 
-Every shared multiplier takes two signed 25-bit operands, except the two that
-rotate the point, which take the 32-bit rotation entries as written and the
-24-bit coordinates. A coordinate of the camera-frame point is normalized
+The four shared multipliers of the projection take two signed 25-bit
+operands. The point is rotated by three 32 x 13 multipliers, which take the
+rotation entries as written and each coordinate in two 12-bit halves. A
+coordinate of the camera-frame point is normalized
 before the division, so that the reciprocal and the ratios keep 24
 significant bits whatever the depth.
 
@@ -131,13 +132,14 @@ later, and the reader adds them in the cycle after that.
    * - 0
      - record captured
    * - 1 to 6
-     - rotation: one multiplier forms the z' row (cycles 1 to 3), R00 X and
-       R01 Y; the other the y' row (cycles 1 to 3) and R02 Z (cycle 6)
+     - rotation: multipliers A and B take the low and high halves of the z'
+       row (cycles 1 to 3) and of the x' row (cycles 4 to 6), multiplier C
+       the y' row, one half per cycle
    * - 3 to 8
-     - row sums with t, z' and y' complete in cycle 5, x' in cycle 8
+     - row sums with t, z' complete in cycle 5, x' and y' in cycle 8
    * - 6
      - depth test: a z' below z_min is replaced by z_min and flagged
-   * - 7, 8, 9
+   * - 7, 9, 10
      - normalizer on z', y', x'
    * - 8 to 14
      - reciprocal, one digit in cycle 8 and two in each later cycle
@@ -215,10 +217,10 @@ point with ``z' >= z_min`` and with both tangents within T = 2, that is up to
      - ``e_f - 24``
 
 The exponents are registered in the cycle after a parameter write. Rounding
-each bound up to a power of two costs at most two of the 18 bits, so a point at
-z_min uses at least 2^15 LSBs of columns 0 and 1. An 18 x 18 product is below
-2^34 and a term sums at most 2,048 of them, so the 48-bit accumulators cannot
-overflow under this or any other scale.
+each bound up to a power of two costs at most two of the 18 bits, so a point
+at z_min uses at least 2^15 LSBs in the column of the larger focal length. An
+18 x 18 product is below 2^34 and a term sums at most 2,048 of them, so the
+48-bit accumulators cannot overflow under this or any other scale.
 
 Saturation
 ^^^^^^^^^^
@@ -259,8 +261,8 @@ bound, at depths from z_min to 8 z_min. The command is
 
 The residual error is half an LSB of rounding plus about 0.005 px. With the
 rotation rounded to 25 bits the residual error reached 0.48 px on points near
-the camera in a world frame far from the origin, which is why the two rotation
-multipliers take the full 32-bit entries.
+the camera in a world frame far from the origin, which is why the rotation
+takes the full 32-bit entries.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^
@@ -277,29 +279,30 @@ layout, and the block's runs replace them.
      - flops
      - timing
    * - ``pru_projection`` at 1,250 ps
-     - 19,789
-     - 2,466
+     - 19,058
+     - 2,412
      - met
    * - ``pru_projection`` at 1,000 ps
-     - 20,581
-     - 2,466
-     - met, latest arrival 972 ps
+     - 19,818
+     - 2,412
+     - met, latest arrival 955 ps
    * - ``pru_pass_ctrl`` at 1,250 ps
      - 157
      - 28
      - met with 599 ps to spare
 
-The latest path is the first stage of a multiplier (an operand register
-through one partial product into its register). With the multipliers and the
-reciprocal left out, the rest of the projection is 9,429 cells of which 1,612
-are flops, and each 25 x 25 multiplier is about 1,500 cells, each 32 x 24
-multiplier about 1,900 and the reciprocal about 1,000.
+The latest path is the first stage of a 25 x 25 multiplier (an operand
+register through one partial product into its register). With those four
+multipliers and the reciprocal left out, the rest of the projection is 12,522
+cells, of which 1,846 are flops and about 2,800 are the three rotation
+multipliers. Each 25 x 25 multiplier is about 1,500 cells and the reciprocal
+about 1,000.
 
 The plan estimated 13,000 cells for the projection, so the unit is about
-6,800 cells over. The causes are the six multipliers that the seven-cycle
+6,100 cells over. The causes are the seven multipliers that the seven-cycle
 window needs, the full-precision rotation, and the enable and reset gates of
 the registers that hold values between records. When synthesis inserts clock
-gates for the enabled registers the count falls to 18,419. Narrowing the
+gates for the enabled registers the count falls to 17,817. Narrowing the
 multipliers that serve only the Jacobian would save about 1,000 cells more,
 at the cost of two to four of the 18 bits in columns 3 and 4, and is not
 done.
