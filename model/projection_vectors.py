@@ -1,11 +1,4 @@
-"""Vectors for the projection unit test, and the accuracy check against double precision.
-
-python3 -m model.projection_vectors --out FILE [--seed N] [--any]   writes the testbench vectors
-python3 -m model.projection_vectors --accuracy [--seed N]           compares the model with numpy
-
-With --any, parameter words and records are random bit patterns, most of them
-outside the legal ranges, to hold the model and the RTL together there too.
-"""
+"""Vectors for the projection unit test, and the accuracy check against double precision."""
 
 import argparse
 import sys
@@ -269,10 +262,11 @@ def check_accuracy(seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out")
+    parser.add_argument("--out", help="vector file for the unit test")
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--accuracy", action="store_true")
-    parser.add_argument("--any", action="store_true")
+    parser.add_argument("--accuracy", action="store_true", help="compare the model with double precision")
+    parser.add_argument("--any", action="store_true",
+                        help="random parameter words and records, mostly outside the legal ranges")
     arguments = parser.parse_args()
     if arguments.accuracy:
         return check_accuracy(arguments.seed)
