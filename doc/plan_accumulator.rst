@@ -45,8 +45,8 @@ upper triangle row by row, then g) runs in cycle ``p div ACC_LANES`` of the
 record on lane ``p mod ACC_LANES``. Its operands are ``sj[j]`` and ``sj[k]``
 of that row for an H term ``(j, k)``, and ``sj[j]`` and ``sr`` for ``g_j``.
 The lane of an even product writes term t. When the odd product of the term
-lies on the next lane in the same cycle, the two products are added first;
-when the even product is on the last lane, the odd one comes on lane 0 of the
+lies on the next lane in the same cycle, the two products are added first.
+When the even product is on the last lane, the odd one comes on lane 0 of the
 next cycle and writes alone. Every accumulator therefore takes at most one
 write per cycle for any lane count.
 
@@ -107,12 +107,12 @@ Pipeline
 A record is captured in the cycle of ``rw_valid``. Its C schedule cycles
 follow at once, each passing through three stages:
 
-- stage 0 selects each lane's two operands for the cycle from its group's
+- Stage 0 selects each lane's two operands for the cycle from its group's
   copy of the record and registers the two partial products of the 18x18
-  product (the high and low nine bits of the second operand),
-- stage 1 adds the partial products, and those of the next lane when they
-  belong to the same term, into the lane's 37-bit pair register,
-- stage 2 reads the target accumulator, adds the pair and writes the
+  product (the high and low nine bits of the second operand).
+- Stage 1 adds the partial products, and those of the next lane when they
+  belong to the same term, into the lane's 37-bit pair register.
+- Stage 2 reads the target accumulator, adds the pair and writes the
   saturated sum.
 
 The schedule cycle travels with the stages as a one-hot word, which selects
@@ -121,10 +121,12 @@ owns one adder, which reads its accumulator through a multiplexer of at most
 C inputs. The record's cost is added to the cost accumulator in two halves,
 the low 24 bits in stage 2 of its first cycle and the upper bits with the
 carry in stage 2 of its second cycle, so that the 48-bit carry chain and the
-saturation are not in one cycle. ``rw_valid`` must come at
-least C cycles after the previous one, which the record period of pass
-control gives, and an assertion in the RTL checks it. The operand copy of a record is read until its last schedule
-cycle and replaced when the next record arrives.
+saturation are not in one cycle.
+
+``rw_valid`` must come at least C cycles after the previous one, which the
+record period of pass control gives, and an assertion in the RTL checks it.
+The operand copy of a record is read until its last schedule cycle and
+replaced when the next record arrives.
 
 Pass control
 ^^^^^^^^^^^^

@@ -21,8 +21,8 @@ cycles. It cannot stall.
      - core clock, synchronous reset, test enable of the unit's clock gate
    * - ``param_we``, ``param_addr[4:0]``, ``param_data[31:0]``
      - in
-     - solver parameter port; the unit keeps k (address 17) and the function
-       select (address 18, bit 0)
+     - solver parameter port, of which the unit keeps k (address 17) and the
+       function select (address 18, bit 0)
    * - ``pr_valid``, ``pr_index``, ``pr_res_u``, ``pr_res_v``, ``pr_res_sat``,
        ``pr_jac_u[0:5]``, ``pr_jac_v[0:5]``, ``pr_prior``, ``pr_excluded``,
        ``pr_behind``
@@ -67,13 +67,13 @@ Number formats
    * - residual ``r_u``, ``r_v``
      - signed 18 bits, LSB 2^-4 px
    * - squared norm ``n2 = r_u^2 + r_v^2``
-     - unsigned 36 bits, LSB 2^-8 px^2; 2^32 for a record behind z_min
+     - unsigned 36 bits, LSB 2^-8 px^2, and 2^32 for a record behind z_min
    * - k (``K``)
-     - unsigned 17 bits, LSB 2^-8 px; a written 0 is raised to 1
+     - unsigned 17 bits, LSB 2^-8 px, with a written 0 raised to 1
    * - ``K2 = K^2``
      - unsigned 35 bits, LSB 2^-16 px^2
    * - norm root
-     - unsigned 24 bits, LSB 2^-10 px; the entry keeps its upper 22 bits
+     - unsigned 24 bits, LSB 2^-10 px, of which the entry keeps the upper 22
    * - divider quotient ``q``
      - unsigned 25 bits, 24 fraction bits, 0 to 1.0
    * - weight w
@@ -107,7 +107,8 @@ same integer operations and truncations, and the unit matches it bit for bit.
   of their bit lengths, less one when N was halved.
 - The weight is ``w = floor(prior x q / 2^(16 + shift))``, and
   ``s = floor((isqrt(w x 2^12) + 1) / 2)``, the root to 18 fraction bits
-  rounded to 17.
+  rounded to 17. The entry holds w itself. The products in the accumulator
+  carry ``s^2``, which differs from w by at most 2^-17.
 - The scaled terms are ``(s x J + 2^16) >> 17``, rounded half up, which
   never exceeds the magnitude of J.
 - The cost of a Huber inlier is ``(prior x n2) >> 17``. Otherwise the prior
@@ -126,16 +127,16 @@ The Cauchy logarithm is ``ln(1 + x) = shift x ln 2 - ln(q x 2^-24)``. With
 second term is ``d x psi(d)`` with ``psi(d) = -ln(1 - d)/d``. psi runs only
 from 1 to 1.386 and is smooth, so a table of 66 entries at steps of 1/128,
 linearly interpolated on the 17 bits of d below the index, gives it to a
-relative error of about 3e-5. Because d multiplies the table value, the
+relative error of 1.7e-5. Because d multiplies the table value, the
 logarithm keeps that relative accuracy as x goes to 0, which a table of
 ``ln`` itself would not. The table is ``rtl/pru_robust_log_table.sv``,
-written by ``python3 -m model.robust_table``; the model reads the same
+written by ``python3 -m model.robust_table``, and the model reads the same
 values.
 
 The per-problem values ``K2``, the bit lengths of K and K2 and their
 normalized forms are derived by the unit itself in the three cycles after a
-write of k. The u
-squarer forms ``K^2`` then, so that no multiplier is spent on it. The unit
+write of k. The u squarer forms ``K^2`` then, so that no multiplier is spent
+on it. The unit
 note requires every parameter write to end before ``pass_start``, and the
 first record reaches this unit more than 20 cycles after that.
 
@@ -155,18 +156,18 @@ value has been presented.
    * - stage
      - work
    * - 0
-     - capture residual, prior, flags and index; write the Jacobian and
+     - capture residual, prior, flags and index, and write the Jacobian and
        residual into a four-entry buffer
    * - 1 to 2
      - square the magnitudes of ``r_u`` and ``r_v`` (three registered 9x9
        products each), form ``n2``
    * - 3 to 8
-     - norm root (24 steps); inlier test and Cauchy denominator in stage 3,
-       normalization in stage 4
+     - norm root (24 steps), with the inlier test and the Cauchy denominator
+       in stage 3 and its normalization in stage 4
    * - 9 to 14
      - divider (24 steps)
    * - 15 to 16
-     - weight on the shared multiplier; table lookup in stage 15
+     - weight on the shared multiplier, table lookup in stage 15
    * - 16 to 21
      - on the shared multiplier: table slope (16), prior times ``K'`` or
        ``K2'`` (17), ``d x psi`` (18) and the cost (20, registered in 21)
@@ -176,8 +177,8 @@ value has been presented.
    * - 23
      - ``rw_cost``, ``rw_entry`` and ``rw_index`` registered
    * - 23 to 29
-     - three multipliers scale the 14 buffered operands in stages 23 to 28;
-       the rounded products are registered in stages 24 to 29
+     - three multipliers scale the 14 buffered operands in stages 23 to 28,
+       and the rounded products are registered in stages 24 to 29
    * - 30
      - ``rw_valid``
 
@@ -213,7 +214,7 @@ from 0 to saturation, all cases but excluded and behind). The worst errors:
 The Huber weight error comes from the norm root's LSB of 2^-10 px. It is
 largest at the smallest k, 0.25 px, where an outlier's norm is under 1 px,
 and falls to about 6e-4 for k of 1 px and more. The error of ``s`` at small
-weights is that of the weight's LSB: a weight below 2^-24 is 0, and its root
+weights is that of the weight's LSB. A weight below 2^-24 is 0, and its root
 can be 2^-12. The relative cost errors of about 4e-3 are one LSB of a cost
 near 1 px^2. The Cauchy cost loses most for large k and small x, where
 ``ln(1 + x)`` is below 1e-4 and the 24-bit normalized denominator limits the
@@ -282,7 +283,7 @@ smallest drive strengths excluded:
        operand selection
      - the rest, about 8,900
 
-The estimate met the clock with 13 ps to spare; the worst path runs from the
+The estimate met the clock with 13 ps to spare. The worst path runs from the
 stage flags through the shared multiplier's operand selection into its first
 stage. The unit is 3.6 times the plan's estimate of 5,000 cells. Registers
 cost about three cells each in this library (flop, output inverter, reset and
