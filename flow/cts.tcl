@@ -13,6 +13,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
   -root_buf BUFx12_ASAP7_75t_L -max_skew 30
 global_connect
 detailed_placement
+
+# SCAN ORDER
+source flow/scan.tcl
+scan_restitch
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -131,14 +131,15 @@ proc scan_stitch {} {
   return $chains
 }
 
-# The tie cells and buffers that held scan_out low are left without loads
+# The tie cells and buffers that held scan_out low, and the buffers and inverters of old scan hops, are left
+# without loads
 proc remove_dangling {} {
   set block [ord::get_db_block]
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![string match {TIE*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} continue
+      if {![string match {TIE*} [[$inst getMaster] getName]] && ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
       set loads 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -186,4 +187,86 @@ proc scan_enable_tree {chains} {
     incr chain
   }
   $root setLocation {*}[mean_location $chain_buffers]
+}
+
+# The scan flop whose SI a net reaches, through the buffers and inverters that repair may have put on the way
+proc scan_successor {net} {
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set reached {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} { return $inst }
+        if {$pin eq "A" && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+          lappend reached [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $reached
+  }
+  return ""
+}
+
+proc chain_members {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {[set next [scan_successor $net]] ne ""} {
+    lappend members $next
+    set net [output_net $next QN]
+  }
+  return $members
+}
+
+# RESTITCH BY LEAF
+# Once the tree is built, each chain keeps its flops but visits them leaf net by leaf net, west to east, so
+# that most scan hops stay within one leaf buffer and need no hold buffers
+proc scan_restitch {} {
+  global scan_chains scan_sync scan_out_buffer
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set old [chain_members $chain]
+    if {![llength $old]} { error "scan: chain $chain cannot be traced from scan_in\[$chain\]" }
+    set head [[[lindex $old 0] findITerm SI] getNet]
+
+    set groups {}
+    foreach inst $old {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      lassign [center_of $inst] x y
+      dict lappend groups $leaf [list $x $inst]
+    }
+    set ordered {}
+    dict for {leaf entries} $groups {
+      set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
+      lappend ordered [list $mean [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]]
+    }
+    set members [concat {*}[lmap group [lsort -integer -index 0 $ordered] { lindex $group 1 }]]
+
+    set tail [expr {[llength $members] - 1}]
+    while {$tail >= 0 && [string match $scan_sync [[lindex $members $tail] getName]]} { incr tail -1 }
+    set last [lindex $members $tail]
+    set members [concat [lreplace $members $tail $tail] [list $last]]
+
+    foreach inst $members { [$inst findITerm SI] disconnect }
+    set previous $head
+    foreach inst $members {
+      connect_pin $inst SI $previous
+      set previous [output_net $inst QN]
+    }
+
+    # The scan_out pin keeps a buffer of its own, driven now by the new last flop
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] is driven by [[$iterm getInst] getName], not by a buffer"
+      }
+      $iterm disconnect
+    }
+    new_buffer $scan_out_buffer "scan_out_restitched_$chain" $previous $port_net [center_of $last]
+  }
+  remove_dangling
 }

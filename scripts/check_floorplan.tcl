@@ -225,15 +225,53 @@ foreach inst [$block getInsts] {
 check supply [expr {$open_supply == 0}] "$open_supply supply pins off VDD and VSS"
 
 # SCAN CHAINS
-# Each chain is traced from its scan_in pin through SI and QN to the buffer of its scan_out pin
-set test_clock [[$block findBTerm tck] getNet]
+# Each chain is traced from its scan_in pin through SI and QN, and through any buffers and inverters on the
+# way, to its scan_out pin
+proc scan_reach {net} {
+  set frontier [list $net]
+  set flop ""
+  set ports {}
+  while {[llength $frontier]} {
+    set reached {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] { lappend ports [$bterm getName] }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} { set flop $inst }
+        if {$pin eq "A" && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+          lappend reached [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $reached
+  }
+  list $flop $ports
+}
+
+# The port that a clock pin hangs on, back through the tree's buffers and inverters
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set scan_flops 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} { incr scan_flops }
   if {[string match DFF* $master]} {
-    set skip [expr {[[$inst findITerm CLK] getNet] eq $test_clock}]
+    set skip [expr {[clock_port [[$inst findITerm CLK] getNet]] eq "tck"}]
     foreach pattern $scan_skip { if {[string match $pattern [$inst getName]]} { set skip 1 } }
     if {!$skip} { lappend unscanned [$inst getName] }
   }
@@ -245,30 +283,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set last ""
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-    }
+  set ports {}
+  while {$length <= $scan_flops} {
+    lassign [scan_reach $net] next ports
     if {$next eq ""} break
     incr length
     set last $next
     set net [[$next findITerm QN] getNet]
-    if {$net eq "NULL" || $length > $scan_flops} break
+    if {$net eq "NULL"} break
   }
-  set ends_ok 0
-  if {$net ne "NULL" && $last ne ""} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getName] eq "scan_out\[$chain\]"} { set ends_ok 1 }
-    }
-    if {[string match $scan_sync [$last getName]]} {
-      set ends_ok 0
-      lappend chain_detail "chain $chain ends on [$last getName]"
-    }
+  if {[lsearch -exact $ports "scan_out\[$chain\]"] < 0} {
+    lappend chain_detail "chain $chain does not reach scan_out\[$chain\]"
+  } elseif {$last ne "" && [string match $scan_sync [$last getName]]} {
+    lappend chain_detail "chain $chain ends on [$last getName]"
   }
-  if {!$ends_ok} { lappend chain_detail "chain $chain does not reach scan_out\[$chain\]" }
   lappend lengths $length
   incr traced $length
 }
