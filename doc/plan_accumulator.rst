@@ -37,6 +37,26 @@ passes the unit test.
 A second parameter, ``ACC_WIDTH``, sets the accumulator width and is 48 in
 the block. The unit test also builds the array at 40 bits (see Saturation).
 
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - operand (``rw_sj``, ``rw_sr``)
+     - signed 18 bits, LSB of its column or of the residual
+   * - partial products of a lane
+     - signed 27 bits each, the operand times the low or high nine bits
+   * - product
+     - signed 36 bits, magnitude at most 2^34
+   * - pair register
+     - signed 37 bits, the sum of a term's two products or one of them
+   * - term sum ``acc_sum``
+     - signed ``ACC_WIDTH`` bits, saturating, sign-extended to 48 at the port
+   * - record cost ``rw_cost``
+     - unsigned 32 bits, LSB 2^-8 px^2
+   * - cost sum ``acc_cost``
+     - unsigned ``ACC_WIDTH`` bits, saturating
+
 Lane schedule
 ^^^^^^^^^^^^^
 
