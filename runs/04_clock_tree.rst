@@ -78,11 +78,46 @@ In the first run, 1,889 of the 1,963 endpoints that missed hold were scan-data
 inputs, where a chain runs from one flop straight to the next across the
 skew of their branches. Only 53 of the 1,412 macro inputs missed hold.
 
+Restitching by leaf
+-------------------
+
+The chains were stitched after global placement, before the tree, so
+neighbours on a chain often sat on different leaf buffers. The tree step now
+keeps each chain's flops and visits them leaf net by leaf net, west to east,
+before hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chains from global placement
+     - restitched by leaf
+   * - endpoints repaired for hold
+     - 1,921
+     - 283
+   * - hold buffers
+     - 6,314
+     - 1,173
+   * - worst setup slack after repair
+     - +46.2 ps
+     - +45.8 ps
+   * - worst hold slack after repair
+     - +3.6 ps
+     - +2.0 ps
+   * - cell area with macros
+     - 27,771 um2
+     - 27,338 um2 (56%)
+   * - SLVT share
+     - 7.7%
+     - 10.4%
+
+The floorplan check passes on the layout after the tree too, with all
+14,297 scan flops on 16 chains of 893 and 894, and the netlist after the
+tree and repair is equivalent to the RTL with ``scan_en`` and ``test_mode``
+held at 0.
+
 Open
 ----
 
-- The chains are stitched before the tree, so neighbours on a chain often
-  sit on different leaf buffers. Restitching each band by leaf buffer after
-  the tree should remove most of the hold buffers on scan data.
 - The ``tck`` tree's spread of 409 ps has not been examined in shift mode.
 - Routing, extraction and sign-off timing were not run.

@@ -2,4 +2,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01_synthesis,synthesis,16,0,,,,25062,estimate of synthesis; 79022 cells with macros
 02_placement,detailed placement before setup repair,-138.6,-23627.4,,0.0994,,27037,ideal clocks at SS
 02_placement,detailed placement after setup repair,72.6,0.0,-3.7,0.0994,not routed,27037,ideal clocks; hold at FF
+03_ci_flow,global placement with early sign-off,,,,0.0994,,,early sign-off partial pass; placed netlist equivalent to RTL
 04_clock_tree,clock tree and repair,46.2,0.0,3.6,0.0994,not routed,27771,propagated clocks; 6314 hold buffers
+04_clock_tree,clock tree with chains restitched by leaf,45.8,0.0,2.0,0.0994,not routed,27338,propagated clocks; 1173 hold buffers
