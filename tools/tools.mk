@@ -40,6 +40,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts.sum
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs
 # one level down. Scan is held off and the scan outputs leave both sides.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equivalence
+EQUIV_NETLIST ?= $(FLOW_DIR)/global_place.v
 REFERENCE_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
@@ -50,7 +51,7 @@ equivalence: $(FLOW_DIR)/global_place.odb
 	gatesyn ref --top ixora_pru --remove-port scan_out -o $(EQUIV_DIR)/golden/ixora_pru.v \
 	  $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) $$(cat $(RTL_LIST)) > $(LOGS)/reference.log 2>&1 \
 	  || { tail -20 $(LOGS)/reference.log; exit 1; }
-	$(PYTHON) tools/drop_ports.py $(FLOW_DIR)/global_place.v $(EQUIV_DIR)/candidate/ixora_pru.v scan_out
+	$(PYTHON) tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/candidate/ixora_pru.v scan_out
 	$(PYTHON) tools/equivalence_job.py $(EQUIV_DIR) $(LIB_DIR) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PINNED) eqcheck --config job.yaml > $(realpath $(LOGS))/equivalence.log 2>&1; \
 	  status=$$?; tail -5 $(realpath $(LOGS))/equivalence.log; exit $$status
