@@ -249,4 +249,6 @@ hold about 1,400 registers in every configuration, and each pair of lanes
 adds about 2,200 cells: two multipliers of about 870 cells, an adder with its
 accumulator multiplexer, and the pair register. The worst paths run from the
 one-hot cycle through a lane's operand multiplexer into its partial products.
+Synthesis spends spare time on area, and by its own guess a build for speed
+would have about 430 to 450 ps to spare at every lane count.
 The figures are from synthesis alone, without placement or scan.

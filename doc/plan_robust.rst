@@ -267,7 +267,7 @@ smallest drive strengths excluded:
    * - part
      - cells
    * - whole unit
-     - 17,988 (2,624 registers)
+     - 17,925 (2,624 registers)
    * - two squarers
      - about 1,070
    * - shared multiplier, 25x30
@@ -281,11 +281,12 @@ smallest drive strengths excluded:
    * - registers elsewhere: operand buffer (1,008), outputs (359), copies
        forward, per-problem values and control, with the shared multiplier's
        operand selection
-     - the rest, about 8,900
+     - the rest, about 8,800
 
-The estimate met the clock with 13 ps to spare. The worst path runs from the
-stage flags through the shared multiplier's operand selection into its first
-stage. The unit is 3.6 times the plan's estimate of 5,000 cells. Registers
+The estimate met the clock with 15 ps to spare, on the first cycle of the
+weight's square root, with the scale multipliers' operand selection next.
+Synthesis spends spare time on area, and by its own guess a build for speed
+would have about 320 ps to spare. The unit is 3.6 times the plan's estimate of 5,000 cells. Registers
 cost about three cells each in this library (flop, output inverter, reset and
 hold gate), and the four-record operand buffer alone holds 1,008 of them. The
 buffer's depth follows from the 28 cycles between a record's arrival and the
