@@ -20,10 +20,20 @@ scan_restitch
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
-# Read again with the tree built, so that the port delays take the mean arrival's reference pin
+# Both modes are read again with the tree built, so that the port delays take the mean arrival's reference
+# pin. The shift mode gets scenes of its own, because the unscanned TAP registers reach the core on tck there
+# and those paths need hold repair that the functional constraints cannot show.
 set ::clock_tree_built 1
+set_mode func
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+read_sdc -mode shift constraints/shift.sdc
+foreach corner {ss ff} {
+  define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.rpt
 report_tns -digits 1 >> $reports/cts_before_repair.rpt
@@ -42,8 +52,10 @@ report_worst_slack -max -digits 1 > $reports/cts_wns.rpt
 report_tns -digits 1 > $reports/cts_tns.rpt
 report_worst_slack -min -digits 1 > $reports/cts_hold.rpt
 report_clock_skew > $reports/cts_skew.rpt
-report_checks -path_delay max -corner ss -path_group clk -group_path_count 20 -format full_clock_expanded > $reports/cts_paths.rpt
-report_checks -path_delay min -corner ff -group_path_count 20 -format end > $reports/cts_hold_endpoints.rpt
+report_checks -path_delay max -scenes ss -path_group clk -group_path_count 20 -format full_clock_expanded > $reports/cts_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/cts_hold_endpoints.rpt
+report_checks -path_delay max -scenes shift_ss -group_path_count 5 -format end > $reports/cts_shift_setup.rpt
+report_checks -path_delay min -scenes shift_ff -group_path_count 20 -format end > $reports/cts_shift_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_design_area > $reports/cts_area.rpt
 

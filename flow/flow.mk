@@ -56,7 +56,7 @@ $(FLOW_DIR)/stamps/place.sum: $(GLOBAL_PLACE_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/global_place.def $(PLACE_SCRIPTS) flow/place_detail.tcl constraints/func.sdc
 
 $(FLOW_DIR)/stamps/cts.sum: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
 
 # POWER FEEDS
 bumps: $(FLOW_DIR)/power_sources.toml
