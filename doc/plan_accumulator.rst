@@ -208,7 +208,7 @@ record 500. The test checks that every sum, the cost, the flag and
 .. code-block:: sh
 
    python3 -m model.accumulator_vectors --out build/unit/accumulator --lanes 6
-   verilator --binary --timing --assert -Wno-fatal -GLANES=6 \
+   verilator --binary -j 2 --timing --assert -Wno-fatal -GLANES=6 \
        -f tests/unit/accumulator.f \
        --top-module accumulator_tb -Mdir build/unit/accumulator/obj6 -o accumulator_tb
    build/unit/accumulator/obj6/accumulator_tb \
@@ -216,7 +216,7 @@ record 500. The test checks that every sum, the cost, the flag and
 
 It passes at 4, 5, 6, 7 and 8 lanes and ends in ``BENCH PASS``, in
 Verilator at every lane count and in the four-state simulator at 4, 6 and 8
-lanes.
+lanes. Build and run take about 10 s at 6 lanes.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^

@@ -240,7 +240,7 @@ model and compares every output bit for bit, with the latency:
 .. code-block:: sh
 
    python3 -m model.robust_vectors --out build/unit/robust
-   verilator --binary --timing --assert -Wno-fatal -f tests/unit/robust.f \
+   verilator --binary -j 2 --timing --assert -Wno-fatal -f tests/unit/robust.f \
        --top-module robust_tb -Mdir build/unit/robust/obj -o robust_tb
    build/unit/robust/obj/robust_tb +vectors=build/unit/robust/robust_vectors.hex
 
@@ -253,7 +253,7 @@ apart, with random longer gaps. After record 2,100 ``rst_n`` falls for four
 cycles with records in flight. None of them may come out, and the test then
 writes the parameters again and goes on. The test passes on the other
 records and ends in ``BENCH PASS``, in Verilator and in the four-state
-simulator.
+simulator. Build and run take about 5 s.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^
