@@ -1,10 +1,3 @@
-"""Projection pipeline: camera-frame point, reciprocal depth, residual and Jacobian.
-
-Bit-exact to rtl/pru_projection.sv. Every value below is an integer held in
-the same width as the register that carries it in the RTL, and every shift
-truncates towards minus infinity unless it is marked as rounded.
-"""
-
 PARAM_R0 = 0
 PARAM_T0 = 9
 PARAM_FX = 12
@@ -61,6 +54,8 @@ def reciprocal(divisor):
     return min((1 << 47) // divisor, (1 << 24) - 1)
 
 
+# Every value is an integer of the width of its register in the RTL, and every
+# shift truncates towards minus infinity unless it is marked as rounded.
 class Projection:
     def __init__(self, params):
         def get(address):

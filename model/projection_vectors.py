@@ -1,5 +1,3 @@
-"""Vectors for the projection unit test, and the accuracy check against double precision."""
-
 import argparse
 import sys
 
@@ -164,6 +162,10 @@ def random_set(rng):
 
 
 # TESTBENCH VECTORS
+# Per set, a line "P" with the column exponents (byte j is jac_exp[j]) and 19
+# lines "W address data", then per record "R record terms prior flags". The
+# terms are 14 fields of 18 bits from the low end: res_u, res_v, jac_u[0:5],
+# jac_v[0:5]. The flags are {res_sat, behind, excluded}. "E" ends the file.
 def write_vectors(path, seed, any_pattern):
     rng = np.random.default_rng(seed)
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
