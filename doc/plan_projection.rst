@@ -292,7 +292,9 @@ layout, and the block's runs replace them.
      - met with 599 ps to spare
 
 The latest path is the first stage of a 25 x 25 multiplier (an operand
-register through one partial product into its register). With those four
+register through one partial product into its register). Synthesis spends
+spare time on area, and by its own guess a build for speed would have about
+390 ps to spare at 1,250 ps. With those four
 multipliers and the reciprocal left out, the rest of the projection is 12,522
 cells, of which 1,846 are flops and about 2,800 are the three rotation
 multipliers. Each 25 x 25 multiplier is about 1,500 cells and the reciprocal
