@@ -196,8 +196,10 @@ group and solver row has its own clock gate, with its test enable on
 Placement is timed with ideal clocks. The tree step estimates clock wires on
 M5 and bounds skew at 30 ps, and then reads the constraints again with the
 tree built, so that the port budgets count from the tree's mean arrival.
-In run 04 the core tree had 1,104 buffers, 423 to 440 ps of latency and
-17 ps of skew at the registers.
+The shift constraints are read too, as a second mode, so that hold repair
+also covers the paths from the unscanned TAP registers into the core, which
+share ``tck`` with the core in shift mode. In run 04 the core tree had 1,104
+buffers, 423 to 440 ps of latency and 17 ps of skew at the registers.
 
 Scan
 ----
@@ -210,3 +212,7 @@ from ``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a synchronizer
 stage. SDFH has only QN, so each chain inverts at every flop. ``scan_en``
 drives a root buffer, one buffer per chain and one leaf buffer for every 24
 flops, while the clock gates take ``scan_en`` from the pin.
+
+Once the tree is built, each chain keeps its flops but visits them leaf clock
+net by leaf clock net, west to east, so that most scan hops stay on one leaf
+buffer. In run 04 this cut the hold buffers from 6,314 to 1,173.

@@ -116,6 +116,43 @@ The floorplan check passes on the layout after the tree too, with all
 tree and repair is equivalent to the RTL with ``scan_en`` and ``test_mode``
 held at 0.
 
+Shift mode
+----------
+
+Timed in shift mode, the repaired layout still missed hold by up to 14.7 ps
+on 14 endpoints, all paths from the TAP's BIST control registers into the
+core side of the BIST link, which share ``tck`` with the core in that mode::
+
+  u_bist_link.inject_macro[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)  303.79  289.11  -14.68 (VIOLATED)
+
+The tree step now reads the shift constraints as a second mode with scenes
+at SS and FF, and repairs hold across both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - functional repair only
+     - both modes
+   * - worst setup slack, functional at SS
+     - +45.8 ps
+     - +49.5 ps
+   * - worst hold slack, functional at FF
+     - +2.0 ps
+     - +2.0 ps
+   * - worst hold slack, shift at FF
+     - -14.7 ps
+     - +2.0 ps
+   * - worst setup slack, shift at SS
+     - +1,088.8 ps
+     - +1,088.8 ps
+   * - hold buffers
+     - 1,205
+     - 1,305
+   * - cell area with macros
+     - 27,338 um2
+     - 27,311 um2
+
 Open
 ----
 
