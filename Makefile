@@ -17,6 +17,7 @@ cases: model
 # FLOW AND TOOL RULES
 -include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # CHECKS OF EVERY LANDING
 ci:
@@ -65,3 +66,29 @@ unit-solver:
 	$(VERILATOR) $(VFLAGS) --top-module solver_tb -f tests/unit/solver.f -Mdir $(UNIT)/solver/obj >$(UNIT)/solver/build.log
 	$(UNIT)/solver/obj/Vsolver_tb +vectors=$(UNIT)/solver/vectors.hex >$(UNIT)/solver/run.log
 	$(call bench_passed,$(UNIT)/solver/run.log)
+
+unit-projection:
+	mkdir -p $(UNIT)/projection
+	$(PYTHON) -m model.projection_vectors --out $(UNIT)/projection/vectors.hex >$(UNIT)/projection/vectors.log
+	$(VERILATOR) $(VFLAGS) --assert --top-module projection_tb -f tests/unit/projection.f -Mdir $(UNIT)/projection/obj -o projection_tb >$(UNIT)/projection/build.log
+	$(UNIT)/projection/obj/projection_tb +vectors=$(UNIT)/projection/vectors.hex >$(UNIT)/projection/run.log
+	$(call bench_passed,$(UNIT)/projection/run.log)
+
+unit-robust:
+	mkdir -p $(UNIT)/robust
+	$(PYTHON) -m model.robust_vectors --out $(UNIT)/robust >$(UNIT)/robust/vectors.log
+	$(VERILATOR) $(VFLAGS) --assert --top-module robust_tb -f tests/unit/robust.f -Mdir $(UNIT)/robust/obj -o robust_tb >$(UNIT)/robust/build.log
+	$(UNIT)/robust/obj/robust_tb +vectors=$(UNIT)/robust/robust_vectors.hex >$(UNIT)/robust/run.log
+	$(call bench_passed,$(UNIT)/robust/run.log)
+
+# every legal lane count
+ACC_LANE_COUNTS := 4 5 6 7 8
+
+unit-accumulator: $(foreach lanes,$(ACC_LANE_COUNTS),unit-accumulator-$(lanes))
+
+unit-accumulator-%:
+	mkdir -p $(UNIT)/accumulator
+	$(PYTHON) -m model.accumulator_vectors --out $(UNIT)/accumulator --lanes $* >$(UNIT)/accumulator/vectors_$*.log
+	$(VERILATOR) $(VFLAGS) --assert -GLANES=$* --top-module accumulator_tb -f tests/unit/accumulator.f -Mdir $(UNIT)/accumulator/obj$* -o accumulator_tb >$(UNIT)/accumulator/build_$*.log
+	$(UNIT)/accumulator/obj$*/accumulator_tb +vectors=$(UNIT)/accumulator/accumulator_vectors_$*.hex >$(UNIT)/accumulator/run_$*.log
+	$(call bench_passed,$(UNIT)/accumulator/run_$*.log)
