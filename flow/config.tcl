@@ -21,6 +21,7 @@ set result_master fakeram_256x64
 set set_a_pattern {*set_a*}
 set set_b_pattern {*set_b*}
 set macro_channel 10.0
+set macro_spacing 0.96              ;# back to back and between stacked macros, 20 M4 tracks
 set channel_mouth 5.0
 set macro_halo 1.08
 

@@ -18,16 +18,17 @@ proc snap_site {x} {
   expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}
 }
 
-# Each pair is mirrored so that both pin edges face the channel between them; pairs stand back to back
+# Each pair is mirrored so that both pin edges face the channel between them. Pairs stand back to back a
+# little apart, because touching M4 obstructions of two macros break the spacing rule.
 proc place_pairs {names left} {
-  global core_bottom macro_channel dbu
+  global core_bottom macro_channel macro_spacing dbu
   set width [expr {[[[[ord::get_db_block] findInst [lindex $names 0]] getMaster] getWidth] / double($dbu)}]
   foreach {west east} $names {
     set west_x [snap_site $left]
     set east_x [snap_site [expr {$left + $width + $macro_channel}]]
     place_macro -macro_name $west -location [list $west_x $core_bottom] -orientation MY
     place_macro -macro_name $east -location [list $east_x $core_bottom] -orientation R0
-    set left [expr {$east_x + $width}]
+    set left [expr {$east_x + $width + $macro_spacing}]
   }
 }
 
@@ -48,16 +49,18 @@ if {[llength $set_a] != 4 || [llength $set_b] != 4 || [llength $results] != 4} {
 set record_width [expr {[[[$block findInst [lindex $set_a 0]] getMaster] getWidth] / double($dbu)}]
 set record_height [expr {[[[$block findInst [lindex $set_a 0]] getMaster] getHeight] / double($dbu)}]
 set result_height [expr {[[[$block findInst [lindex $results 0]] getMaster] getHeight] / double($dbu)}]
-set group_width [expr {4 * $record_width + 2 * $macro_channel}]
+set group_width [expr {4 * $record_width + 2 * $macro_channel + $macro_spacing}]
 
 place_pairs $set_a $core_left
-place_pairs $set_b [expr {$core_right - $group_width}]
+# Two sites of margin keep set B inside the core after the sites are rounded
+place_pairs $set_b [expr {$core_right - $group_width - 2 * $site_width}]
 
-# The result macros stand in two stacks of two, the stacks mirrored about their own channel
+# The result macros stand in two stacks of two, the stacks mirrored about their own channel. The upper macro
+# stands apart from the lower one, so that the router can reach its lowest pin.
 set stack_left [snap_site [expr {($core_left + $core_right) / 2 - ($record_width + $macro_channel / 2)}]]
 set stack_right [snap_site [expr {$stack_left + $record_width + $macro_channel}]]
 foreach name $results level {0 1 0 1} x [list $stack_left $stack_left $stack_right $stack_right] orient {MY MY R0 R0} {
-  place_macro -macro_name $name -location [list $x [expr {$core_bottom + $level * $result_height}]] -orientation $orient
+  place_macro -macro_name $name -location [list $x [expr {$core_bottom + $level * ($result_height + $macro_spacing)}]] -orientation $orient
 }
 
 set channels {}
