@@ -15,13 +15,14 @@ FLOORPLAN_DB := $(FLOW_DIR)/floorplan.odb
 GLOBAL_PLACE_DB := $(FLOW_DIR)/global_place.odb
 PLACE_DB := $(FLOW_DIR)/place.odb
 CTS_DB := $(FLOW_DIR)/cts.odb
+ROUTE_DB := $(FLOW_DIR)/route.odb
 PIN_ORDER := $(FLOW_DIR)/north_pins.txt
 export PIN_ORDER
 
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/scan.tcl
 
-.PHONY: synth floorplan global-place place cts ci-flow check-floorplan bumps FORCE
+.PHONY: synth floorplan global-place place cts route ci-flow check-floorplan bumps FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -29,6 +30,7 @@ floorplan: $(FLOORPLAN_DB)
 global-place: $(GLOBAL_PLACE_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+route: $(ROUTE_DB)
 
 # SOURCES
 $(FLOW_DIR)/rtl.f: FORCE
@@ -57,6 +59,9 @@ $(FLOW_DIR)/stamps/place.sum: $(GLOBAL_PLACE_DB) FORCE
 
 $(FLOW_DIR)/stamps/cts.sum: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
+
+$(FLOW_DIR)/stamps/route.sum: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/route.tcl constraints/func.sdc
 
 # POWER FEEDS
 bumps: $(FLOW_DIR)/power_sources.toml
