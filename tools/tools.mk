@@ -36,6 +36,11 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts.sum
 	tools/check_log.sh $(LOGS)/cts.log
 	cat $(FLOW_DIR)/reports/cts_wns.rpt $(FLOW_DIR)/reports/cts_tns.rpt $(FLOW_DIR)/reports/cts_hold.rpt
 
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/stamps/route.sum
+	$(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	tools/check_log.sh $(LOGS)/route.log
+	grep -E "DRT-0199" $(LOGS)/route.log | tail -1
+
 # EQUIVALENCE
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs
 # one level down. Scan is held off and the scan outputs leave both sides.
