@@ -168,6 +168,10 @@ other four in cycles 15 to 20), so records seven or more cycles apart never
 meet on one. For the same reason no register holds a value for longer than
 seven cycles. The fields that the end of the pipeline needs (u, v, prior,
 exclude, index and the depth flag) are copied forward every seven cycles.
+Steps that fall in different cycles share their logic: one saturation of the
+row sums serves z', y' and x', one shifter and one residual unit serve u and
+then v, and each multiplier has one rounding unit for the Jacobian entries
+that it forms.
 
 Reciprocal
 ^^^^^^^^^^
@@ -279,13 +283,13 @@ layout, and the block's runs replace them.
      - flops
      - timing
    * - ``pru_projection`` at 1,250 ps
-     - 19,058
-     - 2,412
+     - 17,920
+     - 2,324
      - met
    * - ``pru_projection`` at 1,000 ps
-     - 19,818
-     - 2,412
-     - met, latest arrival 955 ps
+     - 18,208
+     - 2,324
+     - met, latest arrival 979 ps
    * - ``pru_pass_ctrl`` at 1,250 ps
      - 157
      - 28
@@ -294,17 +298,16 @@ layout, and the block's runs replace them.
 The latest path is the first stage of a 25 x 25 multiplier (an operand
 register through one partial product into its register). Synthesis spends
 spare time on area, and by its own guess a build for speed would have about
-390 ps to spare at 1,250 ps. With those four
-multipliers and the reciprocal left out, the rest of the projection is 12,522
-cells, of which 1,846 are flops and about 2,800 are the three rotation
-multipliers. Each 25 x 25 multiplier is about 1,500 cells and the reciprocal
+500 ps to spare at 1,250 ps. With those four multipliers and the reciprocal
+left out, the rest of the projection is 11,056 cells, of which 1,758 are
+flops and about 2,800 are the three rotation multipliers. Each 25 x 25 multiplier is about 1,500 cells and the reciprocal
 about 1,000.
 
 The plan estimated 13,000 cells for the projection, so the unit is about
-6,100 cells over. The causes are the seven multipliers that the seven-cycle
+4,900 cells over. The causes are the seven multipliers that the seven-cycle
 window needs, the full-precision rotation, and the enable and reset gates of
 the registers that hold values between records. When synthesis inserts clock
-gates for the enabled registers the count falls to 17,817. Narrowing the
+gates for the enabled registers the count falls to 16,434. Narrowing the
 multipliers that serve only the Jacobian would save about 1,000 cells more,
 at the cost of two to four of the 18 bits in columns 3 and 4, and is not
 done.
