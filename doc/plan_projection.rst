@@ -300,8 +300,8 @@ register through one partial product into its register). Synthesis spends
 spare time on area, and by its own guess a build for speed would have about
 500 ps to spare at 1,250 ps. With those four multipliers and the reciprocal
 left out, the rest of the projection is 11,056 cells, of which 1,758 are
-flops and about 2,800 are the three rotation multipliers. Each 25 x 25 multiplier is about 1,500 cells and the reciprocal
-about 1,000.
+flops and about 2,800 are the three rotation multipliers. Each 25 x 25
+multiplier is about 1,500 cells and the reciprocal about 1,000.
 
 The plan estimated 13,000 cells for the projection, so the unit is about
 4,900 cells over. The causes are the seven multipliers that the seven-cycle
