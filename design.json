@@ -79,7 +79,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=converge",
+      "+test=backpressure +seed=3",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_tap",
+      "+test=reset_both +seed=5",
+      "+test=handshake",
+      "+test=bist",
+      "+test=tap"
     ]
   },
   "spec": "doc/plan.rst",
