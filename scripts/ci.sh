@@ -45,8 +45,8 @@ done
 # LAYOUT THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, EQUIVALENCE, FLOORPLAN CHECK
 step flow make --no-print-directory ci-flow
 
-# SIGN-OFF: LOCK, DESIGN, BENCH AND MUTANTS
-step signoff-function signoff run signoff/ixora_pru.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ixora_pru.function
+# SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
+step signoff-function signoff run signoff/ixora_pru.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ixora_pru.function
 
 [ "$listed" -eq 0 ] || echo "ci: $listed known misses listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"
