@@ -23,11 +23,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # PORT ELECTRICALS
 set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
-set other_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready tms tdi}]
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready}]
+set tap_inputs [get_ports {tms tdi}]
 set other_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser status_* tdo}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk tck rst_n trst_n test_mode scan_en}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $scan_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $other_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $stream_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $tap_inputs
 set_load 10 $scan_outputs
 set_load 10 $other_outputs
 set_load 20 [get_ports {status_*}]
@@ -41,9 +43,13 @@ set_output_delay {*}$outside -max 2000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # OTHER PORTS
-# The stream, status and TAP ports still switch on tck while the chains shift
-set_input_delay {*}$outside -max 3000 $other_inputs
-set_input_delay {*}$outside -min 0 $other_inputs
+# The stream, status and TAP ports still switch on tck while the chains shift. The stream inputs reach only D
+# pins, which no scan flop captures while scan_en is high, so the tester holds them for 500 ps after each edge
+# and repair adds no hold buffers for them. The TAP keeps running and its inputs keep their full hold check.
+set_input_delay {*}$outside -max 3000 $stream_inputs
+set_input_delay {*}$outside -min 500 $stream_inputs
+set_input_delay {*}$outside -max 3000 $tap_inputs
+set_input_delay {*}$outside -min 0 $tap_inputs
 set_output_delay {*}$outside -max 2500 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
