@@ -20,20 +20,9 @@ scan_restitch
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
-# Both modes are read again with the tree built, so that the port delays take the mean arrival's reference
-# pin. The shift mode gets scenes of its own, because the unscanned TAP registers reach the core on tck there
-# and those paths need hold repair that the functional constraints cannot show.
-set ::clock_tree_built 1
-set_mode func
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_sdc -mode shift constraints/shift.sdc
-foreach corner {ss ff} {
-  define_scene shift_$corner -mode shift -liberty [dict get $corner_libs $corner]
-}
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+# Both modes are read again with the tree built, so that the port delays take the mean arrival's reference pin
+source flow/modes.tcl
+read_modes
 estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.rpt
 report_tns -digits 1 >> $reports/cts_before_repair.rpt
@@ -41,7 +30,7 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.rpt
 
 # REPAIR
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -skip_pin_swap
+repair_timing -hold -skip_pin_swap -hold_margin -0.01
 global_connect
 detailed_placement
 check_placement -verbose

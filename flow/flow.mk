@@ -58,10 +58,10 @@ $(FLOW_DIR)/stamps/place.sum: $(GLOBAL_PLACE_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/global_place.def $(PLACE_SCRIPTS) flow/place_detail.tcl constraints/func.sdc
 
 $(FLOW_DIR)/stamps/cts.sum: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/modes.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/stamps/route.sum: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/route.tcl constraints/func.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc
 
 # POWER FEEDS
 bumps: $(FLOW_DIR)/power_sources.toml

@@ -6,10 +6,21 @@ set reports $flow_dir/reports
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+source flow/modes.tcl
+read_modes
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1 > $reports/route_before_repair.rpt
+report_tns -digits 1 >> $reports/route_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/route_before_repair.rpt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -skip_pin_swap -hold_margin -0.01
+global_connect
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/route_global_timing.rpt
 report_tns -digits 1 >> $reports/route_global_timing.rpt
 report_worst_slack -min -digits 1 >> $reports/route_global_timing.rpt
