@@ -50,7 +50,9 @@ Macro row
 The macros stand in one row on the core's south edge. All pins of both
 macro types are on the left edge on M4, so each pair is mirrored (MY on the
 west, R0 on the east) and both pin edges face a shared channel of 10 um.
-Pairs stand back to back.
+Pairs stand back to back, 0.96 um apart, and the two macros of a result stack
+stand 0.96 um apart too. Touching M4 obstructions of two macros break the
+spacing rule, and the upper macro's lowest pin needs room for its wire.
 
 .. list-table::
    :header-rows: 1
