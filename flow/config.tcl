@@ -20,6 +20,7 @@ set record_master fakeram_256x128
 set result_master fakeram_256x64
 set set_a_pattern {*set_a*}
 set set_b_pattern {*set_b*}
+set result_pattern {*result_store*}
 set macro_channel 10.0
 set macro_spacing 0.96              ;# back to back and between stacked macros, 20 M4 tracks
 set channel_mouth 5.0

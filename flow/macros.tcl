@@ -42,7 +42,7 @@ proc channel_between {west east} {
 # SET A, RESULT STACKS, SET B
 set set_a [macros_of $block $record_master $set_a_pattern]
 set set_b [macros_of $block $record_master $set_b_pattern]
-set results [macros_of $block $result_master *]
+set results [macros_of $block $result_master $result_pattern]
 if {[llength $set_a] != 4 || [llength $set_b] != 4 || [llength $results] != 4} {
   error "macros: expected 4 + 4 record macros and 4 result macros, found [llength $set_a] + [llength $set_b] and [llength $results]"
 }

@@ -31,3 +31,4 @@ check_antennas -report_file $reports/route_antennas.rpt
 
 write_db $flow_dir/route.odb
 write_def $flow_dir/route.def
+write_verilog $flow_dir/route.v
