@@ -8,10 +8,9 @@ and clock gates are kept under their RTL names.
 Result
 ------
 
-Synthesis reports::
-
-  [FLOW-040] 79022 cells, 14369 of them registers, area 25062.4; the clock of
-  1250 ps is met with 16 ps to spare, by an estimate of the layout
+Synthesis gave 79,022 cells, 14,369 of them registers, and 25,062 um2 with
+the macros. By its own estimate of the layout it met the 1,250 ps clock with
+16 ps to spare.
 
 Cells by unit, counted from the instance paths of the flat netlist
 (``scripts/unit_cells.py``). The top row holds the cells that synthesis did
