@@ -1,0 +1,111 @@
+# PROJECT CHECKS
+# The netlist and layout default to the latest stage that the flow has written
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 4
+CHECK_STAGES := final route cts place global_place
+CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).v)))
+CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
+CHECK_RUN ?= $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
+CHECK_BREAK ?=
+STDCELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+NETLIST_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
+
+# a testbench log passes with BENCH PASS and no BENCH FAIL
+check_passed = { grep -h "BENCH FAIL" $(1) | head -20; grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1) && echo "$(1): pass"; }
+
+.PHONY: check-scan check-bist check-targets ir-report checks checks-bad
+.PHONY: check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad
+
+checks: check-scan check-reset check-bist check-targets
+
+# SIMULATION INPUTS
+$(CELL_MODELS): checks/cell_models.py
+	$(PYTHON) checks/cell_models.py $(STDCELL_DIR) $@
+
+$(CHECK_RUN)/netlist.v: $(CHECK_NETLIST) checks/sim_netlist.py FORCE
+	@test -n "$(CHECK_NETLIST)" || { echo "checks: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	$(PYTHON) checks/sim_netlist.py $(CHECK_NETLIST) $@.$$$$.new $(CHECK_BREAK); \
+	  status=$$?; cmp -s $@.$$$$.new $@ && rm -f $@.$$$$.new || mv $@.$$$$.new $@; exit $$status
+
+$(CHECK_RUN)/probes/flops.svh $(CHECK_RUN)/probes/macros.svh &: $(CHECK_RUN)/netlist.v checks/netlist_probes.py
+	@mkdir -p $(CHECK_RUN)/probes
+	$(PYTHON) checks/netlist_probes.py $< $(CHECK_RUN)/probes/flops.svh $(CHECK_RUN)/probes/macros.svh
+
+# SCAN SHIFT
+$(CHECK_RUN)/scan/chains.txt: $(CHECK_RUN)/netlist.v checks/scan_chains.py checks/netlist.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(PYTHON) checks/scan_chains.py $< $@.new | tee $(@D)/chains.log
+	mv $@.new $@
+
+$(CHECK_RUN)/scan/obj/Vscan_tb: $(CHECK_RUN)/netlist.v $(CELL_MODELS) $(MACRO_MODELS) tests/netlist/scan_tb.sv
+	$(VERILATOR) $(NETLIST_SIM_FLAGS) --top-module scan_tb -Mdir $(@D) $(CELL_MODELS) $(MACRO_MODELS) $< \
+	  tests/netlist/scan_tb.sv > $(CHECK_RUN)/scan/build.log 2>&1 || { tail -20 $(CHECK_RUN)/scan/build.log; exit 1; }
+
+check-scan: $(CHECK_RUN)/scan/chains.txt $(CHECK_RUN)/scan/obj/Vscan_tb
+	$(CHECK_RUN)/scan/obj/Vscan_tb +chains=$< +verilator+rand+reset+2 > $(CHECK_RUN)/scan/run.log 2>&1; \
+	  grep -h "^chain" $(CHECK_RUN)/scan/run.log; $(call check_passed,$(CHECK_RUN)/scan/run.log)
+
+# MEMORY BIST THROUGH THE TAP
+$(CHECK_RUN)/bist/obj/Vbist_tb: $(CHECK_RUN)/netlist.v $(CHECK_RUN)/probes/macros.svh $(CELL_MODELS) $(MACRO_MODELS) tests/netlist/bist_tb.sv
+	@mkdir -p $(CHECK_RUN)/bist
+	$(VERILATOR) $(NETLIST_SIM_FLAGS) --top-module bist_tb -Mdir $(@D) -I$(CHECK_RUN)/probes $(CELL_MODELS) $(MACRO_MODELS) $< \
+	  tests/netlist/bist_tb.sv > $(CHECK_RUN)/bist/build.log 2>&1 || { tail -20 $(CHECK_RUN)/bist/build.log; exit 1; }
+
+check-bist: $(CHECK_RUN)/bist/obj/Vbist_tb
+	$< +verilator+rand+reset+2 > $(CHECK_RUN)/bist/run.log 2>&1; \
+	  grep -h "BIST_STATUS" $(CHECK_RUN)/bist/run.log; $(call check_passed,$(CHECK_RUN)/bist/run.log)
+
+# LAYOUT TARGETS
+# Clock figures are taken only from a layout with a tree
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64,$(PLATFORM_LEF)/$(lef).lef)
+CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
+CHECK_TARGETS_DIR ?= $(CHECKS_DIR)/targets
+
+check-targets:
+	@test -n "$(CHECK_DEF)" || { echo "check-targets: no layout of the flow in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_TARGETS_DIR)
+	@clock_report=""; \
+	if grep -q -m1 "clknet_" $(CHECK_DEF); then \
+	  DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash checks/port_clocks.tcl > $(CHECK_TARGETS_DIR)/port_clocks.log 2>&1 \
+	    || { tail -20 $(CHECK_TARGETS_DIR)/port_clocks.log; exit 1; }; \
+	  grep -E "^(registers|mean_ps|min_ps|max_ps|port_registers|port_min_ps|port_max_ps|worst) " \
+	    $(CHECK_TARGETS_DIR)/port_clocks.log > $(CHECK_TARGETS_DIR)/port_clocks.txt; \
+	  clock_report="--clock-report $(CHECK_TARGETS_DIR)/port_clocks.txt"; \
+	fi; \
+	$(PYTHON) checks/targets.py --floorplan $(CHECK_FLOORPLAN_DEF) --layout $(CHECK_DEF) --lef $(CHECK_LEFS) \
+	  --pin-order $(PIN_ORDER) --sources $(FLOW_DIR)/power_sources.toml --flow-config flow/config.tcl $$clock_report \
+	  | tee $(CHECK_TARGETS_DIR)/targets.log; exit $${PIPESTATUS[0]}
+
+# IR DROP REPORT
+# From the ir output of a whole sign-off run
+SIGNOFF_RUN ?= build/signoff/ixora_pru
+CHECK_IR_DIR ?= $(CHECKS_DIR)/ir
+
+ir-report:
+	$(PYTHON) checks/ir_report.py --signoff $(SIGNOFF_RUN) --sources $(FLOW_DIR)/power_sources.toml \
+	  --limits signoff/ixora_pru.limits.toml --out $(CHECK_IR_DIR)
+
+# BAD INPUTS
+# Each of these runs its check on a copy with one fault put in on purpose, and is expected to fail
+check-scan-bad:
+	$(MAKE) --no-print-directory check-scan CHECK_RUN=$(CHECKS_DIR)/bad-scan \
+	  CHECK_BREAK="--tie 'u_loader.config_beat[1]/SE'"
+
+check-bist-bad:
+	$(MAKE) --no-print-directory check-bist CHECK_RUN=$(CHECKS_DIR)/bad-bist \
+	  CHECK_BREAK="--tie 'u_set_b.g_bank[2].u_sram.u_macro/clk'"
+
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)/bad-targets
+	$(PYTHON) checks/move_pin.py $(CHECK_DEF) $(CHECKS_DIR)/bad-targets/layout.def status_busy status_done
+	$(MAKE) --no-print-directory check-targets CHECK_DEF=$(CHECKS_DIR)/bad-targets/layout.def CHECK_TARGETS_DIR=$(CHECKS_DIR)/bad-targets
+
+ir-report-bad:
+	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir
+
+-include tools/checks.mk

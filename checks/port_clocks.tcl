@@ -1,0 +1,117 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64} {
+  read_lef $platform/lef/$lef.lef
+}
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_def $::env(DEF)
+
+# CLOCK ARRIVALS AT SS
+# The constraints' own helper measures each register's clock latency, midway between early and late, as the
+# port budgets count it
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+if {![dict size $pins]} { error "port_clocks: no register of clk has a propagated clock arrival" }
+
+set arrival {}
+dict for {pin corners} $pins {
+  dict set arrival [string map {\\ {}} [get_full_name [$pin instance]]] [expr {1e12 * [lindex [dict values $corners] 0]}]
+}
+set times [dict values $arrival]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+# PORT REGISTERS
+# The registers that the stream inputs reach and those that drive the stream and status outputs, traced
+# through buffers and logic in the layout
+proc sequential {inst} {
+  regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+set block [ord::get_db_block]
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getNet] eq "NULL"} continue
+  foreach pattern {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready} {
+    if {[string match $pattern $name]} { lappend forward [$bterm getNet] }
+  }
+  foreach pattern {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser status_*} {
+    if {[string match $pattern $name]} { lappend backward [$bterm getNet] }
+  }
+}
+
+set found {}
+set seen {}
+while {[llength $forward]} {
+  set net [lindex $forward end]
+  set forward [lrange $forward 0 end-1]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[sequential $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { dict set found [plain [$inst getName]] 1 }
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend forward [$pin getNet] }
+    }
+  }
+}
+set seen {}
+while {[llength $backward]} {
+  set net [lindex $backward end]
+  set backward [lrange $backward 0 end-1]
+  if {[dict exists $seen $net]} continue
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[sequential $inst]} {
+      dict set found [plain [$inst getName]] 1
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend backward [$pin getNet] }
+    }
+  }
+}
+
+set port_registers {}
+dict for {cell_name unused} $found {
+  if {[dict exists $arrival $cell_name]} { dict set port_registers $cell_name [dict get $arrival $cell_name] }
+}
+
+set port_times [dict values $port_registers]
+puts "registers [llength $times]"
+puts [format "mean_ps %.1f" $mean]
+puts [format "min_ps %.1f" [tcl::mathfunc::min {*}$times]]
+puts [format "max_ps %.1f" [tcl::mathfunc::max {*}$times]]
+puts "port_registers [dict size $port_registers]"
+if {[dict size $port_registers]} {
+  puts [format "port_min_ps %.1f" [tcl::mathfunc::min {*}$port_times]]
+  puts [format "port_max_ps %.1f" [tcl::mathfunc::max {*}$port_times]]
+  set ranked [lsort -real -decreasing -index 0 [lmap {cell time} $port_registers { list [expr {abs($time - $mean)}] $cell $time }]]
+  foreach entry [lrange $ranked 0 2] {
+    puts [format "worst %s at %.1f ps, %.1f ps off the mean" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+  }
+}
