@@ -1,0 +1,202 @@
+Project checks
+==============
+
+The sign-off command judges timing, layout, power and the testbench on the
+netlist, but it does not shift the scan chains, look for unknown state after
+reset, run memory BIST on the netlist or measure the floorplan targets of the
+specification. We cover those with short scripts in ``checks/``, run by make.
+Each check takes the latest stage that the flow has written: the netlist of
+``final``, ``route``, ``cts``, ``place`` or ``global_place`` in that order,
+and the layout DEF in the same order. ``CHECK_NETLIST`` and ``CHECK_DEF`` name
+another one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - run time
+   * - ``check-scan``
+     - netlist
+     - about 1.5 minutes, most of it building the model
+   * - ``check-reset``
+     - netlist
+     - under 10 seconds
+   * - ``check-bist``
+     - netlist
+     - about 3 minutes, most of it building the model
+   * - ``check-targets``
+     - floorplan DEF, latest DEF, pin-order file, power sources
+     - about 1.5 minutes with a clock tree, seconds without
+   * - ``ir-report``
+     - ir and power output of a whole sign-off run
+     - seconds
+
+``make -k checks`` runs the first four, each to its end. Everything they
+write is under ``build/checks/``. The run times are those of the clock tree
+netlist of about 92,000 instances on four threads.
+
+Netlist simulation
+------------------
+
+The three netlist checks simulate the layout netlist with the kit's cell
+models and the corrected macro models in ``tb/models``. The cell models are
+written at run time into ``build/checks/cells`` by ``checks/cell_models.py``
+from the kit's RVT Verilog, once under the LVT and once under the SLVT suffix.
+Two changes are made to the copy, because the kit's models are not safe in a
+zero-delay simulation:
+
+- The flops and latches of the kit are sequential primitives, which update at
+  once. In a chain of zero-delay scan flops a bit then ran through three flops
+  on one edge. Each of them is replaced by a process with a non-blocking
+  update.
+- The delayed copies of the pins that the timing checks drive become plain
+  wires, so the models work with the timing checks off.
+
+``checks/sim_netlist.py`` copies the netlist for simulation. The scan enable
+tree names each buffer after the net it drives, which Verilog does not allow
+and Verilator refuses, so those instances get a ``_cell`` suffix in the copy.
+The copy says how many were renamed.
+
+``checks/netlist_probes.py`` lists the flops and the macro clock pins of the
+netlist for the testbenches in ``tests/netlist``.
+
+Scan shift
+~~~~~~~~~~
+
+``checks/scan_chains.py`` traces each of the 16 chains from ``scan_in[k]``
+through SI and QN, and through buffers and inverters, to ``scan_out[k]``. It
+prints each chain's length and whether it inverts. It fails on a chain that is
+cut, forks into two scan inputs, ends on another port, or loops, and on any
+scan flop that is on no chain, before the simulation is built.
+
+``tests/netlist/scan_tb.sv`` then runs in Verilator with ``test_mode`` and
+``scan_en`` high and ``tck`` at 100 MHz. It shifts a pseudo-random sequence,
+different for each chain, into all chains at once for the longest chain plus
+64 cycles, and compares 64 bits of each ``scan_out`` with the bits that went
+in exactly one chain length earlier, inverted where the trace says so. A flop
+that does not shift, a chain of the wrong length or a wrong inversion shows
+as wrong bits.
+
+Not covered: capture, so the path from D in test mode is not exercised, and
+timing, since the cells have no delay.
+
+Reset
+~~~~~
+
+``tests/netlist/reset_tb.sv`` runs in the four-state simulator from all X.
+``rst_n`` is held low for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
+cycles, both from the start, which are the minimum lengths of the interface
+note, Resets. After 4 more ``tck`` cycles every flop of the netlist and every
+control output (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser``, ``status_*``, ``tdo``) must be known, and the outputs stay
+known for 16 more ``clk`` cycles. Unknown flops are listed by name, up to
+50.
+
+Not covered: other orders and offsets of the two resets, resets in
+mid-traffic, and the macro contents, which stay unknown.
+
+Memory BIST
+~~~~~~~~~~~
+
+``tests/netlist/bist_tb.sv`` runs in Verilator. After both resets it writes
+BIST_CTRL through the TAP and polls BIST_STATUS, once for a passing run and
+once with a fault injected on macro 9 (``+fault_macro=N`` selects another).
+The first run must answer ``0003`` and the second ``0001`` with the macro's
+fail bit. In each run every one of the twelve macro clock pins must see
+exactly 2,560 rising edges, one per March C- operation (design review, R6),
+and halfway through the run ``s_axis_tready`` and ``m_axis_tvalid`` must be
+low and ``status_busy`` high.
+
+Not covered: the bound of 2,600 cycles a run, which the polling is too coarse
+to measure, and aborted and refused runs, which the unit test covers.
+
+Layout targets
+--------------
+
+``checks/targets.py`` reads the DEF files and prints each figure with its
+target. It fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - from
+   * - starting utilization
+     - 54% within one point
+     - floorplan DEF, taps left out
+   * - aspect ratio of the die
+     - 1.8:1 within 0.05, long side north
+     - floorplan DEF
+   * - SLVT share of the standard cells
+     - at most 35%
+     - latest DEF
+   * - pin edges
+     - clock, resets, TAP, ``test_mode``, ``scan_en`` and ``scan_in`` west,
+       ``scan_out`` east, the rest north
+     - latest DEF
+   * - north pins
+     - 268 pins in the pin-order file's order, 0.768 um apart, on M5
+     - latest DEF
+   * - signal layers
+     - M1 to M7
+     - routed wires, or the flow's layer settings before routing
+   * - port register clock arrival
+     - within 30 ps of the mean arrival of all ``clk`` registers
+     - latest DEF with a clock tree
+   * - bump feeds
+     - every VDD site at even i + j and every VSS site at odd i + j of the
+       feeding rows has a source, and no source lies elsewhere
+     - floorplan DEF and the sign-off power sources
+
+The port registers are the registers reached from the stream inputs and those
+that drive the stream and status outputs, traced through the layout.
+``checks/port_clocks.tcl`` measures their clock arrival at SS in OpenROAD,
+with placement parasitics, using the same helper as the constraints' port
+budgets (midway between early and late). Sign-off measures skew at the port
+registers again on the final layout with extracted parasitics. The bump rule
+is that of the integration notes, Placement: the die's lower-left corner sits
+at a VDD site minus (25, 25) um.
+
+IR report
+---------
+
+``checks/ir_report.py`` reads ``build/signoff/ixora_pru`` after a whole
+``signoff run``: ``report.json``, ``power/instances.tsv`` and
+``ir/*.voltage.csv``. For each rail it gives the worst drop against the
+specification's 2.4%, where it is, and its distance to the nearest feed of
+the rail, and it draws a drop map (``build/checks/ir/drop_NET.png``). The
+power table lists the twelve macros with their Liberty power and the
+estimate that sign-off adds (3.5 mW per 256x128 and 2.0 mW per 256x64
+macro). The drop is judged by the sign-off's own ir check, so the report
+fails only when its inputs are missing or incomplete.
+
+Bad inputs
+----------
+
+Each check was seen to fail on a copy with one fault put in on purpose. The
+targets below repeat this and are expected to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault
+     - failure
+   * - ``check-scan-bad``
+     - SE of ``u_loader.config_beat[1]`` tied to 0
+     - the chain through that flop shows wrong bits at ``scan_out``
+   * - ``check-reset-bad``
+     - D of the ``status_busy`` flop fed from its own QN, as a flop without
+       reset
+     - the flop and ``status_busy`` are unknown
+   * - ``check-bist-bad``
+     - clock pin of macro 6 (``u_set_b``, bank 2) tied to 0
+     - that macro sees no clock edge and reports a fail
+   * - ``check-targets-bad``
+     - ``status_busy`` and ``status_done`` swap places
+     - the north pin order fails
+   * - ``ir-report-bad``
+     - no sign-off run
+     - the report stops on the missing file
