@@ -251,6 +251,10 @@ def main():
     parser.add_argument("--clock-report", help="port register clock figures, once the layout has a tree")
     args = parser.parse_args()
 
+    for path in [args.floorplan, args.layout, args.pin_order, args.sources, args.flow_config] + args.lef:
+        if not pathlib.Path(path).is_file():
+            print(f"targets: {path} is missing")
+            sys.exit(1)
     cells = lef_cells(args.lef)
     floorplan = Def(args.floorplan)
     layout = floorplan if args.layout == args.floorplan else Def(args.layout)

@@ -47,15 +47,20 @@ module reset_tb;
   int errors = 0;
 
   task automatic check_outputs(string when);
-    logic [7:0] controls;
-    controls = {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
-                status_busy, status_done, status_converged, status_error};
-    if ($isunknown({controls, tdo})) begin
+    string unknown;
+    unknown = "";
+    if ($isunknown(s_axis_tready)) unknown = {unknown, " s_axis_tready"};
+    if ($isunknown(m_axis_tvalid)) unknown = {unknown, " m_axis_tvalid"};
+    if ($isunknown(m_axis_tlast)) unknown = {unknown, " m_axis_tlast"};
+    if ($isunknown(m_axis_tuser)) unknown = {unknown, " m_axis_tuser"};
+    if ($isunknown(status_busy)) unknown = {unknown, " status_busy"};
+    if ($isunknown(status_done)) unknown = {unknown, " status_done"};
+    if ($isunknown(status_converged)) unknown = {unknown, " status_converged"};
+    if ($isunknown(status_error)) unknown = {unknown, " status_error"};
+    if ($isunknown(tdo)) unknown = {unknown, " tdo"};
+    if (unknown != "") begin
       errors++;
-      $display("BENCH FAIL %s: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tuser %b", when,
-               s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser);
-      $display("BENCH FAIL %s: status_busy %b status_done %b status_converged %b status_error %b tdo %b", when,
-               status_busy, status_done, status_converged, status_error, tdo);
+      $display("BENCH FAIL %s, unknown:%s", when, unknown);
     end
   endtask
 
