@@ -1,0 +1,246 @@
+Ixora-PRU test plan
+===================
+
+The top-level testbench ``ixora_pru_tb`` is written from the interface note
+alone and sees the block only at its ports. It drives the correspondence
+stream from the reference model's cases in ``tests/cases/``, checks every
+result beat against the model bit for bit, and drives the test access port
+like a JTAG host. The same bench runs in Verilator (two-state) and in the
+four-state simulator. Each run is one ``+test=NAME`` entry and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+Testbench
+---------
+
+The bench is split into one file per part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/ixora_pru_tb.sv``
+     - clocks, resets, case loading, port monitor and the runs
+   * - ``tb/pru_axis_source.sv``
+     - correspondence stream source with random gaps and long holds
+   * - ``tb/pru_axis_sink.sv``
+     - result stream sink, ``m_axis_tready`` pacing, beat checks
+   * - ``tb/pru_tap_driver.sv``
+     - TAP state moves, instruction and data scans
+   * - ``tb/pru_tb_pkg.sv``
+     - TAP codes, status bits and the bench's own random generator
+
+``clk`` runs at the ``+period_ns`` given on the command line (1.25 ns at
+sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge falls 0.175 ns
+after a ``clk`` edge. Every run starts with both resets low from time zero at their
+minimum lengths: ``rst_n`` for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
+cycles. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. The bench keeps its
+own random generator, seeded by ``+seed``, so that a reseeded ``$urandom``
+cannot change a run.
+
+Inputs change a quarter of a cycle after the rising edge of their clock. The
+``clk`` outputs are sampled 5% of a cycle after each edge and again 5% before
+the next one, and the two samples must match. ``tdo`` is sampled 0.5 ns
+after each falling edge of ``tck`` and 0.6 ns before the next one. A
+combinational path from any input to an output shows up as a difference.
+
+A case is loaded with ``$readmemh``. A missing or malformed case file fails
+the run. The bench splits each case into packets by the loading rules, so
+that it knows which beats form a problem and which packets belong to no
+problem and must raise ``status_error``.
+
+Checks in every run
+-------------------
+
+- Every result beat equals the expected one in order, with ``m_axis_tuser``
+  and ``m_axis_tlast``. A beat that is not expected fails.
+- A presented result beat stays, unchanged, until it transfers (except
+  across a core reset).
+- ``status_done`` is high in exactly the cycle after the last beat of a
+  packet transfers, and low otherwise. It is not judged from the fall of
+  ``rst_n`` to the fourth edge after its rise.
+- ``status_converged`` and ``status_error`` equal the summary word's bits 24
+  and 25 of that packet in the ``status_done`` cycle, and change at no other
+  time except a core reset. ``status_error`` may also rise from the first
+  beat of a packet that belongs to no problem, must be high within 16 cycles
+  of its last beat, and must stay high until the next ``status_done``.
+- ``status_busy`` is high whenever ``m_axis_tvalid`` is high (outside that
+  window), and from 3
+  cycles after the first beat of a problem's configuration packet transfers
+  until its last result beat transfers. It is low once every packet has
+  left and nothing else is held.
+- After a core reset the stream ports are closed, and the status lines are
+  low, as given in the next section.
+- No output is unknown after the power-up reset (four-state run).
+- A watchdog ends the run after 3,000,000 ``clk`` cycles, and every wait has
+  its own limit.
+
+Reset checks
+~~~~~~~~~~~~
+
+``rst_n`` is released a quarter of a cycle after a rising edge, and falls at
+a random point between edges. With edges counted from the fall, the bench
+checks:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` low after the third edge, up to and
+  including the second edge after ``rst_n`` rises
+- every status line low after the fifth edge, up to and including the third
+  edge after ``rst_n`` rises
+- a problem whose first beat waited through the reset transfers within 8
+  edges of the third edge after the rise, and completes
+
+At the third edge the bench drops every expected result, since queued
+problems and results are lost. The source keeps ``s_axis_tvalid`` high and
+finishes the packet that it was sending. If no beat of a problem's
+configuration packet had gone in, the whole problem goes in and its result
+is expected. Otherwise the rest of the packet belongs to no problem and must
+raise ``status_error``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=workload``
+     - ``workload`` (two 1,024-record problems) at one beat per cycle with
+       ``m_axis_tready`` high, then ``pass_n1024`` and ``pass_n0``; checks that
+       the second problem's records load at one beat per cycle while the
+       first problem is refined; prints ``peak_start_ns``, ``peak_end_ns`` and
+       ``pass_cycles``
+     - throughput, peak workload window for the power analysis, R13
+   * - ``+test=converge``
+     - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
+       ``priors_unequal`` and ``behind_camera`` back to back
+     - R1, R3, R16, both robust functions
+   * - ``+test=backpressure +seed=N``
+     - ``back_to_back`` with random gaps on the source and random
+       ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
+       use frequent short stalls, even seeds sparse ready pulses and holds of
+       up to 1,500 cycles. ``m_axis_tready`` is held low from the start until
+       the third problem's configuration has gone in (so across the first
+       final pass and the second problem's start), and again from the end of
+       the first packet until the second header has waited up to 400 cycles
+     - R2, R5
+   * - ``+test=errors``
+     - one case at a time: ``count_1``, ``short_config``, ``count_0``,
+       ``records_no_config``, ``count_1024``, ``count_over``,
+       ``short_records``, ``repeated_config``, ``long_config``,
+       ``zero_priors``; the summary bits come from the model's header
+     - loading rules, R14, R15, error and status lines
+   * - ``+test=reset_core``
+     - ``rst_n`` after 1, 4, 6, 7, 9 and 40 beats of a problem with
+       ``s_axis_tvalid`` held high; a problem waiting through the reset; a
+       held header; a result packet cut in the middle; BIST cut by ``rst_n``;
+       a request raised while ``rst_n`` is low; the TAP instruction kept
+       through ``rst_n``
+     - R4, R7, R8, R17
+   * - ``+test=reset_tap``
+     - five ``trst_n`` pulses during ``back_to_back`` traffic, most in the
+       middle of a scan, each followed by an IDCODE read from the first
+       ``tck`` cycle after release; ``trst_n`` during BIST with ``tck``
+       running and with ``tck`` stopped
+     - R7, reset of the test domain alone
+   * - ``+test=reset_both +seed=N``
+     - both resets at minimum length from six random states: in traffic,
+       during BIST, and with a header held; then a problem, IDCODE and
+       BIST_STATUS
+     - R4, R7
+   * - ``+test=handshake``
+     - the BIST request is written, and ``rst_n`` alone, ``trst_n`` alone or
+       both start 0 to 23 ``clk`` cycles after Update-DR, then every fourth
+       cycle up to 64, which spans the request's crossing into ``clk`` and
+       the answer's crossing back into ``tck``; no run may follow, and every
+       twelfth case is followed by a passing run and a problem
+     - R7
+   * - ``+test=bist``
+     - a passing run with a problem offered during it, injected faults on
+       macros 0, 7 and 11, refusal while a problem loads, while it is refined
+       and while its result is held, abort by ``rst_n``, by ``trst_n`` and
+       by both, and a request raised during ``rst_n``
+     - R6 (result only), R7, R19
+   * - ``+test=tap``
+     - IDCODE after ``trst_n`` and after Test-Logic-Reset by ``tms``, the
+       instruction capture value, BYPASS for ``1111`` and every unused code,
+       IDCODE and BYPASS while ``rst_n`` is low
+     - TAP
+
+During every BIST run the bench checks that ``s_axis_tready`` and
+``m_axis_tvalid`` are low and ``status_busy`` is high, and that
+``status_busy`` stays high for 2,560 to 2,600 cycles. BIST_STATUS must read
+``0003`` after a passing run, ``0001`` with the selected macro's fail bit
+after an injected fault, and ``0000`` once the request has fallen. Writing
+the request high a second time must start no run.
+
+Pass length
+-----------
+
+``pass_cycles`` is the length of one accumulation pass over 1,024 records,
+pipeline fill included. For a problem, T is the number of ``clk`` edges from
+the transfer of its last record to the first cycle in which
+``m_axis_tvalid`` is high for its first header beat. The run measures T for
+``pass_n1024`` (1,024 records, iteration limit 0, so exactly the starting and
+the final pass) and for ``pass_n0`` (n of 0, which runs no pass), each on an
+idle block with ``m_axis_tready`` high, and prints
+
+``pass_cycles = (T(pass_n1024) - T(pass_n0)) / 2``, rounded up.
+
+The difference removes the fixed cost of starting a problem and loading the
+header. Any per-pass cost of the solver (converting the pose for the front
+end) stays in the figure, which therefore slightly overstates the pass.
+
+Peak window
+-----------
+
+The peak workload is the accumulation pass with every lane busy while the
+other set loads at one beat per cycle. In ``workload`` the second problem's
+configuration can go in only once the first problem has started, so its
+records load while the first problem's starting pass runs. The window opens
+at the transfer of the second problem's 257th record, which leaves the first
+pass over 300 ns to fill its pipeline, and closes at the transfer of its last
+record. The run fails if those records take more than 8 cycles beyond one
+per beat, or if the first problem's result appears before they have loaded.
+
+Readings of the interface note
+------------------------------
+
+Where the interface note leaves room, the bench tests the reading below.
+
+- ``status_done`` is high in the cycle right after the last beat transfers,
+  and ``status_converged`` and ``status_error`` take their new values in that
+  same cycle.
+- ``status_busy`` may lag the first configuration beat by up to 3 cycles. It
+  is not checked while a packet that belongs to no problem is loading.
+- After ``rst_n`` is released, the port opens within 8 edges of the third
+  edge after the rise when a beat is waiting.
+- An aborted or refused run may or may not also set the done bit, so the
+  bench does not check done with them.
+- ``trst_n`` clears BIST_CTRL, so the request falls with it. The aborted bit
+  after ``trst_n`` is therefore not checked, only that done and pass are 0,
+  that the run stops (``status_busy`` low within 40 cycles of the fall of
+  ``trst_n``) and that no run follows.
+- The TAP may need a few ``tck`` cycles to leave reset. After ``trst_n``
+  the host holds ``tms`` low for 4 cycles, from the first cycle, before it
+  scans.
+- BIST_CTRL is not read back, because its captured value is not specified.
+- ``m_axis_tdata`` and ``scan_out`` are held to the same no-unknown rule as
+  the control outputs.
+
+Not tested
+----------
+
+- The clock pins of the macros during BIST (R6). The bench sees only BIST's
+  result; the netlist simulation checks the clock pins.
+- A BIST request that finds a beat only in the input skid buffer. Its timing
+  cannot be forced from the ports.
+- Legal configuration values outside the model's cases, and values outside
+  the legal ranges, whose results are not specified.
+- Scan shift and ``test_mode``, which have their own simulation.
+- Metastability of the synchronizers. Simulation resolves every first stage
+  in time, so the edge-late case of the reset rule is not reached.
+- Problems with more than 1,024 records that are not in the cases, and
+  every intermediate pose and cost, which are visible only through the
+  final header.
