@@ -6,6 +6,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $flow_dir/reports
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. buffer_ports passes over the inputs under case analysis,
+# which switch in shift mode, so test_mode and scan_en get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

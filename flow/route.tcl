@@ -27,7 +27,18 @@ report_worst_slack -min -digits 1 >> $reports/route_global_timing.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Hold on the global routes' estimates came out a few ps kinder than on extracted wires, so hold is repaired
+# again on the extracted routes, with the same aim just below zero
+repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap -hold_margin -0.01 -hold_beyond 3}
+global_connect
 check_antennas -report_file $reports/route_antennas.rpt
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1 > $reports/route_timing.rpt
+report_tns -digits 1 >> $reports/route_timing.rpt
+report_worst_slack -min -digits 1 >> $reports/route_timing.rpt
 
 write_db $flow_dir/route.odb
 write_def $flow_dir/route.def
