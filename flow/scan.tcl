@@ -164,12 +164,13 @@ proc remove_dangling {} {
 
 # SCAN ENABLE TREE
 # Leaf buffers each drive a run of neighbouring flops of one chain, a buffer per chain drives its leaves, and one
-# root buffer takes scan_en from the pin. The clock gates keep scan_en straight from the pin.
+# root buffer takes scan_en from the pin. The clock gates keep scan_en straight from the pin. Buffers and nets
+# take different names, because netlist readers refuse a cell and a wire of one name.
 proc scan_enable_tree {chains} {
   global scan_enable_fanout scan_enable_buffer
   set block [ord::get_db_block]
   set root_net [odb::dbNet_create $block scan_enable_root]
-  set root [new_buffer $scan_enable_buffer scan_enable_root [$block findNet scan_en] $root_net {0 0}]
+  set root [new_buffer $scan_enable_buffer scan_enable_root_buffer [$block findNet scan_en] $root_net {0 0}]
   set chain_buffers {}
   set chain 0
   foreach members $chains {
@@ -180,10 +181,10 @@ proc scan_enable_tree {chains} {
       set group [lrange $members $first [expr {$first + $scan_enable_fanout - 1}]]
       set net [odb::dbNet_create $block "scan_enable_${chain}_$leaf"]
       foreach inst $group { connect_pin $inst SE $net }
-      lappend leaves [new_buffer $scan_enable_buffer "scan_enable_${chain}_$leaf" $chain_net $net [mean_location $group]]
+      lappend leaves [new_buffer $scan_enable_buffer "scan_enable_leaf_buffer_${chain}_$leaf" $chain_net $net [mean_location $group]]
       incr leaf
     }
-    lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_chain_$chain" $root_net $chain_net [mean_location $leaves]]
+    lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_chain_buffer_$chain" $root_net $chain_net [mean_location $leaves]]
     incr chain
   }
   $root setLocation {*}[mean_location $chain_buffers]
