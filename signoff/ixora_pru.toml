@@ -116,3 +116,9 @@ scheme = "qualified"
 from = ["u_bist_link.answer"]
 modes = ["func"]
 reason = "BIST status held in clk until the synchronized acknowledge is seen in tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_link.u_acknowledge_sync.q"]
+modes = ["func"]
+reason = "the acknowledge seen in tck, returned into clk to close the handshake"
