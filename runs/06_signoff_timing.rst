@@ -65,6 +65,19 @@ Both checks passed (36 of 36 slack items, 13 of 13 electrical items). The
 detailed route stayed free of violations. Paths through the SRAM macros
 rest on their typical-only timing views and are estimates.
 
+Logic checks
+------------
+
+On the same layout, sign-off's structure and equivalence checks passed, the
+latter with ``scan_en`` at 0 and the scan outputs left out. The crossing
+search first found one crossing with no entry, the acknowledge that the
+handshake returns from ``tck`` into ``clk``
+(``u_bist_link.u_acknowledge_sync.q`` to ``u_bist_link.u_seen_sync.first``).
+It is a two-stage synchronizer and is now listed, and all nine crossing items
+pass. The first logic run also stopped in its netlist reader, because the
+scan enable buffers had the names of their own nets; they are now named
+apart.
+
 Not checked
 -----------
 
