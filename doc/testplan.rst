@@ -31,8 +31,8 @@ The bench is split into one file per part:
      - TAP codes, status bits and the bench's own random generator
 
 ``clk`` runs at the ``+period_ns`` given on the command line (1.25 ns at
-sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge falls 0.175 ns
-after a ``clk`` edge. Every run starts with both resets low from time zero at their
+sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge comes 0.175 ns
+after a rising edge of ``clk``. Every run starts with both resets low from time zero at their
 minimum lengths: ``rst_n`` for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
 cycles. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. The bench keeps its
 own random generator, seeded by ``+seed``, so that a reseeded ``$urandom``
@@ -86,8 +86,9 @@ checks:
   including the second edge after ``rst_n`` rises
 - every status line low after the fifth edge, up to and including the third
   edge after ``rst_n`` rises
-- a problem whose first beat waited through the reset transfers within 8
-  edges of the third edge after the rise, and completes
+- a beat that waited through the reset transfers at the fourth edge after
+  the rise, the first at which ``s_axis_tready`` can be high, and its problem
+  completes
 
 At the third edge the bench drops every expected result, since queued
 problems and results are lost. The source keeps ``s_axis_tvalid`` high and
@@ -132,8 +133,10 @@ Runs
        ``zero_priors``; the summary bits come from the model's header
      - loading rules, R14, R15, error and status lines
    * - ``+test=reset_core``
-     - ``rst_n`` after 1, 4, 6, 7, 9 and 40 beats of a problem with
-       ``s_axis_tvalid`` held high; a problem waiting through the reset; a
+     - ``rst_n`` falls after 0, 2, 4, 6, 9, 40 and 68 beats of
+       ``huber_small`` (71 beats) with ``s_axis_tvalid`` held high, so that
+       the ports close in the configuration packet, at its end, in the
+       records and after the last record; a problem waiting through the reset; a
        held header; a result packet cut in the middle; BIST cut by ``rst_n``;
        a request raised while ``rst_n`` is low; the TAP instruction kept
        through ``rst_n``
@@ -214,8 +217,8 @@ Where the interface note leaves room, the bench tests the reading below.
   same cycle.
 - ``status_busy`` may lag the first configuration beat by up to 3 cycles. It
   is not checked while a packet that belongs to no problem is loading.
-- After ``rst_n`` is released, the port opens within 8 edges of the third
-  edge after the rise when a beat is waiting.
+- After ``rst_n`` is released, an idle block opens ``s_axis_tready`` at the
+  third edge after the rise, so a waiting beat goes in at the fourth.
 - An aborted or refused run may or may not also set the done bit, so the
   bench does not check done with them.
 - ``trst_n`` clears BIST_CTRL, so the request falls with it. The aborted bit
