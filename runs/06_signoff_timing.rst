@@ -1,4 +1,4 @@
-Run 06: sign-off timing of the routed layout
+Run 06: sign-off checks of the routed layout
 ============================================
 
 Sign-off's slack and electrical checks on the routed layout of run 05
@@ -78,8 +78,34 @@ pass. The first logic run also stopped in its netlist reader, because the
 scan enable buffers had the names of their own nets; they are now named
 apart.
 
+Layout checks
+-------------
+
+Sign-off's placement, grid, macro, routing and clock checks passed on the
+same layout (``--only clocks,placement,macros,grid,routing``, 14 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - utilization with taps and macros
+     - 55.9%
+   * - router violations
+     - 0
+   * - signal wire
+     - 749 mm, none above M7
+   * - clock latency, worst
+     - 460 ps
+   * - clock skew
+     - 46 ps
+   * - port-register skew
+     - 30.5 ps
+   * - clock slew at the registers
+     - 26 ps
+
 Not checked
 -----------
 
-The clock checks, port skew, IR drop, DRC, LVS and the rest of sign-off were
-not run on this layout, and there is no GDS yet.
+Antennas, the IR drop, DRC, LVS, the bench on the netlist and the rest of
+sign-off were not run on this layout, and there is no GDS yet.
