@@ -130,7 +130,12 @@ Runs
      - one case at a time: ``count_1``, ``short_config``, ``count_0``,
        ``records_no_config``, ``count_1024``, ``count_over``,
        ``short_records``, ``repeated_config``, ``long_config``,
-       ``zero_priors``; the summary bits come from the model's header
+       ``zero_priors``; the summary bits come from the model's header. Then
+       ``count_1`` and ``huber_small`` with every reserved field of the
+       control word and of the records set at random, which must give the
+       model's result unchanged, and ``count_1024`` with a count of 2,047,
+       which must load 1,024 records and add the short-packet error (bits 27
+       and 25) to the model's header
      - loading rules, R14, R15, error and status lines
    * - ``+test=reset_core``
      - ``rst_n`` falls after 0, 2, 4, 6, 9, 40 and 68 beats of
@@ -172,7 +177,8 @@ Runs
      - TAP
 
 During every BIST run the bench checks that ``s_axis_tready`` and
-``m_axis_tvalid`` are low and ``status_busy`` is high, and that
+``m_axis_tvalid`` are low and ``status_busy`` is high, that BIST_STATUS read
+during the run shows none of done, pass, aborted and refused, and that
 ``status_busy`` stays high for 2,560 to 2,600 cycles. BIST_STATUS must read
 ``0003`` after a passing run, ``0001`` with the selected macro's fail bit
 after an injected fault, and ``0000`` once the request has fallen. Writing
