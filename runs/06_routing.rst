@@ -1,4 +1,4 @@
-Run 05: first routing
+Run 06: first routing
 =====================
 
 Global and detailed routing of the layout after the clock tree, on M2 to M7

@@ -1,7 +1,7 @@
-Run 06: sign-off checks of the routed layout
+Run 07: sign-off checks of the routed layout
 ============================================
 
-Sign-off's slack and electrical checks on the routed layout of run 05
+Sign-off's slack and electrical checks on the routed layout of run 06
 (``signoff run signoff/ixora_pru.toml -D layout=route --only
 slack,electrical``), with parasitics that sign-off extracts itself, both
 modes and the SS, TT and FF corners.
