@@ -67,8 +67,8 @@ Checks in every run
 - ``status_busy`` is high whenever ``m_axis_tvalid`` is high (outside that
   window), and from 3
   cycles after the first beat of a problem's configuration packet transfers
-  until its last result beat transfers. It is low once every packet has
-  left and nothing else is held.
+  until its last result beat transfers. When the last packet ends after the
+  last stream beat, it falls within 2 edges of that packet's end.
 - After a core reset the stream ports are closed, and the status lines are
   low, as given in the next section.
 - No output is unknown after the power-up reset (four-state run).
