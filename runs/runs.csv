@@ -6,5 +6,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04_clock_tree,clock tree and repair,46.2,0.0,3.6,0.0994,not routed,27771,propagated clocks; 6314 hold buffers
 04_clock_tree,clock tree with chains restitched by leaf,45.8,0.0,2.0,0.0994,not routed,27338,propagated clocks; 1173 hold buffers
 04_clock_tree,clock tree with hold repaired in both modes,49.5,0.0,2.0,0.0994,not routed,27311,propagated clocks; 1305 hold buffers; shift hold +2.0
+05_lane_count,synthesis at 4 6 and 8 lanes,33,0,,,,24665,4 lanes 75827 cells (chosen); 6 lanes 78199; 8 lanes 80503
 06_routing,global and detailed route,22.5,0.0,4.2,2 tracks,0,,global-route parasitics; both modes
 07_signoff_checks,routed with extraction (sign-off),87.7,0.0,1.6,,0,,sign-off slack and electrical pass in both modes
