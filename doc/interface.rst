@@ -224,7 +224,7 @@ The pose maps a point from the world frame to the camera frame,
      - reserved, ignored
 
 Legal values are those a host would send for a real camera: fx and fy from 16 to
-8,192 px, cx and cy from 0 to 4,096 px, R orthonormal within 1e-6, |t| at most
+8,192 px, cx and cy from 0 to 4,096 px, R orthonormal within 1e-6, the length of t at most
 256 m, k from 0.25 to 256 px, damping values positive with minimum at most
 lambda0 at most maximum, factors above 1 (increase) and below 1 (decrease),
 z_min from 0.0625 to 64 m and eps non-negative. The block does not check these

@@ -1,5 +1,5 @@
 Floorplan, pins, power grid and clocks
-======================================
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Ixora-PRU is one flat block with twelve SRAM macros in a row along the south
 edge, the stream ports along the north edge and the test pins on the west
@@ -9,7 +9,7 @@ placement run (run 02 in runs/) and move with it until the outline is frozen
 at RTL freeze.
 
 Outline
--------
+^^^^^^^
 
 The core is sized for 54% starting utilization, counted as the standard-cell
 area of the scan netlist plus the macro area, over the core area. Each DFFHQN
@@ -45,7 +45,7 @@ which moves utilization by under one point. At 300.9 um the next column would
 need 335 um, so no widening applies.
 
 Macro row
----------
+^^^^^^^^^
 
 The macros stand in one row on the core's south edge. All pins of both
 macro types are on the left edge on M4, so each pair is mirrored (MY on the
@@ -77,7 +77,7 @@ and the hold buffers that the macro inputs need can still be placed there.
 Rows are cut 1.08 um around each macro.
 
 Pins
-----
+^^^^
 
 The 268 north pins follow the vision-fabric port order, west to east:
 
@@ -94,7 +94,7 @@ edge, so the port spans 205.4 um. The clock, resets, TAP, ``test_mode``,
 row, next to the TAP and the synchronizers. ``scan_out`` is on the east edge.
 
 Power grid
-----------
+^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +143,7 @@ the arrays inside the rule deck's via spacing. The macros' supply bars on M4
 are picked up by the M5 straps that cross them.
 
 Bump feeds
-----------
+^^^^^^^^^^
 
 The package bumps lie at (25 + 50i, 25 + 50j) um from the die's lower-left
 corner, VDD at even i + j and VSS at odd. Both instances in the SoC sit with
@@ -174,7 +174,7 @@ under its pad on M9, as the sign-off sources.
      - 120 um, at the north-east corner
 
 IR budget
----------
+^^^^^^^^^
 
 The static drop limit is 3% per rail at 1.25 times the power of the peak
 workload. Drop is linear in current, so this is 2.4% at the workload's power,
@@ -187,7 +187,7 @@ M9 mesh. The drop has not been measured yet, because it needs a routed
 layout and the workload's activity.
 
 Clocks
-------
+^^^^^^
 
 ``clk`` enters on the west edge and passes the test clock multiplexer, whose
 output is the root of the core tree. ``tck`` clocks the TAP directly and, in
@@ -204,7 +204,7 @@ share ``tck`` with the core in shift mode. In run 04 the core tree had 1,104
 buffers, 423 to 440 ps of latency and 17 ps of skew at the registers.
 
 Scan
-----
+^^^^
 
 Every flop outside the TAP is swapped for its SDFH twin after the floorplan,
 under its own name. Flops clocked straight from ``tck`` and those of the
