@@ -182,7 +182,8 @@ during the run shows none of done, pass, aborted and refused, and that
 ``status_busy`` stays high for 2,560 to 2,600 cycles. BIST_STATUS must read
 ``0003`` after a passing run, ``0001`` with the selected macro's fail bit
 after an injected fault, and ``0000`` once the request has fallen. Writing
-the request high a second time must start no run.
+the request high a second time must start no run, and a fall followed at
+once by a new rise, in two scans that follow each other, must start one.
 
 Pass length
 -----------
