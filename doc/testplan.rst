@@ -32,15 +32,15 @@ The bench is split into one file per part:
 
 ``clk`` runs at the ``+period_ns`` given on the command line (1.25 ns at
 sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge comes 0.175 ns
-after a rising edge of ``clk``. Every run starts with both resets low from time zero at their
-minimum lengths: ``rst_n`` for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
+after a rising edge of ``clk``. Every run starts with both resets low from
+time zero at their minimum lengths: ``rst_n`` for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
 cycles. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. The bench keeps its
 own random generator, seeded by ``+seed``, so that a reseeded ``$urandom``
 cannot change a run.
 
 Inputs change a quarter of a cycle after the rising edge of their clock. The
-``clk`` outputs are sampled 5% of a cycle after each edge and again 5% before
-the next one, and the two samples must match. ``tdo`` is sampled 0.5 ns
+``clk`` outputs are sampled 5% of a cycle after each edge and again 10%
+before the next one, and the two samples must match. ``tdo`` is sampled 0.5 ns
 after each falling edge of ``tck`` and 0.6 ns before the next one. A
 combinational path from any input to an output shows up as a difference.
 
@@ -65,9 +65,8 @@ Checks in every run
   beat of a packet that belongs to no problem, must be high within 16 cycles
   of its last beat, and must stay high until the next ``status_done``.
 - ``status_busy`` is high whenever ``m_axis_tvalid`` is high (outside that
-  window), and from 3
-  cycles after the first beat of a problem's configuration packet transfers
-  until its last result beat transfers. When the last packet ends after the
+  window), and from 3 cycles after the first beat of a problem's
+  configuration packet transfers until its last result beat transfers. When the last packet ends after the
   last stream beat, it falls within 2 edges of that packet's end.
 - After a core reset the stream ports are closed, and the status lines are
   low, as given in the next section.
@@ -141,10 +140,10 @@ Runs
      - ``rst_n`` falls after 0, 2, 4, 6, 9, 40 and 68 beats of
        ``huber_small`` (71 beats) with ``s_axis_tvalid`` held high, so that
        the ports close in the configuration packet, at its end, in the
-       records and after the last record; a problem waiting through the reset; a
-       held header; a result packet cut in the middle; BIST cut by ``rst_n``;
-       a request raised while ``rst_n`` is low; the TAP instruction kept
-       through ``rst_n``
+       records and after the last record; a problem waiting through the
+       reset; a held header; a result packet cut in the middle; BIST cut by
+       ``rst_n``; a request raised while ``rst_n`` is low; the TAP
+       instruction kept through ``rst_n``
      - R4, R7, R8, R17
    * - ``+test=reset_tap``
      - five ``trst_n`` pulses during ``back_to_back`` traffic, most in the
@@ -236,6 +235,11 @@ Where the interface note leaves room, the bench tests the reading below.
   the host holds ``tms`` low for 4 cycles, from the first cycle, before it
   scans.
 - BIST_CTRL is not read back, because its captured value is not specified.
+- A count of 2,047 with 1,024 records gives n of 1,024 and the short-packet
+  error. The error bits do not change the refinement, so the result is the
+  one of a count of 1,024 with bits 27 and 25 of the summary set.
+- The reserved words of configuration beat 6 are written as 0 and are not
+  varied, since the note gives them as 0 rather than ignored.
 - ``m_axis_tdata`` and ``scan_out`` are held to the same no-unknown rule as
   the control outputs.
 
@@ -251,6 +255,10 @@ Not tested
 - Scan shift and ``test_mode``, which have their own simulation.
 - Metastability of the synchronizers. Simulation resolves every first stage
   in time, so the edge-late case of the reset rule is not reached.
-- Problems with more than 1,024 records that are not in the cases, and
-  every intermediate pose and cost, which are visible only through the
+- Intrinsics, z_min, thresholds and damping settings other than those of
+  the cases, so the Jacobian exponents change with no case and the damping
+  never reaches its maximum.
+- Every intermediate pose and cost, which are visible only through the
   final header.
+- A BIST request that falls during a run without a reset, whose outcome the
+  note does not give.
