@@ -255,9 +255,8 @@ Not tested
 - Scan shift and ``test_mode``, which have their own simulation.
 - Metastability of the synchronizers. Simulation resolves every first stage
   in time, so the edge-late case of the reset rule is not reached.
-- Intrinsics, z_min, thresholds and damping settings other than those of
-  the cases, so the Jacobian exponents change with no case and the damping
-  never reaches its maximum.
+- Other intrinsics, z_min and damping limits. Every case uses one set of
+  them, so no case changes the Jacobian exponents or the damping clamps.
 - Every intermediate pose and cost, which are visible only through the
   final header.
 - A BIST request that falls during a run without a reset, whose outcome the
