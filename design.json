@@ -81,11 +81,12 @@
     "plusargs": [
       "+test=workload",
       "+test=converge",
-      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=errors",
       "+test=reset_core",
       "+test=reset_tap",
-      "+test=reset_both +seed=5",
+      "+test=reset_both +seed=1",
       "+test=handshake",
       "+test=bist",
       "+test=tap"
