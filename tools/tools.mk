@@ -41,6 +41,22 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/stamps/route.sum
 	tools/check_log.sh $(LOGS)/route.log
 	grep -E "DRT-0199" $(LOGS)/route.log | tail -1
 
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/final.sum
+	$(LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	tools/check_log.sh $(LOGS)/final.log
+	grep -E "DPL-0001" $(LOGS)/final.log
+
+# HAND-OFF VIEWS
+$(FLOW_DIR)/views/ixora_pru_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/func_no_drivers.sdc flow/views.tcl
+	VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	tools/check_log.sh $(LOGS)/views_$*.log
+	cat $(FLOW_DIR)/views/timing_$*.rpt
+
+$(FLOW_DIR)/views/ixora_pru.lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl flow/modes.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
+	tools/check_log.sh $(LOGS)/views_abstract.log
+
 # EQUIVALENCE
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder with its inputs
 # one level down. Scan is held off and the scan outputs leave both sides.
