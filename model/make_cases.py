@@ -16,7 +16,6 @@ from model.problem import run_problem
 
 LANES = 4
 DEPTH = 8192
-IMAGE = (1280.0, 720.0)
 INTRINSICS = (800.0, 800.0, 640.0, 360.0)
 
 
@@ -51,19 +50,21 @@ def signed_field(value, bits):
 
 def make_scene(rng, count, k=2.0, cauchy=False, noise=0.3, priors=None,
                outliers=0, outlier_offset=(-20.0, 0.0), rotation_error=0.03,
-               translation_error=0.10, behind=0, depth=(2.0, 20.0)):
+               translation_error=0.10, behind=0, behind_depth=0.04, depth=(2.0, 20.0),
+               intrinsics=INTRINSICS):
     """Points in front of a true camera, observed with noise, and a perturbed start."""
-    fx, fy, cx, cy = INTRINSICS
+    fx, fy, cx, cy = intrinsics
+    image = (2.0 * cx, 2.0 * cy)
     true_rotation = rotation_from_vector(rng.normal(0.0, 0.05, 3))
     true_translation = rng.normal(0.0, 0.5, 3)
     points = []
     observed = []
     for index in range(count):
         z = rng.uniform(*depth)
-        u = rng.uniform(40.0, IMAGE[0] - 40.0)
-        v = rng.uniform(40.0, IMAGE[1] - 40.0)
+        u = rng.uniform(40.0, image[0] - 40.0)
+        v = rng.uniform(40.0, image[1] - 40.0)
         if index < behind:
-            z = 0.04
+            z = behind_depth
         camera = np.array([(u - cx) * z / fx, (v - cy) * z / fy, z])
         world = true_rotation.T @ (camera - true_translation)
         points.append(world)
@@ -75,7 +76,7 @@ def make_scene(rng, count, k=2.0, cauchy=False, noise=0.3, priors=None,
         priors = np.full(count, 0.999)
     return {"points": points, "observed": observed, "priors": list(priors),
             "excluded": [False] * count, "rotation": start_rotation,
-            "translation": start_translation, "k": k, "cauchy": cauchy}
+            "translation": start_translation, "k": k, "cauchy": cauchy, "intrinsics": intrinsics}
 
 
 def encode_record(point, observed, prior, excluded):
@@ -99,10 +100,9 @@ def decode_record(record):
 
 def encode_config(scene, count, limit, lambda0=1e-3, lambda_up=10.0, lambda_down=0.1,
                   lambda_min=1e-7, lambda_max=1e7, z_min=0.1, eps=1e-10):
-    fx, fy, cx, cy = INTRINSICS
     rotation = scene["rotation"]
     translation = scene["translation"]
-    values = [fx, fy, cx, cy]
+    values = list(scene["intrinsics"])
     for row in range(3):
         values += [rotation[row][0], rotation[row][1], rotation[row][2], translation[row]]
     values += [scene["k"], lambda0, lambda_up, lambda_down, lambda_min, lambda_max, z_min, eps]
@@ -223,6 +223,21 @@ def cases():
     yield "workload", problem_packets(rng, 1024, 2, noise=1.0) + problem_packets(rng, 1024, 2, noise=1.0)
     yield "pass_n1024", problem_packets(rng, 1024, 0)
     yield "pass_n0", problem_packets(rng, 0, 0, sent=1)
+
+    # Other cameras and depth ranges move the Jacobian exponents and the reciprocal's scale.
+    # These cases take their own generator so that the cases above stay as they are.
+    scales = np.random.default_rng(99)
+    yield "camera_far", problem_packets(scales, 64, 12, config_options={"z_min": 8.0},
+                                       intrinsics=(2400.0, 2150.0, 1900.0, 1050.0), depth=(12.0, 90.0),
+                                       translation_error=1.0, behind=4, behind_depth=6.0)
+    yield "camera_near", problem_packets(scales, 64, 12, config_options={"z_min": 0.0625},
+                                         intrinsics=(160.0, 120.0, 160.0, 120.0), depth=(0.1, 0.6),
+                                         translation_error=0.02, behind=4, behind_depth=0.05, cauchy=True)
+    yield "zmin_64", problem_packets(scales, 48, 12, config_options={"z_min": 64.0},
+                                     intrinsics=(6000.0, 6000.0, 2048.0, 1536.0), depth=(80.0, 400.0),
+                                     translation_error=3.0, behind=3, behind_depth=40.0)
+    # lambda meets its minimum at the second accepted step and its maximum after four rejections
+    yield "damping_clamps", problem_packets(scales, 48, 24, config_options={"lambda_min": 1e-4, "lambda_max": 1e-1, "eps": 0.0})
 
 
 def main():
