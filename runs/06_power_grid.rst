@@ -107,7 +107,8 @@ feed points per rail.
 
 M5 to M7 are unchanged (7%, 9% and 10% of their tracks). M8 and M9 carry no
 signals, so the change takes no signal routing capacity. The new M7 to M8
-vias stand on the existing M7 straps, except at the strap ends (see below).
+vias stand on the existing M7 straps, which are lengthened by a few microns
+at their ends (see below).
 The density is the same over the north
 strip as elsewhere.
 
@@ -180,12 +181,13 @@ Not checked
 - The router's checker, run bare over the whole die on both rebuilt
   copies, found no marker on M8 or M9. It found 27 markers on M7 that the
   current grid does not have (944 against 917 in all, the rest alike on
-  both). All 27 are at the ends of M7 straps, below 6.6 um or above 163.3 um,
-  where an M8 strap of the same net overlaps the strap end and its via
-  array's M7 landing reaches up to 1.2 um past it, into signal wires that had
-  been routed beside the old grid. In the flow the grid is built before
-  routing, so the router sees these landings, but the flow was not rerun to
-  show it.
+  both). All 27 are at the ends of the M7 straps. The grid generator now
+  lengthens each M7 strap to meet the outermost M8 straps of its net, by
+  1.2 um at the south end and by up to 2.7 um at the north end (VDD now runs
+  from 5.5 to 167.0 um), and these ends reach signal wires that had been
+  routed beside the old grid. In the flow the grid is built before routing,
+  so the router sees the longer straps, but the flow was not rerun to show
+  it.
 - Sign-off's DRC, LVS and routing checks were not run on the new grid, and
   there is no GDS of it.
 - Current density was not judged, because the kit gives no limit.
