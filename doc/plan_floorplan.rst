@@ -126,18 +126,21 @@ Power grid
      - 10%
    * - M8
      - horizontal
-     - 1.6
-     - 10
+     - 1.5
+     - 5
      - power only
    * - M9
      - vertical
-     - 1.6
-     - 10
+     - 1.5
+     - 5
      - power only
 
-The M8 and M9 straps are placed 2.5 um and 7.5 um from every bump centre,
-so that two straps of each net lie wholly under each 20 um pad. The mesh has
-the same density over the north strip as elsewhere. Vias between M6 and M7
+The M8 and M9 straps of each net are 5 um apart and stand 1.25 um and
+3.75 um from every bump centre, so that four straps of each net lie wholly
+under each 20 um pad, with the 1.0 um spacing of wide metal between them. M9
+is thin (0.4 ohm a square), and with half this density the north strip
+dropped 4% at the workload's power (run 09). The mesh has the same density
+over the north strip as elsewhere. Vias between M6 and M7
 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, which keeps
 the arrays inside the rule deck's via spacing. The macros' supply bars on M4
 are picked up by the M5 straps that cross them.
@@ -146,9 +149,9 @@ Bump feeds
 ^^^^^^^^^^
 
 The package bumps lie at (25 + 50i, 25 + 50j) um from the die's lower-left
-corner, VDD at even i + j and VSS at odd. Both instances in the SoC sit with
-their lower-left corner at a bump site minus (25, 25) um, modulo 50 um, so
-this rule holds for both. The highest row inside the die carries other
+corner, VDD at even i + j and VSS at odd. Both instances in the SoC sit
+unrotated and unmirrored, with their lower-left corner at a VDD bump site
+minus (25, 25) um, so this rule holds for both. The highest row inside the die carries other
 blocks' signals and feeds nothing.
 
 ``scripts/bump_sources.py`` counts the feeds of the current outline from the
@@ -165,9 +168,9 @@ under its pad on M9, as the sign-off sources.
    * - rows inside the die
      - 3, of which rows 0 and 1 feed
    * - VDD bumps, feed points
-     - 6, 12
+     - 6, 24
    * - VSS bumps, feed points
-     - 6, 12
+     - 6, 24
    * - farthest point from a VDD feed
      - 120 um, at the north-west corner
    * - farthest point from a VSS feed

@@ -14,11 +14,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 3.2
 
-# The M8 and M9 straps stand 2.5 and 7.5 um from each bump centre, so that two straps of each net lie wholly under
-# every pad. The first strap of a pair is VSS.
-set mesh_offset [expr {fmod($bump_offset - 22.5 - $core_margin + 10.0, 10.0)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $mesh_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $mesh_offset -extend_to_boundary
+# The M8 and M9 straps of each net are 5 um apart, offset 1.25 um from the bump centres, so that four straps of each
+# net lie wholly under every pad. M9 is thin, and with two straps a pad the north strip dropped 4% at the workload's
+# power. At 1.5 um the straps keep the 1.0 um spacing of wide metal. The first strap of a pair is VSS.
+set mesh_offset [expr {fmod($bump_offset - 1.25 - $core_margin + 5.0, 5.0)}]
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $mesh_offset -extend_to_boundary
 
 # Cut pitches keep the via arrays inside the rule deck's V6 and V8 spacing
 add_pdn_connect -grid core -layers {M1 M2}
