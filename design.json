@@ -89,7 +89,8 @@
       "+test=reset_both +seed=1",
       "+test=handshake",
       "+test=bist",
-      "+test=tap"
+      "+test=tap",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
