@@ -34,7 +34,8 @@ The bench is split into one file per part:
 sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge comes 0.175 ns
 after a rising edge of ``clk``. Every run starts with both resets low from
 time zero at their minimum lengths: ``rst_n`` for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
-cycles. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. The bench keeps its
+cycles. ``scan_en`` and ``scan_in`` stay 0, and so does ``test_mode`` outside
+the ``test_mode`` run. The bench keeps its
 own random generator, seeded by ``+seed``, so that a reseeded ``$urandom``
 cannot change a run.
 
@@ -43,6 +44,12 @@ Inputs change a quarter of a cycle after the rising edge of their clock. The
 before the next one, and the two samples must match. ``tdo`` is sampled 0.5 ns
 after each falling edge of ``tck`` and 0.6 ns before the next one. A
 combinational path from any input to an output shows up as a difference.
+
+With ``test_mode`` high the core runs on ``tck``, so the stream inputs, the
+output samples and the cycle counts then follow ``tck`` in the same way.
+``clk`` keeps running. The change of ``test_mode`` during ``rst_n`` can give
+the core an extra clock edge, so two samples with an edge between them are not
+compared.
 
 A case is loaded with ``$readmemh``. A missing or malformed case file fails
 the run. The bench splits each case into packets by the loading rules, so
@@ -114,8 +121,10 @@ Runs
      - throughput, peak workload window for the power analysis, R13
    * - ``+test=converge``
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
-       ``priors_unequal`` and ``behind_camera`` back to back
-     - R1, R3, R16, both robust functions
+       ``priors_unequal``, ``behind_camera``, ``camera_far``,
+       ``camera_near``, ``zmin_64`` and ``damping_clamps`` back to back
+     - R1, R3, R16, both robust functions, other intrinsics and z_min,
+       the damping limits
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -164,11 +173,18 @@ Runs
        twelfth case is followed by a passing run and a problem
      - R7
    * - ``+test=bist``
-     - a passing run with a problem offered during it, injected faults on
-       macros 0, 7 and 11, refusal while a problem loads, while it is refined
-       and while its result is held, abort by ``rst_n``, by ``trst_n`` and
-       by both, and a request raised during ``rst_n``
+     - a passing run with a problem offered during it, ``rst_n`` alone four
+       times while a passing answer is shown and the request is still high,
+       injected faults on macros 0, 7 and 11, refusal while a problem loads,
+       while it is refined and while its result is held, abort by ``rst_n``,
+       by ``trst_n`` and by both, and a request raised during ``rst_n``
      - R6 (result only), R7, R19
+   * - ``+test=test_mode``
+     - ``test_mode`` rises during ``rst_n``, then ``huber_small``,
+       ``count_1`` and a passing BIST run with the core on ``tck`` while
+       ``clk`` keeps running; ``test_mode`` falls during ``rst_n`` and
+       ``count_1`` runs on ``clk`` again
+     - the clock multiplexer
    * - ``+test=tap``
      - IDCODE after ``trst_n`` and after Test-Logic-Reset by ``tms``, the
        instruction capture value, BYPASS for ``1111`` and every unused code,
@@ -183,6 +199,11 @@ during the run shows none of done, pass, aborted and refused, and that
 after an injected fault, and ``0000`` once the request has fallen. Writing
 the request high a second time must start no run, and a fall followed at
 once by a new rise, in two scans that follow each other, must start one.
+When ``rst_n`` alone follows a passing run with the request still high,
+BIST_STATUS must change from ``0003`` to aborted (``0004``, done not
+checked) without a run. The reset clears the core's side of the answer
+handshake while ``tck`` still shows the old answer, so the new answer must
+wait until ``tck`` has seen the old one withdrawn.
 
 Pass length
 -----------
@@ -242,6 +263,10 @@ Where the interface note leaves room, the bench tests the reading below.
   varied, since the note gives them as 0 rather than ignored.
 - ``m_axis_tdata`` and ``scan_out`` are held to the same no-unknown rule as
   the control outputs.
+- A request that is still high after its answer counts as a request that is
+  high when ``rst_n`` ends, so it is answered aborted.
+- With ``test_mode`` high every ``clk`` figure of the note (reset length,
+  port timing, BIST length) counts ``tck`` cycles.
 
 Not tested
 ----------
@@ -252,12 +277,50 @@ Not tested
   cannot be forced from the ports.
 - Legal configuration values outside the model's cases, and values outside
   the legal ranges, whose results are not specified.
-- Scan shift and ``test_mode``, which have their own simulation.
+- Scan shift, which has its own simulation.
 - Metastability of the synchronizers. Simulation resolves every first stage
   in time, so the edge-late case of the reset rule is not reached.
-- Other intrinsics, z_min and damping limits. Every case uses one set of
-  them, so no case changes the Jacobian exponents or the damping clamps.
 - Every intermediate pose and cost, which are visible only through the
   final header.
 - A BIST request that falls during a run without a reset, whose outcome the
   note does not give.
+
+Mutants that no test reaches
+----------------------------
+
+The mutant check leaves the survivors below. Each changes logic whose effect
+cannot reach a port with legal inputs at the chosen 4 lanes, so no test is
+written for it. The check's bars allow for such survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - why no port shows it
+   * - loader
+     - the configuration copy also reads while a loaded problem waits
+     - the reads go to the set that has just loaded, before any pass can
+       read it, and their data is not taken
+   * - loader
+     - the configuration beat count also advances in record packets
+     - the count is used only in configuration packets and restarts at the
+       first beat of every packet
+   * - solver
+     - opcode bit 2 ignored in the halt decode
+     - the microcode holds no opcode that differs from halt only in that bit
+   * - solver
+     - register row 73 (a forward substitution result) not reset
+     - the microcode writes that row before it reads it in every problem
+   * - projection
+     - bit 3 of the z_min exponent stuck at 1 in one stage of its bit count
+     - it changes the exponent only for z_min below 2^-7 m, under the legal
+       0.0625 m
+   * - stream input
+     - idle ignores the port flops
+     - BIST samples idle four cycles after it closes ``s_axis_tready``, when
+       the port flops are always empty
+   * - robust weight
+     - the load conditions of stages 4 and 15 inverted
+     - the inputs of both registers hold still from the loading stage to the
+       reading stage while records come 14 cycles apart, as at 4 lanes
