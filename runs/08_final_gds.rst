@@ -89,6 +89,6 @@ Not checked
 -----------
 
 These checks ran on the layout of run 07. The RTL changed after it and the
-whole flow was rebuilt from synthesis before the full sign-off, so the deck
-results above belong to that earlier layout. The macros' insides are not
-checked, since no layout exists for them.
+whole flow was rebuilt from synthesis for run 09, so the deck results above
+belong to that earlier layout. Timing, power and IR drop were not run here.
+The macros' insides are not checked, since no layout exists for them.

@@ -9,3 +9,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05_lane_count,synthesis at 4 6 and 8 lanes,33,0,,,,24665,4 lanes 75827 cells (chosen); 6 lanes 78199; 8 lanes 80503
 06_routing,global and detailed route,22.5,0.0,4.2,2 tracks,0,,global-route parasitics; both modes
 07_signoff_checks,routed with extraction (sign-off),87.7,0.0,1.6,,0,,sign-off slack and electrical pass in both modes
+08_final_gds,fillers and GDS of the run 07 layout,,,,,0,,sign-off drc lvs and routing pass; 74282 markers of stock classes only; 695292 fillers
+09_full_signoff,whole sign-off of the rebuilt layout,57.4,0.0,-0.9,,0,,SIGNOFF FAIL: hold at FF; IR drop; gatesim from non-zero start; stale mutant row; no record row; own checks pass
+09_full_signoff,extracted-wire hold repair aimed at 4 ps,57.4,0.0,9.0,,,,slack 36 of 36 and electrical 13 of 13; 685 hold buffers
