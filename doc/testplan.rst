@@ -39,6 +39,16 @@ the ``test_mode`` run. The bench keeps its
 own random generator, seeded by ``+seed``, so that a reseeded ``$urandom``
 cannot change a run.
 
+In the netlist simulations every flop, including the output flops, starts at
+a random value or at all ones, and so does every bench variable that has no
+initial value. The interface note fixes the outputs only once the reset has
+reached their flops, so the power-up counts as a fall of ``rst_n`` at time
+zero. The result sink samples nothing before the third ``clk`` edge, where
+the stream ports must be closed, and starts from an empty state there.
+``m_axis_tready`` is held low from time zero until ``rst_n`` rises. From the
+third edge on, the power-up is judged like any other core reset (see Reset
+checks).
+
 Inputs change a quarter of a cycle after the rising edge of their clock. The
 ``clk`` outputs are sampled 5% of a cycle after each edge and again 10%
 before the next one, and the two samples must match. ``tdo`` is sampled 0.5 ns
@@ -85,8 +95,8 @@ Reset checks
 ~~~~~~~~~~~~
 
 ``rst_n`` is released a quarter of a cycle after a rising edge, and falls at
-a random point between edges. With edges counted from the fall, the bench
-checks:
+a random point between edges, or at time zero for the power-up. With edges
+counted from the fall, the bench checks:
 
 - ``s_axis_tready`` and ``m_axis_tvalid`` low after the third edge, up to and
   including the second edge after ``rst_n`` rises
