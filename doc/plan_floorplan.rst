@@ -139,7 +139,7 @@ The M8 and M9 straps of each net are 5 um apart and stand 1.25 um and
 3.75 um from every bump centre, so that four straps of each net lie wholly
 under each 20 um pad, with the 1.0 um spacing of wide metal between them. M9
 is thin (0.4 ohm a square), and with half this density the north strip
-dropped 4% at the workload's power (run 09). The mesh has the same density
+dropped 4% at the workload's power (run 10). The mesh has the same density
 over the north strip as elsewhere. Vias between M6 and M7
 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um, which keeps
 the arrays inside the rule deck's via spacing. The macros' supply bars on M4

@@ -1,4 +1,4 @@
-Run 09: power grid sized for the static IR drop
+Run 10: power grid sized for the static IR drop
 ================================================
 
 Sign-off's IR check of the routed layout failed on both rails at the peak
