@@ -70,11 +70,52 @@ checks on that layout:
      - 35 of 36
      - 36 of 36
 
+Final layout
+------------
+
+The denser M8 and M9 straps landed meanwhile, so the flow was rebuilt from the
+floorplan with the new hold aim (642 hold buffers, a clean route). Sign-off's
+slack, electrical, drc, lvs and routing checks then passed on the final GDS
+(``--only slack,electrical,drc,lvs,routing``, 12 minutes)::
+
+  PASS  lvs          7 of 7 items passed, 263 s
+  PASS  electrical   13 of 13 items passed, 394 s
+  PASS  slack        36 of 36 items passed, 396 s
+  PASS  routing      5 of 5 items passed, 671 s
+  PASS  drc          3 of 3 items passed, 722 s
+          note: the deck ran on 102 of the die's 510 windows; --seed draws others
+          note: 90125 markers lie in 14 rules that stock blocks break too, and are not judged
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup slack
+     - hold slack
+   * - func, SS
+     - +56.8 ps
+     - +25.8 ps
+   * - func, TT
+     - +356.6 ps
+     - +16.4 ps
+   * - func, FF
+     - +424.8 ps
+     - +9.1 ps
+   * - shift, SS
+     - +1,161.0 ps
+     - +25.8 ps
+   * - shift, FF
+     - +1,194.5 ps
+     - +9.1 ps
+
+Signal wire came to 695 mm with 930,965 vias and no router violation.
+
 Open
 ----
 
-- The IR drop exceeds its limit on both rails. The grid is being resized
-  separately, and the whole sign-off has not yet been run on the new grid.
+- The IR drop exceeded its limit on both rails on the old grid. The IR
+  drop, power, bench, gate-level and logic checks were not run again on the
+  final layout with the new grid.
 - Gate-level simulation from an all-ones or random start shows an
   ``m_axis`` beat at 1.875 ns, before the reset has acted. That belongs to
   the reset behaviour of the result stream and the bench, not to the layout.
