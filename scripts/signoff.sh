@@ -44,7 +44,8 @@ fi
 
 # SIGN-OFF
 # The command reads signoff/pending itself and ends with OPEN, not FAIL, when every miss is listed there
-step signoff signoff run signoff/ixora_pru.toml -j "$THREADS"
+# SIGNOFF_FLAGS passes --record for a run whose figures become runs/signoff.csv
+step signoff signoff run signoff/ixora_pru.toml -j "$THREADS" ${SIGNOFF_FLAGS:-}
 verdict=$(grep -E "^SIGNOFF [A-Z]+" "$LOG_DIR/signoff.log" | tail -1)
 
 # PROJECT CHECKS
