@@ -36,7 +36,7 @@ step() {
 
 # LAYOUT TO GDS
 # Nothing else can be judged without it, so a failed build ends the run here
-step final make --no-print-directory final THREADS="$THREADS"
+step final make --no-print-directory final bumps THREADS="$THREADS"
 if [ "$failed" -ne 0 ]; then
   echo "make signoff: FAIL, the layout did not reach GDS"
   exit 1
