@@ -167,3 +167,33 @@ Second review
        buffer included. BIST closes the port, rechecks idle, and otherwise
        answers refused.
      - Bench run ``bist`` (a request while a problem is held is refused).
+
+Status
+------
+
+What has run against each row, on the RTL frozen from commit 82f02d8:
+
+- R1, R3, R16: bench run ``converge`` (cases ``outliers_r1``, ``reject_r3``,
+  ``behind_camera``) passes; the model's poses lie within 1e-4 of the
+  double-precision reference (``tests/cases/summary.txt``).
+- R2, R5: bench runs ``backpressure`` with both seeds pass.
+- R4, R17: bench runs ``reset_core`` and ``reset_both`` pass; the four-state
+  reset check of the netlist (``make check-reset``) found 17 unknown flops in
+  the BIST crossing's inject fields, which the RTL change of commit 82f02d8
+  cleared, and now finds none.
+- R6: bench run ``bist`` passes; ``make check-bist`` on the final netlist sees
+  every macro's clock pin toggle in a passing and an injected-fault run
+  (run 11).
+- R7, R19: bench runs ``bist``, ``handshake`` and ``reset_both`` pass,
+  including refusal while a record packet is half loaded.
+- R8: bench run ``reset_core`` passes at seven offsets of a packet.
+- R9: sign-off's power check lists the twelve macros at 3.5 and 2.0 mW on top
+  of their Liberty power (run 11, 36.0 mW of 56.4 mW), and the static drop is
+  1.56% on VDD and 1.42% on VSS against 2.4%.
+- R10, R11, R18: ``make check-targets`` counts 6 VDD and 6 VSS bumps on the
+  frozen outline, each on the site of its own net (run 11).
+- R12: port-register skew 34.2 ps against sign-off's bar of 62.5 ps, and 13 ps
+  from the port registers' own mean in ``make check-targets`` (run 11).
+- R13: run 05 (lane count).
+- R14, R15: bench run ``errors`` (cases ``zero_priors``, ``short_records``)
+  passes.

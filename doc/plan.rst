@@ -201,6 +201,29 @@ loads at one beat per cycle; the bench's workload run marks that window. The
 macros are counted at 3.5 mW per 256x128 and 2.0 mW per 256x64 (36 mW for the
 twelve, an estimate) on top of their Liberty power.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 82f02d8, the last change to ``rtl/`` (the
+BIST crossing's inject fields cleared by the synchronized ``trst_n``, for the
+four-state reset check). Since then a change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit. The outline is
+frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 297.594 x 167.4 um
+   * - core
+     - 293.274 x 163.08 um, 1.798:1, long side north
+   * - starting utilization
+     - 53.9% (11,750 um2 of scan-netlist cells and 14,045 um2 of macros)
+   * - bump feeds
+     - 6 VDD and 6 VSS bumps on rows 0 and 1, 24 feed points per rail
+
 Unit chapters
 -------------
 

@@ -14,3 +14,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09_full_signoff,extracted-wire hold repair aimed at 4 ps,57.4,0.0,9.0,,,,slack 36 of 36 and electrical 13 of 13; 685 hold buffers
 09_full_signoff,final layout with the denser grid and the hold aim,56.8,0.0,9.1,,0,,slack electrical drc lvs and routing pass; 642 hold buffers; IR and the rest not rerun
 10_power_grid,static IR drop on a scratch copy of the routed layout with the grid rebuilt,,,,,,,sign-off ir: VDD 2.91% to 1.55% and VSS 4.00% to 1.50% with M8 and M9 twice as dense
+11_release_signoff,whole sign-off from a clean checkout,56.8,0.0,9.1,,0,,SIGNOFF OPEN: only the lane-count goal; IR 1.56% VDD 1.42% VSS; own checks pass

@@ -13,32 +13,40 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of run 08 (`runs/08_final_gds.rst`): the record and result
+The routed block of the final layout (`runs/08_final_gds.rst`, `runs/11_release_signoff.rst`): the record and result
 macros along the south edge, the 268 vision-fabric pins on the north edge.
 
 ## Status
 
 The design is **not signed off**. Sign-off is the machine's `signoff` command,
-and only its `SIGNOFF PASS` counts. Every item that is not met stands in
-`signoff/pending` with its figure and reason. The table gives each target of
-the requirements against the last measured figure and the run that gave it.
+and only its `SIGNOFF PASS` counts. The last whole run, `make signoff` from a
+clean checkout of commit f7b355e (`runs/11_release_signoff.rst`), ended in
+`SIGNOFF OPEN`: 27 checks passed, and the one open item is the throughput
+goal, which the locked limit writes for 6 lanes while the lane rule of the
+plan picked 4. It stands in `signoff/pending` with that reason. The project's
+own checks (scan shift, four-state reset, BIST on the netlist, targets, IR
+report) passed in the same run. The RTL and the outline are frozen from
+commit 82f02d8 (the plan, RTL freeze).
 
-| target | requirement | measured | source |
-|---|---|---|---|
-| core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +57 ps worst setup slack (func, SS) | whole sign-off, `runs/10_whole_signoff.rst` |
-| hold | met at FF, 10 ps uncertainty | -0.9 ps (func, FF), 4 input endpoints | whole sign-off, run 10 |
-| scan shift clock | 100 MHz | +1,161 ps setup, +2.8 ps hold (shift) | whole sign-off, run 10 |
-| port budgets | 500 ps in, 550 ps out, 625 ps status | met (slack and clocks checks pass) | whole sign-off, run 10 |
-| port-register skew | within 5% or 30 ps of the mean arrival | 34.6 ps against 62.5 ps | whole sign-off, run 10 |
-| outline | about 1.8:1 at 54% starting utilization | core 293.3 x 163.1 um, 1.798:1, 53.9% | `runs/08_final_gds.rst` |
-| layers | signals on M1 to M7 | none above M7 | whole sign-off, run 10 |
-| static IR drop | 3% at 1.25 x peak power (2.4% at peak) | 3.71% on the first grid; 1.55% VDD and 1.50% VSS on the denser grid | run 10, `runs/09_power_grid.rst` |
-| Vt mix | SLVT at most 35% of cells | 9.1% | `runs/08_final_gds.rst` |
-| throughput | ceil(54 / lanes) x 1,024 cycles plus fill | 14,429 cycles at 4 lanes; the locked 9,400 assumed 6 lanes (pending) | bench `+test=workload` |
-| size | about 50,000 cells | 74,450 cells at 4 lanes | whole sign-off, run 10 |
-| DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 | whole sign-off, run 10 |
-| bench, coverage, mutants | self-checking, 90% lines and branches, mutant bars | 12 runs pass; 98.6% lines, 97.0% branches; 27 of 30 and 15 of 20 caught | whole sign-off, run 10 |
-| gate-level simulation | bench on both netlists from random starts | fails: the bench judged outputs before reset (pending) | whole sign-off, run 10 |
+| target | requirement | measured (run 11 unless named) |
+|---|---|---|
+| core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.8 ps worst setup slack |
+| hold | met at FF, 10 ps uncertainty | +9.1 ps |
+| scan shift clock | 100 MHz | +1,161 ps setup, hold met |
+| port budgets | 500 ps in, 550 ps out, 625 ps status | met |
+| port registers | within 30 ps of the mean clock arrival | 13 ps (own check), 34.2 ps against sign-off's 62.5 ps bar |
+| outline | about 1.8:1 at 54% starting utilization | core 293.3 x 163.1 um, 1.798:1, 53.9% |
+| layers | signals on M1 to M7 | none above M7 |
+| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.56% VDD, 1.42% VSS at 56.4 mW |
+| Vt mix | SLVT at most 35% of cells | 6.8% |
+| DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 |
+| throughput | ceil(54 / lanes) x 1,024 cycles plus fill | 14,429 cycles at 4 lanes; locked goal 9,400 written for 6 lanes (open) |
+| size | about 50,000 cells | 74,450 cells at 4 lanes, about 50% over the plan (run 05) |
+| verification | self-checking bench, 90% coverage, mutant bars, netlists | 12 runs pass; 98.6% lines, 97.0% branches; 27 of 30 and 15 of 20 mutants; gatesim 24 of 24 |
+
+Power and IR figures rest on estimated macro power (3.5 mW per 256x128, 2.0
+mW per 256x64), and paths through the macros on their typical-only timing
+views. The IR drop map is `runs/ixora_pru_ir_vdd.png`.
 
 ## Repository
 
