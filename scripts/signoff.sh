@@ -6,33 +6,7 @@ THREADS=${THREADS:-8}
 FLOW_DIR=${FLOW_DIR:-build/ixora_pru}
 LOG_DIR=build/signoff/make
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-listed=0
-
-# pending rows of the project's own checks have a key without a colon
-listed_miss() {
-  grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
-step() {
-  local key=$1
-  shift
-  local log="$LOG_DIR/$key.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass    $key ($((SECONDS - start)) s)"
-  elif listed_miss "$key"; then
-    listed=$((listed + 1))
-    echo "listed  $key ($((SECONDS - start)) s): a known miss in signoff/pending"
-    tail -5 "$log" | sed 's/^/        /'
-  else
-    failed=$((failed + 1))
-    echo "FAIL    $key ($((SECONDS - start)) s)"
-    tail -20 "$log" | sed 's/^/        /'
-  fi
-}
+source scripts/steps.sh
 
 # LAYOUT TO GDS
 # Nothing else can be judged without it, so a failed build ends the run here
@@ -53,7 +27,11 @@ for check in check-scan check-reset check-bist check-targets ir-report; do
   step "$check" make --no-print-directory "$check" CHECK_NETLIST="$FLOW_DIR/final.v" CHECK_DEF="$FLOW_DIR/final.def"
 done
 
-result=PASS
+# Only the command's own SIGNOFF PASS signs the block off; OPEN with every miss listed still lets the run end cleanly
+result="not signed off"
+case "$verdict" in
+  "SIGNOFF PASS"*) result="signed off" ;;
+esac
 [ "$failed" -ne 0 ] && result=FAIL
 echo "make signoff: $result; sign-off: ${verdict:-no verdict}; $passed steps passed, $listed listed in signoff/pending, $failed failed"
 [ "$failed" -eq 0 ]
