@@ -7,6 +7,7 @@ export FLOW_HOME
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LAYOUT = $(PINNED) laypnr -exit
 LOGS = $(FLOW_DIR)/logs
+ROUTE_HOOKS := tools/hooks/routed_repair.tcl
 
 # SYNTHESIS
 $(FLOW_DIR)/synth/ixora_pru.v: $(FLOW_DIR)/stamps/synth.sum
@@ -37,7 +38,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/stamps/cts.sum
 	cat $(FLOW_DIR)/reports/cts_wns.rpt $(FLOW_DIR)/reports/cts_tns.rpt $(FLOW_DIR)/reports/cts_hold.rpt
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/stamps/route.sum
-	$(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	ROUTED_REPAIR_HOOK=$(ROUTE_HOOKS) $(LAYOUT) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	tools/check_log.sh $(LOGS)/route.log
 	grep -E "DRT-0199" $(LOGS)/route.log | tail -1
 
@@ -45,6 +46,13 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/final.sum
 	$(LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
 	tools/check_log.sh $(LOGS)/final.log
 	grep -E "DPL-0001" $(LOGS)/final.log
+
+# TIMING ECO ON THE ROUTED BLOCK
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.sum
+	$(LAYOUT) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	tools/check_log.sh $(LOGS)/eco.log
+	grep -E "^eco:" $(LOGS)/eco.log
+	cat $(FLOW_DIR)/reports/eco_before.rpt $(FLOW_DIR)/reports/eco_after.rpt
 
 # HAND-OFF VIEWS
 $(FLOW_DIR)/views/ixora_pru_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/func_no_drivers.sdc flow/views.tcl
