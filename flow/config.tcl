@@ -53,3 +53,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.62
+
+# FILL
+# Plain fillers of both Vt flavors only, because decap cells put in after routing can break spacing to the
+# routed M1
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

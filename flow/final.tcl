@@ -4,9 +4,6 @@ read_db $flow_dir/route.odb
 set reports $flow_dir/reports
 
 # FILL
-# Plain fillers of both Vt flavors only, because decap cells put in after routing can break spacing to the
-# routed M1
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement -report_file_name $reports/final_placement.rpt

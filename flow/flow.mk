@@ -25,7 +25,7 @@ export PIN_ORDER
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/scan.tcl
 
-.PHONY: synth floorplan global-place place cts route final views signoff ci-flow check-floorplan bumps FORCE
+.PHONY: synth floorplan global-place place cts route final eco views signoff ci-flow check-floorplan bumps FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -35,6 +35,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_GDS)
+eco: $(FLOW_DIR)/eco.odb
 
 # SOURCES
 $(FLOW_DIR)/rtl.f: FORCE
@@ -65,10 +66,13 @@ $(FLOW_DIR)/stamps/cts.sum: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/modes.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/stamps/route.sum: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/route.tcl constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/route.tcl $(ROUTE_HOOKS) constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/stamps/final.sum: $(ROUTE_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/route.def flow/config.tcl flow/setup.tcl flow/final.tcl
+
+$(FLOW_DIR)/stamps/eco.sum: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/final.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 
 # GDS
 # The cells' own layouts replace their LEF views, streamed with the platform's layer map. The SRAM macros

@@ -29,11 +29,9 @@ report_worst_slack -min -digits 1 >> $reports/route_global_timing.rpt
 detailed_route -output_drc $reports/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
-# Hold on the global routes' estimates came out a few ps kinder than on extracted wires, so hold is repaired
-# again on the extracted routes. The aim is 4 ps, because sign-off, with one corner loaded, read the stream
-# inputs' hold up to 4 ps worse than this session did.
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap -hold_margin 4 -hold_beyond 3}
+# The router repairs setup and hold once more on the extracted routes, in a step of its own that the make
+# rules name by ROUTED_REPAIR_HOOK
+source $::env(ROUTED_REPAIR_HOOK)
 global_connect
 check_antennas -report_file $reports/route_antennas.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
