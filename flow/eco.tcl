@@ -8,7 +8,10 @@ set block [ord::get_db_block]
 # TIMING OF THE ROUTED BLOCK
 source flow/modes.tcl
 read_modes
+# The timer takes the extracted wires from a SPEF, since the extraction alone leaves them out of timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco_before.spef
+read_spef $flow_dir/eco_before.spef
 report_worst_slack -max -digits 1 > $reports/eco_before.rpt
 report_tns -digits 1 >> $reports/eco_before.rpt
 report_worst_slack -min -digits 1 >> $reports/eco_before.rpt
@@ -23,10 +26,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
+# Each repair runs only where its check fails, because a repair on a clean block resizes cells all over it.
 # Buffers are not removed, because the nets of a removed cell could not be found again for rerouting. The
-# hold margin is sign-off's view of the stream inputs, which it read up to 4 ps worse than the router did.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -skip_pin_swap -hold_margin 4
+# hold aim is sign-off's view of the stream inputs, which it read up to 4 ps worse than the router did.
+set hold_aim 4
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal
+}
+if {[worst_slack -min] < $hold_aim} {
+  repair_timing -hold -skip_pin_swap -hold_margin $hold_aim
+}
 
 # CHANGED CELLS
 # The repair may add, resize or move cells, and each of these loses its wires
@@ -77,6 +86,8 @@ filler_placement $fillers
 global_connect
 check_placement -report_file_name $reports/eco_placement.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/eco.spef
+read_spef $flow_dir/eco.spef
 report_worst_slack -max -digits 1 > $reports/eco_after.rpt
 report_tns -digits 1 >> $reports/eco_after.rpt
 report_worst_slack -min -digits 1 >> $reports/eco_after.rpt

@@ -84,4 +84,7 @@ runs sign-off's lock, design, bench, coverage and mutant checks.
 `make model` regenerates the cases. `make synth`, `floorplan`, `place`, `cts`,
 `route` and `final` run the layout stages, `make views` writes the hand-off
 views, and `make signoff` rebuilds everything from a clean checkout and runs
-the whole sign-off and the project's own checks.
+the whole sign-off and the project's own checks. `make eco` runs a timing ECO
+round on the final database (repair on extracted wires, then incremental
+routing of the changed cells only) into `eco.odb`; `make signoff` does
+not use it, because the final layout meets timing without it.
