@@ -15,3 +15,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09_full_signoff,final layout with the denser grid and the hold aim,56.8,0.0,9.1,,0,,slack electrical drc lvs and routing pass; 642 hold buffers; IR and the rest not rerun
 10_power_grid,static IR drop on a scratch copy of the routed layout with the grid rebuilt,,,,,,,sign-off ir: VDD 2.91% to 1.55% and VSS 4.00% to 1.50% with M8 and M9 twice as dense
 11_release_signoff,whole sign-off from a clean checkout,56.8,0.0,9.1,,0,,SIGNOFF OPEN: only the lane-count goal; IR 1.56% VDD 1.42% VSS; own checks pass
+12_release_signoff_eco,whole sign-off from a clean checkout,56.8,0.0,9.1,,0,,SIGNOFF OPEN: only the lane-count goal; every figure equal to run 11; own checks pass
+12_release_signoff_eco,timing ECO round on the final database,44.4,0.0,9.5,,0,,router's view; 0 cells changed at the 4 ps hold aim; 4531 hold buffers routed clean at a 15 ps aim in a scratch copy

@@ -13,14 +13,14 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of the final layout (`runs/08_final_gds.rst`, `runs/11_release_signoff.rst`): the record and result
+The routed block of the final layout (`runs/08_final_gds.rst`, `runs/12_release_signoff_eco.rst`): the record and result
 macros along the south edge, the 268 vision-fabric pins on the north edge.
 
 ## Status
 
 The design is **not signed off**. Sign-off is the machine's `signoff` command,
 and only its `SIGNOFF PASS` counts. The last whole run, `make signoff` from a
-clean checkout of commit f7b355e (`runs/11_release_signoff.rst`), ended in
+clean checkout of commit d1df1f8 (`runs/12_release_signoff_eco.rst`), ended in
 `SIGNOFF OPEN`: 27 checks passed, and the one open item is the throughput
 goal, which the locked limit writes for 6 lanes while the lane rule of the
 plan picked 4. It stands in `signoff/pending` with that reason. The project's
@@ -28,7 +28,7 @@ own checks (scan shift, four-state reset, BIST on the netlist, targets, IR
 report) passed in the same run. The RTL and the outline are frozen from
 commit 82f02d8 (the plan, RTL freeze).
 
-| target | requirement | measured (run 11 unless named) |
+| target | requirement | measured (run 12 unless named) |
 |---|---|---|
 | core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.8 ps worst setup slack |
 | hold | met at FF, 10 ps uncertainty | +9.1 ps |
@@ -57,7 +57,7 @@ views. The IR drop map is `runs/ixora_pru_ir_vdd.png`.
 | `model/` | the bit-accurate reference model, the double-precision LM reference and the case generator |
 | `tb/`, `tests/` | the top-level testbench, unit benches, netlist benches, and the generated cases in `tests/cases/` |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | the layout flow: setup, floorplan, pins, power grid, placement, clock tree, routing, final stage and views |
+| `flow/` | the layout flow: setup, floorplan, pins, power grid, placement, clock tree, routing, final stage, timing ECO and views |
 | `scripts/`, `checks/` | pin order, bump feeds, floorplan check, pictures, landing checks, and the project's own sign-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
