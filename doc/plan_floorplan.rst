@@ -4,9 +4,8 @@ Floorplan, pins, power grid and clocks
 Ixora-PRU is one flat block with twelve SRAM macros in a row along the south
 edge, the stream ports along the north edge and the test pins on the west
 edge. The flow derives every size below from the synthesized netlist and the
-package bump rule, so the figures here are those of the netlist of the
-placement run (run 02 in runs/) and move with it until the outline is frozen
-at RTL freeze.
+package bump rule. The outline was frozen with the RTL, and the figures here
+are those of the frozen netlist (runs 11 and 12 in runs/).
 
 Outline
 ^^^^^^^
@@ -22,17 +21,17 @@ scan swap follows the floorplan.
    * - quantity
      - value
    * - standard cells, scan netlist
-     - 12,350 um2
+     - 11,750 um2
    * - macros (8 x 1,404.5 + 4 x 702.2)
      - 14,045 um2
    * - core area at 54%
-     - 48,880 um2
-   * - core at 1.8:1
-     - 296.6 x 165.2 um
+     - 47,770 um2
+   * - core, rounded to sites and rows
+     - 293.274 x 163.08 um (47,827 um2, 1.798:1, 53.9%)
    * - margin, core to die
      - 2.16 um (8 rows, 40 sites)
    * - die
-     - 300.9 x 169.6 um
+     - 297.594 x 167.4 um
 
 The core width is rounded up to whole sites and the height to an even number
 of rows. The margin is a multiple of the M4 track pitch, so the macros' M4
@@ -41,7 +40,7 @@ pins land on tracks when the macros sit on the core's south edge.
 A bump is used only if its 20 um pad lies wholly inside the die, so a die
 that falls just short of the next bump column loses it. When the die width is
 within 6 um of taking another column, the flow widens the die to take it,
-which moves utilization by under one point. At 300.9 um the next column would
+which moves utilization by under one point. At 297.6 um the next column would
 need 335 um, so no widening applies.
 
 Macro row
@@ -186,8 +185,9 @@ typical corner's 0.7 V that is 16.8 mV per rail. The macros add 36 mW by the
 estimates of 3.5 mW per 256x128 and 2.0 mW per 256x64 macro, on top of their
 own Liberty power. They sit on the two feeding rows, and the longest lateral
 path runs from the north corners to the second bump row, through the M8 and
-M9 mesh. The drop has not been measured yet, because it needs a routed
-layout and the workload's activity.
+M9 mesh. Sign-off measured 1.56% (10.9 mV) on VDD and 1.42% (9.9 mV) on VSS
+at the workload's 56.4 mW (run 12), with the worst points near the middle of
+the north strip, 90 um and 75 um from the nearest feed of their net.
 
 Clocks
 ^^^^^^
@@ -196,7 +196,9 @@ Clocks
 output is the root of the core tree. ``tck`` clocks the TAP directly and, in
 shift mode, the whole core through the same multiplexer. Each unit, lane
 group and solver row has its own clock gate, with its test enable on
-``scan_en``. The SRAM clock pins are to hang on the register tree.
+``scan_en``. Each SRAM's clock comes from the clock gate in its wrapper, so
+the macro is the one sink of a gated branch with its own BUFx12, which the
+tree step balances with the registers' branches.
 
 Placement is timed with ideal clocks. The tree step estimates clock wires on
 M5 and bounds skew at 30 ps, and then reads the constraints again with the
@@ -204,7 +206,9 @@ tree built, so that the port budgets count from the tree's mean arrival.
 The shift constraints are read too, as a second mode, so that hold repair
 also covers the paths from the unscanned TAP registers into the core, which
 share ``tck`` with the core in shift mode. In run 04 the core tree had 1,104
-buffers, 423 to 440 ps of latency and 17 ps of skew at the registers.
+buffers, 423 to 440 ps of latency and 17 ps of skew at the registers. The
+frozen layout's tree has 918 buffers and 382 to 411 ps of latency at the tree
+step, and sign-off reads 44.9 ps of skew on the routed block (run 12).
 
 Scan
 ^^^^

@@ -389,7 +389,8 @@ Size
 
 Each module was synthesized alone at 1,250 ps with the LVT SS libraries. The
 set and store counts include their wrappers (249 and 133 cells each, macro
-included). We have not yet synthesized them inside the top.
+included). Inside the top's synthesis at 4 lanes the stream ports, loader,
+sets, result store and output came to 7,185 cells (run 05).
 
 .. list-table::
    :header-rows: 1
