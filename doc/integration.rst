@@ -61,3 +61,45 @@ Test
 - Memory BIST is started and read through the TAP (interface note, Test access
   port). The IDCODE manufacturer field is 0 and must be set by the SoC if a
   JEDEC code is wanted.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``ixora_pru.gds``
+     - the block with the cells' layouts merged; the SRAMs stay empty cells
+   * - ``ixora_pru.lef``
+     - the abstract; its supply pins are the M9 strap pieces under the 12
+       feeding bumps' pads (24 a net) and the straps' ends at the die edge
+   * - ``ixora_pru_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - a timing model for each corner
+   * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the extracted wires for each corner
+   * - ``ixora_pru.v``
+     - the final netlist, without fillers
+   * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
+     - the constraints of each mode as the final database reads them
+   * - ``ixora_pru_north_pins.txt``
+     - the north pin order, west to east
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded the fast model took the slow corner's
+clock-to-output and would hide hold misses at the top. The models are timed
+without the ports' driving cells, so that the SoC's own drivers count once.
+From the views of run 12, ``status_done`` has a clock-to-output of 528 ps at
+SS, 380 ps at TT and 296 ps at FF at the smallest load and clock slew.
+
+For the SoC's clock tree and its hold margins:
+
+- Sign-off reads the mean clock arrival at the port registers of the run 12
+  layout as 352 ps at SS, 262 ps at TT and 211 ps at FF.
+- The worst hold slack inside the block is +9.1 ps at FF. Flat timing of a
+  block inside its top can read hold a few ps worse than the block alone.
+- Paths through the SRAMs rest on their typical-only timing views, with a 10%
+  derate at the other corners.
