@@ -43,18 +43,18 @@ set_output_delay {*}$outside -max 2000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # OTHER PORTS
-# The stream, status and TAP ports still switch on tck while the chains shift. The stream inputs reach only D
-# pins, which no scan flop captures while scan_en is high, so the tester holds them for 500 ps after each edge
-# and repair adds no hold buffers for them. The TAP keeps running and its inputs keep their full hold check.
+# The stream, status and TAP ports still switch on tck while the chains shift, so every input keeps its full
+# hold check from the edge
 set_input_delay {*}$outside -max 3000 $stream_inputs
-set_input_delay {*}$outside -min 500 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
 set_input_delay {*}$outside -max 3000 $tap_inputs
 set_input_delay {*}$outside -min 0 $tap_inputs
 set_output_delay {*}$outside -max 2500 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
 # ASYNCHRONOUS RESETS
-# rst_n and trst_n are asynchronous at the pins and land only in two-flop synchronizers, so a bound of one
-# core period keeps their wires short and hold is not checked
+# rst_n lands only in the core reset's three-stage synchronizer, and trst_n only in two-flop synchronizers on
+# tck and on clk. Both are asynchronous at the pins, so a bound of one core period keeps their wires short
+# and hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

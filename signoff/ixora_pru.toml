@@ -49,11 +49,11 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# While the chains shift, the stream and status ports still switch on tck, and the tester holds the inputs
+# While the chains shift, the stream and status ports still switch on tck
 [[timing.port]]
 name = ["s_axis_*", "m_axis_*"]
 modes = ["shift"]
-input_ns = [0.5, 3.0]
+input_ns = [0.0, 3.0]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
