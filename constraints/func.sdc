@@ -52,7 +52,7 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 set_output_delay {*}$outside -max 625 $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 
-# scan ports, idle in this mode but still clocked by the core
+# scan ports, timed on clk because each scan_out follows the last flop of its chain in this mode too
 set_input_delay {*}$outside -max 500 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 550 $scan_outputs
@@ -67,14 +67,16 @@ set_output_delay {*}$test_outside -max 2500 [get_ports tdo]
 set_output_delay {*}$test_outside -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
-# rst_n and trst_n are asynchronous at the pins and land only in two-flop synchronizers, so a bound of one
-# core period keeps their wires short and hold is not checked
+# rst_n lands only in the core reset's three-stage synchronizer, and trst_n only in two-flop synchronizers on
+# tck and on clk. Both are asynchronous at the pins, so a bound of one core period keeps their wires short
+# and hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # TEST CLOCK CROSSINGS
-# The BIST request, acknowledge and the synchronized trst_n cross between tck and clk through synchronizers
-# and a handshake, so each crossing is bounded to one core period and hold is not checked
+# Every crossing between tck and clk is bounded to one core period and its hold is not checked. The BIST
+# request and acknowledge pass two-flop synchronizers, and the inject fields and the answer word are held
+# steady by the handshake while the other clock takes them.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -22,7 +22,7 @@ set set_a_pattern {*set_a*}
 set set_b_pattern {*set_b*}
 set result_pattern {*result_store*}
 set macro_channel 10.0
-set macro_spacing 0.96              ;# back to back and between stacked macros, 20 M4 tracks
+set macro_spacing 0.96              ;# 20 M4 pitches, rounded to 0.938 um back to back
 set channel_mouth 5.0
 set macro_halo 1.08
 
@@ -44,7 +44,7 @@ set top_signal_layer M7
 
 # SCAN
 set scan_chains 16
-set scan_skip {*u_tap*}             ;# TAP and test control run on tck alone and stay off the chains
+set scan_skip {*u_tap*}             ;# the TAP stays off the chains; other flops on tck are skipped by clock
 set scan_sync {*sync*}              ;# synchronizer stages, never the tail of a chain
 set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_fanout 24
@@ -55,6 +55,6 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set place_density 0.62
 
 # FILL
-# Plain fillers of both Vt flavors only, because decap cells put in after routing can break spacing to the
-# routed M1
+# Plain fillers of both Vt flavors only. Decap cells carry M1 shapes of their own and would go in after
+# routing, which was not tried.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

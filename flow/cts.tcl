@@ -6,8 +6,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_dir/reports
 
 # TREE
-# Clock wires are estimated on M5, well below the platform's average clock wire resistance, so the tree is not
-# overbuilt. The skew bound keeps the port registers near the mean arrival that the port budgets count from.
+# The tree is built on M5 wire estimates, well below the platform's average clock wire resistance, so that it
+# is not overbuilt. The skew bound keeps the port registers near the mean arrival that the port budgets count from.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 30
@@ -29,6 +29,9 @@ report_tns -digits 1 >> $reports/cts_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/cts_before_repair.rpt
 
 # REPAIR
+# Hold aims at -0.01 ps on estimated wires, here and after global routing. An aim just under zero repairs the
+# ends that miss and pads none that meet hold narrowly (336 buffers against 2,027 at zero in the routing
+# trial). The 4 ps that sign-off needs is added once, on the extracted routes.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin -0.01
 global_connect

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 global_route -start_incremental
-# Each repair runs only where its check fails, because a repair on a clean block resizes cells all over it.
+# Each repair runs only when its check fails, because a repair on a clean block resizes cells all over it.
 # Buffers are not removed, because the nets of a removed cell could not be found again for rerouting. The
 # hold aim is sign-off's view of the stream inputs, which it read up to 4 ps worse than the router did.
 set hold_aim 4

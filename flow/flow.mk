@@ -1,5 +1,6 @@
 # LAYOUT FLOW
-# Every stage restarts only when the content of its inputs changes: each one hangs on a stamp of their hashes.
+# Each layout stage from synthesis to the ECO restarts only when the content of its inputs changes, because it
+# hangs on a stamp of their hashes. The GDS, views and bump feeds follow file times.
 
 FLOW_DIR ?= build/ixora_pru
 PYTHON ?= python3

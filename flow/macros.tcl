@@ -19,7 +19,7 @@ proc snap_site {x} {
 }
 
 # Each pair is mirrored so that both pin edges face the channel between them. Pairs stand back to back a
-# little apart, because touching M4 obstructions of two macros break the spacing rule.
+# little apart, because a sliver between the M4 obstructions of two macros breaks the spacing rule.
 proc place_pairs {names left} {
   global core_bottom macro_channel macro_spacing dbu
   set width [expr {[[[[ord::get_db_block] findInst [lindex $names 0]] getMaster] getWidth] / double($dbu)}]

@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps of both nets on M5 to M7 at under 10% of their tracks, and a dense M8 and M9 mesh
+# Rails on M1 and M2, straps of both nets on M5 to M7 at 7%, 9% and 10% of their tracks, and a dense M8 and M9 mesh
 # with straps of both nets under every 20 um bump pad. The density is the same over the north strip.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -25,7 +25,8 @@ foreach port $north {
 }
 
 # WEST AND EAST EDGES
-# Clock, reset, TAP and scan inputs stay above the macro row, next to the TAP and synchronizers
+# Side pins sit above the macro row, because sets A and B stand flush with the west and east core edges and
+# block M4 there
 set side_low [expr {$core_bottom + $record_height + $channel_mouth}]
 set side_high [expr {$die_top - 10.0}]
 set west [get_ports $west_pins]

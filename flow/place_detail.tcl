@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_dir/reports
 
 # PORT BUFFERS
-# Every switching port meets a buffer of its own. buffer_ports passes over the inputs under case analysis,
+# Every port but clk and tck meets a buffer of its own. buffer_ports passes over the inputs under case analysis,
 # which switch in shift mode, so test_mode and scan_en get theirs by hand.
 buffer_ports -inputs -outputs
 foreach port {test_mode scan_en} {
@@ -23,7 +23,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $reports/place_before_repair.rpt
 report_tns -digits 1 >> $reports/place_before_repair.rpt
 
-# Setup repair resizes and buffers only, so the netlist keeps its logic for the equivalence check
+# Setup repair swaps no pins and rebuilds no logic, so the routed netlist keeps the form that the equivalence
+# check compares
 repair_timing -setup -skip_pin_swap
 global_connect
 detailed_placement

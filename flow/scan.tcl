@@ -103,7 +103,7 @@ proc scan_stitch {} {
     incr start $length
     set members [lmap entry [lsort -integer -index 1 $band] { lindex $entry 2 }]
 
-    # A synchronizer stage never ends a chain: its only reader must stay the next stage
+    # A synchronizer stage never ends a chain, so that no stage drives a scan_out port
     set tail [expr {[llength $members] - 1}]
     while {$tail >= 0 && [string match $scan_sync [[lindex $members $tail] getName]]} { incr tail -1 }
     if {$tail < 0} { error "scan: chain $chain holds synchronizer stages only" }
@@ -164,8 +164,9 @@ proc remove_dangling {} {
 
 # SCAN ENABLE TREE
 # Leaf buffers each drive a run of neighbouring flops of one chain, a buffer per chain drives its leaves, and one
-# root buffer takes scan_en from the pin. The clock gates keep scan_en straight from the pin. Buffers and nets
-# take different names, because netlist readers refuse a cell and a wire of one name.
+# root buffer and the clock gates take scan_en from the pin. Placement repair rebuffers the net later, so the
+# routed tree differs. Buffers and nets take different names, because netlist readers refuse a cell and a wire
+# of one name.
 proc scan_enable_tree {chains} {
   global scan_enable_fanout scan_enable_buffer
   set block [ord::get_db_block]

@@ -22,8 +22,8 @@ set_thread_count $threads
 source $platform/setRC.tcl
 
 # CONSTRAINTS
-# The driving cells name the slow library and would be counted into every arc of the model, so the views
-# are timed from a copy of the functional constraints without them
+# The ports' driving cells would be folded into the model's input arcs, so the views are timed from a copy of
+# the functional constraints without them
 set ::clock_tree_built 1
 read_sdc $views/func_no_drivers.sdc
 set_propagated_clock [all_clocks]

@@ -45,7 +45,8 @@ foreach net_name {VDD VSS} {
 write_abstract_lef -bloat_occupied_layers $views/ixora_pru.lef
 
 # CONSTRAINTS BY MODE
-# Written with the tree built, so that the port delays that follow the clock arrival stand as plain numbers
+# Written with the tree built, so that every port delay keeps its budget and counts from the register clock pin
+# nearest the mean arrival
 read_modes
 write_sdc -mode func $views/ixora_pru_func.sdc
 write_sdc -mode shift $views/ixora_pru_shift.sdc
