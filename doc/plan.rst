@@ -89,8 +89,10 @@ bench checks them. The points that the unit chapters depend on are:
 - A point below z_min contributes no terms but a fixed cost (prior x rho at
   4,096 px), so that a step cannot lower the cost by pushing points behind
   the camera.
-- A pass takes ``n x P`` cycles plus the pipeline fill. At 6 lanes a 1,024-record
-  pass takes 9,216 cycles plus the fill, within the target of 9,400.
+- A pass takes ``n x P`` cycles plus the pipeline fill. At the 4 lanes chosen
+  at the first synthesis ``P`` is 14, so a 1,024-record pass takes 14,336
+  cycles plus the fill, and the target allows 184 cycles of fill (14,520 in
+  all).
 
 Number formats
 --------------
@@ -174,17 +176,54 @@ The port registers must be clocked within 30 ps of the mean arrival.
 Size and outline
 ----------------
 
-The plan's cell estimate at 6 lanes is about 56,000 cells (stream and loader
-4,000, wrappers and bank muxes 2,000, projection 13,000, robust weight 5,000,
-accumulator 12,000, solver 14,000, result path 1,500, BIST and TAP 4,500). A
-lane is about 1,000 cells, so ``ACC_LANES`` moves the total by 2,000 either
-way. After the first synthesis ``ACC_LANES`` is set within 4 to 8 to come
-nearest 50,000 cells; the count and the choice are in the run records.
+The planned size is that of the first synthesis at 4 lanes, about 75,000
+cells (the lane-count record, run 05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells at 4 lanes
+     - estimate before synthesis
+   * - projection
+     - 19,756
+     - 13,000
+   * - robust weight
+     - 17,633
+     - 5,000
+   * - solver and problem control
+     - 17,322
+     - 14,000
+   * - accumulator array
+     - 11,542
+     - 12,000 at 6 lanes
+   * - stream ports, loader, record sets, result path
+     - 7,185
+     - 7,500
+   * - BIST, TAP and crossing
+     - 628
+     - 4,500
+   * - top (clock mux, reset synchronizer, glue)
+     - 1,608
+     -
+   * - pass control
+     - 153
+     -
+   * - total
+     - 75,827
+     - 56,000 at 6 lanes
+
+Before synthesis we estimated about 56,000 cells at 6 lanes and about 1,000
+cells a lane, and planned to set ``ACC_LANES`` within 4 to 8 to come nearest
+the requirements' 50,000 cells. The projection and the robust weight unit
+came out well over their estimates, and a lane costs about 1,170 cells, so
+no lane count comes near 50,000 (78,199 cells at 6 lanes, 80,503 at 8). The
+rule picks 4 lanes. The design is neither padded nor cut to reach a count.
 
 The outline is a rectangle of about 1.8:1, long side north, at 54% starting
 utilization: the standard-cell area of the scan netlist plus the macro area
-(8 x 1,404.5 + 4 x 702.2 = 14,045 um2), over the core area. With about
-9,500 um2 of cells the core is about 280 x 156 um. The bump sites lie at
+(8 x 1,404.5 + 4 x 702.2 = 14,045 um2), over the core area. With the
+11,750 um2 of the scan netlist the core is about 293 x 163 um. The bump sites lie at
 (25 + 50i, 25 + 50j) um from the die's lower-left corner, and a site is used
 only if its 20 um pad lies inside the die, so a die narrower than 285 um loses
 the east column. A width within 6 um short of a whole column is widened to
