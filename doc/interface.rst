@@ -227,7 +227,7 @@ Legal values are those a host would send for a real camera: fx and fy from 16 to
 8,192 px, cx and cy from 0 to 4,096 px, R orthonormal within 1e-6, the length of t at most
 256 m, k from 0.25 to 256 px, damping values positive with minimum at most
 lambda0 at most maximum, factors above 1 (increase) and below 1 (decrease),
-z_min from 0.0625 to 64 m and eps non-negative. The block does not check these
+z_min up to 64 m and eps non-negative. The block does not check these
 ranges; results for values outside them are not specified.
 
 Record packet
@@ -436,6 +436,14 @@ normal-equation terms, but adds prior times rho at the largest residual norm,
 pose is the sum of prior weight times rho. The step is the twist
 ``delta = (v, omega)``, translation first, applied on the left:
 ``T_new = exp(delta) T``.
+
+The depth test takes z_min in fixed point with an LSB of 2^-14 m (about 61 um).
+The FP32 value is rounded to the nearest multiple of 2^-14 m, halfway cases
+upwards, and a result below 2^-14 m is raised to 2^-14 m. Any z_min below
+1.5 x 2^-14 m, zero and negative values included, therefore acts as 2^-14 m,
+and a larger one is compared as given, to that rounding. The first three
+Jacobian columns are scaled to fx/z_min, so each halving of z_min leaves one
+significant bit fewer in them for records at a given depth.
 
 A problem runs as follows:
 

@@ -82,9 +82,10 @@ Checks in every run
   beat of a packet that belongs to no problem, must be high within 16 cycles
   of its last beat, and must stay high until the next ``status_done``.
 - ``status_busy`` is high whenever ``m_axis_tvalid`` is high (outside that
-  window), and from 3 cycles after the first beat of a problem's
-  configuration packet transfers until its last result beat transfers. When the last packet ends after the
-  last stream beat, it falls within 2 edges of that packet's end.
+  window), and from the first edge after the first beat of a problem's
+  configuration packet transfers until its last result beat transfers. When
+  the last packet ends after the last stream beat, it falls within 2 edges of
+  that packet's end.
 - After a core reset the stream ports are closed, and the status lines are
   low, as given in the next section.
 - No output is unknown after the power-up reset (four-state run).
@@ -132,9 +133,10 @@ Runs
    * - ``+test=converge``
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
        ``priors_unequal``, ``behind_camera``, ``camera_far``,
-       ``camera_near``, ``zmin_64`` and ``damping_clamps`` back to back
+       ``camera_near``, ``zmin_64``, ``damping_clamps`` and ``zmin_small``
+       back to back
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
-       the damping limits
+       the damping limits, z_min below 0.0625 m and its 2^-14 m floor
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -187,7 +189,8 @@ Runs
        times while a passing answer is shown and the request is still high,
        injected faults on macros 0, 7 and 11, refusal while a problem loads,
        while it is refined and while its result is held, abort by ``rst_n``,
-       by ``trst_n`` and by both, and a request raised during ``rst_n``
+       by ``trst_n`` and by both, a request raised during ``rst_n``, and a
+       request timed against the first beat of a problem (see below)
      - R6 (result only), R7, R19
    * - ``+test=test_mode``
      - ``test_mode`` rises during ``rst_n``, then ``huber_small``,
@@ -214,6 +217,17 @@ BIST_STATUS must change from ``0003`` to aborted (``0004``, done not
 checked) without a run. The reset clears the core's side of the answer
 handshake while ``tck`` still shows the old answer, so the new answer must
 wait until ``tck`` has seen the old one withdrawn.
+
+For the timed request the source holds ``count_1`` back, the request is
+written, and the configuration packet's first beat is offered 0 to 11 ``clk``
+cycles after Update-DR, with ``s_axis_tvalid`` then held until the beat
+transfers. A beat that goes in before BIST closes ``s_axis_tready`` leaves a
+configuration held, so the answer must be refused. A later beat must wait
+through a passing run and go in no earlier than 2,560 cycles after Update-DR.
+In both cases the problem must then complete. Once a beat has waited, no later
+offset may be refused, and the run fails unless both answers are seen, so that
+the offsets span the closing edge (at 1.25 ns, beats offered up to 6 cycles
+after Update-DR are refused).
 
 Pass length
 -----------
@@ -252,8 +266,11 @@ Where the interface note leaves room, the bench tests the reading below.
 - ``status_done`` is high in the cycle right after the last beat transfers,
   and ``status_converged`` and ``status_error`` take their new values in that
   same cycle.
-- ``status_busy`` may lag the first configuration beat by up to 3 cycles. It
-  is not checked while a packet that belongs to no problem is loading.
+- ``status_busy`` is high from the first ``clk`` edge after the first
+  configuration beat transfers. It comes from a flop, so that edge is the
+  first at which it can show the beat, and a later rise would leave the
+  problem held while the line is low. It is not checked while a packet that
+  belongs to no problem is loading.
 - After ``rst_n`` is released, an idle block opens ``s_axis_tready`` at the
   third edge after the rise, so a waiting beat goes in at the fourth.
 - An aborted or refused run may or may not also set the done bit, so the
@@ -283,8 +300,14 @@ Not tested
 
 - The clock pins of the macros during BIST (R6). The bench sees only BIST's
   result; the netlist simulation checks the clock pins.
-- A BIST request that finds a beat only in the input skid buffer. Its timing
-  cannot be forced from the ports.
+- A beat in the input skid buffer or in the port flops when BIST decides
+  whether the block is idle. No input sequence gives one. ``s_axis_tready``
+  opens for the first beat of a packet only while the loader can take that
+  beat, and the loader takes every beat of a packet in the cycle after it
+  transfers, so no beat ever waits in the skid buffer (coverage shows its
+  loads as never reached). BIST decides three edges after the last edge at
+  which a beat can still go in, and by then the port flops have passed that
+  beat on. The timed request of ``+test=bist`` runs across that edge.
 - Legal configuration values outside the model's cases, and values outside
   the legal ranges, whose results are not specified.
 - Scan shift, which has its own simulation.
@@ -298,9 +321,11 @@ Not tested
 Mutants that no test reaches
 ----------------------------
 
-The mutant check leaves the survivors below. Each changes logic whose effect
-cannot reach a port with legal inputs at the chosen 4 lanes, so no test is
-written for it. The check's bars allow for such survivors.
+With the draw of the present text the mutant check catches 28 of 30 mutants
+over all modules and 16 of 20 in control logic. The survivors below are
+weaknesses of the bench: a design fault of the same kind would pass every
+run. Each changes logic whose effect no legal input can bring to a port at
+the chosen 4 lanes, so no test is written for it.
 
 .. list-table::
    :header-rows: 1
@@ -310,27 +335,35 @@ written for it. The check's bars allow for such survivors.
      - why no port shows it
    * - loader
      - the configuration copy also reads while a loaded problem waits
-     - the reads go to the set that has just loaded, before any pass can
-       read it, and their data is not taken
+       (bit 0 of the shadow state ignored in the copy decode)
+     - the copy counter stops at 7 and restarts only with a replacing
+       configuration, so the extra reads happen only in the first problem
+       after a reset, and only if no replacing configuration came before it,
+       in the 7 cycles after its record packet ends; they go
+       to the set that has just loaded, the loader ignores their data, and
+       no pass reads that set until the solver has loaded the configuration
    * - loader
      - the configuration beat count also advances in record packets
-     - the count is used only in configuration packets and restarts at the
-       first beat of every packet
+     - the count and the long-packet flag loaded with it are read only
+       inside configuration packets, and the first beat of every packet
+       takes the position as 0 and the flag as clear
    * - solver
      - opcode bit 2 ignored in the halt decode
-     - the microcode holds no opcode that differs from halt only in that bit
+     - the microcode holds no opcode that differs from halt (16) only in
+       that bit, and the instruction register resets to opcode 0
    * - solver
      - register row 73 (a forward substitution result) not reset
-     - the microcode writes that row before it reads it in every problem
-   * - projection
-     - bit 3 of the z_min exponent stuck at 1 in one stage of its bit count
-     - it changes the exponent only for z_min below 2^-7 m, under the legal
-       0.0625 m
-   * - stream input
-     - idle ignores the port flops
-     - BIST samples idle four cycles after it closes ``s_axis_tready``, when
-       the port flops are always empty
+     - the microcode writes that row before it reads it in every solve
+       attempt, so its reset value is never read
    * - robust weight
-     - the load conditions of stages 4 and 15 inverted
-     - the inputs of both registers hold still from the loading stage to the
-       reading stage while records come 14 cycles apart, as at 4 lanes
+     - the load condition of stage 15 (``shift_ln2_q``) inverted
+     - the register is read in stage 19, and its inputs hold until the next
+       record's stage 9; records come 14 cycles apart at 4 lanes, so the
+       extra loads repeat the same value (at 7 or 8 lanes, 8 or 7 cycles
+       apart, a Cauchy problem would show it)
+   * - robust weight
+     - the load condition of stage 4 (``cauchy_denominator_q``) inverted
+     - the register is read only in stage 9, where the divider takes it,
+       and its input holds until the next record's stage 4, at least 7
+       cycles later at every lane count, so the extra loads repeat the same
+       value

@@ -3,6 +3,7 @@
 import numpy as np
 
 MAX_RESIDUAL = 4096.0
+Z_MIN_FLOOR = 2.0 ** -14             # a smaller z_min acts as one LSB of the fixed-point depth
 
 
 def skew(vector):
@@ -41,6 +42,7 @@ def evaluate(problem, rotation, translation):
     fx, fy, cx, cy = problem["intrinsics"]
     k = problem["k"]
     cauchy = problem["cauchy"]
+    z_min = max(problem["z_min"], Z_MIN_FLOOR)
     cost = 0.0
     normal = np.zeros((6, 6))
     gradient = np.zeros(6)
@@ -48,7 +50,7 @@ def evaluate(problem, rotation, translation):
         if excluded:
             continue
         x, y, z = rotation @ point + translation
-        if z < problem["z_min"]:
+        if z < z_min:
             rho, _ = rho_and_weight(MAX_RESIDUAL, k, cauchy)
             cost += prior * rho
             continue

@@ -238,6 +238,35 @@ def cases():
                                      translation_error=3.0, behind=3, behind_depth=40.0)
     # lambda meets its minimum at the second accepted step and its maximum after four rejections
     yield "damping_clamps", problem_packets(scales, 48, 24, config_options={"lambda_min": 1e-4, "lambda_max": 1e-1, "eps": 0.0})
+    yield "zmin_small", zmin_small_packets()
+
+
+# SMALL Z_MIN
+
+def zmin_floor_packets(z_min):
+    """A z_min that rounds below 2^-14 m acts as 2^-14 m. With an iteration limit of 0 both
+    passes run at the identity pose, so points at Z = 0 and below lie behind z_min and
+    points at Z = 2^-14 m and beyond do not."""
+    lsb = 2.0 ** -14
+    scene = {"rotation": np.eye(3), "translation": np.zeros(3), "k": 2.0, "cauchy": False,
+             "intrinsics": (400.0, 400.0, 320.0, 240.0)}
+    points = [(0.0, 0.0, 0.0), (lsb, -lsb, 0.0), (0.0, 0.0, -lsb), (0.0, 0.0, lsb),
+              (lsb, lsb, lsb), (-lsb, 0.0, 2 * lsb), (0.0, lsb, 4 * lsb), (lsb, 0.0, 0.01)]
+    observed = [(320.0, 240.0), (330.0, 230.0), (320.0, 240.0), (321.5, 239.0),
+                (719.0, 640.0), (120.0, 240.0), (320.0, 340.0), (320.3, 240.0)]
+    records = [encode_record(np.array(point), np.array(seen), 0.999, False) for point, seen in zip(points, observed)]
+    config = encode_config(scene, len(records), 0, z_min=z_min)
+    return config_packet(config) + record_packet(records)
+
+
+def zmin_small_packets():
+    """z_min of 2^-10 m with a camera 2 to 50 mm from its points and three points behind
+    z_min, then z_min of 0, -0.5 m and 2^-16 m."""
+    rng = np.random.default_rng(2010)
+    near = problem_packets(rng, 48, 12, config_options={"z_min": 2.0 ** -10},
+                           intrinsics=(400.0, 400.0, 320.0, 240.0), depth=(0.002, 0.05),
+                           rotation_error=2e-4, translation_error=1e-4, behind=3, behind_depth=0.0006)
+    return near + zmin_floor_packets(0.0) + zmin_floor_packets(-0.5) + zmin_floor_packets(2.0 ** -16)
 
 
 def main():
