@@ -3,9 +3,10 @@ Ixora-PRU design review
 
 The block plan was reviewed before design work, by reviewers who had only the
 requirements and the plan, and again later on a second reading of the plan.
-Each row gives the failing case, its severity, the fix taken into the
-specification or the reason for none, and the test or run that must cover it.
-The status column says what has run.
+A third reading covered the constraints, the flow, the plan and the run
+records of the finished block. Each row gives the failing case, its severity,
+the fix taken into the specification or the reason for none, and the test or
+run that must cover it. The status section says what has run.
 
 First review
 ------------
@@ -167,6 +168,72 @@ Second review
        buffer included. BIST closes the port, rechecks idle, and otherwise
        answers refused.
      - Bench run ``bist`` (a request while a problem is held is refused).
+
+Third reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - In shift mode the stream inputs were given 500 ps of hold after each
+       ``tck`` edge. Nothing in the SoC gives it: the vision-fabric port
+       switches on the same test clock, so a hold miss there was hidden.
+     - medium
+     - The inputs are timed from the edge, in the shift constraints and in
+       the port budgets of the sign-off configuration. The functional hold
+       buffers already cover them, so no repair was needed.
+     - Sign-off's shift-mode hold at FF, before and after (run 13).
+   * - R21
+     - Comments in the constraints and the flow had drifted from the design:
+       two-flop synchronizers for ``rst_n``, ``trst_n`` as a clock crossing,
+       idle scan outputs in mission mode, side pins next to the TAP, and
+       sixteen more.
+     - low
+     - Every comment was read against the RTL, the netlist, the logs and the
+       platform files, and each wrong one was rewritten.
+     - No check reads comments; the corrected text is in the commit history.
+   * - R22
+     - ``-hold_margin -0.01`` before routing gave no unit and no reason. The
+       repair on extracted routes stated a 4 ps aim but started only below
+       2 ps, and left a relaid block at 3.6 ps.
+     - low
+     - The -0.01 ps aim stays, with its reason: an aim just under zero pads
+       no end that already meets hold (336 buffers against 2,027 in run 06).
+       The routed repair now starts at its 4 ps aim, and aims setup at 45 ps
+       so that a relaid block keeps the earlier margin.
+     - Hold and setup at sign-off (run 13).
+   * - R23
+     - The plan still gave the pre-synthesis size and a 6-lane pass within
+       9,400 cycles.
+     - low
+     - The plan, the lane-count record and the README give the first
+       synthesis at 4 lanes (75,827 cells) and 14,336 cycles plus at most
+       184 of fill.
+     - The goal ``bench_pass_cycles`` at most 14,520 (run 13).
+   * - R24
+     - Seven surviving mutants were argued in the test plan, not tested.
+     - medium
+     - New tests wherever an input can show the change: a case with z_min
+       below 0.0625 m (its handling now stated in the interface note), a BIST
+       request timed against a problem's first beat, and ``status_busy``
+       from the first edge after the first beat. Two survivors are caught;
+       the six left are listed in the test plan as weaknesses, each with
+       the reason that no legal input at 4 lanes shows it.
+     - The mutant check (run 13).
+   * - R25
+     - The latest run records gave no worst paths.
+     - low
+     - The closure record of run 13 gives the worst setup path of ``func``
+       at SS, the worst hold paths of both modes at FF, and the port
+       registers' clock spread.
+     - Run 13.
 
 Status
 ------

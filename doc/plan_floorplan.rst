@@ -49,9 +49,10 @@ Macro row
 The macros stand in one row on the core's south edge. All pins of both
 macro types are on the left edge on M4, so each pair is mirrored (MY on the
 west, R0 on the east) and both pin edges face a shared channel of 10 um.
-Pairs stand back to back, 0.96 um apart, and the two macros of a result stack
-stand 0.96 um apart too. Touching M4 obstructions of two macros break the
-spacing rule, and the upper macro's lowest pin needs room for its wire.
+Pairs stand back to back 0.938 um apart (0.96 um rounded down to the site
+grid), and the two macros of a result stack stand 0.96 um apart. A sliver
+between the M4 obstructions of two macros breaks the spacing rule, and the
+upper macro's lowest pin needs room for its wire.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,10 @@ The 268 north pins follow the vision-fabric port order, west to east:
 the flow places the pins on M5 at 0.768 um (16 tracks), centred on the north
 edge, so the port spans 205.4 um. The clock, resets, TAP, ``test_mode``,
 ``scan_en`` and ``scan_in`` pins are on M4 on the west edge above the macro
-row, next to the TAP and the synchronizers. ``scan_out`` is on the east edge.
+row, because sets A and B stand flush with the west and east core edges and
+block M4 there. ``scan_out`` is on the east edge. No step places the TAP or
+the synchronizers near these pins: in the routed block the TAP sits about
+100 um east of them.
 
 Power grid
 ^^^^^^^^^^
@@ -220,7 +224,9 @@ TAP stay plain. After a first global placement the scan flops are cut into
 from ``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a synchronizer
 stage. SDFH has only QN, so each chain inverts at every flop. ``scan_en``
 drives a root buffer, one buffer per chain and one leaf buffer for every 24
-flops, while the clock gates take ``scan_en`` from the pin.
+flops, while the clock gates take ``scan_en`` from the pin. Placement repair
+then rebuffers the net for its slew and load limits, so the routed tree
+differs from this one.
 
 Once the tree is built, each chain keeps its flops but visits them leaf clock
 net by leaf clock net, west to east, so that most scan hops stay on one leaf
