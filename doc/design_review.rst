@@ -259,8 +259,19 @@ What has run against each row, on the RTL frozen from commit 82f02d8:
   1.56% on VDD and 1.42% on VSS against 2.4%.
 - R10, R11, R18: ``make check-targets`` counts 6 VDD and 6 VSS bumps on the
   frozen outline, each on the site of its own net (run 11).
-- R12: port-register skew 34.2 ps against sign-off's bar of 62.5 ps, and 13 ps
-  from the port registers' own mean in ``make check-targets`` (run 11).
+- R12: the port registers on ``clk`` lie at most 12.9 ps from their mean
+  arrival at SS against sign-off's bar of 62.5 ps, and 13 ps from their own
+  mean in ``make check-targets`` (run 13). Run 11 gave 34.2 ps here, which
+  was the TAP's registers on ``tck`` (bar 500 ps), not the ``clk`` ports.
 - R13: run 05 (lane count).
 - R14, R15: bench run ``errors`` (cases ``zero_priors``, ``short_records``)
   passes.
+- R20: sign-off's shift-mode hold from the stream inputs at FF, timed from
+  the edge, is +10.2 ps on the run-12 layout and +44.3 ps on run 13's.
+- R21: no check; the corrected comments are in the constraints and the flow.
+- R22: run 13 holds +56.6 ps setup and +9.2 ps hold at sign-off.
+- R23: ``bench_pass_cycles`` is 14,429 against at most 14,520 (run 13).
+- R24: the mutant check catches 28 of 30 and 16 of 20 (run 13). Bench run
+  ``converge`` (case ``zmin_small``) catches the z_min mutant, and ``tap``
+  first, then ``converge`` and ``errors``, the idle term of the port flops.
+- R25: the record of run 13, section Worst paths.

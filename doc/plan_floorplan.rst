@@ -96,6 +96,13 @@ block M4 there. ``scan_out`` is on the east edge. No step places the TAP or
 the synchronizers near these pins: in the routed block the TAP sits about
 100 um east of them.
 
+The stream port flops are not held in a strip under the north edge either,
+as the stream chapter plans. In the layout of run 13 the input port flops lie
+19 to 101 um above the die's south edge and the output registers 104 to
+148 um, so the wires from the north pins run up to about 150 um. The port
+budgets are met with them, but a tighter input budget would need a placement
+region for these flops.
+
 Power grid
 ^^^^^^^^^^
 

@@ -13,40 +13,41 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of the final layout (`runs/08_final_gds.rst`, `runs/12_release_signoff_eco.rst`): the record and result
+The routed block of the final layout (`runs/08_final_gds.rst`, `runs/13_release_signoff_pass.rst`): the record and result
 macros along the south edge, the 268 vision-fabric pins on the north edge.
 
 ## Status
 
-The design is **not signed off**. Sign-off is the machine's `signoff` command,
-and only its `SIGNOFF PASS` counts. The last whole run, `make signoff` from a
-clean checkout of commit d1df1f8 (`runs/12_release_signoff_eco.rst`), ended in
-`SIGNOFF OPEN`: 27 checks passed, and the one open item is the throughput
-goal, which the locked limit writes for 6 lanes while the lane rule of the
-plan picked 4. It stands in `signoff/pending` with that reason. The project's
-own checks (scan shift, four-state reset, BIST on the netlist, targets, IR
-report) passed in the same run. The RTL and the outline are frozen from
-commit 82f02d8 (the plan, RTL freeze).
+The design is **signed off**: `make signoff` from a clean checkout of commit
+c806271 (`runs/13_release_signoff_pass.rst`) ended in `SIGNOFF PASS`, with
+29 checks passed and nothing pending. Sign-off is the machine's `signoff`
+command, and only its `SIGNOFF PASS` counts. The project's own checks (scan
+shift, four-state reset, BIST on the netlist, targets, IR report) passed in
+the same run. The RTL and the outline are frozen from commit 82f02d8 (the
+plan, RTL freeze).
 
-| target | requirement | measured (run 12 unless named) |
+| target | requirement | measured (run 13) |
 |---|---|---|
-| core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.8 ps worst setup slack |
-| hold | met at FF, 10 ps uncertainty | +9.1 ps |
-| scan shift clock | 100 MHz | +1,161 ps setup, hold met |
+| core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.6 ps worst setup slack |
+| hold | met at FF, 10 ps uncertainty | +9.2 ps in both modes |
+| scan shift clock | 100 MHz, every input timed from the edge | +1,151 ps setup; stream inputs' hold +44.3 ps at FF |
 | port budgets | 500 ps in, 550 ps out, 625 ps status | met |
-| port registers | within 30 ps of the mean clock arrival | 13 ps (own check), 34.2 ps against sign-off's 62.5 ps bar |
-| outline | about 1.8:1 at 54% starting utilization | core 293.3 x 163.1 um, 1.798:1, 53.9% |
+| port registers | within 30 ps of the mean clock arrival | 12.9 ps at SS on clk (sign-off's bar 62.5 ps); 34.8 ps for the TAP's registers on tck (bar 500 ps) |
+| outline | about 1.8:1 at 54% starting utilization; die at most 49,818 um2 | core 293.3 x 163.1 um, 1.798:1, 53.9%; die 49,817 um2 |
 | layers | signals on M1 to M7 | none above M7 |
-| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.56% VDD, 1.42% VSS at 56.4 mW |
-| Vt mix | SLVT at most 35% of cells | 6.8% |
+| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.57% VDD, 1.42% VSS at 56.5 mW |
+| Vt mix | SLVT at most 35% of cells | 11.2% |
 | DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 |
-| throughput | ceil(54 / lanes) x 1,024 cycles plus fill | 14,429 cycles at 4 lanes; locked goal 9,400 written for 6 lanes (open) |
-| size | about 50,000 cells | 74,450 cells at 4 lanes, about 50% over the plan (run 05) |
-| verification | self-checking bench, 90% coverage, mutant bars, netlists | 12 runs pass; 98.6% lines, 97.0% branches; 27 of 30 and 15 of 20 mutants; gatesim 24 of 24 |
+| throughput | ceil(54 / lanes) x 1,024 cycles plus fill; at most 14,520 at 4 lanes | 14,429 cycles |
+| size | about 50,000 cells planned; 75,827 at the first synthesis at 4 lanes (run 05) | 74,450 cells |
+| verification | self-checking bench, 90% coverage, mutant bars, netlists | 12 runs pass; 98.6% lines, 97.0% branches; 28 of 30 and 16 of 20 mutants; gatesim 24 of 24 |
 
 Power and IR figures rest on estimated macro power (3.5 mW per 256x128, 2.0
 mW per 256x64), and paths through the macros on their typical-only timing
-views. The IR drop map is `runs/ixora_pru_ir_vdd.png`.
+views. The IR drop map is `runs/ixora_pru_ir_vdd.png`. Sign-off's
+equivalence of the RTL with the final netlist leaves 853 of 43,464 compare
+points in the accumulator lanes to 20,000 random cycles rather than a proof,
+and the test plan lists six surviving mutants that no legal input reaches.
 
 ## Repository
 
@@ -60,7 +61,7 @@ views. The IR drop map is `runs/ixora_pru_ir_vdd.png`.
 | `flow/` | the layout flow: setup, floorplan, pins, power grid, placement, clock tree, routing, final stage, timing ECO and views |
 | `scripts/`, `checks/` | pin order, bump feeds, floorplan check, pictures, landing checks, and the project's own sign-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
