@@ -235,6 +235,20 @@ Third reading
        registers' clock spread.
      - Run 13.
 
+The same reading left these open:
+
+- The first stage of a synchronizer can also drive the SI pin of another
+  scan flop, because the chain rule keeps synchronizer stages off the tail
+  of a chain only. In run 13 the first stage of the ``trst_n`` synchronizer
+  into ``clk`` also drives ``u_stream_in.port_beat[58]``'s SI, which loads a
+  node that may be metastable. Sign-off's crossing check passes; the
+  resolution time lost to the extra load was not estimated.
+- The stream port flops are not held under the north edge, as the stream
+  chapter plans (floorplan chapter, Pins). The port budgets are met.
+- Sign-off's equivalence of the RTL with the final netlist rests for 853 of
+  43,464 compare points, all in the accumulator lanes, on random cycles
+  rather than a proof.
+
 Status
 ------
 
