@@ -14,17 +14,129 @@ SUPPLY_V = 0.7              # ASAP7 typical corner, at which sign-off runs the I
 MACRO_COUNT = 12
 PIXEL_UM = 1.0
 SCALE = 3                   # screen pixels per map pixel
+LEGEND = "blue no drop, red at the limit, magenta above it, white feeds, black the worst point"
 
 
-def fail(message):
-    print(f"ir-report: {message}")
+class BadInput(Exception):
+    pass
+
+
+def fail(message, program="ir-report"):
+    print(f"{program}: {message}")
     sys.exit(1)
 
 
 def need(path):
     if not path.is_file():
-        fail(f"{path} is missing; the report needs the ir and power output of a whole sign-off run")
+        raise BadInput(f"{path} is missing; the report needs the ir and power output of a whole sign-off run")
     return path
+
+
+# READERS
+# Each reader names its file when the file cannot be parsed, so that a failure fits on one line
+def read_json(path):
+    try:
+        return json.loads(need(path).read_text())
+    except (OSError, UnicodeDecodeError, json.JSONDecodeError) as error:
+        raise BadInput(f"{path} cannot be read ({error})")
+
+
+def read_toml(path):
+    try:
+        return tomllib.loads(need(path).read_text())
+    except (OSError, UnicodeDecodeError, tomllib.TOMLDecodeError) as error:
+        raise BadInput(f"{path} cannot be read ({error})")
+
+
+def read_rows(path, delimiter=","):
+    try:
+        with need(path).open(newline="") as table:
+            return list(csv.DictReader(table, delimiter=delimiter))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise BadInput(f"{path} cannot be read ({error})")
+
+
+def number(row, key, path):
+    try:
+        return float(row[key])
+    except (KeyError, TypeError, ValueError):
+        raise BadInput(f"{path} has no number in column {key!r} ({row.get(key)!r})")
+
+
+def figure(report, name, path):
+    value = report.get("figures", {}).get(name)
+    if not isinstance(value, (int, float)) or isinstance(value, bool):
+        raise BadInput(f"{path} gives no figure {name}")
+    return float(value)
+
+
+# RUN INPUTS
+def read_run(run, sources, limits):
+    report = read_json(run / "report.json")
+    limit_table = read_toml(limits)
+    try:
+        limit_pct = float(limit_table["limits"]["ir_drop_pct"])
+        macro_mw = {name: float(value) for name, value in limit_table["power"]["macro_mw"].items()}
+    except (KeyError, TypeError, ValueError, AttributeError):
+        raise BadInput(f"{limits} gives no limits.ir_drop_pct or power.macro_mw")
+    try:
+        feeds = read_toml(sources)["power"]["sources"]
+        feeds = {net: [(layer, float(x), float(y)) for layer, x, y in points] for net, points in feeds.items()}
+    except (KeyError, TypeError, ValueError, AttributeError):
+        raise BadInput(f"{sources} gives no power.sources as [layer, x, y] points")
+    voltage_files = sorted((run / "ir").glob("*.voltage.csv")) if (run / "ir").is_dir() else []
+    if not voltage_files:
+        raise BadInput(f"{run / 'ir'} holds no voltage file; the report needs the ir output of a whole sign-off run")
+    instances_path = run / "power" / "instances.tsv"
+    instances = [(row.get("instance"), row.get("cell"), number(row, "total_w", instances_path))
+                 for row in read_rows(instances_path, delimiter="\t")]
+    if not instances:
+        raise BadInput(f"{instances_path} lists no instance")
+    return {"report": report, "limit_pct": limit_pct, "macro_mw": macro_mw, "feeds": feeds,
+            "voltage_files": voltage_files, "instances": instances}
+
+
+# POWER
+def macro_power(instances, macro_mw):
+    macros = sorted((name, cell, 1e3 * watts, macro_mw[cell]) for name, cell, watts in instances if cell in macro_mw)
+    if len(macros) != MACRO_COUNT:
+        raise BadInput(f"instances.tsv lists {len(macros)} macros with an estimate, not {MACRO_COUNT}")
+    return macros
+
+
+# DROP PER RAIL
+def rail_drops(voltage_files, feeds, instances):
+    # Several pins can share the worst node; a cell that draws current names it, not a filler beside it
+    drawing = {name for name, _, watts in instances if watts > 0}
+    rails = []
+    die = None
+    for path in voltage_files:
+        net = path.name.split(".")[0]
+        rows = read_rows(path)
+        if not rows:
+            raise BadInput(f"{path} holds no voltages")
+        nominal = SUPPLY_V if net in ("VDD",) else 0.0
+        points = [(number(row, "X location", path), number(row, "Y location", path),
+                   abs(number(row, "Voltage", path) - nominal)) for row in rows]
+        if die is None:
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            die = (min(xs), min(ys), max(xs), max(ys))
+        index = max(range(len(points)), key=lambda i: (points[i][2], rows[i].get("Instance") in drawing))
+        worst = points[index]
+        net_feeds = [(x, y) for _, x, y in feeds.get(net, [])]
+        if not net_feeds:
+            raise BadInput(f"the power sources give no feed of {net}")
+        rails.append({"net": net, "points": points, "worst": worst, "instance": rows[index].get("Instance", "?"),
+                      "distance": min(math.dist(worst[:2], feed) for feed in net_feeds),
+                      "share": 100 * worst[2] / SUPPLY_V, "feeds": net_feeds})
+    for rail in rails:
+        rail["die"] = die
+    return rails
+
+
+def rail_map(rail, limit_pct):
+    return drop_map(rail["points"], rail["die"], limit_pct / 100 * SUPPLY_V, rail["feeds"], rail["worst"])
 
 
 # A plain RGB PNG, so that no plotting package is needed
@@ -79,6 +191,41 @@ def mark(pixels, die, x, y, shade):
                 pixels[row + dy][column + dx] = shade
 
 
+def report_lines(run, args, out):
+    inputs = read_run(run, pathlib.Path(args.sources), pathlib.Path(args.limits))
+    limit_pct = inputs["limit_pct"]
+    macro_mw = inputs["macro_mw"]
+    lines = []
+
+    # POWER
+    figures = inputs["report"].get("figures", {})
+    total_w = sum(watts for _, _, watts in inputs["instances"])
+    macros = macro_power(inputs["instances"], macro_mw)
+    estimate_w = sum(estimate for *_, estimate in macros) / 1e3
+    lines.append(f"workload power {1e3 * (total_w + estimate_w):.2f} mW: cells and macros by Liberty "
+                 f"{1e3 * total_w:.2f} mW, macro estimates {1e3 * estimate_w:.1f} mW "
+                 f"(sign-off's power_mw {figures.get('power_mw', 'not given')})")
+    lines.append("")
+    lines.append(f"{'macro':44s} {'Liberty mW':>10s} {'estimate mW':>12s} {'total mW':>9s}")
+    for name, _, liberty_mw, estimate_mw in macros:
+        lines.append(f"{name:44s} {liberty_mw:10.3f} {estimate_mw:12.1f} {liberty_mw + estimate_mw:9.3f}")
+    lines.append("The macro figures of 3.5 mW (256x128) and 2.0 mW (256x64) are estimates.")
+    lines.append("")
+
+    # DROP PER RAIL
+    out.mkdir(parents=True, exist_ok=True)
+    for rail in rail_drops(inputs["voltage_files"], inputs["feeds"], inputs["instances"]):
+        net, worst, share = rail["net"], rail["worst"], rail["share"]
+        lines.append(f"{net}: worst drop {1e3 * worst[2]:.2f} mV ({share:.2f}% of {SUPPLY_V} V), limit {limit_pct}% "
+                     f"({'within' if share <= limit_pct else 'OVER'})")
+        lines.append(f"  at {rail['instance']} ({worst[0]:.1f}, {worst[1]:.1f}) um, "
+                     f"{rail['distance']:.1f} um from the nearest {net} feed")
+        picture = out / f"drop_{net}.png"
+        write_png(picture, rail_map(rail, limit_pct))
+        lines.append(f"  map {picture}: {LEGEND}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report the static drop of each rail from a whole sign-off run.")
     parser.add_argument("--signoff", required=True, help="the folder of a whole sign-off run")
@@ -88,64 +235,11 @@ def main():
     args = parser.parse_args()
 
     run = pathlib.Path(args.signoff)
-    report = json.loads(need(run / "report.json").read_text())
-    limits = tomllib.loads(pathlib.Path(args.limits).read_text())
-    limit_pct = limits["limits"]["ir_drop_pct"]
-    macro_mw = limits["power"]["macro_mw"]
-    feeds = tomllib.loads(need(pathlib.Path(args.sources)).read_text())["power"]["sources"]
-    voltage_files = sorted((run / "ir").glob("*.voltage.csv")) if (run / "ir").is_dir() else []
-    if not voltage_files:
-        fail(f"{run / 'ir'} holds no voltage file; the report needs the ir output of a whole sign-off run")
-    instances = list(csv.reader(need(run / "power" / "instances.tsv").open(), delimiter="\t"))[1:]
     out = pathlib.Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    lines = []
-
-    # POWER
-    figures = report.get("figures", {})
-    total_w = sum(float(row[5]) for row in instances)
-    macros = [row for row in instances if row[1] in macro_mw]
-    if len(macros) != MACRO_COUNT:
-        fail(f"instances.tsv lists {len(macros)} macros with an estimate, not {MACRO_COUNT}")
-    estimate_w = sum(macro_mw[row[1]] for row in macros) / 1e3
-    lines.append(f"workload power {1e3 * (total_w + estimate_w):.2f} mW: cells and macros by Liberty "
-                 f"{1e3 * total_w:.2f} mW, macro estimates {1e3 * estimate_w:.1f} mW "
-                 f"(sign-off's power_mw {figures.get('power_mw', 'not given')})")
-    lines.append("")
-    lines.append(f"{'macro':44s} {'Liberty mW':>10s} {'estimate mW':>12s} {'total mW':>9s}")
-    for row in sorted(macros):
-        liberty_mw = 1e3 * float(row[5])
-        lines.append(f"{row[0]:44s} {liberty_mw:10.3f} {macro_mw[row[1]]:12.1f} {liberty_mw + macro_mw[row[1]]:9.3f}")
-    lines.append("The macro figures of 3.5 mW (256x128) and 2.0 mW (256x64) are estimates.")
-    lines.append("")
-
-    # DROP PER RAIL
-    die = None
-    for path in voltage_files:
-        net = path.name.split(".")[0]
-        rows = list(csv.DictReader(path.open()))
-        if not rows:
-            fail(f"{path} holds no voltages")
-        nominal = SUPPLY_V if net in ("VDD",) else 0.0
-        points = [(float(row["X location"]), float(row["Y location"]), abs(float(row["Voltage"]) - nominal)) for row in rows]
-        if die is None:
-            xs = [point[0] for point in points]
-            ys = [point[1] for point in points]
-            die = (min(xs), min(ys), max(xs), max(ys))
-        worst = max(points, key=lambda point: point[2])
-        worst_row = rows[points.index(worst)]
-        net_feeds = [(x, y) for _, x, y in feeds.get(net, [])]
-        if not net_feeds:
-            fail(f"{args.sources} gives no feed of {net}")
-        distance = min(math.dist(worst[:2], feed) for feed in net_feeds)
-        share = 100 * worst[2] / SUPPLY_V
-        lines.append(f"{net}: worst drop {1e3 * worst[2]:.2f} mV ({share:.2f}% of {SUPPLY_V} V), limit {limit_pct}% "
-                     f"({'within' if share <= limit_pct else 'OVER'})")
-        lines.append(f"  at {worst_row['Instance']} ({worst[0]:.1f}, {worst[1]:.1f}) um, {distance:.1f} um from the nearest {net} feed")
-        picture = out / f"drop_{net}.png"
-        write_png(picture, drop_map(points, die, limit_pct / 100 * SUPPLY_V, net_feeds, worst))
-        lines.append(f"  map {picture}: blue no drop, red at the limit, magenta above it, white feeds, black the worst point")
-
+    try:
+        lines = report_lines(run, args, out)
+    except BadInput as error:
+        fail(error)
     text = "\n".join(lines) + "\n"
     (out / "ir_report.txt").write_text(f"generated by checks/ir_report.py from {run}\n\n" + text)
     print(text, end="")

@@ -91,17 +91,21 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	tail -1 $(FLOW_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
-# Timing models and parasitics come one corner a session; the models are timed without the ports' driving cells
+# Timing models and parasitics come one corner a session
 VIEW_CORNERS := ss tt ff
+IR_VIEW_FILES := ixora_pru_ir.rst ixora_pru_ir_vdd.png ixora_pru_ir_vss.png
 VIEW_FILES := ixora_pru.gds ixora_pru.v ixora_pru.lef ixora_pru_func.sdc ixora_pru_shift.sdc ixora_pru_north_pins.txt \
-  $(foreach corner,$(VIEW_CORNERS),ixora_pru_$(corner).lib ixora_pru_$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),ixora_pru_$(corner).lib ixora_pru_$(corner).spef) $(IR_VIEW_FILES)
+SIGNOFF_RUN ?= build/signoff/ixora_pru
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	ls -l $^
 
-$(VIEWS_DIR)/func_no_drivers.sdc: constraints/func.sdc
+# The timing models carry neither the ports' driving cells nor the on-chip-variation derates, which the SoC
+# applies once at the top. The model writer derated the input arcs but not clock-to-output.
+$(VIEWS_DIR)/func_models.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v -e "^set_driving_cell" -e "^set_timing_derate" $< > $@
 
 $(VIEWS_DIR)/ixora_pru.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -120,6 +124,12 @@ $(VIEWS_DIR)/ixora_pru_%.spef: $(VIEWS_DIR)/ixora_pru_%.lib
 
 $(VIEWS_DIR)/ixora_pru_func.sdc $(VIEWS_DIR)/ixora_pru_shift.sdc: $(VIEWS_DIR)/ixora_pru.lef
 	@test -f $@
+
+# The IR report is taken from the sign-off run of the final DEF, and refuses a run that judged another layout
+$(addprefix $(VIEWS_DIR)/,$(IR_VIEW_FILES)) &: $(SIGNOFF_RUN)/report.json $(FLOW_DIR)/power_sources.toml $(FINAL_DB) \
+  signoff/ixora_pru.limits.toml checks/ir_view.py checks/ir_report.py
+	$(PYTHON) checks/ir_view.py --signoff $(SIGNOFF_RUN) --sources $(FLOW_DIR)/power_sources.toml \
+	  --limits signoff/ixora_pru.limits.toml --def $(FLOW_DIR)/final.def --out $(VIEWS_DIR)/ixora_pru_ir.rst
 
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off and the project's own checks; a miss fails unless signoff/pending lists it

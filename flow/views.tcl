@@ -22,10 +22,10 @@ set_thread_count $threads
 source $platform/setRC.tcl
 
 # CONSTRAINTS
-# The ports' driving cells would be folded into the model's input arcs, so the views are timed from a copy of
-# the functional constraints without them
+# The ports' driving cells would be folded into the model's input arcs, and the derates were applied to the
+# input arcs only, so the views are timed from a copy of the functional constraints without either
 set ::clock_tree_built 1
-read_sdc $views/func_no_drivers.sdc
+read_sdc $views/func_models.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS AND TIMING MODEL
