@@ -16,7 +16,8 @@ NETLIST_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timesca
 check_passed = { grep -h "BENCH FAIL" $(1) | head -20; grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1) && echo "$(1): pass"; }
 
 .PHONY: check-scan check-bist check-targets ir-report checks checks-bad
-.PHONY: check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad
+.PHONY: check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad ir-view-bad
+.PHONY: views-check views-check-bad
 
 checks: check-scan check-reset check-bist check-targets
 
@@ -81,13 +82,26 @@ check-targets:
 	  | tee $(CHECK_TARGETS_DIR)/targets.log; exit $${PIPESTATUS[0]}
 
 # IR DROP REPORT
-# From the ir output of a whole sign-off run
-SIGNOFF_RUN ?= build/signoff/ixora_pru
+# From the ir output of the whole sign-off run in SIGNOFF_RUN
 CHECK_IR_DIR ?= $(CHECKS_DIR)/ir
 
 ir-report:
 	$(PYTHON) checks/ir_report.py --signoff $(SIGNOFF_RUN) --sources $(FLOW_DIR)/power_sources.toml \
 	  --limits signoff/ixora_pru.limits.toml --out $(CHECK_IR_DIR)
+
+# HAND-OFF VIEWS READ BACK
+# Each view is read in a fresh session as chip integration will, and compared with the final layout, the
+# block's own port timing at each corner and the source constraints
+VIEWS_CHECK_DIR ?= $(FLOW_DIR)/views
+VIEWS_CHECK_LEF ?=
+VIEWS_CHECK_ONLY ?=
+VIEWS_CHECK_REPORT ?= $(VIEWS_CHECK_DIR)/readback.txt
+
+views-check: views
+	$(PYTHON) checks/views_readback.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --sources $(FLOW_DIR)/power_sources.toml \
+	  --constraints constraints --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --jobs $(CHECK_THREADS) \
+	  $(if $(VIEWS_CHECK_LEF),--lef $(VIEWS_CHECK_LEF)) $(foreach part,$(VIEWS_CHECK_ONLY),--only $(part)) \
+	  --report $(VIEWS_CHECK_REPORT)
 
 # BAD INPUTS
 # Each of these runs its check on a copy with one fault put in on purpose, and is expected to fail
@@ -105,7 +119,25 @@ check-targets-bad:
 	$(PYTHON) checks/move_pin.py $(CHECK_DEF) $(CHECKS_DIR)/bad-targets/layout.def status_busy status_done
 	$(MAKE) --no-print-directory check-targets CHECK_DEF=$(CHECKS_DIR)/bad-targets/layout.def CHECK_TARGETS_DIR=$(CHECKS_DIR)/bad-targets
 
+# north pin status_busy moved onto status_done in a copy of the abstract
+views-check-bad: views
+	@mkdir -p $(CHECKS_DIR)/bad-views
+	$(PYTHON) checks/move_lef_pin.py $(VIEWS_DIR)/ixora_pru.lef $(CHECKS_DIR)/bad-views/ixora_pru.lef status_busy status_done
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK_LEF=$(CHECKS_DIR)/bad-views/ixora_pru.lef VIEWS_CHECK_ONLY=lef \
+	  VIEWS_CHECK_REPORT=$(CHECKS_DIR)/bad-views/readback.txt
+
 ir-report-bad:
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir
+
+# The IR view on a run whose report.json has lost its power figures
+BAD_IR_VIEW := $(CHECKS_DIR)/bad-ir-view
+
+ir-view-bad:
+	@rm -rf $(BAD_IR_VIEW) && mkdir -p $(BAD_IR_VIEW)/run
+	ln -s $(abspath $(SIGNOFF_RUN))/ir $(abspath $(SIGNOFF_RUN))/power $(BAD_IR_VIEW)/run/
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"] = {name: value for name, value in report["figures"].items() if not name.endswith("power_mw")}; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(BAD_IR_VIEW)/run/report.json
+	$(MAKE) --no-print-directory $(BAD_IR_VIEW)/ixora_pru_ir.rst VIEWS_DIR=$(BAD_IR_VIEW) SIGNOFF_RUN=$(BAD_IR_VIEW)/run
 
 -include tools/checks.mk

@@ -31,6 +31,9 @@ another one.
    * - ``ir-report``
      - ir and power output of a whole sign-off run
      - seconds
+   * - ``views-check``
+     - hand-off views, final DEF, power sources, constraints
+     - about 3 minutes on four sessions at a time
 
 ``make -k checks`` runs the first four, each to its end. Everything they
 write is under ``build/checks/``. The run times are those of the clock tree
@@ -172,6 +175,42 @@ estimate that sign-off adds (3.5 mW per 256x128 and 2.0 mW per 256x64
 macro). The drop is judged by the sign-off's own ir check, so the report
 fails only when its inputs are missing or incomplete.
 
+Hand-off views
+--------------
+
+``make views-check`` reads every view back in a fresh OpenSTA session, as
+chip integration will, and writes ``build/ixora_pru/views/readback.txt`` with
+one line for each item and one for each mismatch. It fails on any mismatch,
+on a missing view and on any session line that it does not recognize.
+
+- The abstract against the final DEF: every signal pin with the same
+  direction, layer and rectangle, no extra pin, and SIZE equal to the die.
+  Each of the 24 feed points of a rail in the power sources must lie under a
+  pin shape of its own net and under none of the other.
+- Each corner's Liberty model, read alone: every netlist port with its
+  direction, ``clk`` and ``tck`` as clock pins, and setup, hold and
+  clock-to-output arcs on clk for the stream, status and scan ports. The
+  arcs are compared with the final netlist's own port timing at that corner,
+  from the view's SPEF and the functional constraints without driving cells
+  and derates, as the models are written,
+  timed from the clk edge at its pin at zero slew, zero load and without
+  clock uncertainty. The table entry at the smallest slew and load must agree
+  within 3 ps, and clock-to-output must fall from SS to TT to FF on every
+  output.
+- Each mode's SDC, read on the netlist: no error or warning, no path of the
+  build machine, and every exception of the source constraints. Both files
+  are written out again by the same session type before they are compared.
+  The reference pin of the port delays must sit within 10 ps of the clock
+  arrival at the pin that the source constraints choose at SS.
+
+The 3 ps bound holds because both sides are the same timer on the same
+parasitics, so only table interpolation and SPEF rounding remain. A wrong
+corner, a lost derate or a clock uncertainty moves a value by 10 ps or more.
+Timing against ``tck`` (``tms``, ``tdi``, ``tdo``), the exceptions on
+``rst_n`` and ``trst_n``, and the table entries away from the smallest slew
+and load are not compared. The GDS, the netlist and the pin-order file are
+copies and are not read back.
+
 Bad inputs
 ----------
 
@@ -200,3 +239,10 @@ targets below repeat this and are expected to fail.
    * - ``ir-report-bad``
      - no sign-off run
      - the report stops on the missing file
+   * - ``ir-view-bad``
+     - a sign-off report without its power figures
+     - the IR view stops on the missing figure and writes nothing
+   * - ``views-check-bad``
+     - ``status_busy`` and ``status_done`` swap shapes in a copy of the
+       abstract
+     - both pins fail the LEF against DEF comparison
