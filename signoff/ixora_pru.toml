@@ -64,6 +64,13 @@ modes = ["shift"]
 output_ns = [0.0, 2.5]
 load_ff = 20
 
+# POWER
+# Power and the static drop are taken over the peak window that the workload run marks: the accumulation pass
+# with every lane busy while the other record set loads
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
