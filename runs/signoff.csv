@@ -10,7 +10,7 @@ ixora_pru,exceptions,12
 ixora_pru,hold_slack_ns,0.00921
 ixora_pru,max_delays_ns,1.25
 ixora_pru,period_ns,1.25
-ixora_pru,power_mw,56.4547
+ixora_pru,power_mw,62.1981
 ixora_pru,setup_slack_ns,0.056575
 ixora_pru,synth_cells,74550
 ixora_pru,timed_endpoints,59020
