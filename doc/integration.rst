@@ -23,24 +23,71 @@ Placement
 Supply
 ------
 
-- VDD and VSS only. The block's grid reaches M9, and it is fed only at the
-  bump sites that the source script lists for the frozen outline.
+- VDD and VSS only, at 0.7 V. The block's grid reaches M9, and it is fed only
+  at the 6 VDD and 6 VSS bump sites that the source script lists for the
+  frozen outline, 24 feed points a rail under the bump pads.
 - The static drop budget is 3% per rail at 1.25 times the peak workload's
   power, or 2.4% at that power, and the whole of it is spent inside the
-  block. A drop in the package or in a grid above the block comes on top and
-  must be budgeted by the SoC.
+  block. Release 1.0 reads 1.74% on VDD and 1.58% on VSS at the peak window's
+  62.2 mW, so 2.18% and 1.98% at 1.25 times that power (the IR view). A drop in the package, the bumps or a grid
+  above the block comes on top and must be budgeted by the SoC, which has no
+  share of the 3% left.
 - The macro power in the IR analysis is an estimate: 3.5 mW for each 256x128
   macro and 2.0 mW for each 256x64 macro, added to each macro's Liberty power.
 
-Clocks and resets
------------------
+Clocks
+------
 
 - ``clk`` at 800 MHz and ``tck`` at up to 100 MHz are asynchronous. Both enter
-  on the west edge.
+  on the west edge. In test mode the core tree runs from ``tck`` through the
+  block's clock multiplexer.
+- The SoC balances its tree against the mean clock arrival at the block's
+  port registers. Sign-off reads it on the layout of release 1.0 as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - SS
+     - TT
+     - FF
+   * - ``clk``, functional
+     - 352 ps
+     - 262 ps
+     - 212 ps
+   * - ``tck``, functional (TAP)
+     - 350 ps
+     - 260 ps
+     - 209 ps
+   * - ``tck``, shift (core tree)
+     - 375 ps
+     - 279 ps
+     - 225 ps
+
+- The port registers on ``clk`` lie within 12.9 ps of their mean at SS, and
+  8.3 ps at TT and FF.
+- The worst hold slack inside the block is +9.2 ps at FF in both modes.
+  At the ports, with inputs from the edge and outputs wanted from the edge
+  (no input or output delay), sign-off's FF corner on the release layout reads hold
+  slack of +45.2 ps at the stream inputs, +55.1 ps at the stream outputs,
+  +82.9 ps at the status outputs and +22.1 ps at the TAP inputs. These are
+  the margins that the SoC's clock skew and its own wire delays may use.
+  Flat timing of a block inside its top can read hold a few ps worse than the
+  block alone.
+- Paths through the SRAMs rest on their typical-only timing views, with a 10%
+  derate at the other corners.
+
+Resets
+------
+
 - ``rst_n`` and ``trst_n`` are asynchronous at the pins and synchronized
-  inside. Their minimum lengths and effects are in the interface note, Resets.
-- ``test_mode`` changes only while ``rst_n`` is low. In functional mode tie
-  ``test_mode`` and ``scan_en`` low.
+  inside, ``rst_n`` in three stages on ``clk`` and ``trst_n`` in two stages on
+  ``tck`` and on ``clk``.
+- ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``trst_n`` for at
+  least 4 ``tck`` cycles and 4 ``clk`` cycles. Their effects are in the
+  interface note, Resets.
+- The stream ports close from the third ``clk`` edge after ``rst_n`` falls and
+  open at the third edge after it rises.
 
 Timing at the ports
 -------------------
@@ -49,23 +96,59 @@ The stream and status ports are timed against the mean clock arrival at the
 block's port registers. The block assumes that its inputs arrive 500 ps after
 the clock edge, and that its stream outputs are needed 550 ps and its status
 outputs 625 ps before the next edge, with the drivers and loads of the
-specification's limits.
+specification's limits. Every input is held to a hold check from the edge
+(minimum input delay 0) in both modes, since the vision-fabric port keeps
+switching while the chains shift.
 
 Test
 ----
 
-- 16 scan chains from ``scan_in[15:0]`` on the west edge to ``scan_out[15:0]``
-  on the east edge, shifted by ``tck`` with ``test_mode`` and ``scan_en``
-  high. The chains invert, because the scan flops have only an inverted
-  output.
+- Test mode is entered with ``rst_n`` low: raise ``test_mode``, then release
+  ``rst_n``. The core then runs on ``tck``. In functional mode tie
+  ``test_mode`` and ``scan_en`` low.
+- 16 scan chains run from ``scan_in[15:0]`` on the west edge to
+  ``scan_out[15:0]`` on the east edge, shifted by ``tck`` with ``test_mode``
+  and ``scan_en`` high. Chains 0 to 3 hold 870 flops and chains 4 to 15 hold
+  869, 13,908 in all. The scan flops have only an inverted output, so a chain
+  of 869 flops inverts its data and a chain of 870 does not.
+- The TAP and the ``tck`` side of the BIST crossing are not on the chains.
 - Memory BIST is started and read through the TAP (interface note, Test access
-  port). The IDCODE manufacturer field is 0 and must be set by the SoC if a
-  JEDEC code is wanted.
+  port), with ``clk`` running and the block idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP action
+     - result
+   * - 1
+     - pulse ``trst_n``, or hold ``tms`` high for 5 ``tck`` cycles
+     - Test-Logic-Reset, IDCODE selected
+   * - 2
+     - shift ``1000`` into the instruction register
+     - BIST_CTRL selected
+   * - 3
+     - shift ``0x01`` into the data register and pass Update-DR
+     - run request high, BIST starts within a few ``clk`` cycles
+   * - 4
+     - wait at least 2,600 ``clk`` cycles
+     - March C- over all twelve macros
+   * - 5
+     - shift ``1001`` into the instruction register, then read 16 bits
+     - ``0x0003`` is done and pass; bit 3 means refused, bits 15:4 name
+       failing macros
+   * - 6
+     - select BIST_CTRL again and shift ``0x00``
+     - request low, answer cleared
+
+- The IDCODE manufacturer field is 0 and must be set by the SoC if a JEDEC
+  code is wanted.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database:
+``make views`` writes the views from the final database and from the sign-off
+run of the same layout. The views of release 1.0 come from commit 0294d97:
 
 .. list-table::
    :header-rows: 1
@@ -87,19 +170,46 @@ Hand-off views
      - the constraints of each mode as the final database reads them
    * - ``ixora_pru_north_pins.txt``
      - the north pin order, west to east
+   * - ``ixora_pru_ir.rst``, ``_ir_vdd.png``, ``_ir_vss.png``
+     - the static IR drop of both rails from the sign-off run of the final DEF,
+       with the power by group, the feed points and a drop map of each rail
 
 Each timing model is written in a session with only its own corner loaded,
 because with several corners loaded the fast model took the slow corner's
 clock-to-output and would hide hold misses at the top. The models are timed
-without the ports' driving cells, so that the SoC's own drivers count once.
-From the views of run 12, ``status_done`` has a clock-to-output of 528 ps at
-SS, 380 ps at TT and 296 ps at FF at the smallest load and clock slew.
+without the ports' driving cells and without on-chip-variation derates, so
+that the SoC's own drivers and its own derates count once: the SoC applies
+its 5% early and late derates to the models' arcs. No port path passes
+through an SRAM. ``status_done`` has a clock-to-output of 553 ps at SS,
+399 ps at TT and 312 ps at FF at the smallest load and clock slew.
 
-For the SoC's clock tree and its hold margins:
+``make views-check`` reads every view back in a fresh session. On release
+1.0 the abstract, every clock-to-output arc and both SDCs' exceptions match
+the layout and the source constraints. Two mismatches remain, both listed in
+the release record:
 
-- Sign-off reads the mean clock arrival at the port registers of the run 12
-  layout as 352 ps at SS, 262 ps at TT and 211 ps at FF.
-- The worst hold slack inside the block is +9.1 ps at FF. Flat timing of a
-  block inside its top can read hold a few ps worse than the block alone.
-- Paths through the SRAMs rest on their typical-only timing views, with a 10%
-  derate at the other corners.
+- The setup and hold arcs of ``m_axis_tready`` are 5 to 9 ps larger than the
+  netlist's own port timing (except hold at FF, 2.9 ps), so they are
+  pessimistic. It is the one input that reaches 139 flops. The cause was not
+  found.
+- The shift-mode SDC counts its port delays from a TAP register, whose clock
+  arrives 19 ps before the core tree's mean at SS, because the mode's scenes
+  are defined after its constraints are read. Against the 2,000 and 3,000 ps
+  budgets of shift mode this is small. Defining the scenes first picks a core
+  register behind a clock gate, whose rising edge OpenSTA does not pass while
+  ``scan_en`` holds the gate's test enable at 1, so that was not taken.
+
+Not checked
+-----------
+
+- Antenna rules. The kit has none, so no antenna check ran and no diode was
+  placed. Nets that cross into the block from the SoC must be checked at the
+  top.
+- The SRAM internals. The twelve macros are black boxes in the GDS, DRC and
+  LVS, and only their LEF pins and obstructions were checked.
+- Timing through the SRAMs. Their views are typical only, so paths that start
+  or end at a macro carry a 10% derate in place of real slow and fast views.
+- Macro power. The 3.5 mW and 2.0 mW a macro in the power and IR figures are
+  estimates, not characterized values.
+- Current density. The kit gives no limit, so the grid and the signal wires
+  were not checked for electromigration.

@@ -161,8 +161,9 @@ Own checks
   pass    ir-report       VDD 10.97 mV at (138.4, 160.7) um, 90.1 um from a feed;
                           VSS 9.91 mV at (142.0, 149.0) um, 74.5 um from a feed
 
-The maps are ``runs/ixora_pru_ir_vdd.png`` (VDD, from this run) and the
-routed block ``runs/ixora_pru_route.png``, drawn from this run's final DEF.
+The routed block ``runs/ixora_pru_route.png`` is drawn from this run's final
+DEF. This run's VDD map was later replaced by the release run's map of the
+peak window (run 14).
 
 Not checked or estimated
 ------------------------

@@ -13,20 +13,23 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of the final layout (`runs/08_final_gds.rst`, `runs/13_release_signoff_pass.rst`): the record and result
-macros along the south edge, the 268 vision-fabric pins on the north edge.
+The routed block of release 1.0 (`runs/13_release_signoff_pass.rst`,
+`runs/14_release_1_0.rst`): the record and result macros along the south
+edge, the 268 vision-fabric pins on the north edge.
 
-## Status
+## Release 1.0
 
-The design is **signed off**: `make signoff` from a clean checkout of commit
-c806271 (`runs/13_release_signoff_pass.rst`) ended in `SIGNOFF PASS`, with
-29 checks passed and nothing pending. Sign-off is the machine's `signoff`
-command, and only its `SIGNOFF PASS` counts. The project's own checks (scan
-shift, four-state reset, BIST on the netlist, targets, IR report) passed in
-the same run. The RTL and the outline are frozen from commit 82f02d8 (the
-plan, RTL freeze).
+Release 1.0 is commit 0294d97, and every figure below comes from it. `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit ended in
+`SIGNOFF PASS` with the release bars (`runs/14_release_1_0.rst`), and the
+project's own checks (scan shift, four-state reset, BIST on the netlist,
+targets, IR report) passed in the same run. Sign-off is the machine's
+`signoff` command, and only its `SIGNOFF PASS` counts. `make views` on that
+build wrote the hand-off views and the IR report, which `doc/integration.rst`
+describes. The RTL and the outline are frozen from commit 82f02d8 (the plan,
+RTL freeze).
 
-| target | requirement | measured (run 13) |
+| target | requirement | measured (release 1.0) |
 |---|---|---|
 | core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.6 ps worst setup slack |
 | hold | met at FF, 10 ps uncertainty | +9.2 ps in both modes |
@@ -35,19 +38,38 @@ plan, RTL freeze).
 | port registers | within 30 ps of the mean clock arrival | 12.9 ps at SS on clk (sign-off's bar 62.5 ps); 34.8 ps for the TAP's registers on tck (bar 500 ps) |
 | outline | about 1.8:1 at 54% starting utilization; die at most 49,818 um2 | core 293.3 x 163.1 um, 1.798:1, 53.9%; die 49,817 um2 |
 | layers | signals on M1 to M7 | none above M7 |
-| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.57% VDD, 1.42% VSS at 56.5 mW |
+| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.74% VDD, 1.58% VSS at 62.2 mW (2.18%, 1.98% at 1.25 x) |
 | Vt mix | SLVT at most 35% of cells | 11.2% |
 | DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 |
 | throughput | ceil(54 / lanes) x 1,024 cycles plus fill; at most 14,520 at 4 lanes | 14,429 cycles |
 | size | about 50,000 cells planned; 75,827 at the first synthesis at 4 lanes (run 05) | 74,450 cells |
 | verification | self-checking bench, 90% coverage, mutant bars, netlists | 12 runs pass; 98.6% lines, 97.0% branches; 28 of 30 and 16 of 20 mutants; gatesim 24 of 24 |
 
-Power and IR figures rest on estimated macro power (3.5 mW per 256x128, 2.0
-mW per 256x64), and paths through the macros on their typical-only timing
-views. The IR drop map is `runs/ixora_pru_ir_vdd.png`. Sign-off's
-equivalence of the RTL with the final netlist leaves 853 of 43,464 compare
-points in the accumulator lanes to 20,000 random cycles rather than a proof,
-and the test plan lists six surviving mutants that no legal input reaches.
+Closed: every sign-off check at the release bars, every target of the
+table, the hand-off views with the IR report, and the integration notes.
+
+Open:
+
+- The view read-back (`make views-check`) fails on two items. The setup and
+  hold arcs of `m_axis_tready` in the timing models are 5 to 9 ps
+  pessimistic against the netlist's own port timing, for a cause not found,
+  and the shift-mode SDC counts its port delays from a TAP register 19 ps
+  ahead of the core tree's mean arrival.
+- The block is about 74,000 cells against the requirements' 50,000, as the
+  first synthesis found (run 05).
+- Power and IR figures rest on estimated macro power (3.5 mW per 256x128,
+  2.0 mW per 256x64), and paths through the macros on their typical-only
+  timing views. Antenna rules and current density are not checked, because
+  the kit has neither.
+- Sign-off's equivalence of the RTL with the final netlist leaves 853 of
+  43,464 compare points in the accumulator lanes to 20,000 random cycles
+  rather than a proof, and the test plan lists six surviving mutants that no
+  legal input reaches.
+- The design review lists what its third reading left open: a synchronizer's
+  first stage that also drives another flop's scan input, and the stream
+  port flops away from the north edge.
+
+The IR drop map of the peak window is `runs/ixora_pru_ir_vdd.png`, from the release run.
 
 ## Repository
 
