@@ -2,7 +2,7 @@
 # The netlist and layout default to the latest stage that the flow has written
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
-CHECK_STAGES := final route cts place global_place
+CHECK_STAGES := restitch final route cts place global_place
 CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).v)))
 CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
 CHECK_RUN ?= $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
@@ -17,7 +17,7 @@ check_passed = { grep -h "BENCH FAIL" $(1) | head -20; grep -q "^BENCH PASS" $(1
 
 .PHONY: check-scan check-bist check-targets ir-report checks checks-bad
 .PHONY: check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad ir-view-bad
-.PHONY: views-check views-check-bad
+.PHONY: views-check views-check-bad check-sync check-sync-bad
 
 checks: check-scan check-reset check-bist check-targets
 
@@ -81,6 +81,16 @@ check-targets:
 	  --pin-order $(PIN_ORDER) --sources $(FLOW_DIR)/power_sources.toml --flow-config flow/config.tcl $$clock_report \
 	  | tee $(CHECK_TARGETS_DIR)/targets.log; exit $${PIPESTATUS[0]}
 
+# SYNCHRONIZER STAGES
+# Every stage of every synchronizer, what it drives, and a failure for each stage ahead of the synchronizer's
+# output that reaches a pin outside it
+CHECK_SYNC_DIR ?= $(CHECKS_DIR)/sync
+
+check-sync:
+	@test -n "$(CHECK_NETLIST)" || { echo "check-sync: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_SYNC_DIR)
+	$(PYTHON) checks/sync_stages.py $(CHECK_NETLIST) --design design.json --report $(CHECK_SYNC_DIR)/stages.txt
+
 # IR DROP REPORT
 # From the ir output of the whole sign-off run in SIGNOFF_RUN
 CHECK_IR_DIR ?= $(CHECKS_DIR)/ir
@@ -125,6 +135,10 @@ views-check-bad: views
 	$(PYTHON) checks/move_lef_pin.py $(VIEWS_DIR)/ixora_pru.lef $(CHECKS_DIR)/bad-views/ixora_pru.lef status_busy status_done
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_LEF=$(CHECKS_DIR)/bad-views/ixora_pru.lef VIEWS_CHECK_ONLY=lef \
 	  VIEWS_CHECK_REPORT=$(CHECKS_DIR)/bad-views/readback.txt
+
+# The release 1.0 netlist, whose trst_n synchronizer into clk leaves its first stage by a scan hop
+check-sync-bad:
+	$(MAKE) --no-print-directory check-sync CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_SYNC_DIR=$(CHECKS_DIR)/bad-sync
 
 ir-report-bad:
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir
