@@ -6,7 +6,7 @@ netlist, but it does not shift the scan chains, look for unknown state after
 reset, run memory BIST on the netlist or measure the floorplan targets of the
 specification. We cover those with short scripts in ``checks/``, run by make.
 Each check takes the latest stage that the flow has written: the netlist of
-``final``, ``route``, ``cts``, ``place`` or ``global_place`` in that order,
+``restitch`` (the scan ECO), ``final``, ``route``, ``cts``, ``place`` or ``global_place`` in that order,
 and the layout DEF in the same order. ``CHECK_NETLIST`` and ``CHECK_DEF`` name
 another one.
 
@@ -28,6 +28,12 @@ another one.
    * - ``check-targets``
      - floorplan DEF, latest DEF, pin-order file, power sources
      - about 1.5 minutes with a clock tree, seconds without
+   * - ``check-sync``
+     - netlist, RTL
+     - seconds
+   * - ``check-base``
+     - final DEF
+     - seconds
    * - ``ir-report``
      - ir and power output of a whole sign-off run
      - seconds
@@ -113,6 +119,39 @@ low and ``status_busy`` high.
 
 Not covered: the bound of 2,600 cycles a run, which the polling is too coarse
 to measure, and aborted and refused runs, which the unit test covers.
+
+Synchronizer stages
+-------------------
+
+``checks/sync_stages.py`` finds every synchronizer in the netlist by query.
+The synchronizer modules (``pru_sync`` and ``pru_reset_sync``) and their
+instance names come from the RTL, and each of their stage registers must be
+a flop of the netlist under one of those instances. The number of instances
+found must equal the number that the RTL hierarchy makes. For each stage the
+check lists the cells between it and the next stage's D, its scan hop, and
+every pin that its output reaches outside its own synchronizer, following
+buffers, inverters and the synchronizer's own gates.
+
+A stage ahead of the synchronizer's first declared output may hold a
+metastable value, so it must feed only its own next stage: the gate to its D
+and its SI. Any other pin it reaches is a failure. A stage that drives a
+declared output may reach anything. In ``pru_sync`` that is the last stage.
+In ``pru_reset_sync`` the second stage (``port_rst_n``) is already an output,
+because the port flops take their reset from it, so its loads outside are
+listed and allowed. Sign-off's crossing check reads the reset synchronizer
+the same way, as two stages.
+
+``make check-sync`` prints the table and ``SYNC PASS`` or ``SYNC FAIL``, and
+writes it to ``build/checks/sync/stages.txt``. ``make signoff`` runs it on the
+ECO's netlist, and runs ``check-sync-bad`` on the release 1.0 netlist, where
+it must fail at stage 1 of ``u_bist_link.u_trst_sync``.
+
+Base layout
+-----------
+
+``make check-base`` compares the SHA-256 of the rebuilt ``final.def`` with
+that of release 1.0's final DEF (run 14). The scan ECO is a change on that
+database, so ``make signoff`` fails when the base is not the release layout.
 
 Layout targets
 --------------
@@ -236,6 +275,10 @@ targets below repeat this and are expected to fail.
    * - ``check-targets-bad``
      - ``status_busy`` and ``status_done`` swap places
      - the north pin order fails
+   * - ``check-sync-bad``
+     - none added: the release 1.0 final netlist
+     - stage 1 of ``u_bist_link.u_trst_sync`` drives the SI of
+       ``u_stream_in.port_beat[58]``
    * - ``ir-report-bad``
      - no sign-off run
      - the report stops on the missing file

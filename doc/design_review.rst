@@ -4,7 +4,8 @@ Ixora-PRU design review
 The block plan was reviewed before design work, by reviewers who had only the
 requirements and the plan, and again later on a second reading of the plan.
 A third reading covered the constraints, the flow, the plan and the run
-records of the finished block. Each row gives the failing case, its severity,
+records of the finished block, and the release 1.1 rows take up defects that
+the records of release 1.0 list. Each row gives the failing case, its severity,
 the fix taken into the specification or the reason for none, and the test or
 run that must cover it. The status section says what has run.
 
@@ -237,17 +238,45 @@ Third reading
 
 The same reading left these open:
 
-- The first stage of a synchronizer can also drive the SI pin of another
-  scan flop, because the chain rule keeps synchronizer stages off the tail
-  of a chain only. In run 13 the first stage of the ``trst_n`` synchronizer
-  into ``clk`` also drives ``u_stream_in.port_beat[58]``'s SI, which loads a
-  node that may be metastable. Sign-off's crossing check passes; the
-  resolution time lost to the extra load was not estimated.
 - The stream port flops are not held under the north edge, as the stream
   chapter plans (floorplan chapter, Pins). The port budgets are met.
 - Sign-off's equivalence of the RTL with the final netlist rests for 853 of
   43,464 compare points, all in the accumulator lanes, on random cycles
   rather than a proof.
+
+Its first open point, a synchronizer's first stage that also drove another
+flop's scan input, is R26 below.
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - In the release 1.0 netlist the first stage of the ``trst_n``
+       synchronizer into ``clk`` (``u_bist_link.u_trst_sync.first``) drives
+       the SI pin of ``u_stream_in.port_beat[58]`` besides the inverter to
+       its own second stage. The stitch rule keeps synchronizer stages off a
+       chain's tail only, so a chain can leave a synchronizer from its first
+       stage, and the node that may go metastable carries another pin and
+       its wire.
+     - medium
+     - A metal-only ECO on the routed 1.0 database re-stitches chain 2 so
+       that the first stage's scan successor is its own second stage. Three
+       SI pins change and three nets are routed again; no cell is added,
+       moved or resized. The stitch rule of the layout flow is unchanged,
+       because the frozen flow must still rebuild the 1.0 database, and it
+       stays a weakness for the next full rebuild.
+     - ``make check-sync``, which fails on the 1.0 netlist and passes on
+       the ECO's; sign-off of the ECO's layout with its ``[frozen]`` table;
+       ``make check-scan`` on the ECO's netlist (run 15).
 
 Status
 ------
@@ -289,3 +318,6 @@ What has run against each row, on the RTL frozen from commit 82f02d8:
   ``converge`` (case ``zmin_small``) catches the z_min mutant, and ``tap``
   first, then ``converge`` and ``errors``, the idle term of the port flops.
 - R25: the record of run 13, section Worst paths.
+- R26: ``make check-sync`` fails on the 1.0 final netlist at stage 1 of
+  ``u_bist_link.u_trst_sync`` and passes on the ECO's netlist; the ECO's
+  sign-off keeps every cell and routes three nets again (run 15).

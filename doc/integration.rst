@@ -112,6 +112,36 @@ Test
   869, 13,908 in all. The scan flops have only an inverted output, so a chain
   of 869 flops inverts its data and a chain of 870 does not.
 - The TAP and the ``tck`` side of the BIST crossing are not on the chains.
+- Release 1.1 changes the order of chain 2 only, by a metal-only ECO on the
+  1.0 layout. Its length stays 870 and the other chains are as in 1.0. In
+  1.1 the flops from position 271 (counted from ``scan_in[2]``, first flop
+  0) run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - position
+       - release 1.0
+       - release 1.1
+     * - 271
+       - ``u_stream_in.port_beat[66]``
+       - ``u_stream_in.port_beat[66]``
+     * - 272
+       - ``u_bist_link.u_trst_sync.first``
+       - ``u_stream_in.port_beat[58]``
+     * - 273
+       - ``u_stream_in.port_beat[58]``
+       - ``u_stream_in.port_beat[42]``
+     * - 274
+       - ``u_stream_in.port_beat[42]``
+       - ``u_bist_link.u_trst_sync.first``
+     * - 275
+       - ``u_bist_link.u_trst_sync.q``
+       - ``u_bist_link.u_trst_sync.q``
+
+  A pattern generator that reads the chains from the 1.1 netlist
+  (``ixora_pru.v``) sees the new order. One written for 1.0 must be
+  regenerated.
 - Memory BIST is started and read through the TAP (interface note, Test access
   port), with ``clk`` running and the block idle:
 
