@@ -55,8 +55,10 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	cat $(FLOW_DIR)/reports/eco_before.rpt $(FLOW_DIR)/reports/eco_after.rpt
 
 # HAND-OFF VIEWS
-$(FLOW_DIR)/views/ixora_pru_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/func_models.sdc flow/views.tcl
-	VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+VIEW_HOOKS := tools/hooks/view_timing.tcl
+
+$(FLOW_DIR)/views/ixora_pru_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/func_models.sdc flow/views.tcl $(VIEW_HOOKS)
+	VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_TIMING_HOOK=$(VIEW_HOOKS) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 	tools/check_log.sh $(LOGS)/views_$*.log
 	cat $(FLOW_DIR)/views/timing_$*.rpt
 
