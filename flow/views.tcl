@@ -32,6 +32,9 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/ixora_pru_$corner.spef
 read_spef $views/ixora_pru_$corner.spef
+# Inputs of a gate on one net are timed one by one, as in sign-off, by the step that the make rules name by
+# VIEW_TIMING_HOOK
+source $::env(VIEW_TIMING_HOOK)
 write_timing_model -library_name ixora_pru_$corner $views/ixora_pru_$corner.lib
 report_worst_slack -max -digits 1 > $views/timing_$corner.rpt
 report_worst_slack -min -digits 1 >> $views/timing_$corner.rpt
