@@ -1,6 +1,6 @@
 source flow/config.tcl
 source flow/setup.tcl
-source flow/modes.tcl
+source flow/view_modes.tcl
 read_db $flow_dir/final.odb
 set views $flow_dir/views
 
@@ -45,8 +45,9 @@ foreach net_name {VDD VSS} {
 write_abstract_lef -bloat_occupied_layers $views/ixora_pru.lef
 
 # CONSTRAINTS BY MODE
-# Written with the tree built, so that every port delay keeps its budget and counts from the register clock pin
-# nearest the mean arrival
-read_modes
+# Written with the tree built and the hand-off wires, so that every port delay keeps its budget and counts from
+# the register clock pin nearest the mean arrival in its own mode. The extraction has a single model, so the
+# SS file serves both corners.
+read_view_modes $views/ixora_pru_ss.spef
 write_sdc -mode func $views/ixora_pru_func.sdc
 write_sdc -mode shift $views/ixora_pru_shift.sdc
