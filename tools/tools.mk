@@ -62,7 +62,8 @@ $(FLOW_DIR)/views/ixora_pru_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/func_
 	tools/check_log.sh $(LOGS)/views_$*.log
 	cat $(FLOW_DIR)/views/timing_$*.rpt
 
-$(FLOW_DIR)/views/ixora_pru.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/power_sources.toml flow/views_abstract.tcl flow/modes.tcl constraints/func.sdc constraints/shift.sdc
+$(FLOW_DIR)/views/ixora_pru.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/power_sources.toml $(FLOW_DIR)/views/ixora_pru_ss.spef \
+  flow/views_abstract.tcl flow/view_modes.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
 	tools/check_log.sh $(LOGS)/views_abstract.log
