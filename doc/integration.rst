@@ -148,7 +148,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views from the final database and from the sign-off
-run of the same layout. The views of release 1.0 come from commit 0294d97:
+run of the same layout. The views of release 1.0 come from commit 0294d97.
+The timing models and both SDCs were written again on the same layout once
+the read-back's two mismatches were traced (run 15):
 
 .. list-table::
    :header-rows: 1
@@ -179,25 +181,28 @@ because with several corners loaded the fast model took the slow corner's
 clock-to-output and would hide hold misses at the top. The models are timed
 without the ports' driving cells and without on-chip-variation derates, so
 that the SoC's own drivers and its own derates count once: the SoC applies
-its 5% early and late derates to the models' arcs. No port path passes
+its 5% early and late derates to the models' arcs. Inputs of a gate that
+share a net are timed one by one, as sign-off times them. No port path passes
 through an SRAM. ``status_done`` has a clock-to-output of 553 ps at SS,
 399 ps at TT and 312 ps at FF at the smallest load and clock slew.
 
-``make views-check`` reads every view back in a fresh session. On release
-1.0 the abstract, every clock-to-output arc and both SDCs' exceptions match
-the layout and the source constraints. Two mismatches remain, both listed in
-the release record:
+``make views-check`` reads every view back in a fresh session. The abstract,
+every arc of the three models and both SDCs' exceptions match the layout, the
+netlist's own port timing and the source constraints. ``m_axis_tready``'s
+setup and hold arcs, 5 to 9 ps pessimistic in release 1.0, now agree within
+0.2 ps.
 
-- The setup and hold arcs of ``m_axis_tready`` are 5 to 9 ps larger than the
-  netlist's own port timing (except hold at FF, 2.9 ps), so they are
-  pessimistic. It is the one input that reaches 139 flops. The cause was not
-  found.
-- The shift-mode SDC counts its port delays from a TAP register, whose clock
-  arrives 19 ps before the core tree's mean at SS, because the mode's scenes
-  are defined after its constraints are read. Against the 2,000 and 3,000 ps
-  budgets of shift mode this is small. Defining the scenes first picks a core
-  register behind a clock gate, whose rising edge OpenSTA does not pass while
-  ``scan_en`` holds the gate's test enable at 1, so that was not taken.
+One item still fails, and the fault lies in the check. Both SDCs count their
+port delays from the register nearest the mean clock arrival of their own
+mode. In shift mode that register is behind a clock gate
+(``u_accumulator.sum_q[4][12]``, 373.7 ps at SS). The check reads the kit's
+clock-gate library as it is, and OpenSTA then passes no rising edge through
+a gate whose test enable is held at 1, so it finds no arrival at that
+register. Sign-off reads a copy of the library without the condition on the
+gate's clock arc and picks such registers as well. Read with sign-off's copy,
+the view's reference sits 0.0 ps from the one that the source constraints
+give. Release 1.0's shift SDC counted from a TAP register 21.5 ps ahead of
+that mean.
 
 Not checked
 -----------

@@ -50,11 +50,12 @@ table, the hand-off views with the IR report, and the integration notes.
 
 Open:
 
-- The view read-back (`make views-check`) fails on two items. The setup and
-  hold arcs of `m_axis_tready` in the timing models are 5 to 9 ps
-  pessimistic against the netlist's own port timing, for a cause not found,
-  and the shift-mode SDC counts its port delays from a TAP register 19 ps
-  ahead of the core tree's mean arrival.
+- The view read-back (`make views-check`) fails on one item, the shift
+  SDC's reference register. The views now take the register that sign-off
+  takes, behind a clock gate, and the check reads the kit's clock-gate
+  library, in which OpenSTA passes no rising edge through a gate held in
+  scan shift (run 15). The `m_axis_tready` arcs and the shift reference of
+  release 1.0 are corrected in the view flow.
 - The block is about 74,000 cells against the requirements' 50,000, as the
   first synthesis found (run 05).
 - Power and IR figures rest on estimated macro power (3.5 mW per 256x128,
