@@ -70,12 +70,12 @@ $(FLOW_DIR)/restitch.odb: $(FLOW_DIR)/stamps/restitch.sum
 # HAND-OFF VIEWS
 VIEW_HOOKS := tools/hooks/view_timing.tcl
 
-$(FLOW_DIR)/views/ixora_pru_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views/func_models.sdc flow/views.tcl $(VIEW_HOOKS)
+$(FLOW_DIR)/views/ixora_pru_%.lib: $(VIEW_DB) $(FLOW_DIR)/views/func_models.sdc flow/views.tcl $(VIEW_HOOKS)
 	VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_TIMING_HOOK=$(VIEW_HOOKS) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 	tools/check_log.sh $(LOGS)/views_$*.log
 	cat $(FLOW_DIR)/views/timing_$*.rpt
 
-$(FLOW_DIR)/views/ixora_pru.lef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/power_sources.toml $(FLOW_DIR)/views/ixora_pru_ss.spef \
+$(FLOW_DIR)/views/ixora_pru.lef: $(VIEW_DB) $(FLOW_DIR)/power_sources.toml $(FLOW_DIR)/views/ixora_pru_ss.spef \
   flow/views_abstract.tcl flow/view_modes.tcl constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 || { tail -20 $(LOGS)/views_abstract.log; exit 1; }
