@@ -100,7 +100,7 @@ ir-report:
 	  --limits signoff/ixora_pru.limits.toml --out $(CHECK_IR_DIR)
 
 # HAND-OFF VIEWS READ BACK
-# Each view is read in a fresh session as chip integration will, and compared with the final layout, the
+# Each view is read in a fresh session as chip integration will, and compared with the views' layout, the
 # block's own port timing at each corner and the source constraints
 VIEWS_CHECK_DIR ?= $(FLOW_DIR)/views
 VIEWS_CHECK_LEF ?=
@@ -108,7 +108,7 @@ VIEWS_CHECK_ONLY ?=
 VIEWS_CHECK_REPORT ?= $(VIEWS_CHECK_DIR)/readback.txt
 
 views-check: views
-	$(PYTHON) checks/views_readback.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/final.def --sources $(FLOW_DIR)/power_sources.toml \
+	$(PYTHON) checks/views_readback.py --views $(VIEWS_DIR) --def $(FLOW_DIR)/$(VIEW_LAYOUT).def --sources $(FLOW_DIR)/power_sources.toml \
 	  --constraints constraints --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --jobs $(CHECK_THREADS) \
 	  $(if $(VIEWS_CHECK_LEF),--lef $(VIEWS_CHECK_LEF)) $(foreach part,$(VIEWS_CHECK_ONLY),--only $(part)) \
 	  --report $(VIEWS_CHECK_REPORT)

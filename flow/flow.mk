@@ -91,12 +91,16 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	tail -1 $(FLOW_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
-# Timing models and parasitics come one corner a session
+# Timing models and parasitics come one corner a session. The views are written from the scan ECO's layout,
+# which make signoff judges; VIEW_LAYOUT=final gives those of the release 1.0 layout.
+VIEW_LAYOUT ?= restitch
+VIEW_DB := $(FLOW_DIR)/$(VIEW_LAYOUT).odb
+export VIEW_LAYOUT
 VIEW_CORNERS := ss tt ff
 IR_VIEW_FILES := ixora_pru_ir.rst ixora_pru_ir_vdd.png ixora_pru_ir_vss.png
 VIEW_FILES := ixora_pru.gds ixora_pru.v ixora_pru.lef ixora_pru_func.sdc ixora_pru_shift.sdc ixora_pru_north_pins.txt \
   $(foreach corner,$(VIEW_CORNERS),ixora_pru_$(corner).lib ixora_pru_$(corner).spef) $(IR_VIEW_FILES)
-SIGNOFF_RUN ?= build/signoff/ixora_pru
+SIGNOFF_RUN ?= build/signoff/$(if $(filter final,$(VIEW_LAYOUT)),ixora_pru,ixora_pru_$(VIEW_LAYOUT))
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	ls -l $^
@@ -107,13 +111,13 @@ $(VIEWS_DIR)/func_models.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v -e "^set_driving_cell" -e "^set_timing_derate" $< > $@
 
-$(VIEWS_DIR)/ixora_pru.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/ixora_pru.gds: $(FLOW_DIR)/$(VIEW_LAYOUT).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/ixora_pru.v: $(FINAL_DB)
+$(VIEWS_DIR)/ixora_pru.v: $(VIEW_DB)
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(FLOW_DIR)/$(VIEW_LAYOUT).v $@
 
 $(VIEWS_DIR)/ixora_pru_north_pins.txt: $(PIN_ORDER)
 	@mkdir -p $(@D)
@@ -125,11 +129,11 @@ $(VIEWS_DIR)/ixora_pru_%.spef: $(VIEWS_DIR)/ixora_pru_%.lib
 $(VIEWS_DIR)/ixora_pru_func.sdc $(VIEWS_DIR)/ixora_pru_shift.sdc: $(VIEWS_DIR)/ixora_pru.lef
 	@test -f $@
 
-# The IR report is taken from the sign-off run of the final DEF, and refuses a run that judged another layout
-$(addprefix $(VIEWS_DIR)/,$(IR_VIEW_FILES)) &: $(SIGNOFF_RUN)/report.json $(FLOW_DIR)/power_sources.toml $(FINAL_DB) \
+# The IR report is taken from the sign-off run of the views' DEF, and refuses a run that judged another layout
+$(addprefix $(VIEWS_DIR)/,$(IR_VIEW_FILES)) &: $(SIGNOFF_RUN)/report.json $(FLOW_DIR)/power_sources.toml $(VIEW_DB) \
   signoff/ixora_pru.limits.toml checks/ir_view.py checks/ir_report.py
 	$(PYTHON) checks/ir_view.py --signoff $(SIGNOFF_RUN) --sources $(FLOW_DIR)/power_sources.toml \
-	  --limits signoff/ixora_pru.limits.toml --def $(FLOW_DIR)/final.def --out $(VIEWS_DIR)/ixora_pru_ir.rst
+	  --limits signoff/ixora_pru.limits.toml --def $(FLOW_DIR)/$(VIEW_LAYOUT).def --out $(VIEWS_DIR)/ixora_pru_ir.rst
 
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off and the project's own checks; a miss fails unless signoff/pending lists it

@@ -17,7 +17,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram_256x64.lib
-read_db $flow_dir/final.odb
+read_db $flow_dir/$::env(VIEW_LAYOUT).odb
 set_thread_count $threads
 source $platform/setRC.tcl
 

@@ -1,7 +1,7 @@
 source flow/config.tcl
 source flow/setup.tcl
 source flow/view_modes.tcl
-read_db $flow_dir/final.odb
+read_db $flow_dir/$::env(VIEW_LAYOUT).odb
 set views $flow_dir/views
 
 set block [ord::get_db_block]
