@@ -433,13 +433,34 @@ def describe(key):
     return " ".join(f"{flag} {' '.join(names)}".strip() for flag, names in key)
 
 
+# The kit's clock gates pass CLK to GCLK only when "(ENA) + (!ENA * SE)", which OpenSTA reads as a condition on
+# the arc. With scan_en at 1 in shift mode it then gives every register behind a gate only a falling edge, so
+# the port delays' reference would always be an ungated register. The sessions that time the constraints read
+# copies of the sequential libraries without that condition, as sign-off's timing does.
+GATE_CONDITION = re.compile(r'^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n', re.M)
+
+
+def gated_libraries(lib_dir, corner, run_dir):
+    folder = run_dir / "liberty"
+    folder.mkdir(parents=True, exist_ok=True)
+    for vt in ("LVT", "SLVT"):
+        name = f"asap7sc7p5t_SEQ_{vt}_{corner.upper()}_nldm_220123.lib"
+        text, count = GATE_CONDITION.subn("", (Path(lib_dir) / name).read_text())
+        if count == 0:
+            raise ValueError(f"{name}: no clock-gate condition found")
+        (folder / name).write_text(text)
+    return str(folder)
+
+
 def check_constraints(report, views, modes, constraints, run_dir, lib_dir, jobs):
+    sequential_dir = gated_libraries(lib_dir, "ss", run_dir)
     tasks = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         for mode in modes:
             for side, sdc in (("view", views / f"ixora_pru_{mode}.sdc"), ("source", constraints / f"{mode}.sdc")):
                 tasks[(mode, side)] = pool.submit(run_session, str(Path(__file__).with_name("views_session.tcl")), {
                     "SESSION": "sdc", "VIEW_CORNER": "ss", "VIEWS_DIR": str(views), "LIB_DIR": lib_dir, "SDC": str(sdc),
+                    "SEQUENTIAL_DIR": sequential_dir,
                     "NORMALIZED": str(run_dir / f"{mode}_{side}.sdc"),
                 }, run_dir / f"sdc_{mode}_{side}.log")
         results = {key: task.result() for key, task in tasks.items()}

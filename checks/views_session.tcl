@@ -5,8 +5,9 @@ set tag [string toupper $corner]
 suppress_msg 1212
 
 # LIBRARIES AND NETLIST
+set sequential_dir [expr {[info exists ::env(SEQUENTIAL_DIR)] ? $::env(SEQUENTIAL_DIR) : $lib_dir}]
 foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  read_liberty $sequential_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   foreach group {SIMPLE AO OA} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz

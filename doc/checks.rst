@@ -204,8 +204,9 @@ at a VDD site minus (25, 25) um.
 IR report
 ---------
 
-``checks/ir_report.py`` reads ``build/signoff/ixora_pru`` after a whole
-``signoff run``: ``report.json``, ``power/instances.tsv`` and
+``checks/ir_report.py`` reads the folder of a whole ``signoff run``
+(``SIGNOFF_RUN``, by default ``build/signoff/ixora_pru_restitch``, the run of
+the ECO's layout): ``report.json``, ``power/instances.tsv`` and
 ``ir/*.voltage.csv``. For each rail it gives the worst drop against the
 specification's 2.4%, where it is, and its distance to the nearest feed of
 the rail, and it draws a drop map (``build/checks/ir/drop_NET.png``). The
@@ -240,7 +241,13 @@ on a missing view and on any session line that it does not recognize.
   build machine, and every exception of the source constraints. Both files
   are written out again by the same session type before they are compared.
   The reference pin of the port delays must sit within 10 ps of the clock
-  arrival at the pin that the source constraints choose at SS.
+  arrival at the pin that the source constraints choose at SS. These
+  sessions read copies of the kit's sequential libraries without the
+  condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK to GCLK arcs.
+  With ``scan_en`` at 1, OpenSTA reads that condition so that every register
+  behind a gate sees only a falling edge, and the source's choice could
+  never be a gated register, as sign-off's is. On the release 1.0 views the
+  check fails here (the TAP register at -21.5 ps).
 
 The 3 ps bound holds because both sides are the same timer on the same
 parasitics, so only table interpolation and SPEF rounding remain. A wrong
