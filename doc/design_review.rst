@@ -276,7 +276,20 @@ Release 1.1
        stays a weakness for the next full rebuild.
      - ``make check-sync``, which fails on the 1.0 netlist and passes on
        the ECO's; sign-off of the ECO's layout with its ``[frozen]`` table;
-       ``make check-scan`` on the ECO's netlist (run 15).
+       ``make check-scan`` on the ECO's netlist (run 16).
+   * - R27
+     - The read-back of release 1.0's views found ``m_axis_tready``'s setup
+       and hold arcs 5 to 9 ps larger than the netlist's own port timing,
+       and the shift SDC counting its port delays from a TAP register
+       21.5 ps ahead of the core tree's mean arrival.
+     - low
+     - The model sessions time gate inputs on one net one by one, as
+       sign-off does. The view sessions define the shift scenes and read
+       the wires before the shift constraints. The read-back's own
+       reference was wrong too: with the kit's clock-gate condition it
+       could not time a gated register, and it now reads the libraries
+       without it. The base flow's repair keeps the old reference.
+     - ``make views-check`` on the ECO's views (runs 15 and 17).
 
 Status
 ------
@@ -320,4 +333,6 @@ What has run against each row, on the RTL frozen from commit 82f02d8:
 - R25: the record of run 13, section Worst paths.
 - R26: ``make check-sync`` fails on the 1.0 final netlist at stage 1 of
   ``u_bist_link.u_trst_sync`` and passes on the ECO's netlist; the ECO's
-  sign-off keeps every cell and routes three nets again (run 15).
+  sign-off keeps every cell and routes three nets again (run 16).
+- R27: ``make views-check`` passes on the views of release 1.1 and still
+  fails on release 1.0's shift SDC (runs 15 and 17).

@@ -177,10 +177,11 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database and from the sign-off
-run of the same layout. The views of release 1.0 come from commit 0294d97.
-The timing models and both SDCs were written again on the same layout once
-the read-back's two mismatches were traced (run 15):
+``make views`` writes the views from the scan ECO's database (``restitch``)
+and from the sign-off run of the same layout. The views of release 1.1 come
+from the release commit that the README names (run 17). The ECO changes no cell, pin or
+outline, so the abstract and the pin order are those of release 1.0, and the
+netlist differs from 1.0's in three SI connections.
 
 .. list-table::
    :header-rows: 1
@@ -197,14 +198,15 @@ the read-back's two mismatches were traced (run 15):
    * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the extracted wires for each corner
    * - ``ixora_pru.v``
-     - the final netlist, without fillers
+     - the ECO's netlist, without fillers, with chain 2 in its 1.1 order
    * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
-     - the constraints of each mode as the final database reads them
+     - the constraints of each mode as the ECO's database reads them
    * - ``ixora_pru_north_pins.txt``
      - the north pin order, west to east
    * - ``ixora_pru_ir.rst``, ``_ir_vdd.png``, ``_ir_vss.png``
-     - the static IR drop of both rails from the sign-off run of the final DEF,
-       with the power by group, the feed points and a drop map of each rail
+     - the static IR drop of both rails from the sign-off run of the ECO's
+       DEF, with the power by group, the feed points and a drop map of each
+       rail
 
 Each timing model is written in a session with only its own corner loaded,
 because with several corners loaded the fast model took the slow corner's
@@ -216,23 +218,21 @@ share a net are timed one by one, as sign-off times them. No port path passes
 through an SRAM. ``status_done`` has a clock-to-output of 553 ps at SS,
 399 ps at TT and 312 ps at FF at the smallest load and clock slew.
 
-``make views-check`` reads every view back in a fresh session. The abstract,
-every arc of the three models and both SDCs' exceptions match the layout, the
-netlist's own port timing and the source constraints. ``m_axis_tready``'s
-setup and hold arcs, 5 to 9 ps pessimistic in release 1.0, now agree within
-0.2 ps.
+Both SDCs count their port delays from the register nearest the mean clock
+arrival in their own mode. In shift mode that is a register behind a clock
+gate (``u_accumulator.sum_q[4][12]``, 373.7 ps at SS). The kit's sequential
+Liberty puts the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK
+to GCLK arc, and OpenSTA read with it gives every gated register only a
+falling edge while ``scan_en`` is 1, so the reference pin has no arrival.
+Time the shift SDC with a copy of the library without that condition, as
+sign-off and the read-back do.
 
-One item still fails, and the fault lies in the check. Both SDCs count their
-port delays from the register nearest the mean clock arrival of their own
-mode. In shift mode that register is behind a clock gate
-(``u_accumulator.sum_q[4][12]``, 373.7 ps at SS). The check reads the kit's
-clock-gate library as it is, and OpenSTA then passes no rising edge through
-a gate whose test enable is held at 1, so it finds no arrival at that
-register. Sign-off reads a copy of the library without the condition on the
-gate's clock arc and picks such registers as well. Read with sign-off's copy,
-the view's reference sits 0.0 ps from the one that the source constraints
-give. Release 1.0's shift SDC counted from a TAP register 21.5 ps ahead of
-that mean.
+``make views-check`` reads every view back in a fresh session. On release
+1.1 the abstract, every arc of the three models, both SDCs' exceptions and
+both modes' reference pins match the layout, the netlist's own port timing
+and the source constraints: 42 items pass (run 17). Release 1.0's
+``m_axis_tready`` arcs were 5 to 9 ps pessimistic, and its shift SDC counted
+from a TAP register 21.5 ps ahead of the mean (run 15).
 
 Not checked
 -----------

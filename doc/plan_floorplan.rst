@@ -238,3 +238,11 @@ differs from this one.
 Once the tree is built, each chain keeps its flops but visits them leaf clock
 net by leaf clock net, west to east, so that most scan hops stay on one leaf
 buffer. In run 04 this cut the hold buffers from 6,314 to 1,173.
+
+The stitch rule keeps synchronizer stages off a chain's tail only, so a chain
+can leave a synchronizer from its first stage, as chain 2 did in release 1.0.
+Release 1.1 re-stitches that chain by a metal-only ECO (``make restitch``) so
+that the first stage's scan successor is its own second stage, and ``make
+check-sync`` holds every synchronizer to that. The stitch itself is left as it
+is, so that the flow still rebuilds the 1.0 database; the next full rebuild
+should stitch each synchronizer's stages in order.

@@ -125,6 +125,17 @@ place of the kit's. This was a trial only.
      - sum_q[4][12], none
      - sum_q[4][12], 373.7 ps, +0.0
 
+The check corrected
+-------------------
+
+The read-back's constraint sessions now read copies of the sequential
+libraries without that condition, as sign-off's timing does (the project's
+checks, Hand-off views). Its own choice from the source constraints is then
+``u_robust_weight.buffer_q[0][0]`` at 373.7 ps, a gated register as well.
+On the release 1.0 views the item still fails, at -21.5 ps, and on the views
+written from the scan ECO's layout (run 16) the read-back passes, 42 of 42
+items, with the shift reference at +0.0 ps.
+
 Not run
 -------
 

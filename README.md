@@ -13,29 +13,33 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of release 1.0 (`runs/13_release_signoff_pass.rst`,
-`runs/14_release_1_0.rst`): the record and result macros along the south
-edge, the 268 vision-fabric pins on the north edge.
+The routed block (`runs/13_release_signoff_pass.rst`): the record and result
+macros along the south edge, the 268 vision-fabric pins on the north edge.
+Release 1.1 changes three scan connections of this layout and nothing that
+the picture shows.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0294d97, and every figure below comes from it. `make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit ended in
-`SIGNOFF PASS` with the release bars (`runs/14_release_1_0.rst`), and the
-project's own checks (scan shift, four-state reset, BIST on the netlist,
-targets, IR report) passed in the same run. Sign-off is the machine's
-`signoff` command, and only its `SIGNOFF PASS` counts. `make views` on that
-build wrote the hand-off views and the IR report, which `doc/integration.rst`
-describes. The RTL and the outline are frozen from commit 82f02d8 (the plan,
-RTL freeze).
+Release 1.1 is a metal-only scan ECO on release 1.0 (commit 0294d97). The
+RTL, the constraints and the layout scripts of release 1.0 are unchanged, so
+`make` rebuilds the 1.0 database bit for bit (`make check-base`), and `make
+restitch` then re-stitches chain 2 so that no synchronizer stage ahead of
+its output drives a pin outside its synchronizer (design review, R26). No
+cell is added, removed, resized or moved, and three nets are routed again.
+`make signoff` builds both and signs off the ECO's layout with
+`signoff/ixora_pru_restitch.toml`, whose `[frozen]` table holds it to the
+1.0 database. The hand-off views come from the ECO's layout and read back
+clean (`make views-check`, design review R27). Sign-off is the machine's
+`signoff` command, and only its `SIGNOFF PASS` counts. The RTL and the
+outline are frozen from commit 82f02d8 (the plan, RTL freeze).
 
-| target | requirement | measured (release 1.0) |
+| target | requirement | measured (release 1.1, run 16) |
 |---|---|---|
 | core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.6 ps worst setup slack |
 | hold | met at FF, 10 ps uncertainty | +9.2 ps in both modes |
-| scan shift clock | 100 MHz, every input timed from the edge | +1,151 ps setup; stream inputs' hold +44.3 ps at FF |
+| scan shift clock | 100 MHz, every input timed from the edge | +1,150 ps setup |
 | port budgets | 500 ps in, 550 ps out, 625 ps status | met |
-| port registers | within 30 ps of the mean clock arrival | 12.9 ps at SS on clk (sign-off's bar 62.5 ps); 34.8 ps for the TAP's registers on tck (bar 500 ps) |
+| port registers | within 30 ps of the mean clock arrival | 13.0 ps at SS on clk (sign-off's bar 62.5 ps); 34.8 ps for the TAP's registers on tck (bar 500 ps) |
 | outline | about 1.8:1 at 54% starting utilization; die at most 49,818 um2 | core 293.3 x 163.1 um, 1.798:1, 53.9%; die 49,817 um2 |
 | layers | signals on M1 to M7 | none above M7 |
 | static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.74% VDD, 1.58% VSS at 62.2 mW (2.18%, 1.98% at 1.25 x) |
@@ -43,34 +47,41 @@ RTL freeze).
 | DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 |
 | throughput | ceil(54 / lanes) x 1,024 cycles plus fill; at most 14,520 at 4 lanes | 14,429 cycles |
 | size | about 50,000 cells planned; 75,827 at the first synthesis at 4 lanes (run 05) | 74,450 cells |
+| metal-only ECO | no cell added, removed, resized or moved; the re-stitch's nets only | 0, 0, 0, 0; 3 nets rerouted |
 | verification | self-checking bench, 90% coverage, mutant bars, netlists | 12 runs pass; 98.6% lines, 97.0% branches; 28 of 30 and 16 of 20 mutants; gatesim 24 of 24 |
 
-Closed: every sign-off check at the release bars, every target of the
-table, the hand-off views with the IR report, and the integration notes.
+Closed: every sign-off check on the ECO's layout, every target of the
+table, the synchronizer check (fails on 1.0, passes on 1.1), the hand-off
+views with the IR report, read back with no mismatch, and the integration
+notes with chain 2's new order.
 
 Open:
 
-- The view read-back (`make views-check`) fails on one item, the shift
-  SDC's reference register. The views now take the register that sign-off
-  takes, behind a clock gate, and the check reads the kit's clock-gate
-  library, in which OpenSTA passes no rising edge through a gate held in
-  scan shift (run 15). The `m_axis_tready` arcs and the shift reference of
-  release 1.0 are corrected in the view flow.
+- The stitch rule of the layout flow still lets a chain leave a
+  synchronizer from its first stage, and every synchronizer has an
+  inverting gate between its stages (13 to 29 ps of the first stage's
+  resolution time at SS, run 16). Both wait for the next full rebuild. The
+  flow's own repair still reads the shift constraints before their scenes;
+  sign-off and the views are not affected.
+- The core reset synchronizer's second stage drives the SI of
+  `status_busy` besides the port flops' resets. It is an output of its
+  synchronizer, and the check allows it.
 - The block is about 74,000 cells against the requirements' 50,000, as the
   first synthesis found (run 05).
 - Power and IR figures rest on estimated macro power (3.5 mW per 256x128,
   2.0 mW per 256x64), and paths through the macros on their typical-only
   timing views. Antenna rules and current density are not checked, because
   the kit has neither.
-- Sign-off's equivalence of the RTL with the final netlist leaves 853 of
+- Sign-off's equivalence of the RTL with the final netlist leaves 851 of
   43,464 compare points in the accumulator lanes to 20,000 random cycles
   rather than a proof, and the test plan lists six surviving mutants that no
   legal input reaches.
-- The design review lists what its third reading left open: a synchronizer's
-  first stage that also drives another flop's scan input, and the stream
-  port flops away from the north edge.
+- The stream port flops are not held under the north edge (design review,
+  third reading).
 
-The IR drop map of the peak window is `runs/ixora_pru_ir_vdd.png`, from the release run.
+The IR drop map of the peak window is `runs/ixora_pru_ir_vdd.png`, from the
+release 1.0 run. Release 1.1's drop is the same to 0.01 mV on both rails
+(12.18 mV on VDD, 11.07 mV on VSS, run 16).
 
 ## Repository
 
@@ -106,9 +117,12 @@ equal to the RTL, holds the placement to the floorplan and scan targets, and
 runs sign-off's lock, design, bench, coverage and mutant checks.
 
 `make model` regenerates the cases. `make synth`, `floorplan`, `place`, `cts`,
-`route` and `final` run the layout stages, `make views` writes the hand-off
-views, and `make signoff` rebuilds everything from a clean checkout and runs
-the whole sign-off and the project's own checks. `make eco` runs a timing ECO
+`route` and `final` run the layout stages of release 1.0, and `make
+restitch` the scan ECO on its database. `make views` writes the hand-off
+views from the ECO's layout, and `make views-check` reads them back. `make
+signoff` rebuilds everything from a clean checkout, checks the base against
+release 1.0, and runs the whole sign-off of the ECO's layout and the
+project's own checks. `make eco` runs a timing ECO
 round on the final database (repair on extracted wires, then incremental
 routing of the changed cells only) into `eco.odb`; `make signoff` does
 not use it, because the final layout meets timing without it.
