@@ -152,6 +152,7 @@ Base layout
 ``make check-base`` compares the SHA-256 of the rebuilt ``final.def`` with
 that of release 1.0's final DEF (run 14). The scan ECO is a change on that
 database, so ``make signoff`` fails when the base is not the release layout.
+It was seen to fail with the ECO's DEF in place of ``final.def``.
 
 Layout targets
 --------------

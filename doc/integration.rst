@@ -179,9 +179,9 @@ Hand-off views
 
 ``make views`` writes the views from the scan ECO's database (``restitch``)
 and from the sign-off run of the same layout. The views of release 1.1 come
-from the release commit that the README names (run 17). The ECO changes no cell, pin or
-outline, so the abstract and the pin order are those of release 1.0, and the
-netlist differs from 1.0's in three SI connections.
+from the release commit that the README names (run 17). The ECO changes no
+cell, pin or outline, so the abstract and the pin order are those of release
+1.0, and the netlist differs from 1.0's in three SI connections.
 
 .. list-table::
    :header-rows: 1

@@ -21,3 +21,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14_release_1_0,release sign-off from a clean checkout with the release bars,56.6,0.0,9.2,,0,,SIGNOFF PASS 29 passed with record; power over the peak window 62.2 mW; IR 1.74% VDD 1.58% VSS; views-check fails on m_axis_tready arcs and the shift SDC reference
 15_views_readback,hand-off views written again on the 1.0 layout,,,,,,,views-check 41 passed 1 failed; m_axis_tready arcs within 0.2 ps; shift reference gated register that the check's clock-gate library cannot time
 16_scan_restitch_eco,scan re-stitch ECO on the routed release 1.0 database and its sign-off,56.6,0.0,9.2,,0,,SIGNOFF PASS 29 passed with frozen 18 of 18: 0 cells added removed resized or moved; 3 nets rerouted; check-sync fails on 1.0 and passes on the ECO; own checks pass
+17_release_1_1,release sign-off from a clean checkout with the release bars,56.6,0.0,9.2,,0,,SIGNOFF PASS 30 passed with record and frozen; base equal to release 1.0; views-check 42 passed 0 failed; own checks pass

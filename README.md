@@ -20,9 +20,12 @@ the picture shows.
 
 ## Release 1.1
 
-Release 1.1 is a metal-only scan ECO on release 1.0 (commit 0294d97). The
-RTL, the constraints and the layout scripts of release 1.0 are unchanged, so
-`make` rebuilds the 1.0 database bit for bit (`make check-base`), and `make
+Release 1.1 is commit 7aa24a4, a metal-only scan ECO on release 1.0 (commit
+0294d97), which is the base that `make` rebuilds under the ECO. `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of 7aa24a4 ended in `SIGNOFF PASS`
+with the release bars, and the project's own checks passed in the same run
+(`runs/17_release_1_1.rst`). The RTL, the constraints and the layout scripts
+of release 1.0 are unchanged, so `make` rebuilds the 1.0 database bit for bit (`make check-base`), and `make
 restitch` then re-stitches chain 2 so that no synchronizer stage ahead of
 its output drives a pin outside its synchronizer (design review, R26). No
 cell is added, removed, resized or moved, and three nets are routed again.
@@ -33,7 +36,7 @@ clean (`make views-check`, design review R27). Sign-off is the machine's
 `signoff` command, and only its `SIGNOFF PASS` counts. The RTL and the
 outline are frozen from commit 82f02d8 (the plan, RTL freeze).
 
-| target | requirement | measured (release 1.1, run 16) |
+| target | requirement | measured (release 1.1, run 17) |
 |---|---|---|
 | core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +56.6 ps worst setup slack |
 | hold | met at FF, 10 ps uncertainty | +9.2 ps in both modes |
@@ -80,8 +83,8 @@ Open:
   third reading).
 
 The IR drop map of the peak window is `runs/ixora_pru_ir_vdd.png`, from the
-release 1.0 run. Release 1.1's drop is the same to 0.01 mV on both rails
-(12.18 mV on VDD, 11.07 mV on VSS, run 16).
+release 1.1 run. The drop equals release 1.0's to 0.01 mV on both rails
+(12.18 mV on VDD, 11.07 mV on VSS).
 
 ## Repository
 
