@@ -23,7 +23,7 @@ CLASSES = [
     ("adder", re.compile(r"FA|HA|MAJ")),
     ("tie", re.compile(r"TIE")),
 ]
-DEPTH = 6
+DEPTH = 4
 
 
 def cell_class(master):
