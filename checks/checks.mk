@@ -2,7 +2,7 @@
 # The netlist and layout default to the latest stage that the flow has written
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
-CHECK_STAGES := restitch final route cts place global_place
+CHECK_STAGES := final route cts place global_place
 CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).v)))
 CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
 CHECK_RUN ?= $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
@@ -73,7 +73,7 @@ check-targets:
 	if grep -q -m1 "clknet_" $(CHECK_DEF); then \
 	  DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash checks/port_clocks.tcl > $(CHECK_TARGETS_DIR)/port_clocks.log 2>&1 \
 	    || { tail -20 $(CHECK_TARGETS_DIR)/port_clocks.log; exit 1; }; \
-	  grep -E "^(registers|mean_ps|min_ps|max_ps|port_registers|port_min_ps|port_max_ps|worst) " \
+	  grep -E "^(registers|mean_ps|min_ps|max_ps|port_registers|port_min_ps|port_max_ps|worst|gates|macro_gates|gate_registers_max|gates_outside|outside|depth_min|depth_max) " \
 	    $(CHECK_TARGETS_DIR)/port_clocks.log > $(CHECK_TARGETS_DIR)/port_clocks.txt; \
 	  clock_report="--clock-report $(CHECK_TARGETS_DIR)/port_clocks.txt"; \
 	fi; \

@@ -115,3 +115,87 @@ if {[dict size $port_registers]} {
     puts [format "worst %s at %.1f ps, %.1f ps off the mean" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
   }
 }
+
+# CLOCK GATES AND TREE DEPTH
+# Each gate's registers are found down its output through the tree's buffers and inverters, stopping at the
+# next gate. A gate must stand inside the box of its own registers, widened by two rows, except a macro's gate,
+# which stands beside its macro.
+proc tree_cell {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+set gates 0
+set outside {}
+set macro_gates 0
+set largest 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set sinks {}
+  set frontier [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[tree_cell $load]} {
+        foreach pin [$load getITerms] {
+          if {[$pin isOutputSignal]} { lappend frontier [$pin getNet] }
+        }
+      } elseif {![string match ICG* [[$load getMaster] getName]]} {
+        lappend sinks $load
+      }
+    }
+  }
+  if {![llength $sinks]} continue
+  set largest [expr {max($largest, [llength $sinks])}]
+  if {[llength [lsearch -all -inline [lmap sink $sinks { [$sink getMaster] isBlock }] 1]]} {
+    incr macro_gates
+    continue
+  }
+  set margin [expr {2 * 270}]
+  set x0 [expr {[tcl::mathfunc::min {*}[lmap sink $sinks { [$sink getBBox] xMin }]] - $margin}]
+  set y0 [expr {[tcl::mathfunc::min {*}[lmap sink $sinks { [$sink getBBox] yMin }]] - $margin}]
+  set x1 [expr {[tcl::mathfunc::max {*}[lmap sink $sinks { [$sink getBBox] xMax }]] + $margin}]
+  set y1 [expr {[tcl::mathfunc::max {*}[lmap sink $sinks { [$sink getBBox] yMax }]] + $margin}]
+  set box [$inst getBBox]
+  if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+    lappend outside [plain [$inst getName]]
+  }
+}
+
+# Depth counts the cells between the clk port and a register's clock pin
+set depth {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set levels 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]] && $levels < 64} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    incr levels
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set pin [$driver findITerm $input]
+    if {$pin eq "NULL"} {
+      set pin ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} { set pin $candidate }
+      }
+      if {$pin eq ""} break
+    }
+    set net [$pin getNet]
+  }
+  lappend depth $levels
+}
+puts "gates $gates"
+puts "macro_gates $macro_gates"
+puts "gate_registers_max $largest"
+puts "gates_outside [llength $outside]"
+foreach name [lrange $outside 0 4] { puts "outside $name" }
+puts "depth_min [tcl::mathfunc::min {*}$depth]"
+puts "depth_max [tcl::mathfunc::max {*}$depth]"

@@ -207,6 +207,14 @@ def clock_checks(report):
           f"within {PORT_REGISTER_SPREAD_PS:.0f} ps of the mean {mean:.0f} ps", f"worst {worst:.0f} ps off")
     for line in re.findall(r"^worst .*$", text, re.M)[:3]:
         print(f"      {line}")
+    gate_keys = ("gates", "macro_gates", "gate_registers_max", "gates_outside", "depth_min", "depth_max")
+    if any(key not in figures for key in gate_keys):
+        check("clock_gates", False, "no figures", "each gate inside its registers' box", f"unreadable {report}")
+        return
+    print(f"info  clock_tree             {figures['gates']} gates ({figures['macro_gates']} beside their macros), "
+          f"up to {figures['gate_registers_max']} registers a gate, {figures['depth_min']} to {figures['depth_max']} cells deep")
+    check("clock_gates", int(figures["gates_outside"]) == 0, f"{figures['gates_outside']} gates outside their registers' box",
+          "each gate inside its registers' box", ", ".join(re.findall(r"^outside (\S+)$", text, re.M)[:3]))
 
 
 # VDD at even i + j: the corner rule of the integration notes puts the die's lower-left corner at a VDD site

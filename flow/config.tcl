@@ -3,6 +3,9 @@ set flow_dir $::env(FLOW_DIR)
 set threads $::env(THREADS)
 
 # FLOORPLAN
+# The outline was fixed at the release 1.0 RTL freeze: 54% starting utilization at 1.8:1, widened to take the
+# east bump column. The SoC's footprint, its bump anchor and the abutting vision-fabric port depend on it.
+set die_size {297.594 167.4}
 set target_utilization 0.54
 set target_aspect 1.8
 set core_margin 2.16                ;# 8 rows, 40 sites, 45 M4 tracks
@@ -46,10 +49,17 @@ set top_signal_layer M7
 set scan_chains 16
 set scan_skip {*u_tap*}             ;# the TAP stays off the chains; other flops on tck are skipped by clock
 set scan_sync {*sync*}              ;# synchronizer stages, never the tail of a chain
+set scan_gate_group 96              ;# flops under a gate that a chain keeps together
 set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# PORT STRIP
+set north_ports_pattern {[sm]_axis_*}
+set skid_pattern {u_stream_in.*}
+set port_strip_depth 15.0
+set port_strip_margin 5.0
 
 # PLACEMENT
 set place_density 0.62

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# SCAN NETLIST AREA
-# The outline is sized for the netlist after the scan swap, so each DFFHQN counts at its SDFH twin's area
+# STARTING UTILIZATION
+# Each DFFHQN counts at its SDFH twin's area, because the flow swaps it after the floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,22 +28,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_target / $target_aspect)}]
-set core_width [expr {$core_target / $core_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-
-# A bump is used only if its whole pad lies inside the die, so a die just short of the next column loses it
-set columns [expr {int(floor(($die_width - $bump_offset - $bump_pad / 2) / $bump_pitch)) + 1}]
-set next_column [expr {$bump_offset + $columns * $bump_pitch + $bump_pad / 2}]
-if {$next_column - $die_width <= $column_reach} {
-  set die_width $next_column
-}
-
-set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [lindex $die_size 0]
+set die_height [lindex $die_size 1]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -66,6 +54,20 @@ source flow/scan.tcl
 scan_swap
 source flow/pins.tcl
 source flow/pdn.tcl
+
+# PORT STRIP REGION
+source flow/port_strip.tcl
+set strip [port_strip_box]
+set region [odb::dbRegion_create $block port_strip]
+odb::dbBox_create $region {*}$strip
+set group [odb::dbGroup_create $region port_strip]
+set strip_members [port_strip_members]
+foreach inst $strip_members { $group addInst $inst }
+set strip_report [open $flow_dir/reports/port_strip.rpt w]
+puts $strip_report [format "strip_um %.3f %.3f %.3f %.3f" {*}[lmap value $strip { expr {double($value) / $dbu} }]]
+puts $strip_report "members [llength $strip_members]"
+foreach inst [lsort [lmap inst $strip_members { $inst getName }]] { puts $strip_report "member $inst" }
+close $strip_report
 
 # SAVE
 write_db $flow_dir/floorplan.odb

@@ -23,10 +23,10 @@ VIEWS_DIR := $(FLOW_DIR)/views
 PIN_ORDER := $(FLOW_DIR)/north_pins.txt
 export PIN_ORDER
 
-FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl flow/port_strip.tcl
 PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/scan.tcl
 
-.PHONY: synth floorplan global-place place cts route final eco views signoff ci-flow check-floorplan bumps FORCE
+.PHONY: synth floorplan global-place place cts route final eco views signoff ci-flow check-floorplan check-floorplan-bad bumps FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -91,9 +91,8 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 	tail -1 $(FLOW_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
-# Timing models and parasitics come one corner a session. The views are written from the scan ECO's layout,
-# which make signoff judges; VIEW_LAYOUT=final gives those of the release 1.0 layout.
-VIEW_LAYOUT ?= restitch
+# Timing models and parasitics come one corner a session, from the layout that make signoff judges
+VIEW_LAYOUT ?= final
 VIEW_DB := $(FLOW_DIR)/$(VIEW_LAYOUT).odb
 export VIEW_LAYOUT
 VIEW_CORNERS := ss tt ff
@@ -148,6 +147,14 @@ $(FLOW_DIR)/power_sources.toml: $(FLOORPLAN_DB) scripts/bump_sources.py
 # CI
 check-floorplan: $(GLOBAL_PLACE_DB)
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The first member of the port strip moved to the middle of the core in a copy of the placement; the check
+# must fail on it
+check-floorplan-bad: $(GLOBAL_PLACE_DB)
+	@mkdir -p build/checks/bad-floorplan
+	$(PYTHON) checks/move_inst.py $(FLOW_DIR)/global_place.def build/checks/bad-floorplan/global_place.def \
+	  "$$(grep -m1 '^member ' $(FLOW_DIR)/reports/port_strip.rpt | cut -d' ' -f2)" 150000 80000
+	DEF=build/checks/bad-floorplan/global_place.def openroad -exit -no_init scripts/check_floorplan.tcl
 
 ci-flow: $(GLOBAL_PLACE_DB) $(FLOW_DIR)/power_sources.toml
 	signoff run signoff/ixora_pru.toml --early $(FLOW_DIR)/global_place.def --out build/signoff/ixora_pru.ci

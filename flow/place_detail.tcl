@@ -5,6 +5,22 @@ read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set reports $flow_dir/reports
+set block [ord::get_db_block]
+
+# CLOCK GATES
+# Global placement leaves a gate between its enable's source and its registers. Each gate moves to the centre
+# of the registers that it drives, so that the tree branches from inside its group. A macro's gate stays beside
+# its macro.
+source flow/scan.tcl
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+  }
+  if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [$sink getMaster] isBlock }] 1] >= 0} continue
+  $inst setLocation {*}[mean_location $sinks]
+}
 
 # PORT BUFFERS
 # Every port but clk and tck meets a buffer of its own. buffer_ports passes over the inputs under case analysis,

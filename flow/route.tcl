@@ -6,6 +6,7 @@ set reports $flow_dir/reports
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
 source flow/modes.tcl
 read_modes
 estimate_parasitics -global_routing

@@ -75,40 +75,166 @@ proc mean_location {insts} {
   list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
 }
 
+# STITCH UNITS
+# A synchronizer's stages stay together in stage order, so that a chain enters at the first stage and leaves
+# only from the last, its declared output. The flops under one small clock gate stay together too, so that a
+# chain crosses between gated subtrees about once per gate. Every other flop is a unit of its own.
+proc stage_order {members} {
+  set by_output [dict create]
+  foreach inst $members { dict set by_output [[$inst findITerm QN] getNet] $inst }
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst $members {
+    set data [[$inst findITerm D] getNet]
+    set sources [list $data]
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend sources [$input getNet] }
+        }
+      }
+    }
+    foreach source $sources {
+      if {[dict exists $by_output $source] && [dict get $by_output $source] ne $inst} {
+        dict set next [dict get $by_output $source] $inst
+        dict set has_previous $inst 1
+        break
+      }
+    }
+  }
+  set first [lsearch -all -inline -not -exact [lmap inst $members { expr {[dict exists $has_previous $inst] ? "" : $inst} }] ""]
+  if {[llength $first] != 1} { error "scan: synchronizer stages [lmap inst $members { $inst getName }] form no single sequence" }
+  set order [list [lindex $first 0]]
+  while {[dict exists $next [lindex $order end]]} { lappend order [dict get $next [lindex $order end]] }
+  if {[llength $order] != [llength $members]} { error "scan: synchronizer stages of [[lindex $members 0] getName] form no single sequence" }
+  return $order
+}
+
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    if {![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each unit is {kind key members}, with kind sync, gate or flop
+proc scan_units {insts} {
+  global scan_sync scan_gate_group
+  set syncs [dict create]
+  set gates [dict create]
+  set units {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[string match $scan_sync $name]} {
+      dict lappend syncs [string range $name 0 [expr {[string last . $name] - 1}]] $inst
+      continue
+    }
+    set gate [gate_of $inst]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $inst
+    } else {
+      lappend units [list flop $name [list $inst]]
+    }
+  }
+  dict for {key members} $syncs { lappend units [list sync $key [stage_order $members]] }
+  dict for {key members} $gates {
+    if {[llength $members] <= $scan_gate_group} {
+      lappend units [list gate $key $members]
+    } else {
+      foreach inst $members { lappend units [list flop [$inst getName] [list $inst]] }
+    }
+  }
+  return $units
+}
+
+proc unit_centre {unit} {
+  mean_location [lindex $unit 2]
+}
+
+# A chain never ends on a synchronizer stage, so that no stage drives a scan_out port
+proc chain_tail {members} {
+  global scan_sync
+  set tail [expr {[llength $members] - 1}]
+  while {$tail >= 0 && [string match $scan_sync [[lindex $members $tail] getName]]} { incr tail -1 }
+  if {$tail < 0} { error "scan: a chain holds synchronizer stages only" }
+  set last [lindex $members $tail]
+  concat [lreplace $members $tail $tail] [list $last]
+}
+
 # STITCH
-# After a first global placement the scan flops are cut into horizontal bands of equal count, one chain each,
-# and every band is threaded west to east from its scan_in pin to its scan_out pin. SDFH has QN only, so each
-# chain inverts at every flop.
+# After a first global placement the units are cut into horizontal bands of about equal flop count, one chain
+# each, and every band is threaded west to east from its scan_in pin to its scan_out pin. A band's edge may
+# split a gate's flops but never a synchronizer. SDFH has QN only, so each chain inverts at every flop.
 proc scan_stitch {} {
-  global scan_chains scan_sync scan_enable_fanout scan_enable_buffer scan_out_buffer flow_dir
+  global scan_chains scan_out_buffer flow_dir
   set block [ord::get_db_block]
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [center_of $inst] x y
-      lappend flops [list $y $x $inst]
-    }
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
-  set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
   set count [llength $flops]
   if {$count < $scan_chains} { error "scan: only $count scan flops for $scan_chains chains" }
 
-  set report [open $flow_dir/reports/scan_chains.rpt w]
-  set start 0
-  set chains {}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
-    set band [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
-    set members [lmap entry [lsort -integer -index 1 $band] { lindex $entry 2 }]
+  set units {}
+  foreach unit [scan_units $flops] {
+    lassign [unit_centre $unit] x y
+    lappend units [list $y $x $unit]
+  }
+  set units [lsort -integer -index 0 [lsort -integer -index 1 $units]]
 
-    # A synchronizer stage never ends a chain, so that no stage drives a scan_out port
-    set tail [expr {[llength $members] - 1}]
-    while {$tail >= 0 && [string match $scan_sync [[lindex $members $tail] getName]]} { incr tail -1 }
-    if {$tail < 0} { error "scan: chain $chain holds synchronizer stages only" }
-    set last [lindex $members $tail]
-    set members [concat [lreplace $members $tail $tail] [list $last]]
+  # Bands: a gate's flops go in row order, and a band that fills up inside one continues in the next
+  set bands {}
+  set band {}
+  set filled 0
+  set chain 0
+  set target [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+  foreach entry $units {
+    lassign $entry y x unit
+    set kind [lindex $unit 0]
+    set members [lindex $unit 2]
+    if {$kind eq "gate"} {
+      set members [lmap item [lsort -integer -index 0 [lmap inst $members { list [lindex [center_of $inst] 0] $inst }]] { lindex $item 1 }]
+    }
+    while {[llength $members]} {
+      set room [expr {$target - $filled}]
+      if {$kind eq "sync" || [llength $members] <= $room || $chain == $scan_chains - 1} {
+        set part $members
+        set members {}
+      } else {
+        set part [lrange $members 0 [expr {$room - 1}]]
+        set members [lrange $members $room end]
+      }
+      lassign [mean_location $part] part_x part_y
+      lappend band [list $part_x $kind $part]
+      incr filled [llength $part]
+      if {$filled >= $target && $chain < $scan_chains - 1} {
+        lappend bands $band
+        set band {}
+        set filled 0
+        incr chain
+        set target [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+      }
+    }
+  }
+  lappend bands $band
+  if {[llength $bands] != $scan_chains} { error "scan: [llength $bands] bands for $scan_chains chains" }
+
+  set report [open $flow_dir/reports/scan_chains.rpt w]
+  set chains {}
+  set chain 0
+  foreach band $bands {
+    set members [concat {*}[lmap entry [lsort -integer -index 0 $band] { lindex $entry 2 }]]
+    set members [chain_tail $members]
+    set last [lindex $members end]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $members {
@@ -125,6 +251,7 @@ proc scan_stitch {} {
     puts $report [format "chain %2d  %5d flops  first %s  last %s" $chain [llength $members] \
       [[lindex $members 0] getName] [$last getName]]
     lappend chains $members
+    incr chain
   }
   close $report
   remove_dangling
@@ -224,10 +351,11 @@ proc chain_members {chain} {
 }
 
 # RESTITCH BY LEAF
-# Once the tree is built, each chain keeps its flops but visits them leaf net by leaf net, west to east, so
-# that most scan hops stay within one leaf buffer and need no hold buffers
+# Once the tree is built, each chain keeps its flops but visits them group by group, west to east: the flops
+# of one small gate together, then one leaf net at a time, so that most scan hops stay within one leaf buffer
+# and need no hold buffers. A synchronizer stays one group in stage order.
 proc scan_restitch {} {
-  global scan_chains scan_sync scan_out_buffer
+  global scan_chains scan_out_buffer
   set block [ord::get_db_block]
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set old [chain_members $chain]
@@ -235,22 +363,26 @@ proc scan_restitch {} {
     set head [[[lindex $old 0] findITerm SI] getNet]
 
     set groups {}
-    foreach inst $old {
-      set leaf [[[$inst findITerm CLK] getNet] getName]
-      lassign [center_of $inst] x y
-      dict lappend groups $leaf [list $x $inst]
+    foreach unit [scan_units $old] {
+      lassign $unit kind key members
+      if {$kind eq "flop"} {
+        set inst [lindex $members 0]
+        set key "leaf [[[$inst findITerm CLK] getNet] getName]"
+      }
+      foreach inst $members {
+        lassign [center_of $inst] x y
+        dict lappend groups $key [list $x $inst $kind]
+      }
     }
     set ordered {}
-    dict for {leaf entries} $groups {
+    dict for {key entries} $groups {
       set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / [llength $entries]}]
-      lappend ordered [list $mean [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]]
+      if {[lindex $entries 0 2] ne "sync"} { set entries [lsort -integer -index 0 $entries] }
+      lappend ordered [list $mean [lmap entry $entries { lindex $entry 1 }]]
     }
     set members [concat {*}[lmap group [lsort -integer -index 0 $ordered] { lindex $group 1 }]]
-
-    set tail [expr {[llength $members] - 1}]
-    while {$tail >= 0 && [string match $scan_sync [[lindex $members $tail] getName]]} { incr tail -1 }
-    set last [lindex $members $tail]
-    set members [concat [lreplace $members $tail $tail] [list $last]]
+    set members [chain_tail $members]
+    set last [lindex $members end]
 
     foreach inst $members { [$inst findITerm SI] disconnect }
     set previous $head

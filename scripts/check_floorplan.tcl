@@ -56,7 +56,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check utilization [expr {abs($utilization - $target_utilization) <= 0.015}] [format "%.1f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+check utilization [expr {$utilization <= $target_utilization + 0.015}] [format "%.1f%% against %.0f%% at the release 1.0 freeze (53.9%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+check outline [expr {abs($die_width - [lindex $die_size 0]) < 0.001 && abs($die_height - [lindex $die_size 1]) < 0.001}] [format "die %.3f x %.3f um, frozen %s" $die_width $die_height $die_size]
 set aspect [expr {$core_width / $core_height}]
 check aspect [expr {abs($aspect - $target_aspect) <= 0.05 && $die_width > $die_height}] [format "%.3f:1, long side north" $aspect]
 set columns [expr {int(floor(($die_width - $bump_offset - $bump_pad / 2) / $bump_pitch)) + 1}]
@@ -201,6 +202,22 @@ foreach bterm [$block getBTerms] {
   if {!$ok} { set sides_ok 0; lappend side_detail "$name off the $side edge" }
 }
 check pin_sides $sides_ok "clock, reset, TAP and scan inputs west, scan outputs east [join [lrange $side_detail 0 4] {, }]"
+
+# PORT STRIP
+# Every stream and status pin flop and every skid-buffer flop lies inside the strip under the north pins
+source flow/port_strip.tcl
+set strip [port_strip_box]
+lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+set strip_members [port_strip_members]
+set outside {}
+foreach inst $strip_members {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] eq "NONE" || [$box xMin] < $strip_x0 || [$box xMax] > $strip_x1 || [$box yMin] < $strip_y0 || [$box yMax] > $strip_y1} {
+    lappend outside [$inst getName]
+  }
+}
+check port_strip [expr {[llength $strip_members] > 0 && [llength $outside] == 0}] [format "%d of %d pin and skid-buffer flops outside the strip %.1f um deep %s" \
+  [llength $outside] [llength $strip_members] [um [expr {$strip_y1 - $strip_y0}]] [lrange $outside 0 3]]
 
 # ROUTING LAYERS
 set top_pin_ok 1

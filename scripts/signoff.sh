@@ -8,33 +8,28 @@ LOG_DIR=build/signoff/make
 mkdir -p "$LOG_DIR"
 source scripts/steps.sh
 
-# RELEASE 1.0 LAYOUT AND THE ECO
-# Nothing else can be judged without them, so a failed build ends the run here
+# LAYOUT
+# Nothing else can be judged without it, so a failed build ends the run here
 step final make --no-print-directory final bumps THREADS="$THREADS"
-step base make --no-print-directory check-base
-step restitch make --no-print-directory restitch THREADS="$THREADS"
 if [ "$failed" -ne 0 ]; then
-  echo "make signoff: FAIL, the release 1.0 layout or its ECO did not reach GDS"
+  echo "make signoff: FAIL, the layout did not reach GDS"
   exit 1
 fi
 
 # SIGN-OFF
 # The command reads signoff/pending itself and ends with OPEN, not FAIL, when every miss is listed there
 # SIGNOFF_FLAGS passes --record for a run whose figures become runs/signoff.csv
-step signoff signoff run signoff/ixora_pru_restitch.toml -j "$THREADS" ${SIGNOFF_FLAGS:-}
+step signoff signoff run signoff/ixora_pru.toml -j "$THREADS" ${SIGNOFF_FLAGS:-}
 verdict=$(grep -E "^SIGNOFF [A-Z]+" "$LOG_DIR/signoff.log" | tail -1)
 
 # PROJECT CHECKS
 for check in check-scan check-reset check-bist check-targets check-sync ir-report; do
-  step "$check" make --no-print-directory "$check" CHECK_NETLIST="$FLOW_DIR/restitch.v" CHECK_DEF="$FLOW_DIR/restitch.def" \
-    SIGNOFF_RUN=build/signoff/ixora_pru_restitch
+  step "$check" make --no-print-directory "$check" CHECK_NETLIST="$FLOW_DIR/final.v" CHECK_DEF="$FLOW_DIR/final.def" \
+    SIGNOFF_RUN=build/signoff/ixora_pru
 done
 
-# The synchronizer check must fail on the release 1.0 netlist, at the stage that the ECO re-stitches
-sync_fault_found() {
-  ! make --no-print-directory check-sync-bad && grep -q "^FAIL u_bist_link.u_trst_sync stage 1 " build/checks/bad-sync/stages.txt
-}
-step check-sync-bad sync_fault_found
+# The synchronizer check must fail on the release 1.1 netlist, whose stages have a cell between them
+step check-sync-bad make --no-print-directory check-sync-bad
 
 # Only the command's own SIGNOFF PASS signs the block off; OPEN with every miss listed still lets the run end cleanly
 result="not signed off"
