@@ -54,19 +54,6 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	grep -E "^eco:" $(LOGS)/eco.log
 	cat $(FLOW_DIR)/reports/eco_before.rpt $(FLOW_DIR)/reports/eco_after.rpt
 
-# SCAN RE-STITCH ECO ON THE ROUTED BLOCK
-# The block is timed in a session of its own before and after the change
-$(FLOW_DIR)/restitch.odb: $(FLOW_DIR)/stamps/restitch.sum
-	$(LAYOUT) flow/restitch.tcl > $(LOGS)/restitch.log 2>&1 || { tail -20 $(LOGS)/restitch.log; exit 1; }
-	tools/check_log.sh $(LOGS)/restitch.log
-	grep -E "^restitch:|DRT-0199" $(LOGS)/restitch.log | tail -6
-	for layout in final restitch; do \
-	  TIMING_LAYOUT=$$layout $(LAYOUT) flow/restitch_timing.tcl > $(LOGS)/restitch_timing_$$layout.log 2>&1 \
-	    || { tail -20 $(LOGS)/restitch_timing_$$layout.log; exit 1; }; \
-	  tools/check_log.sh $(LOGS)/restitch_timing_$$layout.log || exit 1; \
-	  echo "timing of $$layout"; cat $(FLOW_DIR)/reports/restitch_timing_$$layout.rpt; \
-	done
-
 # HAND-OFF VIEWS
 VIEW_HOOKS := tools/hooks/view_timing.tcl
 
