@@ -29,6 +29,7 @@ module projection_tb;
   logic [9:0]         rec_index;
   logic [127:0]       rec_data;
   logic               pr_valid;
+  logic               pr_valid_next;
   logic [9:0]         pr_index;
   logic signed [17:0] pr_res_u;
   logic signed [17:0] pr_res_v;
@@ -65,6 +66,7 @@ module projection_tb;
     .rec_index(rec_index),
     .rec_data(rec_data),
     .pr_valid(pr_valid),
+    .pr_valid_next(pr_valid_next),
     .pr_index(pr_index),
     .pr_res_u(pr_res_u),
     .pr_res_v(pr_res_v),
@@ -104,6 +106,7 @@ module projection_tb;
   int  last_read_cycle;
   int  checked;
   bit  expect_set;
+  bit  valid_ahead;                  // pr_valid_next of the last cycle
   bit  failed = 0;
 
   task automatic fail(input string message);
@@ -157,9 +160,13 @@ module projection_tb;
   task automatic check_outputs();
     int    number;
     logic [251:0] terms;
-    if ($isunknown(pr_valid) || $isunknown(rd_valid)) begin
+    if ($isunknown(pr_valid) || $isunknown(pr_valid_next) || $isunknown(rd_valid)) begin
       fail($sformatf("unknown valid at cycle %0d", cycle));
     end
+    if (rst_n && pr_valid !== valid_ahead) begin
+      fail($sformatf("pr_valid %b after pr_valid_next %b at cycle %0d", pr_valid, valid_ahead, cycle));
+    end
+    valid_ahead = pr_valid_next;
     if (due_queue.size() > 0 && due_queue[0] == cycle) begin
       if (!pr_valid) begin
         fail($sformatf("record %0d: no pr_valid %0d cycles after rec_valid", expected_queue[0], LATENCY));
