@@ -87,7 +87,8 @@ module dft_tb;
     .tdo(tdo),
     .tap_rst_n(tap_rst_n),
     .bist_ctrl(bist_ctrl),
-    .bist_status(bist_status)
+    .bist_status(bist_status),
+    .scan_en(scan_en)
   );
 
   pru_bist_link u_link (
