@@ -365,9 +365,9 @@ Ports
    * - port
      - dir
      - meaning
-   * - ``clk``, ``rst_n``
+   * - ``clk``, ``rst_n``, ``scan_en``
      - in
-     - core clock, reset
+     - core clock, reset, test enable of the control word's clock gate
    * - ``prob_ready``, ``prob_set``, ``prob_received[10:0]``, ``prob_errors[3:0]``
      - in
      - loader's offered problem
@@ -414,6 +414,16 @@ takes ``shadow_data`` two cycles after it issues the read, one cycle after
 the problem control registers the address. The problem control starts a
 problem only while the solver is stopped, and the loader may replace the
 shadow configuration from the cycle after ``prob_take``.
+
+The configured count and the limit (19 bits) sit behind their own clock
+gate. Its enable is the flop ``control_read``, which is high exactly in the
+cycle in which the control word is on ``shadow_data``, so these registers
+need no hold multiplexer. The start registers (``received``, the error bits
+and the set) keep theirs, because a problem starts when the loader offers one
+and the solver is stopped in the same cycle. So do the attempt counter, which
+steps on a solver command, and the registers of ``pru_pass_ctrl``. The pass
+control's read index and remaining count (21 bits) restart on
+``pass_start``, which that unit does not see a cycle ahead.
 
 Size
 ^^^^

@@ -310,8 +310,26 @@ Every gate is a ``pru_clock_gate`` with ``scan_en`` as its test enable and
      - 1
      - read register (64 bits)
    * - ``pru_stream_out``
-     - 3
-     - header (512 bits), each assembly half (64 bits)
+     - 4
+     - header (512 bits), each assembly half (64 bits), packet count (11 bits)
+
+A register group of 8 bits or more whose load is known one cycle ahead has a
+gate of its own, enabled straight from a flop that is high in the load cycle,
+so it needs no hold multiplexer. The packet count's gate takes
+``header_load``, which problem control raises only while the stream output is
+idle. An assertion in the RTL holds each such enable equal to the load
+condition that it replaces.
+
+Some groups keep their multiplexers:
+
+- The output register stage loads when ``m_axis_tvalid`` is low or
+  ``m_axis_tready`` is high. An enable from a flop would carry the previous
+  cycle's ready and lose or repeat a beat (design review, G1).
+- The loader's record count loads when a beat is taken, a handshake of the
+  same cycle. Its other held registers have fewer than 8 bits.
+- The result reader's index restarts on ``header_load``, which this unit
+  does not see a cycle ahead. It is a counter, so its D reads its Q in any
+  case.
 
 Registers
 ^^^^^^^^^

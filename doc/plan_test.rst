@@ -34,6 +34,51 @@ shift mode. The rules for the enables are:
   R6).
 - The BIST address counters and wrapper controls sit behind one gate that is
   open during a run and until those controls have returned to 0.
+- A register group of 8 bits or more whose load is known one cycle ahead has
+  its own gate below its unit's clock, enabled straight from a flop that is
+  high in the load cycle, with the reset ORed in. An assertion in the RTL
+  holds each such flop equal to the load condition that it replaces.
+
+These group gates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable flop
+     - open in
+   * - ``u_bist/u_address_gate`` (below the march gate)
+     - ``bist_addr`` (8 bits)
+     - ``address_load_q``, on ``clk``
+     - every RUN cycle
+   * - ``u_tap/u_upper_gate`` (on ``tck``)
+     - shift register bits 31:16
+     - ``upper_load_q``
+     - Capture-DR, and Shift-DR with IDCODE
+   * - ``u_tap/u_middle_gate`` (on ``tck``)
+     - shift register bits 15:8
+     - ``middle_load_q``
+     - Capture-DR, and Shift-DR with IDCODE or BIST_STATUS
+
+The BIST gate's enable also takes ``!trst_sync_n``, like the march gate,
+because the address clears on either reset. The TAP enables take
+``!tap_rst_n`` and the next state, which is known from ``tms`` one ``tck``
+ahead. The TAP flops are not scanned, but the TAP gates take ``scan_en`` as
+their test enable like every other gate.
+
+Other registers keep their hold multiplexers:
+
+- Bits 7:0 of the TAP shift register, the instruction registers and
+  BIST_CTRL. Each has fewer than 8 bits that load together.
+- The answer register of ``pru_bist_link`` and the status register in
+  ``tck``. Both load on a synchronized acknowledge in the same cycle.
+- ``fail`` in ``pru_bist``. It clears when the controller leaves HOLD, which
+  follows the synchronized request in the same cycle.
+- The march index of ``pru_bist``. It steps in every cycle of elements 0 and
+  5 and in every other cycle of elements 1 to 4, so a gate would close only
+  in half of a run, and its D reads its Q through the incrementer in any
+  case.
 
 The kit's own Verilog holds only the RVT cells. Sign-off builds its cell
 models from the Liberty, and we checked that the unit test builds and passes
