@@ -82,14 +82,15 @@ check-targets:
 	  | tee $(CHECK_TARGETS_DIR)/targets.log; exit $${PIPESTATUS[0]}
 
 # SYNCHRONIZER STAGES
-# Every stage of every synchronizer, what it drives, and a failure for each stage ahead of the synchronizer's
-# output that reaches a pin outside it
+# Every stage of every synchronizer and what it drives. A stage fails when its D is not the previous stage's
+# QN, or when it lies ahead of the synchronizer's output and reaches a pin outside it
 CHECK_SYNC_DIR ?= $(CHECKS_DIR)/sync
+CHECK_SYNC_DESIGN ?= design.json
 
 check-sync:
 	@test -n "$(CHECK_NETLIST)" || { echo "check-sync: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_SYNC_DIR)
-	$(PYTHON) checks/sync_stages.py $(CHECK_NETLIST) --design design.json --report $(CHECK_SYNC_DIR)/stages.txt
+	$(PYTHON) checks/sync_stages.py $(CHECK_NETLIST) --design $(CHECK_SYNC_DESIGN) --report $(CHECK_SYNC_DIR)/stages.txt
 
 # IR DROP REPORT
 # From the ir output of the whole sign-off run in SIGNOFF_RUN
@@ -136,9 +137,23 @@ views-check-bad: views
 	$(MAKE) --no-print-directory views-check VIEWS_CHECK_LEF=$(CHECKS_DIR)/bad-views/ixora_pru.lef VIEWS_CHECK_ONLY=lef \
 	  VIEWS_CHECK_REPORT=$(CHECKS_DIR)/bad-views/readback.txt
 
-# The release 1.0 netlist, whose trst_n synchronizer into clk leaves its first stage by a scan hop
-check-sync-bad:
-	$(MAKE) --no-print-directory check-sync CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_SYNC_DIR=$(CHECKS_DIR)/bad-sync
+# Release 1.1 synthesized from its own commit, with an inverter or a reset gate between the stages of every
+# synchronizer. The rule succeeds only when the check fails there for that reason.
+RELEASE11_COMMIT := 7aa24a4
+RELEASE11_DIR := build/release11
+
+$(RELEASE11_DIR)/files.f: FORCE
+	rm -rf $(RELEASE11_DIR)/rtl && mkdir -p $(RELEASE11_DIR)
+	git archive $(RELEASE11_COMMIT) rtl design.json | tar -x -C $(RELEASE11_DIR)
+	$(PYTHON) scripts/design_files.py $(RELEASE11_DIR)/design.json | sed 's|^|$(RELEASE11_DIR)/|' > $@.new
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+check-sync-bad: $(RELEASE11_DIR)/files.f
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(RELEASE11_DIR) RTL_LIST=$<
+	! $(MAKE) --no-print-directory check-sync CHECK_NETLIST=$(RELEASE11_DIR)/synth/ixora_pru.v \
+	  CHECK_SYNC_DESIGN=$(RELEASE11_DIR)/design.json CHECK_SYNC_DIR=$(CHECKS_DIR)/bad-sync
+	grep "^FAIL u_bist_link.u_trst_sync stage 2 (q) D is not stage 1 QN, through INV" $(CHECKS_DIR)/bad-sync/stages.txt
+	grep "^FAIL u_reset_sync stage 3 (rst_n) D is not stage 2 QN, through INV" $(CHECKS_DIR)/bad-sync/stages.txt
 
 ir-report-bad:
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir

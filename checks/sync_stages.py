@@ -46,6 +46,11 @@ def wrapper_stages(body):
         for name in re.findall(r"(\w+)\s*<=", block):
             if name not in registers:
                 registers.append(name)
+
+    # A stage that stores the inverse of an output drives it through an assign
+    for output, register in re.findall(r"\bassign\s+(\w+)\s*=\s*[~!]?\s*(\w+)\s*;", body):
+        if output in outputs and register in registers:
+            outputs.append(register)
     return registers, outputs
 
 
@@ -93,6 +98,13 @@ def between(netlist, net, target, own_prefix, path=None, depth=0):
     return None
 
 
+def driver(netlist, net):
+    for inst, pin in netlist.connections.get(net, []):
+        if pin in OUTPUT_PINS:
+            return inst
+    return None
+
+
 def describe(load):
     kind, what, pin = load
     return f"port {what}" if kind == "port" else f"{what.name}/{pin}"
@@ -101,7 +113,7 @@ def describe(load):
 def synchronizers(netlist, design_path, wrappers=None):
     # Every instance of a synchronizer module, with its stages in order and what each stage's output reaches
     design = json.loads(Path(design_path).read_text())
-    modules = read_modules(design["files"])
+    modules = read_modules(Path(design_path).parent / name for name in design["files"])
     children = instantiations(modules)
     flops = [inst for inst in netlist.instances.values() if FLOP.match(inst.master)]
     found = []
@@ -139,6 +151,8 @@ def synchronizers(netlist, design_path, wrappers=None):
                     "role": "output" if register in outputs else "stage",
                     "reached": reached, "outside": [load for load in reached if load not in own],
                     "path": between(netlist, out_net, following, prefix) if following is not None else None,
+                    "straight": following is not None and flop.pins.get("QN") is not None
+                    and following.pins.get("D") == flop.pins.get("QN"),
                 })
             found.append({"wrapper": wrapper, "prefix": prefix, "stages": stages})
     return found, faults
@@ -147,7 +161,8 @@ def synchronizers(netlist, design_path, wrappers=None):
 def main():
     parser = argparse.ArgumentParser(description="List every stage of every synchronizer in a netlist and what "
                                      "each stage drives; fail where a stage before the synchronizer's output "
-                                     "drives a pin outside its own synchronizer.")
+                                     "drives a pin outside its own synchronizer, or where a stage's D is not the "
+                                     "previous stage's QN net.")
     parser.add_argument("netlist")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--wrapper", action="append", help="synchronizer module (default: pru_sync, pru_reset_sync)")
@@ -173,14 +188,29 @@ def main():
             register = stage["register"]
             gate = ""
             if stage["next"] is not None:
-                gate = f", to {stages[index + 1]['register']} through " + (
-                    " ".join(f"{cell.master.split('_ASAP7')[0]} {cell.name}" for cell in stage["path"])
-                    if stage["path"] else "no path found")
+                if stage["straight"]:
+                    gate = f", QN to {stages[index + 1]['register']}/D"
+                else:
+                    gate = f", to {stages[index + 1]['register']} through " + (
+                        " ".join(f"{cell.master.split('_ASAP7')[0]} {cell.name}" for cell in stage["path"])
+                        if stage["path"] else "no path found")
             scan = [describe(load) for load in stage["reached"] if load[0] == "pin" and load[2] == "SI"]
             say(f"  {index + 1} {register:<11} {flop.master.split('_ASAP7')[0]:<9} {stage['role']:<6} {flop.name}{gate}; "
                 f"scan hop to {', '.join(scan) or 'none'}")
             if stage["next"] is not None and stage["path"] is None:
                 faults.append(f"{prefix}: no path from {register} to the next stage's D")
+
+            # A cell between stages takes time from the first stage's resolution, and a reset there moves the
+            # output's reset by an edge
+            following = stage["next"]
+            if following is not None and not stage["straight"]:
+                if stage["path"]:
+                    cause = "through " + " ".join(f"{cell.master.split('_ASAP7')[0]} {cell.name}" for cell in stage["path"])
+                else:
+                    source = driver(netlist, following.pins.get("D"))
+                    cause = f"driven by {source.master.split('_ASAP7')[0]} {source.name}" if source else "undriven"
+                faults.append(f"{prefix} stage {index + 2} ({stages[index + 1]['register']}) D is not stage "
+                              f"{index + 1} QN, {cause}")
             outside = stage["outside"]
             if outside:
                 say(f"      outside its synchronizer: {len(outside)} pins, " + ", ".join(describe(load) for load in outside[:6])
