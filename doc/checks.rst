@@ -132,19 +132,39 @@ check lists the cells between it and the next stage's D, its scan hop, and
 every pin that its output reaches outside its own synchronizer, following
 buffers, inverters and the synchronizer's own gates.
 
-A stage ahead of the synchronizer's first declared output may hold a
-metastable value, so it must feed only its own next stage: the gate to its D
-and its SI. Any other pin it reaches is a failure. A stage that drives a
-declared output may reach anything. In ``pru_sync`` that is the last stage.
-In ``pru_reset_sync`` the second stage (``port_rst_n``) is already an output,
-because the port flops take their reset from it, so its loads outside are
-listed and allowed. Sign-off's crossing check reads the reset synchronizer
-the same way, as two stages.
+Two rules fail a stage:
+
+- The D pin of every stage after the first must be on exactly the net of the
+  previous stage's QN. A cell between them, or another driver, is a failure,
+  and the line names the cell. Only D is read, so the scan hop to SI in a
+  layout netlist does not count as the connection.
+- A stage ahead of the synchronizer's first declared output may hold a
+  metastable value, so it must feed only its own next stage (D and SI). Any
+  other pin it reaches is a failure. A stage that drives a declared output,
+  directly or through an ``assign`` of its inverse, may reach anything. In
+  ``pru_sync`` that is the last stage. In ``pru_reset_sync`` the second stage
+  (``port_reset``, shown inverted as ``port_rst_n``) is already an output,
+  because the port flops take their reset from it, so its loads outside are
+  listed and allowed. Sign-off's crossing check reads the reset synchronizer
+  the same way, as two stages.
 
 ``make check-sync`` prints the table and ``SYNC PASS`` or ``SYNC FAIL``, and
-writes it to ``build/checks/sync/stages.txt``. ``make signoff`` runs it on the
-ECO's netlist, and runs ``check-sync-bad`` on the release 1.0 netlist, where
-it must fail at stage 1 of ``u_bist_link.u_trst_sync``.
+writes it to ``build/checks/sync/stages.txt``. ``CHECK_SYNC_DESIGN`` names
+another design file, whose RTL is then read relative to it.
+
+``make check-sync-bad`` extracts the RTL and design file of release 1.1
+(commit ``7aa24a4``) into ``build/release11``, synthesizes it with the
+current script and constraints, and runs the check on that netlist. Release
+1.1 has an inverter or a reset gate in front of every stage after the first,
+so the check must fail there with seven lines such as::
+
+  FAIL u_bist_link.u_trst_sync stage 2 (q) D is not stage 1 QN, through INVx1 u_bist_link.u_trst_sync._03_
+  FAIL u_reset_sync stage 3 (rst_n) D is not stage 2 QN, through INVx1 _6478_
+
+The rule succeeds only when the check fails and both of these lines are
+found. The rebuilt netlist is identical to the release 1.1 synthesis netlist.
+Synthesis takes about 25 seconds on one thread. ``make signoff`` runs
+``check-sync`` on the netlist of the scan ECO, and then ``check-sync-bad``.
 
 Base layout
 -----------
