@@ -576,3 +576,14 @@ reset from the second and the logic from the third. ``s_axis_tready`` and
 (one edge later if the first stage resolves late) until the third edge after
 it rises, and a beat offered in the first cycle that ``s_axis_tready`` is high
 is taken.
+
+``trst_n`` reaches the TAP through a two-stage synchronizer on ``tck`` and
+the core through another on ``clk``. The TAP is in Test-Logic-Reset from the
+third rising ``tck`` edge after ``trst_n`` falls, and the core sees every TAP
+control at its reset value from the second ``clk`` edge.
+
+In release 2.0 the synchronizers carry no reset gate between stages (plan,
+Synchronizers). Nothing seen at the ports moves against release 1.1. Inside
+the BIST handshake the request and acknowledge copies clear one edge later
+than before, and the minimum lengths above still hold every register that
+reads them in reset through that edge, so they are unchanged.
