@@ -155,6 +155,98 @@ them. In ``func`` mode ``test_mode`` and ``scan_en`` are 0; in ``shift`` both
 are 1 and every scan flop shifts on ``tck``. Clock gating is used throughout,
 with every gate's enable including the synchronized reset.
 
+Synchronizers
+~~~~~~~~~~~~~
+
+Every synchronizer is a chain of flops in which each stage's QN drives the
+next stage's D with no cell between. The kit's flops have only a QN output, so
+the stored polarity alternates from stage to stage, and the RTL writes every
+second stage as the inverse of the one before. No reset sits between stages.
+Where a synchronizer has a reset input, it clears the first stage only,
+through the gate at that stage's D. One inverter follows the last stage of
+the core reset synchronizer, so that the core ``rst_n`` has its usual
+polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module, clock
+     - reset input
+     - output
+   * - ``u_reset_sync``
+     - ``pru_reset_sync``, ``clk``
+     - none, the ``rst_n`` pin is its data
+     - ``port_rst_n`` (stage 2), core ``rst_n`` (stage 3)
+   * - ``u_tap.u_trst_sync``
+     - ``pru_sync``, ``tck``
+     - none, the ``trst_n`` pin is its data
+     - ``tap_rst_n``
+   * - ``u_bist_link.u_trst_sync``
+     - ``pru_sync``, ``clk``
+     - none, the ``trst_n`` pin is its data
+     - ``trst_sync_n``
+   * - ``u_bist_link.u_request_sync``
+     - ``pru_sync``, ``clk``
+     - core ``rst_n``
+     - the run request seen in ``clk``
+   * - ``u_bist_link.u_seen_sync``
+     - ``pru_sync``, ``clk``
+     - core ``rst_n``
+     - the acknowledge as ``tck`` has seen it
+   * - ``u_bist_link.u_acknowledge_sync``
+     - ``pru_sync``, ``tck``
+     - ``tap_rst_n``
+     - the acknowledge seen in ``tck``
+
+The timing below counts edges of the synchronizer's own clock. Edge 1 is the
+first edge at which the reset input is seen low or, for the three
+synchronizers without one, at which the first stage samples its pin low (one
+edge later if that stage resolves late). Release is counted the same way from
+the first edge that sees the input high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - output at its reset value, 1.1
+     - 2.0
+     - after release, 1.1 and 2.0
+   * - ``u_reset_sync``
+     - ``port_rst_n`` after edge 2, ``rst_n`` after edge 3
+     - unchanged
+     - ``port_rst_n`` high after edge 2, ``rst_n`` after edge 3
+   * - both ``u_trst_sync``
+     - after edge 2
+     - unchanged
+     - high after edge 2
+   * - ``u_request_sync``, ``u_seen_sync``, ``u_acknowledge_sync``
+     - after edge 1
+     - after edge 2
+     - 0 after edge 1, the data sampled at edge 1 after edge 2
+
+The three synchronizers with a reset input clear their output one edge later
+than in release 1.1, because their second stage no longer has a reset gate.
+We checked every load of those outputs for the extra edge:
+
+- Every load of the request and of the seen acknowledge in ``clk`` is still
+  held by the core ``rst_n`` at edge 2. The answer register, which only
+  ``trst_n`` clears, loads only with ``bist_answer``, and that is low from
+  edge 1.
+- Every load of the acknowledge in ``tck`` is still held by ``tap_rst_n`` at
+  edge 2. Its copy into ``clk`` falls one ``tck`` period later, which the
+  ``clk`` side cannot tell from a slower ``tck``. With ``tck`` stopped it does
+  not fall at all, and the handshake already covers that case, because a
+  stale acknowledge only delays the next answer.
+- These loads therefore need their reset input low for two edges. A ``rst_n``
+  of 4 ``clk`` cycles holds the core ``rst_n`` low for at least three ``clk``
+  edges, and a ``trst_n`` of 4 ``tck`` cycles holds ``tap_rst_n`` low for at
+  least three ``tck`` edges, so the minimum lengths in the interface note
+  stay as they are.
+
+Nothing moves at the ports, and the testbench's reset runs at the minimum
+lengths pass on the RTL.
+
 Timing budget per stage
 -----------------------
 
