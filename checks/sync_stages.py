@@ -207,8 +207,14 @@ def main():
                 if stage["path"]:
                     cause = "through " + " ".join(f"{cell.master.split('_ASAP7')[0]} {cell.name}" for cell in stage["path"])
                 else:
-                    source = driver(netlist, following.pins.get("D"))
-                    cause = f"driven by {source.master.split('_ASAP7')[0]} {source.name}" if source else "undriven"
+                    d_net = following.pins.get("D")
+                    source = driver(netlist, d_net)
+                    if source is not None:
+                        cause = f"driven by {source.master.split('_ASAP7')[0]} {source.name}"
+                    elif netlist.ports.get(d_net) == "input":
+                        cause = f"driven by port {d_net}"
+                    else:
+                        cause = f"net {d_net} has no driver"
                 faults.append(f"{prefix} stage {index + 2} ({stages[index + 1]['register']}) D is not stage "
                               f"{index + 1} QN, {cause}")
             outside = stage["outside"]
