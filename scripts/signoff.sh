@@ -28,7 +28,7 @@ for check in check-scan check-reset check-bist check-targets check-sync ir-repor
     SIGNOFF_RUN=build/signoff/ixora_pru
 done
 
-# The synchronizer check must fail on the release 1.1 netlist, whose stages have a cell between them
+# The synchronizer check must fail on release 1.1, at the cells between stages; the rule itself looks for that
 step check-sync-bad make --no-print-directory check-sync-bad
 
 # Only the command's own SIGNOFF PASS signs the block off; OPEN with every miss listed still lets the run end cleanly
