@@ -114,6 +114,6 @@ reason = "BIST status held in clk until the synchronized acknowledge is seen in 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_link.u_acknowledge_sync.q"]
+from = ["u_bist_link.u_acknowledge_sync.q_n"]
 modes = ["func"]
 reason = "the acknowledge seen in tck, returned into clk to close the handshake"

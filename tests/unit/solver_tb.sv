@@ -55,6 +55,7 @@ module solver_tb;
   pru_problem_ctrl u_ctrl (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .prob_ready(prob_ready),
     .prob_set(prob_set),
     .prob_received(prob_received),
