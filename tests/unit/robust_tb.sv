@@ -14,6 +14,7 @@ module robust_tb;
   logic [4:0]         param_addr;
   logic [31:0]        param_data;
   logic               pr_valid;
+  logic               pr_valid_next;
   logic [9:0]         pr_index;
   logic signed [17:0] pr_res_u;
   logic signed [17:0] pr_res_v;
@@ -24,6 +25,7 @@ module robust_tb;
   logic               pr_excluded;
   logic               pr_behind;
   logic               rw_valid;
+  logic               rw_valid_next;
   logic [9:0]         rw_index;
   logic signed [17:0] rw_sj_u [0:5];
   logic signed [17:0] rw_sj_v [0:5];
@@ -40,6 +42,7 @@ module robust_tb;
     .param_addr(param_addr),
     .param_data(param_data),
     .pr_valid(pr_valid),
+    .pr_valid_next(pr_valid_next),
     .pr_index(pr_index),
     .pr_res_u(pr_res_u),
     .pr_res_v(pr_res_v),
@@ -50,6 +53,7 @@ module robust_tb;
     .pr_excluded(pr_excluded),
     .pr_behind(pr_behind),
     .rw_valid(rw_valid),
+    .rw_valid_next(rw_valid_next),
     .rw_index(rw_index),
     .rw_sj_u(rw_sj_u),
     .rw_sj_v(rw_sj_v),
@@ -92,6 +96,14 @@ module robust_tb;
 
   // OUTPUT CHECK
   logic [347:0] observed;
+  logic         rw_valid_expected;
+
+  always @(posedge clk) begin
+    rw_valid_expected <= rst_n && rw_valid_next;
+    if (rst_n && rw_valid != rw_valid_expected) begin
+      fail($sformatf("rw_valid %0b in cycle %0d, rw_valid_next gave %0b", rw_valid, cycle, rw_valid_expected));
+    end
+  end
 
   always_comb begin
     for (int column = 0; column < 6; column++) begin
@@ -129,6 +141,7 @@ module robust_tb;
   task automatic idle_inputs();
     param_we = 1'b0;
     pr_valid = 1'b0;
+    pr_valid_next = 1'b0;
   endtask
 
   task automatic write_parameter(input logic [4:0] address, input logic [31:0] value);
@@ -157,6 +170,7 @@ module robust_tb;
     param_addr = '0;
     param_data = '0;
     pr_valid = 1'b0;
+    pr_valid_next = 1'b0;
     pr_index = '0;
     pr_res_u = '0;
     pr_res_v = '0;
@@ -198,6 +212,10 @@ module robust_tb;
           last_function = word[37:6];
         end
       end else begin
+        // The projection announces each record one cycle ahead.
+        pr_valid_next = 1'b1;
+        @(negedge clk);
+        pr_valid_next = 1'b0;
         pr_valid = 1'b1;
         pr_index = word[10:1];
         pr_res_u = word[28:11];
@@ -214,7 +232,7 @@ module robust_tb;
         @(negedge clk);
         idle_inputs();
         gap = ($urandom_range(0, 3) == 0) ? $urandom_range(6, 12) : 6;
-        repeat (gap) @(negedge clk);
+        repeat (gap - 1) @(negedge clk);
         records_sent++;
         if (records_sent == RESET_AT) begin
           // Reset with about four records in flight: none of them may come
