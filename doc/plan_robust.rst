@@ -224,10 +224,143 @@ quotient. The largest absolute errors of both functions belong to costs of
 Clocking and reset
 ^^^^^^^^^^^^^^^^^^
 
-All flops sit behind one ``pru_clock_gate``, enabled by ``pr_valid``, a
-parameter write, any record in the pipeline, the derivation after a write of
-k, or ``!rst_n``. Every flop has a synchronous reset. After reset k is one
-LSB and the function is Huber.
+The unit gate (``u_clock_gate``) is enabled by ``pr_valid``, a parameter
+write, any record in the pipeline, the derivation after a write of k, or
+``!rst_n``. Below it, every register group of 8 or more bits whose load is
+known one cycle ahead has a gate of its own and no hold multiplexer. The
+enable of such a gate is its enable flop ORed with ``!rst_n``, and its test
+enable is ``scan_en``. No gate drives more than 64 flops, so the buffer
+entries and the shared multiplier are split into clusters that share one
+enable flop. Every flop keeps its synchronous reset and takes the same value
+in the same cycle as before the gates. After reset k is one LSB and the
+function is Huber.
+
+The enable flops are of three kinds:
+
+- Most groups load on one stage bit or derive bit, which is itself a flop
+  that is high exactly in the load cycle, so that bit drives the gate.
+- The input capture and the four buffer entries load on ``pr_valid``. Their
+  enable flops take ``pr_valid_next``, and an entry's flop also compares the
+  write pointer of the next cycle with the entry. These five flops run on
+  the free clock, because the look-ahead of the first record after an idle
+  spell arrives while the unit gate is still closed.
+- The squarers, the multipliers, the two roots and the divider form their
+  own enable flops from a look-ahead input (the stage bit one cycle before
+  their start), and the roots and the divider add their step count.
+
+Every enable flop that is not a stage or derive bit carries an assertion
+that it is high exactly when its group's load condition of release 1.1
+holds, so every bench run on the RTL checks the schedules below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable flop
+     - flops
+     - loads at 4 lanes (8 lanes)
+   * - ``u_capture_gate``
+     - ``capture_load_q``
+     - 47
+     - 1 in 14 cycles (1 in 7)
+   * - ``g_buffer[e].g_cluster[0:3].u_gate``, for each entry
+     - ``buffer_load_q[e]``
+     - 4 x 63
+     - 1 in 56 (1 in 28)
+   * - ``u_square_u.u_product_gate``
+     - ``u_square_u.load_q``
+     - 55
+     - 1 in 14 (1 in 7), and after each write of k
+   * - ``u_square_v.u_product_gate``
+     - ``u_square_v.load_q``
+     - 55
+     - 1 in 14 (1 in 7)
+   * - ``u_norm_squared_gate``
+     - ``stage_q[2]``
+     - 36
+     - 1 in 14 (1 in 7)
+   * - ``u_total_gate``
+     - ``stage_q[3]``
+     - 46
+     - 1 in 14 (1 in 7)
+   * - ``u_norm_sqrt.u_step_gate``
+     - ``u_norm_sqrt.active_q``
+     - 54
+     - 6 in 14 (6 in 7)
+   * - ``u_cauchy_gate``
+     - ``stage_q[4]``
+     - 54
+     - 1 in 14 (1 in 7)
+   * - ``u_hop1_gate``, ``u_hop2_gate``, ``u_hop3_gate``
+     - ``stage_q[6]``, ``stage_q[12]``, ``stage_q[18]``
+     - 29, 58, 53
+     - 1 in 14 (1 in 7) each
+   * - ``u_norm_gate``
+     - ``stage_q[9]``
+     - 56
+     - 1 in 14 (1 in 7)
+   * - ``u_divider.u_step_gate``
+     - ``u_divider.active_q``
+     - 52
+     - 6 in 14 (6 in 7)
+   * - ``u_divider.u_operand_gate``
+     - ``u_divider.start_q``
+     - 25
+     - 1 in 14 (1 in 7)
+   * - ``u_log_gate``, ``u_cost_setup_gate``
+     - ``stage_q[15]``
+     - 61, 61
+     - 1 in 14 (1 in 7)
+   * - ``u_shared_multiplier.u_product_gate``, ``u_high_gate``
+     - ``u_shared_multiplier.load_q``
+     - 41, 40
+     - 5 in 14 (5 in 7)
+   * - ``u_weight_gate``
+     - ``stage_q[16]``
+     - 46
+     - 1 in 14 (1 in 7)
+   * - ``u_psi_gate``
+     - ``stage_q[17]``
+     - 21
+     - 1 in 14 (1 in 7)
+   * - ``u_weight_sqrt.u_step_gate``
+     - ``u_weight_sqrt.active_q``
+     - 44
+     - 5 in 14 (5 in 7)
+   * - ``u_log_value_gate``
+     - ``stage_q[19]``
+     - 29
+     - 1 in 14 (1 in 7)
+   * - ``u_cost_gate``
+     - ``stage_q[21]``
+     - 32
+     - 1 in 14 (1 in 7)
+   * - ``u_scale_gate``
+     - ``stage_q[22]``
+     - 18
+     - 1 in 14 (1 in 7)
+   * - ``u_entry_gate``, ``u_output_gate``
+     - ``stage_q[23]``
+     - 64, 42
+     - 1 in 14 (1 in 7)
+   * - ``g_scale[0:2].u_scale_multiplier.u_product_gate``
+     - ``load_q`` of each multiplier
+     - 56 each
+     - 6 in 14 (6 in 7)
+   * - ``g_result[s].u_gate``, s = 0 to 4
+     - ``stage_q[24+s]``
+     - 54, 54, 54, 54, 36
+     - 1 in 14 (1 in 7)
+   * - ``u_k2_gate``, ``u_k_normal_gate``
+     - ``derive_q[2]``, ``derive_q[3]``
+     - 35, 59
+     - after each write of k
+
+A few registers stay on the unit gate with their multiplexers. k and the
+function select load on a parameter write, which is not known a cycle
+ahead, and so does the k branch of the u squarer's input register, so that
+register keeps its multiplexer too. The write and read pointers are 2 bits
+each. The stage and derive bits shift in every cycle of the unit gate.
 
 Verification
 ^^^^^^^^^^^^
