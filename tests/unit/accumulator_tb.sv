@@ -20,6 +20,7 @@ module accumulator_tb #(
   logic               pass_start;
   logic [10:0]        pass_count;
   logic               rw_valid;
+  logic               rw_valid_next;
   logic signed [17:0] rw_sj_u [0:5];
   logic signed [17:0] rw_sj_v [0:5];
   logic signed [17:0] rw_sr_u;
@@ -40,6 +41,7 @@ module accumulator_tb #(
     .pass_count(pass_count),
     .pass_done(pass_done[0]),
     .rw_valid(rw_valid),
+    .rw_valid_next(rw_valid_next),
     .rw_sj_u(rw_sj_u),
     .rw_sj_v(rw_sj_v),
     .rw_sr_u(rw_sr_u),
@@ -61,6 +63,7 @@ module accumulator_tb #(
     .pass_count(pass_count),
     .pass_done(pass_done[1]),
     .rw_valid(rw_valid),
+    .rw_valid_next(rw_valid_next),
     .rw_sj_u(rw_sj_u),
     .rw_sj_v(rw_sj_v),
     .rw_sr_u(rw_sr_u),
@@ -150,6 +153,7 @@ module accumulator_tb #(
     pass_start = 1'b0;
     pass_count = '0;
     rw_valid = 1'b0;
+    rw_valid_next = 1'b0;
     rw_sr_u = '0;
     rw_sr_v = '0;
     rw_cost = '0;
@@ -193,6 +197,9 @@ module accumulator_tb #(
           repeat (2) @(negedge clk);
         end
         2'd1: begin
+          rw_valid_next = 1'b1;
+          @(negedge clk);
+          rw_valid_next = 1'b0;
           rw_valid = 1'b1;
           for (int column = 0; column < 6; column++) begin
             rw_sj_u[column] = word[2+18*column +: 18];
@@ -206,7 +213,7 @@ module accumulator_tb #(
           rw_valid = 1'b0;
           rw_sr_u = 18'($urandom());
           rw_cost = $urandom();
-          repeat (PERIOD - 1 + (($urandom_range(0, 7) == 0) ? $urandom_range(1, 5) : 0)) @(negedge clk);
+          repeat (PERIOD - 2 + (($urandom_range(0, 7) == 0) ? $urandom_range(1, 5) : 0)) @(negedge clk);
           if (pass_index == RESET_PASS && pass_records == RESET_RECORD && !reset_done) begin
             // Reset in mid-pass clears every sum, and the pass then runs again.
             reset_done = 1'b1;
@@ -243,6 +250,9 @@ module accumulator_tb #(
           check_result(dut, word, "at pass_done");
           if (dut == 1) begin
             // An extra record after the count must not change the held sums.
+            rw_valid_next = 1'b1;
+            @(negedge clk);
+            rw_valid_next = 1'b0;
             rw_valid = 1'b1;
             @(negedge clk);
             rw_valid = 1'b0;
