@@ -185,8 +185,89 @@ group. The two copies hold 26 to 28 of the 14 operands between them at any
 lane count, where groups of two lanes would need 38 to 54. The group gates
 are enabled from the capture of a record to its last pair sum.
 The accumulators, the cost, the schedule counter and the pass state sit
-behind one more gate, enabled from ``pass_start`` to ``pass_done``. Every
-enable includes ``!rst_n``, and every flop has a synchronous reset.
+behind one more gate, enabled from ``pass_start`` to ``pass_done``.
+
+Below these unit gates every register group that loads in a known cycle has
+its own gate and no hold multiplexer. A gate drives at most 64 flops. Its
+enable is an enable flop, high exactly in the load cycle, ORed with
+``!rst_n``. The enable flops run on the common clock and are formed one cycle
+ahead from the slot words or, for the record copies, from ``rw_valid_next``
+and the next values of ``running_q``, ``records_taken_q`` and
+``pass_count_q``. When the common gate is closed the array is idle and every
+look-ahead is low, so no load is missed. The schedule column gives the load
+rate while records stream at 4 lanes. At other lane counts the record copies
+and sums load once per record period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate instance
+     - parent
+     - enable flop
+     - flops, 4 lanes
+     - schedule, 4 lanes
+   * - ``g_term[t].u_term_gate``
+     - common
+     - ``g_term[t].write_q``, stage 2 write cycles of term t
+     - 27 x 48
+     - 1 in 14
+   * - ``g_group[*].g_cluster[*].g_used.u_operand_gate``
+     - group
+     - ``record_load_q`` (``accept``)
+     - 10 gates, 36 to 54 each
+     - 1 in 14
+   * - ``g_group[*].g_lane[*].u_lane.u_product_gate``
+     - group
+     - ``product_load_q`` (``select_valid``)
+     - 4 x 54
+     - 14 in 14
+   * - ``g_group[*].g_lane[*].u_pair_gate``
+     - group
+     - ``pair_load_q`` (``stage1_valid``)
+     - 2 x 37
+     - 14 in 14
+   * - ``u_cost_record_gate``
+     - common
+     - ``record_load_q``
+     - 32
+     - 1 in 14
+   * - ``u_cost_low_gate``
+     - common
+     - ``cost_low_load_q`` (``stage2_slot_q[0]``)
+     - 25
+     - 1 in 14
+   * - ``u_cost_sum_gate``
+     - common
+     - ``cost_sum_load_q`` (``stage2_slot_q[1]``)
+     - 48
+     - 1 in 14
+
+Lanes with an odd index never write at an even lane count, so synthesis
+removes their pair registers and pair gates. An operand cluster is three
+operands of one group, and a cluster that the group does not read has no
+gate. The lane registers load in all C cycles of a record, which is the
+whole record period at every lane count, so their gates close only in gaps
+between records and outside a pass.
+
+Notes on the gated groups:
+
+- ``pass_start`` clears the term sums and the cost sum. It reaches the unit
+  with no look-ahead, straight from a flop in problem control, so it joins
+  ``!rst_n`` on the enables of those 28 gates instead of passing through an
+  enable flop.
+- The cost registers ``cost_q``, ``cost_low_q`` and ``cost_carry_q`` do not
+  load on ``pass_start``. A pass must therefore start while no record is in
+  the array. Release 1.1 relied on this too, because the writes of a record
+  in flight land in the cleared sums.
+- The pass counters, ``running_q``, ``pass_done``, ``acc_saturated`` and the
+  slot words stay on the common clock. The counters load on ``pass_start``,
+  which has no look-ahead here.
+
+Every gated register keeps its synchronous reset and loads the same value in
+the same cycle as in release 1.1. Each enable flop has an assertion in the
+RTL that it equals its group's release 1.1 load condition, so every bench run
+on the RTL checks it. ``scan_en`` is the test enable of every gate, and every
+flop has a synchronous reset.
 
 Verification
 ^^^^^^^^^^^^
