@@ -155,3 +155,38 @@ ir-view-bad:
 	$(MAKE) --no-print-directory $(BAD_IR_VIEW)/ixora_pru_ir.rst VIEWS_DIR=$(BAD_IR_VIEW) SIGNOFF_RUN=$(BAD_IR_VIEW)/run
 
 -include tools/checks.mk
+
+# CLOCK GATE DUTY
+# The top-level testbench's workload run with every clock gate's enable traced on the root clock
+GATE_DUTY_DIR := build/duty
+GATE_DUTY_PERIOD_NS ?= 1.25
+GATE_DUTY_TRACE := $(GATE_DUTY_DIR)/gate_duty.trace
+GATE_DUTY_RTL := $(shell $(PYTHON) scripts/design_files.py design.json)
+GATE_DUTY_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AO22x2_ASAP7_75t_L.v tb/models/INVx2_ASAP7_75t_L.v $(MACRO_MODELS)
+GATE_DUTY_BENCH := tb/pru_tb_pkg.sv $(filter-out tb/pru_tb_pkg.sv,$(wildcard tb/*.sv))
+# The model is compiled at -O0 because on one thread that takes a minute against six at -O1, for a run of 15 s
+# instead of 2 s
+GATE_DUTY_FLAGS := --binary --timing -j 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: gate-duty gate-duty-bad
+
+$(GATE_DUTY_DIR)/obj/bench: design.json $(GATE_DUTY_RTL) $(GATE_DUTY_MODELS) $(GATE_DUTY_BENCH) tests/duty/gate_duty.sv
+	@mkdir -p $(GATE_DUTY_DIR)
+	$(VERILATOR) $(GATE_DUTY_FLAGS) --top-module ixora_pru_tb -Mdir $(@D) -o bench -Itb -Irtl $(GATE_DUTY_MODELS) \
+	  $(GATE_DUTY_RTL) $(GATE_DUTY_BENCH) tests/duty/gate_duty.sv \
+	  > $(GATE_DUTY_DIR)/build.log 2>&1 || { tail -20 $(GATE_DUTY_DIR)/build.log; exit 1; }
+
+gate-duty: $(GATE_DUTY_DIR)/obj/bench
+	rm -f $(GATE_DUTY_TRACE) $(GATE_DUTY_DIR)/run.log $(GATE_DUTY_DIR)/gate_duty.txt
+	$< +verilator+seed+1 +test=workload +period_ns=$(GATE_DUTY_PERIOD_NS) +gate_duty=$(GATE_DUTY_TRACE) \
+	  > $(GATE_DUTY_DIR)/run.log 2>&1 || { tail -20 $(GATE_DUTY_DIR)/run.log; exit 1; }
+	$(PYTHON) checks/gate_duty.py --trace $(GATE_DUTY_TRACE) --log $(GATE_DUTY_DIR)/run.log --out $(GATE_DUTY_DIR)/gate_duty.txt
+
+# The trace cut to its first half, so the final edge counts are lost, is expected to fail
+gate-duty-bad: gate-duty
+	@mkdir -p $(GATE_DUTY_DIR)/bad
+	head -n $$(( $$(wc -l < $(GATE_DUTY_TRACE)) / 2 )) $(GATE_DUTY_TRACE) > $(GATE_DUTY_DIR)/bad/gate_duty.trace
+	$(PYTHON) checks/gate_duty.py --trace $(GATE_DUTY_DIR)/bad/gate_duty.trace --log $(GATE_DUTY_DIR)/run.log \
+	  --out $(GATE_DUTY_DIR)/bad/gate_duty.txt
