@@ -17,6 +17,7 @@ PIN_PITCH = 0.768
 PIN_LAYER = "M5"
 NORTH_PINS = 268
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+FROZEN_DIE = (297.594, 167.4)           # outline fixed at the release 1.0 RTL freeze
 PORT_REGISTER_SPREAD_PS = 30.0       # port registers within this of the mean clock arrival
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
@@ -111,9 +112,13 @@ def outline_checks(floorplan, cells):
     area = sum(cells[master]["area"] for _, master in floorplan.components if cells[master]["class"] != "CORE WELLTAP")
     core_area = (core_right - core_left) * (core_top - core_bottom)
     utilization = area / core_area
-    check("start_utilization", abs(utilization - UTILIZATION) <= UTILIZATION_RANGE,
-          f"{100 * utilization:.1f}% ({area:.0f} of {core_area:.0f} um2)", f"{100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_RANGE:.0f}",
-          f"from {floorplan.path}")
+    check("start_utilization", utilization <= UTILIZATION + UTILIZATION_RANGE,
+          f"{100 * utilization:.1f}% ({area:.0f} of {core_area:.0f} um2)",
+          f"at most {100 * (UTILIZATION + UTILIZATION_RANGE):.0f}% in the outline frozen at {100 * UTILIZATION:.0f}%",
+          f"from {floorplan.path}; 53.9% at the release 1.0 freeze")
+    width, height = floorplan.die[2] - floorplan.die[0], floorplan.die[3] - floorplan.die[1]
+    check("frozen_outline", abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+          f"die {width:.3f} x {height:.3f} um", f"{FROZEN_DIE[0]} x {FROZEN_DIE[1]} um, the release 1.0 outline")
     width, height = floorplan.die[2] - floorplan.die[0], floorplan.die[3] - floorplan.die[1]
     check("aspect", abs(width / height - ASPECT) <= ASPECT_RANGE and width > height,
           f"{width / height:.3f}:1 ({width:.1f} x {height:.1f} um)", f"{ASPECT}:1 +-{ASPECT_RANGE}, long side north")

@@ -9,15 +9,22 @@ set block [ord::get_db_block]
 
 # CLOCK GATES
 # Global placement leaves a gate between its enable's source and its registers. Each gate moves to the centre
-# of the registers that it drives, so that the tree branches from inside its group. A macro's gate stays beside
-# its macro.
+# of the registers that it drives, or of its gates where it drives only gates, so that the tree branches from
+# inside its group. A macro's gate stays beside its macro.
 source flow/scan.tcl
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sinks {}
+  set registers {}
+  set gates {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+    if {![$iterm isInputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend registers [$iterm getInst]
+    }
   }
+  set sinks [expr {[llength $registers] ? $registers : $gates}]
   if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [$sink getMaster] isBlock }] 1] >= 0} continue
   $inst setLocation {*}[mean_location $sinks]
 }
