@@ -154,4 +154,27 @@ ir-view-bad:
 	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(BAD_IR_VIEW)/run/report.json
 	$(MAKE) --no-print-directory $(BAD_IR_VIEW)/ixora_pru_ir.rst VIEWS_DIR=$(BAD_IR_VIEW) SIGNOFF_RUN=$(BAD_IR_VIEW)/run
 
+# ACCUMULATOR EQUIVALENCE
+# The release 1.1 array is taken from its commit with its modules renamed,
+# and bounded model checking compares it with the working copy at 4 lanes.
+# The package and the clock gate must be the same in both releases. The
+# proof reads the copies from build/checks, where this rule writes them.
+ACC_EQUIV_DIR := $(CHECKS_DIR)/accumulator_equivalence
+ACC_EQUIV_RELEASE := 7aa24a4
+
+.PHONY: accumulator-equivalence
+
+accumulator-equivalence:
+	@rm -rf $(ACC_EQUIV_DIR) && mkdir -p $(ACC_EQUIV_DIR)/release11
+	git show $(ACC_EQUIV_RELEASE):rtl/pru_accumulator.sv \
+	  | sed -e 's/\bpru_accumulator\b/pru_accumulator_r11/' -e 's/\bpru_acc_lane\b/pru_acc_lane_r11/' \
+	  >$(ACC_EQUIV_DIR)/release11/pru_accumulator_r11.sv
+	git show $(ACC_EQUIV_RELEASE):rtl/pru_acc_lane.sv | sed -e 's/\bpru_acc_lane\b/pru_acc_lane_r11/' \
+	  >$(ACC_EQUIV_DIR)/release11/pru_acc_lane_r11.sv
+	for name in pru_pkg pru_clock_gate; do \
+	  git show $(ACC_EQUIV_RELEASE):rtl/$$name.sv | cmp -s - rtl/$$name.sv \
+	    || { echo "accumulator-equivalence: rtl/$$name.sv differs from release 1.1"; exit 1; }; \
+	done
+	cd checks/accumulator_equivalence && TMPDIR=/tmp sby -f -d $(abspath $(ACC_EQUIV_DIR))/bmc accumulator.sby
+
 -include tools/checks.mk
