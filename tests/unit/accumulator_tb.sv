@@ -18,6 +18,7 @@ module accumulator_tb #(
   logic               clk;
   logic               rst_n;
   logic               pass_start;
+  logic               pass_start_next;
   logic [10:0]        pass_count;
   logic               rw_valid;
   logic               rw_valid_next;
@@ -38,6 +39,7 @@ module accumulator_tb #(
     .rst_n(rst_n),
     .scan_en(1'b0),
     .pass_start(pass_start),
+    .pass_start_next(pass_start_next),
     .pass_count(pass_count),
     .pass_done(pass_done[0]),
     .rw_valid(rw_valid),
@@ -60,6 +62,7 @@ module accumulator_tb #(
     .rst_n(rst_n),
     .scan_en(1'b0),
     .pass_start(pass_start),
+    .pass_start_next(pass_start_next),
     .pass_count(pass_count),
     .pass_done(pass_done[1]),
     .rw_valid(rw_valid),
@@ -151,6 +154,7 @@ module accumulator_tb #(
     pass_records = 0;
     rst_n = 1'b0;
     pass_start = 1'b0;
+    pass_start_next = 1'b0;
     pass_count = '0;
     rw_valid = 1'b0;
     rw_valid_next = 1'b0;
@@ -189,6 +193,9 @@ module accumulator_tb #(
           pulses_before[0] = done_pulses[0];
           pulses_before[1] = done_pulses[1];
           pass_records = 0;
+          pass_start_next = 1'b1;
+          @(negedge clk);
+          pass_start_next = 1'b0;
           pass_start = 1'b1;
           pass_count = word[12:2];
           @(negedge clk);
