@@ -24,7 +24,7 @@ PIN_ORDER := $(FLOW_DIR)/north_pins.txt
 export PIN_ORDER
 
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl flow/port_strip.tcl
-PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/scan.tcl
+PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/scan.tcl flow/gates.tcl
 
 .PHONY: synth floorplan global-place place cts route final eco views signoff ci-flow check-floorplan check-floorplan-bad bumps FORCE
 FORCE:
@@ -64,7 +64,7 @@ $(FLOW_DIR)/stamps/place.sum: $(GLOBAL_PLACE_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/global_place.def $(PLACE_SCRIPTS) flow/place_detail.tcl constraints/func.sdc
 
 $(FLOW_DIR)/stamps/cts.sum: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/modes.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/gates.tcl flow/modes.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/stamps/route.sum: $(CTS_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/route.tcl $(ROUTE_HOOKS) constraints/func.sdc constraints/shift.sdc

@@ -8,26 +8,9 @@ set reports $flow_dir/reports
 set block [ord::get_db_block]
 
 # CLOCK GATES
-# Global placement leaves a gate between its enable's source and its registers. Each gate moves to the centre
-# of the registers that it drives, or of its gates where it drives only gates, so that the tree branches from
-# inside its group. A macro's gate stays beside its macro.
 source flow/scan.tcl
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set registers {}
-  set gates {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [$iterm getInst]
-    } else {
-      lappend registers [$iterm getInst]
-    }
-  }
-  set sinks [expr {[llength $registers] ? $registers : $gates}]
-  if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [$sink getMaster] isBlock }] 1] >= 0} continue
-  $inst setLocation {*}[mean_location $sinks]
-}
+source flow/gates.tcl
+place_gates
 
 # PORT BUFFERS
 # Every port but clk and tck meets a buffer of its own. buffer_ports passes over the inputs under case analysis,

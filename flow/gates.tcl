@@ -1,0 +1,39 @@
+# CLOCK GATE PLACEMENT
+# Global placement leaves a gate between its enable's source and its registers, and the tree builder may
+# resize a gate, which legalization then moves. Each gate goes to the centre of the registers below it,
+# through the tree's buffers, or of its gates where it drives only gates, so that the tree branches from
+# inside its group. A macro's gate stays beside its macro.
+proc gate_sinks {gate} {
+  set registers {}
+  set gates {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach pin [$load getITerms] {
+          if {[$pin isOutputSignal]} { lappend frontier [$pin getNet] }
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $load
+      } else {
+        lappend registers $load
+      }
+    }
+  }
+  expr {[llength $registers] ? $registers : $gates}
+}
+
+proc place_gates {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [gate_sinks $inst]
+    if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [$sink getMaster] isBlock }] 1] >= 0} continue
+    $inst setLocation {*}[mean_location $sinks]
+  }
+}
