@@ -12,8 +12,6 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 30
 source flow/scan.tcl
-source flow/gates.tcl
-place_gates
 global_connect
 detailed_placement
 
@@ -36,7 +34,6 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.rpt
 # trial). The 4 ps that sign-off needs is added once, on the extracted routes.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin -0.01
-place_gates
 global_connect
 detailed_placement
 check_placement -verbose

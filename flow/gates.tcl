@@ -1,8 +1,8 @@
 # CLOCK GATE PLACEMENT
-# Global placement leaves a gate between its enable's source and its registers, and the tree builder may
-# resize a gate, which legalization then moves. Each gate goes to the centre of the registers below it,
-# through the tree's buffers, or of its gates where it drives only gates, so that the tree branches from
-# inside its group. A macro's gate stays beside its macro.
+# Global placement leaves a gate between its enable's source and its registers. Each gate goes to the centre
+# of the registers below it, through any buffers, or of its gates where it drives only gates, so that the
+# tree branches from inside its group. A macro's gate stays beside its macro. The gates then keep their
+# size, because repair upsized a gate after the tree and legalization moved it out of its group.
 proc gate_sinks {gate} {
   set registers {}
   set gates {}
@@ -35,5 +35,8 @@ proc place_gates {} {
     set sinks [gate_sinks $inst]
     if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [$sink getMaster] isBlock }] 1] >= 0} continue
     $inst setLocation {*}[mean_location $sinks]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
   }
 }
