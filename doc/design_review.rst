@@ -5,7 +5,8 @@ The block plan was reviewed before design work, by reviewers who had only the
 requirements and the plan, and again later on a second reading of the plan.
 A third reading covered the constraints, the flow, the plan and the run
 records of the finished block, and the release 1.1 rows take up defects that
-the records of release 1.0 list. Each row gives the failing case, its severity,
+the records of release 1.0 list. The release 2.0 rows come from a review of
+the plan's chapter on register clock gates. Each row gives the failing case, its severity,
 the fix taken into the specification or the reason for none, and the test or
 run that must cover it. The status section says what has run.
 
@@ -290,6 +291,77 @@ Release 1.1
        could not time a gated register, and it now reads the libraries
        without it. The base flow's repair keeps the old reference.
      - ``make views-check`` on the ECO's views (runs 15 and 17).
+
+Release 2.0
+-----------
+
+The chapter on register clock gates and the rebuild was reviewed before
+design work in the same way, across ordinary operation, limits and mode
+changes, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate on the result stream's output stage, enabled from a flop,
+       carries the previous cycle's ``m_axis_tready``: with ready falling
+       as beat B1 is shown the stage still loads B2 and B1 is lost, and
+       with ready rising a beat is sent twice.
+     - high
+     - A group whose load depends on an input port or a same-cycle
+       handshake keeps its multiplexer. The output stage is one.
+     - Bench runs ``backpressure`` (both seeds) and ``handshake`` on the
+       2.0 RTL and netlists, each beat checked once and in order.
+   * - G2
+     - An outline re-derived from the smaller count at 54% is 7 to 11 um
+       narrower than 285 um, so the east bump column and one feed per rail
+       are lost, and the centred port moves about 5 um against the
+       abutting vision-fabric port.
+     - high
+     - The release 1.0 outline, north pins, feeds and grid stay, and the
+       2.0 netlist's starting utilization in it is reported.
+     - The floorplan and target checks hold the die to 297.594 x 167.4 um
+       and count 6 feeds per rail; 52.7% starting utilization (run 18).
+   * - G3
+     - The count dropped the synchronous reset with the hold multiplexer,
+       so groups would load live data in reset.
+     - medium
+     - Every gated register keeps its reset, and each gate opens on reset.
+     - The cells by unit and class against 1.1 (run 18) and the bench's
+       reset runs.
+   * - G4
+     - A register-matched comparison with the 1.1 RTL cannot close: the
+       enable flops are new state.
+     - high
+     - CI proves the 2.0 netlist equal to the 2.0 RTL. Each enable flop
+       asserts that it equals its group's 1.1 load condition. A sequential
+       comparison with the 1.1 RTL is tried on the accumulator array.
+     - The assertions in every bench run, and ``make
+       accumulator-equivalence`` (bounded, run 19).
+   * - G5
+     - A reset gate between synchronizer stages moved the output's reset
+       by a cycle and left a stale TAP control for one cycle.
+     - medium
+     - Each stage's QN drives the next stage's D with no cell between. The
+       reset acts before the first stage, with one gate after the last
+       where the output's value in reset matters. The specification states
+       each synchronizer's reset timing.
+     - ``make check-sync`` (fails on 1.1, passes on 2.0) and the bench's
+       reset runs at minimum length on the 2.0 netlist.
+   * - G6
+     - Nothing showed that a gate ever closes: an enable flop tied high
+       reloads unchanged values and only power shows it.
+     - medium
+     - The run record gives each gate's enable duty over the workload run
+       beside its schedule, and the enable assertions catch a gate open
+       outside its load cycle.
+     - ``make gate-duty`` and the assertions in every bench run.
 
 Status
 ------

@@ -155,6 +155,25 @@ them. In ``func`` mode ``test_mode`` and ``scan_en`` are 0; in ``shift`` both
 are 1 and every scan flop shifts on ``tck``. Clock gating is used throughout,
 with every gate's enable including the synchronized reset.
 
+Clock gates
+~~~~~~~~~~~
+
+Each unit has a gate on its whole clock, open while the unit has work. Below
+it, every register group of 8 bits or more whose load cycle is known one
+cycle ahead has a gate of its own in place of a hold multiplexer, 239 gates
+in all at 4 lanes. A group gate's enable comes from an enable flop that is
+high exactly in the load cycle, ORed with the unit's synchronized reset. No
+other logic lies on that path, because the gate is clocked ahead of its
+registers by the depth of its own subtree. A gate drives at most 64 flops,
+so a larger group has one gate per cluster, all from one enable flop. The
+test enable of every gate is ``scan_en``. Every gated register keeps its
+synchronous reset and takes the same value in the same cycle as it would
+behind a hold multiplexer, in reset too. Each enable flop asserts in the RTL
+that it is high exactly when its group's load condition holds. A group whose
+load depends on a port or on a same-cycle handshake keeps its multiplexer,
+as the result stream's output stage does. The unit chapters list each unit's
+gates.
+
 Synchronizers
 ~~~~~~~~~~~~~
 
