@@ -3,8 +3,8 @@ set flow_dir $::env(FLOW_DIR)
 set threads $::env(THREADS)
 
 # FLOORPLAN
-# The outline was fixed at the release 1.0 RTL freeze: 54% starting utilization at 1.8:1, widened to take the
-# east bump column. The SoC's footprint, its bump anchor and the abutting vision-fabric port depend on it.
+# The outline was fixed at the release 1.0 RTL freeze, at 54% starting utilization and 1.8:1. The SoC's
+# footprint, its bump anchor and the abutting vision-fabric port depend on it.
 set die_size {297.594 167.4}
 set target_utilization 0.54
 set target_aspect 1.8

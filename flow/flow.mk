@@ -26,7 +26,7 @@ export PIN_ORDER
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl flow/port_strip.tcl
 PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/scan.tcl flow/gates.tcl
 
-.PHONY: synth floorplan global-place place cts route final eco views signoff ci-flow check-floorplan check-floorplan-bad bumps FORCE
+.PHONY: synth floorplan global-place place cts route final eco views signoff ci-flow check-floorplan check-floorplan-final check-floorplan-bad bumps FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -147,6 +147,10 @@ $(FLOW_DIR)/power_sources.toml: $(FLOORPLAN_DB) scripts/bump_sources.py
 # CI
 check-floorplan: $(GLOBAL_PLACE_DB)
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The same check on the routed layout, where only the utilization is left out
+check-floorplan-final: $(FINAL_DB)
+	DEF=$(FLOW_DIR)/final.def ROUTED_LAYOUT=1 openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The first member of the port strip moved to the middle of the core in a copy of the placement; the check
 # must fail on it

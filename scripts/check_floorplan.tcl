@@ -56,7 +56,11 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check utilization [expr {$utilization <= $target_utilization + 0.015}] [format "%.1f%% against %.0f%% at the release 1.0 freeze (53.9%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {[info exists ::env(ROUTED_LAYOUT)]} {
+  puts [format "note  %-22s %s" utilization "not judged on a routed layout, whose tree, repair buffers and fillers fill the rows"]
+} else {
+  check utilization [expr {$utilization <= $target_utilization + 0.01}] [format "%.1f%% against %.0f%% at the release 1.0 freeze (53.9%%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 check outline [expr {abs($die_width - [lindex $die_size 0]) < 0.001 && abs($die_height - [lindex $die_size 1]) < 0.001}] [format "die %.3f x %.3f um, frozen %s" $die_width $die_height $die_size]
 set aspect [expr {$core_width / $core_height}]
 check aspect [expr {abs($aspect - $target_aspect) <= 0.05 && $die_width > $die_height}] [format "%.3f:1, long side north" $aspect]
