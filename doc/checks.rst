@@ -5,10 +5,10 @@ The sign-off command judges timing, layout, power and the testbench on the
 netlist, but it does not shift the scan chains, look for unknown state after
 reset, run memory BIST on the netlist or measure the floorplan targets of the
 specification. We cover those with short scripts in ``checks/``, run by make.
-Each check takes the latest stage that the flow has written: the netlist of
-``restitch`` (the scan ECO), ``final``, ``route``, ``cts``, ``place`` or ``global_place`` in that order,
-and the layout DEF in the same order. ``CHECK_NETLIST`` and ``CHECK_DEF`` name
-another one.
+Each check takes the latest stage that the flow has written, which is the
+netlist of ``final``, ``route``, ``cts``, ``place`` or ``global_place`` in that
+order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
+``CHECK_DEF`` name another one.
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,18 @@ another one.
    * - ``check-targets``
      - floorplan DEF, latest DEF, pin-order file, power sources
      - about 1.5 minutes with a clock tree, seconds without
+   * - ``check-floorplan``
+     - global placement DEF, pin-order file, flow settings
+     -
    * - ``check-sync``
      - netlist, RTL
      - seconds
-   * - ``check-base``
-     - final DEF
-     - seconds
+   * - ``gate-duty``
+     - RTL and the top-level testbench
+     - about a minute to build the model, 15 seconds to run
+   * - ``accumulator-equivalence``
+     - accumulator RTL of this release and of release 1.1
+     - about 3.5 minutes
    * - ``ir-report``
      - ir and power output of a whole sign-off run
      - seconds
@@ -42,8 +48,19 @@ another one.
      - about 3 minutes on four sessions at a time
 
 ``make -k checks`` runs the first four, each to its end. Everything they
-write is under ``build/checks/``. The run times are those of the clock tree
-netlist of about 92,000 instances on four threads.
+write is under ``build/checks/``. The run times of the netlist and layout
+checks were measured in release 1 on its clock tree netlist of about 92,000
+instances, on four threads. No run time has been recorded for
+``check-floorplan`` yet.
+
+``make signoff`` builds the layout to GDS and runs sign-off on it with
+``signoff/ixora_pru.toml``. It then runs ``check-scan``, ``check-reset``,
+``check-bist``, ``check-targets``, ``check-sync`` and ``ir-report`` on
+``final.v`` and ``final.def``, and ``check-sync-bad`` last. CI runs
+``check-floorplan`` after global placement. ``gate-duty`` and
+``accumulator-equivalence`` are run by hand, and neither CI nor ``make
+signoff`` runs them. Release 1.1 is rebuilt and signed off from its own
+commit with ``git checkout 7aa24a4 && make signoff``.
 
 Netlist simulation
 ------------------
@@ -163,16 +180,10 @@ so the check must fail there with seven lines such as::
 
 The rule succeeds only when the check fails and both of these lines are
 found. The rebuilt netlist is identical to the release 1.1 synthesis netlist.
-Synthesis takes about 25 seconds on one thread. ``make signoff`` runs
-``check-sync`` on the netlist of the scan ECO, and then ``check-sync-bad``.
 
-Base layout
------------
-
-``make check-base`` compares the SHA-256 of the rebuilt ``final.def`` with
-that of release 1.0's final DEF (run 14). The scan ECO is a change on that
-database, so ``make signoff`` fails when the base is not the release layout.
-It was seen to fail with the ECO's DEF in place of ``final.def``.
+Not covered: the check reads structure only, so timing between the stages is
+not judged. It finds synchronizers through their wrapper modules, and a
+crossing built without a wrapper is left to sign-off's crossing check.
 
 Layout targets
 --------------
@@ -187,8 +198,11 @@ target. It fails on any miss.
      - target
      - from
    * - starting utilization
-     - 54% within one point
+     - at most 55%, one point above the 54% at which the outline was frozen
      - floorplan DEF, taps left out
+   * - die size
+     - 297.594 x 167.4 um, the outline frozen at the release 1.0 RTL freeze
+     - floorplan DEF
    * - aspect ratio of the die
      - 1.8:1 within 0.05, long side north
      - floorplan DEF
@@ -208,6 +222,9 @@ target. It fails on any miss.
    * - port register clock arrival
      - within 30 ps of the mean arrival of all ``clk`` registers
      - latest DEF with a clock tree
+   * - clock gate position
+     - every gate inside the box of its registers, widened by two rows
+     - latest DEF with a clock tree
    * - bump feeds
      - every VDD site at even i + j and every VSS site at odd i + j of the
        feeding rows has a source, and no source lies elsewhere
@@ -222,12 +239,160 @@ registers again on the final layout with extracted parasitics. The bump rule
 is that of the integration notes, Placement: the die's lower-left corner sits
 at a VDD site minus (25, 25) um.
 
+The outline is fixed and no longer follows the netlist, so the starting
+utilization has only an upper bound and a smaller netlist passes.
+
+For the clock gates, ``checks/port_clocks.tcl`` follows each gate's output
+through the tree's buffers and inverters to its registers, stopping at the
+next gate. A gate fails when it lies outside the bounding box of its
+registers widened by two rows (0.54 um) on every side. A gate that drives a
+macro is counted as a macro gate and is not judged, because it stands beside
+its macro, and a gate that drives only other gates is not judged either. The
+check also prints the number of gates, the largest number of registers
+under one gate, and the depth of the tree as the range of cells between the
+``clk`` pin and the registers' clock pins. These figures have no target. A
+clock report without them fails.
+
+Not covered: a gate that is inside its box but far from the centre of its
+registers, and the position of gates that drive other gates.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` in OpenROAD on
+the global placement DEF (``DEF`` names another one). It holds the placed
+design and the flow's settings to the floorplan and scan targets and prints
+one line for each check. Any failed check fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - ``utilization``
+     - the placed cells less taps and the scan enable and ``scan_out``
+       buffers, with the macros, fill more than 55.5% of the core
+   * - ``outline``
+     - the die is not 297.594 x 167.4 um
+   * - ``aspect``
+     - the core is off 1.8:1 by more than 0.05, or the long side is not north
+   * - ``bump_columns``
+     - the die is within 6 um of taking another bump column
+   * - ``macro_legal``, ``macro_row``, ``macro_orientation``
+     - a macro is outside the core, not fixed, or overlaps another, the row
+       order or south-edge placement differs, or a pair is not MY and R0
+       about a channel of 10 um within 0.5 um
+   * - ``keep_outs``
+     - a macro channel has no placement blockage with its mouth
+   * - ``north_pins``, ``north_order``, ``pin_sides``
+     - a pin of the pin-order file is off the north edge or off M5, out of
+       order, off the 0.768 um pitch or not centred, or a side pin is on the
+       wrong edge
+   * - ``port_strip``
+     - a member of the north port strip is unplaced or not wholly inside the
+       strip, or the strip has no members
+   * - ``routing_layers``
+     - a layer setting reaches above M7, or a signal pin is above M7
+   * - ``supply``
+     - a supply pin is off VDD or VSS
+   * - ``scan_chains``, ``scan_balance``, ``scan_coverage``
+     - a chain does not reach its ``scan_out`` pin or ends on a synchronizer
+       stage, the chains miss a scan flop, their lengths differ by more than
+       2, or a flop outside the TAP is left unscanned
+   * - ``scan_enable_tree``
+     - a scan flop takes SE straight from the ``scan_en`` pin
+
+The ``utilization`` check counts the placed netlist, which has the scan
+flops, while the starting utilization of ``check-targets`` counts the
+floorplan DEF. Both bounds sit above the 54% of the frozen outline.
+
+The port strip check finds the strip and its members with the flow's own
+procedures (see Port strip in the floorplan chapter of the plan), so the
+flow and the check agree on both. A flop that the member search misses is
+missed by both.
+
+Not covered: the port strip is checked on the global placement only, since
+``make signoff`` does not run this check on the final layout. The distance
+from a member to its own pin inside the strip is not measured.
+
+Clock gate duty
+---------------
+
+``make gate-duty`` builds the top-level testbench with the RTL in Verilator
+and runs its workload test at the 1.25 ns clock with seed 1. The model is
+compiled without optimization, which is faster overall for one run.
+``tests/duty/gate_duty.sv`` binds a monitor into every ``pru_clock_gate``.
+The monitor samples the gate's enable at each rising edge of the core clock
+at the root of the gated tree, writes every change of it to
+``build/duty/gate_duty.trace``, and counts the rising edges of the gated
+clock. A second monitor beside the clock multiplexer counts the root cycles
+and their times.
+
+``checks/gate_duty.py`` reads the trace and the run log and writes
+``build/duty/gate_duty.txt`` with one row for each gate:
+
+- its duty over the whole run and over the peak window, which the testbench
+  marks with its ``peak_start_ns`` and ``peak_end_ns`` figures
+- the number of openings in the peak window, and the duty as a schedule of
+  one cycle in N
+- the number of gated edges
+- a note for a gate that never closes or that stays open through the peak
+
+The script fails when the testbench fails or its log lacks ``BENCH PASS``,
+a figure line or the cycle count, when the trace cannot be read or lacks the
+final clock and edge records of a finished run, when the root cycles of the
+trace and the log differ, when the root clock's mean period is off the
+log's period by more than 0.1%, when the peak window lies outside the run, and
+when a gate passed more edges than it had enabled cycles, which shows a trace
+out of step with the gate's latch.
+
+Not covered: a gate that never closes or stays open is noted but does not
+fail, so the table must be read against the schedules of the unit chapters.
+The run is the RTL and one seed of one test, and the gates' latch timing on
+the netlist is not seen.
+
+Accumulator against release 1.1
+-------------------------------
+
+``make accumulator-equivalence`` compares the release 2.0 accumulator array
+with that of release 1.1 at 4 lanes by bounded model checking in Yosys with
+sby. The rule takes ``pru_accumulator`` and ``pru_acc_lane`` from commit
+``7aa24a4`` with their modules renamed, and fails at once if the package or
+the clock gate wrapper has changed since that release. A miter in
+``checks/accumulator_equivalence`` drives both arrays from the same inputs,
+under the input rules that their neighbours guarantee, and asserts in every
+cycle after the first that ``pass_done``, ``acc_sum``, ``acc_cost`` and
+``acc_saturated`` are equal. The assertions inside both arrays are checked
+too, so the 2.0 enable flop assertions take part. The check fails on any
+assertion that fails within 20 steps. The clock toggles once a step, so that
+is 10 clock cycles from power-up.
+
+Every multiplier in both arrays is replaced by the same cheap function of its
+operands, because the solver stalled on the real ones. The note in the
+check's folder (Accumulator equivalence) records the outcome, the engines
+tried and an inverted ``rw_cost`` that failed at step 15.
+
+Not covered: the multipliers themselves, lane counts other than 4, and
+everything after the first 10 cycles, which holds a second record, the end
+of a pass and ``pass_done`` of a non-empty pass. The result is a bounded
+check and not a proof of equivalence.
+
+Cell and held-flop counts
+-------------------------
+
+``scripts/held_flops.py`` reads a netlist and prints the cells, flops, held
+flops and clock gates of each top-level unit, and the cells of each class.
+A flop counts as held when its own output reaches its D pin through at most
+four cells, and the search stops at flops. ``--list`` writes the names of
+the held flops. The script judges nothing. It compares the synthesis of one
+release with another's.
+
 IR report
 ---------
 
 ``checks/ir_report.py`` reads the folder of a whole ``signoff run``
-(``SIGNOFF_RUN``, by default ``build/signoff/ixora_pru_restitch``, the run of
-the ECO's layout): ``report.json``, ``power/instances.tsv`` and
+(``SIGNOFF_RUN``, by default ``build/signoff/ixora_pru``, the run of
+the final layout): ``report.json``, ``power/instances.tsv`` and
 ``ir/*.voltage.csv``. For each rail it gives the worst drop against the
 specification's 2.4%, where it is, and its distance to the nearest feed of
 the rail, and it draws a drop map (``build/checks/ir/drop_NET.png``). The
@@ -281,8 +446,12 @@ copies and are not read back.
 Bad inputs
 ----------
 
-Each check was seen to fail on a copy with one fault put in on purpose. The
-targets below repeat this and are expected to fail.
+Each target below runs its check on a copy with one fault put in on purpose
+and is expected to fail. ``check-sync-bad`` is the exception, since it
+succeeds only when the check fails as stated. All but two of these targets
+were seen to give the failure listed. ``check-floorplan-bad`` and
+``gate-duty-bad`` are new in release 2.0 and have not yet been recorded in a
+run.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +472,19 @@ targets below repeat this and are expected to fail.
    * - ``check-targets-bad``
      - ``status_busy`` and ``status_done`` swap places
      - the north pin order fails
+   * - ``check-floorplan-bad``
+     - the first member in the floorplan's port strip report moved to
+       (150, 80) um, about the middle of the core, in a copy of the global
+       placement DEF
+     - ``port_strip`` fails with that member outside the strip
    * - ``check-sync-bad``
-     - none added: the release 1.0 final netlist
-     - stage 1 of ``u_bist_link.u_trst_sync`` drives the SI of
-       ``u_stream_in.port_beat[58]``
+     - none added: the release 1.1 synthesis netlist, rebuilt from its
+       commit
+     - stage 2 of ``u_bist_link.u_trst_sync`` and stage 3 of
+       ``u_reset_sync`` have an inverter in front of D
+   * - ``gate-duty-bad``
+     - the trace of ``gate-duty`` cut to its first half
+     - the script stops on the missing clock record
    * - ``ir-report-bad``
      - no sign-off run
      - the report stops on the missing file

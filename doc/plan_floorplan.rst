@@ -3,24 +3,25 @@ Floorplan, pins, power grid and clocks
 
 Ixora-PRU is one flat block with twelve SRAM macros in a row along the south
 edge, the stream ports along the north edge and the test pins on the west
-edge. The flow derives every size below from the synthesized netlist and the
-package bump rule. The outline was frozen with the RTL, and the figures here
-are those of the frozen netlist (runs 11 and 12 in runs/).
+edge. The outline was frozen with the release 1.0 RTL, and release 2.0 keeps
+it together with the pins, the bump feeds and the grid. The flow takes the
+die size from its settings (``die_size``) and derives the other sizes below
+from it and the package bump rule.
 
 Outline
 ^^^^^^^
 
-The core is sized for 54% starting utilization, counted as the standard-cell
-area of the scan netlist plus the macro area, over the core area. Each DFFHQN
-of the synthesized netlist counts at the area of its SDFH twin, because the
-scan swap follows the floorplan.
+The outline was sized at the release 1.0 freeze for 54% starting
+utilization, counted as the standard-cell area of the scan netlist plus the
+macro area, over the core area. Each DFFHQN of the synthesized netlist counts
+at the area of its SDFH twin, because the scan swap follows the floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - standard cells, scan netlist
+   * - standard cells, release 1.0 scan netlist
      - 11,750 um2
    * - macros (8 x 1,404.5 + 4 x 702.2)
      - 14,045 um2
@@ -33,15 +34,35 @@ scan swap follows the floorplan.
    * - die
      - 297.594 x 167.4 um
 
-The core width is rounded up to whole sites and the height to an even number
-of rows. The margin is a multiple of the M4 track pitch, so the macros' M4
-pins land on tracks when the macros sit on the core's south edge.
+At the freeze the core width was rounded up to whole sites and the height to
+an even number of rows. The margin is a multiple of the M4 track pitch, so
+the macros' M4 pins land on tracks when the macros sit on the core's south
+edge.
 
 A bump is used only if its 20 um pad lies wholly inside the die, so a die
-that falls just short of the next bump column loses it. When the die width is
-within 6 um of taking another column, the flow widens the die to take it,
-which moves utilization by under one point. At 297.6 um the next column would
-need 335 um, so no widening applies.
+narrower than 285 um would lose the east column. The 297.6 um die takes six
+columns, and a seventh would need 335 um.
+
+The release 2.0 netlist is smaller, because register groups are gated in
+place of their hold multiplexers. An outline derived again from it at 54%
+would be narrower than 285 um, so it would lose the east bump column and one
+feed a rail, and the centred port would move against the abutting
+vision-fabric port (design review, G2). We keep the release 1.0 outline and
+report the netlist's starting utilization in it instead. The floorplan step
+writes it to ``reports/outline.rpt``, counted as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - starting utilization in the frozen outline
+   * - release 1.0
+     - 53.9%
+   * - release 2.0, first layout
+     - 52.7%
+
+The project checks hold the die to the frozen size and bound the starting
+utilization from above only.
 
 Macro row
 ^^^^^^^^^
@@ -93,15 +114,33 @@ edge, so the port spans 205.4 um. The clock, resets, TAP, ``test_mode``,
 ``scan_en`` and ``scan_in`` pins are on M4 on the west edge above the macro
 row, because sets A and B stand flush with the west and east core edges and
 block M4 there. ``scan_out`` is on the east edge. No step places the TAP or
-the synchronizers near these pins: in the routed block the TAP sits about
-100 um east of them.
+the synchronizers near these pins.
 
-The stream port flops are not held in a strip under the north edge either,
-as the stream chapter plans. In the layout of run 13 the input port flops lie
-19 to 101 um above the die's south edge and the output registers 104 to
-148 um, so the wires from the north pins run up to about 150 um. The port
-budgets are met with them, but a tighter input budget would need a placement
-region for these flops.
+Port strip
+^^^^^^^^^^
+
+The stream and status pin flops and the input skid buffer are placed in a
+strip under the north pins, as the stream chapter plans, so that the port
+budgets see short wires. In release 1.0 these flops had no region, and in
+the layout of run 13 the input port flops lay 19 to 101 um above the die's
+south edge, with wires from the north pins of up to about 150 um.
+
+The floorplan creates a placement region and a group, both named
+``port_strip``. The strip spans the stream and status pins in x, widened by
+5 um on each side and clipped to the core, which makes it about 215 um wide.
+It reaches 15 um down from the core's north edge, rounded up to whole rows
+(56 rows, 15.12 um). The members are found from the ports:
+
+- every flop whose D a stream or status input reaches, and every flop that
+  drives a stream or status output, through buffers and at most one logic
+  cell
+- every flop of the input stream unit (``u_stream_in``), which holds the
+  port flops, both skid entries and the ready flop
+- every clock gate whose gated clock drives only members
+
+The floorplan writes the strip and its members to ``reports/port_strip.rpt``,
+and the floorplan check holds every member inside the strip after global
+placement.
 
 Power grid
 ^^^^^^^^^^
@@ -196,53 +235,87 @@ typical corner's 0.7 V that is 16.8 mV per rail. The macros add 36 mW by the
 estimates of 3.5 mW per 256x128 and 2.0 mW per 256x64 macro, on top of their
 own Liberty power. They sit on the two feeding rows, and the longest lateral
 path runs from the north corners to the second bump row, through the M8 and
-M9 mesh. Sign-off measured 1.56% (10.9 mV) on VDD and 1.42% (9.9 mV) on VSS
-at the workload's 56.4 mW (run 12), with the worst points near the middle of
-the north strip, 90 um and 75 um from the nearest feed of their net.
+M9 mesh. On the release 1.0 layout sign-off measured 1.56% (10.9 mV) on VDD
+and 1.42% (9.9 mV) on VSS at the workload's 56.4 mW (run 12), with the worst
+points near the middle of the north strip, 90 um and 75 um from the nearest
+feed of their net.
 
 Clocks
 ^^^^^^
 
 ``clk`` enters on the west edge and passes the test clock multiplexer, whose
 output is the root of the core tree. ``tck`` clocks the TAP directly and, in
-shift mode, the whole core through the same multiplexer. Each unit, lane
-group and solver row has its own clock gate, with its test enable on
-``scan_en``. Each SRAM's clock comes from the clock gate in its wrapper, so
-the macro is the one sink of a gated branch with its own BUFx12, which the
-tree step balances with the registers' branches.
+shift mode, the whole core through the same multiplexer. Each unit has a
+clock gate, and the register groups below it have gates of their own (the
+plan, Clock gates), all with their test enable on ``scan_en``. Each SRAM's
+clock comes from the clock gate in its wrapper, so the macro is the one sink
+of a gated branch with its own BUFx12, which the tree step balances with the
+registers' branches.
 
 Placement is timed with ideal clocks. The tree step estimates clock wires on
 M5 and bounds skew at 30 ps, and then reads the constraints again with the
 tree built, so that the port budgets count from the tree's mean arrival.
 The shift constraints are read too, as a second mode, so that hold repair
 also covers the paths from the unscanned TAP registers into the core, which
-share ``tck`` with the core in shift mode. In run 04 the core tree had 1,104
-buffers, 423 to 440 ps of latency and 17 ps of skew at the registers. The
-frozen layout's tree has 918 buffers and 382 to 411 ps of latency at the tree
-step, and sign-off reads 44.9 ps of skew on the routed block (run 12).
+share ``tck`` with the core in shift mode. The shift scenes are defined
+before the shift constraints are read. The port delays count from the
+register nearest the mean clock arrival on the scenes that exist at that
+moment, and on the functional scenes ``tck`` reaches only the TAP registers.
+For the same reason the routing step estimates the wires from the global
+routes before it reads the modes.
+
+Clock gate placement
+^^^^^^^^^^^^^^^^^^^^
+
+Global placement leaves a gate between the source of its enable and its
+registers. At the start of detailed placement each gate is moved to the
+centre of the registers below it, found through buffers and inverters. A gate
+that drives only other gates goes to the centre of those gates, and a gate
+that drives a macro stays beside its macro. The tree then branches from
+inside each group.
+
+Every gate is then marked dont-touch, so that repair cannot resize it.
+Repair had upsized a gate after the tree, and legalization then moved it out
+of its group. Gates are not moved again after the tree, because moving them
+there spread the clock arrivals. The target check finds each gate's
+registers on the layout with a tree and fails on a gate outside their box
+widened by two rows.
 
 Scan
 ^^^^
 
 Every flop outside the TAP is swapped for its SDFH twin after the floorplan,
 under its own name. Flops clocked straight from ``tck`` and those of the
-TAP stay plain. After a first global placement the scan flops are cut into
-16 horizontal bands of equal count, and each band is stitched west to east
-from ``scan_in[k]`` to ``scan_out[k]``. A chain never ends on a synchronizer
-stage. SDFH has only QN, so each chain inverts at every flop. ``scan_en``
-drives a root buffer, one buffer per chain and one leaf buffer for every 24
-flops, while the clock gates take ``scan_en`` from the pin. Placement repair
+TAP stay plain. After a first global placement the scan flops are grouped
+into stitch units:
+
+- the stages of one synchronizer (instances that match ``scan_sync`` in the
+  flow settings), kept together in stage order, which is traced from each
+  stage's D, directly or through one cell, back to the QN of the stage
+  before
+- the flops under one clock gate that drives at most ``scan_gate_group`` (96)
+  flops, kept together
+- every other flop alone
+
+The units are sorted by the height of their centres and cut into 16
+horizontal bands of about equal flop count, and each band is stitched west
+to east from ``scan_in[k]`` to ``scan_out[k]``. A band edge may split a
+gate's flops but never a synchronizer, so a chain enters a synchronizer at
+its first stage and leaves it only from its last. The last flop of a chain is
+never a synchronizer stage. SDFH has only QN, so each chain inverts at every
+flop. ``scan_en`` drives a root buffer, one buffer per chain and one leaf
+buffer for every 24 flops, while the clock gates take ``scan_en`` from the
+pin. Placement repair
 then rebuffers the net for its slew and load limits, so the routed tree
 differs from this one.
 
-Once the tree is built, each chain keeps its flops but visits them leaf clock
-net by leaf clock net, west to east, so that most scan hops stay on one leaf
-buffer. In run 04 this cut the hold buffers from 6,314 to 1,173.
+Once the tree is built, each chain keeps its flops but visits them group by
+group, west to east, with the same units. The flops of a gate group stay
+together, the other flops are grouped by their leaf clock net, and a
+synchronizer stays one group in stage order. Most scan hops then stay on one
+leaf buffer. In run 04 ordering by leaf net alone cut the hold buffers from
+6,314 to 1,173.
 
-The stitch rule keeps synchronizer stages off a chain's tail only, so a chain
-can leave a synchronizer from its first stage, as chain 2 did in release 1.0.
-Release 1.1 re-stitches that chain by a metal-only ECO (``make restitch``) so
-that the first stage's scan successor is its own second stage, and ``make
-check-sync`` holds every synchronizer to that. The stitch itself is left as it
-is, so that the flow still rebuilds the 1.0 database; the next full rebuild
-should stitch each synchronizer's stages in order.
+In release 1.0 a chain left one synchronizer from its first stage, and
+release 1.1 corrected that chain by a metal-only ECO on the release 1.0
+layout, which the stitch rules above make unnecessary.
