@@ -291,7 +291,8 @@ proc remove_dangling {} {
 
 # SCAN ENABLE TREE
 # Leaf buffers each drive a run of neighbouring flops of one chain, a buffer per chain drives its leaves, and one
-# root buffer and the clock gates take scan_en from the pin. Placement repair rebuffers the net later, so the
+# root buffer takes scan_en from the pin. The clock gates' test enables hang on leaf buffers of their own, cut
+# into rows and then west to east, because 239 gates on the pin's net broke the slew limit. Placement repair rebuffers the net later, so the
 # routed tree differs. Buffers and nets take different names, because netlist readers refuse a cell and a wire
 # of one name.
 proc scan_enable_tree {chains} {
@@ -314,6 +315,31 @@ proc scan_enable_tree {chains} {
     }
     lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_chain_buffer_$chain" $root_net $chain_net [mean_location $leaves]]
     incr chain
+  }
+
+  set gates {}
+  foreach iterm [[$block findNet scan_en] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
+      lassign [center_of $inst] x y
+      lappend gates [list $y $x $inst]
+    }
+  }
+  set gates [lsort -integer -index 0 $gates]
+  set row_size [expr {4 * $scan_enable_fanout}]
+  set leaf 0
+  for {set first 0} {$first < [llength $gates]} {incr first $row_size} {
+    set row [lsort -integer -index 1 [lrange $gates $first [expr {$first + $row_size - 1}]]]
+    for {set start 0} {$start < [llength $row]} {incr start $scan_enable_fanout} {
+      set group [lmap entry [lrange $row $start [expr {$start + $scan_enable_fanout - 1}]] { lindex $entry 2 }]
+      set net [odb::dbNet_create $block "scan_enable_gates_$leaf"]
+      foreach inst $group {
+        [$inst findITerm SE] disconnect
+        connect_pin $inst SE $net
+      }
+      lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_gate_buffer_$leaf" $root_net $net [mean_location $group]]
+      incr leaf
+    }
   }
   $root setLocation {*}[mean_location $chain_buffers]
 }
