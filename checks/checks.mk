@@ -16,8 +16,8 @@ NETLIST_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timesca
 check_passed = { grep -h "BENCH FAIL" $(1) | head -20; grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1) && echo "$(1): pass"; }
 
 .PHONY: check-scan check-bist check-targets ir-report checks checks-bad
-.PHONY: check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad ir-view-bad
-.PHONY: views-check views-check-bad check-sync check-sync-bad
+.PHONY: check-scan-hops-bad check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad ir-view-bad
+.PHONY: views-check views-check-bad check-sync check-sync-bad check-scan-hops
 
 checks: check-scan check-reset check-bist check-targets
 
@@ -92,6 +92,24 @@ check-sync:
 	@mkdir -p $(CHECK_SYNC_DIR)
 	$(PYTHON) checks/sync_stages.py $(CHECK_NETLIST) --design $(CHECK_SYNC_DESIGN) --report $(CHECK_SYNC_DIR)/stages.txt
 
+# SCAN HOPS BETWEEN GATED SUBTREES
+# Hold at FF in shift mode at each scan input whose previous flop hangs under another clock gate, on the
+# extracted wires of the sign-off run in SIGNOFF_RUN
+CHECK_HOPS_DIR ?= $(CHECKS_DIR)/hops
+CHECK_HOPS_EXTRA ?=
+
+check-scan-hops:
+	@test -n "$(CHECK_NETLIST)" || { echo "check-scan-hops: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
+	@test -f $(SIGNOFF_RUN)/parasitics/FF.spef || { echo "check-scan-hops: no FF parasitics in $(SIGNOFF_RUN)"; exit 1; }
+	@mkdir -p $(CHECK_HOPS_DIR)/liberty
+	cd checks && $(PYTHON) scan_hops.py pins $(abspath $(CHECK_NETLIST)) $(abspath $(CHECK_HOPS_DIR))/pins.txt
+	$(PYTHON) checks/scan_hops.py libraries $(FLOW_HOME)/platforms/asap7/lib/NLDM $(CHECK_HOPS_DIR)/liberty
+	NETLIST=$(CHECK_NETLIST) SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef PINS=$(CHECK_HOPS_DIR)/pins.txt $(CHECK_HOPS_EXTRA) \
+	  LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SEQUENTIAL_DIR=$(CHECK_HOPS_DIR)/liberty \
+	  sta -no_splash -exit checks/scan_hops.tcl > $(CHECK_HOPS_DIR)/timing.log 2>&1 \
+	  || { tail -20 $(CHECK_HOPS_DIR)/timing.log; exit 1; }
+	$(PYTHON) checks/scan_hops.py report $(CHECK_HOPS_DIR)/timing.log $(CHECK_HOPS_DIR)/pins.txt
+
 # IR DROP REPORT
 # From the ir output of the whole sign-off run in SIGNOFF_RUN
 CHECK_IR_DIR ?= $(CHECKS_DIR)/ir
@@ -124,6 +142,10 @@ check-bist-bad:
 	$(MAKE) --no-print-directory check-bist CHECK_RUN=$(CHECKS_DIR)/bad-bist \
 	  CHECK_BREAK="--tie 'u_set_b.g_bank[2].u_sram.u_macro/clk'"
 
+
+# 40 ps more hold uncertainty than the specification's 10 ps, which the hops' margin cannot take
+check-scan-hops-bad:
+	$(MAKE) --no-print-directory check-scan-hops CHECK_HOPS_DIR=$(CHECKS_DIR)/bad-hops CHECK_HOPS_EXTRA=EXTRA_HOLD_PS=40
 
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)/bad-targets

@@ -23,7 +23,7 @@ step signoff signoff run signoff/ixora_pru.toml -j "$THREADS" ${SIGNOFF_FLAGS:-}
 verdict=$(grep -E "^SIGNOFF [A-Z]+" "$LOG_DIR/signoff.log" | tail -1)
 
 # PROJECT CHECKS
-for check in check-scan check-reset check-bist check-targets check-sync ir-report check-floorplan-final; do
+for check in check-scan check-reset check-bist check-targets check-sync ir-report check-floorplan-final check-scan-hops; do
   step "$check" make --no-print-directory "$check" CHECK_NETLIST="$FLOW_DIR/final.v" CHECK_DEF="$FLOW_DIR/final.def" \
     SIGNOFF_RUN=build/signoff/ixora_pru
 done
