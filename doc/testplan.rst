@@ -321,49 +321,49 @@ Not tested
 Mutants that no test reaches
 ----------------------------
 
-With the draw of the present text the mutant check catches 28 of 30 mutants
-over all modules and 16 of 20 in control logic. The survivors below are
-weaknesses of the bench: a design fault of the same kind would pass every
-run. Each changes logic whose effect no legal input can bring to a port at
-the chosen 4 lanes, so no test is written for it.
+With the draw of the present text the mutant check catches 27 of 30 mutants
+over all modules and 18 of 20 in control logic (release 2.0 RTL). The
+survivors below are weaknesses of the bench: a design fault of the same kind
+would pass every run. The top-level testbench is locked for release 2.0, so
+the better tests that they call for are work for after the release.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - change
-     - why no port shows it
+     - why no run shows it, and the test it needs
    * - loader
      - the configuration copy also reads while a loaded problem waits
        (bit 0 of the shadow state ignored in the copy decode)
      - the copy counter stops at 7 and restarts only with a replacing
        configuration, so the extra reads happen only in the first problem
        after a reset, and only if no replacing configuration came before it,
-       in the 7 cycles after its record packet ends; they go
-       to the set that has just loaded, the loader ignores their data, and
-       no pass reads that set until the solver has loaded the configuration
+       in the 7 cycles after its record packet ends; they go to the set that
+       has just loaded, the loader ignores their data, and no pass reads that
+       set until the solver has loaded the configuration. No legal input
+       shows it at a port.
    * - loader
      - the configuration beat count also advances in record packets
      - the count and the long-packet flag loaded with it are read only
        inside configuration packets, and the first beat of every packet
-       takes the position as 0 and the flag as clear
+       takes the position as 0 and the flag as clear. No legal input shows
+       it at a port.
    * - solver
      - opcode bit 2 ignored in the halt decode
      - the microcode holds no opcode that differs from halt (16) only in
-       that bit, and the instruction register resets to opcode 0
+       that bit, and the instruction register resets to opcode 0. No legal
+       input shows it.
    * - solver
-     - register row 73 (a forward substitution result) not reset
+     - the reset left out of register row 73's clock gate enable (a forward
+       substitution result)
      - the microcode writes that row before it reads it in every solve
-       attempt, so its reset value is never read
-   * - robust weight
-     - the load condition of stage 15 (``shift_ln2_q``) inverted
-     - the register is read in stage 19, and its inputs hold until the next
-       record's stage 9; records come 14 cycles apart at 4 lanes, so the
-       extra loads repeat the same value (at 7 or 8 lanes, 8 or 7 cycles
-       apart, a Cauchy problem would show it)
-   * - robust weight
-     - the load condition of stage 4 (``cauchy_denominator_q``) inverted
-     - the register is read only in stage 9, where the divider takes it,
-       and its input holds until the next record's stage 4, at least 7
-       cycles later at every lane count, so the extra loads repeat the same
-       value
+       attempt, so its reset value is never read. No legal input shows it.
+   * - projection
+     - bit 15 of the reciprocal's first partial remainder inverted
+     - the first digit is 1 only for a divisor of exactly 2^23, and then
+       the remainder is 0, so only a depth that normalizes to exactly a
+       power of two reaches the changed bit. The mutant survived, so no run
+       of the bench reaches that case. A point at such a depth, in the
+       projection's unit bench and in the cases, is the test it needs.
+

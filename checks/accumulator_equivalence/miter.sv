@@ -4,6 +4,7 @@ module accumulator_miter #(
 ) (
   input  logic               rst_n,
   input  logic               pass_start,
+  input  logic               pass_start_next,
   input  logic [10:0]        pass_count,
   input  logic               rw_valid,
   input  logic               rw_valid_next,
@@ -57,6 +58,7 @@ module accumulator_miter #(
     .rst_n(rst_n),
     .scan_en(1'b0),
     .pass_start(pass_start),
+    .pass_start_next(pass_start_next),
     .pass_count(pass_count),
     .pass_done(pass_done[1]),
     .rw_valid(rw_valid),
@@ -73,11 +75,14 @@ module accumulator_miter #(
 
   // INPUT RULES
   // The first cycle is in reset. After it rst_n is free, so resets in
-  // mid-pass are covered. rw_valid_next is rw_valid one cycle early, records
+  // mid-pass are covered. rw_valid_next and pass_start_next are rw_valid and
+  // pass_start one cycle early (problem control holds the look-ahead of the
+  // pass start low in reset), records
   // come at most once per schedule of C cycles, and a pass starts only while
   // no record is in the array.
   logic [7:0] cycle_q = '0;
   logic       valid_expected_q = 1'b0;
+  logic       start_expected_q = 1'b0;
   logic [4:0] gap_q = 5'd31;                         // cycles since the last rw_valid
 
   always_ff @(posedge clk) begin
@@ -85,6 +90,7 @@ module accumulator_miter #(
       cycle_q <= cycle_q + 8'd1;
     end
     valid_expected_q <= rw_valid_next;
+    start_expected_q <= pass_start_next;
     if (rw_valid) begin
       gap_q <= 5'd1;
     end else if (gap_q != 5'd31) begin
@@ -97,6 +103,8 @@ module accumulator_miter #(
       assume (!rst_n);
     end
     assume (rw_valid == valid_expected_q);
+    assume (pass_start == start_expected_q);
+    assume (rst_n || !pass_start_next);
     assume (!rw_valid || gap_q >= 5'(CYCLES));
     assume (!pass_start || (!rw_valid && gap_q > 5'(DRAIN)));
   end
