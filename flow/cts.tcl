@@ -17,6 +17,7 @@ detailed_placement
 
 # SCAN ORDER
 scan_restitch
+hold_synchronizer_nets
 estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE

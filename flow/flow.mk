@@ -1,6 +1,7 @@
 # LAYOUT FLOW
 # Each layout stage from synthesis to the ECO restarts only when the content of its inputs changes, because it
-# hangs on a stamp of their hashes. The GDS, views and bump feeds follow file times.
+# hangs on a stamp of their hashes. A stage's stamp takes in the one before it, because the database carries
+# settings, such as nets held from repair, that its DEF does not show. The GDS, views and bump feeds follow file times.
 
 FLOW_DIR ?= build/ixora_pru
 PYTHON ?= python3
@@ -58,19 +59,19 @@ $(FLOW_DIR)/stamps/floorplan.sum: $(SYNTH_NETLIST) $(PIN_ORDER) FORCE
 	@$(STAMP) $@ $(SYNTH_NETLIST) $(PIN_ORDER) $(FLOORPLAN_SCRIPTS) constraints/func.sdc
 
 $(FLOW_DIR)/stamps/global_place.sum: $(FLOORPLAN_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/floorplan.def $(PLACE_SCRIPTS) flow/place.tcl constraints/func.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/stamps/floorplan.sum $(FLOW_DIR)/floorplan.def $(PLACE_SCRIPTS) flow/place.tcl constraints/func.sdc
 
 $(FLOW_DIR)/stamps/place.sum: $(GLOBAL_PLACE_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/global_place.def $(PLACE_SCRIPTS) flow/place_detail.tcl constraints/func.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/stamps/global_place.sum $(FLOW_DIR)/global_place.def $(PLACE_SCRIPTS) flow/place_detail.tcl constraints/func.sdc
 
 $(FLOW_DIR)/stamps/cts.sum: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/gates.tcl flow/modes.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/stamps/place.sum $(FLOW_DIR)/place.def flow/config.tcl flow/setup.tcl flow/scan.tcl flow/gates.tcl flow/modes.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/stamps/route.sum: $(CTS_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/route.tcl $(ROUTE_HOOKS) constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $(FLOW_DIR)/stamps/cts.sum $(FLOW_DIR)/cts.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/route.tcl $(ROUTE_HOOKS) constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/stamps/final.sum: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/route.def flow/config.tcl flow/setup.tcl flow/final.tcl
+	@$(STAMP) $@ $(FLOW_DIR)/stamps/route.sum $(FLOW_DIR)/route.def flow/config.tcl flow/setup.tcl flow/final.tcl
 
 $(FLOW_DIR)/stamps/eco.sum: $(FINAL_DB) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/final.def flow/config.tcl flow/setup.tcl flow/modes.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc

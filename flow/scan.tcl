@@ -110,6 +110,26 @@ proc stage_order {members} {
   return $order
 }
 
+# The net from each synchronizer stage to the next is held from repair, so that no hold buffer lands between
+# stages: a synchronizer needs the whole period for resolution, and its stages share a leaf of the tree
+proc hold_synchronizer_nets {} {
+  global scan_sync
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match $scan_sync $name] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    dict lappend groups [string range $name 0 [expr {[string last . $name] - 1}]] $inst
+  }
+  set held 0
+  dict for {key members} $groups {
+    foreach inst [lrange [stage_order $members] 1 end] {
+      [[$inst findITerm D] getNet] setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "scan: $held nets between synchronizer stages held from repair"
+}
+
 proc gate_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
