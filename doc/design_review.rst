@@ -327,7 +327,7 @@ changes, and the budgets.
      - The release 1.0 outline, north pins, feeds and grid stay, and the
        2.0 netlist's starting utilization in it is reported.
      - The floorplan and target checks hold the die to 297.594 x 167.4 um
-       and count 6 feeds per rail; 52.7% starting utilization (run 18).
+       and count 6 feeds per rail; 52.8% starting utilization (run 18).
    * - G3
      - The count dropped the synchronous reset with the hold multiplexer,
        so groups would load live data in reset.
@@ -366,7 +366,8 @@ changes, and the budgets.
 Status
 ------
 
-What has run against each row, on the RTL frozen from commit 82f02d8:
+What has run against rows R1 to R27, on the RTL frozen from commit 82f02d8
+(release 1.0 and 1.1):
 
 - R1, R3, R16: bench run ``converge`` (cases ``outliers_r1``, ``reject_r3``,
   ``behind_camera``) passes; the model's poses lie within 1e-4 of the
@@ -408,3 +409,28 @@ What has run against each row, on the RTL frozen from commit 82f02d8:
   sign-off keeps every cell and routes three nets again (run 16).
 - R27: ``make views-check`` passes on the views of release 1.1 and still
   fails on release 1.0's shift SDC (runs 15 and 17).
+
+What has run against rows G1 to G6, on the release 2.0 RTL frozen from
+commit 3e071b2:
+
+- G1: bench runs ``backpressure`` (both seeds) and ``handshake`` pass on
+  the 2.0 RTL, the synthesized netlist and the final netlist, each from
+  four start states (runs 19 and 20). The output stage keeps its
+  multiplexer; ``scripts/held_flops.py`` still counts it as held (run 18).
+- G2: the floorplan and target checks hold the die to 297.594 x 167.4 um
+  and count 6 feeds per rail; the 2.0 netlist fills 52.8% of the core
+  against 53.9% for release 1.0 (runs 18 and 20).
+- G3: every gated register keeps its synchronous reset, and the reset runs
+  pass on the RTL and both netlists; the cells by unit and class against
+  1.1 are in run 18.
+- G4: the enable assertions hold in every bench run on the RTL; CI proves
+  the placed netlist equal to the 2.0 RTL and sign-off proves the final
+  netlist equal to the synthesized one; the bounded comparison of the
+  accumulator array with 1.1 finds no difference in its first 10 cycles
+  and is not a proof (run 19).
+- G5: ``make check-sync`` fails on the release 1.1 synthesis netlist at
+  the cells between stages and passes on the 2.0 final netlist after the
+  flow holds the nets between stages from repair (runs 19 and 20); the
+  reset runs at minimum length pass on the 2.0 netlists.
+- G6: ``make gate-duty`` finds no gate that never closes; each new gate's
+  duty over the peak window matches its schedule (run 20).

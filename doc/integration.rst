@@ -28,10 +28,11 @@ Supply
   frozen outline, 24 feed points a rail under the bump pads.
 - The static drop budget is 3% per rail at 1.25 times the peak workload's
   power, or 2.4% at that power, and the whole of it is spent inside the
-  block. Release 1.0 reads 1.74% on VDD and 1.58% on VSS at the peak window's
-  62.2 mW, so 2.18% and 1.98% at 1.25 times that power (the IR view). A drop in the package, the bumps or a grid
-  above the block comes on top and must be budgeted by the SoC, which has no
-  share of the 3% left.
+  block. Release 2.0 reads 1.15% on VDD and 1.08% on VSS at the peak
+  window's 56.4 mW, so 1.44% and 1.36% at 1.25 times that power (the IR
+  view, run 20). A drop in the package, the bumps or a grid above the block
+  comes on top and must be budgeted by the SoC out of the 3%, since the
+  specification gives the whole of it to the block.
 - The macro power in the IR analysis is an estimate: 3.5 mW for each 256x128
   macro and 2.0 mW for each 256x64 macro, added to each macro's Liberty power.
 
@@ -42,7 +43,8 @@ Clocks
   on the west edge. In test mode the core tree runs from ``tck`` through the
   block's clock multiplexer.
 - The SoC balances its tree against the mean clock arrival at the block's
-  port registers. Sign-off reads it on the layout of release 1.0 as:
+  port registers. Sign-off reads it on the layout of release 2.0 (run 20)
+  as:
 
 .. list-table::
    :header-rows: 1
@@ -52,26 +54,26 @@ Clocks
      - TT
      - FF
    * - ``clk``, functional
-     - 352 ps
-     - 262 ps
-     - 212 ps
+     - 451 ps
+     - 335 ps
+     - 268 ps
    * - ``tck``, functional (TAP)
-     - 350 ps
-     - 260 ps
-     - 209 ps
+     - 475 ps
+     - 351 ps
+     - 281 ps
    * - ``tck``, shift (core tree)
-     - 375 ps
-     - 279 ps
-     - 225 ps
+     - 474 ps
+     - 351 ps
+     - 281 ps
 
-- The port registers on ``clk`` lie within 12.9 ps of their mean at SS, and
-  8.3 ps at TT and FF.
-- The worst hold slack inside the block is +9.2 ps at FF in both modes.
-  At the ports, with inputs from the edge and outputs wanted from the edge
-  (no input or output delay), sign-off's FF corner on the release layout reads hold
-  slack of +45.2 ps at the stream inputs, +55.1 ps at the stream outputs,
-  +82.9 ps at the status outputs and +22.1 ps at the TAP inputs. These are
-  the margins that the SoC's clock skew and its own wire delays may use.
+- The mean arrival at SS is about 100 ps later than in release 1.0, because
+  the register clock gates add a level under each unit's gate.
+- The port registers on ``clk`` lie within 12.8 ps of their mean at SS, and
+  8.7 ps at TT and 7.8 ps at FF.
+- The worst hold slack inside the block is +5.3 ps at FF in both modes, on
+  the hop between the two stages of the acknowledge synchronizer on
+  ``tck``. The timing models carry each port's own setup, hold and
+  clock-to-output arcs, which the SoC times against its own skew and wires.
   Flat timing of a block inside its top can read hold a few ps worse than the
   block alone.
 - Paths through the SRAMs rest on their typical-only timing views, with a 10%
@@ -108,40 +110,17 @@ Test
   ``test_mode`` and ``scan_en`` low.
 - 16 scan chains run from ``scan_in[15:0]`` on the west edge to
   ``scan_out[15:0]`` on the east edge, shifted by ``tck`` with ``test_mode``
-  and ``scan_en`` high. Chains 0 to 3 hold 870 flops and chains 4 to 15 hold
-  869, 13,908 in all. The scan flops have only an inverted output, so a chain
-  of 869 flops inverts its data and a chain of 870 does not.
+  and ``scan_en`` high. In release 2.0 chains 0 to 2 hold 874 flops and
+  chains 3 to 15 hold 873, 13,971 in all. The scan flops have only an
+  inverted output, so a chain of 873 flops inverts its data and a chain of
+  874 does not.
 - The TAP and the ``tck`` side of the BIST crossing are not on the chains.
-- Release 1.1 changes the order of chain 2 only, by a metal-only ECO on the
-  1.0 layout. Its length stays 870 and the other chains are as in 1.0. In
-  1.1 the flops from position 271 (counted from ``scan_in[2]``, first flop
-  0) run:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - position
-       - release 1.0
-       - release 1.1
-     * - 271
-       - ``u_stream_in.port_beat[66]``
-       - ``u_stream_in.port_beat[66]``
-     * - 272
-       - ``u_bist_link.u_trst_sync.first``
-       - ``u_stream_in.port_beat[58]``
-     * - 273
-       - ``u_stream_in.port_beat[58]``
-       - ``u_stream_in.port_beat[42]``
-     * - 274
-       - ``u_stream_in.port_beat[42]``
-       - ``u_bist_link.u_trst_sync.first``
-     * - 275
-       - ``u_bist_link.u_trst_sync.q``
-       - ``u_bist_link.u_trst_sync.q``
-
-  A pattern generator that reads the chains from the 1.1 netlist
-  (``ixora_pru.v``) sees the new order. One written for 1.0 must be
-  regenerated.
+- Release 2.0 is a new layout, so every chain has a new order. Within a
+  chain a synchronizer's stages follow each other in stage order, and the
+  flops under one clock gate of up to 96 flops follow each other where the
+  placement allows. The order is that of the 2.0 netlist (``ixora_pru.v``),
+  and a pattern generator written for release 1.0 or 1.1 must be
+  regenerated from it.
 - Memory BIST is started and read through the TAP (interface note, Test access
   port), with ``clk`` running and the block idle:
 
@@ -177,11 +156,12 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views from the scan ECO's database (``restitch``)
-and from the sign-off run of the same layout. The views of release 1.1 come
-from the release commit that the README names (run 17). The ECO changes no
-cell, pin or outline, so the abstract and the pin order are those of release
-1.0, and the netlist differs from 1.0's in three SI connections.
+``make views`` writes the views from the final database and from the
+sign-off run of the same layout. Release 2.0 is a new layout in release
+1.0's outline: the die, the north pins, the side pins, the bump feeds and the
+power grid are those of release 1.0, so the SoC's footprint and the abutting
+vision-fabric port are unchanged. The abstract's pin shapes equal the
+layout's, and the netlist is new.
 
 .. list-table::
    :header-rows: 1
@@ -198,13 +178,13 @@ cell, pin or outline, so the abstract and the pin order are those of release
    * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the extracted wires for each corner
    * - ``ixora_pru.v``
-     - the ECO's netlist, without fillers, with chain 2 in its 1.1 order
+     - the final netlist, without fillers, with the 2.0 chain order
    * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
-     - the constraints of each mode as the ECO's database reads them
+     - the constraints of each mode as the final database reads them
    * - ``ixora_pru_north_pins.txt``
      - the north pin order, west to east
    * - ``ixora_pru_ir.rst``, ``_ir_vdd.png``, ``_ir_vss.png``
-     - the static IR drop of both rails from the sign-off run of the ECO's
+     - the static IR drop of both rails from the sign-off run of the final
        DEF, with the power by group, the feed points and a drop map of each
        rail
 
@@ -215,12 +195,13 @@ without the ports' driving cells and without on-chip-variation derates, so
 that the SoC's own drivers and its own derates count once: the SoC applies
 its 5% early and late derates to the models' arcs. Inputs of a gate that
 share a net are timed one by one, as sign-off times them. No port path passes
-through an SRAM. ``status_done`` has a clock-to-output of 553 ps at SS,
-399 ps at TT and 312 ps at FF at the smallest load and clock slew.
+through an SRAM. ``status_done`` has a clock-to-output of 602.5 ps at SS,
+440.4 ps at TT and 346.9 ps at FF at the smallest load and clock slew.
 
 Both SDCs count their port delays from the register nearest the mean clock
-arrival in their own mode. In shift mode that is a register behind a clock
-gate (``u_accumulator.sum_q[4][12]``, 373.7 ps at SS). The kit's sequential
+arrival in their own mode. In release 2.0 both are registers behind a clock
+gate (``u_robust_weight.g_buffer[0].g_cluster[1].operand_bits_q``, 452.2 ps
+at SS in the functional mode and 474.7 ps in shift mode). The kit's sequential
 Liberty puts the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK
 to GCLK arc, and OpenSTA read with it gives every gated register only a
 falling edge while ``scan_en`` is 1, so the reference pin has no arrival.
@@ -228,11 +209,10 @@ Time the shift SDC with a copy of the library without that condition, as
 sign-off and the read-back do.
 
 ``make views-check`` reads every view back in a fresh session. On release
-1.1 the abstract, every arc of the three models, both SDCs' exceptions and
+2.0 the abstract, every arc of the three models, both SDCs' exceptions and
 both modes' reference pins match the layout, the netlist's own port timing
-and the source constraints: 42 items pass (run 17). Release 1.0's
-``m_axis_tready`` arcs were 5 to 9 ps pessimistic, and its shift SDC counted
-from a TAP register 21.5 ps ahead of the mean (run 15).
+and the source constraints: 42 items pass (run 20). The models' arcs agree
+with the netlist's port timing within 0.9 ps at every corner.
 
 Not checked
 -----------

@@ -331,6 +331,11 @@ came out well over their estimates, and a lane costs about 1,170 cells, so
 no lane count comes near 50,000 (78,199 cells at 6 lanes, 80,503 at 8). The
 rule picks 4 lanes. The design is neither padded nor cut to reach a count.
 
+The release 2.0 clock gates removed hold multiplexers and their inverters,
+and its first synthesis gave 67,756 cells at 4 lanes, 69,844 at 6 and 72,110
+at 8 (run 18). The rule still picks 4 lanes, and the outline stays the one
+frozen for release 1.0.
+
 The outline is a rectangle of about 1.8:1, long side north, at 54% starting
 utilization: the standard-cell area of the scan netlist plus the macro area
 (8 x 1,404.5 + 4 x 702.2 = 14,045 um2), over the core area. With the
@@ -373,6 +378,17 @@ frozen with it:
      - 53.9% (11,750 um2 of scan-netlist cells and 14,045 um2 of macros)
    * - bump feeds
      - 6 VDD and 6 VSS bumps on rows 0 and 1, 24 feed points per rail
+
+Release 2.0 RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release 2.0 RTL is frozen from commit 3e071b2, the accumulator's term
+and cost-sum gates taking the pass start from an enable flop. The first full
+pass of 2.0 (run 19) called for no further RTL change. The outline above
+stays frozen, and the 2.0 netlist fills 52.8% of its core (11,203 um2 of
+scan-netlist cells and 14,045 um2 of macros). The same rule applies from
+here: an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 Unit chapters
 -------------

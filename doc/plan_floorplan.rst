@@ -58,8 +58,8 @@ writes it to ``reports/outline.rpt``, counted as above.
      - starting utilization in the frozen outline
    * - release 1.0
      - 53.9%
-   * - release 2.0, first layout
-     - 52.7%
+   * - release 2.0 (RTL freeze, commit 3e071b2)
+     - 52.8%
 
 The project checks hold the die to the frozen size and bound the starting
 utilization from above only.

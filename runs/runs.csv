@@ -22,3 +22,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 15_views_readback,hand-off views written again on the 1.0 layout,,,,,,,views-check 41 passed 1 failed; m_axis_tready arcs within 0.2 ps; shift reference gated register that the check's clock-gate library cannot time
 16_scan_restitch_eco,scan re-stitch ECO on the routed release 1.0 database and its sign-off,56.6,0.0,9.2,,0,,SIGNOFF PASS 29 passed with frozen 18 of 18: 0 cells added removed resized or moved; 3 nets rerouted; check-sync fails on 1.0 and passes on the ECO; own checks pass
 17_release_1_1,release sign-off from a clean checkout with the release bars,56.6,0.0,9.2,,0,,SIGNOFF PASS 30 passed with record and frozen; base equal to release 1.0; views-check 42 passed 0 failed; own checks pass
+18_synthesis_2_0,synthesis of the release 2.0 RTL,27,0,,,,23938,estimate of synthesis; 67756 cells against 74562 in 1.1; 2013 held flops against 7094; 239 gates against 114; 69844 cells at 6 lanes and 72110 at 8
+19_first_full_pass_2_0,make signoff with record on the first 2.0 layout,81.5,0.0,5.8,,0,12140,SIGNOFF PASS 28 passed; check-sync FAIL: the routed hold repair buffered both tck synchronizers between stages; power 56.4 mW
+20_signoff_2_0,make signoff with record after holding the nets between synchronizer stages,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 28 passed; own checks pass (11 steps); power 56.4 mW; IR 1.15% VDD 1.08% VSS; views-check 42 passed 0 failed
