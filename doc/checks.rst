@@ -28,9 +28,12 @@ order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
    * - ``check-targets``
      - floorplan DEF, latest DEF, pin-order file, power sources
      - about 1.5 minutes with a clock tree, seconds without
-   * - ``check-floorplan``
-     - global placement DEF, pin-order file, flow settings
-     -
+   * - ``check-floorplan``, ``check-floorplan-final``
+     - global placement DEF or final DEF, pin-order file, flow settings
+     - about 35 seconds
+   * - ``check-scan-hops``
+     - final netlist, FF parasitics of the sign-off run
+     - about 1.5 minutes
    * - ``check-sync``
      - netlist, RTL
      - seconds
@@ -39,7 +42,7 @@ order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
      - about a minute to build the model, 15 seconds to run
    * - ``accumulator-equivalence``
      - accumulator RTL of this release and of release 1.1
-     - about 3.5 minutes
+     - about 2.5 minutes
    * - ``ir-report``
      - ir and power output of a whole sign-off run
      - seconds
@@ -50,13 +53,16 @@ order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
 ``make -k checks`` runs the first four, each to its end. Everything they
 write is under ``build/checks/``. The run times of the netlist and layout
 checks were measured in release 1 on its clock tree netlist of about 92,000
-instances, on four threads. No run time has been recorded for
-``check-floorplan`` yet.
+instances, on four threads; those of the checks new in release 2.0 come
+from run 20.
 
 ``make signoff`` builds the layout to GDS and runs sign-off on it with
 ``signoff/ixora_pru.toml``. It then runs ``check-scan``, ``check-reset``,
-``check-bist``, ``check-targets``, ``check-sync`` and ``ir-report`` on
-``final.v`` and ``final.def``, and ``check-sync-bad`` last. CI runs
+``check-bist``, ``check-targets``, ``check-sync``, ``ir-report``,
+``check-floorplan-final`` and ``check-scan-hops`` on ``final.v`` and
+``final.def``, and ``check-sync-bad`` last. ``check-floorplan-final`` is the
+floorplan check on the routed layout, with the utilization left out,
+because the tree, the repair buffers and the fillers fill the rows. CI runs
 ``check-floorplan`` after global placement. ``gate-duty`` and
 ``accumulator-equivalence`` are run by hand, and neither CI nor ``make
 signoff`` runs them. Release 1.1 is rebuilt and signed off from its own
@@ -443,15 +449,27 @@ Timing against ``tck`` (``tms``, ``tdi``, ``tdo``), the exceptions on
 and load are not compared. The GDS, the netlist and the pin-order file are
 copies and are not read back.
 
+Scan hops between gated subtrees
+--------------------------------
+
+``checks/scan_hops.py`` traces every chain of the final netlist and lists
+each scan input whose previous flop hangs under another clock gate, found
+through the tree's buffers and inverters (427 of 13,955 hops in release
+2.0). ``checks/scan_hops.tcl`` times those inputs for hold at FF in shift
+mode, in OpenSTA, on the FF parasitics of the sign-off run in
+``SIGNOFF_RUN``, with the same copies of the sequential libraries as the
+views read-back. The check fails when any of them misses hold, when the
+report has fewer endpoints than the list, or when a chain cannot be traced.
+Sign-off's own hold check covers every path; this check only gives the
+margin of the hops that the stitch order creates between gated subtrees.
+
 Bad inputs
 ----------
 
 Each target below runs its check on a copy with one fault put in on purpose
 and is expected to fail. ``check-sync-bad`` is the exception, since it
-succeeds only when the check fails as stated. All but two of these targets
-were seen to give the failure listed. ``check-floorplan-bad`` and
-``gate-duty-bad`` are new in release 2.0 and have not yet been recorded in a
-run.
+succeeds only when the check fails as stated. Each target was seen to give
+the failure listed; those new in release 2.0 are recorded in runs 20 and 21.
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +503,9 @@ run.
    * - ``gate-duty-bad``
      - the trace of ``gate-duty`` cut to its first half
      - the script stops on the missing clock record
+   * - ``check-scan-hops-bad``
+     - 40 ps more hold uncertainty than the specification's 10 ps
+     - the hops between gated subtrees fail hold (-29.9 ps)
    * - ``ir-report-bad``
      - no sign-off run
      - the report stops on the missing file
