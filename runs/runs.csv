@@ -25,3 +25,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18_synthesis_2_0,synthesis of the release 2.0 RTL,27,0,,,,23938,estimate of synthesis; 67756 cells against 74562 in 1.1; 2013 held flops against 7094; 239 gates against 114; 69844 cells at 6 lanes and 72110 at 8
 19_first_full_pass_2_0,make signoff with record on the first 2.0 layout,81.5,0.0,5.8,,0,12140,SIGNOFF PASS 28 passed; check-sync FAIL: the routed hold repair buffered both tck synchronizers between stages; power 56.4 mW
 20_signoff_2_0,make signoff with record after holding the nets between synchronizer stages,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 28 passed; own checks pass (11 steps); power 56.4 mW; IR 1.15% VDD 1.08% VSS; views-check 42 passed 0 failed
+21_release_2_0,release sign-off from a clean checkout with the release bars,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 29 passed with record; final DEF equal to run 20; own checks pass (11 steps); views-check 42 passed 0 failed

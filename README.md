@@ -32,16 +32,16 @@ keeps a synchronizer's stages together and leaves it only from its output,
 the port flops sit in a placement region under the north pins, and the
 flow's repair reads the shift scenes before the shift constraints.
 
-`make signoff SIGNOFF_FLAGS=--record` on the 2.0 layout ended in `SIGNOFF
-PASS`, and the project's own checks passed in the same run
-(`runs/20_signoff_2_0.rst`); the release run from a fresh clone follows.
-`make signoff` builds the layout from a clean checkout, signs it off with `signoff/ixora_pru.toml` and runs the project's own
+Release 2.0 is commit f049432. `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of it ended in `SIGNOFF PASS` with the release bars, the
+project's own checks passed in the same run, and the views read back clean
+(`runs/21_release_2_0.rst`). `make signoff` builds the layout from a clean checkout, signs it off with `signoff/ixora_pru.toml` and runs the project's own
 checks. Sign-off is the machine's `signoff` command, and only its `SIGNOFF
 PASS` counts. The top-level testbench and the test cases are those of
 release 1.1, unchanged. The 2.0 RTL is frozen from commit 3e071b2 (the
 plan, Release 2.0 RTL freeze).
 
-| target | requirement | release 2.0 (run 20) | release 1.1 (run 17) |
+| target | requirement | release 2.0 (runs 20 and 21) | release 1.1 (run 17) |
 |---|---|---|---|
 | core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +81.5 ps | +56.6 ps |
 | hold | met at FF, 10 ps uncertainty | +5.3 ps in both modes | +9.2 ps |
