@@ -54,6 +54,12 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	grep -E "^eco:" $(LOGS)/eco.log
 	cat $(FLOW_DIR)/reports/eco_before.rpt $(FLOW_DIR)/reports/eco_after.rpt
 
+# TAP TEST ENABLE ECO ON THE ROUTED BLOCK
+$(FLOW_DIR)/tap_eco.odb: $(FLOW_DIR)/stamps/tap_eco.sum
+	$(LAYOUT) flow/tap_eco.tcl > $(LOGS)/tap_eco.log 2>&1 || { tail -20 $(LOGS)/tap_eco.log; exit 1; }
+	tools/check_log.sh $(LOGS)/tap_eco.log
+	grep -E "^tap_eco:|DRT-0199" $(LOGS)/tap_eco.log | tail -8
+
 # HAND-OFF VIEWS
 VIEW_HOOKS := tools/hooks/view_timing.tcl
 
@@ -73,11 +79,12 @@ $(FLOW_DIR)/views/ixora_pru.lef: $(VIEW_DB) $(FLOW_DIR)/power_sources.toml $(FLO
 # one level down. Scan is held off and the scan outputs leave both sides.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equivalence
 EQUIV_NETLIST ?= $(FLOW_DIR)/global_place.v
+EQUIV_DEPENDS ?= $(FLOW_DIR)/global_place.odb
 REFERENCE_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 .PHONY: equivalence
-equivalence: $(FLOW_DIR)/global_place.odb
+equivalence: $(EQUIV_DEPENDS)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/golden $(EQUIV_DIR)/candidate
 	cp -r $(FLOW_DIR)/synth/stages $(EQUIV_DIR)/stages
 	gatesyn ref --top ixora_pru --remove-port scan_out -o $(EQUIV_DIR)/golden/ixora_pru.v \
