@@ -2,7 +2,7 @@
 # The netlist and layout default to the latest stage that the flow has written
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
-CHECK_STAGES := final route cts place global_place
+CHECK_STAGES := tap_eco final route cts place global_place
 CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).v)))
 CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
 CHECK_RUN ?= $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
@@ -17,7 +17,7 @@ check_passed = { grep -h "BENCH FAIL" $(1) | head -20; grep -q "^BENCH PASS" $(1
 
 .PHONY: check-scan check-bist check-targets ir-report checks checks-bad
 .PHONY: check-scan-hops-bad check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad ir-view-bad
-.PHONY: views-check views-check-bad check-sync check-sync-bad check-scan-hops
+.PHONY: views-check views-check-bad check-sync check-sync-bad check-scan-hops check-gates check-gates-bad tap-shift-bad
 
 checks: check-scan check-reset check-bist check-targets
 
@@ -91,6 +91,16 @@ check-sync:
 	@test -n "$(CHECK_NETLIST)" || { echo "check-sync: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_SYNC_DIR)
 	$(PYTHON) checks/sync_stages.py $(CHECK_NETLIST) --design $(CHECK_SYNC_DESIGN) --report $(CHECK_SYNC_DIR)/stages.txt
+
+# CLOCK GATE TEST ENABLES
+# Every gate whose flops are all off the scan chains has its test enable tied low, and every other gate,
+# those of the macros included, takes it from the scan_en tree
+CHECK_GATES_DIR ?= $(CHECKS_DIR)/gates
+
+check-gates:
+	@test -n "$(CHECK_NETLIST)" || { echo "check-gates: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_GATES_DIR)
+	$(PYTHON) checks/gate_test_enables.py $(CHECK_NETLIST) --report $(CHECK_GATES_DIR)/gates.txt
 
 # SCAN HOPS BETWEEN GATED SUBTREES
 # Hold at FF in shift mode at each scan input whose previous flop hangs under another clock gate, on the
@@ -176,6 +186,43 @@ check-sync-bad: $(RELEASE11_DIR)/files.f
 	  CHECK_SYNC_DESIGN=$(RELEASE11_DIR)/design.json CHECK_SYNC_DIR=$(CHECKS_DIR)/bad-sync
 	grep "^FAIL u_bist_link.u_trst_sync stage 2 (q) D is not stage 1 QN, through INV" $(CHECKS_DIR)/bad-sync/stages.txt
 	grep "^FAIL u_reset_sync stage 3 (rst_n) D is not stage 2 QN, through INV" $(CHECKS_DIR)/bad-sync/stages.txt
+
+# Release 2.0's final netlist, whose TAP gates take scan_en; the rule succeeds only when the check fails there
+check-gates-bad: $(FINAL_DB)
+	! $(MAKE) --no-print-directory check-gates CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_GATES_DIR=$(CHECKS_DIR)/bad-gates
+	grep "^u_tap.u_upper_gate.u_icg .* FAIL$$" $(CHECKS_DIR)/bad-gates/gates.txt
+	grep "^u_tap.u_middle_gate.u_icg .* FAIL$$" $(CHECKS_DIR)/bad-gates/gates.txt
+
+# The ECO's TAP run in shift mode, from the patched testbench, on the release 2.0 RTL and on release 2.0's
+# final netlist. The rule succeeds only when both runs fail at the shift-mode accesses.
+TAP_SHIFT_DIR := $(CHECKS_DIR)/tap-shift-bad
+TAP_SHIFT_QUERY := import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+  print(" ".join(bench["files"]) if sys.argv[2] == "files" else [run for run in bench["plusargs"] if "tap_shift" in run][0])
+
+tap-shift-bad: $(ECO_DESIGN) $(FINAL_DB) $(CELL_MODELS) $(TAP_SHIFT_DIR)/netlist/netlist.v
+	@mkdir -p $(TAP_SHIFT_DIR)/rtl
+	bench="$$($(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) files)"; \
+	$(VERILATOR) $(GATE_DUTY_FLAGS) --top-module ixora_pru_tb -Mdir $(TAP_SHIFT_DIR)/rtl/obj -o bench -Itb -Irtl \
+	  $(GATE_DUTY_MODELS) $(GATE_DUTY_RTL) $$bench > $(TAP_SHIFT_DIR)/rtl/build.log 2>&1 \
+	  || { tail -20 $(TAP_SHIFT_DIR)/rtl/build.log; exit 1; }; \
+	$(VERILATOR) $(NETLIST_SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Wno-MODDUP \
+	  --top-module ixora_pru_tb -Mdir $(TAP_SHIFT_DIR)/netlist/obj -o bench -Itb $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(TAP_SHIFT_DIR)/netlist/netlist.v $$bench > $(TAP_SHIFT_DIR)/netlist/build.log 2>&1 \
+	  || { tail -20 $(TAP_SHIFT_DIR)/netlist/build.log; exit 1; }
+	plusargs="$$($(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) plusargs)"; \
+	for design in rtl netlist; do \
+	  $(TAP_SHIFT_DIR)/$$design/obj/bench +verilator+seed+1 +verilator+rand+reset+2 $$plusargs +period_ns=1.25 \
+	    > $(TAP_SHIFT_DIR)/$$design/run.log 2>&1; \
+	  grep -m3 "tap shift" $(TAP_SHIFT_DIR)/$$design/run.log; \
+	  if grep -q "^BENCH PASS" $(TAP_SHIFT_DIR)/$$design/run.log || ! grep -q "BENCH FAIL tap shift" $(TAP_SHIFT_DIR)/$$design/run.log; then \
+	    echo "tap-shift-bad: the release 2.0 $$design did not fail at the shift-mode accesses"; exit 1; \
+	  fi; \
+	  echo "tap-shift-bad: the release 2.0 $$design fails the shift-mode TAP test, as it must"; \
+	done
+
+$(TAP_SHIFT_DIR)/netlist/netlist.v: $(FINAL_DB) checks/sim_netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/sim_netlist.py $(FLOW_DIR)/final.v $@
 
 ir-report-bad:
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir

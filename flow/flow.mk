@@ -93,7 +93,7 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 
 # HAND-OFF VIEWS
 # Timing models and parasitics come one corner a session, from the layout that make signoff judges
-VIEW_LAYOUT ?= final
+VIEW_LAYOUT ?= tap_eco
 VIEW_DB := $(FLOW_DIR)/$(VIEW_LAYOUT).odb
 export VIEW_LAYOUT
 VIEW_CORNERS := ss tt ff
@@ -149,9 +149,9 @@ $(FLOW_DIR)/power_sources.toml: $(FLOORPLAN_DB) scripts/bump_sources.py
 check-floorplan: $(GLOBAL_PLACE_DB)
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The same check on the routed layout, where only the utilization is left out
+# The same check on the routed layout that CHECK_DEF names, where only the utilization is left out
 check-floorplan-final: $(FINAL_DB)
-	DEF=$(FLOW_DIR)/final.def ROUTED_LAYOUT=1 openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) ROUTED_LAYOUT=1 openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The first member of the port strip moved to the middle of the core in a copy of the placement; the check
 # must fail on it
