@@ -6,7 +6,8 @@ requirements and the plan, and again later on a second reading of the plan.
 A third reading covered the constraints, the flow, the plan and the run
 records of the finished block, and the release 1.1 rows take up defects that
 the records of release 1.0 list. The release 2.0 rows come from a review of
-the plan's chapter on register clock gates. Each row gives the failing case, its severity,
+the plan's chapter on register clock gates, and the release 2.1 rows from a review of its chapter on the
+ECO of the TAP's clock gates. Each row gives the failing case, its severity,
 the fix taken into the specification or the reason for none, and the test or
 run that must cover it. The status section says what has run.
 
@@ -362,6 +363,77 @@ changes, and the budgets.
        beside its schedule, and the enable assertions catch a gate open
        outside its load cycle.
      - ``make gate-duty`` and the assertions in every bench run.
+
+Release 2.1
+-----------
+
+The chapter on the functional ECO of the TAP's clock gates was reviewed
+before design work by one reviewer with only the requirements and the plan.
+Four findings were taken into the chapter, and E1 was answered from the 2.0
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Taking the TAP's ``trst_n`` synchronizer as a scan flop, the TAP
+       would reset on chain bits in shift mode and never reach Shift-DR.
+     - high as raised; no change
+     - In the 2.0 final netlist both stages of ``u_tap.u_trst_sync`` and
+       every TAP flop are non-scan cells, so the case does not arise. The
+       TAP's ``bist_status`` input does come from scanned flops, so the
+       shift-mode test reads no BIST_STATUS; it reads IDCODE and its
+       ``tdi`` to ``tdo`` path through pauses, pulses ``trst_n`` in
+       Shift-DR, and drives random ``scan_in`` data throughout.
+     - The ECO's shift-mode TAP test (bench run ``tap`` with
+       ``+tap_shift``) on the patched RTL and the ECO netlist.
+   * - E2
+     - With the new test in the testbench, the 2.0 configuration runs it
+       on the frozen 2.0 RTL, where it fails by design, so CI's bench step
+       could never pass.
+     - high
+     - The ECO's test goes in the ``eco/`` patch and runs in the ECO
+       configuration's bench. ``make tap-shift-bad`` runs it on the 2.0 RTL
+       and the 2.0 final netlist and must see it fail.
+     - CI on every landing, and ``make tap-shift-bad`` in ``make signoff``.
+   * - E3
+     - Equivalence holds ``scan_en`` at 0, where every gate reduces to the
+       clock ANDed with its latched enable, so the 2.0 netlist, a wrong ECO
+       netlist and the right one all prove equal to the patched RTL.
+     - medium
+     - The change is shown by the shift-mode test on the ECO netlist and
+       by a structural check of every gate's SE, seen to fail on the 2.0
+       netlist. The scan shift simulation runs again on the ECO netlist.
+     - ``make check-gates`` and ``make check-gates-bad``, ``make
+       check-scan`` on the ECO netlist, in ``make signoff``.
+   * - E4
+     - Written as "a gate whose registers are on no chain", the rule also
+       took the twelve macro gates, which clock no flop: twelve tie cells
+       along the south row against a goal of two. A routed database is also
+       filled, so a tie cell removes fillers against a goal of none removed.
+     - medium
+     - The rule reads "a gate whose fanout holds flops, none of them on a
+       chain"; the macro gates keep ``scan_en``. Fillers are taken out only
+       where a tie cell goes, and the frozen table and the goals say how
+       fillers count.
+     - ``make check-gates`` and the ECO configuration's frozen check and
+       goals.
+   * - E5
+     - Checks for the mutant survivors that read the loader's copy reads or
+       the solver's decode by hierarchical name find neither in the flat
+       netlist, and a check that can't run fails.
+     - medium
+     - Those checks are assertion modules bound into the RTL, for RTL runs
+       only; the gate-level runs stay at the ports.
+     - The mutant check before and after on the same draw, the fault
+       patches of the bound modules, and the gate-level runs on the ECO
+       netlist.
 
 Status
 ------

@@ -532,6 +532,14 @@ written to the selected macro is inverted, so that March C- must report it.
 BIST_STATUS: bit 0 done, bit 1 pass (all macros good), bit 2 aborted, bit 3
 refused, bits 15:4 the fail bit of each macro, in the order above.
 
+In shift mode (``test_mode`` and ``scan_en`` high) the TAP works as in
+functional mode, whatever the chains carry: every data register holds
+outside Capture-DR and Shift-DR, and IDCODE reads ``0x1A0C_E001`` through
+any number of pauses. BIST_STATUS captures core flops that are shifting, so
+its value read in shift mode is undefined. Release 2.0 differed here: bits
+31:8 of its data register shifted on every ``tck`` in shift mode, pauses
+included.
+
 Memory BIST
 ~~~~~~~~~~~
 

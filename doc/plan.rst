@@ -165,8 +165,10 @@ in all at 4 lanes. A group gate's enable comes from an enable flop that is
 high exactly in the load cycle, ORed with the unit's synchronized reset. No
 other logic lies on that path, because the gate is clocked ahead of its
 registers by the depth of its own subtree. A gate drives at most 64 flops,
-so a larger group has one gate per cluster, all from one enable flop. The
-test enable of every gate is ``scan_en``. Every gated register keeps its
+so a larger group has one gate per cluster, all from one enable flop. A
+gate whose flops are all off the scan chains (the TAP's two) takes a constant
+0 as its test enable, and every other gate takes ``scan_en``, the twelve
+macro gates included. Every gated register keeps its
 synchronous reset and takes the same value in the same cycle as it would
 behind a hold multiplexer, in reset too. Each enable flop asserts in the RTL
 that it is high exactly when its group's load condition holds. A group whose
@@ -389,6 +391,20 @@ stays frozen, and the 2.0 netlist fills 52.8% of its core (11,203 um2 of
 scan-netlist cells and 14,045 um2 of macros). The same rule applies from
 here: an RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
+
+Release 2.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 2.1 changes one rule of the clock gates by a functional ECO on the
+routed 2.0 layout, whose RTL and scripts stay frozen so that make rebuilds
+that layout bit for bit. The patch ``eco/tap_test_enable.patch`` gives the
+TAP's two gates a constant 0 as test enable and adds the shift-mode TAP test
+to the testbench; make applies it to copies under ``build/eco``. In the
+layout each of the two SE pins leaves its ``scan_en`` leaf net for a tie cell
+placed on fillers next to its gate, and only the three changed nets are
+routed again. The outline, pins, chains, clock tree and grid are release
+2.0's. The ECO has its own sign-off configuration,
+``signoff/ixora_pru_tap_eco.toml``, with the same limits.
 
 Unit chapters
 -------------

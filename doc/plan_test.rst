@@ -64,8 +64,10 @@ These group gates are:
 The BIST gate's enable also takes ``!trst_sync_n``, like the march gate,
 because the address clears on either reset. The TAP enables take
 ``!tap_rst_n`` and the next state, which is known from ``tms`` one ``tck``
-ahead. The TAP flops are not scanned, but the TAP gates take ``scan_en`` as
-their test enable like every other gate.
+ahead. The TAP flops are on no scan chain, so from release 2.1 the two TAP
+gates take a constant 0 as their test enable, and every other gate takes
+``scan_en``. Release 2.0 gave the TAP gates ``scan_en`` too, which opened
+them through the whole of shift mode (see Test access port below).
 
 Other registers keep their hold multiplexers:
 
@@ -182,6 +184,17 @@ IDCODE and clears BIST_CTRL. Bits 7:6 of BIST_CTRL are ignored, so they are
 not stored. ``tdo`` comes from a flop on the falling edge of ``tck``. It
 carries the shifted bit in Shift-IR and Shift-DR and is 0 in every other
 state, since the pin has no tri-state driver.
+
+The TAP behaves in shift mode as in functional mode. Its flops, its enable
+flops and its ``trst_n`` synchronizer are on no scan chain, and its gates'
+test enables are tied low, so the shift register loads only in Capture-DR and
+Shift-DR and holds in Pause-DR, the exit states, Update-DR and
+Run-Test/Idle. The one exception is BIST_STATUS, whose Capture-DR takes the
+answer from scanned flops, so its value is undefined while the chains shift.
+In release 2.0 bits 31:8 of the shift register loaded on every ``tck`` in
+shift mode, because ``scan_en`` held their gates open, and an IDCODE read
+through Pause-DR returned shifted bits. Release 2.1 corrects this by an ECO
+on the routed 2.0 layout.
 
 BIST crossing
 ^^^^^^^^^^^^^
