@@ -115,6 +115,15 @@ Test
   inverted output, so a chain of 873 flops inverts its data and a chain of
   874 does not.
 - The TAP and the ``tck`` side of the BIST crossing are not on the chains.
+- From release 2.1 the TAP works in shift mode as in functional mode: an
+  IDCODE read, and the IDCODE register's path from ``tdi`` to ``tdo``, hold
+  through Pause-DR while the chains shift, and a ``trst_n`` pulse resets the
+  TAP as usual. A BIST_STATUS read in shift mode returns an undefined value,
+  because the answer it captures comes from scanned flops. In release 2.0
+  bits 31:8 of the TAP's data register shifted on every ``tck`` in shift
+  mode, so a read through Pause-DR returned shifted bits. The change is an
+  ECO on the 2.0 layout, and the chains, their order and lengths, the pins
+  and the footprint are those of release 2.0.
 - Release 2.0 is a new layout, so every chain has a new order. Within a
   chain a synchronizer's stages follow each other in stage order, and the
   flops under one clock gate of up to 96 flops follow each other where the
@@ -156,12 +165,15 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database and from the
-sign-off run of the same layout. Release 2.0 is a new layout in release
-1.0's outline: the die, the north pins, the side pins, the bump feeds and the
-power grid are those of release 1.0, so the SoC's footprint and the abutting
-vision-fabric port are unchanged. The abstract's pin shapes equal the
-layout's, and the netlist is new.
+``make views`` writes the views from the ECO database of release 2.1 and
+from the sign-off run of the same layout. Release 2.1 is the release 2.0
+layout with two tie cells added beside the TAP's clock gates and three nets
+routed again. Release 2.0 was a new layout in release 1.0's outline: the die,
+the north pins, the side pins, the bump feeds and the power grid are those of
+release 1.0, so the SoC's footprint and the abutting vision-fabric port are
+unchanged. The abstract's pin shapes equal the layout's. The netlist differs
+from release 2.0's only in the two tie cells and the two gates' test
+enables.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +190,7 @@ layout's, and the netlist is new.
    * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the extracted wires for each corner
    * - ``ixora_pru.v``
-     - the final netlist, without fillers, with the 2.0 chain order
+     - the ECO netlist, without fillers, with the 2.0 chain order
    * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
      - the constraints of each mode as the final database reads them
    * - ``ixora_pru_north_pins.txt``
