@@ -478,12 +478,15 @@ Verification
 ^^^^^^^^^^^^
 
 The unit test drives ``pru_pass_ctrl`` and ``pru_projection`` together with
-3,600 records from the model over twelve parameter sets (normal, narrow and
-wide cameras), and compares every output bit, the latency, and the column
-exponents after each set's parameter writes. The records cover points in
-front of the camera, near z_min, behind it, at the image edge, outside the
-field of view and far away, excluded records, and observations at the image
-border. Even sets run through the pass control, whose read cadence, indices
+3,672 records from the model over thirteen parameter sets (normal, narrow and
+wide cameras, and one with the identity rotation), and compares every output
+bit, the latency, and the column exponents after each set's parameter writes.
+The records cover points in front of the camera, near z_min, behind it, at
+the image edge, outside the field of view and far away, excluded records,
+and observations at the image border. In the last set 30 records have a
+depth of exactly a power of two, where the reciprocal's first digit is 1, and
+a bound check holds the reciprocal's quotient and remainder to the division
+at every digit. Even sets run through the pass control, whose read cadence, indices
 and set are checked. Odd sets are driven directly with random gaps of 7 to
 12 cycles. One reset arrives with records in flight, none of them may
 appear, and the parameter write that follows starts in the first cycle after

@@ -239,6 +239,7 @@ def cases():
     # lambda meets its minimum at the second accepted step and its maximum after four rejections
     yield "damping_clamps", problem_packets(scales, 48, 24, config_options={"lambda_min": 1e-4, "lambda_max": 1e-1, "eps": 0.0})
     yield "zmin_small", zmin_small_packets()
+    yield "depth_power_two", depth_power_two_packets()
 
 
 # SMALL Z_MIN
@@ -267,6 +268,36 @@ def zmin_small_packets():
                            intrinsics=(400.0, 400.0, 320.0, 240.0), depth=(0.002, 0.05),
                            rotation_error=2e-4, translation_error=1e-4, behind=3, behind_depth=0.0006)
     return near + zmin_floor_packets(0.0) + zmin_floor_packets(-0.5) + zmin_floor_packets(2.0 ** -16)
+
+
+# DEPTHS OF EXACTLY A POWER OF TWO
+
+def depth_power_two_packets():
+    """Points at depths of exactly 2^-1 to 2^6 m in front of a start pose that is exactly the identity,
+    so that the starting pass divides by depths that normalize to exactly 2^23, and two points
+    behind a z_min of 2^-3 m, which continue at z_min in every pass."""
+    rng = np.random.default_rng(2023)
+    fx, fy, cx, cy = INTRINSICS
+    true_rotation = rotation_from_vector(rng.normal(0.0, 0.01, 3))
+    true_translation = rng.normal(0.0, 0.05, 3)
+    points = []
+    observed = []
+    for index in range(48):
+        depth = 0.05 if index < 2 else 2.0 ** (index % 8 - 1)
+        u = rng.uniform(40.0, 2.0 * cx - 40.0)
+        v = rng.uniform(40.0, 2.0 * cy - 40.0)
+        point = np.array([(u - cx) * depth / fx, (v - cy) * depth / fy, depth])
+        seen = true_rotation @ point + true_translation
+        if seen[2] > 0.125:
+            u = fx * seen[0] / seen[2] + cx
+            v = fy * seen[1] / seen[2] + cy
+        points.append(point)
+        observed.append(np.array([u, v]) + rng.normal(0.0, 0.3, 2))
+    scene = {"points": points, "observed": observed, "priors": [0.999] * len(points),
+             "excluded": [False] * len(points), "rotation": np.eye(3), "translation": np.zeros(3),
+             "k": 2.0, "cauchy": False, "intrinsics": INTRINSICS}
+    config = encode_config(scene, len(points), 12, z_min=0.125)
+    return config_packet(config) + record_packet(scene_records(scene))
 
 
 def main():

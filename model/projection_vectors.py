@@ -3,7 +3,7 @@ import sys
 
 import numpy as np
 
-from model.projection import Projection, TERM_MAX
+from model.projection import Projection, TERM_MAX, signed
 
 SETS = 12
 RECORDS_PER_SET = 300
@@ -161,6 +161,40 @@ def random_set(rng):
     return params, records
 
 
+# DEPTHS OF EXACTLY A POWER OF TWO
+# With the identity rotation z' is Z + t2 exactly, so these depths normalize to a divisor of exactly
+# 2^23, where the reciprocal's first digit is 1. Neighbours one LSB away and points behind a z_min of
+# 2^-2 m (which continue at z_min, also a power of two) are mixed in.
+def power_of_two_set(rng):
+    translation = np.array([0.5, -0.25, 1.0])
+    camera = (1000.0, 1000.0, 640.0, 480.0, 0.25, np.eye(3), translation)
+    fx, fy, cx, cy = camera[:4]
+    params = parameter_map(camera)
+    lsb = 2.0 ** -14
+    records = []
+    for exponent in range(-3, 9):
+        for depth in (2.0 ** exponent, 2.0 ** exponent + lsb, 2.0 ** exponent - lsb):
+            for _ in range(2):
+                x_ratio = rng.uniform(-cx / fx, cx / fx)
+                y_ratio = rng.uniform(-cy / fy, cy / fy)
+                camera_frame = np.array([x_ratio * depth, y_ratio * depth, depth])
+                u = min(max(fx * x_ratio + cx + rng.normal(0.0, 2.0), 0.0), 4095.9375)
+                v = min(max(fy * y_ratio + cy + rng.normal(0.0, 2.0), 0.0), 4095.9375)
+                prior = int(rng.integers(0, 1 << 16))
+                records.append(make_record(camera_frame - translation, u, v, prior, 0))
+    return params, records
+
+
+def power_of_two_depths(params, records):
+    z_min = params[16] << 12
+    count = 0
+    for record in records:
+        depth = (signed(record >> 48, 24) << 12) + (params[11] << 12)
+        depth = max(depth, z_min)
+        count += 1 if depth & (depth - 1) == 0 else 0
+    return count
+
+
 # TESTBENCH VECTORS
 # Per set, a line "P" with the column exponents (byte j is jac_exp[j]) and 19
 # lines "W address data", then per record "R record terms prior flags". The
@@ -171,15 +205,21 @@ def write_vectors(path, seed, any_pattern):
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
     weights = [0.45, 0.1, 0.1, 0.1, 0.08, 0.07, 0.05, 0.05]
     styles = ["normal", "narrow", "wide"]
-    lines = []
-    total = 0
+    sets = []
     for set_index in range(SETS):
         if any_pattern:
-            params, records = random_set(rng)
+            sets.append(random_set(rng))
         else:
             camera = random_camera(rng, styles[set_index % 3])
             params = parameter_map(camera)
-            records = scene_records(rng, camera, params, RECORDS_PER_SET, kinds, weights)
+            sets.append((params, scene_records(rng, camera, params, RECORDS_PER_SET, kinds, weights)))
+    if not any_pattern:
+        sets.append(power_of_two_set(rng))
+        print("%d records at a depth of exactly a power of two" % power_of_two_depths(*sets[-1]))
+
+    lines = []
+    total = 0
+    for params, records in sets:
         projection = Projection(params)
         exponents = sum((value & 0xFF) << (8 * k) for k, value in enumerate(projection.jac_exp))
         lines.append("P %012x" % exponents)
@@ -197,7 +237,7 @@ def write_vectors(path, seed, any_pattern):
     lines.append("E")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("%d records over %d parameter sets written to %s" % (total, SETS, path))
+    print("%d records over %d parameter sets written to %s" % (total, len(sets), path))
 
 
 # ACCURACY AGAINST DOUBLE PRECISION
