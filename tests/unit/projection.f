@@ -6,4 +6,5 @@ rtl/pru_proj_normalize.sv
 rtl/pru_proj_reciprocal.sv
 rtl/pru_projection.sv
 rtl/pru_pass_ctrl.sv
+tb/pru_rtl_checks.sv
 tests/unit/projection_tb.sv

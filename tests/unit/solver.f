@@ -7,4 +7,5 @@ rtl/pru_solver_constants.sv
 rtl/pru_solver_rom.sv
 rtl/pru_solver.sv
 rtl/pru_problem_ctrl.sv
+tb/pru_rtl_checks.sv
 tests/unit/solver_tb.sv
