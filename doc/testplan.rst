@@ -29,6 +29,9 @@ The bench is split into one file per part:
      - TAP state moves, instruction and data scans
    * - ``tb/pru_tb_pkg.sv``
      - TAP codes, status bits and the bench's own random generator
+   * - ``tb/pru_rtl_checks.sv``
+     - checks bound into the loader, the solver and the reciprocal, compiled
+       with the unit testbenches (see Checks bound into the units)
 
 ``clk`` runs at the ``+period_ns`` given on the command line (1.25 ns at
 sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge comes 0.175 ns
@@ -133,10 +136,11 @@ Runs
    * - ``+test=converge``
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
        ``priors_unequal``, ``behind_camera``, ``camera_far``,
-       ``camera_near``, ``zmin_64``, ``damping_clamps`` and ``zmin_small``
-       back to back
+       ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small`` and
+       ``depth_power_two`` back to back
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
-       the damping limits, z_min below 0.0625 m and its 2^-14 m floor
+       the damping limits, z_min below 0.0625 m and its 2^-14 m floor,
+       depths of exactly a power of two
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -258,6 +262,70 @@ pass over 300 ns to fill its pipeline, and closes at the transfer of its last
 record. The run fails if those records take more than 8 cycles beyond one
 per beat, or if the first problem's result appears before they have loaded.
 
+TAP in shift mode (release 2.1)
+-------------------------------
+
+The release 2.1 ECO gives the TAP's two clock gates a constant 0 as their
+test enable. In release 2.0 they take ``scan_en``, so in shift mode shift
+register bits 31:16 and 15:8 load on every ``tck`` and keep shifting outside
+Capture-DR and Shift-DR. The ECO's own test fails on the 2.0 RTL by design,
+so it is not in this testbench, where it would fail the 2.0 configuration.
+It lives in the ECO's patch, ``eco/tap_test_enable.patch``, together with
+the change of the two gates. The patch also turns the ``+test=tap`` run into
+``+test=tap +tap_shift``, which runs the test after ``test_tap``. Sign-off
+allows twelve runs at most, so the patch adds none.
+
+The test runs as follows:
+
+- ``rst_n`` falls and stays low, ``test_mode`` rises while it is low, and
+  then ``scan_en`` rises. From then until ``scan_en`` falls, ``scan_in``
+  takes a new value from the bench's own generator on every ``tck``.
+- The core stays in reset throughout. The RTL has no chains, so ``scan_en``
+  only opens every clock gate, and the units' own enable assertions would
+  fail on registers that then load on every ``tck``. The TAP does not
+  depend on ``rst_n``.
+- The port monitor and the result sink are off until ``rst_n`` rises again,
+  because on a netlist the core outputs carry chain data in shift mode.
+- Four IDCODE reads, each with two or three stays of 3 to 8 cycles in
+  Pause-DR, left through Exit1-DR and entered again through Exit2-DR, one of
+  them after the last bit. ``tdi`` is random in the pause states, and all 32
+  bits are checked.
+- Three 64-bit scans through IDCODE, with a pause after a bit from 4 to 23,
+  after bit 31, after a bit from 32 to 51 and after the last bit. The first
+  32 bits out must be the IDCODE value and the next 32 the first 32 bits
+  sent.
+- Three ``trst_n`` pulses of 4 ``tck`` cycles in a 64-bit Shift-DR, after 5
+  to 44 bits, each followed by an IDCODE read and an IDCODE read through
+  Pause-DR.
+- ``scan_en`` falls, and ``trst_n`` clears the TAP and the test side of the
+  BIST crossing, whose answer register only ``trst_n`` resets. ``test_mode``
+  falls while ``rst_n`` is still low, and ``rst_n`` rises 8 ``clk`` cycles
+  later. An IDCODE read, a BIST_STATUS read with done and pass at 0, and
+  ``count_1`` follow in functional mode.
+
+BIST_STATUS is not read in shift mode, because the answer that it captures
+comes from scanned flops and has no defined value there.
+
+We built the testbench in Verilator with sign-off's options twice, with the
+whole patch applied and with the patch applied but the release 2.0
+``rtl/pru_tap.sv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=tap +tap_shift``
+   * - patched
+     - ``BENCH PASS``, and the other eleven runs pass
+   * - release 2.0
+     - ``BENCH FAIL`` with 13 failed checks, every read that passes through
+       Pause-DR, for example "IDCODE through Pause-DR (3 cycles after bits
+       1, 22) read 0x40d06401 expected 0x1a0ce001". The straight IDCODE
+       reads after ``trst_n`` pass.
+
+The accesses take the ``tap`` run from 14 to 27 us of simulated time, and
+``rst_n`` is low for 36% of it. The test has not run on a netlist yet.
+
 Readings of the interface note
 ------------------------------
 
@@ -318,52 +386,110 @@ Not tested
 - A BIST request that falls during a run without a reset, whose outcome the
   note does not give.
 
+Checks bound into the units
+---------------------------
+
+Some rules of the plan concern signals that no port shows. Modules in
+``tb/pru_rtl_checks.sv`` check them and are bound into the RTL modules with
+``bind``. Sign-off's design check rejects a top-level testbench that reaches
+inside the design, and it counts a ``bind`` as such, so the unit testbenches
+compile the file instead. The top-level testbench and every gate-level run
+stay at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound into
+     - rule
+     - unit testbench
+   * - ``pru_loader``
+     - A staged read on the set port comes only while the shadow state is
+       ``COPY`` (one cycle later, because the port is registered), seven in
+       each copy, rows 0 to 6 in order.
+     - ``make unit-io``
+   * - ``pru_loader``
+     - The configuration beat count changes only when a beat of a
+       configuration packet is taken. It then counts that packet's beats up
+       to 7, and it holds through record packets.
+     - ``make unit-io``
+   * - ``pru_solver``
+     - Every register row reads 0 in the first cycle after a core reset.
+     - ``make unit-solver``
+   * - ``pru_solver``
+     - The program stops only in the cycle after a halt word issues.
+     - ``make unit-solver``
+   * - ``pru_proj_reciprocal``
+     - After d digits the quotient q and the partial remainder r satisfy
+       q z + r = 2^(21 + 2d) with r below the divisor z, so the quotient
+       before the clamp is exactly floor(2^47 / z).
+     - ``make unit-projection``
+
+A broken rule prints ``BENCH FAIL`` with the unit's name through ``$error``,
+which stops the run. We checked with temporary prints that the unit
+testbenches reach every rule: the I/O testbench runs six configuration
+copies, the solver testbench 17 halts and two core resets, and the
+projection testbench 30 divisions by exactly 2^23.
+
+The projection testbench has a thirteenth parameter set for this, with the
+identity rotation, a z_min of 2^-2 m and points at depths of exactly 2^-3
+to 2^8 m and one LSB either side. The case ``depth_power_two`` gives the
+top-level testbench the same depths in front of the camera: its start pose
+is exactly the identity, so the starting pass divides by depths that
+normalize to exactly 2^23, and two points lie behind a z_min of 2^-3 m.
+
 Mutants that no test reaches
 ----------------------------
 
 With the draw of the present text the mutant check catches 27 of 30 mutants
-over all modules and 18 of 20 in control logic (release 2.0 RTL). The
-survivors below are weaknesses of the bench: a design fault of the same kind
-would pass every run. The top-level testbench is locked for release 2.0, so
-the better tests that they call for are work for after the release.
+over all modules and 18 of 20 in control logic (release 2.0 RTL). The five
+survivors are listed below with the test that now answers each one.
+Sign-off's mutant runs simulate a flattened copy of the RTL, without
+assertions, in the top-level testbench only, so the bound checks cannot
+catch a mutant there and these figures do not move. Instead, a fault patch
+in ``tests/faults/`` makes the survivor's change in the RTL, and the unit
+testbench that compiles the check must fail on it.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - change
-     - why no run shows it, and the test it needs
+     - test, and what it prints with the fault patch
    * - loader
      - the configuration copy also reads while a loaded problem waits
        (bit 0 of the shadow state ignored in the copy decode)
-     - the copy counter stops at 7 and restarts only with a replacing
-       configuration, so the extra reads happen only in the first problem
-       after a reset, and only if no replacing configuration came before it,
-       in the 7 cycles after its record packet ends; they go to the set that
-       has just loaded, the loader ignores their data, and no pass reads that
-       set until the solver has loaded the configuration. No legal input
-       shows it at a port.
+     - copy window rule; ``loader_copy_decode.patch`` fails ``make unit-io``
+       with "set read of row 0 outside a configuration copy"
    * - loader
      - the configuration beat count also advances in record packets
-     - the count and the long-packet flag loaded with it are read only
-       inside configuration packets, and the first beat of every packet
-       takes the position as 0 and the flag as clear. No legal input shows
-       it at a port.
+     - beat count rule; ``loader_config_beat.patch`` fails ``make unit-io``
+       with "configuration beat count 1 in a record packet, expected 7"
    * - solver
-     - opcode bit 2 ignored in the halt decode
-     - the microcode holds no opcode that differs from halt (16) only in
-       that bit, and the instruction register resets to opcode 0. No legal
-       input shows it.
-   * - solver
-     - the reset left out of register row 73's clock gate enable (a forward
-       substitution result)
-     - the microcode writes that row before it reads it in every solve
-       attempt, so its reset value is never read. No legal input shows it.
+     - the reset left out of register row 73's clock gate enable
+     - reset rule; ``solver_row_reset.patch`` fails ``make unit-solver``
+       with "register row 73 reads ffffffff after a core reset"
    * - projection
      - bit 15 of the reciprocal's first partial remainder inverted
-     - the first digit is 1 only for a divisor of exactly 2^23, and then
-       the remainder is 0, so only a depth that normalizes to exactly a
-       power of two reaches the changed bit. The mutant survived, so no run
-       of the bench reaches that case. A point at such a depth, in the
-       projection's unit bench and in the cases, is the test it needs.
+     - division rule; ``reciprocal_first_remainder.patch`` fails ``make
+       unit-projection`` with "after 1 digits of 2^47 / 800000 the quotient
+       is 0000001 and the remainder 008000"
+   * - solver
+     - opcode bit 2 ignored in the halt decode
+     - none can show it (below)
 
+The reciprocal survivor is not a missing case, as this note said for
+release 2.0. The converge run already divides by exactly 2^23, because a
+point behind a z_min that is a power of two continues at z_min. The model
+counts 225 such divisions in ``camera_far``, ``camera_near``, ``zmin_64``
+and ``zmin_small``. The changed bit leaves a partial remainder of 2^15
+where it should be 0, which adds 2^16 to the quotient of 2^24, and the
+clamp gives 2^24 - 1 for both. With the fault patch applied the projection
+testbench still matches the model on every output, and only the bound
+check fails. The new vectors and ``depth_power_two`` keep the case at the
+ports, but they cannot catch this change there.
+
+The halt decode change matters only for opcode 20. No word of the microcode
+ROM holds it, and an unused address reads as halt, so the instruction
+register never holds it and no simulation can show the change. The solver
+check keeps the rule that the program stops only on a halt word, and this
+survivor stays.
