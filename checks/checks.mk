@@ -194,35 +194,43 @@ check-gates-bad: $(FINAL_DB)
 	grep "^u_tap.u_middle_gate.u_icg .* FAIL$$" $(CHECKS_DIR)/bad-gates/gates.txt
 
 # The ECO's TAP run in shift mode, from the patched testbench, on the release 2.0 RTL and on release 2.0's
-# final netlist. The rule succeeds only when both runs fail at the shift-mode accesses.
+# final netlist. The rule succeeds only when both runs fail at the shift-mode accesses. The RTL starts from
+# zeros as in sign-off's bench, and the netlist from random flops as in its gate-level runs.
 TAP_SHIFT_DIR := $(CHECKS_DIR)/tap-shift-bad
 TAP_SHIFT_QUERY := import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
   print(" ".join(bench["files"]) if sys.argv[2] == "files" else [run for run in bench["plusargs"] if "tap_shift" in run][0])
+TAP_SHIFT_BENCH = $(shell test -f $(ECO_DESIGN) && $(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) files)
 
-tap-shift-bad: $(ECO_DESIGN) $(FINAL_DB) $(CELL_MODELS) $(TAP_SHIFT_DIR)/netlist/netlist.v
-	@mkdir -p $(TAP_SHIFT_DIR)/rtl
-	bench="$$($(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) files)"; \
-	$(VERILATOR) $(GATE_DUTY_FLAGS) --top-module ixora_pru_tb -Mdir $(TAP_SHIFT_DIR)/rtl/obj -o bench -Itb -Irtl \
-	  $(GATE_DUTY_MODELS) $(GATE_DUTY_RTL) $$bench > $(TAP_SHIFT_DIR)/rtl/build.log 2>&1 \
-	  || { tail -20 $(TAP_SHIFT_DIR)/rtl/build.log; exit 1; }; \
-	$(VERILATOR) $(NETLIST_SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Wno-MODDUP \
-	  --top-module ixora_pru_tb -Mdir $(TAP_SHIFT_DIR)/netlist/obj -o bench -Itb $(CELL_MODELS) $(MACRO_MODELS) \
-	  $(TAP_SHIFT_DIR)/netlist/netlist.v $$bench > $(TAP_SHIFT_DIR)/netlist/build.log 2>&1 \
-	  || { tail -20 $(TAP_SHIFT_DIR)/netlist/build.log; exit 1; }
+tap-shift-bad: $(TAP_SHIFT_DIR)/rtl/obj/bench $(TAP_SHIFT_DIR)/netlist/obj/bench
 	plusargs="$$($(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) plusargs)"; \
 	for design in rtl netlist; do \
-	  $(TAP_SHIFT_DIR)/$$design/obj/bench +verilator+seed+1 +verilator+rand+reset+2 $$plusargs +period_ns=1.25 \
+	  start=$$([ $$design = netlist ] && echo +verilator+rand+reset+2); \
+	  $(TAP_SHIFT_DIR)/$$design/obj/bench +verilator+seed+1 $$start $$plusargs +period_ns=1.25 \
 	    > $(TAP_SHIFT_DIR)/$$design/run.log 2>&1; \
 	  grep -m3 "tap shift" $(TAP_SHIFT_DIR)/$$design/run.log; \
 	  if grep -q "^BENCH PASS" $(TAP_SHIFT_DIR)/$$design/run.log || ! grep -q "BENCH FAIL tap shift" $(TAP_SHIFT_DIR)/$$design/run.log; then \
+	    tail -3 $(TAP_SHIFT_DIR)/$$design/run.log; \
 	    echo "tap-shift-bad: the release 2.0 $$design did not fail at the shift-mode accesses"; exit 1; \
 	  fi; \
 	  echo "tap-shift-bad: the release 2.0 $$design fails the shift-mode TAP test, as it must"; \
 	done
 
+$(TAP_SHIFT_DIR)/rtl/obj/bench: $(ECO_DESIGN) $(GATE_DUTY_RTL) $(GATE_DUTY_MODELS) $(TAP_SHIFT_BENCH)
+	@mkdir -p $(TAP_SHIFT_DIR)/rtl
+	$(VERILATOR) $(GATE_DUTY_FLAGS) --top-module ixora_pru_tb -Mdir $(@D) -o bench -Itb -Irtl \
+	  $(GATE_DUTY_MODELS) $(GATE_DUTY_RTL) $(TAP_SHIFT_BENCH) > $(TAP_SHIFT_DIR)/rtl/build.log 2>&1 \
+	  || { tail -20 $(TAP_SHIFT_DIR)/rtl/build.log; exit 1; }
+
+$(TAP_SHIFT_DIR)/netlist/obj/bench: $(ECO_DESIGN) $(TAP_SHIFT_DIR)/netlist/netlist.v $(CELL_MODELS) $(MACRO_MODELS) $(TAP_SHIFT_BENCH)
+	$(VERILATOR) $(NETLIST_SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Wno-MODDUP \
+	  --top-module ixora_pru_tb -Mdir $(@D) -o bench -Itb $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(TAP_SHIFT_DIR)/netlist/netlist.v $(TAP_SHIFT_BENCH) > $(TAP_SHIFT_DIR)/netlist/build.log 2>&1 \
+	  || { tail -20 $(TAP_SHIFT_DIR)/netlist/build.log; exit 1; }
+
 $(TAP_SHIFT_DIR)/netlist/netlist.v: $(FINAL_DB) checks/sim_netlist.py
 	@mkdir -p $(@D)
-	$(PYTHON) checks/sim_netlist.py $(FLOW_DIR)/final.v $@
+	$(PYTHON) checks/sim_netlist.py $(FLOW_DIR)/final.v $@.new
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 ir-report-bad:
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir
