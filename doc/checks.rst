@@ -6,8 +6,8 @@ netlist, but it does not shift the scan chains, look for unknown state after
 reset, run memory BIST on the netlist or measure the floorplan targets of the
 specification. We cover those with short scripts in ``checks/``, run by make.
 Each check takes the latest stage that the flow has written, which is the
-netlist of ``final``, ``route``, ``cts``, ``place`` or ``global_place`` in that
-order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
+netlist of ``tap_eco``, ``final``, ``route``, ``cts``, ``place`` or
+``global_place`` in that order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
 ``CHECK_DEF`` name another one.
 
 .. list-table::
@@ -37,6 +37,12 @@ order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
    * - ``check-sync``
      - netlist, RTL
      - seconds
+   * - ``check-gates``
+     - netlist
+     - seconds
+   * - ``tap-shift-bad``
+     - release 2.0 RTL and final netlist, the ECO's patched testbench
+     - about 12 minutes to build both models, a minute to run
    * - ``gate-duty``
      - RTL and the top-level testbench
      - about a minute to build the model, 15 seconds to run
@@ -56,17 +62,23 @@ checks were measured in release 1 on its clock tree netlist of about 92,000
 instances, on four threads; those of the checks new in release 2.0 come
 from run 20.
 
-``make signoff`` builds the layout to GDS and runs sign-off on it with
-``signoff/ixora_pru.toml``. It then runs ``check-scan``, ``check-reset``,
-``check-bist``, ``check-targets``, ``check-sync``, ``ir-report``,
-``check-floorplan-final`` and ``check-scan-hops`` on ``final.v`` and
-``final.def``, and ``check-sync-bad`` last. ``check-floorplan-final`` is the
+``make signoff`` builds the release 2.0 layout to GDS, checks its final
+DEF against release 2.0's hash, synthesizes the ECO's patched RTL, runs the
+ECO stage and signs the ECO layout off with
+``signoff/ixora_pru_tap_eco.toml``. It then runs ``check-scan``,
+``check-reset``, ``check-bist``, ``check-targets``, ``check-sync``,
+``check-gates``, ``ir-report``, ``check-floorplan-final`` and
+``check-scan-hops`` on ``tap_eco.v`` and ``tap_eco.def``, the equivalence
+run of the ECO netlist against the patched RTL, and last the three rules that
+must see their check fail: ``check-sync-bad``, ``check-gates-bad`` and
+``tap-shift-bad``. ``check-floorplan-final`` is the
 floorplan check on the routed layout, with the utilization left out,
 because the tree, the repair buffers and the fillers fill the rows. CI runs
 ``check-floorplan`` after global placement. ``gate-duty`` and
 ``accumulator-equivalence`` are run by hand, and neither CI nor ``make
-signoff`` runs them. Release 1.1 is rebuilt and signed off from its own
-commit with ``git checkout 7aa24a4 && make signoff``.
+signoff`` runs them. Releases 2.0 and 1.1 are rebuilt and signed off from
+their own commits with ``git checkout f049432 && make signoff`` and ``git
+checkout 7aa24a4 && make signoff``.
 
 Netlist simulation
 ------------------
@@ -463,13 +475,29 @@ report has fewer endpoints than the list, or when a chain cannot be traced.
 Sign-off's own hold check covers every path; this check only gives the
 margin of the hops that the stitch order creates between gated subtrees.
 
+Clock gate test enables
+-----------------------
+
+``checks/gate_test_enables.py`` traces the 16 chains of a netlist, follows
+each clock gate's output through the tree's buffers and inverters and any
+gates below it to the flops and macros that it clocks, and checks the gate's
+SE pin. A gate that clocks flops, none of them on a chain, must have SE on
+the output of a tie-low cell or on a constant 0. Every other gate, the macro
+gates included, must have SE on the ``scan_en`` tree, reached from the port
+through buffers and an even number of inverters. The check fails on any
+other gate, on a chain that cannot be traced and on a netlist without gates.
+The ECO takes its list of gates to tie from the same rule applied to the 2.0
+final netlist.
+
 Bad inputs
 ----------
 
 Each target below runs its check on a copy with one fault put in on purpose
-and is expected to fail. ``check-sync-bad`` is the exception, since it
-succeeds only when the check fails as stated. Each target was seen to give
-the failure listed; those new in release 2.0 are recorded in runs 20 and 21.
+and is expected to fail. ``check-sync-bad``, ``check-gates-bad`` and
+``tap-shift-bad`` are the exceptions, since they succeed only when the check
+fails as stated. Each target was seen to give the failure listed; those new
+in release 2.0 are recorded in runs 20 and 21, and those of release 2.1 in
+run 22.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +528,14 @@ the failure listed; those new in release 2.0 are recorded in runs 20 and 21.
        commit
      - stage 2 of ``u_bist_link.u_trst_sync`` and stage 3 of
        ``u_reset_sync`` have an inverter in front of D
+   * - ``check-gates-bad``
+     - none added: the release 2.0 final netlist
+     - both TAP gates fail, with SE on ``scan_enable_gates_0``
+   * - ``tap-shift-bad``
+     - none added: the release 2.0 RTL and final netlist, with the ECO's
+       testbench
+     - every IDCODE read through Pause-DR in shift mode returns shifted
+       bits
    * - ``gate-duty-bad``
      - the trace of ``gate-duty`` cut to its first half
      - the script stops on the missing clock record

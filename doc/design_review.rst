@@ -506,3 +506,25 @@ commit 3e071b2:
   reset runs at minimum length pass on the 2.0 netlists.
 - G6: ``make gate-duty`` finds no gate that never closes; each new gate's
   duty over the peak window matches its schedule (run 20).
+
+What has run against rows E1 to E5, on the release 2.0 layout and the ECO
+of release 2.1:
+
+- E1: the gate audit finds every TAP flop and both stages of
+  ``u_tap.u_trst_sync`` off the chains in the 2.0 final netlist. The
+  shift-mode TAP test, which reads no BIST_STATUS, passes on the patched RTL
+  and in sign-off's gate-level runs on the ECO netlist (run 22).
+- E2: the test lives in ``eco/tap_test_enable.patch``; CI's bench on the 2.0
+  RTL passes, and ``make tap-shift-bad`` sees the test fail on the 2.0 RTL
+  and the 2.0 final netlist (run 22).
+- E3: ``make check-gates`` passes on the ECO netlist and ``make
+  check-gates-bad`` sees it fail on both TAP gates of the 2.0 netlist;
+  ``check-scan`` shifts all 16 chains through the ECO netlist; both
+  equivalence runs pass and are recorded as blind to the change (run 22).
+- E4: the rule takes the two TAP gates and no macro gate; the frozen check
+  passes 6 of 6 with 2 cells added, none removed, resized or moved, and 3
+  nets rerouted, and sign-off counts no filler (run 22).
+- E5: the bound checks run in the unit testbenches only. Sign-off's fault
+  check catches the four fault patches; its mutant check stays at 27 of 30
+  and 18 of 20 on the same draw, because its runs use neither the unit
+  testbenches nor assertions (run 22).

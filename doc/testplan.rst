@@ -324,7 +324,10 @@ whole patch applied and with the patch applied but the release 2.0
        reads after ``trst_n`` pass.
 
 The accesses take the ``tap`` run from 14 to 27 us of simulated time, and
-``rst_n`` is low for 36% of it. The test has not run on a netlist yet.
+``rst_n`` is low for 36% of it. In run 22 sign-off's gate-level runs passed
+it on the synthesized patched RTL and on the ECO netlist, each from four
+start states, and ``make tap-shift-bad`` saw it fail on the release 2.0
+final netlist at the same reads as on the 2.0 RTL.
 
 Readings of the interface note
 ------------------------------

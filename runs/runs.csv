@@ -26,3 +26,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19_first_full_pass_2_0,make signoff with record on the first 2.0 layout,81.5,0.0,5.8,,0,12140,SIGNOFF PASS 28 passed; check-sync FAIL: the routed hold repair buffered both tck synchronizers between stages; power 56.4 mW
 20_signoff_2_0,make signoff with record after holding the nets between synchronizer stages,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 28 passed; own checks pass (11 steps); power 56.4 mW; IR 1.15% VDD 1.08% VSS; views-check 42 passed 0 failed
 21_release_2_0,release sign-off from a clean checkout with the release bars,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 29 passed with record; final DEF equal to run 20; own checks pass (11 steps); views-check 42 passed 0 failed
+22_tap_eco,make signoff with record on the TAP test enable ECO of the 2.0 layout,81.5,0.0,5.3,,0,12140,SIGNOFF PASS 30 passed with frozen and faults; base equal to release 2.0; 2 cells added 0 removed resized or moved 3 nets rerouted; own checks pass (18 steps); gate check and shift-mode TAP test fail on 2.0
