@@ -221,9 +221,11 @@ Time the shift SDC with a copy of the library without that condition, as
 sign-off and the read-back do.
 
 ``make views-check`` reads every view back in a fresh session. On release
-2.0 the abstract, every arc of the three models, both SDCs' exceptions and
-both modes' reference pins match the layout, the netlist's own port timing
-and the source constraints: 42 items pass (run 20). The models' arcs agree
+2.0 and on the ECO layout of release 2.1 the abstract, every arc of the three
+models, both SDCs' exceptions and both modes' reference pins match the
+layout, the netlist's own port timing and the source constraints: 42 items
+pass (runs 20 and 22), and the clock-to-output figures and reference pins
+above are the same in both. The models' arcs agree
 with the netlist's port timing within 0.9 ps at every corner.
 
 Not checked

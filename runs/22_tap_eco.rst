@@ -214,6 +214,15 @@ shift mode as in the functional mode. The sign-off's count at synthesis is
 RTL took other choices elsewhere, and that netlist serves only the
 equivalence check, since the layout is 2.0's with two tie cells.
 
+Hand-off views
+--------------
+
+``make views`` and ``make views-check`` on the same build wrote the views
+from ``tap_eco.odb`` and read them back: ``VIEWS PASS: 42 passed, 0 failed``.
+The abstract's die and pins, the models' clock-to-output (``status_done``
+602.5 ps at SS, 440.4 at TT, 346.9 at FF) and both modes' reference pins are
+those of release 2.0.
+
 Not checked
 -----------
 
