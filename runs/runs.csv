@@ -27,3 +27,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20_signoff_2_0,make signoff with record after holding the nets between synchronizer stages,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 28 passed; own checks pass (11 steps); power 56.4 mW; IR 1.15% VDD 1.08% VSS; views-check 42 passed 0 failed
 21_release_2_0,release sign-off from a clean checkout with the release bars,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 29 passed with record; final DEF equal to run 20; own checks pass (11 steps); views-check 42 passed 0 failed
 22_tap_eco,make signoff with record on the TAP test enable ECO of the 2.0 layout,81.5,0.0,5.3,,0,12140,SIGNOFF PASS 30 passed with frozen and faults; base equal to release 2.0; 2 cells added 0 removed resized or moved 3 nets rerouted; own checks pass (18 steps); gate check and shift-mode TAP test fail on 2.0
+23_release_2_1,release sign-off from a clean checkout with the release bars,81.5,0.0,5.3,,0,12140,SIGNOFF PASS 31 passed with record frozen and faults; base equal to release 2.0; ECO DEF equal to run 22; own checks pass (18 steps); views-check 42 passed 0 failed

@@ -35,7 +35,13 @@ own configuration, `signoff/ixora_pru_tap_eco.toml`, with the same limits, a
 frozen table against the 2.0 database and its own goals. Sign-off is the
 machine's `signoff` command, and only its `SIGNOFF PASS` counts.
 
-| target | requirement | release 2.1 (run 22) | release 2.0 (runs 20 and 21) |
+Release 2.1 is commit 06198ab. `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of it rebuilt the 2.0 layout bit for bit, made the ECO and ended
+in `SIGNOFF PASS` with the release bars; the project's own checks passed in
+the same run, the three rules that must see a check fail among them, and the
+views read back clean (`runs/23_release_2_1.rst`).
+
+| target | requirement | release 2.1 (runs 22 and 23) | release 2.0 (runs 20 and 21) |
 |---|---|---|---|
 | core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +81.5 ps | +81.5 ps |
 | hold | met at FF, 10 ps uncertainty | +5.3 ps in both modes | +5.3 ps in both modes |
