@@ -54,12 +54,6 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/stamps/eco.sum
 	grep -E "^eco:" $(LOGS)/eco.log
 	cat $(FLOW_DIR)/reports/eco_before.rpt $(FLOW_DIR)/reports/eco_after.rpt
 
-# TAP TEST ENABLE ECO ON THE ROUTED BLOCK
-$(FLOW_DIR)/tap_eco.odb: $(FLOW_DIR)/stamps/tap_eco.sum
-	$(LAYOUT) flow/tap_eco.tcl > $(LOGS)/tap_eco.log 2>&1 || { tail -20 $(LOGS)/tap_eco.log; exit 1; }
-	tools/check_log.sh $(LOGS)/tap_eco.log
-	grep -E "^tap_eco:|DRT-0199" $(LOGS)/tap_eco.log | tail -8
-
 # HAND-OFF VIEWS
 VIEW_HOOKS := tools/hooks/view_timing.tcl
 
