@@ -17,7 +17,6 @@ cases: model
 # FLOW AND TOOL RULES
 -include tools/tools.mk
 -include flow/flow.mk
--include flow/tap_eco.mk
 -include checks/checks.mk
 
 # CHECKS OF EVERY LANDING

@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "tck",
@@ -89,7 +89,7 @@
       "+test=reset_both +seed=1",
       "+test=handshake",
       "+test=bist",
-      "+test=tap",
+      "+test=tap +tap_shift",
       "+test=test_mode"
     ]
   },

@@ -2,7 +2,7 @@
 # The netlist and layout default to the latest stage that the flow has written
 CHECKS_DIR := build/checks
 CHECK_THREADS ?= 4
-CHECK_STAGES := tap_eco final route cts place global_place
+CHECK_STAGES := final route cts place global_place
 CHECK_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).v)))
 CHECK_DEF ?= $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW_DIR)/$(stage).def)))
 CHECK_RUN ?= $(CHECKS_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
@@ -187,49 +187,67 @@ check-sync-bad: $(RELEASE11_DIR)/files.f
 	grep "^FAIL u_bist_link.u_trst_sync stage 2 (q) D is not stage 1 QN, through INV" $(CHECKS_DIR)/bad-sync/stages.txt
 	grep "^FAIL u_reset_sync stage 3 (rst_n) D is not stage 2 QN, through INV" $(CHECKS_DIR)/bad-sync/stages.txt
 
-# Release 2.0's final netlist, whose TAP gates take scan_en; the rule succeeds only when the check fails there
-check-gates-bad: $(FINAL_DB)
-	! $(MAKE) --no-print-directory check-gates CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_GATES_DIR=$(CHECKS_DIR)/bad-gates
-	grep "^u_tap.u_upper_gate.u_icg .* FAIL$$" $(CHECKS_DIR)/bad-gates/gates.txt
-	grep "^u_tap.u_middle_gate.u_icg .* FAIL$$" $(CHECKS_DIR)/bad-gates/gates.txt
+# A copy of the final netlist whose two TAP gates take scan_en as their test enable again, as in release 2.0
+BAD_GATES_DIR := $(CHECKS_DIR)/bad-gates
+BAD_GATES_NETLIST := $(BAD_GATES_DIR)/final.v
+BAD_GATES_EDIT := import re, sys; text = open(sys.argv[1]).read(); \
+  text, count = re.subn(r"(\\u_tap\.u_(upper|middle)_gate\.u_icg\s*\([^;]*?)\.SE\([^)]*\)", r"\1.SE(scan_en)", text); \
+  count == 2 or sys.exit(f"bad gates: {count} TAP gates found, expected 2"); open(sys.argv[2], "w").write(text)
 
-# The ECO's TAP run in shift mode, from the patched testbench, on the release 2.0 RTL and on release 2.0's
-# final netlist. The rule succeeds only when both runs fail at the shift-mode accesses. The RTL starts from
-# zeros as in sign-off's bench, and the netlist from random flops as in its gate-level runs.
+$(BAD_GATES_NETLIST): $(FINAL_DB)
+	@mkdir -p $(@D)
+	$(PYTHON) -c '$(BAD_GATES_EDIT)' $(FLOW_DIR)/final.v $@
+
+# The rule succeeds only when the check fails there, on both TAP gates
+check-gates-bad: $(BAD_GATES_NETLIST)
+	! $(MAKE) --no-print-directory check-gates CHECK_NETLIST=$(BAD_GATES_NETLIST) CHECK_GATES_DIR=$(BAD_GATES_DIR)
+	grep "^u_tap.u_upper_gate.u_icg .* FAIL$$" $(BAD_GATES_DIR)/gates.txt
+	grep "^u_tap.u_middle_gate.u_icg .* FAIL$$" $(BAD_GATES_DIR)/gates.txt
+
+# The testbench's TAP run in shift mode on a copy of the RTL whose TAP gates take scan_en again, and on the
+# netlist copy above. The rule succeeds only when both runs fail at the shift-mode accesses. The RTL starts
+# from zeros as in sign-off's bench, and the netlist from random flops as in its gate-level runs.
 TAP_SHIFT_DIR := $(CHECKS_DIR)/tap-shift-bad
 TAP_SHIFT_QUERY := import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
   print(" ".join(bench["files"]) if sys.argv[2] == "files" else [run for run in bench["plusargs"] if "tap_shift" in run][0])
-TAP_SHIFT_BENCH = $(shell test -f $(ECO_DESIGN) && $(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) files)
+TAP_SHIFT_BENCH := $(shell $(PYTHON) -c '$(TAP_SHIFT_QUERY)' design.json files)
+TAP_SHIFT_RTL := $(TAP_SHIFT_DIR)/rtl/pru_tap.sv
+TAP_SHIFT_EDIT := import sys; text = open(sys.argv[1]).read(); count = text.count(".test_enable(1'\''b0)"); \
+  count == 2 or sys.exit(f"tap-shift-bad: {count} tied test enables in pru_tap, expected 2"); \
+  open(sys.argv[2], "w").write(text.replace(".test_enable(1'\''b0)", ".test_enable(scan_en)"))
 
 tap-shift-bad: $(TAP_SHIFT_DIR)/rtl/obj/bench $(TAP_SHIFT_DIR)/netlist/obj/bench
-	plusargs="$$($(PYTHON) -c '$(TAP_SHIFT_QUERY)' $(ECO_DESIGN) plusargs)"; \
+	plusargs="$$($(PYTHON) -c '$(TAP_SHIFT_QUERY)' design.json plusargs)"; \
 	for design in rtl netlist; do \
 	  start=$$([ $$design = netlist ] && echo +verilator+rand+reset+2); \
-	  $(TAP_SHIFT_DIR)/$$design/obj/bench +verilator+seed+1 $$start $$plusargs +period_ns=1.25 \
+	  $(TAP_SHIFT_DIR)/$$design/obj/bench +verilator+seed+1 $$start $$plusargs +period_ns=$(GATE_DUTY_PERIOD_NS) \
 	    > $(TAP_SHIFT_DIR)/$$design/run.log 2>&1; \
 	  grep -m3 "tap shift" $(TAP_SHIFT_DIR)/$$design/run.log; \
 	  if grep -q "^BENCH PASS" $(TAP_SHIFT_DIR)/$$design/run.log || ! grep -q "BENCH FAIL tap shift" $(TAP_SHIFT_DIR)/$$design/run.log; then \
 	    tail -3 $(TAP_SHIFT_DIR)/$$design/run.log; \
-	    echo "tap-shift-bad: the release 2.0 $$design did not fail at the shift-mode accesses"; exit 1; \
+	    echo "tap-shift-bad: the $$design with scan_en on the TAP gates did not fail at the shift-mode accesses"; exit 1; \
 	  fi; \
-	  echo "tap-shift-bad: the release 2.0 $$design fails the shift-mode TAP test, as it must"; \
+	  echo "tap-shift-bad: the $$design with scan_en on the TAP gates fails the shift-mode TAP test, as it must"; \
 	done
 
-$(TAP_SHIFT_DIR)/rtl/obj/bench: $(ECO_DESIGN) $(GATE_DUTY_RTL) $(GATE_DUTY_MODELS) $(TAP_SHIFT_BENCH)
-	@mkdir -p $(TAP_SHIFT_DIR)/rtl
-	$(VERILATOR) $(GATE_DUTY_FLAGS) --top-module ixora_pru_tb -Mdir $(@D) -o bench -Itb -Irtl \
-	  $(GATE_DUTY_MODELS) $(GATE_DUTY_RTL) $(TAP_SHIFT_BENCH) > $(TAP_SHIFT_DIR)/rtl/build.log 2>&1 \
-	  || { tail -20 $(TAP_SHIFT_DIR)/rtl/build.log; exit 1; }
+$(TAP_SHIFT_RTL): rtl/pru_tap.sv
+	@mkdir -p $(@D)
+	$(PYTHON) -c '$(TAP_SHIFT_EDIT)' $< $@
 
-$(TAP_SHIFT_DIR)/netlist/obj/bench: $(ECO_DESIGN) $(TAP_SHIFT_DIR)/netlist/netlist.v $(CELL_MODELS) $(MACRO_MODELS) $(TAP_SHIFT_BENCH)
+$(TAP_SHIFT_DIR)/rtl/obj/bench: $(TAP_SHIFT_RTL) $(GATE_DUTY_RTL) $(GATE_DUTY_MODELS) $(TAP_SHIFT_BENCH)
+	$(VERILATOR) $(GATE_DUTY_FLAGS) --top-module ixora_pru_tb -Mdir $(@D) -o bench -Itb -Irtl \
+	  $(GATE_DUTY_MODELS) $(filter-out rtl/pru_tap.sv,$(GATE_DUTY_RTL)) $(TAP_SHIFT_RTL) $(TAP_SHIFT_BENCH) \
+	  > $(TAP_SHIFT_DIR)/rtl/build.log 2>&1 || { tail -20 $(TAP_SHIFT_DIR)/rtl/build.log; exit 1; }
+
+$(TAP_SHIFT_DIR)/netlist/obj/bench: $(TAP_SHIFT_DIR)/netlist/netlist.v $(CELL_MODELS) $(MACRO_MODELS) $(TAP_SHIFT_BENCH)
 	$(VERILATOR) $(NETLIST_SIM_FLAGS) -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Wno-MODDUP \
 	  --top-module ixora_pru_tb -Mdir $(@D) -o bench -Itb $(CELL_MODELS) $(MACRO_MODELS) \
 	  $(TAP_SHIFT_DIR)/netlist/netlist.v $(TAP_SHIFT_BENCH) > $(TAP_SHIFT_DIR)/netlist/build.log 2>&1 \
 	  || { tail -20 $(TAP_SHIFT_DIR)/netlist/build.log; exit 1; }
 
-$(TAP_SHIFT_DIR)/netlist/netlist.v: $(FINAL_DB) checks/sim_netlist.py
+$(TAP_SHIFT_DIR)/netlist/netlist.v: $(BAD_GATES_NETLIST) checks/sim_netlist.py
 	@mkdir -p $(@D)
-	$(PYTHON) checks/sim_netlist.py $(FLOW_DIR)/final.v $@.new
+	$(PYTHON) checks/sim_netlist.py $(BAD_GATES_NETLIST) $@.new
 	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 ir-report-bad:
@@ -274,7 +292,7 @@ accumulator-equivalence:
 # CLOCK GATE DUTY
 # The top-level testbench's workload run with every clock gate's enable traced on the root clock
 GATE_DUTY_DIR := build/duty
-GATE_DUTY_PERIOD_NS ?= 1.25
+GATE_DUTY_PERIOD_NS ?= 1.0
 GATE_DUTY_TRACE := $(GATE_DUTY_DIR)/gate_duty.trace
 GATE_DUTY_RTL := $(shell $(PYTHON) scripts/design_files.py design.json)
 GATE_DUTY_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AO22x2_ASAP7_75t_L.v tb/models/INVx2_ASAP7_75t_L.v $(MACRO_MODELS)

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-DEFAULT_PERIOD_NS = 1.25
+DEFAULT_PERIOD_NS = 1.0
 MONITOR_SUFFIX = ".u_gate_duty"
 FIGURES = ["peak_start_ns", "peak_end_ns", "pass_cycles"]
 

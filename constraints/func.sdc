@@ -1,7 +1,7 @@
 # Times in ps, loads in fF (ASAP7 Liberty units)
 
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name tck -period 10000 [get_ports tck]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -70,14 +70,14 @@ set_output_delay {*}$test_outside -min 0 [get_ports tdo]
 # rst_n lands only in the core reset's three-stage synchronizer, and trst_n only in two-flop synchronizers on
 # tck and on clk. Both are asynchronous at the pins, so a bound of one core period keeps their wires short
 # and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # TEST CLOCK CROSSINGS
 # Every crossing between tck and clk is bounded to one core period and its hold is not checked. The BIST
 # request and acknowledge pass two-flop synchronizers, and the inject fields and the answer word are held
 # steady by the handshake while the other clock takes them.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

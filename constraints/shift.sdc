@@ -56,5 +56,5 @@ set_output_delay {*}$outside -min 0 $other_outputs
 # rst_n lands only in the core reset's three-stage synchronizer, and trst_n only in two-flop synchronizers on
 # tck and on clk. Both are asynchronous at the pins, so a bound of one core period keeps their wires short
 # and hold is not checked.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

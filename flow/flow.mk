@@ -93,7 +93,7 @@ $(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
 
 # HAND-OFF VIEWS
 # Timing models and parasitics come one corner a session, from the layout that make signoff judges
-VIEW_LAYOUT ?= tap_eco
+VIEW_LAYOUT ?= final
 VIEW_DB := $(FLOW_DIR)/$(VIEW_LAYOUT).odb
 export VIEW_LAYOUT
 VIEW_CORNERS := ss tt ff

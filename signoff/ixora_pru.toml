@@ -9,3 +9,26 @@ layout = "final"
 synth = "build/ixora_pru/synth/ixora_pru.v"
 def = "build/ixora_pru/$layout.def"
 gds = "build/ixora_pru/$layout.gds"
+
+# FAULTS
+# Mutant survivors of earlier draws, each caught by a check bound into its unit in the unit benches.
+# Sign-off's own mutant runs simulate a flattened copy without assertions, so these show the checks at work.
+[[fault]]
+patch = "tests/faults/loader_copy_decode.patch"
+command = "make --no-print-directory unit-io || { grep -h 'BENCH FAIL' build/unit/io/run.log; false; }"
+says = "BENCH FAIL loader: set read of row 0 outside a configuration copy"
+
+[[fault]]
+patch = "tests/faults/loader_config_beat.patch"
+command = "make --no-print-directory unit-io || { grep -h 'BENCH FAIL' build/unit/io/run.log; false; }"
+says = "BENCH FAIL loader: configuration beat count 1 in a record packet, expected 7"
+
+[[fault]]
+patch = "tests/faults/solver_row_reset.patch"
+command = "make --no-print-directory unit-solver || { grep -h 'BENCH FAIL' build/unit/solver/run.log; false; }"
+says = "BENCH FAIL solver: register row 73"
+
+[[fault]]
+patch = "tests/faults/reciprocal_first_remainder.patch"
+command = "make --no-print-directory unit-projection || { grep -h 'BENCH FAIL' build/unit/projection/run.log; false; }"
+says = "BENCH FAIL reciprocal: after 1 digits"

@@ -18,6 +18,18 @@ along the south edge, the 268 vision-fabric pins on the north edge, and
 under them the port strip that holds the stream and status pin flops and
 the input skid buffer.
 
+## Release 3.0 in progress
+
+Main now holds release 3.0, the 1 GHz speed grade: `clk` at 1.0 ns at SS
+with every other target unchanged, in the same outline, pins, bump feeds and
+grid. The release 2.1 TAP patch is folded into the RTL, so the ECO stage is
+retired. Release 3.0 is not signed off yet; the table below is still that of
+release 2.1 at 800 MHz.
+
+Release 2.1 stays buildable from its own commit: `git checkout 06198ab &&
+make signoff` rebuilds release 2.0 and the ECO on top of it, and signs off
+the ECO configuration (`runs/23_release_2_1.rst`).
+
 ## Release 2.1
 
 Release 2.1 is a functional ECO on the routed release 2.0 layout. Release
@@ -126,11 +138,10 @@ run 20; the ECO leaves the drop unchanged (run 22).
 | `model/` | the bit-accurate reference model, the double-precision LM reference and the case generator |
 | `tb/`, `tests/` | the top-level testbench, unit benches, netlist benches, and the generated cases in `tests/cases/` |
 | `constraints/` | one SDC per mode, `func` and `shift` |
-| `flow/` | the layout flow: setup, floorplan, pins, power grid, port strip, placement, clock gate placement, scan, clock tree, routing, final stage, the TAP ECO, a timing ECO and views |
-| `eco/` | the release 2.1 patch: the TAP gates' test enables and the shift-mode TAP test, applied by make to copies |
+| `flow/` | the layout flow: setup, floorplan, pins, power grid, port strip, placement, clock gate placement, scan, clock tree, routing, final stage, a timing ECO and views |
 | `scripts/`, `checks/` | pin order, bump feeds, floorplan check, pictures, landing checks, and the project's own sign-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | the sign-off configurations of release 2.0 and of the ECO, and the locked limits |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
@@ -152,16 +163,14 @@ benches, takes the block through synthesis, floorplan and global placement,
 runs sign-off's early checks on the placed DEF, proves the placed netlist
 equal to the RTL, holds the placement to the floorplan and scan targets, and
 runs sign-off's lock, design, bench, coverage and mutant checks. The bench
-and the unit tests run on `rtl/`, the release 2.0 RTL; the ECO's patched copy
-is judged by `make signoff`.
+and the unit tests run on `rtl/`.
 
 `make model` regenerates the cases. `make synth`, `floorplan`,
 `global-place`, `place`, `cts`, `route` and `final` run the layout stages,
-each redone only when the content of its inputs changes; `make eco-synth`
-and `make tap-eco` make the release 2.1 ECO on top of them. `make views`
-writes the hand-off views from the ECO layout and its sign-off run, and `make
+each redone only when the content of its inputs changes. `make views`
+writes the hand-off views from the final layout and its sign-off run, and `make
 views-check` reads them back. `make signoff` rebuilds everything from a clean
-checkout, runs the whole sign-off of the ECO configuration and the project's
+checkout, runs the whole sign-off and the project's
 own checks (`doc/checks.rst`). `make gate-duty` gives each clock gate's enable duty over
 the workload run, and `make accumulator-equivalence` compares the
 accumulator array with release 1.1's by bounded model checking; neither is
