@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 source flow/scan.tcl
 source flow/gates.tcl
 place_gates
+regroup_gate_enables
 
 # PORT BUFFERS
 # Every port but clk and tck meets a buffer of its own. buffer_ports passes over the inputs under case analysis,

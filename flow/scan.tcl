@@ -309,6 +309,48 @@ proc remove_dangling {} {
   }
 }
 
+# Gates in rows of four leaves from south to north, each row cut west to east into leaves
+proc gate_enable_groups {gates} {
+  global scan_enable_fanout
+  set located [lsort -integer -index 0 [lmap inst $gates { lassign [center_of $inst] x y; list $y $x $inst }]]
+  set row_size [expr {4 * $scan_enable_fanout}]
+  set groups {}
+  for {set first 0} {$first < [llength $located]} {incr first $row_size} {
+    set row [lsort -integer -index 1 [lrange $located $first [expr {$first + $row_size - 1}]]]
+    for {set start 0} {$start < [llength $row]} {incr start $scan_enable_fanout} {
+      lappend groups [lmap entry [lrange $row $start [expr {$start + $scan_enable_fanout - 1}]] { lindex $entry 2 }]
+    }
+  }
+  return $groups
+}
+
+# The gates move onto their flops after the tree is built, so their leaves are cut again on the new places
+# and each leaf buffer follows its gates. Left as they were, two leaves spanned the die and broke the slew limit
+# at 1.0 ns.
+proc regroup_gate_enables {} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach net [$block getNets] {
+    if {![string match scan_enable_gates_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE"} { lappend gates [$iterm getInst] }
+    }
+  }
+  set leaf 0
+  foreach group [gate_enable_groups $gates] {
+    set net [$block findNet "scan_enable_gates_$leaf"]
+    foreach inst $group {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      [$inst findITerm SE] disconnect
+      connect_pin $inst SE $net
+      $inst setDoNotTouch $held
+    }
+    [$block findInst "scan_enable_gate_buffer_$leaf"] setLocation {*}[mean_location $group]
+    incr leaf
+  }
+}
+
 # SCAN ENABLE TREE
 # Leaf buffers each drive a run of neighbouring flops of one chain, a buffer per chain drives its leaves, and one
 # root buffer takes scan_en from the pin. The clock gates' test enables hang on leaf buffers of their own, cut
@@ -341,25 +383,18 @@ proc scan_enable_tree {chains} {
   foreach iterm [[$block findNet scan_en] getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
-      lassign [center_of $inst] x y
-      lappend gates [list $y $x $inst]
+      lappend gates $inst
     }
   }
-  set gates [lsort -integer -index 0 $gates]
-  set row_size [expr {4 * $scan_enable_fanout}]
   set leaf 0
-  for {set first 0} {$first < [llength $gates]} {incr first $row_size} {
-    set row [lsort -integer -index 1 [lrange $gates $first [expr {$first + $row_size - 1}]]]
-    for {set start 0} {$start < [llength $row]} {incr start $scan_enable_fanout} {
-      set group [lmap entry [lrange $row $start [expr {$start + $scan_enable_fanout - 1}]] { lindex $entry 2 }]
-      set net [odb::dbNet_create $block "scan_enable_gates_$leaf"]
-      foreach inst $group {
-        [$inst findITerm SE] disconnect
-        connect_pin $inst SE $net
-      }
-      lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_gate_buffer_$leaf" $root_net $net [mean_location $group]]
-      incr leaf
+  foreach group [gate_enable_groups $gates] {
+    set net [odb::dbNet_create $block "scan_enable_gates_$leaf"]
+    foreach inst $group {
+      [$inst findITerm SE] disconnect
+      connect_pin $inst SE $net
     }
+    lappend chain_buffers [new_buffer $scan_enable_buffer "scan_enable_gate_buffer_$leaf" $root_net $net [mean_location $group]]
+    incr leaf
   }
   $root setLocation {*}[mean_location $chain_buffers]
 }
