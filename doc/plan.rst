@@ -403,8 +403,71 @@ to the testbench; make applies it to copies under ``build/eco``. In the
 layout each of the two SE pins leaves its ``scan_en`` leaf net for a tie cell
 placed on fillers next to its gate, and only the three changed nets are
 routed again. The outline, pins, chains, clock tree and grid are release
-2.0's. The ECO has its own sign-off configuration,
-``signoff/ixora_pru_tap_eco.toml``, with the same limits.
+2.0's. The ECO had its own sign-off configuration with the same limits.
+Release 2.1 is rebuilt and signed off from its own commit (06198ab).
+
+Release 3.0: 1 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 runs ``clk`` at 1.0 ns at SS, 0.63 V, 100 C. Every other target
+stands as before, so the 3.0 block also meets the 800 MHz targets and fits
+the same footprint. The port budgets keep their picoseconds, because the
+vision fabric and the control fabric do not get faster with the block, so
+the block's own share falls to 500 ps in, 450 ps out and 375 ps on the
+status lines. The estimated macro power at the peak workload scales with the
+clock to 4.375 mW per 256x128 and 2.5 mW per 256x64 macro. The TAP's two
+clock gates take a constant 0 as test enable in the RTL, as the release 2.1
+ECO made them, so the ECO stage is retired.
+
+At 1.0 ns about 850 ps remain per stage for logic and wire, after 35 ps of
+uncertainty and about 115 ps of clock-to-output, setup, skew and OCV.
+``m_axis_tready`` has 465 ps after its 500 ps input budget and the
+uncertainty, and about 435 ps once the capture register's setup and skew are
+taken out, for its 131 loads across the port strip.
+
+Timed at 1.0 ns, the routed 2.1 database misses setup at 2,266 endpoints by
+up to 168 ps (run 24). Every one of those paths had been sized for 1.25 ns
+and no further. With synthesis and every flow stage at 1.0 ns, and the
+floorplan, grid, pins and clock structure unchanged, placement meets 1.0 ns
+with +45 ps and sign-off's timing of the routed block passes in both modes at
+SS and FF (run 25). No register stage is added, so each unit keeps its
+release 2.1 latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - latency
+     - interval
+   * - record set read, macro and bank mux register
+     - 2 cycles
+     - 1 cycle
+   * - projection, ``rec_valid`` to ``pr_valid``
+     - 23 cycles
+     - 7 cycles
+   * - robust weight unit, ``pr_valid`` to ``rw_valid``
+     - 30 cycles
+     - 7 cycles
+   * - accumulator array, last ``rw_valid`` to ``pass_done``
+     - C + 3 cycles (17 at 4 lanes)
+     - C cycles (14 at 4 lanes)
+   * - FP32 multiply-add, operand to dependent operand
+     - 5 stages, result forwarded into the operand read
+     - 1 cycle
+
+The pass over 1,024 correspondences stays at 14,429 cycles, inside the 14,520
+that the 3.0 goal allows. The cost of the faster clock is in the cells: about
+a fifth of them are SLVT after synthesis and about a quarter after routing,
+against about a tenth in release 2.1, within the 35% limit. The RTL
+restaging that this chapter first planned (a third multiply stage, faster
+recurrences, a faster multiply-add datapath and a buffered ``m_axis_tready``
+spine) is held back, since no path asks for it. It comes back unit by unit
+if a later report shows a path that sizing cannot close.
+
+The clock gates' test enables hang on leaf buffers of twelve gates each. The
+leaves are cut again once the gates have moved onto their flops, because the
+macro gates spread along the whole south edge and two leaves of 24 broke the
+slew limit at 1.0 ns.
 
 Unit chapters
 -------------
