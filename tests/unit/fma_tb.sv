@@ -68,10 +68,8 @@ module fma_tb;
     if (history.size() >= LATENCY) begin
       expected_index = history[history.size() - LATENCY];
     end
-    if (out_valid !== (expected_index >= 0)) begin
-      fail($sformatf("out_valid %b, expected %b, at vector %0d", out_valid, expected_index >= 0, last_checked + 1));
-    end
-    if (expected_index >= 0) begin
+    // The latency check owns out_valid, so only a cycle with a result is compared here.
+    if (expected_index >= 0 && out_valid === 1'b1) begin
       expected = vectors[expected_index][31:0];
       if (result !== expected) begin
         fail($sformatf("vector %0d: a %08h b %08h c %08h negate_product %b negate_addend %b gave %08h, expected %08h",
@@ -105,6 +103,62 @@ module fma_tb;
     history.push_back(-1);
   endtask
 
+  // LATENCY
+  // The check sees only the ports. An operation that enters in cycle t must
+  // give out_valid in cycle t + LATENCY, with the model's result for the
+  // operands on the ports in cycle t, and out_valid must be low in every other
+  // cycle after the first reset. A reset flushes what is in flight.
+  logic [31:0] model_result [logic [97:0]];
+  logic        issued_valid [LATENCY];
+  logic [97:0] issued_operands [LATENCY];
+  bit          latency_armed = 0;
+  int          latency_cycle = 0;
+  int          latency_results = 0;
+  int          latency_flushed = 0;
+
+  always @(posedge clk) begin
+    logic [97:0] due;
+    due = issued_operands[LATENCY-1];
+    latency_cycle++;
+    if (latency_armed) begin
+      if (out_valid !== issued_valid[LATENCY-1]) begin
+        if (issued_valid[LATENCY-1]) begin
+          fail($sformatf("latency: out_valid %b in cycle %0d, %0d cycles after the operation a %08h b %08h c %08h",
+                         out_valid, latency_cycle, LATENCY, due[95:64], due[63:32], due[31:0]));
+        end else begin
+          fail($sformatf("latency: out_valid %b in cycle %0d, with no operation %0d cycles earlier",
+                         out_valid, latency_cycle, LATENCY));
+        end
+      end else if (issued_valid[LATENCY-1]) begin
+        if (!model_result.exists(due)) begin
+          fail($sformatf("latency: no vector has the operands issued in cycle %0d", latency_cycle - LATENCY));
+        end else if (result !== model_result[due]) begin
+          fail($sformatf("latency: result %08h in cycle %0d, expected %08h from a %08h b %08h c %08h of cycle %0d",
+                         result, latency_cycle, model_result[due], due[95:64], due[63:32], due[31:0],
+                         latency_cycle - LATENCY));
+        end
+        latency_results++;
+      end
+    end
+
+    if (!rst_n) begin
+      for (int stage = 0; stage < LATENCY; stage++) begin
+        if (latency_armed && stage < LATENCY - 1 && issued_valid[stage]) begin
+          latency_flushed++;
+        end
+        issued_valid[stage] = 1'b0;
+      end
+      latency_armed = 1;
+    end else begin
+      for (int stage = LATENCY - 1; stage > 0; stage--) begin
+        issued_valid[stage] = issued_valid[stage-1];
+        issued_operands[stage] = issued_operands[stage-1];
+      end
+      issued_valid[0] = in_valid;
+      issued_operands[0] = {negate_product, negate_addend, a, b, c};
+    end
+  end
+
   // SEQUENCE
   initial begin
     string path;
@@ -128,6 +182,9 @@ module fma_tb;
     end
     if (vector_count < MIN_VECTORS) begin
       fail($sformatf("%0d vectors read from %s, at least %0d needed", vector_count, path, MIN_VECTORS));
+    end
+    for (int index = 0; index < vector_count; index++) begin
+      model_result[vectors[index][129:32]] = vectors[index][31:0];
     end
 
     // reset, then the first vector in the first cycle after it
@@ -194,7 +251,12 @@ module fma_tb;
     if (checked != vector_count || last_checked != vector_count - 1) begin
       fail($sformatf("%0d results checked for %0d vectors", checked, vector_count));
     end
+    if (latency_results != vector_count) begin
+      fail($sformatf("latency: %0d results timed for %0d vectors", latency_results, vector_count));
+    end
     $display("%0d vectors checked, one reset in mid-stream", vector_count);
+    $display("latency: %0d results exactly %0d cycles after their operations, %0d flushed by the reset",
+             latency_results, LATENCY, latency_flushed);
     $display("BENCH PASS");
     $finish;
   end
