@@ -77,6 +77,8 @@ endmodule
 
 // SOLVER
 // Every register row reads 0 after a core reset. The program stops only on an issued halt word.
+// A result written in the cycle of an operand read of its row reaches the operand register in place
+// of the stored value.
 module pru_solver_checks (
   input logic        clk,
   input logic        rst_n,
@@ -84,10 +86,30 @@ module pru_solver_checks (
   input logic        running,
   input logic        issue,
   input logic [4:0]  opcode,
-  input logic [31:0] registers [0:78]
+  input logic [31:0] registers [0:78],
+  input logic [6:0]  address_a,
+  input logic [6:0]  address_b,
+  input logic [6:0]  address_c,
+  input logic [31:0] operand_a,
+  input logic [31:0] operand_b,
+  input logic [31:0] operand_c,
+  input logic        write_valid,
+  input logic        write_fma,      // the write carries a multiply-add result
+  input logic [6:0]  write_dst,
+  input logic [31:0] write_data
 );
 
+  localparam logic [4:0] FMA = 5'd1;
+  localparam logic [4:0] MOV = 5'd2;
+  localparam logic [4:0] MIN = 5'd3;
+  localparam logic [4:0] MAX = 5'd4;
+  localparam logic [4:0] CLT = 5'd5;
+  localparam logic [4:0] CLE = 5'd6;
+  localparam logic [4:0] PIV = 5'd7;
+  localparam logic [4:0] SEED = 5'd9;
+  localparam logic [4:0] PAR = 5'd12;
   localparam logic [4:0] HALT = 5'd16;
+  localparam int REGISTERS = 79;
 
   bit reset_seen = 0;
   bit reset_before = 0;
@@ -113,6 +135,63 @@ module pru_solver_checks (
     running_before = running;
     start_before = start;
     halt_before = issue && opcode == HALT;
+  end
+
+  // FORWARDING
+  // Only the operands that the opcode reads are judged and counted. The operand registers load at the
+  // issue edge, so they are compared one edge later.
+  function automatic bit reads_operand(input logic [4:0] code, input int port);
+    case (port)
+      0: return code inside {FMA, MOV, MIN, MAX, CLT, CLE, PIV, SEED, PAR};
+      1: return code inside {FMA, MIN, MAX, CLT, CLE};
+      default: return code == FMA;
+    endcase
+  endfunction
+
+  logic [6:0]  read_address [3];
+  logic [31:0] operand [3];
+  bit          forward_due [3] = '{0, 0, 0};
+  logic [31:0] forward_data [3];
+  logic [6:0]  forward_row [3];
+  int fma_forwards = 0;           // multiply-add results forwarded into an operand read
+  int fma_forwards_changed = 0;   // of those, reads whose row still held another value
+  int other_forwards = 0;
+  string port_name [3] = '{"a", "b", "c"};
+
+  assign read_address = '{address_a, address_b, address_c};
+  assign operand = '{operand_a, operand_b, operand_c};
+
+  always @(posedge clk) begin
+    for (int port = 0; port < 3; port++) begin
+      if (forward_due[port] && operand[port] != forward_data[port])
+        $error("BENCH FAIL solver: operand %s took %h, not the result %h written to row %0d in the cycle of its read",
+               port_name[port], operand[port], forward_data[port], forward_row[port]);
+      forward_due[port] = 0;
+    end
+    if (rst_n && issue && write_valid && write_dst < 7'(REGISTERS)) begin
+      for (int port = 0; port < 3; port++) begin
+        if (read_address[port] == write_dst && reads_operand(opcode, port)) begin
+          forward_due[port] = 1;
+          forward_data[port] = write_data;
+          forward_row[port] = write_dst;
+          if (write_fma) begin
+            fma_forwards++;
+            if (registers[write_dst] != write_data)
+              fma_forwards_changed++;
+          end
+          else
+            other_forwards++;
+        end
+      end
+    end
+  end
+
+  // A forwarded result that equals the stored value cannot show a missing bypass.
+  final begin
+    $display("solver forwarding: %0d multiply-add results forwarded (%0d over another stored value), %0d other results",
+             fma_forwards, fma_forwards_changed, other_forwards);
+    if (fma_forwards_changed == 0)
+      $error("BENCH FAIL solver: no multiply-add result was forwarded over a different stored value");
   end
 
 endmodule
@@ -165,13 +244,23 @@ bind pru_loader pru_loader_checks u_loader_checks (
 );
 
 bind pru_solver pru_solver_checks u_solver_checks (
-  .clk       (clk),
-  .rst_n     (rst_n),
-  .start     (start),
-  .running   (running),
-  .issue     (issue),
-  .opcode    (ir_op),
-  .registers (registers)
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .start       (start),
+  .running     (running),
+  .issue       (issue),
+  .opcode      (ir_op),
+  .registers   (registers),
+  .address_a   (ir_a),
+  .address_b   (ir_b),
+  .address_c   (ir_c),
+  .operand_a   (op_a),
+  .operand_b   (op_b),
+  .operand_c   (op_c),
+  .write_valid (write_valid),
+  .write_fma   (!stage_misc[LATENCY]),
+  .write_dst   (write_dst),
+  .write_data  (write_data)
 );
 
 bind pru_proj_reciprocal pru_reciprocal_checks u_reciprocal_checks (
