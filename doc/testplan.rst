@@ -421,6 +421,12 @@ stay at the ports.
    * - ``pru_solver``
      - The program stops only in the cycle after a halt word issues.
      - ``make unit-solver``
+   * - ``pru_solver``
+     - A result that is written to a register row in the cycle of an operand
+       read of that row is the value that the operand register takes. The
+       run prints how many multiply-add results were forwarded, and fails if
+       none was forwarded over a different stored value.
+     - ``make unit-solver``
    * - ``pru_proj_reciprocal``
      - After d digits the quotient q and the partial remainder r satisfy
        q z + r = 2^(21 + 2d) with r below the divisor z, so the quotient
@@ -439,6 +445,19 @@ to 2^8 m and one LSB either side. The case ``depth_power_two`` gives the
 top-level testbench the same depths in front of the camera: its start pose
 is exactly the identity, so the starting pass divides by depths that
 normalize to exactly 2^23, and two points lie behind a z_min of 2^-3 m.
+
+The multiply-add testbench checks its latency at the ports. Every operation
+must give ``out_valid`` exactly 5 cycles after it enters, with the model's
+result for its operands, and ``out_valid`` must be low in every other cycle
+after reset. A fault prints ``BENCH FAIL: latency`` with the cycle and the
+operands. The run times 26,500 results, and the mid-stream reset flushes 4
+operations.
+
+The solver testbench forwards 8,981 multiply-add results into operand reads,
+8,131 of them over a different stored value. The latency and forwarding
+checks were each seen to fail on a copy of the RTL: the first with a sixth
+register stage in the multiply-add, the second with the bypass taken out of
+the solver's read ports, at the first forwarded read.
 
 Mutants that no test reaches
 ----------------------------
