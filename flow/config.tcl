@@ -52,6 +52,7 @@ set scan_sync {*sync*}              ;# synchronizer stages, never the tail of a 
 set scan_gate_group 96              ;# flops under a gate that a chain keeps together
 set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_enable_fanout 24
+set scan_enable_gate_fanout 12        ;# clock gates on one leaf; the macro gates spread along the whole south edge
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 

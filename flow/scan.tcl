@@ -311,14 +311,14 @@ proc remove_dangling {} {
 
 # Gates in rows of four leaves from south to north, each row cut west to east into leaves
 proc gate_enable_groups {gates} {
-  global scan_enable_fanout
+  global scan_enable_gate_fanout
   set located [lsort -integer -index 0 [lmap inst $gates { lassign [center_of $inst] x y; list $y $x $inst }]]
-  set row_size [expr {4 * $scan_enable_fanout}]
+  set row_size [expr {4 * $scan_enable_gate_fanout}]
   set groups {}
   for {set first 0} {$first < [llength $located]} {incr first $row_size} {
     set row [lsort -integer -index 1 [lrange $located $first [expr {$first + $row_size - 1}]]]
-    for {set start 0} {$start < [llength $row]} {incr start $scan_enable_fanout} {
-      lappend groups [lmap entry [lrange $row $start [expr {$start + $scan_enable_fanout - 1}]] { lindex $entry 2 }]
+    for {set start 0} {$start < [llength $row]} {incr start $scan_enable_gate_fanout} {
+      lappend groups [lmap entry [lrange $row $start [expr {$start + $scan_enable_gate_fanout - 1}]] { lindex $entry 2 }]
     }
   }
   return $groups
