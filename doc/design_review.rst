@@ -6,8 +6,9 @@ requirements and the plan, and again later on a second reading of the plan.
 A third reading covered the constraints, the flow, the plan and the run
 records of the finished block, and the release 1.1 rows take up defects that
 the records of release 1.0 list. The release 2.0 rows come from a review of
-the plan's chapter on register clock gates, and the release 2.1 rows from a review of its chapter on the
-ECO of the TAP's clock gates. Each row gives the failing case, its severity,
+the plan's chapter on register clock gates, the release 2.1 rows from a review of its chapter on the
+ECO of the TAP's clock gates, and the release 3.0 rows from a review of its chapter on the 1 GHz speed
+grade. Each row gives the failing case, its severity,
 the fix taken into the specification or the reason for none, and the test or
 run that must cover it. The status section says what has run.
 
@@ -435,6 +436,58 @@ netlist.
        patches of the bound modules, and the gate-level runs on the ECO
        netlist.
 
+Release 3.0
+-----------
+
+The chapter on the 1 GHz speed grade was reviewed before design work by one
+reviewer with only the requirements and the plan. Four findings were taken
+into the chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A third multiply stage adds registers whose reset value no port
+       shows, so a mutant of that reset survives a port-level testbench
+       that is locked for the whole release, and checks bound to renamed
+       or delayed internal signals would fail every RTL run.
+     - high
+     - Only the port-level testbench, its models and the cases are held
+       for the release. The bound checks, the unit testbenches and the
+       fault patches stay open and take the survivors' tests, and
+       alternating recurrence copies are shown at the 7-cycle rate in
+       their unit testbench.
+     - The mutant and fault checks of the 3.0 sign-off, and the unit
+       testbenches in CI.
+   * - S2
+     - A count of failing endpoints from placement parasitics leaves the
+       output ports and the clock gates' enable checks unassigned.
+     - medium
+     - The release starts with sign-off's own timing of the routed 2.1
+       database under the 3.0 constraints, with extracted parasitics, and
+       every failing endpoint gets a unit and a planned fix.
+     - Run 24.
+   * - S3
+     - The ``m_axis_tready`` path has about 435 ps at 1 GHz, not 465 ps,
+       once the capture register's setup and skew are taken out.
+     - medium
+     - The chapter uses 435 ps, reads the path from the routed 2.1 database
+       first, and plans a buffered spine along the strip above about
+       400 ps.
+     - The port budget check of the 3.0 sign-off.
+   * - S4
+     - The grid was kept without a figure for the higher load at 1 GHz.
+     - medium
+     - The chapter states release 2.1's 1.15% at 56.4 mW, about 1.6% when
+       scaled, and the grid is re-sized only above about 2%.
+     - The IR check of the first full pass and of the 3.0 sign-off.
+
 Status
 ------
 
@@ -528,3 +581,24 @@ of release 2.1:
   check catches the four fault patches; its mutant check stays at 27 of 30
   and 18 of 20 on the same draw, because its runs use neither the unit
   testbenches nor assertions (run 22).
+
+What has run against rows S1 to S4, on the release 3.0 RTL and layouts at
+1.0 ns:
+
+- S1: no register stage was added (run 25), so no new reset value is
+  hidden and no bound check needed a change. The unit testbenches pass in
+  CI, with the multiply-add's 5-cycle latency and the solver's forwarding as
+  checks of their own. The mutant check of CI draws from the 3.0 RTL. The
+  fault check and the gate-level runs need the 3.0 sign-off, which has not
+  run yet.
+- S2: run 24 times the routed 2.1 database under the 3.0 constraints with
+  sign-off's extraction and gives every one of its 2,266 failing endpoints a
+  unit. The fix for all of them, synthesis and every flow stage at 1.0 ns,
+  is judged in run 25.
+- S3: in the routed 2.1 database the 128 output data flops miss by up to
+  85 ps from ``m_axis_tready``. After the rebuild at 1.0 ns, sign-off's setup
+  check passes at SS with those flops included (run 25), so no spine was
+  built. The port budget check itself (``constrained``) passed on the first
+  rebuild and has to pass again in the 3.0 sign-off.
+- S4: not run yet. Power and IR drop at 1 GHz come with the first full
+  sign-off pass.
