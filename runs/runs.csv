@@ -28,3 +28,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_release_2_0,release sign-off from a clean checkout with the release bars,81.5,0.0,5.3,,0,12139,SIGNOFF PASS 29 passed with record; final DEF equal to run 20; own checks pass (11 steps); views-check 42 passed 0 failed
 22_tap_eco,make signoff with record on the TAP test enable ECO of the 2.0 layout,81.5,0.0,5.3,,0,12140,SIGNOFF PASS 30 passed with frozen and faults; base equal to release 2.0; 2 cells added 0 removed resized or moved 3 nets rerouted; own checks pass (18 steps); gate check and shift-mode TAP test fail on 2.0
 23_release_2_1,release sign-off from a clean checkout with the release bars,81.5,0.0,5.3,,0,12140,SIGNOFF PASS 31 passed with record frozen and faults; base equal to release 2.0; ECO DEF equal to run 22; own checks pass (18 steps); views-check 42 passed 0 failed
+24_release_2_1_at_1ghz,sign-off timing of the routed release 2.1 layout under the 1.0 ns constraints,-168.5,-132500,5.3,,,12140,2266 of 29425 endpoints miss at func SS: accumulator 771 projection 713 weight 359 solver 295 stream output 128; hold and shift pass
+25_rebuild_at_1ghz,synthesis to GDS at 1.0 ns and sign-off timing and electrical checks,48.1,0.0,5.0,,0,,placement -301.6 before repair and +45.3 after; first rebuild failed SE slew on 50 pins; gate leaves regrouped after gate placement and cut to 12; SLVT 23.8% of all instances
