@@ -23,8 +23,14 @@ the input skid buffer.
 Main now holds release 3.0, the 1 GHz speed grade: `clk` at 1.0 ns at SS
 with every other target unchanged, in the same outline, pins, bump feeds and
 grid. The release 2.1 TAP patch is folded into the RTL, so the ECO stage is
-retired. Release 3.0 is not signed off yet; the table below is still that of
-release 2.1 at 800 MHz.
+retired. Rebuilt at 1.0 ns with no register stage added, the routed block
+passes sign-off's timing and electrical checks in both modes at SS and FF,
+with setup +48.1 ps and hold +5.0 ps, and about a quarter of its cells are
+SLVT against a tenth in release 2.1 (`runs/25_rebuild_at_1ghz.rst`). Each
+unit keeps its latency and the pass its 14,429 cycles. Release 3.0 is not
+signed off yet: power, IR drop at the scaled macro figures, DRC, LVS, the
+gate-level and mutant runs and the project's own checks at 1.0 ns have not
+run. The table below is still that of release 2.1 at 800 MHz.
 
 Release 2.1 stays buildable from its own commit: `git checkout 06198ab &&
 make signoff` rebuilds release 2.0 and the ECO on top of it, and signs off
