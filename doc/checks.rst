@@ -6,7 +6,7 @@ netlist, but it does not shift the scan chains, look for unknown state after
 reset, run memory BIST on the netlist or measure the floorplan targets of the
 specification. We cover those with short scripts in ``checks/``, run by make.
 Each check takes the latest stage that the flow has written, which is the
-netlist of ``tap_eco``, ``final``, ``route``, ``cts``, ``place`` or
+netlist of ``final``, ``route``, ``cts``, ``place`` or
 ``global_place`` in that order, and the layout DEF in the same order. ``CHECK_NETLIST`` and
 ``CHECK_DEF`` name another one.
 
@@ -62,23 +62,24 @@ checks were measured in release 1 on its clock tree netlist of about 92,000
 instances, on four threads; those of the checks new in release 2.0 come
 from run 20.
 
-``make signoff`` builds the release 2.0 layout to GDS, checks its final
-DEF against release 2.0's hash, synthesizes the ECO's patched RTL, runs the
-ECO stage and signs the ECO layout off with
-``signoff/ixora_pru_tap_eco.toml``. It then runs ``check-scan``,
+``make signoff`` builds the layout to GDS and signs it off with
+``signoff/ixora_pru.toml``. It then runs ``check-scan``,
 ``check-reset``, ``check-bist``, ``check-targets``, ``check-sync``,
 ``check-gates``, ``ir-report``, ``check-floorplan-final`` and
-``check-scan-hops`` on ``tap_eco.v`` and ``tap_eco.def``, the equivalence
-run of the ECO netlist against the patched RTL, and last the three rules that
-must see their check fail: ``check-sync-bad``, ``check-gates-bad`` and
-``tap-shift-bad``. ``check-floorplan-final`` is the
+``check-scan-hops`` on ``final.v`` and ``final.def``, the equivalence
+run of the final netlist against the RTL, and last the three rules that
+must see their check fail: ``check-sync-bad`` on release 1.1's netlist,
+``check-gates-bad`` on a copy of the final netlist whose TAP gates take
+``scan_en`` again, and ``tap-shift-bad``, the shift-mode TAP run on copies of
+the RTL and the final netlist with the same change. ``check-floorplan-final`` is the
 floorplan check on the routed layout, with the utilization left out,
 because the tree, the repair buffers and the fillers fill the rows. CI runs
 ``check-floorplan`` after global placement. ``gate-duty`` and
 ``accumulator-equivalence`` are run by hand, and neither CI nor ``make
-signoff`` runs them. Releases 2.0 and 1.1 are rebuilt and signed off from
-their own commits with ``git checkout f049432 && make signoff`` and ``git
-checkout 7aa24a4 && make signoff``.
+signoff`` runs them. Releases 2.1, 2.0 and 1.1 are rebuilt and signed off
+from their own commits with ``git checkout 06198ab && make signoff``, ``git
+checkout f049432 && make signoff`` and ``git checkout 7aa24a4 && make
+signoff``.
 
 Netlist simulation
 ------------------

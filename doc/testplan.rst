@@ -265,15 +265,12 @@ per beat, or if the first problem's result appears before they have loaded.
 TAP in shift mode (release 2.1)
 -------------------------------
 
-The release 2.1 ECO gives the TAP's two clock gates a constant 0 as their
-test enable. In release 2.0 they take ``scan_en``, so in shift mode shift
-register bits 31:16 and 15:8 load on every ``tck`` and keep shifting outside
-Capture-DR and Shift-DR. The ECO's own test fails on the 2.0 RTL by design,
-so it is not in this testbench, where it would fail the 2.0 configuration.
-It lives in the ECO's patch, ``eco/tap_test_enable.patch``, together with
-the change of the two gates. The patch also turns the ``+test=tap`` run into
-``+test=tap +tap_shift``, which runs the test after ``test_tap``. Sign-off
-allows twelve runs at most, so the patch adds none.
+The TAP's two clock gates take a constant 0 as their test enable, as the
+release 2.1 ECO made them and as the RTL has them from release 3.0. In
+release 2.0 they took ``scan_en``, so in shift mode shift register bits 31:16
+and 15:8 loaded on every ``tck`` and kept shifting outside Capture-DR and
+Shift-DR. The ``+test=tap +tap_shift`` run runs this test after
+``test_tap``. Sign-off allows twelve runs at most, so it adds none.
 
 The test runs as follows:
 
@@ -306,8 +303,8 @@ The test runs as follows:
 BIST_STATUS is not read in shift mode, because the answer that it captures
 comes from scanned flops and has no defined value there.
 
-We built the testbench in Verilator with sign-off's options twice, with the
-whole patch applied and with the patch applied but the release 2.0
+In release 2.1 we built the testbench in Verilator with sign-off's options twice, with the
+whole ECO patch applied and with the patch applied but the release 2.0
 ``rtl/pru_tap.sv``:
 
 .. list-table::
