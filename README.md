@@ -44,13 +44,13 @@ included, although no TAP flop is on a scan chain, so in shift mode bits 31:8
 of the TAP's data register loaded on every `tck` and an IDCODE read through
 Pause-DR returned shifted bits. In 2.1 a gate whose flops are all off the
 chains takes a constant 0 as its test enable (the plan, Clock gates). The
-2.0 RTL and scripts stay frozen: `make signoff` rebuilds the 2.0 layout,
-checks its final DEF against release 2.0's hash, applies the patch in `eco/`
-to copies of the RTL and the testbench, and runs the ECO stage
-(`flow/tap_eco.tcl`), which puts a tie cell on the fillers beside each TAP
-gate and routes only the three changed nets. The ECO is signed off with its
-own configuration, `signoff/ixora_pru_tap_eco.toml`, with the same limits, a
-frozen table against the 2.0 database and its own goals. Sign-off is the
+2.0 RTL and scripts stay frozen in that release: its `make signoff`
+rebuilds the 2.0 layout, checks its final DEF against release 2.0's hash,
+applies the ECO patch to copies of the RTL and the testbench, and runs the
+ECO stage, which puts a tie cell on the fillers beside each TAP gate and
+routes only the three changed nets. The ECO is signed off with its own
+configuration, with the same limits, a frozen table against the 2.0 database
+and its own goals. Sign-off is the
 machine's `signoff` command, and only its `SIGNOFF PASS` counts.
 
 Release 2.1 is commit 06198ab. `make signoff SIGNOFF_FLAGS=--release` in a
