@@ -208,8 +208,9 @@ def report_lines(run, args, out):
     lines.append("")
     lines.append(f"{'macro':44s} {'Liberty mW':>10s} {'estimate mW':>12s} {'total mW':>9s}")
     for name, _, liberty_mw, estimate_mw in macros:
-        lines.append(f"{name:44s} {liberty_mw:10.3f} {estimate_mw:12.1f} {liberty_mw + estimate_mw:9.3f}")
-    lines.append("The macro figures of 3.5 mW (256x128) and 2.0 mW (256x64) are estimates.")
+        lines.append(f"{name:44s} {liberty_mw:10.3f} {estimate_mw:12.3f} {liberty_mw + estimate_mw:9.3f}")
+    figures_text = " and ".join(f"{value:g} mW ({cell})" for cell, value in sorted(macro_mw.items()))
+    lines.append(f"The macro figures of {figures_text} are the specification's estimates, scaled with the clock rate.")
     lines.append("")
 
     # DROP PER RAIL

@@ -234,11 +234,12 @@ def report_text(args, run, inputs, rails, map_names):
     group_rows.append(["total (sign-off's power_mw)", f"{total:.2f}"])
     lines += list_table(["group", "mW"], group_rows)
 
-    estimates = ", ".join(f"{value:.1f} mW for each ``{cell}``" for cell, value in sorted(inputs["macro_mw"].items()))
-    lines += [f"The macro estimates ({estimates}) are not Liberty figures. They are added to each macro's Liberty "
-              f"power, and every figure that includes them is an estimate.", ""]
+    estimates = ", ".join(f"{value:g} mW for each ``{cell}``" for cell, value in sorted(inputs["macro_mw"].items()))
+    lines += [f"The macro estimates ({estimates}) are not Liberty figures but the specification's estimates, "
+              f"scaled with the clock rate. They are added to each macro's Liberty power, and every figure that "
+              f"includes them is an estimate.", ""]
     lines += list_table(["instance", "macro", "Liberty mW", "estimate mW", "total mW"], [
-        [f"``{name}``", cell, f"{liberty_mw:.3f}", f"{estimate_mw:.1f} (estimate)", f"{liberty_mw + estimate_mw:.3f}"]
+        [f"``{name}``", cell, f"{liberty_mw:.3f}", f"{estimate_mw:g} (estimate)", f"{liberty_mw + estimate_mw:.3f}"]
         for name, cell, liberty_mw, estimate_mw in macros])
 
     lines += heading("Feed points")
