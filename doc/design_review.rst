@@ -588,17 +588,18 @@ What has run against rows S1 to S4, on the release 3.0 RTL and layouts at
 - S1: no register stage was added (run 25), so no new reset value is
   hidden and no bound check needed a change. The unit testbenches pass in
   CI, with the multiply-add's 5-cycle latency and the solver's forwarding as
-  checks of their own. The mutant check of CI draws from the 3.0 RTL. The
-  fault check and the gate-level runs need the 3.0 sign-off, which has not
-  run yet.
+  checks of their own. In the 3.0 sign-off (run 26) the mutant check draws
+  from the 3.0 RTL and catches 27 of 30 and 18 of 20, with release 2.0's
+  survivors, the fault check sees each of the four patches fail its unit
+  testbench, and the gate-level runs pass 24 of 24.
 - S2: run 24 times the routed 2.1 database under the 3.0 constraints with
   sign-off's extraction and gives every one of its 2,266 failing endpoints a
   unit. The fix for all of them, synthesis and every flow stage at 1.0 ns,
   is judged in run 25.
 - S3: in the routed 2.1 database the 128 output data flops miss by up to
-  85 ps from ``m_axis_tready``. After the rebuild at 1.0 ns, sign-off's setup
-  check passes at SS with those flops included (run 25), so no spine was
-  built. The port budget check itself (``constrained``) passed on the first
-  rebuild and has to pass again in the 3.0 sign-off.
-- S4: not run yet. Power and IR drop at 1 GHz come with the first full
-  sign-off pass.
+  85 ps from ``m_axis_tready``. After the rebuild at 1.0 ns the path meets
+  with +52.0 ps at SS (run 25), so no spine was built, and the port budget
+  check (``constrained``) passes 19 of 19 in the 3.0 sign-off (run 26).
+- S4: the peak window draws 70.9 mW with the scaled macro estimates, and
+  the static drop is 1.56% on VDD and 1.34% on VSS against 2.4%, so the
+  grid is kept (run 26).

@@ -464,6 +464,11 @@ recurrences, a faster multiply-add datapath and a buffered ``m_axis_tready``
 spine) is held back, since no path asks for it. It comes back unit by unit
 if a later report shows a path that sizing cannot close.
 
+Power over the peak window rises from 56.4 mW to 70.9 mW, 45.0 mW of it
+the scaled macro estimates, and the static drop from 1.15% to 1.56% on VDD
+and 1.34% on VSS (run 26). That is below the 2% at which the grid would be
+re-sized, so the grid of release 2.0 stays.
+
 The clock gates' test enables hang on leaf buffers of twelve gates each. The
 leaves are cut again once the gates have moved onto their flops, because the
 macro gates spread along the whole south edge and two leaves of 24 broke the
