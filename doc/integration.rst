@@ -3,7 +3,24 @@ Ixora-PRU integration notes
 
 Ixora-PRU is one hard block, ``ixora_pru``, instantiated twice in the SoC, once
 per vision cluster. These notes give what chip integration needs to place,
-supply, clock and test it.
+supply, clock and test it. They describe release 3.0, the 1 GHz speed grade,
+which also meets every 800 MHz target of release 2.1.
+
+Changes from release 2.1
+------------------------
+
+- Nothing changes in the footprint, the pins, their order or the bump anchor.
+  The die, the north and side pins, the bump feeds and the power grid are
+  those of release 1.0.
+- ``clk`` may run at up to 1 GHz at SS. The port budgets keep their
+  picoseconds, so the block's share of a cycle is 500 ps at the stream
+  inputs, 450 ps at the stream outputs and 375 ps at the status outputs.
+- Power over the peak window rises from 56.4 mW to 70.9 mW, and the static
+  drop from 1.15% to 1.56% on VDD.
+- The layout is new, so the scan chains have a new order, and the mean clock
+  arrival and the timing models change (below).
+- The TAP's shift-mode fix of release 2.1 is part of the RTL, and the views
+  come from the final layout with no ECO.
 
 Placement
 ---------
@@ -28,22 +45,23 @@ Supply
   frozen outline, 24 feed points a rail under the bump pads.
 - The static drop budget is 3% per rail at 1.25 times the peak workload's
   power, or 2.4% at that power, and the whole of it is spent inside the
-  block. Release 2.0 reads 1.15% on VDD and 1.08% on VSS at the peak
-  window's 56.4 mW, so 1.44% and 1.36% at 1.25 times that power (the IR
-  view, run 20). A drop in the package, the bumps or a grid above the block
+  block. Release 3.0 reads 1.56% on VDD and 1.34% on VSS at the peak
+  window's 70.9 mW at 1 GHz, so 1.95% and 1.68% at 1.25 times that power
+  (the IR view, run 26). Release 2.1 read 1.15% and 1.08% at 56.4 mW. A drop in the package, the bumps or a grid above the block
   comes on top and must be budgeted by the SoC out of the 3%, since the
   specification gives the whole of it to the block.
-- The macro power in the IR analysis is an estimate: 3.5 mW for each 256x128
-  macro and 2.0 mW for each 256x64 macro, added to each macro's Liberty power.
+- The macro power in the IR analysis is an estimate: 4.375 mW for each
+  256x128 macro and 2.5 mW for each 256x64 macro, the specification's 800 MHz
+  figures scaled with the clock, added to each macro's Liberty power.
 
 Clocks
 ------
 
-- ``clk`` at 800 MHz and ``tck`` at up to 100 MHz are asynchronous. Both enter
+- ``clk`` at up to 1 GHz and ``tck`` at up to 100 MHz are asynchronous. Both enter
   on the west edge. In test mode the core tree runs from ``tck`` through the
   block's clock multiplexer.
 - The SoC balances its tree against the mean clock arrival at the block's
-  port registers. Sign-off reads it on the layout of release 2.0 (run 20)
+  port registers. Sign-off reads it on the layout of release 3.0 (run 26)
   as:
 
 .. list-table::
@@ -54,23 +72,23 @@ Clocks
      - TT
      - FF
    * - ``clk``, functional
-     - 451 ps
-     - 335 ps
-     - 268 ps
+     - 447 ps
+     - 331 ps
+     - 265 ps
    * - ``tck``, functional (TAP)
-     - 475 ps
-     - 351 ps
-     - 281 ps
+     - 443 ps
+     - 326 ps
+     - 259 ps
    * - ``tck``, shift (core tree)
-     - 474 ps
-     - 351 ps
-     - 281 ps
+     - 470 ps
+     - 349 ps
+     - 279 ps
 
-- The mean arrival at SS is about 100 ps later than in release 1.0, because
-  the register clock gates add a level under each unit's gate.
-- The port registers on ``clk`` lie within 12.8 ps of their mean at SS, and
-  8.7 ps at TT and 7.8 ps at FF.
-- The worst hold slack inside the block is +5.3 ps at FF in both modes, on
+- The mean arrival on ``clk`` at SS is 4 ps earlier than in release 2.1
+  (451 ps), and the TAP's 32 ps earlier (475 ps).
+- The port registers on ``clk`` lie within 16.9 ps of their mean at SS, and
+  11.4 ps at TT and 8.2 ps at FF.
+- The worst hold slack inside the block is +5.0 ps at FF in both modes, on
   the hop between the two stages of the acknowledge synchronizer on
   ``tck``. The timing models carry each port's own setup, hold and
   clock-to-output arcs, which the SoC times against its own skew and wires.
@@ -102,6 +120,31 @@ specification's limits. Every input is held to a hold check from the edge
 (minimum input delay 0) in both modes, since the vision-fabric port keeps
 switching while the chains shift.
 
+At 1 GHz the block meets every port budget at SS (run 26). The outputs meet
+with at least +140.9 ps (``status_done``). The tightest input path is
+``m_axis_tready`` into the 128 output data registers, with +52.0 ps at SS,
++160.5 ps at TT and +215.3 ps at FF. The clock-to-output of the timing
+models, at the smallest load and clock slew, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - SS
+     - TT
+     - FF
+   * - ``status_done``
+     - 601.9 ps
+     - 442.2 ps
+     - 349.8 ps
+   * - latest ``m_axis_tdata`` bit
+     - 617.6 ps
+     - 469.0 ps
+     - 372.2 ps
+
+These figures count from the clock pin, so they hold the block's clock
+insertion delay of the table in Clocks.
+
 Test
 ----
 
@@ -110,8 +153,8 @@ Test
   ``test_mode`` and ``scan_en`` low.
 - 16 scan chains run from ``scan_in[15:0]`` on the west edge to
   ``scan_out[15:0]`` on the east edge, shifted by ``tck`` with ``test_mode``
-  and ``scan_en`` high. In release 2.0 chains 0 to 2 hold 874 flops and
-  chains 3 to 15 hold 873, 13,971 in all. The scan flops have only an
+  and ``scan_en`` high. In release 3.0, as in 2.0, chains 0 to 2 hold 874
+  flops and chains 3 to 15 hold 873, 13,971 in all. The scan flops have only an
   inverted output, so a chain of 873 flops inverts its data and a chain of
   874 does not.
 - The TAP and the ``tck`` side of the BIST crossing are not on the chains.
@@ -121,14 +164,14 @@ Test
   TAP as usual. A BIST_STATUS read in shift mode returns an undefined value,
   because the answer it captures comes from scanned flops. In release 2.0
   bits 31:8 of the TAP's data register shifted on every ``tck`` in shift
-  mode, so a read through Pause-DR returned shifted bits. The change is an
-  ECO on the 2.0 layout, and the chains, their order and lengths, the pins
-  and the footprint are those of release 2.0.
-- Release 2.0 is a new layout, so every chain has a new order. Within a
+  mode, so a read through Pause-DR returned shifted bits. Release 2.1 made
+  the change as an ECO on the 2.0 layout, and release 3.0 holds it in the
+  RTL.
+- Release 3.0 is a new layout, so every chain has a new order. Within a
   chain a synchronizer's stages follow each other in stage order, and the
   flops under one clock gate of up to 96 flops follow each other where the
-  placement allows. The order is that of the 2.0 netlist (``ixora_pru.v``),
-  and a pattern generator written for release 1.0 or 1.1 must be
+  placement allows. The order is that of the 3.0 netlist (``ixora_pru.v``),
+  and a pattern generator written for an earlier release must be
   regenerated from it.
 - Memory BIST is started and read through the TAP (interface note, Test access
   port), with ``clk`` running and the block idle:
@@ -165,15 +208,12 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views from the ECO database of release 2.1 and
-from the sign-off run of the same layout. Release 2.1 is the release 2.0
-layout with two tie cells added beside the TAP's clock gates and three nets
-routed again. Release 2.0 was a new layout in release 1.0's outline: the die,
-the north pins, the side pins, the bump feeds and the power grid are those of
-release 1.0, so the SoC's footprint and the abutting vision-fabric port are
-unchanged. The abstract's pin shapes equal the layout's. The netlist differs
-from release 2.0's only in the two tie cells and the two gates' test
-enables.
+``make views`` writes the views from the final database of release 3.0 and
+from the sign-off run of the same layout. Release 3.0 is a new layout in
+release 1.0's outline: the die, the north pins, the side pins, the bump feeds
+and the power grid are those of release 1.0, so the SoC's footprint and the
+abutting vision-fabric port are unchanged. The abstract's pin shapes equal
+the layout's.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +230,7 @@ enables.
    * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the extracted wires for each corner
    * - ``ixora_pru.v``
-     - the ECO netlist, without fillers, with the 2.0 chain order
+     - the final netlist, without fillers, with the 3.0 chain order
    * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
      - the constraints of each mode as the final database reads them
    * - ``ixora_pru_north_pins.txt``
@@ -207,13 +247,13 @@ without the ports' driving cells and without on-chip-variation derates, so
 that the SoC's own drivers and its own derates count once: the SoC applies
 its 5% early and late derates to the models' arcs. Inputs of a gate that
 share a net are timed one by one, as sign-off times them. No port path passes
-through an SRAM. ``status_done`` has a clock-to-output of 602.5 ps at SS,
-440.4 ps at TT and 346.9 ps at FF at the smallest load and clock slew.
+through an SRAM.
 
 Both SDCs count their port delays from the register nearest the mean clock
-arrival in their own mode. In release 2.0 both are registers behind a clock
-gate (``u_robust_weight.g_buffer[0].g_cluster[1].operand_bits_q``, 452.2 ps
-at SS in the functional mode and 474.7 ps in shift mode). The kit's sequential
+arrival in their own mode. In release 3.0 both are registers of the loader's
+shadow rows behind a clock gate (``u_loader.g_shadow[1].row_value[19]`` at
+447.0 ps at SS in the functional mode, and ``row_value[83]`` at 471.3 ps in
+shift mode). The kit's sequential
 Liberty puts the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK
 to GCLK arc, and OpenSTA read with it gives every gated register only a
 falling edge while ``scan_en`` is 1, so the reference pin has no arrival.
@@ -221,12 +261,10 @@ Time the shift SDC with a copy of the library without that condition, as
 sign-off and the read-back do.
 
 ``make views-check`` reads every view back in a fresh session. On release
-2.0 and on the ECO layout of release 2.1 the abstract, every arc of the three
-models, both SDCs' exceptions and both modes' reference pins match the
-layout, the netlist's own port timing and the source constraints: 42 items
-pass (runs 20 and 22), and the clock-to-output figures and reference pins
-above are the same in both. The models' arcs agree
-with the netlist's port timing within 0.9 ps at every corner.
+3.0 the abstract, every arc of the three models, both SDCs' exceptions and
+both modes' reference pins match the layout, the netlist's own port timing
+and the source constraints: 42 items pass (run 27). The models' arcs agree
+with the netlist's port timing within 0.6 ps at every corner.
 
 Not checked
 -----------
@@ -238,7 +276,8 @@ Not checked
   LVS, and only their LEF pins and obstructions were checked.
 - Timing through the SRAMs. Their views are typical only, so paths that start
   or end at a macro carry a 10% derate in place of real slow and fast views.
-- Macro power. The 3.5 mW and 2.0 mW a macro in the power and IR figures are
-  estimates, not characterized values.
+- Macro power. The 4.375 mW and 2.5 mW a macro in the power and IR figures
+  are estimates scaled from the specification's 800 MHz figures, not
+  characterized values.
 - Current density. The kit gives no limit, so the grid and the signal wires
   were not checked for electromigration.
