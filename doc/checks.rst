@@ -338,7 +338,7 @@ Clock gate duty
 ---------------
 
 ``make gate-duty`` builds the top-level testbench with the RTL in Verilator
-and runs its workload test at the 1.25 ns clock with seed 1. The model is
+and runs its workload test at the 1.0 ns clock with seed 1. The model is
 compiled without optimization, which is faster overall for one run.
 ``tests/duty/gate_duty.sv`` binds a monitor into every ``pru_clock_gate``.
 The monitor samples the gate's enable at each rising edge of the core clock
@@ -497,8 +497,8 @@ Each target below runs its check on a copy with one fault put in on purpose
 and is expected to fail. ``check-sync-bad``, ``check-gates-bad`` and
 ``tap-shift-bad`` are the exceptions, since they succeed only when the check
 fails as stated. Each target was seen to give the failure listed; those new
-in release 2.0 are recorded in runs 20 and 21, and those of release 2.1 in
-run 22.
+in release 2.0 are recorded in runs 20 and 21, those of release 2.1 in
+run 22, and the gate and TAP rules on release 3.0's copies in run 26.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, up to 1 GHz (800 MHz up to release 2.1)
    * - ``rst_n``
      - in
      - 1

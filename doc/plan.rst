@@ -4,9 +4,9 @@ Ixora-PRU plan
 Ixora-PRU is the robust pose refinement unit of an automotive camera SoC. It
 refines a camera pose against up to 1,024 3D-2D correspondences by
 iteratively reweighted Levenberg-Marquardt on SE(3). It is one flat ASAP7
-block, ``ixora_pru``, clocked at 800 MHz at the slow corner, with twelve SRAM
-macros and a power grid fed from the package bumps. The SoC carries two of
-them, one per vision cluster.
+block, ``ixora_pru``, clocked at 1 GHz at the slow corner (800 MHz up to
+release 2.1), with twelve SRAM macros and a power grid fed from the package
+bumps. The SoC carries two of them, one per vision cluster.
 
 This plan is the specification of the block. The interface note gives what is
 seen at the ports and registers, the unit note the modules and the signals
@@ -139,7 +139,7 @@ Clocks, resets and modes
      - source
      - reaches
    * - ``clk``
-     - 1.25 ns
+     - 1.0 ns (1.25 ns up to release 2.1)
      - west pin, through the test clock mux
      - every core flop, the macros
    * - ``tck``

@@ -33,9 +33,10 @@ The bench is split into one file per part:
      - checks bound into the loader, the solver and the reciprocal, compiled
        with the unit testbenches (see Checks bound into the units)
 
-``clk`` runs at the ``+period_ns`` given on the command line (1.25 ns at
-sign-off) and ``tck`` at 10 ns. At 1.25 ns every ``tck`` edge comes 0.175 ns
-after a rising edge of ``clk``. Every run starts with both resets low from
+``clk`` runs at the ``+period_ns`` given on the command line (1.0 ns at
+sign-off from release 3.0, 1.25 ns before) and ``tck`` at 10 ns. At 1.0 ns
+every ``tck`` edge comes 0.8 ns after a rising edge of ``clk``, and at
+1.25 ns 0.175 ns after one. Every run starts with both resets low from
 time zero at their minimum lengths: ``rst_n`` for 4 ``clk`` cycles and ``trst_n`` for 4 ``tck``
 cycles. ``scan_en`` and ``scan_in`` stay 0, and so does ``test_mode`` outside
 the ``test_mode`` run. The bench keeps its

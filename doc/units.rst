@@ -22,7 +22,7 @@ Common rules
 - No ``initial`` blocks, no system tasks, no ``ifdef`` on tools in RTL.
   Assertions are allowed.
 - Pipelined for 1.25 ns at SS: an 18x18 multiply takes two stages, a 48-bit
-  accumulate one.
+  accumulate one. From release 3.0 the same stages are built at 1.0 ns.
 
 Module list
 -----------
