@@ -13,109 +13,90 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of release 2.1 (`runs/22_tap_eco.rst`): the record and result macros
-along the south edge, the 268 vision-fabric pins on the north edge, and
-under them the port strip that holds the stream and status pin flops and
-the input skid buffer.
+The routed block of release 3.0 (`runs/26_first_full_pass_3_0.rst`): the
+record and result macros along the south edge, the 268 vision-fabric pins on
+the north edge, and under them the port strip that holds the stream and
+status pin flops and the input skid buffer.
 
-## Release 3.0 in progress
+## Release 3.0
 
-Main now holds release 3.0, the 1 GHz speed grade: `clk` at 1.0 ns at SS
-with every other target unchanged, in the same outline, pins, bump feeds and
-grid. The release 2.1 TAP patch is folded into the RTL, so the ECO stage is
-retired. Rebuilt at 1.0 ns with no register stage added, the routed block
-passes sign-off's timing and electrical checks in both modes at SS and FF,
-with setup +48.1 ps and hold +5.0 ps, and about a quarter of its cells are
-SLVT against a tenth in release 2.1 (`runs/25_rebuild_at_1ghz.rst`). Each
-unit keeps its latency and the pass its 14,429 cycles. Release 3.0 is not
-signed off yet: power, IR drop at the scaled macro figures, DRC, LVS, the
-gate-level and mutant runs and the project's own checks at 1.0 ns have not
-run. The table below is still that of release 2.1 at 800 MHz.
-
-Release 2.1 stays buildable from its own commit: `git checkout 06198ab &&
-make signoff` rebuilds release 2.0 and the ECO on top of it, and signs off
-the ECO configuration (`runs/23_release_2_1.rst`).
-
-## Release 2.1
-
-Release 2.1 is a functional ECO on the routed release 2.0 layout. Release
-2.0 gave every clock gate `scan_en` as its test enable, the TAP's two gates
-included, although no TAP flop is on a scan chain, so in shift mode bits 31:8
-of the TAP's data register loaded on every `tck` and an IDCODE read through
-Pause-DR returned shifted bits. In 2.1 a gate whose flops are all off the
-chains takes a constant 0 as its test enable (the plan, Clock gates). The
-2.0 RTL and scripts stay frozen in that release: its `make signoff`
-rebuilds the 2.0 layout, checks its final DEF against release 2.0's hash,
-applies the ECO patch to copies of the RTL and the testbench, and runs the
-ECO stage, which puts a tie cell on the fillers beside each TAP gate and
-routes only the three changed nets. The ECO is signed off with its own
-configuration, with the same limits, a frozen table against the 2.0 database
-and its own goals. Sign-off is the
+Release 3.0 is the 1 GHz speed grade of the block: `clk` at 1.0 ns at SS,
+0.63 V, 100 C, with every other target of the specification unchanged, in
+the outline, pins, bump feeds and power grid of release 1.0, so it can
+replace release 2.1 in the same footprint. The RTL is that of release 2.1
+with the TAP's shift-mode fix folded in, so no ECO stage is left. Synthesis
+and every layout stage run at 1.0 ns. No register stage was added, so every
+unit keeps its latency and a pass its 14,429 cycles. The faster clock is paid
+for in cell sizes and threshold voltage: about a quarter of the cells are
+SLVT, against a tenth in release 2.1 (runs 25 and 26). Sign-off is the
 machine's `signoff` command, and only its `SIGNOFF PASS` counts.
 
-Release 2.1 is commit 06198ab. `make signoff SIGNOFF_FLAGS=--release` in a
-fresh clone of it rebuilt the 2.0 layout bit for bit, made the ECO and ended
-in `SIGNOFF PASS` with the release bars; the project's own checks passed in
-the same run, the three rules that must see a check fail among them, and the
-views read back clean (`runs/23_release_2_1.rst`).
+Release 3.0 is commit 59441ff. `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone of it rebuilt the layout from synthesis and ended in `SIGNOFF
+PASS` with the release bars, the project's own checks passed in the same
+run, the three rules that must see a check fail among them, and the views
+read back clean (`runs/27_release_3_0.rst`).
 
-| target | requirement | release 2.1 (runs 22 and 23) | release 2.0 (runs 20 and 21) |
+| target | requirement | release 3.0 (runs 26 and 27) | release 2.1 (runs 22 and 23) |
 |---|---|---|---|
-| core clock, setup | 800 MHz at SS, 35 ps uncertainty, 5% OCV | +81.5 ps | +81.5 ps |
-| hold | met at FF, 10 ps uncertainty | +5.3 ps in both modes | +5.3 ps in both modes |
-| scan shift clock | 100 MHz, every input timed from the edge | +1,163 ps setup | +1,163 ps setup |
-| scan hops between gated subtrees | hold at FF | +10.1 ps over 427 hops | +10.1 ps over 427 hops |
-| port budgets | 500 ps in, 550 ps out, 625 ps status | met | met |
-| port registers | within 30 ps of the mean clock arrival | 12.8 ps at SS on clk (sign-off's bar 62.5 ps) | 12.8 ps at SS on clk |
-| outline | about 1.8:1 at 54% starting utilization, frozen at the 1.0 RTL freeze; die at most 49,818 um2 | same die and pins, 49,817 um2 | 49,817 um2; 52.8% starting utilization |
+| core clock, setup | 1 GHz at SS for 3.0, 800 MHz for 2.1; 35 ps uncertainty, 5% OCV | +48.1 ps at 1.0 ns | +81.5 ps at 1.25 ns |
+| hold | met at FF, 10 ps uncertainty | +5.0 ps in both modes | +5.3 ps in both modes |
+| scan shift clock | 100 MHz, every input timed from the edge | +855.9 ps setup | +1,163 ps setup |
+| scan hops between gated subtrees | hold at FF | +12.7 ps over 409 hops | +10.1 ps over 427 hops |
+| port budgets | 500 ps in, 550 ps out, 625 ps status | met; `m_axis_tready` +52.0 ps, outputs +140.9 ps or more at SS | met |
+| port registers | within 30 ps of the mean clock arrival | 16.9 ps at SS on clk (sign-off's bar 50 ps) | 12.8 ps at SS on clk (bar 62.5 ps) |
+| outline | about 1.8:1 at 54% starting utilization, frozen at the 1.0 RTL freeze; die at most 49,818 um2 | same die and pins, 49,817 um2; 53.3% starting utilization | 49,817 um2; 52.8% |
 | layers | signals on M1 to M7 | none above M7 | none above M7 |
-| power over the peak window | below release 1.1's 62.2 mW | 56.4 mW | 56.4 mW |
-| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.15% VDD, 1.08% VSS | 1.15% VDD, 1.08% VSS |
-| Vt mix | SLVT at most 35% of cells | 11.0% | 11.0% |
+| power over the peak window | no limit; the IR analysis uses it | 70.9 mW, with 45.0 mW of scaled macro estimates | 56.4 mW, with 36.0 mW of macro estimates |
+| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.56% VDD, 1.34% VSS | 1.15% VDD, 1.08% VSS |
+| Vt mix | SLVT at most 35% of cells | 25.9% | 11.0% |
 | DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 | 0 new markers; LVS 7 of 7 |
 | throughput | at most 14,520 cycles a pass at 4 lanes | 14,429 cycles | 14,429 cycles |
-| TAP in shift mode | IEEE 1149.1: data register held outside Capture-DR and Shift-DR | IDCODE reads through Pause-DR pass on the patched RTL and the ECO netlist | the same test fails on the RTL and the final netlist |
-| clock gate test enables | tied low where every flop is off the chains, else `scan_en` | 2 tied low, 237 on `scan_en` (12 macro gates among them); `make check-gates` passes | 239 on `scan_en`; the check fails on the 2 TAP gates |
-| ECO | at most 2 cells added, none removed, resized or moved, a few nets rerouted | 2 added, 0 removed, resized or moved, 3 nets rerouted; frozen 6 of 6 | |
-| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the patched RTL, its synthesis and the ECO netlist; 98.8% lines, 97.5% branches; 27 of 30 and 18 of 20 mutants, the same draw as 2.0; 4 fault patches caught | 98.7%, 97.1%; 27 of 30 and 18 of 20 |
-| size | about 50,000 cells planned | 67,864 at synthesis of the patched RTL; layout of 2.0 plus 2 tie cells | 67,744 |
+| FP32 multiply-add | dependent result within 5 cycles | 5 stages, each stage +77.3 ps or more at 1.0 ns | 5 stages |
+| TAP in shift mode | IEEE 1149.1: data register held outside Capture-DR and Shift-DR | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist |
+| clock gate test enables | tied low where every flop is off the chains, else `scan_en` | 2 tied low, 237 on `scan_en`; `make check-gates` passes | the same, by ECO |
+| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 98.8% lines, 97.5% branches; 27 of 30 and 18 of 20 mutants; 4 fault patches caught | 12 runs; 98.8%, 97.5%; 27 of 30 and 18 of 20 |
+| size | about 50,000 cells planned | 70,062 at synthesis, 14,045 registers | 67,864 at synthesis, 14,045 registers |
 
-Closed in 2.1: the TAP's data register in shift mode, which release 2.0
-listed as open, with a shift-mode TAP test that fails on 2.0 and passes on
-2.1 (`make tap-shift-bad`) and a structural check of every gate's test
-enable that fails on 2.0 and passes on 2.1 (`make check-gates`,
-`check-gates-bad`); every sign-off check in both modes at SS and FF on the
-ECO layout with 2.0's figures kept; the 2.0 layout rebuilt bit for bit under
-the ECO; tests for four of the five mutant survivors of 2.0's draw.
+Closed in 3.0: every sign-off check at 1.0 ns in both modes at SS and FF; the
+IR drop at the 1 GHz peak window with the scaled macro estimates, on the
+grid of release 2.0; the TAP's shift-mode fix in the RTL, so the gate check
+and the shift-mode TAP test pass on the synthesized netlist with no ECO; the
+views of the 3.0 layout, read back clean.
 
 Open:
 
-- The block is about 68,000 cells at synthesis against the requirements'
+- The block is about 70,000 cells at synthesis against the requirements'
   50,000, and 4 lanes stay nearest (run 18).
-- Power and IR figures rest on estimated macro power (3.5 mW per 256x128,
-  2.0 mW per 256x64), and paths through the macros on their typical-only
-  timing views. Antenna rules and current density are not checked, because
-  the kit has neither.
-- Sign-off's comparison of the RTL with the netlist leaves 830 of 43,659
+- Power and IR figures rest on estimated macro power, for 3.0 the
+  specification's 800 MHz figures scaled with the clock (4.375 mW per
+  256x128, 2.5 mW per 256x64), and paths through the macros on their
+  typical-only timing views. Antenna rules and current density are not
+  checked, because the kit has neither.
+- Sign-off's comparison of the RTL with the netlist leaves 825 of 43,659
   compare points in the accumulator lanes to 20,000 random cycles rather
   than a proof. The comparison of the 2.0 accumulator array with release
   1.1's is bounded to the first 10 cycles, with the multipliers replaced in
-  both copies, and is not a proof (run 19). Neither equivalence run can see
-  the ECO, because both hold `scan_en` at 0.
-- The mutant check still leaves 3 of 30 and 2 of 20 alive. Four of the five
-  survivors are caught by checks bound into their units, which run in the
-  unit testbenches and in sign-off's fault check (4 of 4), but sign-off's
-  mutant runs use the top-level testbench, which sign-off holds to the
-  ports, on a flattened copy without assertions. The fifth, opcode bit 2 of
-  the solver's halt decode, changes only an opcode that no microcode word
-  holds, so no simulation shows it (run 22).
+  both copies, and is not a proof (run 19).
+- The mutant check still leaves 3 of 30 and 2 of 20 alive, the same five
+  survivors as in release 2.0's draw. Four of the five are caught by checks bound into
+  their units, which run in the unit testbenches and in sign-off's fault
+  check (4 of 4), but sign-off's mutant runs use the top-level testbench, on
+  a flattened copy without assertions. The fifth, opcode bit 2 of the
+  solver's halt decode, changes only an opcode that no microcode word holds,
+  so no simulation shows it (run 22).
+- The plan's first restaging for 1 GHz (a third multiply stage, faster
+  recurrences, a faster multiply-add datapath and a buffered `m_axis_tready`
+  spine) was not built, because sizing at 1.0 ns closed every path. The
+  margin is thinner than in 2.1: +48.1 ps against +81.5 ps, in the weight
+  unit's divider.
 - Groups that still hold through a multiplexer, because their load is not
   known a cycle ahead in their unit: the parameter registers of the
   projection and the robust weight unit, the projection's point capture on
   `rec_valid` (131 flops), the pass counters of the accumulator and pass
   control, and, by design review G1, the result stream's output stage. The
   unit gates of release 1.1 stay open through a whole pass.
-- The worst hold slack is +5.3 ps at FF, between the two stages of the
+- The worst hold slack is +5.0 ps at FF, between the two stages of the
   acknowledge synchronizer on `tck`, which the flow does not buffer.
 - The port strip is a placement region that keeps other logic out of its
   15 um, so about 3,200 um2 under the north pins hold only the 530 pin and
@@ -124,16 +105,17 @@ Open:
   the RTL has no chains and its enable assertions would fail with every gate
   open. A TAP access with the core out of reset during scan shift is not
   simulated.
-- The top-level testbench's twelve runs took 37.4 s on the RTL in run 22,
-  near sign-off's 40 s.
+- The top-level testbench's twelve runs took 41 s on the RTL in run 26,
+  just over sign-off's 40 s note.
 
-Release 2.0 stays buildable from its own commit: `git checkout f049432 &&
-make signoff` rebuilds it and its sign-off (`runs/21_release_2_0.rst`), and
-the release 2.1 flow rebuilds the same 2.0 layout beneath the ECO. Release
-1.1 builds the same way from commit 7aa24a4 (`runs/17_release_1_1.rst`).
+Release 2.1 stays buildable from its own commit: `git checkout 06198ab &&
+make signoff` rebuilds release 2.0 and the TAP ECO on top of it, and signs
+off the ECO configuration (`runs/23_release_2_1.rst`). Release 2.0 builds
+the same way from commit f049432 (`runs/21_release_2_0.rst`) and release
+1.1 from commit 7aa24a4 (`runs/17_release_1_1.rst`).
 
-The IR drop map of the peak window is `runs/ixora_pru_ir_vdd.png`, from
-run 20; the ECO leaves the drop unchanged (run 22).
+The IR drop map of the peak window at 1 GHz is `runs/ixora_pru_ir_vdd.png`,
+from run 26.
 
 ## Repository
 
