@@ -41,13 +41,16 @@ $(CHECK_RUN)/scan/chains.txt: $(CHECK_RUN)/netlist.v checks/scan_chains.py check
 	set -o pipefail; $(PYTHON) checks/scan_chains.py $< $@.new | tee $(@D)/chains.log
 	mv $@.new $@
 
-$(CHECK_RUN)/scan/obj/Vscan_tb: $(CHECK_RUN)/netlist.v $(CELL_MODELS) $(MACRO_MODELS) tests/netlist/scan_tb.sv
+# The TAP is read through the top-level testbench's driver while the chains shift
+SCAN_BENCH := tb/pru_tap_driver.sv tests/netlist/scan_tb.sv
+
+$(CHECK_RUN)/scan/obj/Vscan_tb: $(CHECK_RUN)/netlist.v $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_BENCH)
 	$(VERILATOR) $(NETLIST_SIM_FLAGS) --top-module scan_tb -Mdir $(@D) $(CELL_MODELS) $(MACRO_MODELS) $< \
-	  tests/netlist/scan_tb.sv > $(CHECK_RUN)/scan/build.log 2>&1 || { tail -20 $(CHECK_RUN)/scan/build.log; exit 1; }
+	  $(SCAN_BENCH) > $(CHECK_RUN)/scan/build.log 2>&1 || { tail -20 $(CHECK_RUN)/scan/build.log; exit 1; }
 
 check-scan: $(CHECK_RUN)/scan/chains.txt $(CHECK_RUN)/scan/obj/Vscan_tb
 	$(CHECK_RUN)/scan/obj/Vscan_tb +chains=$< +verilator+rand+reset+2 > $(CHECK_RUN)/scan/run.log 2>&1; \
-	  grep -h "^chain" $(CHECK_RUN)/scan/run.log; $(call check_passed,$(CHECK_RUN)/scan/run.log)
+	  grep -h -E "^(chain|tap:)" $(CHECK_RUN)/scan/run.log; $(call check_passed,$(CHECK_RUN)/scan/run.log)
 
 # MEMORY BIST THROUGH THE TAP
 $(CHECK_RUN)/bist/obj/Vbist_tb: $(CHECK_RUN)/netlist.v $(CHECK_RUN)/probes/macros.svh $(CELL_MODELS) $(MACRO_MODELS) tests/netlist/bist_tb.sv
