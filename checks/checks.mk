@@ -18,6 +18,7 @@ check_passed = { grep -h "BENCH FAIL" $(1) | head -20; grep -q "^BENCH PASS" $(1
 .PHONY: check-scan check-bist check-targets ir-report checks checks-bad
 .PHONY: check-scan-hops-bad check-scan-bad check-reset-bad check-bist-bad check-targets-bad ir-report-bad ir-view-bad
 .PHONY: views-check views-check-bad check-sync check-sync-bad check-scan-hops check-gates check-gates-bad tap-shift-bad
+.PHONY: check-scan-tap-bad
 
 checks: check-scan check-reset check-bist check-targets
 
@@ -252,6 +253,19 @@ $(TAP_SHIFT_DIR)/netlist/netlist.v: $(BAD_GATES_NETLIST) checks/sim_netlist.py
 	@mkdir -p $(@D)
 	$(PYTHON) checks/sim_netlist.py $(BAD_GATES_NETLIST) $@.new
 	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+# The scan check on a copy of the netlist that check-scan reads, with the same TAP gate change. The rule
+# succeeds only when all 16 chains still pass and the TAP reads through Pause-DR fail, since the TAP is on
+# no chain.
+BAD_SCAN_TAP_DIR := $(CHECKS_DIR)/bad-scan-tap
+
+check-scan-tap-bad:
+	@test -n "$(CHECK_NETLIST)" || { echo "check-scan-tap-bad: no netlist of the flow in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(BAD_SCAN_TAP_DIR)
+	$(PYTHON) -c '$(BAD_GATES_EDIT)' $(CHECK_NETLIST) $(BAD_SCAN_TAP_DIR)/final.v
+	! $(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(BAD_SCAN_TAP_DIR)/final.v CHECK_RUN=$(BAD_SCAN_TAP_DIR)
+	test $$(grep -c "^chain .* bits through" $(BAD_SCAN_TAP_DIR)/scan/run.log) -eq 16
+	grep "^BENCH FAIL tap: IDCODE through Pause-DR (3 cycles after bits 1, 16) read 0x" $(BAD_SCAN_TAP_DIR)/scan/run.log
 
 ir-report-bad:
 	$(MAKE) --no-print-directory ir-report SIGNOFF_RUN=$(CHECKS_DIR)/bad-ir/missing CHECK_IR_DIR=$(CHECKS_DIR)/bad-ir

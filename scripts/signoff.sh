@@ -30,11 +30,12 @@ done
 step equivalence make --no-print-directory equivalence EQUIV_NETLIST="$FLOW_DIR/final.v" EQUIV_DEPENDS="$FLOW_DIR/final.odb"
 
 # CHECKS THAT MUST FAIL
-# The synchronizer check on release 1.1, the gate check on a copy of the final netlist whose TAP gates take
-# scan_en again, and the shift-mode TAP test on a copy of the RTL with the same change; each rule succeeds
-# only when its check fails for that reason
+# The synchronizer check on release 1.1, the gate check and the scan check on copies of the final netlist whose
+# TAP gates take scan_en again, and the shift-mode TAP test on a copy of the RTL with the same change; each
+# rule succeeds only when its check fails for that reason
 step check-sync-bad make --no-print-directory check-sync-bad
 step check-gates-bad make --no-print-directory check-gates-bad
+step check-scan-tap-bad make --no-print-directory check-scan-tap-bad CHECK_NETLIST="$FLOW_DIR/final.v"
 step tap-shift-bad make --no-print-directory tap-shift-bad
 
 # Only the command's own SIGNOFF PASS signs the block off; OPEN with every miss listed still lets the run end cleanly
