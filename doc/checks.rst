@@ -43,6 +43,9 @@ netlist of ``final``, ``route``, ``cts``, ``place`` or
    * - ``tap-shift-bad``
      - release 2.0 RTL and final netlist, the ECO's patched testbench
      - about 12 minutes to build both models, a minute to run
+   * - ``check-scan-tap-bad``
+     - final netlist
+     - about 1.5 minutes, most of it building the model
    * - ``gate-duty``
      - RTL and the top-level testbench
      - about a minute to build the model, 15 seconds to run
@@ -67,11 +70,12 @@ from run 20.
 ``check-reset``, ``check-bist``, ``check-targets``, ``check-sync``,
 ``check-gates``, ``ir-report``, ``check-floorplan-final`` and
 ``check-scan-hops`` on ``final.v`` and ``final.def``, the equivalence
-run of the final netlist against the RTL, and last the three rules that
+run of the final netlist against the RTL, and last the four rules that
 must see their check fail: ``check-sync-bad`` on release 1.1's netlist,
-``check-gates-bad`` on a copy of the final netlist whose TAP gates take
-``scan_en`` again, and ``tap-shift-bad``, the shift-mode TAP run on copies of
-the RTL and the final netlist with the same change. ``check-floorplan-final`` is the
+``check-gates-bad`` and ``check-scan-tap-bad`` on copies of the final netlist
+whose TAP gates take ``scan_en`` again, and ``tap-shift-bad``, the
+shift-mode TAP run on copies of the RTL and the final netlist with the same
+change. ``check-floorplan-final`` is the
 floorplan check on the routed layout, with the utilization left out,
 because the tree, the repair buffers and the fillers fill the rows. CI runs
 ``check-floorplan`` after global placement. ``gate-duty`` and
@@ -123,8 +127,34 @@ in exactly one chain length earlier, inverted where the trace says so. A flop
 that does not shift, a chain of the wrong length or a wrong inversion shows
 as wrong bits.
 
+The same run reads the TAP while the chains shift. The core tree runs from
+``tck`` in test mode, so the TAP and the chains share every edge. ``rst_n``
+stays high and the core loads whatever the chains carry, which the top-level
+testbench cannot do on the RTL. The accesses go through the top-level
+testbench's driver (``tb/pru_tap_driver.sv``), compiled in unchanged:
+
+- ``trst_n`` is low for the first 4 ``tck`` cycles, then an IDCODE read
+- four IDCODE reads with two or three stays of 3 to 8 cycles in Pause-DR,
+  one of them after the last bit, with random ``tdi`` in the pause states
+- a 64-bit scan through IDCODE with pauses after bits 10, 31, 40 and 63, in
+  which the first 32 bits out must be the IDCODE value and the next 32 the
+  first 32 bits sent
+- twice, BYPASS loaded (Capture-IR must give ``0001``, and a 16-bit scan
+  must come back one bit late behind a 0), then a ``trst_n`` pulse of 4
+  ``tck`` cycles after 5 or 40 bits of a 64-bit Shift-DR, then an IDCODE read
+  and an IDCODE read through Pause-DR
+
+Every IDCODE read must return the value of the interface note (Test access
+port). The accesses end within the longest chain plus 64 cycles, and the
+shift goes on until they are done in any case. The run prints a ``tap:`` line
+with the number of reads and pulses, and each failed TAP check gives a
+``BENCH FAIL tap:`` line. On the release 3.0 final netlist the run takes 9 us of simulated
+time and the check about as long as before, since the model build dominates.
+
 Not covered: capture, so the path from D in test mode is not exercised, and
-timing, since the cells have no delay.
+timing, since the cells have no delay. The TAP accesses use one fixed set of
+pause positions from one start state, and BIST_CTRL and BIST_STATUS are not
+accessed in shift mode.
 
 Reset
 ~~~~~
@@ -494,11 +524,13 @@ Bad inputs
 ----------
 
 Each target below runs its check on a copy with one fault put in on purpose
-and is expected to fail. ``check-sync-bad``, ``check-gates-bad`` and
-``tap-shift-bad`` are the exceptions, since they succeed only when the check
-fails as stated. Each target was seen to give the failure listed; those new
-in release 2.0 are recorded in runs 20 and 21, those of release 2.1 in
-run 22, and the gate and TAP rules on release 3.0's copies in run 26.
+and is expected to fail. ``check-sync-bad``, ``check-gates-bad``,
+``check-scan-tap-bad`` and ``tap-shift-bad`` are the exceptions, since they
+succeed only when the check fails as stated. Each target was seen to give the
+failure listed; those new in release 2.0 are recorded in runs 20 and 21,
+those of release 2.1 in run 22, and the gate and TAP rules on release 3.0's
+copies in run 26. ``check-scan-tap-bad`` was seen to fail as listed on the
+release 3.0 final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +569,12 @@ run 22, and the gate and TAP rules on release 3.0's copies in run 26.
        testbench
      - every IDCODE read through Pause-DR in shift mode returns shifted
        bits
+   * - ``check-scan-tap-bad``
+     - SE of both TAP gates on ``scan_en`` in a copy of the netlist that
+       ``check-scan`` reads
+     - all 16 chains pass, and every IDCODE read through Pause-DR returns
+       shifted bits, the first as "IDCODE through Pause-DR (3 cycles after
+       bits 1, 16) read 0xdad06401"
    * - ``gate-duty-bad``
      - the trace of ``gate-duty`` cut to its first half
      - the script stops on the missing clock record

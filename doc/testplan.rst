@@ -304,6 +304,12 @@ The test runs as follows:
 BIST_STATUS is not read in shift mode, because the answer that it captures
 comes from scanned flops and has no defined value there.
 
+The core out of reset is covered on the final netlist instead. The scan shift
+check reads the TAP through this bench's driver while all 16 chains shift
+with ``rst_n`` high: IDCODE reads straight and through Pause-DR, a 64-bit
+scan through IDCODE, and two ``trst_n`` pulses in Shift-DR with BYPASS
+loaded (Project checks, Scan shift).
+
 In release 2.1 we built the testbench in Verilator with sign-off's options twice, with the
 whole ECO patch applied and with the patch applied but the release 2.0
 ``rtl/pru_tap.sv``:
@@ -379,7 +385,8 @@ Not tested
   beat on. The timed request of ``+test=bist`` runs across that edge.
 - Legal configuration values outside the model's cases, and values outside
   the legal ranges, whose results are not specified.
-- Scan shift, which has its own simulation.
+- Scan shift, and the TAP in shift mode with ``rst_n`` high, which the scan
+  shift simulation of the netlist covers.
 - Metastability of the synchronizers. Simulation resolves every first stage
   in time, so the edge-late case of the reset rule is not reached.
 - Every intermediate pose and cost, which are visible only through the
