@@ -236,8 +236,9 @@ module scan_tb;
     end
 
     // tck runs the core through the test clock multiplexer with every clock gate open
-    // Shifting goes on until the TAP accesses are done as well
-    for (int edge_index = 0; edge_index < longest + EXTRA || !tap_done; edge_index++) begin
+    // Shifting goes on until the TAP accesses are done as well, for at most twice the chain length
+    for (int edge_index = 0; edge_index < longest + EXTRA || (!tap_done && edge_index < 2 * (longest + EXTRA));
+         edge_index++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         state[chain] = next_state(state[chain]);
         scan_in[chain] = state[chain][0];
@@ -268,6 +269,10 @@ module scan_tb;
         $display("chain %0d: length %0d, %0d bits through, %0s", chain, length[chain], compared[chain],
                  inverting[chain] ? "inverted" : "not inverted");
       end
+    end
+    if (!tap_done) begin
+      tap_errors++;
+      $display("BENCH FAIL tap: the accesses did not finish within %0d tck cycles", 2 * (longest + EXTRA));
     end
     $display("tap: %0d IDCODE reads, %0d of them through Pause-DR, %0d trst_n pulses, %0d failed checks",
              idcode_reads, paused_reads, tap_resets, tap_errors);
