@@ -34,7 +34,7 @@ UNIT := $(BUILD)/unit
 # a log passes with a BENCH PASS line and no BENCH FAIL
 bench_passed = grep -q "^BENCH PASS" $(1) && ! grep -q "BENCH FAIL" $(1) && echo "$(1): pass"
 
-unit: unit-fma unit-dft unit-io unit-solver unit-projection unit-robust unit-accumulator
+unit: unit-fma unit-dft unit-io unit-solver unit-solver-decode unit-projection unit-robust unit-accumulator
 
 unit-fma:
 	mkdir -p $(UNIT)/fma
@@ -66,6 +66,14 @@ unit-solver:
 	$(VERILATOR) $(VFLAGS) --top-module solver_tb -f tests/unit/solver.f -Mdir $(UNIT)/solver/obj >$(UNIT)/solver/build.log
 	$(UNIT)/solver/obj/Vsolver_tb +vectors=$(UNIT)/solver/vectors.hex >$(UNIT)/solver/run.log
 	$(call bench_passed,$(UNIT)/solver/run.log)
+
+# the test ROM takes the place of the microcode ROM
+unit-solver-decode:
+	mkdir -p $(UNIT)/solver_decode
+	$(PYTHON) -m model.solver_decode_program --check --rom tests/unit/solver_decode_rom.sv --out $(UNIT)/solver_decode >$(UNIT)/solver_decode/program.log
+	$(VERILATOR) $(VFLAGS) --top-module solver_decode_tb -f tests/unit/solver_decode.f -Mdir $(UNIT)/solver_decode/obj >$(UNIT)/solver_decode/build.log
+	$(UNIT)/solver_decode/obj/Vsolver_decode_tb +opcodes=$(UNIT)/solver_decode/opcodes.hex >$(UNIT)/solver_decode/run.log
+	$(call bench_passed,$(UNIT)/solver_decode/run.log)
 
 unit-projection:
 	mkdir -p $(UNIT)/projection

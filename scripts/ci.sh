@@ -12,7 +12,7 @@ step microcode python3 -m model.solver_program --check
 step cases bash -c 'rm -rf build/ci/cases && python3 -m model.make_cases --out build/ci/cases && diff -r tests/cases build/ci/cases'
 
 # UNIT TESTS
-for unit in fma dft io solver projection robust accumulator; do
+for unit in fma dft io solver solver-decode projection robust accumulator; do
   step "unit-$unit" make --no-print-directory "unit-$unit"
 done
 
