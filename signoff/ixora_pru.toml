@@ -11,7 +11,8 @@ def = "build/ixora_pru/$layout.def"
 gds = "build/ixora_pru/$layout.gds"
 
 # FAULTS
-# Mutant survivors of earlier draws, each caught by a check bound into its unit in the unit benches.
+# Mutant survivors of earlier draws, each caught in the unit benches by a check bound into its unit or, for the
+# halt decode, by the solver bench on a test ROM of the unused opcodes.
 # Sign-off's own mutant runs simulate a flattened copy without assertions, so these show the checks at work.
 [[fault]]
 patch = "tests/faults/loader_copy_decode.patch"
@@ -32,3 +33,8 @@ says = "BENCH FAIL solver: register row 73"
 patch = "tests/faults/reciprocal_first_remainder.patch"
 command = "make --no-print-directory unit-projection || { grep -h 'BENCH FAIL' build/unit/projection/run.log; false; }"
 says = "BENCH FAIL reciprocal: after 1 digits"
+
+[[fault]]
+patch = "tests/faults/solver_halt_decode.patch"
+command = "make --no-print-directory unit-solver-decode || { grep -h 'BENCH FAIL' build/unit/solver_decode/run.log; false; }"
+says = "BENCH FAIL solver decode: the program stopped before the marker of opcode 20 in pass 1"
