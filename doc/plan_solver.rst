@@ -93,6 +93,11 @@ Compares order the bit patterns as sign and magnitude, so -0 sorts below +0
 and a NaN beyond the infinity of its sign. ``min`` and ``max`` return ``a``
 on a tie.
 
+The opcodes number the operations from 1 (``fma``) to 16 (``halt``) in the
+order of the table, with ``pclr`` after ``piv``. Opcode 0 and opcodes 17 to
+31 are unused. A word that holds one of them issues after its delay like any
+other and changes nothing.
+
 An instruction reads its operands when it issues, into operand registers
 that feed the multiply-add and the side units. Every result appears six
 cycles after issue and is forwarded into a read in that cycle, so a

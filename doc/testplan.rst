@@ -495,7 +495,9 @@ testbench that compiles the check must fail on it.
        is 0000001 and the remainder 008000"
    * - solver
      - opcode bit 2 ignored in the halt decode
-     - none can show it (below)
+     - decode testbench (below); ``solver_halt_decode.patch`` fails ``make
+       unit-solver-decode`` with "the program stopped before the marker of
+       opcode 20 in pass 1"
 
 The reciprocal survivor is not a missing case, as this note said for
 release 2.0. The converge run already divides by exactly 2^23, because a
@@ -509,7 +511,43 @@ check fails. The new vectors and ``depth_power_two`` keep the case at the
 ports, but they cannot catch this change there.
 
 The halt decode change matters only for opcode 20. No word of the microcode
-ROM holds it, and an unused address reads as halt, so the instruction
-register never holds it and no simulation can show the change. The solver
-check keeps the rule that the program stops only on a halt word, and this
-survivor stays.
+ROM holds it, and an unused address reads as halt, so no run of the problem
+program can show the change, and sign-off's mutant check keeps it as a
+survivor. The decode testbench below catches it.
+
+Solver decode testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-solver-decode`` builds ``pru_solver`` with a test ROM in place
+of the microcode ROM and runs ``tests/unit/solver_decode_tb.sv`` on it, with
+the solver's bound checks. ``model/solver_decode_program.py`` writes the ROM
+to ``tests/unit/solver_decode_rom.sv`` from the opcodes that the problem
+program leaves unused (0 and 17 to 31), and the make rule fails when the
+committed ROM is out of date.
+
+The test program sets pose row 1 to 2.0 and the compare flag to 0, and then
+runs every unused opcode twice, once with the bad-pivot flag clear and once
+with it set. Each unused word names pose row 1 as its destination, reads 0
+and 1 as operands, and holds the last ROM address, which reads as halt, as
+its immediate. A word that decoded as any defined operation would therefore
+write the row, change a flag, write a parameter, send a command, read a
+configuration word or branch to a halt. In the second run its condition is
+inverted, so that a word taken as a wait stalls. After each word the program
+writes the parameter address equal to the opcode, with 0 as data, and after
+each run it branches to a command of its own if a flag changed. The halt
+word ends the program, and a command follows it that only a failed halt can
+reach.
+
+The testbench checks at the ports that the parameter writes come in order,
+that no command or configuration read leaves the solver, that pose row 1
+keeps 2.0, and that the program stops only after the last parameter write.
+Every unused word issues five cycles after the parameter write before it,
+which has left the solver by then, so a stop names the word that caused it.
+The testbench reports the stop half a cycle before the bound halt rule does.
+
+With ``solver_halt_decode.patch`` the run fails at the first word of opcode
+20. We also saw it fail on copies of ``pru_solver.sv`` in which the halt
+never stops the program, or in which the branch, wait, register write,
+compare, pivot, ``pclr``, ``par``, ``ctl`` or ``ldc`` decode ignores one
+opcode bit. Each failed at the word of the unused opcode that the change
+reaches, or for a flag at the end of the run.
