@@ -18,7 +18,7 @@ BAD_SET = 2
 BAD_CLEARED = 3
 PAST_HALT = 4
 
-# Row that every unused word names as its destination, and the value it holds.
+# destination of every unused word
 TARGET_ROW = POSE[1]
 
 
@@ -62,7 +62,8 @@ def decode_program(codes):
     one = CONSTANT["one"]
 
     # TARGET ROW AND FLAGS
-    # The second multiply-add reads the first one's result in its write cycle.
+    # The bound forwarding check fails a run without a multiply-add result forwarded over another stored
+    # value, so the second multiply-add reads the first one's result in its write cycle.
     asm.fma(TEMP[0], one, one, zero)
     asm.fma(TEMP[1], TEMP[0], one, one)
     asm.mov(TARGET_ROW, TEMP[1])
