@@ -155,7 +155,7 @@ give 0, and infinities and NaNs saturate by their sign. Address 18 takes bit
 Programs
 ^^^^^^^^
 
-One program of 441 words handles a problem. Its labels are:
+One program of 442 words handles a problem. Its labels are:
 
 .. list-table::
    :header-rows: 1

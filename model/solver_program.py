@@ -749,6 +749,8 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare the files of --rom and --constants with the program instead of writing them")
     arguments = parser.parse_args()
+    if arguments.check and not (arguments.rom and arguments.constants):
+        parser.error("--check needs both --rom and --constants")
     code, labels = problem_program()
     if arguments.list:
         for address, instruction in enumerate(code):

@@ -8,7 +8,7 @@ mkdir -p "$LOG_DIR"
 source scripts/steps.sh
 
 # GENERATED FILES
-step microcode python3 -m model.solver_program --check
+step microcode python3 -m model.solver_program --check --rom rtl/pru_solver_rom.sv --constants rtl/pru_solver_constants.sv
 step cases bash -c 'rm -rf build/ci/cases && python3 -m model.make_cases --out build/ci/cases && diff -r tests/cases build/ci/cases'
 
 # UNIT TESTS
