@@ -58,6 +58,12 @@ read back clean (`runs/27_release_3_0.rst`).
 | verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 98.8% lines, 97.5% branches; 27 of 30 and 18 of 20 mutants; 4 fault patches caught | 12 runs; 98.8%, 97.5%; 27 of 30 and 18 of 20 |
 | size | about 50,000 cells planned | 70,062 at synthesis, 14,045 registers | 67,864 at synthesis, 14,045 registers |
 
+Since the release, main adds tests only: the solver decode testbench with a
+fifth fault patch, the TAP accesses in the scan shift check, and a CI step
+that now compares the microcode ROM with its generator, which it had run
+without the files and so compared nothing. The RTL and the flow are those of
+commit 59441ff.
+
 Closed in 3.0: every sign-off check at 1.0 ns in both modes at SS and FF; the
 IR drop at the 1 GHz peak window with the scaled macro estimates, on the
 grid of release 2.0; the TAP's shift-mode fix in the RTL, so the gate check
@@ -79,12 +85,14 @@ Open:
   1.1's is bounded to the first 10 cycles, with the multipliers replaced in
   both copies, and is not a proof (run 19).
 - The mutant check still leaves 3 of 30 and 2 of 20 alive, the same five
-  survivors as in release 2.0's draw. Four of the five are caught by checks bound into
-  their units, which run in the unit testbenches and in sign-off's fault
-  check (4 of 4), but sign-off's mutant runs use the top-level testbench, on
-  a flattened copy without assertions. The fifth, opcode bit 2 of the
-  solver's halt decode, changes only an opcode that no microcode word holds,
-  so no simulation shows it (run 22).
+  survivors as in release 2.0's draw. Four of the five are caught by checks
+  bound into their units, which run in the unit testbenches. The fifth,
+  opcode bit 2 of the solver's halt decode, changes only an opcode that no
+  word of the microcode ROM holds. Since release 3.0 a solver testbench on a
+  test ROM of the unused opcodes (`make unit-solver-decode`) catches it, and
+  sign-off's fault check plants all five and sees each testbench fail.
+  Sign-off's mutant runs use the top-level testbench with the real ROM, on a
+  flattened copy without assertions, so its count does not move.
 - The plan's first restaging for 1 GHz (a third multiply stage, faster
   recurrences, a faster multiply-add datapath and a buffered `m_axis_tready`
   spine) was not built, because sizing at 1.0 ns closed every path. The
@@ -101,10 +109,13 @@ Open:
 - The port strip is a placement region that keeps other logic out of its
   15 um, so about 3,200 um2 under the north pins hold only the 530 pin and
   skid-buffer flops and their two clock gates.
-- The shift-mode TAP test holds `rst_n` low while the chains shift, because
-  the RTL has no chains and its enable assertions would fail with every gate
-  open. A TAP access with the core out of reset during scan shift is not
-  simulated.
+- The shift-mode TAP test of the top-level testbench holds `rst_n` low while
+  the chains shift, because the RTL has no chains and its enable assertions
+  would fail with every gate open. Since release 3.0 the scan shift check
+  on the final netlist also reads IDCODE, through Pause-DR too, and pulses
+  `trst_n` while the chains shift with `rst_n` high (`make check-scan`, with
+  `check-scan-tap-bad` as its must-fail rule). It ran on the release 3.0
+  netlist, but not yet inside a whole `make signoff`.
 - The top-level testbench's twelve runs took 41 s on the RTL in run 26,
   just over sign-off's 40 s note.
 
