@@ -88,3 +88,14 @@ equivalence: $(EQUIV_DEPENDS)
 	$(PYTHON) tools/equivalence_job.py $(EQUIV_DIR) $(LIB_DIR) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PINNED) eqcheck --config job.yaml > $(realpath $(LOGS))/equivalence.log 2>&1; \
 	  status=$$?; tail -5 $(realpath $(LOGS))/equivalence.log; exit $$status
+
+# PLACED ENDPOINTS
+# Setup endpoints of a placed database under SLACK_MAX ps at SS, by unit, for run records
+PLACED_DB ?= $(FLOW_DIR)/place.odb
+SLACK_MAX ?= 120
+.PHONY: placed-endpoints
+placed-endpoints: $(PLACED_DB)
+	DB=$(PLACED_DB) OUT=$(FLOW_DIR)/reports/placed_endpoints.txt SLACK_MAX=$(SLACK_MAX) $(LAYOUT) checks/placed_endpoints.tcl \
+	  > $(LOGS)/placed_endpoints.log 2>&1 || { tail -20 $(LOGS)/placed_endpoints.log; exit 1; }
+	tail -1 $(LOGS)/placed_endpoints.log
+	$(PYTHON) checks/endpoint_units.py $(FLOW_DIR)/reports/placed_endpoints.txt
