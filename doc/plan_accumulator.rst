@@ -7,7 +7,8 @@ terms of two products each, the u row and the v row) run over ``ACC_LANES``
 18x18 multiply lanes in ``C = ceil(54 / ACC_LANES)`` cycles. The sums are
 kept in 27 signed accumulators of 48 bits and one unsigned cost accumulator
 of 48 bits. ``ACC_LANES`` may be 4 to 8, and every value elaborates and
-passes the unit test.
+passes the unit test. The block is built with six lanes, where C is 9 and
+every lane is busy in every cycle of a record.
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +117,59 @@ write per cycle for any lane count.
      - 4
      - 4
 
-At 6 lanes cycle c carries terms 3c, 3c + 1 and 3c + 2, so H00 to H05 fill
-cycles 0 and 1 and g0 to g5 fill cycles 7 and 8. At 5 lanes terms 2, 7, 12,
-17 and 22 are the split ones. The pass cycles exclude the pipeline fill of
-the front end.
+At 5 lanes terms 2, 7, 12, 17 and 22 are the split ones, and at 7 lanes
+terms 3, 10, 17 and 24. The pass cycles exclude the pipeline fill of the
+front end.
+
+At the six lanes of the block cycle c carries terms 3c, 3c + 1 and 3c + 2,
+and no term is split. An even lane multiplies the u row of its term and the
+odd lane beside it the v row. The even lane writes the term with both
+products added, so lanes 0, 2 and 4 each write one accumulator in every
+cycle and lanes 1, 3 and 5 never write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - lanes 0 and 1, lane 0 writes
+     - lanes 2 and 3, lane 2 writes
+     - lanes 4 and 5, lane 4 writes
+   * - 0
+     - H00
+     - H01
+     - H02
+   * - 1
+     - H03
+     - H04
+     - H05
+   * - 2
+     - H11
+     - H12
+     - H13
+   * - 3
+     - H14
+     - H15
+     - H22
+   * - 4
+     - H23
+     - H24
+     - H25
+   * - 5
+     - H33
+     - H34
+     - H35
+   * - 6
+     - H44
+     - H45
+     - H55
+   * - 7
+     - g0
+     - g1
+     - g2
+   * - 8
+     - g3
+     - g4
+     - g5
 
 Pipeline
 ^^^^^^^^
@@ -128,15 +178,17 @@ A record is captured in the cycle of ``rw_valid``. Its C schedule cycles
 follow at once, each passing through three stages:
 
 - Stage 0 selects each lane's two operands for the cycle from its group's
-  copy of the record and registers the two partial products of the 18x18
-  product (the high and low nine bits of the second operand).
+  copy of the record, steered by the group's copy of the cycle word, and
+  registers the two partial products of the 18x18 product (the high and low
+  nine bits of the second operand).
 - Stage 1 adds the partial products, and those of the next lane when they
   belong to the same term, into the lane's 37-bit pair register.
 - Stage 2 reads the target accumulator, adds the pair and writes the
   saturated sum.
 
-The schedule cycle travels with the stages as a one-hot word, which selects
-the operands and the accumulators directly. Each lane that writes in a cycle
+The schedule cycle travels with the stages as a one-hot word
+(``select_slot_q``, ``stage1_slot_q``, ``stage2_slot_q``), which selects the
+operands and the accumulators directly. Each lane that writes in a cycle
 owns one adder, which reads its accumulator through a multiplexer of at most
 C inputs. The record's cost is added to the cost accumulator in two halves,
 the low 24 bits in stage 2 of its first cycle and the upper bits with the
@@ -148,16 +200,88 @@ record period of pass control gives, and an assertion in the RTL checks it.
 The operand copy of a record is read until its last schedule cycle and
 replaced when the next record arrives.
 
+Lane groups
+^^^^^^^^^^^
+
+The lanes are built in two groups. The first holds lanes 0 to
+``HALF - 1`` with ``HALF = 2 x ceil(ACC_LANES / 4)``, and the second the
+rest. Each group has its own clock gate and its own copy of the operands
+that its lanes read, so the scaled terms fan out once per group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACC_LANES``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - first group
+     - 0, 1
+     - 0 to 3
+     - 0 to 3
+     - 0 to 3
+     - 0 to 3
+   * - second group
+     - 2, 3
+     - 4
+     - 4, 5
+     - 4 to 6
+     - 4 to 7
+   * - operand copies, first + second
+     - 14 + 14
+     - 14 + 13
+     - 14 + 12
+     - 14 + 14
+     - 14 + 14
+   * - terms whose pair crosses the groups
+     - 0
+     - 5
+     - 0
+     - 4
+     - 0
+
+The boundary sits on an even lane because a pair register adds the product
+of the next lane. Split at ``ceil(ACC_LANES / 2)``, six lanes would form
+groups of three, and in every cycle lane 2's pair register would add lane
+3's product (H01 in cycle 0, nine of the 27 terms in all). That path would
+start at flops under the second group's gate and end under the first's,
+and the pair sums were already the accumulator's worst group at 1 GHz. With
+an even boundary no pair crosses at four, six or eight lanes. At five and
+seven lanes the even products fall on odd lanes in alternate cycles, so a
+few pairs still cross there. The block is not built at those counts, and
+the unit test still passes at both.
+
+At six lanes the second group reads neither ``sj[4]`` of the u row nor that
+of the v row, so it holds 12 operand copies against the first group's 14.
+
+Each group also keeps its own copy of the one-hot cycle word
+(``g_group[g].select_copy_q``). It is loaded from the same ``accept`` as
+``select_slot_q`` and shifted with it, and it alone steers the group's
+operand multiplexers. The word steers both operands of every lane, 216
+multiplexer inputs at six lanes against 144 at four, and the path from it
+through the operand multiplexer into the partial products is the worst of
+the trial synthesis below. With the copies the first group's word drives
+144 inputs and the second's 72. ``select_slot_q`` still gives
+``select_valid``, the product load enable and the use check. An assertion in
+the RTL checks in every cycle outside reset that each copy equals
+``select_slot_q``, and names the group when one differs. Synthesis runs with
+a register policy that keeps the RTL's registers, so the copies are not
+merged into one.
+
 Pass control
 ^^^^^^^^^^^^
 
 ``pass_start`` clears the sums, the cost and ``acc_saturated`` and takes
 ``pass_count``. The array then takes the next ``pass_count`` records and
-ignores any ``rw_valid`` beyond them or outside a pass. ``pass_done`` is high
+ignores any ``rw_valid`` beyond them or outside a pass. The last write of a
+record is made at the end of cycle C + 2, counted from the cycle of its
+``rw_valid``, in stage 2 of its last schedule cycle. ``pass_done`` is high
 for one cycle, C + 3 cycles after the ``rw_valid`` of the last record, when
-its last write is visible at the outputs. A pass of 0 records gives
-``pass_done`` in the cycle after ``pass_start``. The sums stay as they are
-until the next ``pass_start``.
+that write is visible at the outputs. At six lanes that is 12 cycles (17 at
+four). A pass of 0 records gives ``pass_done`` in the cycle after
+``pass_start``. The sums stay as they are until the next ``pass_start``.
 
 Saturation
 ^^^^^^^^^^
@@ -178,12 +302,10 @@ second array of 40 bits on the same records, against the model at 40 bits.
 Clock gating
 ^^^^^^^^^^^^
 
-The lanes are built in two groups, the first ``ceil(ACC_LANES / 2)`` lanes
-and the rest, each with its own ``pru_clock_gate``. A group holds its own copy
-of only the operands that its lanes read, so the scaled terms fan out once per
-group. The two copies hold 26 to 28 of the 14 operands between them at any
-lane count, where groups of two lanes would need 38 to 54. The group gates
-are enabled from the capture of a record to its last pair sum.
+Each lane group has its own ``pru_clock_gate`` (Lane groups). The two
+operand copies hold 26 to 28 of the 14 operands between them at any lane
+count, where groups of two lanes would need 38 to 54. The group gates are
+enabled from the capture of a record to its last pair sum.
 The accumulators, the cost, the schedule counter and the pass state sit
 behind one more gate, enabled from ``pass_start`` to ``pass_done``.
 
@@ -195,8 +317,9 @@ ahead from the slot words or, for the record copies, from ``rw_valid_next``
 and the next values of ``running_q``, ``records_taken_q`` and
 ``pass_count_q``. When the common gate is closed the array is idle and every
 look-ahead is low, so no load is missed. The schedule column gives the load
-rate while records stream at 4 lanes. At other lane counts the record copies
-and sums load once per record period.
+rate while records stream at the six lanes of the block. At other lane
+counts the record copies and sums load once per record period, and a split
+term's sum twice.
 
 .. list-table::
    :header-rows: 1
@@ -204,43 +327,43 @@ and sums load once per record period.
    * - gate instance
      - parent
      - enable flop
-     - flops, 4 lanes
-     - schedule, 4 lanes
+     - flops, 6 lanes
+     - schedule, 6 lanes
    * - ``g_term[t].u_term_gate``
      - common
      - ``g_term[t].write_q``, stage 2 write cycles of term t
      - 27 x 48
-     - 1 in 14
+     - 1 in 9
    * - ``g_group[*].g_cluster[*].g_used.u_operand_gate``
      - group
      - ``record_load_q`` (``accept``)
      - 10 gates, 36 to 54 each
-     - 1 in 14
+     - 1 in 9
    * - ``g_group[*].g_lane[*].u_lane.u_product_gate``
      - group
      - ``product_load_q`` (``select_valid``)
-     - 4 x 54
-     - 14 in 14
+     - 6 x 54
+     - 9 in 9
    * - ``g_group[*].g_lane[*].u_pair_gate``
      - group
      - ``pair_load_q`` (``stage1_valid``)
-     - 2 x 37
-     - 14 in 14
+     - 3 x 37
+     - 9 in 9
    * - ``u_cost_record_gate``
      - common
      - ``record_load_q``
      - 32
-     - 1 in 14
+     - 1 in 9
    * - ``u_cost_low_gate``
      - common
      - ``cost_low_load_q`` (``stage2_slot_q[0]``)
      - 25
-     - 1 in 14
+     - 1 in 9
    * - ``u_cost_sum_gate``
      - common
      - ``cost_sum_load_q`` (``stage2_slot_q[1]``)
      - 48
-     - 1 in 14
+     - 1 in 9
 
 Lanes with an odd index never write at an even lane count, so synthesis
 removes their pair registers and pair gates. An operand cluster is three
@@ -259,9 +382,9 @@ Notes on the gated groups:
   load on ``pass_start``. A pass must therefore start while no record is in
   the array. Release 1.1 relied on this too, because the writes of a record
   in flight land in the cleared sums.
-- The pass counters, ``running_q``, ``pass_done``, ``acc_saturated`` and the
-  slot words stay on the common clock. The counters load on ``pass_start``,
-  which has no look-ahead here.
+- The pass counters, ``running_q``, ``pass_done``, ``acc_saturated``, the
+  slot words and the groups' copies of the cycle word stay on the common
+  clock. The counters load on ``pass_start``, which has no look-ahead here.
 
 Every gated register keeps its synchronous reset and loads the same value in
 the same cycle as in release 1.1. Each enable flop has an assertion in the
@@ -298,6 +421,11 @@ record 500. The test checks that every sum, the cost, the flag and
 It passes at 4, 5, 6, 7 and 8 lanes and ends in ``BENCH PASS``, in
 Verilator at every lane count and in the four-state simulator at 4, 6 and 8
 lanes. Build and run take about 10 s at 6 lanes.
+
+With the even group boundary and the cycle word copies, ``make
+unit-accumulator`` passes at all five lane counts in Verilator, with the
+copies' assertion in force and ``pass_done`` checked at C + 3 cycles. The
+four-state runs were not repeated on this RTL.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^
