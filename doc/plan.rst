@@ -53,7 +53,8 @@ result stream, followed by the entries.
      - one read per record; data two cycles after the request
      - Stream ports, loader and result path
    * - pass control
-     - one record every ``P = max(7, ceil(54 / ACC_LANES))`` cycles
+     - one record every ``P = max(7, ceil(54 / ACC_LANES))`` cycles, 9 at
+       six lanes
      - Projection
    * - projection
      - one record every 7 cycles, fixed latency
@@ -62,7 +63,7 @@ result stream, followed by the entries.
      - one record every 7 cycles, fixed latency
      - Robust weight
    * - accumulator array
-     - ``ceil(54 / ACC_LANES)`` cycles per record
+     - ``ceil(54 / ACC_LANES)`` cycles per record, 9 at six lanes
      - Accumulator array
    * - FP32 solver and problem control
      - a few thousand cycles per solve attempt
@@ -89,10 +90,11 @@ bench checks them. The points that the unit chapters depend on are:
 - A point below z_min contributes no terms but a fixed cost (prior x rho at
   4,096 px), so that a step cannot lower the cost by pushing points behind
   the camera.
-- A pass takes ``n x P`` cycles plus the pipeline fill. At the 4 lanes chosen
-  at the first synthesis ``P`` is 14, so a 1,024-record pass takes 14,336
-  cycles plus the fill, and the target allows 184 cycles of fill (14,520 in
-  all).
+- A pass takes ``n x P`` cycles plus the pipeline fill. The block is built
+  with six lanes, where ``P`` is 9, so a 1,024-record pass takes 9,216
+  cycles plus the fill, and the limit allows 184 cycles of fill (at most
+  9,400 in all). Up to release 3.0 the block had four lanes, a ``P`` of 14
+  and a limit of 14,520.
 
 Number formats
 --------------
@@ -161,7 +163,8 @@ Clock gates
 Each unit has a gate on its whole clock, open while the unit has work. Below
 it, every register group of 8 bits or more whose load cycle is known one
 cycle ahead has a gate of its own in place of a hold multiplexer, 239 gates
-in all at 4 lanes. A group gate's enable comes from an enable flop that is
+in all at 4 lanes (run 18). Six lanes add the product and pair gates of the
+added lanes. A group gate's enable comes from an enable flop that is
 high exactly in the load cycle, ORed with the unit's synchronized reset. No
 other logic lies on that path, because the gate is clocked ahead of its
 registers by the depth of its own subtree. A gate drives at most 64 flops,
@@ -473,6 +476,122 @@ The clock gates' test enables hang on leaf buffers of twelve gates each. The
 leaves are cut again once the gates have moved onto their flops, because the
 macro gates spread along the whole south edge and two leaves of 24 broke the
 slew limit at 1.0 ns.
+
+Release 4.0: six lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 builds the block with ``ACC_LANES`` = 6, the lane count that the
+requirements plan, at the 1.0 ns clock of release 3.0. Every other target of
+release 3.0 stands: the port budgets, the 5-cycle multiply-add, the outline,
+pins, bump feeds and grid, the scaled macro estimates, the IR limit and the
+SLVT share. The block replaces release 3.0 in the same footprint, and
+release 3.0 stays buildable from its own commit (59441ff).
+
+The first synthesis took four lanes because no lane count came near the
+planned 50,000 cells. Two more lanes cost little. The release 2.0 RTL
+synthesized to 67,756 cells at four lanes and 69,844 at six (run 18), about
+3% more, and a record then takes 9 cycles in place of 14. The RTL stays legal
+from four to eight lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 3.0
+     - release 4.0
+   * - ``ACC_LANES``
+     - 4
+     - 6
+   * - read period, accumulator cycles a record
+     - 14, lanes busy in 54 of 56 lane-cycles
+     - 9, every lane busy in every cycle
+   * - projection and weight unit
+     - 7-cycle slot, a record every 14 cycles in a pass
+     - the same 7-cycle slot, a record every 9 cycles in a pass
+   * - lane groups
+     - lanes 0 and 1, lanes 2 and 3
+     - lanes 0 to 3, lanes 4 and 5
+   * - cycle word of the operand multiplexers
+     - ``select_slot_q`` for every lane
+     - one copy per group, asserted equal to ``select_slot_q``
+   * - accumulator, last ``rw_valid`` to ``pass_done``
+     - 17 cycles
+     - 12 cycles
+   * - pass over 1,024 records
+     - 14,429 cycles, at most 14,520
+     - 9,309 cycles, at most 9,400
+
+The RTL change of the release is the lane count at the top and, in the
+accumulator, the even group boundary and the groups' copies of the cycle
+word (commit 5874da8). The boundary keeps every pair sum inside one group,
+and the copies split the cycle word's fan-out, which the accumulator's trial
+synthesis names as its worst path (design review, L1 and L2). The
+accumulator chapter, Lane groups, gives both. No other unit changes.
+
+Latency and pass length
+^^^^^^^^^^^^^^^^^^^^^^^
+
+No register stage is added, so each unit keeps its latency, and only the
+accumulator's follows C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - latency
+     - interval in a pass
+   * - pass control, ``pass_start`` to the first read
+     - 1 cycle
+     - 9 cycles
+   * - record set read, macro and bank mux register
+     - 2 cycles
+     - 9 cycles
+   * - projection, ``rec_valid`` to ``pr_valid``
+     - 23 cycles
+     - 9 cycles (slot of 7)
+   * - robust weight unit, ``pr_valid`` to ``rw_valid``
+     - 30 cycles
+     - 9 cycles (slot of 7)
+   * - accumulator array, last ``rw_valid`` to ``pass_done``
+     - C + 3 = 12 cycles
+     - C = 9 cycles
+   * - FP32 multiply-add, operand to dependent operand
+     - 5 stages, result forwarded into the operand read
+     - 1 cycle
+
+From ``pass_start`` to ``pass_done`` a pass over n records therefore takes
+(n - 1) x 9 + 1 + 2 + 23 + 30 + 12 = 9n + 59 cycles, which is 9,275 for
+1,024 records. The bench's ``pass_cycles`` (test plan, Pass length) also
+keeps the solver's own work around each pass, 34 cycles, so it reads
+9,216 + 59 + 34 = 9,309. The same parts give release 3.0's 14,429
+(14,336 + 59 + 34). The bench's workload run gives 9,309 on the six-lane
+RTL, and the limit of 9,400 (1,024 x 9 and 184 of fill) leaves 91 cycles
+over it. A register stage added later for timing costs fill cycles and never
+the interval, and the table above then changes with it.
+
+What else six lanes change
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The projection and the weight unit already take a record every 7 cycles,
+  but at four lanes a pass fed them one every 14. The 9-cycle rate is now
+  the normal case of the top-level testbench, and the unit testbenches keep
+  the 7-cycle case.
+- The peak window has every lane busy in every cycle, with the front end at
+  14/9 of its release 3.0 rate. The window opens 256 records into the second
+  problem's load, which leaves the first pass at least 256 cycles of fill,
+  256 ns at 1 GHz. The lanes start 57 cycles after ``pass_start``.
+- The extra power is logic in the band above the macro row. The static drop
+  is read at the first six-lane placement with the six-lane workload's
+  activity, as early as sign-off's IR check can judge a layout, and any grid
+  change is decided there rather than after routing (design review, L3).
+  Power over the peak window and the drop on each rail are recorded from
+  that placement and from the 4.0 sign-off.
+- The floorplan, the port strip, the macro row, the grid and the clock
+  structure of release 3.0 are kept. The starting utilization of the
+  six-lane netlist in the frozen outline is reported from its first
+  placement, and the congestion map is read there before any change.
+  Synthesis and every stage run at 1.0 ns, with the SLVT share reported at
+  each stage.
 
 Unit chapters
 -------------
