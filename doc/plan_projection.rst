@@ -80,10 +80,10 @@ no hold multiplexer. We set the rule as follows:
   before gating (``stage_q[k]``, ``param_update_q``, or ``start`` and
   ``step`` in the reciprocal), so every simulation checks it.
 
-Records come at least seven cycles apart, and at 4 lanes one arrives every 14
-cycles, so a gate that opens in one stage opens once in 14 cycles during a
-pass. The gates take the unit's gated clock, and each enable flop is set and
-cleared in cycles in which the unit gate is open.
+Records come at least seven cycles apart, and at the six lanes of the block
+one arrives every 9 cycles, so a gate that opens in one stage opens once in
+9 cycles during a pass. The gates take the unit's gated clock, and each
+enable flop is set and cleared in cycles in which the unit gate is open.
 
 .. list-table::
    :header-rows: 1
@@ -108,108 +108,108 @@ cleared in cycles in which the unit gate is open.
      - ``acc_load_q``
      - ``acc_zx_q``
      - 63
-     - stages 3 to 8 (6 in 14)
+     - stages 3 to 8 (6 in 9)
    * - ``u_acc_y_gate``
      - ``acc_load_q``
      - ``acc_y_q``
      - 63
-     - stages 3 to 8 (6 in 14)
+     - stages 3 to 8 (6 in 9)
    * - ``u_depth_gate``
      - ``stage6_load_q``
      - ``depth_q``, ``behind1_q``
      - 39
-     - stage 6 (1 in 14)
+     - stage 6 (1 in 9)
    * - ``u_carry1_gate``
      - ``stage7_load_q``
      - ``carry1_q``
      - 59
-     - stage 7 (1 in 14)
+     - stage 7 (1 in 9)
    * - ``u_z_gate``
      - ``stage7_load_q``
      - ``z_mantissa_q``, ``z_shift_q``
      - 30
-     - stage 7 (1 in 14)
+     - stage 7 (1 in 9)
    * - ``u_reciprocal.u_divisor_gate``
      - ``u_reciprocal.start_load_q``
      - ``divisor_q``, ``triple_q``
      - 50
-     - stage 8 (1 in 14)
+     - stage 8 (1 in 9)
    * - ``u_reciprocal.u_run_gate``
      - ``u_reciprocal.run_load_q``
      - ``remainder_q``, ``quotient_q``
      - 49
-     - stages 8 to 14 (7 in 14)
+     - stages 8 to 14 (7 in 9)
    * - ``u_y_gate``
      - ``stage9_load_q``
      - ``y_mantissa_q``, ``y_shift_q``
      - 31
-     - stage 9 (1 in 14)
+     - stage 9 (1 in 9)
    * - ``u_x_gate``
      - ``stage10_load_q``
      - ``x_mantissa_q``, ``x_shift_q``
      - 31
-     - stage 10 (1 in 14)
+     - stage 10 (1 in 9)
    * - ``u_carry2_gate``
      - ``stage14_load_q``
      - ``carry2_q``
      - 59
-     - stage 14 (1 in 14)
+     - stage 14 (1 in 9)
    * - ``u_shift_gate``
      - ``stage14_load_q``
      - ``x_right_q``, ``y_right_q``, ``u_right_q``, ``v_right_q``,
        ``inverse_right_q``
      - 29
-     - stage 14 (1 in 14)
+     - stage 14 (1 in 9)
    * - ``u_tangent_gate``
      - ``stage17_load_q``
      - ``x_q``, ``y_q``
      - 50
-     - stage 17 (1 in 14)
+     - stage 17 (1 in 9)
    * - ``u_focal_ratio_gate``
      - ``stage17_load_q``
      - ``fx_over_z_q``, ``fy_over_z_q``
      - 50
-     - stage 17 (1 in 14)
+     - stage 17 (1 in 9)
    * - ``u_ratio_gate``
      - ``stage17_load_q``
      - ``y_ratio_q``
      - 25
-     - stage 17 (1 in 14)
+     - stage 17 (1 in 9)
    * - ``u_jac_stage18_gate``
      - ``stage18_load_q``
      - ``jac_u0_q``, ``jac_v1_q``
      - 36
-     - stage 18 (1 in 14)
+     - stage 18 (1 in 9)
    * - ``u_prediction_gate``
      - ``prediction_load_q``
      - ``prediction_q``
      - 25
-     - stages 19 and 20 (2 in 14)
+     - stages 19 and 20 (2 in 9)
    * - ``u_jac_stage20_gate``
      - ``stage20_load_q``
      - ``jac_u2_q``, ``jac_v2_q``, ``jac_u5_q``
      - 54
-     - stage 20 (1 in 14)
+     - stage 20 (1 in 9)
    * - ``u_res_u_gate``
      - ``stage20_load_q``
      - ``res_u_q``, ``behind3_q``
      - 19
-     - stage 20 (1 in 14)
+     - stage 20 (1 in 9)
    * - ``u_jac_u_stage21_gate``
      - ``stage21_load_q``
      - ``jac_u3_q``, ``jac_u4_q``, ``res_v_q``
      - 54
-     - stage 21 (1 in 14)
+     - stage 21 (1 in 9)
    * - ``u_jac_v_stage21_gate``
      - ``stage21_load_q``
      - ``jac_v3_q``, ``jac_v4_q``, ``out_carry_q``
      - 63
-     - stage 21 (1 in 14)
+     - stage 21 (1 in 9)
    * - ``u_jac_stage22_gate``
      - ``stage22_load_q``
      - ``jac_v5_q``
      - 18
-     - stage 22 (1 in 14)
+     - stage 22 (1 in 9)
 
 The group gates drive 1,003 of the unit's 2,388 flops in synthesis. The
 following registers keep a load enable at D:

@@ -258,99 +258,99 @@ holds, so every bench run on the RTL checks the schedules below.
    * - gate
      - enable flop
      - flops
-     - loads at 4 lanes (8 lanes)
+     - loads at 6 lanes (8 lanes)
    * - ``u_capture_gate``
      - ``capture_load_q``
      - 47
-     - 1 in 14 cycles (1 in 7)
+     - 1 in 9 cycles (1 in 7)
    * - ``g_buffer[e].g_cluster[0:3].u_gate``, for each entry
      - ``buffer_load_q[e]``
      - 4 x 63
-     - 1 in 56 (1 in 28)
+     - 1 in 36 (1 in 28)
    * - ``u_square_u.u_product_gate``
      - ``u_square_u.load_q``
      - 55
-     - 1 in 14 (1 in 7), and after each write of k
+     - 1 in 9 (1 in 7), and after each write of k
    * - ``u_square_v.u_product_gate``
      - ``u_square_v.load_q``
      - 55
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_norm_squared_gate``
      - ``stage_q[2]``
      - 36
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_total_gate``
      - ``stage_q[3]``
      - 46
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_norm_sqrt.u_step_gate``
      - ``u_norm_sqrt.active_q``
      - 54
-     - 6 in 14 (6 in 7)
+     - 6 in 9 (6 in 7)
    * - ``u_cauchy_gate``
      - ``stage_q[4]``
      - 54
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_hop1_gate``, ``u_hop2_gate``, ``u_hop3_gate``
      - ``stage_q[6]``, ``stage_q[12]``, ``stage_q[18]``
      - 29, 58, 53
-     - 1 in 14 (1 in 7) each
+     - 1 in 9 (1 in 7) each
    * - ``u_norm_gate``
      - ``stage_q[9]``
      - 56
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_divider.u_step_gate``
      - ``u_divider.active_q``
      - 52
-     - 6 in 14 (6 in 7)
+     - 6 in 9 (6 in 7)
    * - ``u_divider.u_operand_gate``
      - ``u_divider.start_q``
      - 25
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_log_gate``, ``u_cost_setup_gate``
      - ``stage_q[15]``
      - 61, 61
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_shared_multiplier.u_product_gate``, ``u_high_gate``
      - ``u_shared_multiplier.load_q``
      - 41, 40
-     - 5 in 14 (5 in 7)
+     - 5 in 9 (5 in 7)
    * - ``u_weight_gate``
      - ``stage_q[16]``
      - 46
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_psi_gate``
      - ``stage_q[17]``
      - 21
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_weight_sqrt.u_step_gate``
      - ``u_weight_sqrt.active_q``
      - 44
-     - 5 in 14 (5 in 7)
+     - 5 in 9 (5 in 7)
    * - ``u_log_value_gate``
      - ``stage_q[19]``
      - 29
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_cost_gate``
      - ``stage_q[21]``
      - 32
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_scale_gate``
      - ``stage_q[22]``
      - 18
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_entry_gate``, ``u_output_gate``
      - ``stage_q[23]``
      - 64, 42
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``g_scale[0:2].u_scale_multiplier.u_product_gate``
      - ``load_q`` of each multiplier
      - 56 each
-     - 6 in 14 (6 in 7)
+     - 6 in 9 (6 in 7)
    * - ``g_result[s].u_gate``, s = 0 to 4
      - ``stage_q[24+s]``
      - 54, 54, 54, 54, 36
-     - 1 in 14 (1 in 7)
+     - 1 in 9 (1 in 7)
    * - ``u_k2_gate``, ``u_k_normal_gate``
      - ``derive_q[2]``, ``derive_q[3]``
      - 35, 59
