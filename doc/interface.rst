@@ -476,6 +476,14 @@ A problem's numbers are those of the reference model, bit for bit: fixed-point
 projection, weight and accumulation, and an FP32 solver whose multiply-add
 rounds once to nearest even.
 
+The block is built with six accumulator lanes, and a pass then reads one
+record every 9 cycles. The lane count changes only the timing at the ports,
+because the 48-bit sums cannot saturate in any pass that the block can start
+and so do not depend on the order of the writes. The length of a pass over
+1,024 records, as the test plan measures it at the ports (Pass length), has
+its limit in the plan (Refinement schedule). That limit is a sign-off goal
+and not a check of the testbench.
+
 Status lines
 ------------
 

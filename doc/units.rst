@@ -85,7 +85,8 @@ Module list
    * - ``pru_robust_log_table``
      - table of ``-ln(1 - d)/d`` for the Cauchy cost (generated)
    * - ``pru_accumulator``
-     - ``ACC_LANES`` multiply lanes, 27 term accumulators, cost accumulator
+     - ``ACC_LANES`` multiply lanes (6 in the block, 4 to 8 legal) in two
+       groups, 27 term accumulators, cost accumulator
    * - ``pru_acc_lane``
      - one multiply lane of ``pru_accumulator``
    * - ``pru_fma``
@@ -105,7 +106,9 @@ Record read path
 ----------------
 
 ``pru_pass_ctrl`` issues one read every ``P = max(7, ceil(54 / ACC_LANES))``
-cycles, for index 0 to n-1 of the pass's set. The index maps to macro
+cycles, for index 0 to n-1 of the pass's set. ``ACC_LANES`` is a parameter
+of ``ixora_pru``, 6 in the block, so ``P`` is 9. The top passes it to pass
+control and the accumulator. The index maps to macro
 ``index[9:8]`` and row ``index[7:0]``.
 
 .. list-table::
@@ -230,8 +233,9 @@ Accumulator to solver
 ---------------------
 
 ``pru_accumulator`` clears on ``pass_start`` and raises ``pass_done`` when the
-last record's products are summed. Its sums are held until the next
-``pass_start``.
+last record's products are summed, ``ceil(54 / ACC_LANES) + 3`` cycles
+after that record's ``rw_valid`` (12 at six lanes). Its sums are held until
+the next ``pass_start``.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +253,9 @@ last record's products are summed. Its sums are held until the next
 
 Each term sums two products per record (u row and v row). The products of a
 record are scheduled in a fixed order over the lanes, and two products of one
-term that land in the same cycle are added before the accumulator.
+term that land in the same cycle are added before the accumulator. At six
+lanes both products of every term land in the same cycle and in the same
+lane group.
 
 Solver parameters to the front end
 ----------------------------------
