@@ -251,17 +251,24 @@ The difference removes the fixed cost of starting a problem and loading the
 header. Any per-pass cost of the solver (converting the pose for the front
 end) stays in the figure, which therefore slightly overstates the pass.
 
+At the six lanes of the block a pass reads one record every 9 cycles. The
+workload run on the six-lane RTL prints ``pass_cycles`` 9,309, against the
+specification's limit of 9,400, and release 3.0 printed 14,429 at four
+lanes (run 27). The plan's chapter on release 4.0 takes the figure apart.
+
 Peak window
 -----------
 
 The peak workload is the accumulation pass with every lane busy while the
-other set loads at one beat per cycle. In ``workload`` the second problem's
-configuration can go in only once the first problem has started, so its
-records load while the first problem's starting pass runs. The window opens
-at the transfer of the second problem's 257th record, which leaves the first
-pass over 300 ns to fill its pipeline, and closes at the transfer of its last
-record. The run fails if those records take more than 8 cycles beyond one
-per beat, or if the first problem's result appears before they have loaded.
+other set loads at one beat per cycle. At six lanes every lane is busy in
+every cycle of a pass once the first record has reached the accumulator. In
+``workload`` the second problem's configuration can go in only once the
+first problem has started, so its records load while the first problem's
+starting pass runs. The window opens at the transfer of the second problem's
+257th record, which leaves the first pass at least 256 cycles to fill its
+pipeline, 256 ns at 1 GHz, and closes at the transfer of its last record.
+The run fails if those records take more than 8 cycles beyond one per beat,
+or if the first problem's result appears before they have loaded.
 
 TAP in shift mode (release 2.1)
 -------------------------------
