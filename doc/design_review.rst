@@ -6,11 +6,13 @@ requirements and the plan, and again later on a second reading of the plan.
 A third reading covered the constraints, the flow, the plan and the run
 records of the finished block, and the release 1.1 rows take up defects that
 the records of release 1.0 list. The release 2.0 rows come from a review of
-the plan's chapter on register clock gates, the release 2.1 rows from a review of its chapter on the
-ECO of the TAP's clock gates, and the release 3.0 rows from a review of its chapter on the 1 GHz speed
-grade. Each row gives the failing case, its severity,
-the fix taken into the specification or the reason for none, and the test or
-run that must cover it. The status section says what has run.
+the plan's chapter on register clock gates, the release 2.1 rows from a
+review of its chapter on the ECO of the TAP's clock gates, the release 3.0
+rows from a review of its chapter on the 1 GHz speed grade, and the release
+4.0 rows from a review of its chapter on six lanes. Each row gives the
+failing case, its severity, the fix taken into the specification or the
+reason for none, and the test or run that must cover it. The status section
+says what has run.
 
 First review
 ------------
@@ -488,6 +490,92 @@ into the chapter.
        scaled, and the grid is re-sized only above about 2%.
      - The IR check of the first full pass and of the 3.0 sign-off.
 
+Release 4.0
+-----------
+
+The chapter on the six-lane block at 1 GHz was reviewed before design work
+by one reviewer with only the requirements, the plan and the specification.
+The reviewer recomputed the chapter's figures (9 cycles a record, a pass of
+9,309 cycles of which 34 per pass are the solver's, 45.0 mW of macro
+estimates) and found them right. No functional fault was found at six
+lanes: three terms a cycle and none split, one write a cycle into each
+accumulator, records exactly 9 cycles apart from a 4-bit pass timer that
+reaches 8, passes of 0, 1 and 1,024 records and a reset in mid-pass as at
+four lanes, and results that do not depend on the lane count. Four findings
+were taken into the chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With the group boundary at ``ceil(L/2)`` six lanes split into lanes 0
+       to 2 and 3 to 5. H01 is products 2 and 3 of cycle 0, so lane 2's
+       pair register adds lane 3's product. The path runs from lane 3's
+       partial-product flops in the second group through its 36-bit product
+       adder and the 37-bit pair adder into the first group, between flops
+       under two different group gates. Nine of the 27 terms take it in
+       every record, and the pair sums were the accumulator's worst group
+       at 1 GHz.
+     - medium
+     - The first group ends on an even lane, ``HALF = 2 x ceil(L/4)``. Four
+       and eight lanes keep their groups, and six split 4 + 2 with 14 and
+       12 operand copies, so no pair crosses.
+     - The accumulator unit testbench at six lanes with its group boundary
+       check and its fault patch; the pair-sum endpoints named in the
+       record of the first six-lane placement (run 28); hold at FF in
+       sign-off.
+   * - L2
+     - The chapter's fan-out remedy aimed at the weight unit's output
+       registers, whose load does not grow: they feed only the two groups'
+       operand copies, 28 registers at four lanes and 26 at six. What
+       grows is the
+       one-hot cycle word ``select_slot_q``, one register a bit that steers
+       both operands of every lane, 6 x 2 x 18 = 216 multiplexer inputs
+       against 144. The accumulator's trial synthesis names the path from
+       that word through the operand multiplexer into the partial products
+       as its worst, with its slack falling from 40 ps at four lanes to
+       21 ps at six.
+     - medium
+     - Each group keeps its own copy of the cycle word, loaded from the same
+       ``accept``, and its operand multiplexers take that copy. An
+       assertion in the RTL checks that every copy equals
+       ``select_slot_q``. This is done in the RTL before any flow setting
+       is tried, and the chapter names the path.
+     - The cycle-word assertion in the accumulator unit testbench and its
+       fault patch; the accumulator's endpoints in run 28.
+   * - L3
+     - The chapter's IR figure scaled the drop with total power, which is
+       not a bound: the same scaling gave 1.45% for release 3.0, which
+       measured 1.56% (run 26). The power that six lanes add is all logic,
+       in the band above the macro row, while the macro estimates stay
+       where they are. If that logic carries half or more of the worst
+       point's drop, the drop passes the 2% at which the plan re-sizes the
+       grid, though it stays under 2.4%, and the M7 straps already take
+       their share of tracks.
+     - medium
+     - The drop is read at the first six-lane placement with the six-lane
+       workload's activity, as early as sign-off's IR check can judge a
+       layout, and any grid change is decided there.
+     - The IR figure at the first six-lane placement in run 28, and the IR
+       check of the 4.0 sign-off.
+   * - L4
+     - Four-lane figures were left in the checks and the test plan. The
+       accumulator comparison that the project runs covers four lanes
+       only, and the test plan gives the peak window over 300 ns of fill,
+       which at 1 GHz is 256 ns. The lanes start 57 cycles after
+       ``pass_start``, so nothing fails.
+     - low
+     - The comparison also runs at six lanes, and the test plan states the
+       window at 1 GHz.
+     - CI's accumulator comparison at six lanes, and the test plan's peak
+       window at 1 GHz.
+
 Status
 ------
 
@@ -603,3 +691,13 @@ What has run against rows S1 to S4, on the release 3.0 RTL and layouts at
 - S4: the peak window draws 70.9 mW with the scaled macro estimates, and
   the static drop is 1.56% on VDD and 1.34% on VSS against 2.4%, so the
   grid is kept (run 26).
+
+What has run against rows L1 to L4, on the six-lane RTL of commit 5874da8:
+
+- L1, L2: the even group boundary and the groups' copies of the cycle word
+  are in the RTL. ``make unit-accumulator`` passes at four to eight lanes,
+  with the copies' assertion in force. The group boundary check, the fault
+  patches and run 28 have not run.
+- L3: nothing has run. The drop waits for run 28.
+- L4: the test plan gives the peak window at 1 GHz. The accumulator
+  comparison at six lanes has not run.
