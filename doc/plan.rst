@@ -339,7 +339,9 @@ rule picks 4 lanes. The design is neither padded nor cut to reach a count.
 The release 2.0 clock gates removed hold multiplexers and their inverters,
 and its first synthesis gave 67,756 cells at 4 lanes, 69,844 at 6 and 72,110
 at 8 (run 18). The rule still picks 4 lanes, and the outline stays the one
-frozen for release 1.0.
+frozen for release 1.0. Release 4.0 sets aside the rule and builds the six
+lanes that the requirements plan, in the same outline (Release 4.0: six
+lanes).
 
 The outline is a rectangle of about 1.8:1, long side north, at 54% starting
 utilization: the standard-cell area of the scan netlist plus the macro area
