@@ -480,9 +480,9 @@ The block is built with six accumulator lanes, and a pass then reads one
 record every 9 cycles. The lane count changes only the timing at the ports,
 because the 48-bit sums cannot saturate in any pass that the block can start
 and so do not depend on the order of the writes. The length of a pass over
-1,024 records, as the test plan measures it at the ports (Pass length), has
-its limit in the plan (Refinement schedule). That limit is a sign-off goal
-and not a check of the testbench.
+1,024 records, measured at the ports (test plan, Pass length), is bounded in
+the plan (Refinement schedule) as a sign-off goal, not as a check of the
+testbench.
 
 Status lines
 ------------

@@ -489,8 +489,8 @@ pins, bump feeds and grid, the scaled macro estimates, the IR limit and the
 SLVT share. The block replaces release 3.0 in the same footprint, and
 release 3.0 stays buildable from its own commit (59441ff).
 
-The first synthesis took four lanes because no lane count came near the
-planned 50,000 cells. Two more lanes cost little. The release 2.0 RTL
+The first synthesis took four lanes, the count nearest the planned 50,000
+cells, though no count came near it. Two more lanes cost little. The release 2.0 RTL
 synthesized to 67,756 cells at four lanes and 69,844 at six (run 18), about
 3% more, and a record then takes 9 cycles in place of 14. The RTL stays legal
 from four to eight lanes.
