@@ -520,8 +520,8 @@ were taken into the chapter.
        partial-product flops in the second group through its 36-bit product
        adder and the 37-bit pair adder into the first group, between flops
        under two different group gates. Nine of the 27 terms take it in
-       every record, and the pair sums were the accumulator's worst group
-       at 1 GHz.
+       every record, and the pair sums were the worst group at 1.0 ns on
+       the routed release 2.1 layout (run 24).
      - medium
      - The first group ends on an even lane, ``HALF = 2 x ceil(L/4)``. Four
        and eight lanes keep their groups, and six split 4 + 2 with 14 and

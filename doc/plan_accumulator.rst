@@ -247,7 +247,8 @@ of the next lane. Split at ``ceil(ACC_LANES / 2)``, six lanes would form
 groups of three, and in every cycle lane 2's pair register would add lane
 3's product (H01 in cycle 0, nine of the 27 terms in all). That path would
 start at flops under the second group's gate and end under the first's,
-and the pair sums were already the accumulator's worst group at 1 GHz. With
+and the pair sums were already the block's worst group when the routed
+release 2.1 layout was timed at 1.0 ns (run 24). With
 an even boundary no pair crosses at four, six or eight lanes. At five and
 seven lanes the even products fall on odd lanes in alternate cycles, so a
 few pairs still cross there. The block is not built at those counts, and
