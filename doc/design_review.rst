@@ -494,11 +494,11 @@ Release 4.0
 -----------
 
 The chapter on the six-lane block at 1 GHz was reviewed before design work
-by one reviewer with only the requirements, the plan and the specification.
-The reviewer recomputed the chapter's figures (9 cycles a record, a pass of
-9,309 cycles of which 34 per pass are the solver's, 45.0 mW of macro
-estimates) and found them right. No functional fault was found at six
-lanes: three terms a cycle and none split, one write a cycle into each
+by one reviewer with only the requirements and the plan. The reviewer
+recomputed the chapter's figures (9 cycles a record, a pass of 9,309 cycles
+of which 34 per pass are the solver's, 45.0 mW of macro estimates as in
+run 26) and found them right. No functional fault was found at six lanes:
+three terms a cycle and none split, one write a cycle into each
 accumulator, records exactly 9 cycles apart from a 4-bit pass timer that
 reaches 8, passes of 0, 1 and 1,024 records and a reset in mid-pass as at
 four lanes, and results that do not depend on the lane count. Four findings
