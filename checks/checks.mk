@@ -69,15 +69,26 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64,$(PLATFORM_LEF)/$(lef).lef)
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
 CHECK_TARGETS_DIR ?= $(CHECKS_DIR)/targets
+# A sign-off run of the same DEF, whose extracted SS parasitics then time the clock arrivals
+CLOCK_SPEF_RUN ?=
 
 check-targets:
 	@test -n "$(CHECK_DEF)" || { echo "check-targets: no layout of the flow in $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_TARGETS_DIR)
-	@clock_report=""; \
+	@spef=""; \
+	if [ -n "$(CLOCK_SPEF_RUN)" ]; then \
+	  $(PYTHON) -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	    sys.exit(0 if inputs.get(sys.argv[2]) == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else 1)' \
+	    $(CLOCK_SPEF_RUN)/report.json $(CHECK_DEF) \
+	    || { echo "check-targets: $(CLOCK_SPEF_RUN) did not judge $(CHECK_DEF)"; exit 1; }; \
+	  spef=$(CLOCK_SPEF_RUN)/parasitics/SS.spef; \
+	  test -s $$spef || { echo "check-targets: no SS parasitics in $(CLOCK_SPEF_RUN)"; exit 1; }; \
+	fi; \
+	clock_report=""; \
 	if grep -q -m1 "clknet_" $(CHECK_DEF); then \
-	  DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash checks/port_clocks.tcl > $(CHECK_TARGETS_DIR)/port_clocks.log 2>&1 \
+	  SPEF=$$spef DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash checks/port_clocks.tcl > $(CHECK_TARGETS_DIR)/port_clocks.log 2>&1 \
 	    || { tail -20 $(CHECK_TARGETS_DIR)/port_clocks.log; exit 1; }; \
-	  grep -E "^(registers|mean_ps|min_ps|max_ps|port_registers|port_min_ps|port_max_ps|worst|gates|macro_gates|gate_registers_max|gates_outside|outside|depth_min|depth_max) " \
+	  grep -E "^(parasitics|registers|mean_ps|min_ps|max_ps|port_registers|port_min_ps|port_max_ps|worst|gates|macro_gates|gate_registers_max|gates_outside|outside|depth_min|depth_max) " \
 	    $(CHECK_TARGETS_DIR)/port_clocks.log > $(CHECK_TARGETS_DIR)/port_clocks.txt; \
 	  clock_report="--clock-report $(CHECK_TARGETS_DIR)/port_clocks.txt"; \
 	fi; \

@@ -22,7 +22,16 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A sign-off run's extracted parasitics of this layout where the rule gives them. The placement estimate takes
+# the platform's clock wire resistance, which puts every arrival about 100 ps later than extraction.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "parasitics extracted, $::env(SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 lassign [::clock_arrival::measure clk] name pins means
 if {![dict size $pins]} { error "port_clocks: no register of clk has a propagated clock arrival" }
 

@@ -205,8 +205,13 @@ def clock_checks(report):
         return
     mean = float(figures["mean_ps"])
     worst = max(abs(float(figures["port_min_ps"]) - mean), abs(float(figures["port_max_ps"]) - mean))
+    parasitics = re.search(r"^parasitics (.*)$", text, re.M)
+    if parasitics is None:
+        check("port_registers", False, "no figures", f"within {PORT_REGISTER_SPREAD_PS:.0f} ps of the mean",
+              f"{report} does not say which parasitics timed the tree")
+        return
     print(f"info  insertion_delay        {figures['registers']} registers of clk, {float(figures['min_ps']):.0f} to "
-          f"{float(figures['max_ps']):.0f} ps, mean {mean:.0f} ps")
+          f"{float(figures['max_ps']):.0f} ps, mean {mean:.0f} ps at SS, parasitics {parasitics.group(1)}")
     check("port_register_skew", worst <= PORT_REGISTER_SPREAD_PS,
           f"{figures['port_registers']} registers, {float(figures['port_min_ps']):.0f} to {float(figures['port_max_ps']):.0f} ps",
           f"within {PORT_REGISTER_SPREAD_PS:.0f} ps of the mean {mean:.0f} ps", f"worst {worst:.0f} ps off")

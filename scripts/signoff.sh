@@ -25,7 +25,7 @@ verdict=$(grep -E "^SIGNOFF [A-Z]+" "$LOG_DIR/signoff.log" | tail -1)
 # PROJECT CHECKS ON THE FINAL LAYOUT
 for check in check-scan check-reset check-bist check-targets check-sync check-gates ir-report check-floorplan-final check-scan-hops; do
   step "$check" make --no-print-directory "$check" CHECK_NETLIST="$FLOW_DIR/final.v" CHECK_DEF="$FLOW_DIR/final.def" \
-    SIGNOFF_RUN=build/signoff/ixora_pru
+    SIGNOFF_RUN=build/signoff/ixora_pru CLOCK_SPEF_RUN=build/signoff/ixora_pru
 done
 step equivalence make --no-print-directory equivalence EQUIV_NETLIST="$FLOW_DIR/final.v" EQUIV_DEPENDS="$FLOW_DIR/final.odb"
 
