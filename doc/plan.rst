@@ -530,6 +530,10 @@ and the copies split the cycle word's fan-out, which the accumulator's trial
 synthesis names as its worst path (design review, L1 and L2). The
 accumulator chapter, Lane groups, gives both. No other unit changes.
 
+The RTL of release 4.0 is frozen from commit 5874da8. A later change to
+``rtl/`` names its reason in its commit message: a report, a design review
+row or a failing test.
+
 Latency and pass length
 ^^^^^^^^^^^^^^^^^^^^^^^
 
