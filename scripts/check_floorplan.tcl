@@ -247,7 +247,7 @@ check supply [expr {$open_supply == 0}] "$open_supply supply pins off VDD and VS
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in pin through SI and QN, and through any buffers and inverters on the
-# way, to its scan_out pin
+# way, to its scan_out pin. Repair also puts clock inverters and hold buffers on data nets, so they count too.
 proc scan_reach {net} {
   set frontier [list $net]
   set flop ""
@@ -261,7 +261,7 @@ proc scan_reach {net} {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} { set flop $inst }
-        if {$pin eq "A" && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+        if {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           lappend reached [[$inst findITerm Y] getNet]
         }
       }
@@ -280,7 +280,7 @@ proc clock_port {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} { return "" }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
   return ""
