@@ -38,3 +38,10 @@ says = "BENCH FAIL reciprocal: after 1 digits"
 patch = "tests/faults/solver_halt_decode.patch"
 command = "make --no-print-directory unit-solver-decode || { grep -h 'BENCH FAIL' build/unit/solver_decode/run.log; false; }"
 says = "BENCH FAIL solver decode: the program stopped before the marker of opcode 20 in pass 1"
+
+# The release 3.0 lane-group boundary at six lanes. The results stay right, and only the testbench's boundary check
+# sees that lanes 2 and 3 of nine pair sums sit in different groups.
+[[fault]]
+patch = "tests/faults/accumulator_group_boundary.patch"
+command = "make --no-print-directory unit-accumulator-6 || { grep -h 'BENCH FAIL' build/unit/accumulator/run_6.log; false; }"
+says = "BENCH FAIL: term 1 pairs lanes 2 and 3 across the group boundary at lane 3 (width 48)"

@@ -118,6 +118,38 @@ module accumulator_tb #(
     end
   end
 
+  // GROUP BOUNDARY
+  // Lane l's pair register adds the product of lane l + 1 when the schedule
+  // puts both products of a term in one cycle, and both lanes must then be in
+  // one lane group. The boundary is read from each array. At five and seven
+  // lanes every lane takes an even product in some cycle, so some pair
+  // crosses under any boundary, and the count is printed but not judged.
+  task automatic check_groups(input int dut, input int half);
+    int crossings;
+    string note;
+    crossings = 0;
+    if (half < 1 || half >= LANES) begin
+      fail($sformatf("group boundary at lane %0d leaves a group empty (width %0d)", half, (dut != 0) ? NARROW_BITS : 48));
+    end
+    for (int term = 0; term < 27; term++) begin
+      int lane;
+      lane = (2 * term) % LANES;
+      if (lane + 1 < LANES && (lane < half) != (lane + 1 < half)) begin
+        crossings++;
+        if (LANES % 2 == 0) begin
+          fail($sformatf("term %0d pairs lanes %0d and %0d across the group boundary at lane %0d (width %0d)", term, lane,
+                         lane + 1, half, (dut != 0) ? NARROW_BITS : 48));
+        end
+      end
+    end
+    note = "";
+    if (LANES % 2 != 0) begin
+      note = " (odd lane count, not judged)";
+    end
+    $display("accumulator: width %0d, lane groups of %0d and %0d, %0d of 27 pair sums cross%s", (dut != 0) ? NARROW_BITS : 48,
+             half, LANES - half, crossings, note);
+  endtask
+
   // RESULT CHECK
   task automatic check_result(input int dut, input logic [1359:0] word, input string moment);
     for (int term = 0; term < 27; term++) begin
@@ -181,6 +213,8 @@ module accumulator_tb #(
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
+    check_groups(0, u_wide.HALF);
+    check_groups(1, u_narrow.HALF);
 
     line = 0;
     while (line < lines) begin
