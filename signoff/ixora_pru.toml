@@ -45,3 +45,8 @@ says = "BENCH FAIL solver decode: the program stopped before the marker of opcod
 patch = "tests/faults/accumulator_group_boundary.patch"
 command = "make --no-print-directory unit-accumulator-6 || { grep -h 'BENCH FAIL' build/unit/accumulator/run_6.log; false; }"
 says = "BENCH FAIL: term 1 pairs lanes 2 and 3 across the group boundary at lane 3 (width 48)"
+
+[[fault]]
+patch = "tests/faults/accumulator_select_copy.patch"
+command = "make --no-print-directory unit-accumulator-6 || { grep -h 'differs from select_slot_q' build/unit/accumulator/run_6.log; false; }"
+says = "cycle word copy of lane group 1 differs from select_slot_q"
