@@ -283,16 +283,20 @@ ir-view-bad:
 
 # ACCUMULATOR EQUIVALENCE
 # The release 1.1 array is taken from its commit with its modules renamed,
-# and bounded model checking compares it with the working copy at 4 lanes.
-# The package and the clock gate must be the same in both releases. The
-# proof reads the copies from build/checks, where this rule writes them.
+# and bounded model checking compares it with the working copy at each lane
+# count of ACC_EQUIV_LANES, one task of the proof each. The package and the
+# clock gate must be the same in both releases. The proof reads the copies
+# from build/checks, where this rule writes them.
 ACC_EQUIV_DIR := $(CHECKS_DIR)/accumulator_equivalence
 ACC_EQUIV_RELEASE := 7aa24a4
+ACC_EQUIV_LANES ?= 4 6
 
-.PHONY: accumulator-equivalence
+.PHONY: accumulator-equivalence accumulator-equivalence-copies
 
-accumulator-equivalence:
-	@rm -rf $(ACC_EQUIV_DIR) && mkdir -p $(ACC_EQUIV_DIR)/release11
+accumulator-equivalence: $(foreach lanes,$(ACC_EQUIV_LANES),accumulator-equivalence-$(lanes))
+
+accumulator-equivalence-copies:
+	@rm -rf $(ACC_EQUIV_DIR)/release11 && mkdir -p $(ACC_EQUIV_DIR)/release11
 	git show $(ACC_EQUIV_RELEASE):rtl/pru_accumulator.sv \
 	  | sed -e 's/\bpru_accumulator\b/pru_accumulator_r11/' -e 's/\bpru_acc_lane\b/pru_acc_lane_r11/' \
 	  >$(ACC_EQUIV_DIR)/release11/pru_accumulator_r11.sv
@@ -302,7 +306,12 @@ accumulator-equivalence:
 	  git show $(ACC_EQUIV_RELEASE):rtl/$$name.sv | cmp -s - rtl/$$name.sv \
 	    || { echo "accumulator-equivalence: rtl/$$name.sv differs from release 1.1"; exit 1; }; \
 	done
-	cd checks/accumulator_equivalence && TMPDIR=/tmp sby -f -d $(abspath $(ACC_EQUIV_DIR))/bmc accumulator.sby
+
+# sby exits 0 only on PASS, so a counterexample, an undecided step or a time-out fails the rule
+accumulator-equivalence-%: accumulator-equivalence-copies
+	rm -rf $(ACC_EQUIV_DIR)/bmc_$*
+	cd checks/accumulator_equivalence && TMPDIR=/tmp sby -f -d $(abspath $(ACC_EQUIV_DIR))/bmc_$* accumulator.sby lanes$*
+	grep -h "summary: engine_0 (abc bmc3)\|DONE" $(ACC_EQUIV_DIR)/bmc_$*/logfile.txt
 
 -include tools/checks.mk
 
