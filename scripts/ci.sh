@@ -16,6 +16,11 @@ for unit in fma dft io solver solver-decode projection robust accumulator; do
   step "unit-$unit" make --no-print-directory "unit-$unit"
 done
 
+# ACCUMULATOR AGAINST RELEASE 1.1
+# Six lanes only, about 3.5 minutes. The four-lane task takes 2.5 minutes more and runs with
+# make accumulator-equivalence.
+step accumulator-equivalence-6 make --no-print-directory accumulator-equivalence-6
+
 # LAYOUT THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF, EQUIVALENCE, FLOORPLAN CHECK
 step flow make --no-print-directory ci-flow
 
