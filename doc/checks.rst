@@ -51,7 +51,7 @@ netlist of ``final``, ``route``, ``cts``, ``place`` or
      - about a minute to build the model, 15 seconds to run
    * - ``accumulator-equivalence``
      - accumulator RTL of this release and of release 1.1
-     - about 2.5 minutes
+     - about 2.5 minutes at 4 lanes and 3.5 at 6
    * - ``ir-report``
      - ir and power output of a whole sign-off run
      - seconds
@@ -79,10 +79,11 @@ change. ``check-floorplan-final`` is the
 floorplan check on the routed layout, with the utilization left out,
 because the tree, the repair buffers and the fillers fill the rows. CI runs
 ``check-floorplan`` after global placement. ``gate-duty`` and
-``accumulator-equivalence`` are run by hand, and neither CI nor ``make
-signoff`` runs them. Releases 2.1, 2.0 and 1.1 are rebuilt and signed off
-from their own commits with ``git checkout 06198ab && make signoff``, ``git
-checkout f049432 && make signoff`` and ``git checkout 7aa24a4 && make
+``accumulator-equivalence`` are run by hand, and ``make signoff`` runs
+neither. CI runs the six-lane task of ``accumulator-equivalence``.
+Releases 2.1, 2.0 and 1.1 are rebuilt and signed off from their own commits
+with ``git checkout 06198ab && make signoff``, ``git checkout f049432 &&
+make signoff`` and ``git checkout 7aa24a4 && make
 signoff``.
 
 Netlist simulation
@@ -403,25 +404,29 @@ the netlist is not seen.
 Accumulator against release 1.1
 -------------------------------
 
-``make accumulator-equivalence`` compares the release 2.0 accumulator array
-with that of release 1.1 at 4 lanes by bounded model checking in Yosys with
-sby. The rule takes ``pru_accumulator`` and ``pru_acc_lane`` from commit
-``7aa24a4`` with their modules renamed, and fails at once if the package or
-the clock gate wrapper has changed since that release. A miter in
+``make accumulator-equivalence`` compares the accumulator array of this
+release with that of release 1.1 at 4 and at 6 lanes by bounded model
+checking in Yosys with sby, one task per lane count
+(``accumulator-equivalence-4`` and ``-6``). The rule takes
+``pru_accumulator`` and ``pru_acc_lane`` from commit ``7aa24a4`` with their
+modules renamed, and fails at once if the package or the clock gate wrapper
+has changed since that release. A miter in
 ``checks/accumulator_equivalence`` drives both arrays from the same inputs,
 under the input rules that their neighbours guarantee, and asserts in every
 cycle after the first that ``pass_done``, ``acc_sum``, ``acc_cost`` and
 ``acc_saturated`` are equal. The assertions inside both arrays are checked
-too, so the 2.0 enable flop assertions take part. The check fails on any
-assertion that fails within 20 steps. The clock toggles once a step, so that
-is 10 clock cycles from power-up.
+too, so the 2.0 enable flop assertions and the 4.0 cycle word copy
+assertion take part. The check fails on any assertion that fails within 20
+steps, and on a task that runs past 900 s. The clock toggles once a step, so
+that is 10 clock cycles from power-up.
 
 Every multiplier in both arrays is replaced by the same cheap function of its
 operands, because the solver stalled on the real ones. The note in the
 check's folder (Accumulator equivalence) records the outcome, the engines
-tried and an inverted ``rw_cost`` that failed at step 15.
+tried, an inverted ``rw_cost`` that failed at step 15 at 4 lanes and a
+negated operand in lane group 1 that failed at step 15 at 6 lanes.
 
-Not covered: the multipliers themselves, lane counts other than 4, and
+Not covered: the multipliers themselves, lane counts other than 4 and 6, and
 everything after the first 10 cycles, which holds a second record, the end
 of a pass and ``pass_done`` of a non-empty pass. The result is a bounded
 check and not a proof of equivalence.
