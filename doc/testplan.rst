@@ -464,12 +464,105 @@ checks were each seen to fail on a copy of the RTL: the first with a sixth
 register stage in the multiply-add, the second with the bypass taken out of
 the solver's read ports, at the first forwarded read.
 
+Accumulator testbench
+---------------------
+
+``make unit-accumulator`` runs ``tests/unit/accumulator_tb.sv`` at every
+lane count from 4 to 8, and ``make unit-accumulator-6`` runs one count. The
+testbench is compiled with assertions on, so the checks inside
+``pru_accumulator`` take part. It builds two arrays on the same stimulus, one
+48 bits wide and one 40 bits wide, because a 48-bit sum cannot saturate
+within 2,047 records of 18-bit terms. Every term sum, the cost sum and the
+saturation flag are compared with vectors from ``model/accumulator_vectors.py``:
+22 passes of 0 to 2,047 records, six of them saturating at 40 bits. Records
+come one schedule apart (at least 7 cycles), one in eight with 1 to 5 more
+cycles, and each pass ends with an extra record beyond its count. A reset
+falls in the middle of a 1,024-record pass, which then runs again.
+
+Before the vectors, the testbench reads the lane-group boundary (``HALF``)
+of each array and checks it against the schedule. Term t is written by lane
+2t mod L, which adds the product of the next lane whenever both products of
+the term fall in one cycle. Both lanes of such a pair must lie in one group,
+so that no pair sum runs from one group gate's flops to the other's. Each run
+prints the group sizes and the number of pairs that cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - groups
+     - pair sums that cross
+     - judged
+   * - 4
+     - 2 + 2
+     - 0 of 27
+     - yes
+   * - 5
+     - 4 + 1
+     - 5 of 27
+     - no
+   * - 6
+     - 4 + 2
+     - 0 of 27
+     - yes
+   * - 7
+     - 4 + 3
+     - 4 of 27
+     - no
+   * - 8
+     - 4 + 4
+     - 0 of 27
+     - yes
+
+At an odd lane count every lane holds an even product in some cycle, so a
+pair crosses under any boundary that leaves both groups with a lane. The
+testbench prints those counts and does not fail on them. A crossing pair is
+a path between two group gates and gives the same sums.
+
+Two fault patches show the six-lane checks at work. Sign-off's faults check
+applies each to a copy of the project and runs ``make unit-accumulator-6``,
+which must fail with the line given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - what the run prints
+   * - ``accumulator_group_boundary.patch``
+     - the release 3.0 boundary, ceil(L/2), which splits six lanes 3 + 3
+     - "term 1 pairs lanes 2 and 3 across the group boundary at lane 3
+       (width 48)". The run counts nine such terms in each array, and
+       every result still matches the model.
+   * - ``accumulator_select_copy.patch``
+     - group 1's copy of the cycle word loaded from ``select_slot_q``, one
+       cycle late
+     - "cycle word copy of lane group 1 differs from select_slot_q" from
+       the assertion in the array at the first record, which stops the
+       run
+
+``make accumulator-equivalence`` compares the array with that of release 1.1
+by bounded model checking at 4 and 6 lanes, and CI runs the six-lane task.
+Neither finds a difference in the first 10 clock cycles after power-up, in
+155 s at 4 lanes and 199 s at 6. That window holds one record's first writes
+but no second record and no end of a pass, so it is a bounded check and not
+a proof (Accumulator equivalence, Outcome).
+
 Mutants that no test reaches
 ----------------------------
 
 With the draw of the present text the mutant check catches 27 of 30 mutants
-over all modules and 18 of 20 in control logic (release 2.0 RTL). The five
-survivors are listed below with the test that now answers each one.
+over all modules and 18 of 20 in control logic, on the release 4.0 RTL at six
+lanes as on release 2.0. Seven of the catches are hangs. Two more mutants,
+both in the robust weight unit, were set aside by sign-off's rule without a
+proof and redrawn. One of them, a count limit of 0 in place of 1 in the
+square root's gate enable flop, fails the enable assertion of ``make
+unit-robust``. The other, the reset left out of the robust multiplier's
+product gate enable, was not tried on a unit testbench. The draw holds four accumulator mutants, in the term
+write flops, a lane multiplier, ``select_slot_q`` and an operand copy gate,
+and the bench catches all four. The five survivors are those of release 2.0,
+and each is listed below with the test that now answers it.
+
 Sign-off's mutant runs simulate a flattened copy of the RTL, without
 assertions, in the top-level testbench only, so the bound checks cannot
 catch a mutant there and these figures do not move. Instead, a fault patch
