@@ -121,13 +121,18 @@ module accumulator_tb #(
   // GROUP BOUNDARY
   // Lane l's pair register adds the product of lane l + 1 when the schedule
   // puts both products of a term in one cycle, and both lanes must then be in
-  // one lane group. The boundary is read from each array. At five and seven
-  // lanes every lane takes an even product in some cycle, so some pair
-  // crosses under any boundary, and the count is printed but not judged.
-  task automatic check_groups(input int dut, input int half);
+  // one lane group. The boundary is the first lane of each array's group 1.
+  // At five and seven lanes every lane takes an even product in some cycle,
+  // so some pair crosses under any boundary, and the count is printed but
+  // not judged.
+  task automatic check_groups(input int dut, input int first_lanes, input int half);
     int crossings;
     string note;
     crossings = 0;
+    if (first_lanes != half) begin
+      fail($sformatf("group 0 has %0d lanes and group 1 starts at lane %0d (width %0d)", first_lanes, half,
+                     (dut != 0) ? NARROW_BITS : 48));
+    end
     if (half < 1 || half >= LANES) begin
       fail($sformatf("group boundary at lane %0d leaves a group empty (width %0d)", half, (dut != 0) ? NARROW_BITS : 48));
     end
@@ -213,8 +218,8 @@ module accumulator_tb #(
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
-    check_groups(0, u_wide.HALF);
-    check_groups(1, u_narrow.HALF);
+    check_groups(0, u_wide.g_group[0].GROUP_LANES, u_wide.g_group[1].FIRST_LANE);
+    check_groups(1, u_narrow.g_group[0].GROUP_LANES, u_narrow.g_group[1].FIRST_LANE);
 
     line = 0;
     while (line < lines) begin
