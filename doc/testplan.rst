@@ -479,8 +479,8 @@ come one schedule apart (at least 7 cycles), one in eight with 1 to 5 more
 cycles, and each pass ends with an extra record beyond its count. A reset
 falls in the middle of a 1,024-record pass, which then runs again.
 
-Before the vectors, the testbench reads the lane-group boundary (``HALF``)
-of each array and checks it against the schedule. Term t is written by lane
+Before the vectors, the testbench reads the lane-group boundary of each
+array, the first lane of its group 1, and checks it against the schedule. Term t is written by lane
 2t mod L, which adds the product of the next lane whenever both products of
 the term fall in one cycle. Both lanes of such a pair must lie in one group,
 so that no pair sum runs from one group gate's flops to the other's. Each run
