@@ -1,4 +1,4 @@
-// Release 1.1 and release 2.0 accumulator arrays on the same inputs, with every output compared.
+// Release 1.1 and working accumulator arrays on the same inputs, with every output compared.
 module accumulator_miter #(
   parameter int LANES = 4
 ) (
