@@ -1,17 +1,17 @@
 name,figure,value
-ixora_pru,bench_pass_cycles,14429
+ixora_pru,bench_pass_cycles,9309
 ixora_pru,bench_peak_end_ns,2206.5
 ixora_pru,bench_peak_start_ns,1439.5
-ixora_pru,cell_area_um2,12413.3
+ixora_pru,cell_area_um2,12685.2
 ixora_pru,core_area_um2,47827.1
 ixora_pru,die_area_um2,49817.2
 ixora_pru,excepted_endpoints,60
 ixora_pru,exceptions,12
-ixora_pru,hold_slack_ns,0.004953
+ixora_pru,hold_slack_ns,0.005122
 ixora_pru,max_delays_ns,1
 ixora_pru,period_ns,1
-ixora_pru,power_mw,70.9444
-ixora_pru,setup_slack_ns,0.048093
-ixora_pru,synth_cells,70062
-ixora_pru,timed_endpoints,59156
-ixora_pru,wire_length_um,712966
+ixora_pru,power_mw,75.6406
+ixora_pru,setup_slack_ns,0.045016
+ixora_pru,synth_cells,71987
+ixora_pru,timed_endpoints,59610
+ixora_pru,wire_length_um,709437
