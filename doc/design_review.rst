@@ -694,10 +694,22 @@ What has run against rows S1 to S4, on the release 3.0 RTL and layouts at
 
 What has run against rows L1 to L4, on the six-lane RTL of commit 5874da8:
 
-- L1, L2: the even group boundary and the groups' copies of the cycle word
-  are in the RTL. ``make unit-accumulator`` passes at four to eight lanes,
-  with the copies' assertion in force. The group boundary check, the fault
-  patches and run 28 have not run.
-- L3: nothing has run. The drop waits for run 28.
-- L4: the test plan gives the peak window at 1 GHz. The accumulator
-  comparison at six lanes has not run.
+- L1: the accumulator's unit testbench checks every scheduled pair sum
+  against the group boundary at four, six and eight lanes, and fails at six
+  lanes on a fault patch with the release 3.0 boundary (term 1, lanes 2 and
+  3). The pair sums are the block's worst setup group at placement (+34.9 ps,
+  run 28) and after routing (+45.0 ps, run 29), each between flops of one
+  group; their hold at FF is +14.1 ps or more (run 29).
+- L2: the copies' assertion runs in every unit testbench run, and a fault
+  patch that loads group 1's copy a cycle late stops the six-lane run on it
+  (sign-off's fault check, runs 29 and 30). The paths from the copies into the
+  partial products meet with +37.1 ps at placement (run 28) and +52.6 ps
+  after routing (run 29); none starts at ``select_slot_q``.
+- L3: sign-off's IR check cannot judge a placed layout (its extraction finds
+  no routed net), so the drop was read on the first routed six-lane layout,
+  ten minutes of flow later: 1.53% on VDD and 1.64% on VSS at 75.6 mW, below
+  the 2% trigger, so the grid is kept (run 28, and the same figures in the
+  sign-off of run 29).
+- L4: the test plan gives the peak window at 1 GHz, and CI runs the
+  accumulator comparison at six lanes (no difference in the first 10 cycles,
+  about 3.5 minutes).
