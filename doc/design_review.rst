@@ -702,7 +702,7 @@ What has run against rows L1 to L4, on the six-lane RTL of commit 5874da8:
   group; their hold at FF is +14.1 ps or more (run 29).
 - L2: the copies' assertion runs in every unit testbench run, and a fault
   patch that loads group 1's copy a cycle late stops the six-lane run on it
-  (sign-off's fault check, runs 29 and 30). The paths from the copies into the
+  (sign-off's fault check in run 30). The paths from the copies into the
   partial products meet with +37.1 ps at placement (run 28) and +52.6 ps
   after routing (run 29); none starts at ``select_slot_q``.
 - L3: sign-off's IR check cannot judge a placed layout (its extraction finds
