@@ -283,9 +283,15 @@ target. It fails on any miss.
 The port registers are the registers reached from the stream inputs and those
 that drive the stream and status outputs, traced through the layout.
 ``checks/port_clocks.tcl`` measures their clock arrival at SS in OpenROAD,
-with placement parasitics, using the same helper as the constraints' port
-budgets (midway between early and late). Sign-off measures skew at the port
-registers again on the final layout with extracted parasitics. The bump rule
+using the same helper as the constraints' port budgets (midway between early
+and late). Inside ``make signoff`` it reads the extracted SS parasitics of
+the sign-off run that judged the same DEF (``CLOCK_SPEF_RUN``), and fails if
+that run judged another DEF or has no SS parasitics. Run by hand without it,
+it estimates the wires from the placement, which puts every clock arrival
+later (548 ps against 447 ps at the port registers of release 3.0) because
+the estimate takes the platform's clock wire resistance. The report says
+which parasitics it used. Sign-off measures skew at the port registers
+again on its own. The bump rule
 is that of the integration notes, Placement: the die's lower-left corner sits
 at a VDD site minus (25, 25) um.
 
@@ -348,7 +354,9 @@ one line for each check. Any failed check fails the run.
    * - ``scan_chains``, ``scan_balance``, ``scan_coverage``
      - a chain does not reach its ``scan_out`` pin or ends on a synchronizer
        stage, the chains miss a scan flop, their lengths differ by more than
-       2, or a flop outside the TAP is left unscanned
+       2, or a flop outside the TAP is left unscanned. The trace passes
+       buffers, inverters, clock inverters and hold buffers, since repair
+       puts all of them on data nets
    * - ``scan_enable_tree``
      - a scan flop takes SE straight from the ``scan_en`` pin
 
