@@ -74,8 +74,9 @@ Open:
   256x64), and paths through the macros on their typical-only timing views.
   Antenna rules and current density are not checked, because the kit has
   neither.
-- Sign-off's comparison of the RTL with the netlist leaves some compare points
-  in the accumulator lanes to random cycles rather than a proof. The
+- Sign-off's comparison of the RTL with the netlist leaves 942 of 43,995
+  compare points in the accumulator lanes to 20,000 random cycles rather
+  than a proof (825 of 43,659 in release 3.0). The
   comparison of the accumulator array with release 1.1's runs at four and six
   lanes but is bounded to the first 10 cycles, with the multipliers replaced
   in both copies, and is not a proof. It cannot see the group boundary,
