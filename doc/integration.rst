@@ -100,7 +100,7 @@ Clocks
 - ``make check-targets`` prints a mean insertion delay over every register
   of ``clk``, not only the port registers. Inside ``make signoff`` it times
   the tree with the sign-off run's extracted SS parasitics, and then gives
-  about the same mean. On release 3.0 it printed 548 ps against sign-off's
+  the same mean, 367 ps over all 14,083 registers (run 30). On release 3.0 it printed 548 ps against sign-off's
   447 ps because it then timed the tree with the placement estimate of the
   wires, whose clock wire resistance is higher than that of the routed M5
   wires. With the extracted parasitics the same script gave 446.5 ps over all
