@@ -206,7 +206,8 @@ Test
      - TAP action
      - result
    * - 1
-     - pulse ``trst_n``, or hold ``tms`` high for 5 ``tck`` cycles
+     - pulse ``trst_n`` and hold ``tms`` high for 3 ``tck`` cycles, or hold
+       ``tms`` high for 5 ``tck`` cycles
      - Test-Logic-Reset, IDCODE selected
    * - 2
      - shift ``1000`` into the instruction register

@@ -595,8 +595,11 @@ is taken.
 
 ``trst_n`` reaches the TAP through a two-stage synchronizer on ``tck`` and
 the core through another on ``clk``. The TAP is in Test-Logic-Reset from the
-third rising ``tck`` edge after ``trst_n`` falls, and the core sees every TAP
-control at its reset value from the second ``clk`` edge.
+third rising ``tck`` edge after ``trst_n`` falls, and ``tdo`` is 0 from the
+falling edge before it. The core sees every TAP control at its reset value
+from the second ``clk`` edge. After ``trst_n`` rises, ``tms`` is ignored at
+the first two rising ``tck`` edges (three if the first stage resolves late),
+so a host holds ``tms`` high for three ``tck`` cycles before it moves the TAP.
 
 In release 2.0 the synchronizers carry no reset gate between stages (plan,
 Synchronizers). Nothing seen at the ports moves against release 1.1. Inside

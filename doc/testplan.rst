@@ -361,9 +361,9 @@ Where the interface note leaves room, the bench tests the reading below.
   after ``trst_n`` is therefore not checked, only that done and pass are 0,
   that the run stops (``status_busy`` low within 40 cycles of the fall of
   ``trst_n``) and that no run follows.
-- The TAP may need a few ``tck`` cycles to leave reset. After ``trst_n``
-  the host holds ``tms`` low for 4 cycles, from the first cycle, before it
-  scans.
+- After ``trst_n`` rises the host holds ``tms`` low for 4 ``tck`` cycles,
+  from the first cycle, before it scans. That covers the edges at which the
+  TAP still ignores ``tms`` (interface note, Resets).
 - BIST_CTRL is not read back, because its captured value is not specified.
 - A count of 2,047 with 1,024 records gives n of 1,024 and the short-packet
   error. The error bits do not change the refinement, so the result is the
