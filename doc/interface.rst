@@ -536,9 +536,13 @@ BIST_CTRL: bit 0 is the run request, bit 1 enables a fault injection, bits 5:2
 select the macro (0 to 7 the record macros, set A then set B, 8 to 11 the
 result macros), bits 7:6 are ignored. With injection on, bit 0 of every word
 written to the selected macro is inverted, so that March C- must report it.
+While the run request is high, BIST_CTRL is written only with the same bits
+5:1, except by the write that lowers the request.
 
 BIST_STATUS: bit 0 done, bit 1 pass (all macros good), bit 2 aborted, bit 3
-refused, bits 15:4 the fail bit of each macro, in the order above.
+refused, bits 15:4 the fail bit of each macro, in the order above. Done is
+set only by a run that completes. A refused or aborted answer sets bit 3 or
+bit 2 alone.
 
 In shift mode (``test_mode`` and ``scan_en`` high) the TAP works as in
 functional mode, whatever the chains carry: every data register holds

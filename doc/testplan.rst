@@ -355,8 +355,6 @@ Where the interface note leaves room, the bench tests the reading below.
   belongs to no problem is loading.
 - After ``rst_n`` is released, an idle block opens ``s_axis_tready`` at the
   third edge after the rise, so a waiting beat goes in at the fourth.
-- An aborted or refused run may or may not also set the done bit, so the
-  bench does not check done with them.
 - ``trst_n`` clears BIST_CTRL, so the request falls with it. The aborted bit
   after ``trst_n`` is therefore not checked, only that done and pass are 0,
   that the run stops (``status_busy`` low within 40 cycles of the fall of
@@ -400,6 +398,7 @@ Not tested
   final header.
 - A BIST request that falls during a run without a reset, whose outcome the
   note does not give.
+- The done bit of a refused or aborted answer, which the bench masks.
 
 Checks bound into the units
 ---------------------------
