@@ -493,8 +493,10 @@ Status lines
    * - line
      - behaviour
    * - ``status_busy``
-     - high from the first beat of a configuration packet until its problem's
-       last result beat transfers, and while memory BIST runs
+     - high from the ``clk`` edge after the one that transfers the first beat
+       of a configuration packet until the edge after the one that transfers
+       the last beat of its problem's result packet, and while memory BIST
+       runs
    * - ``status_done``
      - high for one cycle after the last beat of a result packet transfers
    * - ``status_converged``
@@ -502,9 +504,11 @@ Status lines
        ``status_done``; low after reset
    * - ``status_error``
      - the error bit of the last finished problem, updated with
-       ``status_done``; also set by an error that belongs to no problem (a
-       record packet with no configuration, a short configuration packet)
-       until the next ``status_done``; low after reset
+       ``status_done``, and low after reset. An error that belongs to no
+       problem sets it until the next ``status_done``, from the second
+       ``clk`` edge after the one that transfers the beat that shows the
+       error (the first beat of a record packet with no configuration, the
+       last beat of a short configuration packet).
 
 Test access port
 ----------------
