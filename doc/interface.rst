@@ -362,7 +362,7 @@ word fields:
    * - 25
      - error, the OR of bits 26 to 31
    * - 26
-     - the iteration limit was reached by solves with a pivot that is not positive or not finite
+     - a run of bad pivots since the last accepted step (Refinement, step 4)
    * - 27
      - short record packet
    * - 28
@@ -459,14 +459,16 @@ A problem runs as follows:
    multiplied by the increase factor, up to the maximum, and the accepted
    equations are solved again.
 4. The problem converges when a solve attempt gives a step with
-   ``|delta|^2 <= eps``. That step is not taken and runs no pass: the problem
-   ends at the accepted pose. Fixed-point costs are exact to 2^-8 px^2, so
-   near the optimum candidates stop improving and are rejected while the
-   damping rises and the steps shrink; the step test ends the problem there.
-   A problem stops at convergence or when the solve attempts reach the
-   iteration limit.
-   If the limit is reached and every attempt since the last accepted step had a
-   bad pivot, the problem reports error bit 26.
+   ``|delta|^2 <= eps``. That step is not taken, runs no pass and leaves
+   lambda as it was, and the problem ends at the accepted pose. Fixed-point
+   costs are exact to 2^-8 px^2, so near the optimum candidates stop
+   improving and are rejected while the damping rises and the steps shrink;
+   the step test ends the problem there. A problem stops at convergence or
+   when the solve attempts reach the iteration limit.
+   If the limit is reached and at least one attempt has run since the last
+   accepted step (or the start), all with bad pivots, the problem reports
+   error bit 26. A problem that converges right after such a run of bad
+   pivots reports bit 26 as well.
 5. A final pass at the accepted pose writes every entry, and the header is
    loaded.
 

@@ -173,7 +173,8 @@ One program of 442 words handles a problem. Its labels are:
        Cholesky, with ``1/L_jj`` from three Newton steps
        ``y = y (3/2 - (p/2) y^2)`` from the seed
    * - ``solve``
-     - forward and back substitution, then ``|delta|^2``
+     - forward and back substitution, then ``|delta|^2``, and ends the
+       problem at the accepted pose if ``|delta|^2 <= eps``
    * - ``exponential``
      - ``a``, ``b``, ``c`` as polynomials in ``theta^2`` (terms up to
        ``theta^8``), ``R = I + a W + b W^2`` and
@@ -184,8 +185,7 @@ One program of 442 words handles a problem. Its labels are:
      - writes the candidate pose, runs the pass, converts its cost and
        compares it with the accepted cost
    * - ``accept``
-     - copies pose and cost, converts the new H and g, lowers lambda, tests
-       ``|delta|^2 <= eps``
+     - copies pose and cost, converts the new H and g, lowers lambda
    * - ``bad_pivot``, ``reject``, ``increase``
      - report the kind of rejection, raise lambda, solve again
    * - ``finish``
@@ -205,9 +205,9 @@ The flow follows the interface note, Refinement:
    pass.
 2. While the attempts are below the limit, an attempt factors the damped
    system. A bad pivot raises lambda and starts the next attempt. Otherwise
-   the candidate pass runs, and the candidate is accepted (lambda lowered,
-   then the problem ends if ``|delta|^2 <= eps``) or rejected (lambda
-   raised).
+   a step with ``|delta|^2 <= eps`` ends the problem with lambda unchanged,
+   and any other step runs the candidate pass and is accepted (lambda
+   lowered) or rejected (lambda raised).
 3. The final pass runs at the accepted pose once ``results_free`` is high,
    then the header is loaded and the set released.
 
@@ -222,7 +222,8 @@ These are the decisions that the note leaves to the design:
   compare.
 - Bit 26 is set when the limit ends the problem and at least one attempt
   has run since the last accepted step (or the start), all with bad pivots.
-  A limit of 0 runs no attempt and sets no bit 26.
+  It is also set when an attempt converges right after such a run. A limit
+  of 0 runs no attempt and sets no bit 26.
 - With n of 0 the header carries the starting pose, cost 0 and lambda0.
 - The final pass always rewrites the accepted pose first, because the last
   pass may have been a rejected candidate.
