@@ -190,10 +190,10 @@ last beat transfers.
 The reader fills one assembly register of 128 bits. When it is empty and
 entries remain, it reads entries 2b and 2b+1 in consecutive cycles and writes
 them into the lower and upper halves as they return. A last beat with one
-entry gets 0 in its upper half. The reader starts during the header, so the
-first result beat is ready when the header has gone. It delivers a result beat
-every six cycles, which empties 1,024 entries in about 3,100 cycles, a third
-of one pass.
+entry gets 0 in its upper half. With ``m_axis_tready`` high, one idle cycle
+separates the last header beat from the first result beat, and result beats
+follow at most six cycles apart. The 1,024 entries of a full problem leave in
+about 3,100 cycles, a third of one pass.
 
 The output register stage holds ``m_axis_tdata``, ``m_axis_tlast``,
 ``m_axis_tuser`` and ``m_axis_tvalid``. It loads when ``m_axis_tvalid`` is low
