@@ -230,8 +230,8 @@ The crossing follows these rules:
 
 - While ``trst_sync_n`` is low the core sees the request, the inject enable
   and the macro number at 0, whatever ``tck`` does (design review, R7).
-- The TAP writes the inject fields in the same Update-DR as the request and
-  keeps them while the request is high, so they are stable when the
+- The host keeps the inject fields unchanged while the request is high
+  (interface note, Test access port), so they are stable when the
   synchronized request rises.
 - The controller's answer is copied into a 16-bit answer register when the
   acknowledge rises. A new answer is posted only after the acknowledge as
@@ -242,7 +242,8 @@ The crossing follows these rules:
   acknowledge itself falls with either reset.
 - In ``tck`` the status register takes the answer once, when the synchronized
   acknowledge rises, and reads 0 while the acknowledge is low. BIST_STATUS
-  therefore clears about three ``tck`` cycles after the request falls.
+  therefore clears about four ``clk`` cycles and three ``tck`` cycles after
+  the request falls.
 
 The request reaches the controller two to three ``clk`` cycles after its
 Update-DR, and an answer shows in BIST_STATUS about three ``tck`` cycles after
