@@ -105,12 +105,13 @@ and its errors as they were. Staging uses the set that the record packet will
 take, so it costs no storage.
 
 A ``LOAD`` packet claims the free set at its first beat. Record *i* goes to
-macro ``i[9:8]``, row ``i[7:0]``. A record is written while fewer than
-min(count, 1,024) have been written, and each record beyond that sets the
-surplus error. At the last beat the short error is set when fewer records were
-written than the configured count (the count as sent, before the limit of
-1,024), and the state becomes ``PENDING``. A record packet whose configured
-count is 0 still claims a set.
+macro ``i[9:8]``, row ``i[7:0]``. The record count counts every record
+received and stops at 2,047, the largest configured count. A record is written
+while the count is below both the configured count and 1,024, and each record
+beyond that sets the surplus error. At the last beat the short error is set
+when fewer records were received than the configured count, and the state
+becomes ``PENDING``. A record packet whose configured count is 0 still claims
+a set.
 
 The loader writes the sets through one registered port (``load_valid``,
 ``load_write``, ``load_set``, ``load_index``, ``load_data``), which also
@@ -130,7 +131,8 @@ Problem hand-over
    * - ``prob_set``
      - the set that holds the records
    * - ``prob_received[10:0]``
-     - records written to the set, which is n
+     - records received, up to 2,047 (problem control takes n as the smallest
+       of this, the configured count and 1,024)
    * - ``prob_errors[3:0]``
      - short packet, surplus, configuration error, 0
    * - ``shadow_addr[4:0]``, ``shadow_data[31:0]``
@@ -470,8 +472,8 @@ Verilator::
 
    * - case
      - check
-   * - counts 0, 1, 2, 5, 1,024, over, short, above 1,024
-     - configuration words, n, load errors, every record read back, every entry streamed
+   * - counts 0, 1, 2, 5, 1,024, over, short, and counts above 1,024 with fewer, as many and more records, up to 2,100
+     - configuration words, records received, n, load errors, every record read back, every entry streamed
    * - repeated, short (alone and after a whole one) and long configuration
      - the configuration that is kept, the configuration error, stray errors
    * - records with no configuration

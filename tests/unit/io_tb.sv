@@ -3,6 +3,7 @@ module io_tb;
 
   localparam int CONFIG_BEATS = 7;
   localparam int MAX_RECORDS = 1024;
+  localparam int MAX_RECEIVED = 2047;  // top of the loader's record count
   localparam int ERROR_SHORT = 1;
   localparam int ERROR_SURPLUS = 2;
   localparam int ERROR_CONFIG = 4;
@@ -298,6 +299,7 @@ module io_tb;
     int id;
     logic [31:0] words [28];
     logic [127:0] records [$];
+    int received;
     int load_errors;
   endclass
 
@@ -357,6 +359,7 @@ module io_tb;
       problem.load_errors |= ERROR_SHORT;
     end
     used = (limit < data.size()) ? limit : data.size();
+    problem.received = (data.size() < MAX_RECEIVED) ? data.size() : MAX_RECEIVED;
     for (int index = 0; index < used; index++) begin
       problem.records.push_back(data[index]);
     end
@@ -591,6 +594,8 @@ module io_tb;
     logic [31:0] word_value;
     int set;
     int received;
+    int count;
+    int used;
     int load_errors;
     int all_errors;
     logic [63:0] entries [$];
@@ -619,8 +624,16 @@ module io_tb;
     set = int'(prob_set);
     received = int'(prob_received);
     load_errors = int'(prob_errors);
-    if (received != problem.records.size()) begin
-      fail($sformatf("problem %0d received %0d records, expected %0d", problem.id, received, problem.records.size()));
+    if (received != problem.received) begin
+      fail($sformatf("problem %0d received %0d records, expected %0d", problem.id, received, problem.received));
+    end
+
+    // n as problem control forms it
+    count = int'(problem.words[24][10:0]);
+    used = (count < received) ? count : received;
+    used = (MAX_RECORDS < used) ? MAX_RECORDS : used;
+    if (used != problem.records.size()) begin
+      fail($sformatf("problem %0d uses %0d records, expected %0d", problem.id, used, problem.records.size()));
     end
     if (load_errors != problem.load_errors) begin
       fail($sformatf("problem %0d load errors %b, expected %b", problem.id, load_errors[3:0], problem.load_errors[3:0]));
@@ -703,10 +716,10 @@ module io_tb;
 
     // header
     all_errors = load_errors << 27;
-    if (received == 0) begin
+    if (used == 0) begin
       all_errors |= 1 << 31;
     end
-    summary = 32'(received) | (32'($urandom_range(255)) << 16) | (32'($urandom_range(1)) << 24) | 32'(all_errors);
+    summary = 32'(used) | (32'($urandom_range(255)) << 16) | (32'($urandom_range(1)) << 24) | 32'(all_errors);
     if (all_errors != 0) begin
       summary |= 32'd1 << 25;
     end
@@ -719,12 +732,12 @@ module io_tb;
     packet.converged = summary[24];
     packet.error = summary[25];
     for (int beat = 0; beat < 4; beat++) begin
-      packet.beats.push_back({1'b1, beat == 3 && received == 0, header[beat]});
+      packet.beats.push_back({1'b1, beat == 3 && used == 0, header[beat]});
     end
-    for (int index = 0; index < received; index += 2) begin
+    for (int index = 0; index < used; index += 2) begin
       logic [63:0] upper;
-      upper = (index + 1 < received) ? entries[index + 1] : 64'd0;
-      packet.beats.push_back({1'b0, index + 2 >= received, upper, entries[index]});
+      upper = (index + 1 < used) ? entries[index + 1] : 64'd0;
+      packet.beats.push_back({1'b0, index + 2 >= used, upper, entries[index]});
     end
     expected_packets.push_back(packet);
     if (!results_free) begin
@@ -734,7 +747,7 @@ module io_tb;
     for (int beat = 0; beat < 4; beat++) begin
       header_data[beat] = header[beat];
     end
-    header_count = 11'(received);
+    header_count = 11'(used);
     tick();
     header_load = 1'b0;
     control_busy = 0;
@@ -881,9 +894,15 @@ module io_tb;
     queue_records(4);
     // records with no configuration
     queue_records(5);
-    // counts above 1,024
+    // counts above 1,024, short only when fewer records arrive than the count
     queue_problem(2000, 1030);
     queue_problem(1500, 1024);
+    queue_problem(1500, 1500);
+    queue_problem(1025, 1025);
+    queue_problem(1033, 1033);
+    queue_problem(1100, 1300);
+    queue_problem(1500, 1100);
+    queue_problem(2047, 2100);
     wait_quiet("loading rules");
   endtask
 
