@@ -248,7 +248,7 @@ Idle and busy
 ^^^^^^^^^^^^^
 
 Every module gives ``idle`` to the BIST idle check (``core_idle`` is their
-AND with problem control's) and ``busy`` to ``status_busy``.
+AND with problem control's ``ctrl_idle``) and ``busy`` to ``status_busy``.
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +258,10 @@ AND with problem control's) and ``busy`` to ``status_busy``.
      - busy
    * - ``pru_stream_in``
      - port flops and skid buffer empty
-     - a configuration beat is held
+     - the port flops hold the first beat of a configuration packet
    * - ``pru_loader``
      - no packet in progress, shadow ``EMPTY``, no set owned, no write in flight
-     - a configuration or record packet in progress, shadow not ``EMPTY``, a set owned or a write in flight
+     - a packet in progress that is not dropped, shadow not ``EMPTY``, a set owned or a write in flight
    * - ``pru_record_set``
      - no read in flight
      - a read in flight
@@ -272,8 +272,25 @@ AND with problem control's) and ``busy`` to ``status_busy``.
      - ``IDLE``
      - not ``IDLE``
 
-A dropped record packet never makes the block busy. A packet in progress
-makes the loader not idle, so a BIST request in mid-packet is refused.
+``status_busy`` is a flop on ``port_rst_n``. Its next state is the OR of the
+busy terms above, ``ctrl_idle`` low and ``bist_en``. It rises at the ``clk``
+edge after the one that transfers the first configuration beat and falls at
+the edge after the one that transfers the last result beat. The terms join
+without a gap:
+
+- The first beat of a packet always transfers with the queue empty and the
+  loader ready, so the loader takes it from the port flops in the next cycle
+  and the input port's term lasts that one cycle.
+- Problem control is active from before ``prob_take`` until after
+  ``header_load``, which covers the step from the loader to the stream output.
+- The stream output leaves ``IDLE`` at the edge that transfers the last beat.
+  Problem control releases its set and ends within three cycles of
+  ``header_load``, and even a header-only packet ends five cycles after it.
+
+A dropped record packet never makes the block busy, and neither does the
+``tuser`` of a later beat. The loader still counts such a packet as not idle,
+so a BIST request in mid-packet is refused. ``bist_en`` is high only in RUN
+and DRAIN, so a refused request leaves ``status_busy`` low.
 
 Resets
 ^^^^^^
@@ -348,8 +365,8 @@ Registers
      - 1
      - 0 (``port_rst_n``)
    * -
-     - port flops, valid
-     - 130, 1
+     - port flops, valid, first beat
+     - 130, 1, 1
      - 0
    * -
      - skid entries, valid
@@ -478,6 +495,8 @@ Verilator::
      - the configuration that is kept, the configuration error, stray errors
    * - records with no configuration
      - stray error, no problem, ``status_error`` until the next packet ends
+   * - records with no configuration (1, 2, 7 and 30 beats, one with ``tuser`` high on a later beat), then one problem
+     - the OR of the busy terms and the stand-in's own busy, before each edge, is low throughout the records and high exactly from the edge that transfers the first configuration beat to the edge that transfers the last result beat
    * - a 1,024-record packet from a steady source
      - 1,024 records in 1,024 consecutive cycles
    * - four problems back to back with a slow stand-in

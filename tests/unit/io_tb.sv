@@ -787,6 +787,33 @@ module io_tb;
     end
   end
 
+  // BUSY TERMS
+  // With the stand-in as problem control, the OR of the busy terms is what the
+  // top registers as status_busy. Judged before each edge, it must be high
+  // exactly from the edge that takes the first beat of a configuration packet
+  // until the edge that passes the last result beat.
+  bit busy_watch = 0;
+  bit busy_config_seen = 0;
+  bit busy_result_done = 0;
+  bit busy_boundary = 1;
+
+  always @(posedge clk) begin
+    if (busy_watch) begin
+      if (((|busy) || control_busy) !== (busy_config_seen && !busy_result_done)) begin
+        fail($sformatf("busy terms %b, control %b, expected %b", busy, control_busy, busy_config_seen && !busy_result_done));
+      end
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (busy_boundary && s_axis_tuser) begin
+          busy_config_seen = 1;
+        end
+        busy_boundary = s_axis_tlast;
+      end
+      if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+        busy_result_done = 1;
+      end
+    end
+  end
+
   // TEST SEQUENCE
   task automatic wait_quiet(string phase, int limit = 200000);
     int waited;
@@ -904,6 +931,38 @@ module io_tb;
     queue_problem(1500, 1100);
     queue_problem(2047, 2100);
     wait_quiet("loading rules");
+  endtask
+
+  task automatic phase_busy();
+    gap_percent = 0;
+    hold_percent = 0;
+    hold_max = 0;
+    read_gap_max = 0;
+    sink_mode = 0;
+    busy_config_seen = 0;
+    busy_result_done = 0;
+    busy_boundary = 1;
+    busy_watch = 1;
+
+    // record packets with nothing held, one with tuser high on a later beat
+    queue_records(7);
+    queue_records(1);
+    queue_records(2);
+    queue_records(30);
+    queue_records(7);
+    source_queue[source_queue.size() - 4][129] = 1'b1;
+    wait_quiet("record packets with no configuration");
+    if (busy_config_seen) begin
+      fail("record packets counted as a configuration");
+    end
+
+    // one problem from idle
+    queue_problem(5, 5);
+    wait_quiet("busy terms of one problem");
+    if (!busy_result_done) begin
+      fail("busy terms: the result packet was not seen");
+    end
+    busy_watch = 0;
   endtask
 
   task automatic phase_full_rate();
@@ -1068,6 +1127,8 @@ module io_tb;
 
     phase_rules();
     $display("loading rules: %0d problems, %0d packets, %0d errors", problems_done, packets_done, errors);
+    phase_busy();
+    $display("busy terms: %0d problems, %0d packets, %0d errors", problems_done, packets_done, errors);
     phase_full_rate();
     phase_config_wait();
     phase_traffic(12, 1);
