@@ -75,8 +75,9 @@ set_false_path -hold -from [get_ports {rst_n trst_n}]
 
 # TEST CLOCK CROSSINGS
 # Every crossing between tck and clk is bounded to one core period and its hold is not checked. The BIST
-# request and acknowledge pass two-flop synchronizers, and the inject fields and the answer word are held
-# steady by the handshake while the other clock takes them.
+# request and acknowledge pass two-flop synchronizers. The host keeps the inject fields unchanged while the
+# request is high (interface note), so they are steady when clk takes them at the synchronized request,
+# and the handshake holds the answer word while tck takes it.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

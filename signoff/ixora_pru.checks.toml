@@ -98,7 +98,7 @@ reason = "BIST run request from the TAP into clk"
 scheme = "qualified"
 from = ["u_tap.bist_ctrl"]
 modes = ["func"]
-reason = "BIST controls held in the TAP while the synchronized request is seen"
+reason = "BIST inject fields, which the host keeps unchanged while the run request is high (interface note), taken at the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
