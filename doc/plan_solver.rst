@@ -400,7 +400,7 @@ Ports
      - header beats of the interface note; data valid with ``header_load``
    * - ``ctrl_idle``
      - out
-     - no problem held, this unit's term of ``core_idle``
+     - no problem held, this unit's term of ``core_idle`` and, inverted, of ``status_busy``
    * - ``solver_start``, ``solver_running``
      - out, in
      - start the program; it runs

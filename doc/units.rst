@@ -351,8 +351,8 @@ Problem control
      - ports closed, from the request edge through the idle check and the run
    * - ``bist_en``
      - BIST
-     - wrappers, loader
-     - wrappers switched to BIST, only in a run; its fall ends the run
+     - wrappers, loader, top
+     - wrappers switched to BIST, only in a run, and a term of ``status_busy``; its fall ends the run
 
 ``bist_active`` is also high for the four cycles of the idle check when the
 request is then refused, so a unit that clears state at the end of BIST must
