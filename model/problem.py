@@ -1,7 +1,8 @@
 """One problem through the solver microcode and the problem control, bit-exact to the RTL.
 
 Run as `python3 -m model.problem` for the double-precision check of the
-microcode solve and exponential map.
+microcode solve and exponential map, and of whole problems under a z_min far
+below their records.
 """
 
 from model import solver_program as program
@@ -11,11 +12,25 @@ MASK32 = 0xFFFFFFFF
 MAX_RECORDS = 1024
 
 
+class PassFunction:
+    """A front end given by its pass function alone, which keeps no scale and never misses it."""
+
+    def __init__(self, run_pass):
+        self.function = run_pass
+
+    def param(self, address, value):
+        pass
+
+    def run_pass(self, params, records, lanes):
+        result = tuple(self.function(params, records, lanes))
+        return result if len(result) == 6 else result + (False,)
+
+
 class ProblemControl:
     """Host of the interpreter: the problem control, the loader's shadow
     configuration and the front end, as pru_problem_ctrl sees them."""
 
-    def __init__(self, config_words, records, load_errors, lanes, run_pass):
+    def __init__(self, config_words, records, load_errors, lanes, front_end):
         self.config_words = list(config_words)
         control = self.config_words[program.CONFIG_CONTROL]
         self.count = min(control & 0x7FF, len(records), MAX_RECORDS)
@@ -23,10 +38,11 @@ class ProblemControl:
         self.records = list(records[:self.count])
         self.load_errors = load_errors & 0x7
         self.lanes = lanes
-        self.run_pass = run_pass
+        self.front_end = front_end
         self.params = {}
         self.param_writes = []
         self.passes = []
+        self.retries = 0
         self.attempts = 0
         self.converged = False
         self.bad_streak = False
@@ -46,9 +62,10 @@ class ProblemControl:
     def param(self, address, value):
         self.params[address] = value
         self.param_writes.append((address, value & MASK32))
+        self.front_end.param(address, value)
 
     def accumulator(self):
-        sums, cost, saturated, jac_exp, _ = self.result
+        sums, cost, saturated, jac_exp = self.result[:4]
         return sums, cost, saturated, jac_exp
 
     def advance(self):
@@ -65,11 +82,18 @@ class ProblemControl:
             return bool(self.result[2])
         raise ValueError(name)
 
-    def _pass(self, final):
-        self.result = tuple(self.run_pass(dict(self.params), self.records, self.lanes))
+    def _run(self, final):
+        self.result = tuple(self.front_end.run_pass(dict(self.params), self.records, self.lanes))
         self.passes.append((final, self.result))
         if final:
             self.entries = list(self.result[4])
+
+    # A non-final pass that missed its scale runs once more before the solver sees it.
+    def _pass(self, final):
+        self._run(final)
+        if not final and self.result[5]:
+            self.retries += 1
+            self._run(final)
 
     def command(self, name, solver):
         self.events.append(name)
@@ -117,10 +141,14 @@ class ProblemControl:
 
 
 def solve_problem(config_words, records, load_errors, lanes, run_pass=None):
-    """Runs a problem and returns the control with its log (param writes, passes, header)."""
+    """Runs a problem and returns the control with its log (param writes, passes, header).
+    Without a pass function the bit-accurate front end runs the passes."""
     if run_pass is None:
-        from model.frontend import run_pass
-    control = ProblemControl(config_words, records, load_errors, lanes, run_pass)
+        from model.frontend import FrontEnd
+        front_end = FrontEnd()
+    else:
+        front_end = PassFunction(run_pass)
+    control = ProblemControl(config_words, records, load_errors, lanes, front_end)
     solver = Solver()
     solver.run(control)
     control.solver_cycles = solver.cycles
@@ -191,8 +219,47 @@ def _check():
     print(f"solve: worst relative error {worst_solve:.2e} (limit 1e-4), condition up to {worst_condition:.0f}")
     print(f"exponential map: worst error {worst_map:.2e} (limit 1e-5)")
     passed = worst_solve <= 1e-4 and worst_map <= 1e-5
+    passed = _check_depth_scale() and passed
     print("SOLVER MODEL PASS" if passed else "SOLVER MODEL FAIL")
     raise SystemExit(0 if passed else 1)
+
+
+# An 800 px camera with 100 records at 8 to 40 m must converge to the double-precision optimum
+# whatever z_min lies below them.
+SCENE_COST_LIMIT = 1e-3
+
+
+def _check_depth_scale():
+    import numpy as np
+
+    from model import lm_reference, make_cases
+
+    worst = 0.0
+    passed = True
+    for z_min in (0.0, 2.0 ** -13, 0.5):
+        for seed in (1, 2, 3):
+            scene = make_cases.make_scene(np.random.default_rng(seed), 100, noise=0.5, rotation_error=0.01,
+                                          translation_error=0.2, depth=(8.0, 40.0))
+            records = make_cases.scene_records(scene)
+            config = make_cases.encode_config(scene, len(records), 20, z_min=z_min)
+            control = solve_problem(config, records, 0, 6)
+            summary = (control.header[3] >> 64) & 0xFFFFFFFF
+            problem = make_cases.reference_problem(config, records)
+            pose = [make_cases.fp32_value((control.header[row] >> (32 * column)) & 0xFFFFFFFF)
+                    for row in range(3) for column in range(4)]
+            rotation = np.array([pose[0:3], pose[4:7], pose[8:11]])
+            translation = np.array([pose[3], pose[7], pose[11]])
+            cost, _, _ = lm_reference.evaluate(problem, rotation, translation)
+            optimum = lm_reference.refine(dict(problem, limit=200, eps=0.0))["cost"]
+            gap = cost / optimum - 1.0
+            worst = max(worst, gap)
+            converged = (summary >> 24) & 1 and not (summary >> 25) & 1
+            passed = passed and converged and gap <= SCENE_COST_LIMIT
+            print(f"z_min {z_min:g} m, seed {seed}: {(summary >> 16) & 0xFF} attempts, "
+                  f"{control.retries} pass repeated, converged {int(converged)}, cost {cost:.3f} px^2 "
+                  f"against {optimum:.3f}")
+    print(f"scenes at 8 to 40 m: worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g})")
+    return passed
 
 
 if __name__ == "__main__":

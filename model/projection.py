@@ -12,6 +12,10 @@ CAMERA_BITS = 38                    # camera-frame point, LSB 2^-26 m
 INTRINSIC_MAX = (1 << 22) - 1       # fx fy cx cy held as unsigned 22 bits
 ZMIN_MAX = (1 << 23) - 1
 TANGENT_ONE = 1 << 18               # x'/z' and y'/z' carry 18 fraction bits
+FOCAL_RATIO_MAX = (1 << 24) - 1     # fx/z' and fy/z' of a depth below the column scale
+TRACKER_EMPTY = 31                  # above every depth bit length
+SCALE_HEADROOM = 1
+SCALE_SLACK = 4
 
 
 def signed(value, bits):
@@ -54,10 +58,44 @@ def reciprocal(divisor):
     return min((1 << 47) // divisor, (1 << 24) - 1)
 
 
+def zmin_bits(params):
+    """Bit length of z_min as the projection holds it, at 2^-14 m."""
+    return clamp(signed(params.get(PARAM_ZMIN, 0), 32), 1, ZMIN_MAX).bit_length()
+
+
+class DepthScale:
+    """Scale exponent of the translation columns and the depth tracker, kept across passes."""
+
+    def __init__(self):
+        self.exponent = 0
+        self.tracker = TRACKER_EMPTY
+
+    def tracker_scale(self, zmin_exp):
+        return max(zmin_exp, self.tracker - SCALE_HEADROOM)
+
+    def write_zmin(self, zmin_exp):
+        self.exponent = zmin_exp
+        self.tracker = TRACKER_EMPTY
+
+    def start_pass(self, zmin_exp):
+        if self.tracker != TRACKER_EMPTY:
+            self.exponent = self.tracker_scale(zmin_exp)
+        self.tracker = TRACKER_EMPTY
+
+    def track(self, result):
+        if not result["behind"] and not result["excluded"]:
+            self.tracker = min(self.tracker, result["depth_bits"])
+
+    def missed(self, zmin_exp):
+        if self.tracker == TRACKER_EMPTY:
+            return False
+        return self.tracker < self.exponent or self.tracker_scale(zmin_exp) > self.exponent + SCALE_SLACK
+
+
 # Every value is an integer of the width of its register in the RTL, and every
 # shift truncates towards minus infinity unless it is marked as rounded.
 class Projection:
-    def __init__(self, params):
+    def __init__(self, params, scale_exp=None):
         def get(address):
             return signed(params.get(address, 0), 32)
 
@@ -74,12 +112,13 @@ class Projection:
         self.fx_scaled = self.fx << (24 - self.focal_exp)
         self.fy_scaled = self.fy << (24 - self.focal_exp)
 
-        # minimum depth
+        # minimum depth, and the depth bit length of the column scale, z_min's after its write
         self.z_min = clamp(get(PARAM_ZMIN), 1, ZMIN_MAX)
         self.zmin_exp = self.z_min.bit_length()
+        self.scale_exp = self.zmin_exp if scale_exp is None else scale_exp
 
         # column exponents
-        depth_exp = self.focal_exp - self.zmin_exp - 10
+        depth_exp = self.focal_exp - self.scale_exp - 10
         focal_exp = self.focal_exp - 22
         self.jac_exp = [depth_exp, depth_exp, depth_exp + 1, focal_exp, focal_exp, focal_exp - 2]
 
@@ -113,13 +152,18 @@ class Projection:
         y_shift_right = 24 - z_shift + y_shift
         u_shift_right = min(47 - self.focal_exp - z_shift + x_shift, 63)
         v_shift_right = min(47 - self.focal_exp - z_shift + y_shift, 63)
-        inverse_shift_right = 25 - z_shift - self.zmin_exp
+        depth_bits = 25 - z_shift
+        near = depth_bits < self.scale_exp
+        inverse_shift_right = 0 if near else depth_bits - self.scale_exp
 
         # x'/z' and y'/z' mantissas, focal length over depth
         x_ratio = (x_mantissa * inverse) >> 24
         y_ratio = (y_mantissa * inverse) >> 24
         fx_over_z = (self.fx_scaled * (inverse >> inverse_shift_right)) >> 24
         fy_over_z = (self.fy_scaled * (inverse >> inverse_shift_right)) >> 24
+        if near:
+            fx_over_z = FOCAL_RATIO_MAX
+            fy_over_z = FOCAL_RATIO_MAX
 
         # tangents at 2^-18, clamped at +-64
         x = saturate((x_ratio << 19) >> x_shift_right, OPERAND_BITS)
@@ -168,4 +212,6 @@ class Projection:
             "prior": prior,
             "excluded": excluded,
             "behind": behind,
+            "depth_bits": depth_bits,
+            "near": int(near),
         }

@@ -3,9 +3,11 @@ import sys
 
 import numpy as np
 
-from model.projection import Projection, TERM_MAX, signed
+from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, DepthScale, Projection, TERM_MAX,
+                              signed, zmin_bits)
 
 SETS = 12
+RESET_SET = 3                       # the set that the testbench cuts with a reset part way
 RECORDS_PER_SET = 300
 SCENES = 40
 POINTS_PER_SCENE = 400
@@ -89,18 +91,19 @@ def make_record(point, u, v, prior, exclude):
     return record
 
 
-def camera_point(rng, camera, kind):
+def camera_point(rng, camera, kind, base=None):
     fx, fy, cx, cy, z_min, _, _ = camera
+    base = z_min if base is None else base
     half_width = min(cx / fx, TANGENT_LIMIT)
     half_height = min(cy / fy, TANGENT_LIMIT)
     if kind == "near":
-        z = z_min * rng.uniform(0.999, 1.01)
+        z = base * rng.uniform(0.999, 1.01)
     elif kind == "behind":
         z = z_min * rng.uniform(-4.0, 0.999)
     elif kind == "far":
-        z = z_min * rng.uniform(8.0, 200.0)
+        z = base * rng.uniform(8.0, 200.0)
     else:
-        z = z_min * rng.uniform(1.0, 8.0)
+        z = base * rng.uniform(1.0, 8.0)
     x_ratio = rng.uniform(-half_width, half_width)
     y_ratio = rng.uniform(-half_height, half_height)
     if kind == "edge":
@@ -113,13 +116,13 @@ def camera_point(rng, camera, kind):
     return np.array([x_ratio * depth, y_ratio * depth, z])
 
 
-def scene_records(rng, camera, params, count, kinds, weights):
+def scene_records(rng, camera, params, count, kinds, weights, base=None):
     rotation, translation, _, _ = quantized_pose(params)
     fx, fy, cx, cy = camera[:4]
     records = []
     while len(records) < count:
         kind = rng.choice(kinds, p=weights)
-        camera_frame = camera_point(rng, camera, kind)
+        camera_frame = camera_point(rng, camera, kind, base)
         world = rotation.T @ (camera_frame - translation)
         if np.max(np.abs(world)) >= 511.0:
             continue
@@ -195,11 +198,67 @@ def power_of_two_depths(params, records):
     return count
 
 
+# ONE CAMERA THROUGH SEVERAL SCALES
+def depth_records(rng, camera, params, count, depths):
+    """Points at the given depths in front of the camera, with every tenth behind it and every
+    tenth excluded. The first record is excluded and nearer than the rest, so that a tracker that
+    counts it shows."""
+    rotation, translation, _, _ = quantized_pose(params)
+    fx, fy, cx, cy = camera[:4]
+    records = []
+    for index in range(count):
+        z = rng.uniform(*depths)
+        if index == 0:
+            z = depths[0] * 0.6
+        elif index % 10 == 3:
+            z = -z
+        x_ratio = rng.uniform(-cx / fx, cx / fx)
+        y_ratio = rng.uniform(-cy / fy, cy / fy)
+        camera_frame = np.array([x_ratio * abs(z), y_ratio * abs(z), z])
+        u = min(max(fx * x_ratio + cx + rng.normal(0.0, 2.0), 0.0), 4095.9375)
+        v = min(max(fy * y_ratio + cy + rng.normal(0.0, 2.0), 0.0), 4095.9375)
+        prior = int(rng.integers(0, 1 << 16))
+        exclude = 1 if index == 0 or index % 10 == 7 else 0
+        records.append(make_record(rotation.T @ (camera_frame - translation), u, v, prior, exclude))
+    return records
+
+
+def scale_segments(rng):
+    """A z_min of 2^-12 m under records at 2 to 12 m: a pass at z_min's scale, the same pass after
+    the scale has followed the records, a pose 1.9 m further forward that brings records nearer
+    than the scale (records driven without a pass_start), the pass that follows them, and a z_min
+    write of 0.5 m. Two z_min writes at the first pose then put the scale that the records call for
+    exactly SCALE_SLACK bits above z_min's, and one bit further."""
+    camera = (1000.0, 980.0, 640.0, 360.0, 2.0 ** -12, random_rotation(rng), rng.uniform(-5.0, 5.0, 3))
+    params = parameter_map(camera)
+    records = depth_records(rng, camera, params, 80, (2.0, 12.0))
+    rotation, translation = camera[5], camera[6]
+    forward = parameter_map(camera[:6] + (translation - np.array([0.0, 0.0, 1.9]),))
+    pose_writes = [(address, forward[address]) for address in range(12)]
+    start = Projection(params)
+    nearest = min(result["depth_bits"] for result in map(start.project, records)
+                  if not (result["behind"] or result["excluded"]))
+    edge = 1 << (nearest - SCALE_HEADROOM - SCALE_SLACK - 1)
+    return [
+        ("P", sorted(params.items()), 1, records),
+        ("S", [], 1, records),
+        ("P", pose_writes, 0, records),
+        ("S", [], 1, records),
+        ("P", [(PARAM_ZMIN, to_fixed(0.5, 14))], 0, records[:40]),
+        ("P", [(address, params[address]) for address in range(12)] + [(PARAM_ZMIN, edge)], 0, records),
+        ("P", [(PARAM_ZMIN, edge >> 1)], 0, records),
+    ]
+
+
 # TESTBENCH VECTORS
-# Per set, a line "P" with the column exponents (byte j is jac_exp[j]) and 19
-# lines "W address data", then per record "R record terms prior flags". The
-# terms are 14 fields of 18 bits from the low end: res_u, res_v, jac_u[0:5],
-# jac_v[0:5]. The flags are {res_sat, behind, excluded}. "E" ends the file.
+# A segment starts with "P exponents mode" and its lines "W address data", or
+# with "S" for a pass_start with no parameter write. The exponents are those
+# after the writes (byte j is jac_exp[j]). Mode 1 runs the segment's records as
+# a pass through the pass control, mode 0 drives them directly. Per record
+# follows "R record terms prior flags": the terms are 14 fields of 18 bits from
+# the low end (res_u, res_v, jac_u[0:5], jac_v[0:5]) and the flags are
+# {near, res_sat, behind, excluded}. "Q exponents tracker miss" ends the
+# segment with the state after its records. "E" ends the file.
 def write_vectors(path, seed, any_pattern):
     rng = np.random.default_rng(seed)
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
@@ -217,27 +276,65 @@ def write_vectors(path, seed, any_pattern):
         sets.append(power_of_two_set(rng))
         print("%d records at a depth of exactly a power of two" % power_of_two_depths(*sets[-1]))
 
+    # The reset re-drives the set from the first record it flushed, so the nearest tracked record
+    # goes last to keep the set's tracker.
+    params, records = sets[RESET_SET]
+    start = Projection(params)
+    tracked = [(start.project(record)["depth_bits"], index) for index, record in enumerate(records)
+               if not (start.project(record)["behind"] or start.project(record)["excluded"])]
+    if tracked:
+        nearest = min(tracked)[1]
+        records.append(records.pop(nearest))
+
+    segments = []
+    for set_index, (params, records) in enumerate(sets):
+        writes = [(address, params.get(address, 0)) for address in range(19)]
+        segments.append(("P", writes, 1 - set_index % 2, records))
+    segments += scale_segments(rng)
+
     lines = []
     total = 0
-    for params, records in sets:
-        projection = Projection(params)
-        exponents = sum((value & 0xFF) << (8 * k) for k, value in enumerate(projection.jac_exp))
-        lines.append("P %012x" % exponents)
-        for address in range(19):
-            lines.append("W %02x %08x" % (address, params.get(address, 0) & 0xFFFFFFFF))
+    scale = DepthScale()
+    params = {}
+    near = 0
+    for kind, writes, mode, records in segments:
+        if kind == "P":
+            for address, value in writes:
+                params[address] = value
+                if address == PARAM_ZMIN:
+                    scale.write_zmin(zmin_bits(params))
+            exponents = Projection(params, scale.exponent).jac_exp
+            lines.append("P %012x %d" % (pack_exponents(exponents), mode))
+            lines += ["W %02x %08x" % (address, value & 0xFFFFFFFF) for address, value in writes]
+        else:
+            lines.append("S")
+        if mode:
+            scale.start_pass(zmin_bits(params))
+        projection = Projection(params, scale.exponent)
         for record in records:
             result = projection.project(record)
+            scale.track(result)
             terms = [result["res_u"], result["res_v"]] + result["jac_u"] + result["jac_v"]
             packed = 0
             for k, term in enumerate(terms):
                 packed |= (term & 0x3FFFF) << (18 * k)
-            flags = (result["res_sat"] << 2) | (result["behind"] << 1) | result["excluded"]
+            flags = ((result["near"] << 3) | (result["res_sat"] << 2) | (result["behind"] << 1)
+                     | result["excluded"])
             lines.append("R %032x %063x %04x %x" % (record, packed, result["prior"], flags))
+            near += result["near"]
             total += 1
+        lines.append("Q %012x %02x %d" % (pack_exponents(projection.jac_exp), scale.tracker,
+                                          int(scale.missed(zmin_bits(params)))))
     lines.append("E")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("%d records over %d parameter sets written to %s" % (total, len(sets), path))
+    misses = sum(1 for line in lines if line.startswith("Q") and line.endswith(" 1"))
+    print("%d records over %d segments written to %s, %d of them nearer than the scale, %d segments "
+          "missing the scale" % (total, len(segments), path, near, misses))
+
+
+def pack_exponents(exponents):
+    return sum((value & 0xFF) << (8 * k) for k, value in enumerate(exponents))
 
 
 # ACCURACY AGAINST DOUBLE PRECISION
@@ -256,8 +353,29 @@ def reference(params, record):
     return residual, np.array([jac_u, jac_v]), max(abs(x), abs(y))
 
 
+def followed_scale(params, records):
+    """The scale of a pass that follows a pass over the same records, as a repeated pass has it."""
+    scale = DepthScale()
+    scale.write_zmin(zmin_bits(params))
+    first = Projection(params, scale.exponent)
+    for record in records:
+        scale.track(first.project(record))
+    scale.start_pass(zmin_bits(params))
+    return scale.exponent
+
+
 def check_accuracy(seed):
-    rng = np.random.default_rng(seed + 1)
+    """Scenes at depths of z_min to 8 z_min, then scenes at 0.1 to 64 m under a z_min of 2^-14 m."""
+    failed = 0
+    for family, far_below in (("z_min 1/16 to 16 m, depths z_min to 8 z_min", False),
+                              ("z_min 2^-14 m, depths 0.1 to 64 m", True)):
+        failed |= check_family(seed, family, far_below)
+    print("ACCURACY FAIL" if failed else "ACCURACY PASS")
+    return failed
+
+
+def check_family(seed, family, far_below):
+    rng = np.random.default_rng(seed + 1 + int(far_below))
     kinds = ["inside", "near", "edge"]
     weights = [0.8, 0.1, 0.1]
     worst_jacobian = 0.0
@@ -266,9 +384,13 @@ def check_accuracy(seed):
     styles = ["normal", "narrow", "wide"]
     for scene in range(SCENES):
         camera = random_camera(rng, styles[scene % 3])
+        base = None
+        if far_below:
+            base = float(2.0 ** rng.uniform(np.log2(0.1), 3.0))
+            camera = camera[:4] + (2.0 ** -14,) + camera[5:]
         params = parameter_map(camera)
-        projection = Projection(params)
-        records = scene_records(rng, camera, params, POINTS_PER_SCENE, kinds, weights)
+        records = scene_records(rng, camera, params, POINTS_PER_SCENE, kinds, weights, base)
+        projection = Projection(params, followed_scale(params, records))
         fixed_jacobian = []
         exact_jacobian = []
         fixed_residual = []
@@ -278,6 +400,9 @@ def check_accuracy(seed):
             residual, jacobian, tangent = reference(params, record)
             if result["behind"] or result["res_sat"] or tangent > TANGENT_LIMIT:
                 continue
+            if result["near"]:
+                print("%s: scene %d has a record nearer than its scale" % (family, scene))
+                return 1
             scale = np.array([2.0 ** e for e in projection.jac_exp])
             fixed_jacobian.append(np.array([result["jac_u"], result["jac_v"]]) * scale)
             exact_jacobian.append(jacobian)
@@ -293,13 +418,10 @@ def check_accuracy(seed):
         residual_largest = np.max(np.abs(np.array(exact_residual)))
         worst_residual = max(worst_residual, residual_error / residual_largest)
         worst_residual_px = max(worst_residual_px, residual_error)
-    print("Jacobian: worst error %.3g of the column's largest value over %d scenes" % (worst_jacobian, SCENES))
-    print("residual: worst error %.4f px, %.3g of the largest residual" % (worst_residual_px, worst_residual))
-    if worst_jacobian > ACCURACY_LIMIT or worst_residual > ACCURACY_LIMIT:
-        print("ACCURACY FAIL")
-        return 1
-    print("ACCURACY PASS")
-    return 0
+    print("%s, %d scenes:" % (family, SCENES))
+    print("  Jacobian: worst error %.3g of the column's largest value" % worst_jacobian)
+    print("  residual: worst error %.4f px, %.3g of the largest residual" % (worst_residual_px, worst_residual))
+    return int(worst_jacobian > ACCURACY_LIMIT or worst_residual > ACCURACY_LIMIT)
 
 
 def main():

@@ -6,10 +6,12 @@ module projection_tb;
   localparam int PERIOD = pru_pkg::issue_period(ACC_LANES);
   localparam int LATENCY = 23;
   localparam int MAX_RECORDS = 8192;
-  localparam int MAX_SETS = 64;
+  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_WRITES = 2048;
   localparam int MIN_RECORDS = 3000;
   localparam int PARAMS = 19;
   localparam int RESET_SET = 3;
+  localparam logic [4:0] TRACKER_EMPTY = 5'd31;
   localparam int RESET_AFTER = 100;
 
   // DUT
@@ -25,6 +27,7 @@ module projection_tb;
   logic [4:0]         param_addr;
   logic [31:0]        param_data;
   logic [7:0]         jac_exp [0:5];
+  logic               scale_miss;
   logic               rec_valid;
   logic [9:0]         rec_index;
   logic [127:0]       rec_data;
@@ -62,6 +65,8 @@ module projection_tb;
     .param_addr(param_addr),
     .param_data(param_data),
     .jac_exp(jac_exp),
+    .pass_start(pass_start),
+    .scale_miss(scale_miss),
     .rec_valid(rec_valid),
     .rec_index(rec_index),
     .rec_data(rec_data),
@@ -84,17 +89,30 @@ module projection_tb;
   end
 
   // VECTORS
-  // Per set: the 19 parameter words, the expected column exponents and a range of records.
-  logic [31:0]  set_params [MAX_SETS][PARAMS];
-  logic [47:0]  set_exponents [MAX_SETS];
-  int           set_first [MAX_SETS];
-  int           set_size [MAX_SETS];
+  // Per segment: its parameter writes or a pass_start, the column exponents after the writes, a
+  // range of records, and the exponents, depth tracker and scale miss after the records.
+  bit           segment_writes [MAX_SEGMENTS];      // 0 for a pass_start alone
+  bit           segment_pass [MAX_SEGMENTS];        // records through the pass control
+  logic [47:0]  segment_exponents [MAX_SEGMENTS];
+  int           segment_write_first [MAX_SEGMENTS];
+  int           segment_write_count [MAX_SEGMENTS];
+  int           set_first [MAX_SEGMENTS];
+  int           set_size [MAX_SEGMENTS];
+  logic [47:0]  end_exponents [MAX_SEGMENTS];
+  logic [4:0]   end_tracker [MAX_SEGMENTS];
+  logic         end_miss [MAX_SEGMENTS];
+  bit           segment_ended [MAX_SEGMENTS];
   int           set_count;
+  logic [4:0]   write_address [MAX_WRITES];
+  logic [31:0]  write_data [MAX_WRITES];
+  int           write_count;
   logic [127:0] records [MAX_RECORDS];
   logic [251:0] expected_terms [MAX_RECORDS];
   logic [15:0]  expected_prior [MAX_RECORDS];
   logic [2:0]   expected_flags [MAX_RECORDS];
+  bit           expected_near [MAX_RECORDS];
   int           record_count;
+  int           near_checked;
 
   // SCOREBOARD
   int  cycle;
@@ -121,32 +139,47 @@ module projection_tb;
     int    handle;
     int    status;
     string kind;
-    logic [4:0]  address;
-    logic [31:0] word;
-    logic [2:0]  flags;
+    logic [3:0]  flags;
+    int          mode;
+    int          miss;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
     end
     set_count = 0;
     record_count = 0;
+    write_count = 0;
     forever begin
       status = $fscanf(handle, "%s", kind);
       if (status != 1 || kind == "E") begin
         break;
       end
-      if (kind == "P") begin
-        status = $fscanf(handle, "%h", set_exponents[set_count]);
+      if (kind == "P" || kind == "S") begin
+        segment_writes[set_count] = kind == "P";
+        segment_pass[set_count] = 1;
+        if (kind == "P") begin
+          status = $fscanf(handle, "%h %d", segment_exponents[set_count], mode);
+          segment_pass[set_count] = mode != 0;
+        end
+        segment_write_first[set_count] = write_count;
+        segment_write_count[set_count] = 0;
+        segment_ended[set_count] = 0;
         set_first[set_count] = record_count;
         set_size[set_count] = 0;
         set_count++;
       end else if (kind == "W") begin
-        status = $fscanf(handle, "%h %h", address, word);
-        set_params[set_count - 1][address] = word;
+        status = $fscanf(handle, "%h %h", write_address[write_count], write_data[write_count]);
+        segment_write_count[set_count - 1]++;
+        write_count++;
+      end else if (kind == "Q") begin
+        status = $fscanf(handle, "%h %h %d", end_exponents[set_count - 1], end_tracker[set_count - 1], miss);
+        end_miss[set_count - 1] = 1'(miss);
+        segment_ended[set_count - 1] = 1;
       end else if (kind == "R") begin
         status = $fscanf(handle, "%h %h %h %h", records[record_count], expected_terms[record_count],
                          expected_prior[record_count], flags);
-        expected_flags[record_count] = flags;
+        expected_flags[record_count] = flags[2:0];
+        expected_near[record_count] = flags[3];
         set_size[set_count - 1]++;
         record_count++;
       end else begin
@@ -160,7 +193,7 @@ module projection_tb;
   task automatic check_outputs();
     int    number;
     logic [251:0] terms;
-    if ($isunknown(pr_valid) || $isunknown(pr_valid_next) || $isunknown(rd_valid)) begin
+    if ($isunknown(pr_valid) || $isunknown(pr_valid_next) || $isunknown(rd_valid) || $isunknown(scale_miss)) begin
       fail($sformatf("unknown valid at cycle %0d", cycle));
     end
     if (rst_n && pr_valid !== valid_ahead) begin
@@ -188,6 +221,11 @@ module projection_tb;
         fail($sformatf("record %0d: prior %04h flags %b, expected %04h %b", number, pr_prior,
                        {pr_res_sat, pr_behind, pr_excluded}, expected_prior[number], expected_flags[number]));
       end
+      if (expected_near[number] && (pr_jac_u[0] !== 18'sd131071 || pr_jac_v[1] !== 18'sd131071)) begin
+        fail($sformatf("record %0d: nearer than the scale, but Ju0 %0d Jv1 %0d are not saturated", number,
+                       pr_jac_u[0], pr_jac_v[1]));
+      end
+      near_checked += int'(expected_near[number]);
       checked++;
     end else if (pr_valid) begin
       fail($sformatf("pr_valid with no record due at cycle %0d", cycle));
@@ -247,21 +285,42 @@ module projection_tb;
     drive_idle();
   endtask
 
-  task automatic write_params(input int set);
-    for (int address = 0; address < PARAMS; address++) begin
+  task automatic check_exponents(input int set, input logic [47:0] expected, input string when);
+    for (int column = 0; column < 6; column++) begin
+      if (jac_exp[column] !== expected[8*column +: 8]) begin
+        fail($sformatf("segment %0d %s: jac_exp[%0d] %0d, expected %0d", set, when, column,
+                       $signed(jac_exp[column]), $signed(expected[8*column +: 8])));
+      end
+    end
+  endtask
+
+  // The segment's writes in the order of the vectors, from the cycle after the call.
+  task automatic drive_writes(input int set);
+    for (int write = 0; write < segment_write_count[set]; write++) begin
       next_cycle();
       param_we = 1'b1;
-      param_addr = 5'(address);
-      param_data = set_params[set][address];
+      param_addr = write_address[segment_write_first[set] + write];
+      param_data = write_data[segment_write_first[set] + write];
     end
+  endtask
+
+  task automatic write_params(input int set);
+    drive_writes(set);
     repeat (2) begin
       next_cycle();
     end
-    for (int column = 0; column < 6; column++) begin
-      if (jac_exp[column] !== set_exponents[set][8*column +: 8]) begin
-        fail($sformatf("set %0d: jac_exp[%0d] %0d, expected %0d", set, column, $signed(jac_exp[column]),
-                       $signed(set_exponents[set][8*column +: 8])));
-      end
+    check_exponents(set, segment_exponents[set], "after its writes");
+  endtask
+
+  // Exponents, depth tracker and scale miss once the segment's records have left.
+  task automatic check_segment_end(input int set);
+    if (!segment_ended[set]) begin
+      fail($sformatf("segment %0d has no end line", set));
+    end
+    check_exponents(set, end_exponents[set], "after its records");
+    if (u_projection.tracker_q !== end_tracker[set] || scale_miss !== end_miss[set]) begin
+      fail($sformatf("segment %0d: depth tracker %0d scale miss %b, expected %0d %b", set,
+                     u_projection.tracker_q, scale_miss, end_tracker[set], end_miss[set]));
     end
   endtask
 
@@ -318,10 +377,13 @@ module projection_tb;
         end
         rst_n = 1'b1;
         // the parameter write starts in the first cycle after reset
-        for (int address = 0; address < PARAMS; address++) begin
+        if (u_projection.tracker_q !== TRACKER_EMPTY || scale_miss !== 1'b0) begin
+          fail("depth tracker not empty after reset");
+        end
+        for (int write = 0; write < segment_write_count[set]; write++) begin
           param_we = 1'b1;
-          param_addr = 5'(address);
-          param_data = set_params[set][address];
+          param_addr = write_address[segment_write_first[set] + write];
+          param_data = write_data[segment_write_first[set] + write];
           next_cycle();
         end
         repeat (2) begin
@@ -385,6 +447,7 @@ module projection_tb;
 
     cycle = 0;
     checked = 0;
+    near_checked = 0;
     read_delay[0] = -1;
     read_delay[1] = -1;
     rst_n = 1'b0;
@@ -394,8 +457,8 @@ module projection_tb;
       fail("no +vectors=FILE given");
     end
     load_vectors(path);
-    if (record_count < MIN_RECORDS || set_count <= RESET_SET) begin
-      fail($sformatf("%0d records in %0d sets read from %s, at least %0d needed", record_count, set_count,
+    if (record_count < MIN_RECORDS || set_count <= RESET_SET || segment_pass[RESET_SET]) begin
+      fail($sformatf("%0d records in %0d segments read from %s, at least %0d needed", record_count, set_count,
                      path, MIN_RECORDS));
     end
 
@@ -425,19 +488,25 @@ module projection_tb;
     count_reads(11'd3, 1'b1, 3);
 
     for (int set = 0; set < set_count; set++) begin
-      write_params(set);
-      if (set % 2 == 0) begin
+      if (segment_writes[set]) begin
+        write_params(set);
+      end
+      if (segment_pass[set]) begin
         run_pass(set);
       end else begin
         run_direct(set, set == RESET_SET);
       end
+      check_segment_end(set);
     end
 
     if (checked != record_count) begin
       fail($sformatf("%0d records checked of %0d", checked, record_count));
     end
-    $display("%0d records in %0d parameter sets checked at a read period of %0d, one reset with records in flight",
-             checked, set_count, PERIOD);
+    if (near_checked == 0) begin
+      fail("no record nearer than the scale");
+    end
+    $display("%0d records in %0d segments checked at a read period of %0d, %0d of them nearer than the scale, one reset with records in flight",
+             checked, set_count, PERIOD, near_checked);
     $display("BENCH PASS");
     $finish;
   end

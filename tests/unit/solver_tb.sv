@@ -25,6 +25,7 @@ module solver_tb;
   logic         pass_final;
   logic [10:0]  pass_count;
   logic         pass_done;
+  logic         scale_miss;
   logic         results_free;
   logic         header_load;
   logic [127:0] header_data [0:3];
@@ -70,6 +71,7 @@ module solver_tb;
     .pass_final(pass_final),
     .pass_count(pass_count),
     .pass_done(pass_done),
+    .scale_miss(scale_miss),
     .results_free(results_free),
     .header_load(header_load),
     .header_data(header_data),
@@ -257,13 +259,30 @@ module solver_tb;
 
   // FRONT END
   // The sums read as a marked pattern while a pass runs, so that a read
-  // before pass_done shows as a mismatch.
+  // before pass_done shows as a mismatch. The scale miss is random while a
+  // pass runs and takes the model's value with pass_done.
   int pass_line;
   int pass_wait;
+  int front_cycle;
+  int repeat_at;                     // front_cycle of the expected repeated pass_start, -1 for none
+  bit repeating;
+  int repeats_seen;
 
   always @(posedge clk) begin
     pass_done <= 1'b0;
+    front_cycle++;
+    if (rst_n && repeat_at >= 0 && pass_idle) begin
+      fail($sformatf("problem %0d pass %0d: pass_idle before the repeated pass", current, passes_seen));
+    end
     if (rst_n && pass_start) begin
+      if (repeat_at >= 0 && front_cycle != repeat_at) begin
+        fail($sformatf("problem %0d pass %0d: repeated %0d cycles after pass_done, expected 2", current,
+                       passes_seen, front_cycle - repeat_at + 2));
+      end
+      repeating = repeat_at >= 0;
+      repeats_seen += int'(repeating);
+      repeat_at = -1;
+      scale_miss <= 1'($urandom);
       if (passes_seen >= pass_total[current]) begin
         fail($sformatf("problem %0d: pass %0d not in the model", current, passes_seen));
       end
@@ -284,9 +303,16 @@ module solver_tb;
       acc_saturated <= 1'b0;
       passes_seen++;
       pass_wait = PASS_DELAY;
+    end else if (rst_n && repeat_at >= 0 && front_cycle >= repeat_at) begin
+      fail($sformatf("problem %0d pass %0d: missed its scale and was not repeated", current, passes_seen));
     end else if (pass_wait > 0) begin
       pass_wait--;
+      scale_miss <= 1'($urandom);
       if (pass_wait == 0) begin
+        scale_miss <= lines[pass_line][2];
+        if (lines[pass_line][2] && !lines[pass_line][1] && !repeating) begin
+          repeat_at = front_cycle + 3;
+        end
         acc_saturated <= lines[pass_line][0];
         acc_cost <= lines[pass_line + 1][47:0];
         for (int term = 0; term < 27; term++) begin
@@ -399,6 +425,11 @@ module solver_tb;
     prob_received = '0;
     prob_errors = '0;
     pass_done = 1'b0;
+    scale_miss = 1'b0;
+    front_cycle = 0;
+    repeat_at = -1;
+    repeating = 0;
+    repeats_seen = 0;
     results_free = 1'b0;
     acc_cost = '0;
     acc_saturated = 1'b0;
@@ -442,6 +473,7 @@ module solver_tb;
         rst_n = 1'b0;
         prob_ready = 1'b0;
         pass_wait = 0;
+        repeat_at = -1;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         run_closed = 1;
@@ -464,10 +496,14 @@ module solver_tb;
     if (accepts_seen == 0) begin
       fail("no accepted step seen");
     end
+    if (repeats_seen == 0) begin
+      fail("no repeated pass seen");
+    end
     if (attempt_count > 0) begin
       $display("FIGURE attempt_cycles mean %0d longest %0d over %0d attempts",
                attempt_cycles / attempt_count, attempt_longest, attempt_count);
     end
+    $display("%0d passes repeated after a scale miss", repeats_seen);
     if (!failed) begin
       $display("BENCH PASS");
     end
