@@ -442,13 +442,18 @@ The FP32 value is rounded to the nearest multiple of 2^-14 m, halfway cases
 upwards, and a result below 2^-14 m is raised to 2^-14 m. Any z_min below
 1.5 x 2^-14 m, zero and negative values included, therefore acts as 2^-14 m,
 and a larger one is compared as given, to that rounding. The first three
-Jacobian columns are scaled to fx/z_min, so each halving of z_min leaves one
-significant bit fewer in them for records at a given depth.
+Jacobian columns are scaled to z_min in the first pass of a problem and to
+the nearest records of the pass before in every later pass, so z_min does not
+limit their precision.
 
 A problem runs as follows:
 
 1. A pass at the starting pose gives the accepted cost and the normal
-   equations ``H = sum w J^T J``, ``g = sum w J^T r``.
+   equations ``H = sum w J^T J``, ``g = sum w J^T r``. The first pass of a
+   problem is scaled to z_min, and it runs a second time, scaled to its own
+   records, when they lie far beyond z_min. Any later pass that is not final
+   runs twice in the same way when its records lie far from the scale of the
+   pass before. A repeat changes only the time that a problem takes.
 2. Each solve attempt damps the diagonal (``H_jj (1 + lambda)``), factors by
    Cholesky and solves ``H_damped delta = g``. A pivot that is not positive or
    not finite rejects the attempt without a pass.

@@ -90,6 +90,9 @@ bench checks them. The points that the unit chapters depend on are:
 - A point below z_min contributes no terms but a fixed cost (prior x rho at
   4,096 px), so that a step cannot lower the cost by pushing points behind
   the camera.
+- A pass that is not final and whose records miss the translation columns'
+  scale runs once more before the solver reads it. Such a repeat doubles the
+  time of that pass, and the cases that measure the pass length repeat none.
 - A pass takes ``n x P`` cycles plus the pipeline fill. The block is built
   with six lanes, where ``P`` is 9, so a 1,024-record pass takes 9,216
   cycles plus the fill, and the limit allows 184 cycles of fill (at most
@@ -115,7 +118,7 @@ Number formats
    * - residual
      - signed 18 bits, LSB 2^-4 px
    * - Jacobian column j
-     - signed 18 bits, LSB ``2^jac_exp[j]`` for the whole problem
+     - signed 18 bits, LSB ``2^jac_exp[j]`` for the whole pass
    * - scale s
      - unsigned 18 bits, 17 fraction bits, at most 1.0
    * - cost of one record
@@ -127,8 +130,10 @@ Number formats
 
 With 18-bit operands every product is below 2^34, and a term sums at most
 2,048 of them, so a 48-bit accumulator saturates only if the scale is wrong.
-The column exponents are chosen from fx, fy and z_min so that the largest
-Jacobian entry of a legal problem uses the top bits of the 18.
+The exponents of the rotation columns follow from fx and fy, and those of the
+translation columns from the depths of the last pass's records, so that the
+largest Jacobian entry of a pass uses the top bits of the 18 whatever z_min
+is.
 
 Clocks, resets and modes
 ------------------------

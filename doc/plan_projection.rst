@@ -53,6 +53,12 @@ Projection ports
    * - ``jac_exp[0:5]``
      - out
      - column exponents, two's complement in 8 bits
+   * - ``pass_start``
+     - in
+     - a pass starts; the column scale moves to the records of the last pass
+   * - ``scale_miss``
+     - out
+     - the records since the last ``pass_start`` missed the column scale
    * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
      - in
      - a record, at least seven cycles after the previous one
@@ -65,10 +71,10 @@ Clocking
 ^^^^^^^^
 
 Every flop of the unit sits behind the unit gate ``u_clock_gate``, enabled
-while a record is in flight, in the cycle of a parameter write and the one
-after it, and during reset. Below it, each register group of 8 or more bits
-whose load cycle is known one cycle ahead has its own ``pru_clock_gate`` and
-no hold multiplexer. We set the rule as follows:
+while a record is in flight, in the cycle of a parameter write or a
+``pass_start`` and the one after it, and during reset. Below it, each register
+group of 8 or more bits whose load cycle is known one cycle ahead has its own
+``pru_clock_gate`` and no hold multiplexer. We set the rule as follows:
 
 - The enable is a flop that is high exactly in the group's load cycle. It is
   set from ``stage_q`` or ``param_we`` one cycle ahead and is reset to 0.
@@ -77,8 +83,8 @@ no hold multiplexer. We set the rule as follows:
 - A gate drives at most 64 flops. A larger group is split between gates that
   share one enable flop.
 - Each enable flop is asserted in the RTL to equal the group's load condition
-  before gating (``stage_q[k]``, ``param_update_q``, or ``start`` and
-  ``step`` in the reciprocal), so every simulation checks it.
+  before gating (``stage_q[k]``, ``param_update_q``, ``pass_started_q``, or
+  ``start`` and ``step`` in the reciprocal), so every simulation checks it.
 
 Records come at least seven cycles apart, and at the six lanes of the block
 one arrives every 9 cycles, so a gate that opens in one stage opens once in
@@ -95,15 +101,14 @@ enable flop is set and cleared in cycles in which the unit gate is open.
      - open in
    * - ``u_scale_gate``
      - ``scale_load_q``
-     - ``focal_exp_q``, ``zmin_exp_q``, ``focal_x_scaled_q``,
-       ``focal_y_scaled_q``
-     - 58
+     - ``focal_exp_q``, ``focal_x_scaled_q``, ``focal_y_scaled_q``
+     - 53
      - the cycle after each parameter write
    * - ``u_exponent_gate``
-     - ``scale_load_q``
-     - ``jac_exp_q``
-     - 48
-     - the cycle after each parameter write
+     - ``exponent_load_q``
+     - ``jac_exp_q``, ``scale_exp_q``
+     - 53
+     - the cycle after each parameter write and each ``pass_start``
    * - ``u_acc_zx_gate``
      - ``acc_load_q``
      - ``acc_zx_q``
@@ -157,8 +162,8 @@ enable flop is set and cleared in cycles in which the unit gate is open.
    * - ``u_shift_gate``
      - ``stage14_load_q``
      - ``x_right_q``, ``y_right_q``, ``u_right_q``, ``v_right_q``,
-       ``inverse_right_q``
-     - 29
+       ``inverse_right_q``, ``near_q``
+     - 30
      - stage 14 (1 in 9)
    * - ``u_tangent_gate``
      - ``stage17_load_q``
@@ -211,7 +216,7 @@ enable flop is set and cleared in cycles in which the unit gate is open.
      - 18
      - stage 22 (1 in 9)
 
-The group gates drive 1,003 of the unit's 2,388 flops in synthesis. The
+The group gates drive 1,004 of the unit's 2,397 flops in synthesis. The
 following registers keep a load enable at D:
 
 - the parameters written on ``param_we`` (rotation, translation, focal
@@ -219,7 +224,8 @@ following registers keep a load enable at D:
   input of the unit and is not known a cycle ahead,
 - the point and ``carry0_q``, captured on ``rec_valid`` (131 flops), for the
   same reason,
-- ``behind2_q`` and ``res_sat_q``, one bit each.
+- ``behind2_q`` and ``res_sat_q``, one bit each, and the depth tracker
+  ``tracker_q``, 5 bits.
 
 The stage, rotation and multiplier registers load in every cycle of the unit
 clock and hold nothing, so they have no gate of their own. The row
@@ -306,7 +312,8 @@ later, and the reader adds them in the cycle after that.
    * - 8 to 14
      - reciprocal, one digit in cycle 8 and two in each later cycle
    * - 14
-     - shift amounts from the three normalizing shifts, fx and z_min
+     - shift amounts from the three normalizing shifts, fx and the column
+       scale; depth tracker
    * - 15
      - x/z and y/z mantissas, fx/z', fy/z'
    * - 17
@@ -349,19 +356,26 @@ the exact quotient, which is at most 2^24. The first digit is 1 only for
 two per cycle over the next six. The quotient 2^24 is clamped to 2^24 - 1.
 
 The unit reads the reciprocal once, in cycle 15. For fx/z' and fy/z' it is
-first shifted right by ``25 - s_z - e_z`` (``e_z`` below), which puts the
-product in the scale of column 0 with seven guard bits.
+first shifted right by ``b - e``, where ``b = 25 - s_z`` is the bit length of
+the depth at 2^-14 m and ``e`` the column scale (below). This puts the
+product in the scale of column 0 with seven guard bits. A depth with
+``b < e`` is not shifted, and its fx/z' and fy/z' are replaced in cycle 17.
 
 Column exponents
 ^^^^^^^^^^^^^^^^
 
-The scale is fixed for a problem and follows from the parameters alone.
+Columns 3 to 5 scale with the focal length alone. Columns 0 to 2 scale as
+fx/z', so their scale follows the depths of the records. The projection keeps
+a column scale ``e``, the bit length of a depth at 2^-14 m, and sets it for
+each pass from the depths of the pass before.
+
 Let ``e_f`` be the bit length of the larger of fx and fy (as written, at
-2^-8 px) and ``e_z`` the bit length of z_min (at 2^-14 m). Then
-``max(fx, fy) < 2^(e_f - 8)`` px and ``z_min >= 2^(e_z - 15)`` m. Each
-column's exponent is chosen so that its bound stays below 2^17 LSBs for every
-point with ``z' >= z_min`` and with both tangents within T = 2, that is up to
-63 degrees off the axis in each direction:
+2^-8 px) and ``b(z)`` the bit length of a depth z at 2^-14 m, which is
+``25 - s_z`` for a normalized depth. Then ``max(fx, fy) < 2^(e_f - 8)`` px,
+and a record with ``b(z') >= e`` lies at ``z' >= 2^(e - 15)`` m. Each
+column's exponent keeps its bound below 2^17 LSBs for every such record with
+both tangents within T = 2, that is up to 63 degrees off the axis in each
+direction:
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +384,11 @@ point with ``z' >= z_min`` and with both tangents within T = 2, that is up to
      - bound
      - ``jac_exp``
    * - 0, 1
-     - ``f / z_min < 2^(e_f - e_z + 7)``
-     - ``e_f - e_z - 10``
+     - ``f / z' < 2^(e_f - e + 7)``
+     - ``e_f - e - 10``
    * - 2
-     - ``T f / z_min``
-     - ``e_f - e_z - 9``
+     - ``T f / z'``
+     - ``e_f - e - 9``
    * - 3, 4
      - ``(1 + T^2) f < 8 f``
      - ``e_f - 22``
@@ -382,53 +396,99 @@ point with ``z' >= z_min`` and with both tangents within T = 2, that is up to
      - ``T f``
      - ``e_f - 24``
 
-The exponents are registered in the cycle after a parameter write. Rounding
-each bound up to a power of two costs at most two of the 18 bits, so a point
-at z_min uses at least 2^15 LSBs in the column of the larger focal length. An
-18 x 18 product is below 2^34 and a term sums at most 2,048 of them, so the
-48-bit accumulators cannot overflow under this or any other scale.
+The scale moves as follows:
+
+- A write of z_min sets ``e = b(z_min)`` and empties the depth tracker. Every
+  problem writes z_min before its starting pass, so its first pass takes
+  z_min's scale and nothing carries over from the problem before. Other
+  writes leave ``e`` and the tracker alone.
+- In cycle 14 of every record in front of z_min and not excluded, the tracker
+  takes ``b(z')`` if that is smaller than its value. The empty tracker holds
+  31, above every depth.
+- In the cycle after ``pass_start``, ``e`` becomes ``max(b(z_min), b_t - 1)``
+  when the tracker ``b_t`` is not empty, and the tracker is emptied. The
+  bit of headroom lets a record come up to twice as near in the next pass
+  and still lie within the scale.
+- ``jac_exp`` loads with ``e`` and after every parameter write, so it holds
+  the exponents of a pass from the cycle after its ``pass_start`` until the
+  cycle after the next one, through the solver's conversions.
+- ``scale_miss`` is high while the tracker is not empty and either
+  ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``.
+
+A pass misses its scale when a record lies nearer than the scale, whose
+columns 0 to 2 then saturate, or when the scale is more than four bits
+coarser than its records call for. The problem control then runs the same
+pass once more (Solver and problem control, Iteration control). The pose is
+unchanged, so the repeat takes ``max(b(z_min), b_t - 1)`` of the same
+records and cannot miss. A final pass is not repeated, because its results
+do not use the Jacobian. A starting pass is repeated when its nearest tracked
+record has a bit length six or more above z_min's, which happens from 32
+times z_min and always from 128 times.
+
+Rounding the bounds up to powers of two and the bit of headroom cost at most
+three of the 18 bits, so after a repeat the nearest record uses at least
+2^14 LSBs in the column of the larger focal length, and a pass that keeps a
+scale four bits coarser still gives it 2^10. An 18 x 18 product is below
+2^34 and a term sums at most 2,048 of them, so the 48-bit accumulators
+cannot overflow under this or any other scale.
+
+A record with ``b(z') < e`` (a record in front that is nearer than the scale,
+or a record behind z_min, which continues at z_min) takes
+``fx/z' = fy/z' = 2^24 - 1`` in cycle 17. Ju0 and Jv1 then saturate at
+131,071, and Ju2 and Jv2 are formed from that value and saturate when the
+tangent reaches 2. No such entry reaches the solver: the robust weight unit
+ignores a record behind z_min, a pass with a record in front below the scale
+is repeated, and the final pass does not use the Jacobian.
 
 Saturation
 ^^^^^^^^^^
 
 - The residual saturates at +-131,071 LSBs and raises ``pr_res_sat``. The
   predicted offsets saturate at +-65,536 px, which always saturates the
-  residual as well.
-- A Jacobian entry saturates at +-131,071 LSBs without a flag. This happens
-  only for points beyond the tangent bound, for example rotation columns at
-  wide angles. Beyond a tangent of 64 the tangent terms saturate themselves,
-  so such a point gets a clipped Jacobian, not an exact one. Its residual is
-  exact up to its own saturation.
-- A point with ``z' < z_min`` continues with ``z' = z_min``, so that every later
-  step stays in range, and raises ``pr_behind``. Its residual and Jacobian
-  are then those of the clamped point, which the robust weight unit ignores.
-- The camera-frame point saturates at +-2,048 m, and the intrinsics and z_min
-  are clamped when written. Legal problems reach none of these limits.
+  residual as well. - A Jacobian entry saturates at +-131,071 LSBs without a
+  flag. This happens only for points beyond the tangent bound, for example
+  rotation columns at wide angles, and in columns 0 to 2 for points nearer
+  than the column scale. Beyond a tangent of 64 the tangent terms saturate
+  themselves, so such a point gets a clipped Jacobian, not an exact one. Its
+  residual is exact up to its own saturation. - A point with ``z' < z_min``
+  continues with ``z' = z_min``, so that every later step stays in range, and
+  raises ``pr_behind``. Its residual and Jacobian are then those of the
+  clamped point, which the robust weight unit ignores. - The camera-frame
+  point saturates at +-2,048 m, and the intrinsics and z_min are clamped when
+  written. Legal problems reach none of these limits.
 
 Accuracy
 ^^^^^^^^
 
-The model is compared with double precision on 40 random scenes of 400
-points each, with the same rounded pose, intrinsics and points. The cameras
-range from fx of 16 to 8,192 px, z_min from 1/16 to 16 m, the poses up to
-200 m from the origin, and the points lie in the image within the tangent
-bound, at depths from z_min to 8 z_min. The command is
-``python3 -m model.projection_vectors --accuracy``.
+The model is compared with double precision on two families of 40 random
+scenes of 400 points each, with the same rounded pose, intrinsics and
+points. The cameras range from fx of 16 to 8,192 px, the poses up to 200 m
+from the origin, and the points lie in the image within the tangent bound.
+In the first family z_min is 1/16 to 16 m and the points lie at z_min to
+8 z_min. In the second z_min is 2^-14 m and the points lie at d to 8 d, with
+d from 0.1 to 8 m. Each scene is projected with the scale that a pass over
+its own records leaves, as the pass after the starting pass or a repeated
+pass has it. The command is ``python3 -m model.projection_vectors
+--accuracy``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - worst case
+     - z_min to 8 z_min
+     - z_min 2^-14 m, 0.1 to 64 m
    * - Jacobian error, of the column's largest value in the scene
      - 5.2e-5
+     - 1.1e-4
    * - residual error
-     - 0.036 px, which is 1.3e-4 of the scene's largest residual
+     - 0.036 px, 1.3e-4 of the scene's largest residual
+     - 0.036 px, 1.3e-4 of the scene's largest residual
 
 The residual error is half an LSB of rounding plus about 0.005 px. With the
 rotation rounded to 25 bits the residual error reached 0.48 px on points near
 the camera in a world frame far from the origin, which is why the rotation
-takes the full 32-bit entries.
+takes the full 32-bit entries. The second family loses one bit against the
+first to the scale's headroom.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^
@@ -478,21 +538,32 @@ Verification
 ^^^^^^^^^^^^
 
 The unit test drives ``pru_pass_ctrl`` and ``pru_projection`` together with
-3,672 records from the model over thirteen parameter sets (normal, narrow and
-wide cameras, and one with the identity rotation), and compares every output
-bit, the latency, and the column exponents after each set's parameter writes.
-The records cover points in front of the camera, near z_min, behind it, at
-the image edge, outside the field of view and far away, excluded records,
-and observations at the image border. In the last set 30 records have a
-depth of exactly a power of two, where the reciprocal's first digit is 1, and
-a bound check holds the reciprocal's quotient and remainder to the division
-at every digit. Even sets run through the pass control, whose read cadence, indices
-and set are checked. Odd sets are driven directly with random gaps of 7 to
-12 cycles. One reset arrives with records in flight, none of them may
-appear, and the parameter write that follows starts in the first cycle after
-it. A pass of 0 records must read nothing, a count of 2,047 must read 1,024
-records, and a ``pass_start`` after 15 reads must restart the reads at index
-0 of the new set.
+4,192 records from the model in 20 segments, and compares every output bit and
+the latency. A segment starts with parameter writes or with a ``pass_start``
+alone, and the test checks the column exponents after the writes and, once the
+segment's records have left, the exponents, the depth tracker and
+``scale_miss``. Thirteen segments are parameter sets (normal, narrow and wide
+cameras, and one with the identity rotation). The records cover points in
+front of the camera, near z_min, behind it, at the image edge, outside the
+field of view and far away, excluded records, and observations at the image
+border. In the thirteenth 30 records have a depth of exactly a power of two,
+where the reciprocal's first digit is 1, and a bound check holds the
+reciprocal's quotient and remainder to the division at every digit. The last
+seven take one camera with z_min at 2^-12 m and records at 2 to 12 m through a
+pass at z_min's scale that misses, the pass that follows the records, a pose
+1.9 m further forward whose nearer records are driven without a ``pass_start``,
+the pass that follows them, a z_min write, and two z_min writes that put the
+records' scale exactly four bits above z_min's and then five. An excluded
+record lies nearest, so that tracking it shows. Across the segments 31 records
+lie below the scale, records behind z_min among them, and their Ju0 and Jv1
+must saturate. Even sets and every segment that starts a pass run through the
+pass control, whose read cadence, indices and set are checked. Odd sets are
+driven directly with random gaps of 7 to 12 cycles. One reset arrives with
+records in flight, none of them may appear, the tracker must be empty after
+it, and the parameter write that follows starts in the first cycle after it. A
+pass of 0 records must read nothing, a count of 2,047 must read 1,024 records,
+and a ``pass_start`` after 15 reads must restart the reads at index 0 of the
+new set.
 
 The test was run at ``ACC_LANES`` of 4, 6 and 8, and with the vectors of
 ``--any``, whose parameter words and records are random bit patterns. It also

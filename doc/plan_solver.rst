@@ -227,6 +227,20 @@ These are the decisions that the note leaves to the design:
 - The final pass always rewrites the accepted pose first, because the last
   pass may have been a rejected candidate.
 
+The problem control repeats a pass that misses the projection's column scale
+(Pass control and projection, Column exponents), which the program does not
+see:
+
+- A pass started by the pass command that ends with ``scale_miss`` high in
+  the cycle of ``pass_done`` starts again, with the same set and count and
+  ``pass_final`` low, two cycles after ``pass_done``. The accumulator sees
+  the repeat's ``pass_start_next`` a cycle ahead as for any pass.
+- The pass stays busy until the repeat's ``pass_done``, so the program waits
+  for the repeat and converts its sums and exponents.
+- A pass is repeated once at most for each pass command, and a final pass
+  never. The pose is unchanged, so the repeat takes the scale of its own
+  records and does not miss again.
+
 The problem control keeps the attempt count, the limit and the count from the
 control word (taken from the solver's own read of word 24), n as the
 smallest of the configured count, ``prob_received`` and 1,024, and the
@@ -244,7 +258,8 @@ summary bits. Its commands and the branch conditions are:
    * - 1, 2
      - pass, final
      - ``pass_start`` with ``pass_final`` low or high; pass busy until
-       ``pass_done``
+       ``pass_done``, or until the repeat's ``pass_done`` when a pass (1)
+       misses its scale
    * - 3
      - attempt
      - attempts + 1
@@ -316,6 +331,13 @@ same FP32 inputs. The worst relative error is 4.5e-7, against a limit of
 1e-4. The exponential map of random twists (translation about 0.5 m and
 rotation about 0.3 rad per axis) is within 2.9e-7 of the double-precision
 map of the same twist, against a limit of 1e-5.
+
+The same command runs whole problems through the bit-accurate model: an
+800 px camera with 100 records at 8 to 40 m, 0.5 px of noise, a start
+0.01 rad and 0.2 m off and a limit of 20, for three scenes at each z_min of
+0, 2^-13 and 0.5 m. Every run must converge, and the double-precision cost
+at its pose must lie within 1e-3 of the double-precision optimum. The worst
+is 1.5e-4. At the two small z_min the starting pass is repeated once.
 
 Ports
 ^^^^^
@@ -392,6 +414,10 @@ Ports
      - in
      - sums ready; a pulse, or a level that falls in the cycle after
        ``pass_start``
+   * - ``scale_miss``
+     - in
+     - from the projection: the pass's records missed the column scale, read
+       in the cycle of ``pass_done``
    * - ``results_free``
      - in
      - previous header and results have drained
@@ -458,7 +484,13 @@ whose configuration words are random patterns and corner values (rounding
 ties, saturation, zeros, subnormals, infinities, NaN), and four whose passes
 return random sums, one with random column exponents from -128 to 127 and
 three with a positive definite H, so that the solve and the exponential map
-run on random values. The run with rejections then starts again and is
+run on random values. In two more the bench's front end reports scale
+misses: in one the starting pass, its repeat, a candidate pass and the final
+pass, in the other every pass. The bench checks that each miss of a pass
+that is neither final nor a repeat is followed by the same pass two cycles
+after ``pass_done`` with ``pass_idle`` low, and that no other pass is
+repeated. The bench drives ``scale_miss`` at random while a pass runs. The run with
+rejections then starts again and is
 cut by ``rst_n`` in its second attempt; after the reset both units must be
 idle, and the problem must run again from the start to the same header. The bench sums come from a double-precision
 pinhole pass in ``model/solver_vectors.py``, so that the bench does not

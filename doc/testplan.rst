@@ -250,6 +250,11 @@ idle block with ``m_axis_tready`` high, and prints
 The difference removes the fixed cost of starting a problem and loading the
 header. Any per-pass cost of the solver (converting the pose for the front
 end) stays in the figure, which therefore slightly overstates the pass.
+The starting pass of ``pass_n1024`` is not repeated for its column scale:
+its nearest records lie at 2 to 4 m (depth bit length 16) under a z_min of
+0.1 m (bit length 11), and a repeat needs 17. No pass of the workload's two
+problems is repeated either (nearest records at 1 to 4 m), and a final pass
+never is.
 
 At the six lanes of the block a pass reads one record every 9 cycles. The
 workload run on the six-lane RTL prints ``pass_cycles`` 9,309, against the

@@ -200,8 +200,10 @@ One beat per record, a one-cycle ``pr_valid``.
    * - ``pr_behind``
      - ``z'`` below z_min (its Jacobian and residual are don't care)
 
-``jac_exp[0:5]`` (signed 8 bits each) is set by the projection from fx, fy and
-z_min when the parameters are loaded, and is constant through a problem. The
+``jac_exp[0:5]`` (signed 8 bits each) is set by the projection, columns 3 to
+5 from fx and fy and columns 0 to 2 from the column scale, which follows the
+records' depths (plan, Column exponents). It changes in the cycle after a
+parameter write or a ``pass_start`` and is constant through a pass. The
 Jacobian columns are, with ``x' y' z'`` the camera-frame point:
 
 - ``Ju = [fx/z', 0, -fx x'/z'^2, -fx x'y'/z'^2, fx (1 + x'^2/z'^2), -fx y'/z']``
@@ -327,12 +329,17 @@ Problem control
        set when it ends
    * - ``pass_start``, ``pass_set``, ``pass_final``, ``pass_count[10:0]``
      - problem control
-     - pass control, accumulator, result store
+     - pass control, projection, accumulator, result store
      - start a pass
    * - ``pass_done``
      - accumulator
      - problem control
      - sums ready
+   * - ``scale_miss``
+     - projection
+     - problem control
+     - the pass's records missed the column scale; a pass that is not final
+       then runs once more
    * - ``results_free``
      - stream output
      - problem control
