@@ -489,8 +489,8 @@ misses: in one the starting pass, its repeat, a candidate pass and the final
 pass, in the other every pass. The bench checks that each miss of a pass
 that is neither final nor a repeat is followed by the same pass two cycles
 after ``pass_done`` with ``pass_idle`` low, and that no other pass is
-repeated. The bench drives ``scale_miss`` at random while a pass runs. The run with
-rejections then starts again and is
+repeated. The bench drives ``scale_miss`` at random while a pass runs. The
+run with rejections then starts again and is
 cut by ``rst_n`` in its second attempt; after the reset both units must be
 idle, and the problem must run again from the start to the same header. The bench sums come from a double-precision
 pinhole pass in ``model/solver_vectors.py``, so that the bench does not
