@@ -415,6 +415,12 @@ The scale moves as follows:
 - ``scale_miss`` is high while the tracker is not empty and either
   ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``.
 
+A ``pass_start`` during a pass takes the tracker as it stands. The records
+still in flight keep the scale that they met in cycle 14 and count toward the
+new pass, except one whose cycle 14 falls in the cycle after ``pass_start``.
+The problem control starts a pass only after ``pass_done``, so this does not
+arise in the block.
+
 A pass misses its scale when a record lies nearer than the scale, whose
 columns 0 to 2 then saturate, or when the scale is more than four bits
 coarser than its records call for. The problem control then runs the same
