@@ -441,19 +441,26 @@ The depth test takes z_min in fixed point with an LSB of 2^-14 m (about 61 um).
 The FP32 value is rounded to the nearest multiple of 2^-14 m, halfway cases
 upwards, and a result below 2^-14 m is raised to 2^-14 m. Any z_min below
 1.5 x 2^-14 m, zero and negative values included, therefore acts as 2^-14 m,
-and a larger one is compared as given, to that rounding. The first three
-Jacobian columns are scaled to z_min in the first pass of a problem and to
-the nearest records of the pass before in every later pass, so z_min does not
-limit their precision.
+and a larger one is compared as given, to that rounding.
+
+The first three Jacobian columns are scaled by the bit length ``b`` of a
+depth at 2^-14 m. The starting pass of a problem uses ``e = b(z_min)``. Every
+later pass uses ``e = max(b(z_min), b_t - 1)``, with ``b_t`` the smallest
+``b(z')`` among the records of the pass before that lie in front of z_min and
+are not excluded, and keeps ``e`` when there is none. A pass that is not
+final runs once more at once, at the scale that its own records give, when
+``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``. Its second run's cost and
+sums replace those of the first. The starting pass therefore runs twice when
+the nearest record lies 64 times z_min or more ahead of the camera (from
+about 32 times, with the rounding to bit lengths), which adds one pass to the
+problem's time. The nearest record uses at least 2^10 of the columns' 2^17
+LSBs in any pass, and at least 2^14 after a repeat.
 
 A problem runs as follows:
 
 1. A pass at the starting pose gives the accepted cost and the normal
-   equations ``H = sum w J^T J``, ``g = sum w J^T r``. The first pass of a
-   problem is scaled to z_min, and it runs a second time, scaled to its own
-   records, when they lie far beyond z_min. Any later pass that is not final
-   runs twice in the same way when its records lie far from the scale of the
-   pass before. A repeat changes only the time that a problem takes.
+   equations ``H = sum w J^T J``, ``g = sum w J^T r``. This pass, and any
+   later pass that is not final, may run twice for its column scale (above).
 2. Each solve attempt damps the diagonal (``H_jj (1 + lambda)``), factors by
    Cholesky and solves ``H_damped delta = g``. A pivot that is not positive or
    not finite rejects the attempt without a pass.

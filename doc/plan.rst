@@ -93,6 +93,8 @@ bench checks them. The points that the unit chapters depend on are:
 - A pass that is not final and whose records miss the translation columns'
   scale runs once more before the solver reads it. Such a repeat doubles the
   time of that pass, and the cases that measure the pass length repeat none.
+  A host that sends a z_min of 0 pays it at the starting pass of every
+  problem whose nearest record lies beyond about 4 mm.
 - A pass takes ``n x P`` cycles plus the pipeline fill. The block is built
   with six lanes, where ``P`` is 9, so a 1,024-record pass takes 9,216
   cycles plus the fill, and the limit allows 184 cycles of fill (at most
@@ -132,8 +134,8 @@ With 18-bit operands every product is below 2^34, and a term sums at most
 2,048 of them, so a 48-bit accumulator saturates only if the scale is wrong.
 The exponents of the rotation columns follow from fx and fy, and those of the
 translation columns from the depths of the last pass's records, so that the
-largest Jacobian entry of a pass uses the top bits of the 18 whatever z_min
-is.
+largest translation entry of a pass uses at least 2^10 of its 2^17 LSBs
+whatever z_min is.
 
 Clocks, resets and modes
 ------------------------

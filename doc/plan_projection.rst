@@ -429,7 +429,7 @@ unchanged, so the repeat takes ``max(b(z_min), b_t - 1)`` of the same
 records and cannot miss. A final pass is not repeated, because its results
 do not use the Jacobian. A starting pass is repeated when its nearest tracked
 record has a bit length six or more above z_min's, which happens from 32
-times z_min and always from 128 times.
+times z_min and always from 64 times.
 
 Rounding the bounds up to powers of two and the bit of headroom cost at most
 three of the 18 bits, so after a repeat the nearest record uses at least
@@ -451,17 +451,20 @@ Saturation
 
 - The residual saturates at +-131,071 LSBs and raises ``pr_res_sat``. The
   predicted offsets saturate at +-65,536 px, which always saturates the
-  residual as well. - A Jacobian entry saturates at +-131,071 LSBs without a
-  flag. This happens only for points beyond the tangent bound, for example
-  rotation columns at wide angles, and in columns 0 to 2 for points nearer
-  than the column scale. Beyond a tangent of 64 the tangent terms saturate
-  themselves, so such a point gets a clipped Jacobian, not an exact one. Its
-  residual is exact up to its own saturation. - A point with ``z' < z_min``
-  continues with ``z' = z_min``, so that every later step stays in range, and
-  raises ``pr_behind``. Its residual and Jacobian are then those of the
-  clamped point, which the robust weight unit ignores. - The camera-frame
-  point saturates at +-2,048 m, and the intrinsics and z_min are clamped when
-  written. Legal problems reach none of these limits.
+  residual as well.
+- A Jacobian entry saturates at +-131,071 LSBs without a flag. This happens
+  only for points beyond the tangent bound, for example rotation columns at
+  wide angles, and in columns 0 to 2 for points nearer than the column
+  scale. Beyond a tangent of 64 the tangent terms saturate themselves, so
+  such a point gets a clipped Jacobian, not an exact one. Its residual is
+  exact up to its own saturation.
+- A point with ``z' < z_min`` continues with ``z' = z_min``, so that every
+  later step stays in range, and raises ``pr_behind``. Its residual and
+  Jacobian are then those of the clamped point, which the robust weight unit
+  ignores.
+- The camera-frame point saturates at +-2,048 m, and the intrinsics and
+  z_min are clamped when written. Legal problems reach none of these
+  limits.
 
 Accuracy
 ^^^^^^^^
@@ -472,9 +475,11 @@ points. The cameras range from fx of 16 to 8,192 px, the poses up to 200 m
 from the origin, and the points lie in the image within the tangent bound.
 In the first family z_min is 1/16 to 16 m and the points lie at z_min to
 8 z_min. In the second z_min is 2^-14 m and the points lie at d to 8 d, with
-d from 0.1 to 8 m. Each scene is projected with the scale that a pass over
-its own records leaves, as the pass after the starting pass or a repeated
-pass has it. The command is ``python3 -m model.projection_vectors
+d from 0.1 to 8 m. Each scene is projected with the scale that its own
+records give, which a repeated pass has. A pass that keeps a scale up to
+four bits coarser, as a starting pass may and a later pass may after a pose
+step, gives its nearest record at least 2^10 LSBs, so its rounding alone
+reaches 2^-11 (4.9e-4) of the column's largest value. The command is ``python3 -m model.projection_vectors
 --accuracy``.
 
 .. list-table::
