@@ -446,8 +446,9 @@ and a larger one is compared as given, to that rounding.
 The first three Jacobian columns are scaled by the bit length ``b`` of a
 depth at 2^-14 m. The starting pass of a problem uses ``e = b(z_min)``. Every
 later pass uses ``e = max(b(z_min), b_t - 1)``, with ``b_t`` the smallest
-``b(z')`` among the records of the pass before that lie in front of z_min and
-are not excluded, and keeps ``e`` when there is none. A pass that is not
+``b(z')`` among the records of the pass before that lie in front of z_min, are
+not excluded and have a prior weight above 0, and keeps ``e`` when there is
+none. A pass that is not
 final runs once more at once, at the scale that its own records give, when
 ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``. Its second run's cost and
 sums replace those of the first. The starting pass therefore runs twice when

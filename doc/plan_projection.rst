@@ -402,9 +402,10 @@ The scale moves as follows:
   problem writes z_min before its starting pass, so its first pass takes
   z_min's scale and nothing carries over from the problem before. Other
   writes leave ``e`` and the tracker alone.
-- In cycle 14 of every record in front of z_min and not excluded, the tracker
-  takes ``b(z')`` if that is smaller than its value. The empty tracker holds
-  31, above every depth.
+- In cycle 14 of every record in front of z_min, not excluded and with a
+  prior weight above 0, the tracker takes ``b(z')`` if that is smaller than
+  its value. The other records add no terms, so they do not set the scale.
+  The empty tracker holds 31, above every depth.
 - In the cycle after ``pass_start``, ``e`` becomes ``max(b(z_min), b_t - 1)``
   when the tracker ``b_t`` is not empty, and the tracker is emptied. The
   bit of headroom lets a record come up to twice as near in the next pass
@@ -565,7 +566,8 @@ pass at z_min's scale that misses, the pass that follows the records, a pose
 1.9 m further forward whose nearer records are driven without a ``pass_start``,
 the pass that follows them, a z_min write, and two z_min writes that put the
 records' scale exactly four bits above z_min's and then five. An excluded
-record lies nearest, so that tracking it shows. Across the segments 31 records
+record and a record of prior weight 0 lie nearest, so that tracking either
+shows. Across the segments 33 records
 lie below the scale, records behind z_min among them, and their Ju0 and Jv1
 must saturate. Even sets and every segment that starts a pass run through the
 pass control, whose read cadence, indices and set are checked. Odd sets are

@@ -63,6 +63,11 @@ def zmin_bits(params):
     return clamp(signed(params.get(PARAM_ZMIN, 0), 32), 1, ZMIN_MAX).bit_length()
 
 
+def tracked(result):
+    """A record sets the scale if it lies in front of z_min and carries weight."""
+    return not result["behind"] and not result["excluded"] and result["prior"] != 0
+
+
 class DepthScale:
     """Scale exponent of the translation columns and the depth tracker, kept across passes."""
 
@@ -83,7 +88,7 @@ class DepthScale:
         self.tracker = TRACKER_EMPTY
 
     def track(self, result):
-        if not result["behind"] and not result["excluded"]:
+        if tracked(result):
             self.tracker = min(self.tracker, result["depth_bits"])
 
     def missed(self, zmin_exp):

@@ -3,7 +3,7 @@ import sys
 
 import numpy as np
 
-from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, DepthScale, Projection, TERM_MAX,
+from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, DepthScale, Projection, TERM_MAX, tracked,
                               signed, zmin_bits)
 
 SETS = 12
@@ -201,14 +201,14 @@ def power_of_two_depths(params, records):
 # ONE CAMERA THROUGH SEVERAL SCALES
 def depth_records(rng, camera, params, count, depths):
     """Points at the given depths in front of the camera, with every tenth behind it and every
-    tenth excluded. The first record is excluded and nearer than the rest, so that a tracker that
-    counts it shows."""
+    tenth excluded. The first record is excluded and the second has a prior weight of 0, both
+    nearer than the rest, so that a tracker that counts either shows."""
     rotation, translation, _, _ = quantized_pose(params)
     fx, fy, cx, cy = camera[:4]
     records = []
     for index in range(count):
         z = rng.uniform(*depths)
-        if index == 0:
+        if index < 2:
             z = depths[0] * 0.6
         elif index % 10 == 3:
             z = -z
@@ -218,6 +218,8 @@ def depth_records(rng, camera, params, count, depths):
         u = min(max(fx * x_ratio + cx + rng.normal(0.0, 2.0), 0.0), 4095.9375)
         v = min(max(fy * y_ratio + cy + rng.normal(0.0, 2.0), 0.0), 4095.9375)
         prior = int(rng.integers(0, 1 << 16))
+        if index == 1:
+            prior = 0
         exclude = 1 if index == 0 or index % 10 == 7 else 0
         records.append(make_record(rotation.T @ (camera_frame - translation), u, v, prior, exclude))
     return records
@@ -237,7 +239,7 @@ def scale_segments(rng):
     pose_writes = [(address, forward[address]) for address in range(12)]
     start = Projection(params)
     nearest = min(result["depth_bits"] for result in map(start.project, records)
-                  if not (result["behind"] or result["excluded"]))
+                  if tracked(result))
     edge = 1 << (nearest - SCALE_HEADROOM - SCALE_SLACK - 1)
     return [
         ("P", sorted(params.items()), 1, records),
@@ -280,10 +282,10 @@ def write_vectors(path, seed, any_pattern):
     # goes last to keep the set's tracker.
     params, records = sets[RESET_SET]
     start = Projection(params)
-    tracked = [(start.project(record)["depth_bits"], index) for index, record in enumerate(records)
-               if not (start.project(record)["behind"] or start.project(record)["excluded"])]
-    if tracked:
-        nearest = min(tracked)[1]
+    tracked_records = [(start.project(record)["depth_bits"], index) for index, record in enumerate(records)
+                       if tracked(start.project(record))]
+    if tracked_records:
+        nearest = min(tracked_records)[1]
         records.append(records.pop(nearest))
 
     segments = []
