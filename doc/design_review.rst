@@ -8,8 +8,9 @@ records of the finished block, and the release 1.1 rows take up defects that
 the records of release 1.0 list. The release 2.0 rows come from a review of
 the plan's chapter on register clock gates, the release 2.1 rows from a
 review of its chapter on the ECO of the TAP's clock gates, the release 3.0
-rows from a review of its chapter on the 1 GHz speed grade, and the release
-4.0 rows from a review of its chapter on six lanes. Each row gives the
+rows from a review of its chapter on the 1 GHz speed grade, the release
+4.0 rows from a review of its chapter on six lanes, and the release 4.1 rows
+from a review of the column scale that follows the records. Each row gives the
 failing case, its severity, the fix taken into the specification or the
 reason for none, and the test or run that must cover it. The status section
 says what has run.
@@ -575,6 +576,85 @@ were taken into the chapter.
        window at 1 GHz.
      - CI's accumulator comparison at six lanes, and the test plan's peak
        window at 1 GHz.
+
+Release 4.1
+-----------
+
+The column scale that follows the records, and the repeat of a pass that
+misses it, were reviewed by one reviewer with only the requirements and the
+plan. The reviewer recomputed the column bounds under the new rule and found
+them below 2^17 LSBs for every depth at or above the scale, the accumulators
+still free of saturation (a pair at most 2^35, 1,024 records at most 2^45),
+a repeat that cannot miss again, an empty tracker when every record is
+behind z_min or excluded, exponents that change only after a
+``pass_start`` or a parameter write and so after every conversion, and a
+repeat whose ``pass_start_next`` comes a cycle ahead as for any pass. Five
+findings were taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - At a z_min of 0 (2^-14 m, bit length 1) and a nearest record at 1 m
+       (bit length 15), ``14 > 1 + 4``, so the starting pass runs twice:
+       about 18,550 cycles for 1,024 records. Any scene beyond about 4 mm
+       repeats it, and the plan gave hosts no rule to avoid it.
+     - medium
+     - No design change. The starting pass has no depth to go by before it
+       runs, and z_min's scale alone loses the columns, which is the fault
+       that the change repairs. The interface note gives the exact rule and
+       says that the repeat adds one pass to the problem, and the plan says
+       that a host sending a z_min of 0 pays it. The pass itself keeps its
+       length.
+     - The bench's pass length, measured on a case that repeats no pass,
+       and the repeat in the solver unit testbench and in the bench case
+       ``zmin_zero``.
+   * - M2
+     - "z_min does not limit their precision" is false. At a z_min of 0.5 m
+       (bit length 14), records at 8 to 40 m (18) and fx of 800 px the
+       starting pass does not repeat (17 is not above 18), and the nearest
+       entry is 6,400 LSBs where its own scale would give 51,200. A pass
+       may keep a scale four bits coarser than its records call for.
+     - medium
+     - The note and the plan say that the nearest record uses at least 2^10
+       of the 2^17 LSBs in any pass and 2^14 after a repeat, and the
+       Accuracy section gives the rounding of the coarsest kept scale
+       (4.9e-4 of the column's largest value).
+     - The model's scene check at z_min of 0, 2^-13 and 0.5 m
+       (``python3 -m model.problem``) and the bench case ``zmin_zero``.
+   * - M3
+     - The plan said that the starting pass repeats "always from 128
+       times" z_min. For z_min in [2^k, 2^(k+1)) LSBs, 64 z_min already has
+       a bit length six above z_min's.
+     - low
+     - 64 times.
+     - The plan's text.
+   * - M4
+     - The interface note gave only "far beyond" z_min, and said that a
+       repeat changes only the time. The header must match the model bit
+       for bit, and the repeat's sums replace the first run's, which
+       changes the step.
+     - low
+     - The note gives ``e``, ``b_t``, both miss conditions, the single
+       repeat and that the second run's cost and sums replace the first.
+     - The bench's bit-for-bit compare with the model on every case.
+   * - M5
+     - A record of prior weight 0 at 0.05 m among 1,023 records at 8 to
+       40 m set ``e`` to 9 where the records that carry weight give 17, so
+       they kept 8 bits fewer.
+     - low
+     - Records of prior weight 0 add no terms and no longer set the scale,
+       as excluded and behind records did not. A record that carries weight
+       still sets it, however small its robust weight.
+     - The projection unit testbench, whose nearest records are an excluded
+       one and one of prior weight 0 (segment 13 fails on a tracker that
+       counts the latter).
 
 Status
 ------
