@@ -90,6 +90,11 @@ Checks in every run
   configuration packet transfers until its last result beat transfers. When
   the last packet ends after the last stream beat, it falls within 2 edges of
   that packet's end.
+- The summary word's n and its short-packet, surplus and n-is-0 bits (10:0,
+  27, 28 and 31), with bit 25 where any of them is set, follow from the
+  configured count and the number of records sent, by the loading rules.
+  The bench works them out itself, so that the model is held to the rules
+  as well.
 - After a core reset the stream ports are closed, and the status lines are
   low, as given in the next section.
 - No output is unknown after the power-up reset (four-state run).
@@ -137,11 +142,12 @@ Runs
    * - ``+test=converge``
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
        ``priors_unequal``, ``behind_camera``, ``camera_far``,
-       ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small`` and
-       ``depth_power_two`` back to back
+       ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small``,
+       ``depth_power_two`` and ``zmin_zero`` back to back, then the
+       reference check of ``zmin_zero``
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
        the damping limits, z_min below 0.0625 m and its 2^-14 m floor,
-       depths of exactly a power of two
+       depths of exactly a power of two, refinement at a z_min of 0
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -152,9 +158,12 @@ Runs
        the first packet until the second header has waited up to 400 cycles
      - R2, R5
    * - ``+test=errors``
-     - one case at a time: ``count_1``, ``short_config``, ``count_0``,
-       ``records_no_config``, ``count_1024``, ``count_over``,
-       ``short_records``, ``repeated_config``, ``long_config``,
+     - first ``records_dropped`` on the idle block (see Record packets with
+       no configuration), then one case at a time: ``count_1``,
+       ``short_config``, ``count_0``, ``records_no_config``, ``count_1024``,
+       ``count_over``, ``count_1500`` (a count of 1,500 and 1,500 records,
+       so surplus but not short), ``count_1500_short`` (1,100 records, short
+       and surplus), ``short_records``, ``repeated_config``, ``long_config``,
        ``zero_priors``; the summary bits come from the model's header. Then
        ``count_1`` and ``huber_small`` with every reserved field of the
        control word and of the records set at random, which must give the
@@ -270,6 +279,56 @@ pipeline, 256 ns at 1 GHz, and closes at the transfer of its last record.
 The run fails if those records take more than 8 cycles beyond one per beat,
 or if the first problem's result appears before they have loaded.
 
+Record packets with no configuration
+------------------------------------
+
+``records_dropped`` holds record packets of 1, 2, 7 and 30 beats and no
+configuration packet. The source sends each packet on consecutive cycles
+and stops after its last beat, with 10 idle cycles before the first packet
+and 20 after each. From the first idle cycle to the last, ``status_busy``
+must be low in every cycle, because nothing is held and BIST does not run.
+The run fails if a packet does not go in on consecutive cycles. The checks
+of every run see ``status_error`` rise after each packet.
+
+Reference check
+---------------
+
+The model and the RTL share their arithmetic, so a fault in both passes the
+bit-for-bit compare. ``zmin_zero`` is therefore also held to the
+double-precision reference (``model/lm_reference.py``). It is one scene sent
+twice, at a z_min of 0 and of 0.5 m:
+
+- fx 1,000 px, fy 1,040 px, cx 960 px, cy 540 px, Huber with k of 3 px
+- lambda0 1e-3, factors 10 and 0.1, damping from 1e-7 to 1e7, iteration
+  limit 40, eps 1e-12
+- 200 points at depths of 8 to 40 m, spread over the image and observed from
+  the true pose with 0.5 px of noise, and 10 of them moved by 20 to 80 px
+- a start pose 0.3 to 1 degree and up to 0.3 m from the true pose
+
+No point comes near either z_min, so both problems have the same reference
+result. The generator writes ``zmin_zero.ref.hex`` beside the case. For each
+problem it holds the reference's cost, its pose in header order and two
+bounds, all as binary64. After the run the bench requires of each problem:
+
+- converged, with no error bit
+- a cost within 0.5% of the reference's
+- a rotation gap (the Frobenius norm of the difference of the rotation
+  matrices) and a translation gap, in m, each within its bound
+
+The bounds are one standard deviation of the reference pose under the
+observation noise. The covariance of the twist is 0.25 px^2 times the
+inverse of the reference's normal matrix at its optimum. The rotation bound
+is the square root of twice the sum of the three rotation variances, and the
+translation bound the square root of the sum of the three translation
+variances. For this scene they are 1.6e-4 and 2.3 mm. The block's fixed-point
+arithmetic may therefore move the pose by less than the noise already does,
+while a start 0.3 degree away lies 7.4e-3 from the reference, 47 times the
+rotation bound. We ran the model on 40 other seeds of the scene. At 0.5 m
+every problem converged with its pose within 12% of both bounds and its cost
+within 0.09% of the reference's. At a z_min of 0 every problem ended after
+40 attempts with bit 26 set, at least 50 times the rotation bound from the
+reference.
+
 TAP in shift mode (release 2.1)
 -------------------------------
 
@@ -351,8 +410,8 @@ Where the interface note leaves room, the bench tests the reading below.
 - ``status_busy`` is high from the first ``clk`` edge after the first
   configuration beat transfers. It comes from a flop, so that edge is the
   first at which it can show the beat, and a later rise would leave the
-  problem held while the line is low. It is not checked while a packet that
-  belongs to no problem is loading.
+  problem held while the line is low. While a packet that belongs to no
+  problem is loading it is checked only in ``records_dropped``.
 - After ``rst_n`` is released, an idle block opens ``s_axis_tready`` at the
   third edge after the rise, so a waiting beat goes in at the fourth.
 - An aborted or refused run may or may not also set the done bit, so the
