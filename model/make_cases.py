@@ -242,8 +242,8 @@ def cases():
     yield "depth_power_two", depth_power_two_packets()
 
     # Counts above 1,024 and record packets with no configuration, each from a generator of its own
-    yield "count_1500", problem_packets(np.random.default_rng(1500), 1500, 1)
-    yield "count_1500_short", problem_packets(np.random.default_rng(1100), 1500, 1, sent=1100)
+    yield "count_1500", problem_packets(np.random.default_rng(1500), 1500, 0)
+    yield "count_1500_short", problem_packets(np.random.default_rng(1100), 1500, 0, sent=1100)
     yield "records_dropped", records_dropped_packets()
     yield "zmin_zero", zmin_zero_packets()
 
