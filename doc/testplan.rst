@@ -323,10 +323,13 @@ translation bound the square root of the sum of the three translation
 variances. For this scene they are 1.6e-4 and 2.3 mm. The block's fixed-point
 arithmetic may therefore move the pose by less than the noise already does,
 while a start 0.3 degree away lies 7.4e-3 from the reference, 47 times the
-rotation bound. We ran the model on 40 other seeds of the scene. At 0.5 m
-every problem converged with its pose within 12% of both bounds and its cost
-within 0.09% of the reference's. At a z_min of 0 every problem ended after
-40 attempts with bit 26 set, at least 50 times the rotation bound from the
+rotation bound.
+
+We ran the release 4.0 model on 40 other seeds of the scene. At 0.5 m every
+problem converged with its pose within 12% of both bounds and its cost within
+0.09% of the reference's. At a z_min of 0, where that release scales the
+first three Jacobian columns to fx/2^-14 m, every problem ended after 40
+attempts with bit 26 set, at least 50 times the rotation bound from the
 reference.
 
 TAP in shift mode (release 2.1)
