@@ -606,6 +606,31 @@ What else six lanes change
   Synthesis and every stage run at 1.0 ns, with the SLVT share reported at
   each stage.
 
+Release 4.1: repairs at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 repairs three rules of the interface note and keeps every figure
+of release 4.0 (1 GHz at SS, six lanes, a pass of at most 9,400 cycles, the
+solver program's cycle counts):
+
+- The loader counts every record received, up to 2,047, and sets the
+  short-packet error when that count is below the configured count. A count
+  above 1,024 with as many records is then surplus and not short (Stream
+  ports, loader and result path, Loader).
+- ``status_busy`` is the registered OR of the units' busy terms, the problem
+  control and a running BIST, so a dropped record packet leaves it low. The
+  BIST idle check keeps its own terms (Stream ports, loader and result path,
+  Idle and busy).
+- The translation columns take their scale from the depths of the records
+  of the pass before, and a pass that misses its scale runs once more (Pass
+  control and projection, Column exponents, and Solver and problem control,
+  Iteration control). A problem at a z_min of 0 then refines to the
+  double-precision optimum.
+
+The RTL of release 4.1 is frozen from commit 4b70290. The block is built
+again from synthesis with the floorplan, grid and scripts of release 4.0,
+and no ECO is needed.
+
 Unit chapters
 -------------
 
