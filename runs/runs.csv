@@ -35,3 +35,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 28_six_lanes_placement,six-lane synthesis to placement at 1.0 ns; flow routed to GDS; power and IR on the routed layout,34.9,0.0,4.8,,0,26449,placement -216.3 before repair and +34.9 after; routed +39.7 flow estimate; 71999 cells; 53.9% starting utilization; IR 1.53% VDD 1.64% VSS at 75.6 mW; grid kept; pass 9309 cycles
 29_first_full_pass_4_0,make signoff with record at six lanes from a clean checkout,45.0,0.0,5.1,,0,12685,SIGNOFF PASS 29 passed; own checks 15 of 16 (floorplan check stopped its scan trace at a clock inverter; fixed and passing 17 of 17 on the same DEF); power 75.6 mW; IR 1.53% VDD 1.64% VSS; SLVT 26.9%; pass 9309 cycles
 30_release_4_0,release sign-off from a clean checkout with the release bars,45.0,0.0,5.1,,0,12685,SIGNOFF PASS 30 passed with record 18 of 18 and faults 7 of 7; final DEF equal to run 29; own checks pass (16 steps); views-check 42 passed 0 failed; views-check-bad fails
+31_port_repairs_layout,three port repairs (4.1 RTL before the prior-weight rule) from synthesis to GDS at 1.0 ns,40.6,0.0,5.0,3 tracks,0,26455,placement -168.1 before repair and +33.8 after; CTS +18.6; global route +12.7 with 3 tracks of overflow; 72311 cells (flow count); no ECO needed
