@@ -246,6 +246,7 @@ def cases():
     yield "count_1500_short", problem_packets(np.random.default_rng(1100), 1500, 0, sent=1100)
     yield "records_dropped", records_dropped_packets()
     yield "zmin_zero", zmin_zero_packets()
+    yield "residual_saturated", residual_saturated_packets()
 
 
 # SMALL Z_MIN
@@ -394,6 +395,35 @@ def write_reference(path, words):
 
 # cases whose bench run also holds the header to the double-precision reference
 REFERENCE_CASES = ("zmin_zero",)
+
+
+# SATURATED RESIDUALS
+
+def residual_saturated_packets():
+    """A 40-point scene and six records at tangents of 12 to 16 off the axis, so that the camera
+    predicts them 9,600 px or more from the principal point while their observations lie in the
+    image. Four lie in front of z_min (far off in u, in v or in both), one is excluded and one
+    lies behind z_min, so only the four carry the residual-saturated flag."""
+    rng = np.random.default_rng(5050)
+    scene = make_scene(rng, 40, rotation_error=0.005, translation_error=0.02)
+    cx, cy = scene["intrinsics"][2:]
+    rotation = scene["rotation"]
+    translation = scene["translation"]
+    far = [(1, 0, 4.0, False), (-1, 0, 9.0, False), (0, 1, 6.0, False), (-1, -1, 12.0, False),
+           (1, 1, 5.0, True), (1, -1, 0.04, False)]
+
+    # A prior of 0.01 keeps the pose near its start. A Huber term's gradient grows with fx (1 + x^2),
+    # so at full prior the four far records pull the pose until they no longer saturate.
+    for position, (x_sign, y_sign, depth, excluded) in zip((3, 12, 19, 26, 33, 41), far):
+        tangent = rng.uniform(12.0, 16.0, 2) * (x_sign, y_sign)
+        camera = np.array([tangent[0] * depth, tangent[1] * depth, depth])
+        seen = np.array([rng.uniform(40.0, 2.0 * cx - 40.0), rng.uniform(40.0, 2.0 * cy - 40.0)])
+        scene["points"].insert(position, rotation.T @ (camera - translation))
+        scene["observed"].insert(position, seen)
+        scene["priors"].insert(position, 0.01)
+        scene["excluded"].insert(position, excluded)
+    config = encode_config(scene, len(scene["points"]), 3)
+    return config_packet(config) + record_packet(scene_records(scene))
 
 
 def main():
