@@ -143,11 +143,12 @@ Runs
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
        ``priors_unequal``, ``behind_camera``, ``camera_far``,
        ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small``,
-       ``depth_power_two`` and ``zmin_zero`` back to back, then the
-       reference check of ``zmin_zero``
+       ``depth_power_two``, ``residual_saturated`` and ``zmin_zero`` back
+       to back, then the reference check of ``zmin_zero``
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
        the damping limits, z_min below 0.0625 m and its 2^-14 m floor,
-       depths of exactly a power of two, refinement at a z_min of 0
+       depths of exactly a power of two, the residual-saturated flag,
+       refinement at a z_min of 0
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -294,6 +295,27 @@ and 20 after each. From the first idle cycle to the last, ``status_busy``
 must be low in every cycle, because nothing is held and BIST does not run.
 The run fails if a packet does not go in on consecutive cycles. The checks
 of every run see ``status_error`` rise after each packet.
+
+Saturated residuals
+-------------------
+
+The residual is held in 18 bits at 2^-4 px, so a component beyond about
+8,192 px saturates and sets bit 50 of the record's result entry.
+``residual_saturated`` is the only case whose expected output has that bit
+set. It is a 40-point scene (fx 800 px) with six more records at tangents
+of 12 to 16 off the axis, observed inside the image, with a prior of 0.01
+and an iteration limit of 3:
+
+- four in front of z_min, far off in u, in v or in both, whose entries carry
+  bit 50 (entries 3, 12, 19 and 26, so both halves of a result beat)
+- one excluded and one behind z_min, whose entries must keep bit 50 at 0
+
+The low prior keeps the far records from pulling the pose, since a Huber
+term's gradient grows with the square of the tangent, so the four still
+saturate in the final pass. We checked the case on a copy of the projection
+that never sets the flag: the converge run failed on the four entries
+(beats 5, 10, 13 and 17 of its packet, header included), which differed from
+the model only in bit 50, and every other run passed.
 
 Reference check
 ---------------
