@@ -426,6 +426,16 @@ def residual_saturated_packets():
     return config_packet(config) + record_packet(scene_records(scene))
 
 
+# The far records must still saturate in the final pass after any change of the model.
+SATURATED_ENTRIES = {"residual_saturated": 4}
+
+
+def check_saturated(name, output, expected):
+    flagged = sum((data >> (64 * half + 50)) & 1 for user, _, data in output if not user for half in (0, 1))
+    if flagged != expected:
+        raise SystemExit(f"{name}: {flagged} entries carry the residual-saturated flag, expected {expected}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -441,6 +451,8 @@ def main():
         output = expected_output(beats, report)
         write_beats(folder / f"{name}.in.hex", beats)
         write_beats(folder / f"{name}.out.hex", output)
+        if name in SATURATED_ENTRIES:
+            check_saturated(name, output, SATURATED_ENTRIES[name])
         if name in REFERENCE_CASES:
             write_reference(folder / f"{name}.ref.hex", reference_words(beats))
         print(report[-1] if len(report) > 1 else name, flush=True)
