@@ -105,6 +105,29 @@ registers behind gates. The mean arrival that the SoC balances against
 therefore rises from 367 ps to 484 ps at SS, while the port registers lie
 closer to their mean (12.2 ps). The integration notes give the new figures.
 
+Worst paths by unit
+-------------------
+
+Setup endpoints under 120 ps at SS in the functional mode, from
+``checks/endpoint_slack.tcl`` and ``checks/endpoint_units.py`` on this run's
+layout and extracted parasitics (1,554 endpoints)::
+
+  unit                     endpoints  worst ps
+  u_stream_out                   131      47.5   m_axis_tdata from m_axis_tready
+  u_robust_weight                342      47.9   divider remainder
+  u_accumulator                  298      51.8   lane 0 of group 0, low partial product
+  u_projection                   613      54.1   shared multiplier operand A
+  u_solver                       169      59.3   multiply-add stage 3 magnitude
+  u_stream_in                      1      79.8
+
+The new logic of the repair is not near the worst: the column exponents
+``jac_exp_q`` meet with +65.8 ps or more, and no endpoint of the depth
+tracker, the scale exponent or the problem control's repeat is under
+120 ps.
+
+Mutants
+-------
+
 The mutant draw follows the RTL, so it changed with the repairs. It left
 mutants 0, 1, 13 and 31 alive in the whole draw and 92 and 103 in the
 control draw. Mutant 13 (the projection's residual-saturated flag never
