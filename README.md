@@ -83,7 +83,8 @@ Open:
 - A problem whose nearest record lies 64 times z_min or more ahead runs its
   starting pass twice, so a host that sends a z_min of 0 pays one pass per
   problem (design review M1). A candidate pass that brings the nearest
-  record to half its depth or less, or moves it 32 times further, also runs
+  record to a quarter of its depth (from a half, with the rounding to bit
+  lengths), or moves it 32 times further (from 16 times), also runs
   twice. Until the first accepted step the starting pass's sums may keep a
   scale up to four bits coarser than its records call for.
 - Error bit 26 is also set when an attempt converges right after a run of
@@ -119,7 +120,7 @@ Open:
 - The plan's restaging for 1 GHz (a third multiply stage, faster recurrences,
   a faster multiply-add datapath and a buffered `m_axis_tready` spine) was
   not built, because sizing at 1.0 ns closed every path. The worst margin is
-  +45.0 ps.
+  +47.5 ps.
 - Groups that still hold through a multiplexer, because their load is not
   known a cycle ahead in their unit: the parameter registers of the
   projection and the robust weight unit, the projection's point capture on
@@ -139,9 +140,10 @@ Open:
   the chains shift, because the RTL has no chains and its enable assertions
   would fail with every gate open. The scan shift check on the final netlist
   covers the case with `rst_n` high.
-- The TAP, the BIST
-  controller and the reset synchronizers sit near the middle of the die
-  rather than at the west end that the plan gives them, as in release 3.0.
+- The TAP, the BIST controller and the reset synchronizers sit about two
+  fifths of the way from the west end of the die (x of 113 to 125 um of
+  298), not at the west end that the plan gives them, as in releases 3.0
+  and 4.0.
 - The top-level testbench checks `status_busy` around dropped record
   packets only on an idle block, not around packets cut by a reset or sent
   while a problem is held, and its loading-rule check of the summary word
