@@ -37,3 +37,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 30_release_4_0,release sign-off from a clean checkout with the release bars,45.0,0.0,5.1,,0,12685,SIGNOFF PASS 30 passed with record 18 of 18 and faults 7 of 7; final DEF equal to run 29; own checks pass (16 steps); views-check 42 passed 0 failed; views-check-bad fails
 31_port_repairs_layout,three port repairs (4.1 RTL before the prior-weight rule) from synthesis to GDS at 1.0 ns,40.6,0.0,5.0,3 tracks,0,26455,placement -168.1 before repair and +33.8 after; CTS +18.6; global route +12.7 with 3 tracks of overflow; 72311 cells (flow count); no ECO needed
 32_first_full_pass_4_1,make signoff with record at 1cd16bc (4.1 RTL) from a clean checkout,47.5,0.0,4.6,,0,12785,SIGNOFF PASS 29 passed; own checks 16 of 16; power 76.3 mW; IR 1.75% VDD 1.50% VSS; SLVT 26.5%; mean clk arrival 484 ps SS; mutants 26/30 18/20; pass 9309 cycles
+33_release_4_1,release sign-off of d4e37e8 from a clean checkout with the release bars,47.5,0.0,4.6,,0,12785,SIGNOFF PASS 30 passed with record 18 of 18 and faults 7 of 7; final DEF equal to run 32; own checks 16 of 16; views-check 42 passed; mutants 27/30 19/20

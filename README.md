@@ -62,7 +62,7 @@ release bars, with the project's own checks passing in the same run
 | throughput | at most 9,400 cycles a pass at 6 lanes | 9,309 cycles, 9.3 us | 9,309 cycles, 9.3 us |
 | FP32 multiply-add | dependent result within 5 cycles | 5 stages, each +59.3 ps or more | 5 stages, each +52.7 ps or more |
 | TAP in shift mode | IEEE 1149.1: data register held outside Capture-DR and Shift-DR | passes on the RTL and the final netlist, and the scan shift check reads IDCODE through Pause-DR | the same |
-| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 98.9% lines, 97.6% branches; 26 of 30 and 18 of 20 mutants (run 32); 7 fault patches caught | 12 runs; 98.8%, 97.5%; 27 of 30 and 18 of 20; 7 fault patches |
+| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 98.9% lines, 97.8% branches; 27 of 30 and 19 of 20 mutants (run 33); 7 fault patches caught | 12 runs; 98.8%, 97.5%; 27 of 30 and 18 of 20; 7 fault patches |
 | size | about 50,000 cells planned, at most 75,000 at sign-off | 72,499 by sign-off's count (72,750 at synthesis), 14,169 registers | 71,987 at synthesis, 14,157 registers |
 
 Closed in 4.1: the short-packet error above 1,024 records, `status_busy`
@@ -106,14 +106,14 @@ Open:
   lanes but is bounded to the first 10 cycles, with the multipliers replaced
   in both copies, and is not a proof. It cannot see the group boundary,
   which the accumulator's unit testbench checks.
-- The mutant check of run 32 left 4 of 30 and 2 of 20 alive. Four are the
-  survivors of every draw since release 2.0 (0, 1, 31 and 103), and mutant
-  92 is planted by the fault patch of the solver's row 73, which its unit
-  testbench catches. Mutant 13, the residual-saturated flag never set, is
-  new in the draw of the repaired RTL, and the case `residual_saturated`
-  added after run 32 fails on it (runs 32 and 33). Sign-off's own mutant
-  runs use the top-level testbench on a flattened copy without assertions,
-  so the unit checks do not move its count.
+- The mutant check leaves 3 of 30 and 1 of 20 alive on the release 4.1
+  RTL and testbench (mutants 0, 1, 31 and 92; run 33). Each is planted by a
+  fault patch that its unit testbench catches, and mutant 1 changes only an
+  opcode that no program word holds. Mutant 13 (the residual-saturated flag
+  never set) survived in run 32 and is caught by the case
+  `residual_saturated`, added after that run. Sign-off's own mutant runs use
+  the top-level testbench on a flattened copy without assertions, so the
+  unit checks do not move its count.
 - At five and seven lanes some pair sums still cross between the groups,
   whatever the boundary, because even products fall on odd lanes in
   alternate cycles. The block is built at six lanes, where none does.
