@@ -793,3 +793,21 @@ What has run against rows L1 to L4, on the six-lane RTL of commit 5874da8:
 - L4: the test plan gives the peak window at 1 GHz, and CI runs the
   accumulator comparison at six lanes (no difference in the first 10 cycles,
   about 3.5 minutes).
+
+What has run against rows M1 to M5, on the release 4.1 RTL frozen from
+commit 4b70290:
+
+- M1: the bench's pass length is 9,309 cycles on ``pass_n1024``, whose
+  starting pass does not repeat (its nearest record is five bit lengths
+  above z_min, a repeat needs six), and the case ``zmin_zero`` repeats its
+  starting pass at z_min 0 and passes (runs 32 and 33). The solver unit
+  testbench checks that a missed pass that is neither final nor a repeat is
+  followed by the same pass.
+- M2: ``python3 -m model.problem`` holds 10 scenes of each kind at z_min 0,
+  2^-13 m and 0.5 m within 1e-3 of the double-precision optimum, and the
+  bench holds ``zmin_zero`` to the double-precision pose within one standard
+  deviation under its noise.
+- M3, M4: the plan and the interface note state the rule; the bench's
+  bit-for-bit compare with the model passes on every case (run 33).
+- M5: the projection unit testbench fails at segment 13 on a tracker that
+  counts a record of prior weight 0, and passes on the RTL.
