@@ -803,10 +803,10 @@ commit 4b70290:
   starting pass at z_min 0 and passes (runs 32 and 33). The solver unit
   testbench checks that a missed pass that is neither final nor a repeat is
   followed by the same pass.
-- M2: ``python3 -m model.problem`` holds 10 scenes of each kind at z_min 0,
-  2^-13 m and 0.5 m within 1e-3 of the double-precision optimum, and the
-  bench holds ``zmin_zero`` to the double-precision pose within one standard
-  deviation under its noise.
+- M2: ``python3 -m model.problem`` holds three scenes at z_min 0, 2^-13 m
+  and 0.5 m within 1e-3 of the double-precision optimum (worst 1.5e-4),
+  and the bench holds ``zmin_zero`` to the double-precision pose within one
+  standard deviation under its noise.
 - M3, M4: the plan and the interface note state the rule; the bench's
   bit-for-bit compare with the model passes on every case (run 33).
 - M5: the projection unit testbench fails at segment 13 on a tracker that
