@@ -51,7 +51,7 @@ unit-dft:
 
 IO_FILES := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
   rtl/pru_pkg.sv rtl/pru_clock_gate.sv rtl/pru_reset_sync.sv rtl/pru_sram_256x128.sv rtl/pru_sram_256x64.sv \
-  rtl/pru_stream_in.sv rtl/pru_loader.sv rtl/pru_record_set.sv rtl/pru_io_record_merge.sv \
+  rtl/pru_stream_in.sv rtl/pru_depth_bound.sv rtl/pru_loader.sv rtl/pru_record_set.sv rtl/pru_io_record_merge.sv \
   rtl/pru_result_store.sv rtl/pru_stream_out.sv tb/pru_rtl_checks.sv tests/unit/io_tb.sv
 
 unit-io:

@@ -9,6 +9,7 @@
     "rtl/pru_bist_link.sv",
     "rtl/pru_clock_gate.sv",
     "rtl/pru_clock_mux.sv",
+    "rtl/pru_depth_bound.sv",
     "rtl/pru_fma.sv",
     "rtl/pru_fma_lzc.sv",
     "rtl/pru_fma_multiplier.sv",

@@ -6,6 +6,7 @@ below their records.
 """
 
 from model import solver_program as program
+from model.depth_bound import depth_bound_bits
 from model.solver import Solver
 
 MASK32 = 0xFFFFFFFF
@@ -18,7 +19,13 @@ class PassFunction:
     def __init__(self, run_pass):
         self.function = run_pass
 
+    def load(self, start_bits):
+        pass
+
     def param(self, address, value):
+        pass
+
+    def keep(self, params):
         pass
 
     def run_pass(self, params, records, lanes):
@@ -42,7 +49,6 @@ class ProblemControl:
         self.params = {}
         self.param_writes = []
         self.passes = []
-        self.retries = 0
         self.attempts = 0
         self.converged = False
         self.bad_streak = False
@@ -54,6 +60,7 @@ class ProblemControl:
         self.taken = False
         self.released = False
         self.events = []
+        self.front_end.load(depth_bound_bits(self.config_words, self.records))
 
     # loader and front end
     def config_word(self, index):
@@ -79,7 +86,8 @@ class ProblemControl:
         if name in ("pass_idle", "results_free"):
             return True
         if name == "saturated":
-            return bool(self.result[2])
+            # a candidate pass that missed its column scale reads as saturated and is rejected
+            return bool(self.result[2]) or (bool(self.result[5]) and self.attempts != 0)
         raise ValueError(name)
 
     def _run(self, final):
@@ -88,22 +96,17 @@ class ProblemControl:
         if final:
             self.entries = list(self.result[4])
 
-    # A non-final pass that missed its scale runs once more before the solver sees it.
-    def _pass(self, final):
-        self._run(final)
-        if not final and self.result[5]:
-            self.retries += 1
-            self._run(final)
-
     def command(self, name, solver):
         self.events.append(name)
         if name == "take":
             self.taken = True
         elif name == "pass":
-            self._pass(False)
+            self._run(False)
         elif name == "final":
-            self._pass(True)
+            self._run(True)
         elif name == "attempt":
+            if self.attempts == 0:
+                self.front_end.keep(dict(self.params))
             self.attempts += 1
         elif name == "bad_pivot":
             self.bad_streak = self.bad_streak or self.fresh
@@ -112,6 +115,7 @@ class ProblemControl:
             self.bad_streak = False
             self.fresh = False
         elif name == "accept":
+            self.front_end.keep(dict(self.params))
             self.bad_streak = False
             self.fresh = True
         elif name == "converged":
@@ -256,7 +260,7 @@ def _check_depth_scale():
             converged = (summary >> 24) & 1 and not (summary >> 25) & 1
             passed = passed and converged and gap <= SCENE_COST_LIMIT
             print(f"z_min {z_min:g} m, seed {seed}: {(summary >> 16) & 0xFF} attempts, "
-                  f"{control.retries} pass repeated, converged {int(converged)}, cost {cost:.3f} px^2 "
+                  f"{len(control.passes)} passes, converged {int(converged)}, cost {cost:.3f} px^2 "
                   f"against {optimum:.3f}")
     print(f"scenes at 8 to 40 m: worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g})")
     return passed

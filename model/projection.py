@@ -78,14 +78,18 @@ class DepthScale:
     def tracker_scale(self, zmin_exp):
         return max(zmin_exp, self.tracker - SCALE_HEADROOM)
 
-    def write_zmin(self, zmin_exp):
-        self.exponent = zmin_exp
+    def write_zmin(self, zmin_exp, start_bits=TRACKER_EMPTY):
+        """A z_min write: the starting pass takes the loader's depth bound, never nearer than z_min."""
+        self.exponent = start_bits if start_bits != TRACKER_EMPTY and start_bits > zmin_exp else zmin_exp
         self.tracker = TRACKER_EMPTY
 
-    def start_pass(self, zmin_exp):
+    def start_pass(self):
+        self.tracker = TRACKER_EMPTY
+
+    def keep(self, zmin_exp):
+        """The last pass is kept (the starting pass, or an accepted candidate) and sets the scale."""
         if self.tracker != TRACKER_EMPTY:
             self.exponent = self.tracker_scale(zmin_exp)
-        self.tracker = TRACKER_EMPTY
 
     def track(self, result):
         if tracked(result):
