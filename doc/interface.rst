@@ -578,8 +578,10 @@ A run starts on a rising edge of the run request that the core sees outside
 reset. The core then closes ``s_axis_tready``, and starts March C- on all twelve
 macros at once if it is idle: no configuration, record or result held, nothing
 in the input skid buffer and no problem running. If not, it answers refused.
-While BIST runs, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
-``status_busy`` is high. A run takes 10 x 256 macro operations plus a few cycles of pipeline, under 2,600 ``clk`` cycles. Done, pass, fail,
+While March C- runs, ``s_axis_tready`` and ``m_axis_tvalid`` are low and
+``status_busy`` is high, from the fourth ``clk`` edge after the one at which
+``s_axis_tready`` falls until the edge at which it rises again. A refused
+request does not raise ``status_busy``. A run takes 10 x 256 macro operations plus a few cycles of pipeline, under 2,600 ``clk`` cycles. Done, pass, fail,
 aborted and refused stay until the run request falls, and the next run needs a
 new rising edge. A run cut by ``trst_n`` is answered aborted when the reset
 ends. If the reset has also cleared the request (``tck`` running), that answer
