@@ -92,7 +92,7 @@ def saturating(run_pass, index):
 
 def missing(run_pass, chosen):
     """The same passes with the passes numbered in chosen reported as missing the scale, every
-    pass when chosen is None. The count includes repeated and final passes."""
+    pass when chosen is None. The count includes the final pass."""
     state = {"count": 0}
 
     def wrapped(params, records, lanes):
@@ -208,12 +208,14 @@ def problems():
     rotation, translation, records = scene(7, 100, rotation_error=0.1, translation_error=0.3)
     yield "cauchy", config(rotation, translation, 100, 20, cauchy=True, k=1.0, eps=2e-8), records, 0, synthetic_pass
 
-    # scale misses: the starting pass and its repeat, a candidate pass, the final pass
+    # scale misses: the starting pass, two candidates that would be accepted, the final pass
     rotation, translation, records = scene(11, 64)
     yield "scale_missed", config(rotation, translation, 64, 12, eps=1e-5), records, 0, \
         missing(synthetic_pass, {0, 1, 3, 5})
+
+    # every pass misses, so every candidate is rejected and the limit ends the problem at the start pose
     rotation, translation, records = scene(12, 40)
-    yield "scale_missed_always", config(rotation, translation, 40, 6, eps=1e-5), records, 0, \
+    yield "scale_missed_always", config(rotation, translation, 40, 6, eps=1e-10), records, 0, \
         missing(synthetic_pass, None)
 
     # conversion corners: ties, saturation, zeros, subnormals, infinities, NaN
@@ -264,7 +266,7 @@ def main():
         summary = (control.header[3] >> 64) & 0xFFFFFFFF
         counts = {event: control.events.count(event) for event in ("accept", "reject", "bad_pivot")}
         print(f"{name}: n={control.count} attempts={control.attempts} passes={len(control.passes)} "
-              f"repeated={control.retries} "
+              f"missed={sum(bool(result[5]) for _, result in control.passes)} "
               f"accepted={counts['accept']} rejected={counts['reject']} bad pivots={counts['bad_pivot']} "
               f"summary=0x{summary:08x} solver cycles={control.solver_cycles}")
     lines.append((1 << 128) - 1)
