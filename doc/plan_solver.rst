@@ -486,12 +486,19 @@ ties, saturation, zeros, subnormals, infinities, NaN), and four whose passes
 return random sums, one with random column exponents from -128 to 127 and
 three with a positive definite H, so that the solve and the exponential map
 run on random values. In two more the bench's front end reports scale
-misses: in one the starting pass, its repeat, a candidate pass and the final
-pass, in the other every pass. The bench checks that each miss of a pass
-that is neither final nor a repeat is followed by the same pass two cycles
-after ``pass_done`` with ``pass_idle`` low, and that no other pass is
-repeated. The bench drives ``scale_miss`` at random while a pass runs. The
-run with rejections then starts again and is
+misses. In one the starting pass, two candidates that would otherwise be
+accepted and the final pass miss. In the other every pass misses, and six
+rejections reach the limit at the start pose. The solver takes
+``pass_saturated`` from the problem control, as in the top level. In every
+cycle the bench checks that ``pass_start`` follows exactly the pass
+commands, that ``pass_idle`` returns after ``pass_done`` and that
+``scale_keep`` pulses exactly after the first attempt command of a problem
+and after each accept. A candidate that missed must end with
+``pass_saturated`` high and be rejected. A starting pass that missed must
+not read as saturated. When every candidate missed, the header must carry
+the start pose. ``scale_miss`` is random while a pass runs and from a final
+pass to the next pass, and the run fails if no starting, candidate or final
+pass missed. The run with rejections then starts again and is
 cut by ``rst_n`` in its second attempt; after the reset both units must be
 idle, and the problem must run again from the start to the same header. The bench sums come from a double-precision
 pinhole pass in ``model/solver_vectors.py``, so that the bench does not
