@@ -534,8 +534,13 @@ module solver_tb;
   int attempt_longest;
   int cycle;
 
+  // An attempt that converges, or that rst_n cuts, has neither, so it is
+  // dropped. Left open it was closed by the next problem's starting pass.
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n || solver_start || (command_valid && command == 4'd7)) begin
+      attempt_start = -1;
+    end
     if (rst_n && command_valid && command == 4'd3) begin
       attempt_start = cycle;
     end
