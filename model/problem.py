@@ -258,10 +258,11 @@ def _check_depth_scale():
             gap = cost / optimum - 1.0
             worst = max(worst, gap)
             converged = (summary >> 24) & 1 and not (summary >> 25) & 1
-            passed = passed and converged and gap <= SCENE_COST_LIMIT
+            start_missed = bool(control.passes[0][1][5])
+            passed = passed and converged and gap <= SCENE_COST_LIMIT and not start_missed
             print(f"z_min {z_min:g} m, seed {seed}: {(summary >> 16) & 0xFF} attempts, "
-                  f"{len(control.passes)} passes, converged {int(converged)}, cost {cost:.3f} px^2 "
-                  f"against {optimum:.3f}")
+                  f"{len(control.passes)} passes, starting pass {'missed' if start_missed else 'within'} "
+                  f"its scale, converged {int(converged)}, cost {cost:.3f} px^2 against {optimum:.3f}")
     print(f"scenes at 8 to 40 m: worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g})")
     return passed
 
