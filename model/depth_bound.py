@@ -1,7 +1,7 @@
 """The loader's depth bound, bit-exact to pru_depth_bound: the bit length of a lower bound on the
 nearest weighted depth at the starting pose, which sets the starting pass's column scale."""
 
-FRACTION = 8            # rotation row LSB 2^-8, rounded
+FRACTION = 8            # rotation row LSB 2^-8
 POINT_SHIFT = 6         # U = 2^6 LSBs of 2^-14 m
 BITS_EMPTY = 31
 CONFIG_ROTATION_Z = (12, 13, 14)   # R20, R21, R22: beat 3, words 0 to 2
@@ -22,22 +22,8 @@ def fp_magnitude(word, point, width):
     return ((1 << 23) | (word & 0x7FFFFF)) >> right
 
 
-def fp_rounded(word, point, width):
-    """The same, rounded to nearest with ties away from zero."""
-    biased = (word >> 23) & 0xFF
-    if biased == 0:
-        return 0
-    right = 150 - biased - point
-    if right < 24 - width:
-        return (1 << width) - 1
-    if right > 24:
-        return 0
-    rounded = (((1 << 23) | (word & 0x7FFFFF)) + (1 << (right - 1))) >> right
-    return min(rounded, (1 << width) - 1)
-
-
-def _signed_fixed(word, point, width, rounded=False):
-    magnitude = (fp_rounded if rounded else fp_magnitude)(word, point, width)
+def _signed_fixed(word, point, width):
+    magnitude = fp_magnitude(word, point, width)
     return -magnitude if word >> 31 else magnitude
 
 
@@ -51,7 +37,7 @@ class DepthBound:
         r_bits = FRACTION + 2
         t_bits = 25 - POINT_SHIFT
         z_bits = 23 - POINT_SHIFT
-        self.rotation = [_signed_fixed(config_words[index], FRACTION, r_bits - 1, rounded=True)
+        self.rotation = [_signed_fixed(config_words[index], FRACTION, r_bits - 1)
                          for index in CONFIG_ROTATION_Z]
         self.translation = _signed_fixed(config_words[CONFIG_TRANSLATION_Z], 14 - POINT_SHIFT, t_bits - 1)
         zmin_word = config_words[CONFIG_ZMIN]
@@ -70,7 +56,7 @@ class DepthBound:
             total += self.rotation[k] * point
             coordinate_sum += ~point if point < 0 else point
         depth = total >> FRACTION
-        error = (coordinate_sum >> (FRACTION + 1)) + 7
+        error = (coordinate_sum >> FRACTION) + 7
         if depth + error < self.zmin:
             return None
         lower = depth - error

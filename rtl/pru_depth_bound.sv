@@ -47,27 +47,6 @@ module pru_depth_bound #(
     return 24'({1'b1, word[22:0]} >> right);
   endfunction
 
-  // The same, rounded to nearest with ties away from zero.
-  function automatic logic [23:0] fp_rounded(input logic [31:0] word, input int point, input int width);
-    int right;
-    logic [24:0] rounded;
-    if (word[30:23] == 8'd0) begin
-      return '0;
-    end
-    right = 150 - int'(word[30:23]) - point;
-    if (right < 24 - width) begin
-      return 24'((1 << width) - 1);
-    end
-    if (right > 24) begin
-      return '0;
-    end
-    rounded = (25'({1'b1, word[22:0]}) + (25'd1 << (right - 1))) >> right;
-    if (rounded > 25'((1 << width) - 1)) begin
-      return 24'((1 << width) - 1);
-    end
-    return 24'(rounded);
-  endfunction
-
   function automatic logic [4:0] bit_length(input logic [24:0] value);
     bit_length = '0;
     for (int position = 0; position < 25; position++) begin
@@ -94,8 +73,8 @@ module pru_depth_bound #(
       zmin_q <= '0;
     end else begin
       for (int k = 0; k < 3; k++) begin
-        rotation_q[k] <= rotation_word[k][31] ? -$signed(R_BITS'(fp_rounded(rotation_word[k], FRACTION, R_BITS - 1)))
-                                              : $signed(R_BITS'(fp_rounded(rotation_word[k], FRACTION, R_BITS - 1)));
+        rotation_q[k] <= rotation_word[k][31] ? -$signed(R_BITS'(fp_magnitude(rotation_word[k], FRACTION, R_BITS - 1)))
+                                              : $signed(R_BITS'(fp_magnitude(rotation_word[k], FRACTION, R_BITS - 1)));
       end
       translation_q <= translation_word[31] ? -$signed(T_BITS'(fp_magnitude(translation_word, 14 - POINT_SHIFT, T_BITS - 1)))
                                             : $signed(T_BITS'(fp_magnitude(translation_word, 14 - POINT_SHIFT, T_BITS - 1)));
@@ -104,9 +83,9 @@ module pru_depth_bound #(
   end
 
   // STAGE 1: COARSE DEPTH AND ITS ERROR
-  // The rounding of the row, the truncations of the point, t2 and the sum, and the projection's
-  // own rounding of the pose keep the projection's depth within (S >> (FRACTION + 1)) + 7 U of the
-  // coarse depth, for a rotation row of length at most 1 (S sums the coordinates' magnitudes in U).
+  // The truncations of the row, the point, t2 and the sum, and the projection's own rounding of
+  // the pose, keep the projection's depth within (S >> FRACTION) + 7 U of the coarse depth, for a
+  // rotation row of length at most 1 (S is the sum of the coordinates' magnitudes in U).
   logic signed [P_BITS-1:0] point [0:2];
   logic signed [R_BITS+P_BITS-1:0] product [0:2];
   logic [P_BITS-1:0] magnitude [0:2];          // one's complement of a negative coordinate
@@ -136,7 +115,7 @@ module pru_depth_bound #(
 
   logic                          valid1_q;
   logic signed [DEPTH_BITS-1:0]  depth1_q;     // floor of the sum, U
-  logic [ERROR_BITS-1:0]         error1_q;     // (S >> (FRACTION + 1)) + 7, U
+  logic [ERROR_BITS-1:0]         error1_q;     // (S >> 10) + 7, U
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,7 +125,7 @@ module pru_depth_bound #(
     end else begin
       valid1_q <= counts && !clear;
       depth1_q <= DEPTH_BITS'(sum >>> FRACTION);
-      error1_q <= ERROR_BITS'(coordinate_sum >> (FRACTION + 1)) + ERROR_BITS'(7);
+      error1_q <= ERROR_BITS'(coordinate_sum >> FRACTION) + ERROR_BITS'(7);
     end
   end
 
