@@ -617,8 +617,10 @@ module io_tb;
       shadow_addr = 5'(word);
       tick();
       word_value = shadow_data;
-      if (word_value !== problem.words[word]) begin
-        fail($sformatf("problem %0d configuration word %0d is %h, expected %h", problem.id, word, word_value, problem.words[word]));
+      // reserved words are not held
+      if (word_value !== ((word >= 25) ? 32'd0 : problem.words[word])) begin
+        fail($sformatf("problem %0d configuration word %0d is %h, expected %h", problem.id, word, word_value,
+                       (word >= 25) ? 32'd0 : problem.words[word]));
       end
     end
     set = int'(prob_set);
