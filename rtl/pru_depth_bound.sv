@@ -115,7 +115,7 @@ module pru_depth_bound #(
 
   logic                          valid1_q;
   logic signed [DEPTH_BITS-1:0]  depth1_q;     // floor of the sum, U
-  logic [ERROR_BITS-1:0]         error1_q;     // (S >> 10) + 7, U
+  logic [ERROR_BITS-1:0]         error1_q;     // (S >> FRACTION) + 7, U
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
