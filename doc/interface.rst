@@ -444,29 +444,38 @@ upwards, and a result below 2^-14 m is raised to 2^-14 m. Any z_min below
 and a larger one is compared as given, to that rounding.
 
 The first three Jacobian columns are scaled by the bit length ``b`` of a
-depth at 2^-14 m. The starting pass of a problem uses ``e = b(z_min)``. Every
-later pass uses ``e = max(b(z_min), b_t - 1)``, with ``b_t`` the smallest
-``b(z')`` among the records of the pass before that lie in front of z_min, are
-not excluded and have a prior weight above 0, and keeps ``e`` when there is
-none. A pass that is not
-final runs once more at once, at the scale that its own records give, when
-``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``. Its second run's cost and
-sums replace those of the first. The starting pass therefore runs twice when
-the nearest record lies 64 times z_min or more ahead of the camera (from
-about 32 times, with the rounding to bit lengths), which adds one pass to the
-problem's time. The nearest record uses at least 2^10 of the columns' 2^17
-LSBs in any pass, and at least 2^14 after a repeat.
+depth at 2^-14 m. While the records load, the block bounds the depth of every
+record at the starting pose from below, and the starting pass uses
+``e = max(b(z_min), b_L)``, with ``b_L`` the shortest bit length of these
+bounds among the records that can lie in front of z_min, are not excluded
+and have a prior weight above 0. No record of the starting pass lies nearer
+than that scale. After the starting pass, and after every accepted
+candidate, ``e`` becomes ``max(b(z_min), b_t - 1)``, with ``b_t`` the
+smallest ``b(z')`` among that pass's records in front of z_min that are not
+excluded and have a prior weight above 0, and ``e`` stays when there is none.
+A candidate pass with ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4`` is
+rejected like one whose sums saturate. Every pass runs once, whatever z_min
+and the scene.
+
+In every pass after the starting pass the nearest record uses at least 2^10
+of the columns' 2^17 LSBs, and at least 2^14 in a pass at the scale of a kept
+pose. The starting pass gives it 2^14 when every record lies at least 4E in front, where E
+is about 2.7 cm plus 1/256 of the sum of the record's coordinate magnitudes,
+and at least 2^10 when they lie 2.2E in front. Only a record nearer than
+about 2E (about 4 m for a camera 256 m from the world origin) can let the
+starting pass fall back to z_min's scale.
 
 A problem runs as follows:
 
 1. A pass at the starting pose gives the accepted cost and the normal
-   equations ``H = sum w J^T J``, ``g = sum w J^T r``. This pass, and any
-   later pass that is not final, may run twice for its column scale (above).
+   equations ``H = sum w J^T J``, ``g = sum w J^T r``, at the column scale of
+   the depth bound (above).
 2. Each solve attempt damps the diagonal (``H_jj (1 + lambda)``), factors by
    Cholesky and solves ``H_damped delta = g``. A pivot that is not positive or
    not finite rejects the attempt without a pass.
 3. Otherwise a pass at the candidate pose gives its cost. If that cost is below
-   the accepted cost and no accumulator saturated, the candidate is accepted:
+   the accepted cost, no accumulator saturated and the pass met its column
+   scale (above), the candidate is accepted:
    its pose, cost and normal equations become the accepted ones and lambda is
    multiplied by the decrease factor, down to the minimum. Otherwise lambda is
    multiplied by the increase factor, up to the maximum, and the accepted

@@ -90,11 +90,11 @@ bench checks them. The points that the unit chapters depend on are:
 - A point below z_min contributes no terms but a fixed cost (prior x rho at
   4,096 px), so that a step cannot lower the cost by pushing points behind
   the camera.
-- A pass that is not final and whose records miss the translation columns'
-  scale runs once more before the solver reads it. Such a repeat doubles the
-  time of that pass, and the cases that measure the pass length repeat none.
-  A host that sends a z_min of 0 pays it at the starting pass of every
-  problem whose nearest record lies beyond about 4 mm.
+- Every pass runs once. The starting pass takes its translation columns'
+  scale from a bound on the records' depths that the loader forms while they
+  load, and a candidate pass whose records miss the scale of the last kept
+  pose is rejected like one that saturates (Pass control and projection,
+  Column exponents).
 - A pass takes ``n x P`` cycles plus the pipeline fill. The block is built
   with six lanes, where ``P`` is 9, so a 1,024-record pass takes 9,216
   cycles plus the fill, and the limit allows 184 cycles of fill (at most

@@ -55,10 +55,17 @@ Projection ports
      - column exponents, two's complement in 8 bits
    * - ``pass_start``
      - in
-     - a pass starts; the column scale moves to the records of the last pass
+     - a pass starts; the depth tracker empties
+   * - ``start_bits[4:0]``
+     - in
+     - the loader's depth bound, taken at the z_min write
+   * - ``scale_keep``
+     - in
+     - the last pass is kept; the column scale moves to its records
    * - ``scale_miss``
      - out
-     - the records since the last ``pass_start`` missed the column scale
+     - the records since the last ``pass_start`` missed the column scale;
+       held until the next ``pass_start``, z_min write or ``scale_keep``
    * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
      - in
      - a record, at least seven cycles after the previous one
@@ -71,8 +78,8 @@ Clocking
 ^^^^^^^^
 
 Every flop of the unit sits behind the unit gate ``u_clock_gate``, enabled
-while a record is in flight, in the cycle of a parameter write or a
-``pass_start`` and the one after it, and during reset. Below it, each register
+while a record is in flight, in the cycle of a parameter write, a
+``pass_start`` or a ``scale_keep`` and the one after it, and during reset. Below it, each register
 group of 8 or more bits whose load cycle is known one cycle ahead has its own
 ``pru_clock_gate`` and no hold multiplexer. We set the rule as follows:
 
@@ -108,7 +115,7 @@ enable flop is set and cleared in cycles in which the unit gate is open.
      - ``exponent_load_q``
      - ``jac_exp_q``, ``scale_exp_q``
      - 53
-     - the cycle after each parameter write and each ``pass_start``
+     - the cycle after each parameter write and each ``scale_keep``
    * - ``u_acc_zx_gate``
      - ``acc_load_q``
      - ``acc_zx_q``
@@ -398,45 +405,52 @@ direction:
 
 The scale moves as follows:
 
-- A write of z_min sets ``e = b(z_min)`` and empties the depth tracker. Every
-  problem writes z_min before its starting pass, so its first pass takes
-  z_min's scale and nothing carries over from the problem before. Other
+- A write of z_min starts a problem. It sets ``e = max(b(z_min), b_L)``,
+  with ``b_L`` the loader's depth bound (``start_bits``, Stream ports,
+  loader and result path, Depth bound), or ``e = b(z_min)`` when the bound
+  is 31, and empties the depth tracker. Every problem writes z_min before
+  its starting pass, so nothing carries over from the problem before. Other
   writes leave ``e`` and the tracker alone.
 - In cycle 14 of every record in front of z_min, not excluded and with a
   prior weight above 0, the tracker takes ``b(z')`` if that is smaller than
   its value. The other records add no terms, so they do not set the scale.
   The empty tracker holds 31, above every depth.
-- In the cycle after ``pass_start``, ``e`` becomes ``max(b(z_min), b_t - 1)``
-  when the tracker ``b_t`` is not empty, and the tracker is emptied. The
-  bit of headroom lets a record come up to twice as near in the next pass
-  and still lie within the scale.
+- ``pass_start`` empties the tracker and leaves ``e``.
+- In the cycle after ``scale_keep``, ``e`` becomes ``max(b(z_min), b_t - 1)``
+  when the tracker ``b_t`` is not empty. The problem control sends
+  ``scale_keep`` at the first attempt, which keeps the starting pass, and
+  when the solver accepts a candidate. A rejected candidate leaves ``e``, so
+  every candidate is judged against the scale of the last kept pose. The bit
+  of headroom lets a record come up to twice as near in the next pass and
+  still lie within the scale.
 - ``jac_exp`` loads with ``e`` and after every parameter write, so it holds
-  the exponents of a pass from the cycle after its ``pass_start`` until the
-  cycle after the next one, through the solver's conversions.
+  the exponents of a pass through the solver's conversions, which come
+  before the next ``scale_keep``.
 - ``scale_miss`` is high while the tracker is not empty and either
   ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``.
 
-A ``pass_start`` during a pass takes the tracker as it stands. The records
-still in flight keep the scale that they met in cycle 14 and count toward the
-new pass, except one whose cycle 14 falls in the cycle after ``pass_start``.
-The problem control starts a pass only after ``pass_done``, so this does not
-arise in the block.
+A ``pass_start`` during a pass empties the tracker while records are still
+in flight, and they count toward the new pass, except one whose cycle 14
+falls in the cycle after ``pass_start``. The problem control starts a pass
+only after ``pass_done``, so this does not arise in the block.
 
-A pass misses its scale when a record lies nearer than the scale, whose
-columns 0 to 2 then saturate, or when the scale is more than four bits
-coarser than its records call for. The problem control then runs the same
-pass once more (Solver and problem control, Iteration control). The pose is
-unchanged, so the repeat takes ``max(b(z_min), b_t - 1)`` of the same
-records and cannot miss. A final pass is not repeated, because its results
-do not use the Jacobian. A starting pass is repeated when its nearest tracked
-record has a bit length six or more above z_min's, which happens from 32
-times z_min and always from 64 times.
+No tracked record of the starting pass lies nearer than its scale, because
+the loader's bound is no longer than the bit length of any depth that the
+pass tracks. A candidate pass misses its scale when a record comes nearer than
+the scale, whose columns 0 to 2 then saturate, or when the scale is more than
+four bits coarser than its records call for. The problem control then reports
+the pass as saturated and the solver rejects it (Solver and problem control,
+Iteration control), so the step is retried smaller from the same pose. No
+pass is ever run twice. The final pass's miss is not read, because its
+results do not use the Jacobian.
 
 Rounding the bounds up to powers of two and the bit of headroom cost at most
-three of the 18 bits, so after a repeat the nearest record uses at least
-2^14 LSBs in the column of the larger focal length, and a pass that keeps a
-scale four bits coarser still gives it 2^10. An 18 x 18 product is below
-2^34 and a term sums at most 2,048 of them, so the 48-bit accumulators
+three of the 18 bits, so in a pass at a kept scale the nearest record uses at
+least 2^14 LSBs in the column of the larger focal length, and a pass that
+meets a scale up to four bits coarser, which the solver still accepts, gives
+it 2^10. The starting pass keeps the same bits when the depth bound is close
+(Stream ports, loader and result path, Depth bound). An 18 x 18 product is
+below 2^34 and a term sums at most 2,048 of them, so the 48-bit accumulators
 cannot overflow under this or any other scale.
 
 A record with ``b(z') < e`` (a record in front that is nearer than the scale,
@@ -444,8 +458,9 @@ or a record behind z_min, which continues at z_min) takes
 ``fx/z' = fy/z' = 2^24 - 1`` in cycle 17. Ju0 and Jv1 then saturate at
 131,071, and Ju2 and Jv2 are formed from that value and saturate when the
 tangent reaches 2. No such entry reaches the solver: the robust weight unit
-ignores a record behind z_min, a pass with a record in front below the scale
-is repeated, and the final pass does not use the Jacobian.
+ignores a record behind z_min, the starting pass has no record in front below
+its scale, the solver rejects a candidate pass that has one, and the final
+pass does not use the Jacobian.
 
 Saturation
 ^^^^^^^^^^
@@ -477,9 +492,10 @@ from the origin, and the points lie in the image within the tangent bound.
 In the first family z_min is 1/16 to 16 m and the points lie at z_min to
 8 z_min. In the second z_min is 2^-14 m and the points lie at d to 8 d, with
 d from 0.1 to 8 m. Each scene is projected with the scale that its own
-records give, which a repeated pass has. A pass that keeps a scale up to
-four bits coarser, as a starting pass may and a later pass may after a pose
-step, gives its nearest record at least 2^10 LSBs, so its rounding alone
+records give, which a kept pass has. A pass that meets a scale up to four
+bits coarser, as a starting pass may when its depth bound is loose and a
+candidate may after a pose step, gives its nearest record at least 2^10 LSBs,
+so its rounding alone
 reaches 2^-11 (4.9e-4) of the column's largest value. The command is ``python3 -m model.projection_vectors
 --accuracy``.
 

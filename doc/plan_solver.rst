@@ -228,19 +228,23 @@ These are the decisions that the note leaves to the design:
 - The final pass always rewrites the accepted pose first, because the last
   pass may have been a rejected candidate.
 
-The problem control repeats a pass that misses the projection's column scale
-(Pass control and projection, Column exponents), which the program does not
-see:
+Every pass command starts exactly one pass. The projection's column scale
+(Pass control and projection, Column exponents) reaches the program only
+through the saturated condition and the keep pulse:
 
-- A pass started by the pass command that ends with ``scale_miss`` high in
-  the cycle of ``pass_done`` starts again, with the same set and count and
-  ``pass_final`` low, two cycles after ``pass_done``. The accumulator sees
-  the repeat's ``pass_start_next`` a cycle ahead as for any pass.
-- The pass stays busy until the repeat's ``pass_done``, so the program waits
-  for the repeat and converts its sums and exponents.
-- A pass is repeated once at most for each pass command, and a final pass
-  never. The pose is unchanged, so the repeat takes the scale of its own
-  records and does not miss again.
+- The saturated condition is ``pass_saturated``, the accumulator's
+  saturation ORed with ``scale_miss`` once an attempt has run. A candidate
+  pass that missed its scale is therefore rejected like one that saturated,
+  and the next attempt takes a smaller step from the same pose. The
+  starting pass is read before the first attempt, so its miss, which the
+  loader's depth bound allows only on the coarse side, never reads as a
+  saturated start. The final pass is not read.
+- ``scale_keep`` pulses after the first attempt command, which keeps the
+  starting pass, and after each accept command, so the scale moves to the
+  records of every pose that the solver keeps. The pulse comes after the
+  conversions of the kept pass.
+- ``scale_miss`` holds from the end of a pass until the next pass, z_min
+  write or keep, all of which come after the program has read it.
 
 The problem control keeps the attempt count, the limit and the count from the
 control word (taken from the solver's own read of word 24), n as the
@@ -259,15 +263,15 @@ summary bits. Its commands and the branch conditions are:
    * - 1, 2
      - pass, final
      - ``pass_start`` with ``pass_final`` low or high; pass busy until
-       ``pass_done``, or until the repeat's ``pass_done`` when a pass (1)
-       misses its scale
+       ``pass_done``
    * - 3
      - attempt
-     - attempts + 1
+     - attempts + 1; ``scale_keep`` pulse at the first attempt
    * - 4, 5, 6
      - bad pivot, reject, accept
      - bad-pivot run: set by a bad pivot if it is the first attempt since
-       the last accept; cleared by a reject or an accept
+       the last accept; cleared by a reject or an accept; ``scale_keep``
+       pulse at an accept
    * - 7, 8
      - converged, saturated start
      - summary bits 24 and 30
@@ -282,8 +286,8 @@ summary bits. Its commands and the branch conditions are:
      - source
    * - flag, bad pivot
      - solver
-   * - ``acc_saturated``
-     - accumulator
+   * - saturated (``pass_saturated``)
+     - accumulator, and ``scale_miss`` once an attempt has run
    * - limit reached (attempts at or above the limit), n is 0, pass idle,
        ``results_free``
      - problem control
@@ -316,9 +320,10 @@ agree with the unit bench.
    * - final pass set-up and header
      - about 30
 
-The unit bench measures at most 798 cycles, and 748 on average over its 41
-attempts, from the attempt command to the candidate's ``pass_start`` or to
-the bad-pivot command. The factor
+The unit bench measures 809 cycles from the attempt command to the
+candidate's ``pass_start`` in every attempt that reaches its pass, 454 to a
+bad-pivot command, and 754 on average over its 71 attempts. The 11 cycles
+between the parts above and the measured attempt were not traced. The factor
 dominates: each of its six pivots waits for ten dependent operations of the
 reciprocal square root.
 
@@ -338,7 +343,7 @@ The same command runs whole problems through the bit-accurate model: an
 0.01 rad and 0.2 m off and a limit of 20, for three scenes at each z_min of
 0, 2^-13 and 0.5 m. Every run must converge, and the double-precision cost
 at its pose must lie within 1e-3 of the double-precision optimum. The worst
-is 1.5e-4. At the two small z_min the starting pass is repeated once.
+is 1.5e-4, and every starting pass lies within its scale.
 
 Ports
 ^^^^^
@@ -377,7 +382,9 @@ Ports
      - parameter writes to the front end
    * - ``acc_sum[0:26][47:0]``, ``acc_cost[47:0]``, ``acc_saturated``
      - in
-     - accumulator sums, stable from ``pass_done`` to the next ``pass_start``
+     - accumulator sums, stable from ``pass_done`` to the next
+       ``pass_start``; ``acc_saturated`` is the problem control's
+       ``pass_saturated``
    * - ``jac_exp[0:5][7:0]``
      - in
      - column exponents from the projection, signed
@@ -417,8 +424,18 @@ Ports
        ``pass_start``
    * - ``scale_miss``
      - in
-     - from the projection: the pass's records missed the column scale, read
-       in the cycle of ``pass_done``
+     - from the projection: the pass's records missed the column scale,
+       held until the next pass, z_min write or keep
+   * - ``acc_saturated``
+     - in
+     - the accumulator's saturation of the pass
+   * - ``pass_saturated``
+     - out
+     - the solver's saturated condition
+   * - ``scale_keep``
+     - out
+     - one cycle after the first attempt command and each accept command;
+       the projection moves its column scale to the last pass
    * - ``results_free``
      - in
      - previous header and results have drained

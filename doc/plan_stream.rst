@@ -115,8 +115,57 @@ a set.
 
 The loader writes the sets through one registered port (``load_valid``,
 ``load_write``, ``load_set``, ``load_index``, ``load_data``), which also
-carries the staged reads. The 28 shadow words sit in seven rows of 128 bits,
-each behind its own clock gate, so a row loads without an enable multiplexer.
+carries the staged reads. The 25 shadow words sit in six rows of 128 bits and
+one of 32, each behind its own clock gate, so a row loads without an enable
+multiplexer.
+
+Depth bound
+^^^^^^^^^^^
+
+The starting pass needs its column scale before it starts (Projection,
+Column exponents), so the loader bounds the nearest depth at the starting
+pose while the records load. The configuration's depth row (R20, R21, R22 and
+t2) and z_min arrive before the records and sit in the shadow, and
+``pru_depth_bound`` takes each record in the cycle after its write to the set.
+
+We work in units U of 2^-8 m. The row is truncated toward zero to 2^-8 and
+the point, t2 and z_min are truncated to U, so three 10 x 18 products and the
+translation give a coarse depth ``zc`` in one cycle. For a row of length at
+most 1 the projection's depth lies within
+
+``E = (S >> 8) + 7``
+
+units of ``zc``, where S sums the magnitudes of the truncated coordinates
+(one's complement for a negative one, which the 7 covers). The row's
+truncation gives less than S/256, the truncation of the point 2 U
+(the row's entries sum to at most the square root of 3), t2 and the floor of
+the sum 1 U each, and the projection's own rounding of the pose less than
+0.1 U. The rest is margin.
+
+In the next cycle a record that is not excluded, has a prior above 0 and
+reaches z_min (``zc + E >= z_min``) counts with the bound
+``max(zc - E, z_min)``. Its bit length at 2^-14 m (the bound's bit length
+plus 6, or 1 for a bound of 0, at most 25) updates the smallest so far. The
+value starts at 31 with the first beat of a record packet and holds until
+the next one. Records beyond the configured count or beyond 1,024 are not
+written and do not count.
+
+The projection tracks a record in its starting pass only when the record
+lies in front of z_min, is not excluded and has a prior above 0, and then its
+depth is at least both bounds above. No tracked depth therefore has a
+shorter bit length than ``prob_depth_bits``, whatever the pose and the
+points. The bound is close when E is small against the depths. Every record
+at least 4E in front keeps the starting scale within one bit of the scale
+that the pass's own records give, and a record at least 2.2E in front keeps
+it within the four bits that a pass may lose (Projection, Column exponents).
+E is 2.7 cm plus 1/256 of the record's coordinate sum. Near the world
+origin that is a few percent of a record's distance, so every record in view
+keeps the starting scale within one bit. A camera 256 m from the origin, the
+farthest that a legal pose allows, has E of about 2 m, so records from about
+8 m keep it within one bit there and records nearer than about 4 m let the
+bound fall back to z_min's scale.
+
+The unit costs about 2,200 cells, most of them in the three products.
 
 Problem hand-over
 ^^^^^^^^^^^^^^^^^
@@ -135,8 +184,13 @@ Problem hand-over
        of this, the configured count and 1,024)
    * - ``prob_errors[3:0]``
      - short packet, surplus, configuration error, 0
+   * - ``prob_depth_bits[4:0]``
+     - the depth bound's bit length for the starting pass (31 when no record
+       counts); the projection takes it at the z_min write, which comes after
+       the bound has taken the last record (asserted)
    * - ``shadow_addr[4:0]``, ``shadow_data[31:0]``
-     - word ``beat * 4 + word``, read combinationally (addresses 28 to 31 read 0)
+     - word ``beat * 4 + word``, read combinationally (the reserved words 25 to
+       27 are not held, and they and addresses 28 to 31 read 0)
    * - ``prob_take``
      - one cycle, after which the next configuration may load
    * - ``set_release``, ``release_set``
