@@ -507,7 +507,11 @@ module projection_tb;
     end
     $display("%0d records in %0d segments checked at a read period of %0d, %0d of them nearer than the scale, one reset with records in flight",
              checked, set_count, PERIOD, near_checked);
-    $display("BENCH PASS");
+
+    // fail() ends the run only when time moves on, and none does from here
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
