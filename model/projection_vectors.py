@@ -356,13 +356,13 @@ def reference(params, record):
 
 
 def followed_scale(params, records):
-    """The scale of a pass that follows a pass over the same records, as a repeated pass has it."""
+    """The scale of a pass that follows a kept pass over the same records."""
     scale = DepthScale()
     scale.write_zmin(zmin_bits(params))
     first = Projection(params, scale.exponent)
     for record in records:
         scale.track(first.project(record))
-    scale.start_pass(zmin_bits(params))
+    scale.keep(zmin_bits(params))
     return scale.exponent
 
 
