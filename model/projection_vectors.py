@@ -3,8 +3,8 @@ import sys
 
 import numpy as np
 
-from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, DepthScale, Projection, TERM_MAX, tracked,
-                              signed, zmin_bits)
+from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, TRACKER_EMPTY, DepthScale, Projection,
+                              TERM_MAX, tracked, signed, zmin_bits)
 
 SETS = 12
 RESET_SET = 3                       # the set that the testbench cuts with a reset part way
@@ -225,42 +225,96 @@ def depth_records(rng, camera, params, count, depths):
     return records
 
 
+def camera_depth(params, record):
+    rotation, translation, _, _ = quantized_pose(params)
+    point = np.array([signed(record >> (24 * k), 24) for k in range(3)], dtype=float) / (1 << 14)
+    return float(rotation[2] @ point + translation[2])
+
+
+def nearest_tracked(params, records):
+    projection = Projection(params)
+    depths = [(projection.project(record)["depth_bits"], camera_depth(params, record), record)
+              for record in records if tracked(projection.project(record))]
+    return min(depths)
+
+
 def scale_segments(rng):
-    """A z_min of 2^-12 m under records at 2 to 12 m: a pass at z_min's scale, the same pass after
-    the scale has followed the records, a pose 1.9 m further forward that brings records nearer
-    than the scale (records driven without a pass_start), the pass that follows them, and a z_min
-    write of 0.5 m. Two z_min writes at the first pose then put the scale that the records call for
-    exactly SCALE_SLACK bits above z_min's, and one bit further."""
+    """One camera with z_min at 2^-12 m and records at 2 to 12 m, the nearest tracked one of bit
+    length n. The starting pass is kept. A candidate pose that brings that record to
+    1.44 2^(n - 20) m misses the kept scale on the near side, is rejected, runs again and is kept,
+    and the first pose then misses that scale by five bits on the far side. z_min writes follow
+    with start_bits four bits below the records' scale, at n and n + 1, equal to and below z_min's
+    bit length, and over records that are all untracked, whose keep leaves the scale. Last, z_min
+    just below the candidate's nearest record holds the kept scale at z_min's."""
     camera = (1000.0, 980.0, 640.0, 360.0, 2.0 ** -12, random_rotation(rng), rng.uniform(-5.0, 5.0, 3))
     params = parameter_map(camera)
     records = depth_records(rng, camera, params, 80, (2.0, 12.0))
-    rotation, translation = camera[5], camera[6]
-    forward = parameter_map(camera[:6] + (translation - np.array([0.0, 0.0, 1.9]),))
-    pose_writes = [(address, forward[address]) for address in range(12)]
-    start = Projection(params)
-    nearest = min(result["depth_bits"] for result in map(start.project, records)
-                  if tracked(result))
-    edge = 1 << (nearest - SCALE_HEADROOM - SCALE_SLACK - 1)
+    nearest, depth, _ = nearest_tracked(params, records)
+    near_bits = nearest - SCALE_HEADROOM - SCALE_SLACK
+    step = depth - 1.44 * 2.0 ** (near_bits - 15)
+    candidate = parameter_map(camera[:6] + (camera[6] - np.array([0.0, 0.0, step]),))
+    candidate_writes = [(address, candidate[address]) for address in range(12)]
+    start_writes = [(address, params[address]) for address in range(12)]
+    untracked = [record for index, record in enumerate(records) if index < 2 or index % 10 in (3, 7)]
+    zmin_exp = zmin_bits(params)
+    zmin_near = 1 << (near_bits - 1)
+
+    # pose writes carry a start_bits that would move the scale if it were taken without a z_min write
     return [
-        ("P", sorted(params.items()), 1, records),
-        ("S", [], 1, records),
-        ("P", pose_writes, 0, records),
-        ("S", [], 1, records),
-        ("P", [(PARAM_ZMIN, to_fixed(0.5, 14))], 0, records[:40]),
-        ("P", [(address, params[address]) for address in range(12)] + [(PARAM_ZMIN, edge)], 0, records),
-        ("P", [(PARAM_ZMIN, edge >> 1)], 0, records),
+        ("P", sorted(params.items()), TRACKER_EMPTY, 1, True, records, {"miss": 1, "moves": 1}),
+        ("P", candidate_writes, nearest + 4, 1, False, records, {"miss": 1, "near": 1, "tracker": near_bits}),
+        ("S", [], None, 1, True, records, {"miss": 1, "near": 1, "moves": 1}),
+        ("S", [], None, 1, False, records, {"miss": 0, "near": 0}),
+        ("P", start_writes, nearest + 9, 1, False, records, {"miss": 1, "slack": SCALE_SLACK + 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits, 0, False, records, {"miss": 0, "slack": SCALE_SLACK}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest, 1, False, records, {"miss": 0, "near": 0}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest + 1, 1, False, records, {"miss": 1, "near": 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp, 1, False, records[:30], {"miss": 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp - 1, 1, False, records[:30], {"miss": 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits + 2, 1, True, untracked, {"miss": 0, "moves": 0}),
+        ("P", candidate_writes + [(PARAM_ZMIN, zmin_near)], near_bits + 2, 1, True, records,
+         {"miss": 1, "near": 1, "moves": 1, "clamped": 1}),
     ]
 
 
+def start_bits_of(rng, set_index, params, any_pattern):
+    """Cycles through no bound, a bound equal to z_min's bit length, below it and above it. The set
+    that the reset cuts takes one above, so that its writes after the reset must take it."""
+    zmin_exp = zmin_bits(params)
+    if any_pattern:
+        return int(rng.integers(0, 32))
+    return [TRACKER_EMPTY, zmin_exp, max(0, zmin_exp - 1 - int(rng.integers(0, 3))),
+            min(30, zmin_exp + 1 + int(rng.integers(0, 4)))][set_index % 4]
+
+
+def check_intent(number, intent, scale, zmin_exp, front_near):
+    """Stops the generator when a model change moves a scale segment off the case it was made for."""
+    found = {
+        "miss": int(scale.missed(zmin_exp)),
+        "near": int(front_near > 0),
+        "tracker": scale.tracker,
+        "slack": scale.tracker_scale(zmin_exp) - scale.exponent,
+    }
+    for key, value in intent.items():
+        if key in found and found[key] != value:
+            sys.exit("segment %d: %s is %d, made for %d" % (number, key, found[key], value))
+    moves = scale.tracker != TRACKER_EMPTY and scale.tracker_scale(zmin_exp) != scale.exponent
+    if "moves" in intent and intent["moves"] != int(moves):
+        sys.exit("segment %d: the keep %s the scale, made to do the opposite" % (number, "moves" if moves else "leaves"))
+    if intent.get("clamped") and scale.tracker - SCALE_HEADROOM >= zmin_exp:
+        sys.exit("segment %d: the kept scale is not held at z_min's" % number)
+
+
 # TESTBENCH VECTORS
-# A segment starts with "P exponents mode" and its lines "W address data", or
-# with "S" for a pass_start with no parameter write. The exponents are those
-# after the writes (byte j is jac_exp[j]). Mode 1 runs the segment's records as
-# a pass through the pass control, mode 0 drives them directly. Per record
-# follows "R record terms prior flags": the terms are 14 fields of 18 bits from
-# the low end (res_u, res_v, jac_u[0:5], jac_v[0:5]) and the flags are
-# {near, res_sat, behind, excluded}. "Q exponents tracker miss" ends the
-# segment with the state after its records. "E" ends the file.
+# A segment starts with "P exponents mode start_bits" and its lines "W address data", or with
+# "S exponents" for a pass_start with no parameter write. The exponents are those after the writes
+# or the pass_start (byte j is jac_exp[j]), and start_bits is driven with the writes and in the
+# cycle after them. Mode 1 runs the segment's records as a pass through the pass control, mode 0
+# drives them directly. Per record follows "R record terms prior flags": the terms are 14 fields
+# of 18 bits from the low end (res_u, res_v, jac_u[0:5], jac_v[0:5]) and the flags are
+# {near, res_sat, behind, excluded}. "Q exponents tracker miss" ends the segment with the state
+# after its records, and "K exponents tracker miss" follows when a scale_keep pulse comes next,
+# with the state after it. "E" ends the file.
 def write_vectors(path, seed, any_pattern):
     rng = np.random.default_rng(seed)
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
@@ -291,7 +345,8 @@ def write_vectors(path, seed, any_pattern):
     segments = []
     for set_index, (params, records) in enumerate(sets):
         writes = [(address, params.get(address, 0)) for address in range(19)]
-        segments.append(("P", writes, 1 - set_index % 2, records))
+        start_bits = start_bits_of(rng, set_index, params, any_pattern)
+        segments.append(("P", writes, start_bits, 1 - set_index % 2, set_index % 3 == 1, records, {}))
     segments += scale_segments(rng)
 
     lines = []
@@ -299,20 +354,21 @@ def write_vectors(path, seed, any_pattern):
     scale = DepthScale()
     params = {}
     near = 0
-    for kind, writes, mode, records in segments:
+    keeps = 0
+    for number, (kind, writes, start_bits, mode, keep, records, intent) in enumerate(segments):
+        for address, value in writes:
+            params[address] = value
+            if address == PARAM_ZMIN:
+                scale.write_zmin(zmin_bits(params), start_bits)
+        if mode:
+            scale.start_pass()
+        projection = Projection(params, scale.exponent)
         if kind == "P":
-            for address, value in writes:
-                params[address] = value
-                if address == PARAM_ZMIN:
-                    scale.write_zmin(zmin_bits(params))
-            exponents = Projection(params, scale.exponent).jac_exp
-            lines.append("P %012x %d" % (pack_exponents(exponents), mode))
+            lines.append("P %012x %d %02x" % (pack_exponents(projection.jac_exp), mode, start_bits))
             lines += ["W %02x %08x" % (address, value & 0xFFFFFFFF) for address, value in writes]
         else:
-            lines.append("S")
-        if mode:
-            scale.start_pass(zmin_bits(params))
-        projection = Projection(params, scale.exponent)
+            lines.append("S %012x" % pack_exponents(projection.jac_exp))
+        front_near = 0
         for record in records:
             result = projection.project(record)
             scale.track(result)
@@ -323,16 +379,25 @@ def write_vectors(path, seed, any_pattern):
             flags = ((result["near"] << 3) | (result["res_sat"] << 2) | (result["behind"] << 1)
                      | result["excluded"])
             lines.append("R %032x %063x %04x %x" % (record, packed, result["prior"], flags))
+            front_near += result["near"] and tracked(result)
             near += result["near"]
             total += 1
+        zmin_exp = zmin_bits(params)
         lines.append("Q %012x %02x %d" % (pack_exponents(projection.jac_exp), scale.tracker,
-                                          int(scale.missed(zmin_bits(params)))))
+                                          int(scale.missed(zmin_exp))))
+        check_intent(number, intent, scale, zmin_exp, front_near)
+        if keep:
+            scale.keep(zmin_exp)
+            kept = Projection(params, scale.exponent)
+            lines.append("K %012x %02x %d" % (pack_exponents(kept.jac_exp), scale.tracker,
+                                              int(scale.missed(zmin_exp))))
+            keeps += 1
     lines.append("E")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     misses = sum(1 for line in lines if line.startswith("Q") and line.endswith(" 1"))
     print("%d records over %d segments written to %s, %d of them nearer than the scale, %d segments "
-          "missing the scale" % (total, len(segments), path, near, misses))
+          "missing the scale, %d keeps" % (total, len(segments), path, near, misses, keeps))
 
 
 def pack_exponents(exponents):

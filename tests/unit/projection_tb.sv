@@ -18,6 +18,8 @@ module projection_tb;
   logic               clk;
   logic               rst_n;
   logic               pass_start;
+  logic [4:0]         start_bits;
+  logic               scale_keep;
   logic               pass_set;
   logic [10:0]        pass_count;
   logic               rd_valid;
@@ -66,6 +68,8 @@ module projection_tb;
     .param_data(param_data),
     .jac_exp(jac_exp),
     .pass_start(pass_start),
+    .start_bits(start_bits),
+    .scale_keep(scale_keep),
     .scale_miss(scale_miss),
     .rec_valid(rec_valid),
     .rec_index(rec_index),
@@ -89,11 +93,13 @@ module projection_tb;
   end
 
   // VECTORS
-  // Per segment: its parameter writes or a pass_start, the column exponents after the writes, a
-  // range of records, and the exponents, depth tracker and scale miss after the records.
+  // Per segment: its parameter writes or a pass_start, the column exponents after them, a range of
+  // records, the exponents, depth tracker and scale miss after the records, and the same after a
+  // scale_keep when one follows.
   bit           segment_writes [MAX_SEGMENTS];      // 0 for a pass_start alone
   bit           segment_pass [MAX_SEGMENTS];        // records through the pass control
   logic [47:0]  segment_exponents [MAX_SEGMENTS];
+  logic [4:0]   segment_start_bits [MAX_SEGMENTS];
   int           segment_write_first [MAX_SEGMENTS];
   int           segment_write_count [MAX_SEGMENTS];
   int           set_first [MAX_SEGMENTS];
@@ -102,6 +108,10 @@ module projection_tb;
   logic [4:0]   end_tracker [MAX_SEGMENTS];
   logic         end_miss [MAX_SEGMENTS];
   bit           segment_ended [MAX_SEGMENTS];
+  bit           segment_keep [MAX_SEGMENTS];
+  logic [47:0]  keep_exponents [MAX_SEGMENTS];
+  logic [4:0]   keep_tracker [MAX_SEGMENTS];
+  logic         keep_miss [MAX_SEGMENTS];
   int           set_count;
   logic [4:0]   write_address [MAX_WRITES];
   logic [31:0]  write_data [MAX_WRITES];
@@ -113,6 +123,8 @@ module projection_tb;
   bit           expected_near [MAX_RECORDS];
   int           record_count;
   int           near_checked;
+  int           keeps_moved;
+  int           keeps_empty;
 
   // SCOREBOARD
   int  cycle;
@@ -158,12 +170,15 @@ module projection_tb;
         segment_writes[set_count] = kind == "P";
         segment_pass[set_count] = 1;
         if (kind == "P") begin
-          status = $fscanf(handle, "%h %d", segment_exponents[set_count], mode);
+          status = $fscanf(handle, "%h %d %h", segment_exponents[set_count], mode, segment_start_bits[set_count]);
           segment_pass[set_count] = mode != 0;
+        end else begin
+          status = $fscanf(handle, "%h", segment_exponents[set_count]);
         end
         segment_write_first[set_count] = write_count;
         segment_write_count[set_count] = 0;
         segment_ended[set_count] = 0;
+        segment_keep[set_count] = 0;
         set_first[set_count] = record_count;
         set_size[set_count] = 0;
         set_count++;
@@ -175,6 +190,10 @@ module projection_tb;
         status = $fscanf(handle, "%h %h %d", end_exponents[set_count - 1], end_tracker[set_count - 1], miss);
         end_miss[set_count - 1] = 1'(miss);
         segment_ended[set_count - 1] = 1;
+      end else if (kind == "K") begin
+        status = $fscanf(handle, "%h %h %d", keep_exponents[set_count - 1], keep_tracker[set_count - 1], miss);
+        keep_miss[set_count - 1] = 1'(miss);
+        segment_keep[set_count - 1] = 1;
       end else if (kind == "R") begin
         status = $fscanf(handle, "%h %h %h %h", records[record_count], expected_terms[record_count],
                          expected_prior[record_count], flags);
@@ -275,6 +294,8 @@ module projection_tb;
     pass_start = 1'b0;
     pass_count = 11'($urandom);
     pass_set = 1'($urandom);
+    start_bits = 5'($urandom);
+    scale_keep = 1'b0;
   endtask
 
   // One clock: outputs of the last edge are checked, then inputs for the next edge are driven.
@@ -294,22 +315,39 @@ module projection_tb;
     end
   endtask
 
-  // The segment's writes in the order of the vectors, from the cycle after the call.
+  // start_bits is random in every other cycle, so that a scale taken from it anywhere but at a
+  // z_min write shows.
+  task automatic drive_write(input int set, input int write);
+    param_we = 1'b1;
+    param_addr = write_address[segment_write_first[set] + write];
+    param_data = write_data[segment_write_first[set] + write];
+    start_bits = segment_start_bits[set];
+  endtask
+
+  // The segment's writes in the order of the vectors, from the cycle after the call, with
+  // start_bits held for one cycle more.
   task automatic drive_writes(input int set);
     for (int write = 0; write < segment_write_count[set]; write++) begin
       next_cycle();
-      param_we = 1'b1;
-      param_addr = write_address[segment_write_first[set] + write];
-      param_data = write_data[segment_write_first[set] + write];
+      drive_write(set, write);
     end
+    next_cycle();
+    start_bits = segment_start_bits[set];
   endtask
 
   task automatic write_params(input int set);
     drive_writes(set);
-    repeat (2) begin
-      next_cycle();
-    end
+    next_cycle();
     check_exponents(set, segment_exponents[set], "after its writes");
+  endtask
+
+  task automatic check_scale_state(input int set, input logic [47:0] exponents, input logic [4:0] tracker,
+                                   input logic miss, input string when);
+    check_exponents(set, exponents, when);
+    if (u_projection.tracker_q !== tracker || scale_miss !== miss) begin
+      fail($sformatf("segment %0d %s: depth tracker %0d scale miss %b, expected %0d %b", set, when,
+                     u_projection.tracker_q, scale_miss, tracker, miss));
+    end
   endtask
 
   // Exponents, depth tracker and scale miss once the segment's records have left.
@@ -317,10 +355,21 @@ module projection_tb;
     if (!segment_ended[set]) begin
       fail($sformatf("segment %0d has no end line", set));
     end
-    check_exponents(set, end_exponents[set], "after its records");
-    if (u_projection.tracker_q !== end_tracker[set] || scale_miss !== end_miss[set]) begin
-      fail($sformatf("segment %0d: depth tracker %0d scale miss %b, expected %0d %b", set,
-                     u_projection.tracker_q, scale_miss, end_tracker[set], end_miss[set]));
+    check_scale_state(set, end_exponents[set], end_tracker[set], end_miss[set], "after its records");
+  endtask
+
+  // One scale_keep pulse with the pipeline empty. The scale and exponents move in the cycle after it.
+  task automatic keep_scale(input int set);
+    next_cycle();
+    scale_keep = 1'b1;
+    next_cycle();
+    check_exponents(set, end_exponents[set], "in the cycle after scale_keep");
+    next_cycle();
+    check_scale_state(set, keep_exponents[set], keep_tracker[set], keep_miss[set], "after scale_keep");
+    if (keep_exponents[set] != end_exponents[set]) begin
+      keeps_moved++;
+    end else if (keep_tracker[set] == TRACKER_EMPTY) begin
+      keeps_empty++;
     end
   endtask
 
@@ -343,6 +392,17 @@ module projection_tb;
     pass_start = 1'b1;
     pass_set = 1'(set);
     pass_count = 11'(set_size[set]);
+
+    // pass_start empties the tracker and leaves the scale
+    repeat (2) begin
+      next_cycle();
+      record_set_model();
+    end
+    check_exponents(set, segment_exponents[set], "after its pass_start");
+    if (u_projection.tracker_q !== TRACKER_EMPTY) begin
+      fail($sformatf("segment %0d: depth tracker %0d after pass_start", set, u_projection.tracker_q));
+    end
+
     while (reads_seen < set_size[set]) begin
       next_cycle();
       record_set_model();
@@ -381,14 +441,13 @@ module projection_tb;
           fail("depth tracker not empty after reset");
         end
         for (int write = 0; write < segment_write_count[set]; write++) begin
-          param_we = 1'b1;
-          param_addr = write_address[segment_write_first[set] + write];
-          param_data = write_data[segment_write_first[set] + write];
+          drive_write(set, write);
           next_cycle();
         end
-        repeat (2) begin
-          next_cycle();
-        end
+        start_bits = segment_start_bits[set];
+        next_cycle();
+        check_exponents(set, segment_exponents[set], "after the writes that follow its reset");
+        next_cycle();
       end
       next_cycle();
       drive_record(number);
@@ -448,6 +507,8 @@ module projection_tb;
     cycle = 0;
     checked = 0;
     near_checked = 0;
+    keeps_moved = 0;
+    keeps_empty = 0;
     read_delay[0] = -1;
     read_delay[1] = -1;
     rst_n = 1'b0;
@@ -497,6 +558,9 @@ module projection_tb;
         run_direct(set, set == RESET_SET);
       end
       check_segment_end(set);
+      if (segment_keep[set]) begin
+        keep_scale(set);
+      end
     end
 
     if (checked != record_count) begin
@@ -505,8 +569,13 @@ module projection_tb;
     if (near_checked == 0) begin
       fail("no record nearer than the scale");
     end
+    if (keeps_moved == 0 || keeps_empty == 0) begin
+      fail($sformatf("%0d scale_keep pulses moved the scale and %0d met an empty tracker, at least one each needed",
+                     keeps_moved, keeps_empty));
+    end
     $display("%0d records in %0d segments checked at a read period of %0d, %0d of them nearer than the scale, one reset with records in flight",
              checked, set_count, PERIOD, near_checked);
+    $display("%0d scale_keep pulses moved the scale, %0d met an empty tracker", keeps_moved, keeps_empty);
 
     // fail() ends the run only when time moves on, and none does from here
     if (!failed) begin
