@@ -75,10 +75,14 @@ unit-solver-decode:
 	$(UNIT)/solver_decode/obj/Vsolver_decode_tb +opcodes=$(UNIT)/solver_decode/opcodes.hex >$(UNIT)/solver_decode/run.log
 	$(call bench_passed,$(UNIT)/solver_decode/run.log)
 
+# PROJECTION_LANES sets the pass control's read period, and PROJECTION_VECTORS=--any gives random bit patterns
+PROJECTION_LANES ?= 8
+PROJECTION_VECTORS ?=
+
 unit-projection:
 	mkdir -p $(UNIT)/projection
-	$(PYTHON) -m model.projection_vectors --out $(UNIT)/projection/vectors.hex >$(UNIT)/projection/vectors.log
-	$(VERILATOR) $(VFLAGS) --assert --top-module projection_tb -f tests/unit/projection.f -Mdir $(UNIT)/projection/obj -o projection_tb >$(UNIT)/projection/build.log
+	$(PYTHON) -m model.projection_vectors $(PROJECTION_VECTORS) --out $(UNIT)/projection/vectors.hex >$(UNIT)/projection/vectors.log
+	$(VERILATOR) $(VFLAGS) --assert -GACC_LANES=$(PROJECTION_LANES) --top-module projection_tb -f tests/unit/projection.f -Mdir $(UNIT)/projection/obj -o projection_tb >$(UNIT)/projection/build.log
 	$(UNIT)/projection/obj/projection_tb +vectors=$(UNIT)/projection/vectors.hex >$(UNIT)/projection/run.log
 	$(call bench_passed,$(UNIT)/projection/run.log)
 
