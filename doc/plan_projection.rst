@@ -550,36 +550,65 @@ Verification
 ^^^^^^^^^^^^
 
 The unit test drives ``pru_pass_ctrl`` and ``pru_projection`` together with
-4,192 records from the model in 20 segments, and compares every output bit and
+4,470 records from the model in 25 segments, and compares every output bit and
 the latency. A segment starts with parameter writes or with a ``pass_start``
-alone, and the test checks the column exponents after the writes and, once the
-segment's records have left, the exponents, the depth tracker and
-``scale_miss``. Thirteen segments are parameter sets (normal, narrow and wide
-cameras, and one with the identity rotation). The records cover points in
-front of the camera, near z_min, behind it, at the image edge, outside the
-field of view and far away, excluded records, and observations at the image
-border. In the thirteenth 30 records have a depth of exactly a power of two,
-where the reciprocal's first digit is 1, and a bound check holds the
-reciprocal's quotient and remainder to the division at every digit. The last
-seven take one camera with z_min at 2^-12 m and records at 2 to 12 m through a
-pass at z_min's scale that misses, the pass that follows the records, a pose
-1.9 m further forward whose nearer records are driven without a ``pass_start``,
-the pass that follows them, a z_min write, and two z_min writes that put the
-records' scale exactly four bits above z_min's and then five. An excluded
-record and a record of prior weight 0 lie nearest, so that tracking either
-shows. Across the segments 33 records
-lie below the scale, records behind z_min among them, and their Ju0 and Jv1
-must saturate. Even sets and every segment that starts a pass run through the
-pass control, whose read cadence, indices and set are checked. Odd sets are
-driven directly with random gaps of 7 to 12 cycles. One reset arrives with
-records in flight, none of them may appear, the tracker must be empty after
-it, and the parameter write that follows starts in the first cycle after it. A
-pass of 0 records must read nothing, a count of 2,047 must read 1,024 records,
-and a ``pass_start`` after 15 reads must restart the reads at index 0 of the
-new set.
+alone, and a ``scale_keep`` pulse may follow its records. The test checks the
+column exponents after the writes and after the ``pass_start``, which must
+also empty the depth tracker. Once the records have left it checks the
+exponents, the tracker and ``scale_miss``, and it checks them again after a
+``scale_keep``, whose exponents must not change before the cycle after it.
+``start_bits`` is driven with the writes and in the cycle after them, and is
+random in every other cycle.
 
-The test was run at ``ACC_LANES`` of 4, 6 and 8, and with the vectors of
-``--any``, whose parameter words and records are random bit patterns. It also
-passes in the four-state simulator, where it checks as well that
-``pr_valid`` and ``rd_valid`` are never unknown after reset. A gate-level
-simulation and an equivalence check of the unit were not run.
+Thirteen segments are parameter sets (normal, narrow and wide cameras, and one
+with the identity rotation). Their z_min writes take a ``start_bits`` of 31,
+equal to b(z_min), below it and above it in turn, and every third set is
+kept. The records cover points in front of the camera, near z_min, behind it,
+at the image edge, outside the field of view and far away, excluded records,
+and observations at the image border. In the thirteenth 30 records have a
+depth of exactly a power of two, where the reciprocal's first digit is 1, and
+a bound check holds the reciprocal's quotient and remainder to the division
+at every digit.
+
+The last twelve take one camera with z_min at 2^-12 m and records at 2 to
+12 m, whose nearest tracked record has a bit length n:
+
+- the starting pass at z_min's scale, which misses on the far side and is
+  kept;
+- a candidate pose that brings that record to a bit length of n - 5, so the
+  pass misses the kept scale on the near side and its nearest records
+  saturate. The pass is not kept, runs again after a ``pass_start`` alone at
+  the same scale, and is then kept;
+- the same pass at the scale that it set, which it meets;
+- the first pose again, whose records call for a scale five bits above the
+  kept one;
+- z_min writes with a ``start_bits`` of n - 5 (the records exactly four bits
+  above the scale), n (the nearest record at the scale), n + 1 (below it),
+  equal to b(z_min) and below it;
+- a pass of untracked records alone, whose keep must leave the scale;
+- z_min just below the candidate pose's nearest record, whose keep must hold
+  the scale at b(z_min).
+
+An excluded record and a record of prior weight 0 lie nearest at the first
+pose, so that tracking either shows. The generator stops when a model change
+moves one of these segments off the case it was made for, and the test fails
+unless at least one keep moved the scale and one met an empty tracker. Across
+the segments 691 records lie below the scale, records behind z_min among
+them, and their Ju0 and Jv1 must saturate.
+
+Even sets and every segment that starts a pass run through the pass control,
+whose read cadence, indices and set are checked. Odd sets are driven directly
+with random gaps of 7 to 12 cycles. One reset arrives with records in flight,
+none of them may appear, and the tracker must be empty after it. The
+parameter writes that follow start in the first cycle after it, and the scale
+must take their ``start_bits``. A pass of 0 records must read nothing, a count
+of 2,047 must read 1,024 records, and a ``pass_start`` after 15 reads must
+restart the reads at index 0 of the new set.
+
+The test was run with ``make unit-projection PROJECTION_LANES=N`` for every
+lane count from 4 to 8 (8 is the default), and with
+``PROJECTION_VECTORS=--any``, whose parameter words, records and
+``start_bits`` are random bit patterns. It also passes in the four-state
+simulator, where it checks as well that ``pr_valid`` and ``rd_valid`` are
+never unknown after reset. A gate-level simulation and an equivalence check
+of the unit were not run.
