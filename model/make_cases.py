@@ -223,6 +223,8 @@ def cases():
     yield "workload", problem_packets(rng, 1024, 2, noise=1.0) + problem_packets(rng, 1024, 2, noise=1.0)
     yield "pass_n1024", problem_packets(rng, 1024, 0)
     yield "pass_n0", problem_packets(rng, 0, 0, sent=1)
+    yield "pass_scene_zmin0", pass_scene_packets(0.0)
+    yield "pass_scene_zmin0p1", pass_scene_packets(0.1)
 
     # Other cameras and depth ranges move the Jacobian exponents and the reciprocal's scale.
     # These cases take their own generator so that the cases above stay as they are.
@@ -304,6 +306,30 @@ def depth_power_two_packets():
              "excluded": [False] * len(points), "rotation": np.eye(3), "translation": np.zeros(3),
              "k": 2.0, "cauchy": False, "intrinsics": INTRINSICS}
     config = encode_config(scene, len(points), 12, z_min=0.125)
+    return config_packet(config) + record_packet(scene_records(scene))
+
+
+# PASS LENGTH ON A DISTANT SCENE
+
+PASS_SCENE_DEPTH = (8.0, 40.0)
+
+
+def pass_scene():
+    """1,024 points over a 1920 x 1080 image at 8 to 40 m in front of the start pose."""
+    rng = np.random.default_rng(9400)
+    scene = make_scene(rng, 1024, depth=(9.0, 38.0), intrinsics=(1200.0, 1130.0, 960.0, 540.0))
+
+    # The scene is drawn around the true pose, so the depths are checked again at the start pose.
+    depths = [(scene["rotation"] @ point + scene["translation"])[2] for point in scene["points"]]
+    if min(depths) < PASS_SCENE_DEPTH[0] or max(depths) > PASS_SCENE_DEPTH[1]:
+        raise SystemExit(f"pass scene: depths of {min(depths):.2f} to {max(depths):.2f} m at the start pose")
+    return scene
+
+
+def pass_scene_packets(z_min):
+    """The scene with an iteration limit of 0, so exactly the starting and the final pass."""
+    scene = pass_scene()
+    config = encode_config(scene, 1024, 0, z_min=z_min)
     return config_packet(config) + record_packet(scene_records(scene))
 
 
