@@ -134,10 +134,11 @@ Runs
      - covers
    * - ``+test=workload``
      - ``workload`` (two 1,024-record problems) at one beat per cycle with
-       ``m_axis_tready`` high, then ``pass_n1024`` and ``pass_n0``; checks that
-       the second problem's records load at one beat per cycle while the
-       first problem is refined; prints ``peak_start_ns``, ``peak_end_ns`` and
-       ``pass_cycles``
+       ``m_axis_tready`` high, then ``pass_n1024``, ``pass_n0``,
+       ``pass_scene_zmin0`` and ``pass_scene_zmin0p1``; checks that the
+       second problem's records load at one beat per cycle while the first
+       problem is refined, and that each pass length is within the limit;
+       prints ``peak_start_ns``, ``peak_end_ns`` and ``pass_cycles``
      - throughput, peak workload window for the power analysis, R13
    * - ``+test=converge``
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
@@ -265,6 +266,28 @@ its nearest records lie at 2 to 4 m (depth bit length 16) under a z_min of
 0.1 m (bit length 11), and a repeat needs 17. No pass of the workload's two
 problems is repeated either (nearest records at 1 to 4 m), and a final pass
 never is.
+
+Two more cases time the pass on an ordinary scene at a small z_min.
+``pass_scene_zmin0`` and ``pass_scene_zmin0p1`` hold the same 1,024 records
+and differ only in z_min, which is 0 in the first and 0.1 m in the second.
+The camera has fx 1,200 px, fy 1,130 px and its principal point at (960,
+540) px, the records are spread over a 1920 x 1080 image at 8 to 40 m in
+front of the start pose, and the iteration limit is 0. The run measures T
+for each of them as for ``pass_n1024``, and gives each its own
+``pass_cycles`` against ``pass_n0`` by the formula above.
+
+The bench fails when the figure of ``pass_n1024`` or of either scene is
+above the specification's limit, 9,400 cycles at six lanes or 14,520 at
+four, for example with "pass_scene_zmin0: pass_cycles 13947 above 9400".
+The lane count cannot be seen at the ports, so the bench takes it from
+``+lanes`` and assumes 6 without it. At a count with no stated limit it
+prints the figures as not judged. ``+test=pass_length`` runs only the four
+pass length cases, on a block just out of reset.
+
+On release 4.1 both scenes give 13,947 cycles and the workload run fails.
+Their nearest records lie far more than 64 times z_min ahead, so the
+starting pass runs twice (interface note, Refinement). The same scene at a
+z_min of 2 m gives 9,309 cycles, like ``pass_n1024``.
 
 At the six lanes of the block a pass reads one record every 9 cycles. The
 workload run on the six-lane RTL prints ``pass_cycles`` 9,309, against the
