@@ -621,15 +621,35 @@ solver program's cycle counts):
   control and a running BIST, so a dropped record packet leaves it low. The
   BIST idle check keeps its own terms (Stream ports, loader and result path,
   Idle and busy).
-- The translation columns take their scale from the depths of the records
-  of the pass before, and a pass that misses its scale runs once more (Pass
-  control and projection, Column exponents, and Solver and problem control,
-  Iteration control). A problem at a z_min of 0 then refines to the
+- The translation columns take their scale from the depths of the records,
+  not from z_min alone, so a problem at a z_min of 0 refines to the
   double-precision optimum.
 
 The RTL of release 4.1 is frozen from commit 4b70290. The block is built
 again from synthesis with the floorplan, grid and scripts of release 4.0,
 and no ECO is needed.
+
+Release 4.2: every pass once
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.2 runs every pass once for every legal problem and keeps every
+figure of release 4.1 (1 GHz at SS, six lanes, a pass of at most 9,400
+cycles, the solver program's cycle counts, at most 75,000 cells at
+synthesis):
+
+- The loader bounds each record's depth at the starting pose from below
+  while the records load, and the starting pass takes its column scale from
+  the bound (Stream ports, loader and result path, Depth bound). No record
+  of the starting pass lies nearer than its scale.
+- The scale moves to the records of a kept pass only, the starting pass and
+  each accepted candidate, and a candidate pass that misses it is rejected
+  like one that saturates (Pass control and projection, Column exponents,
+  and Solver and problem control, Iteration control).
+- The shadow configuration no longer holds the reserved words 25 to 27,
+  which pays for part of the depth bound's 2,200 cells.
+
+The RTL of release 4.2 is frozen from commit RTL_FREEZE. The block is built
+again from synthesis with the floorplan, grid and scripts of release 4.0.
 
 Unit chapters
 -------------
