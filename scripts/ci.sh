@@ -11,6 +11,10 @@ source scripts/steps.sh
 step microcode python3 -m model.solver_program --check --rom rtl/pru_solver_rom.sv --constants rtl/pru_solver_constants.sv
 step cases bash -c 'rm -rf build/ci/cases && python3 -m model.make_cases --out build/ci/cases && diff -r tests/cases build/ci/cases'
 
+# MODEL CHECKS
+# About 17 seconds.
+step depth-bound python3 -m model.depth_bound
+
 # UNIT TESTS
 for unit in fma dft io solver solver-decode projection robust accumulator; do
   step "unit-$unit" make --no-print-directory "unit-$unit"
