@@ -413,7 +413,8 @@ def _check(configurations=CONFIGURATIONS, seed=1):
     rng = random.Random(seed)
     records_seen = 0
     tracked_seen = 0
-    violations = []
+    outside = []                  # records outside the coarse depth's error bound
+    below = []                    # tracked records below the bound, or not counted
     worst_bits = None
     worst_lower = None
     worst_upper = None
@@ -455,8 +456,8 @@ def _check(configurations=CONFIGURATIONS, seed=1):
             worst_lower = lower if worst_lower is None else min(worst_lower, lower)
             worst_upper = upper if worst_upper is None else min(worst_upper, upper)
             if min(lower, upper) < 0:
-                violations.append(f"configuration {configuration}: record {record:032x} lies outside the error "
-                                  f"bound of its coarse depth, {exact:.3f} U against {depth} +- {error} U")
+                outside.append(f"configuration {configuration}: record {record:032x} lies outside the error "
+                               f"bound of its coarse depth, {exact:.3f} U against {depth} +- {error} U")
 
             # every tracked record counts, at a bit length no greater than its own
             if not tracked(result):
@@ -465,8 +466,8 @@ def _check(configurations=CONFIGURATIONS, seed=1):
             nearest = min(nearest, result["depth_bits"])
             bits = bound.record_bits(record)
             if bits is None or bits > result["depth_bits"]:
-                violations.append(f"configuration {configuration}: record {record:032x} has depth bit length "
-                                  f"{result['depth_bits']} and bound {bits}")
+                below.append(f"configuration {configuration}: record {record:032x} has depth bit length "
+                             f"{result['depth_bits']} and bound {bits}")
                 continue
             margin = result["depth_bits"] - bits
             worst_bits = margin if worst_bits is None else min(worst_bits, margin)
@@ -475,12 +476,12 @@ def _check(configurations=CONFIGURATIONS, seed=1):
         if nearest != BITS_EMPTY:
             bits = depth_bound_bits(words, records)
             if bits > nearest:
-                violations.append(f"configuration {configuration}: nearest depth bit length {nearest}, bound {bits}")
+                below.append(f"configuration {configuration}: nearest depth bit length {nearest}, bound {bits}")
             else:
                 counts = below_nearest[family]
                 counts[nearest - bits] = counts.get(nearest - bits, 0) + 1
 
-    for message in violations[:10]:
+    for message in below[:5] + outside[:5]:
         print("FAIL " + message)
     print(f"{configurations} configurations, {records_seen} records, {tracked_seen} tracked by the projection")
     print(f"worst margin: the bound's bit length lies {worst_bits} bits below a tracked record's")
@@ -492,8 +493,9 @@ def _check(configurations=CONFIGURATIONS, seed=1):
     _histogram("the same, scenes in view at 0.5 to 40 m beyond z_min, camera within 8 m of the origin:",
                below_nearest["near"])
     _histogram("the same, scenes in view, camera 32 to 256 m from the origin:", below_nearest["far"])
-    if violations:
-        print(f"FAIL: {len(violations)} violations")
+    if below or outside:
+        print(f"FAIL: {len(below)} tracked records or configurations below the bound or not counted, "
+              f"{len(outside)} records outside the error bound")
         return False
     print("PASS: every tracked record counts, and none lies below the bound's bit length")
     return True
