@@ -289,7 +289,7 @@ def _target(rng, projection):
     return z_min + int(rng.uniform(0.0, 60.0) / LSB)
 
 
-def _special_point(rng):
+def special_point(rng):
     values = (0, 0, 1, -1, 63, -63, 64, -64, 65, -65, POINT_MAX, -POINT_MAX - 1)
     return [rng.choice(values) if rng.random() < 0.8 else rng.randint(-POINT_MAX - 1, POINT_MAX) for _ in range(3)]
 
@@ -347,7 +347,7 @@ def aimed_record(rng, projection, bound, centre, target=None, prior=None, exclud
         target = _target(rng, projection)
     pick = rng.random()
     if pick < 0.1:
-        point = _special_point(rng)
+        point = special_point(rng)
     elif pick < 0.2:
         point = _worst_point(rng, projection, bound)
     else:
