@@ -8,6 +8,10 @@ module io_tb;
   localparam int ERROR_SURPLUS = 2;
   localparam int ERROR_CONFIG = 4;
   localparam longint TIMEOUT = 400000;
+  localparam int DEPTH_VECTOR_WORDS = 16384;
+  localparam logic [31:0] DEPTH_MAGIC = 32'h4442_5631;
+  localparam logic [31:0] DEPTH_TRAILER = 32'h4442_5645;
+  localparam logic [4:0] DEPTH_EMPTY = 5'd31;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -70,6 +74,8 @@ module io_tb;
   logic         prob_set;
   logic [10:0]  prob_received;
   logic [3:0]   prob_errors;
+  logic [4:0]   prob_depth_bits;
+  logic         depth_settled;
   logic         prob_take = 1'b0;
   logic [4:0]   shadow_addr = '0;
   logic [31:0]  shadow_data;
@@ -146,6 +152,8 @@ module io_tb;
     .prob_set(prob_set),
     .prob_received(prob_received),
     .prob_errors(prob_errors),
+    .prob_depth_bits(prob_depth_bits),
+    .depth_settled(depth_settled),
     .prob_take(prob_take),
     .shadow_addr(shadow_addr),
     .shadow_data(shadow_data),
@@ -301,6 +309,7 @@ module io_tb;
     logic [127:0] records [$];
     int received;
     int load_errors;
+    int depth_bits = -1;               // the model's bound, -1 where the bench has none
   endclass
 
   class packet_t;
@@ -321,6 +330,11 @@ module io_tb;
   bit model_held = 0;
   logic [31:0] model_words [28];
   int model_errors = 0;
+
+  // depth bound expectations from the model, one per problem while the depth phase queues
+  bit depth_watch = 0;
+  int depth_expected [$];              // {records used, bound bits}
+  bit depth_tags [$];                  // each packet queued: a record packet that loads
 
   function automatic void model_packet(bit is_config, logic [127:0] data [$]);
     problem_t problem;
@@ -363,6 +377,18 @@ module io_tb;
     for (int index = 0; index < used; index++) begin
       problem.records.push_back(data[index]);
     end
+    if (depth_watch) begin
+      if (depth_expected.size() == 0) begin
+        fail($sformatf("problem %0d has no depth bound in the vectors", problem.id));
+      end else begin
+        int expected;
+        expected = depth_expected.pop_front();
+        problem.depth_bits = expected & 'h1F;
+        if ((expected >> 16) != used) begin
+          fail($sformatf("problem %0d uses %0d records here and %0d in the depth vectors", problem.id, used, expected >> 16));
+        end
+      end
+    end
     expected_problems.push_back(problem);
     problems_sent++;
     model_held = 0;
@@ -386,6 +412,9 @@ module io_tb;
   endfunction
 
   function automatic void queue_packet(bit is_config, logic [127:0] data [$]);
+    if (depth_watch) begin
+      depth_tags.push_back(!is_config && model_held);
+    end
     for (int index = 0; index < data.size(); index++) begin
       source_queue.push_back({index == 0, is_config, index == data.size() - 1, data[index]});
     end
@@ -574,6 +603,60 @@ module io_tb;
     end
   end
 
+  // DEPTH BOUND MONITOR
+  // The loader writes a record to the set port in the cycle after it takes the beat, and the bound
+  // holds it in its first stage one cycle later, so depth_settled is low in the cycle after each
+  // counting record (not excluded, prior above 0) on the set port. A record packet that loads
+  // empties the bound at its first beat, which is seen in the next cycle.
+  bit loader_boundary = 1;
+  bit loader_records = 0;              // the packet at the loader is a record packet
+  bit record_taken = 0;                // the loader took a record beat in the previous cycle
+  bit counting_written = 0;            // a counting record was on the set port in the previous cycle
+  bit clear_due = 0;
+  int depth_checks = 0;
+  int settled_lows = 0;
+  int clears_seen = 0;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      loader_boundary = 1;
+      record_taken = 0;
+      counting_written = 0;
+      clear_due = 0;
+    end else begin
+      if (depth_settled !== !counting_written) begin
+        fail($sformatf("depth_settled is %b, expected %b", depth_settled, !counting_written));
+      end
+      if (!depth_settled) begin
+        settled_lows++;
+      end
+      if (clear_due) begin
+        clears_seen++;
+        if (prob_depth_bits !== DEPTH_EMPTY) begin
+          fail($sformatf("depth bound %0d after the first beat of a record packet, expected %0d", prob_depth_bits, DEPTH_EMPTY));
+        end
+      end
+      clear_due = 0;
+
+      counting_written = load_valid && load_write && record_taken && !load_data[120] && load_data[119:104] != '0;
+      record_taken = 0;
+      if (beat_valid && beat_ready) begin
+        if (loader_boundary) begin
+          loader_records = !beat_user;
+          if (depth_watch) begin
+            if (depth_tags.size() == 0) begin
+              fail("a packet reached the loader that the depth phase did not queue");
+            end else if (depth_tags.pop_front()) begin
+              clear_due = 1;
+            end
+          end
+        end
+        record_taken = loader_records;
+        loader_boundary = beat_last;
+      end
+    end
+  end
+
   // PROBLEM AND PASS CONTROL STAND-IN
   int hold_max = 0;                    // refinement time of a problem, in cycles
   int read_gap_max = 0;
@@ -624,6 +707,17 @@ module io_tb;
     set = int'(prob_set);
     received = int'(prob_received);
     load_errors = int'(prob_errors);
+
+    // depth bound, read after the configuration as problem control does at its z_min write
+    if (depth_settled !== 1'b1) begin
+      fail($sformatf("problem %0d: depth_settled low when the bound is read", problem.id));
+    end
+    if (problem.depth_bits >= 0) begin
+      depth_checks++;
+      if (prob_depth_bits !== 5'(problem.depth_bits)) begin
+        fail($sformatf("problem %0d depth bound %0d, expected %0d", problem.id, prob_depth_bits, problem.depth_bits));
+      end
+    end
     if (received != problem.received) begin
       fail($sformatf("problem %0d received %0d records, expected %0d", problem.id, received, problem.received));
     end
@@ -1035,6 +1129,76 @@ module io_tb;
     end
   endtask
 
+  // Packets from the model's depth vectors, each problem's bound checked where the stand-in reads it.
+  logic [127:0] depth_vectors [0:DEPTH_VECTOR_WORDS-1];
+
+  task automatic phase_depth_bound();
+    string path;
+    int packets;
+    int problems;
+    int position;
+    int checks_before;
+    int clears_before;
+    int lows_before;
+    gap_percent = 20;
+    hold_percent = 0;
+    hold_max = 50;
+    read_gap_max = 1;
+    sink_mode = 1;
+
+    if (!$value$plusargs("depth_vectors=%s", path)) begin
+      fail("no +depth_vectors file given, so the depth bound is not checked");
+      return;
+    end
+    depth_vectors[0] = '0;
+    $readmemh(path, depth_vectors);
+    if (depth_vectors[0][127:96] !== DEPTH_MAGIC) begin
+      fail($sformatf("%s holds no depth vectors", path));
+      return;
+    end
+    packets = int'(depth_vectors[0][31:0]);
+    problems = int'(depth_vectors[0][63:32]);
+    position = 1;
+    for (int problem = 0; problem < problems; problem++) begin
+      depth_expected.push_back(int'(depth_vectors[position][31:0]));
+      position++;
+    end
+
+    checks_before = depth_checks;
+    clears_before = clears_seen;
+    lows_before = settled_lows;
+    depth_tags.delete();
+    depth_watch = 1;
+    for (int packet = 0; packet < packets; packet++) begin
+      logic [127:0] data [$];
+      int beats;
+      beats = int'(depth_vectors[position][31:16]);
+      for (int beat = 0; beat < beats; beat++) begin
+        data.push_back(depth_vectors[position + 1 + beat]);
+      end
+      queue_packet(depth_vectors[position][0], data);
+      position += 1 + beats;
+    end
+    if (depth_vectors[position][127:96] !== DEPTH_TRAILER) begin
+      fail($sformatf("depth vectors end at word %0d without their trailer", position));
+    end
+
+    wait_quiet("depth bound");
+    depth_watch = 0;
+    if (depth_expected.size() != 0) begin
+      fail($sformatf("%0d depth bounds left over", depth_expected.size()));
+    end
+    if (depth_checks - checks_before != problems) begin
+      fail($sformatf("%0d of %0d depth bounds checked", depth_checks - checks_before, problems));
+    end
+    if (depth_tags.size() != 0) begin
+      fail($sformatf("%0d packets queued in the depth phase never reached the loader", depth_tags.size()));
+    end
+    if (clears_seen == clears_before || settled_lows == lows_before) begin
+      fail("depth phase: the bound was never emptied or depth_settled never fell");
+    end
+  endtask
+
   task automatic phase_bist();
     longint taken;
     gap_percent = 0;
@@ -1136,6 +1300,9 @@ module io_tb;
     phase_traffic(6, 3);
     $display("traffic: %0d problems, %0d packets, %0d alternations, %0d overlap cycles, %0d errors",
              problems_done, packets_done, set_alternations, overlaps, errors);
+    phase_depth_bound();
+    $display("depth bound: %0d bounds checked, %0d record packets emptied it, depth_settled low in %0d cycles, %0d errors",
+             depth_checks, clears_seen, settled_lows, errors);
     phase_bist();
     phase_reset();
     $display("resets: %0d problems, %0d packets, %0d errors", problems_done, packets_done, errors);
