@@ -471,18 +471,19 @@ Unit bench
 ^^^^^^^^^^
 
 ``tests/unit/io_tb.sv`` connects the six modules with behavioural stand-ins of
-problem control and pass control, and ends with ``BENCH PASS``. It runs in
-Verilator::
+problem control and pass control, and ends with ``BENCH PASS``. Its depth
+bound phase reads vectors that the model writes. It runs in Verilator::
 
+   python3 -m model.depth_bound_vectors --out build/unit/io
    verilator --binary --timing -Wno-fatal --build-jobs 2 --top-module io_tb \
      -Mdir build/unit/io/obj \
      tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
      rtl/pru_pkg.sv rtl/pru_clock_gate.sv rtl/pru_reset_sync.sv \
      rtl/pru_sram_256x128.sv rtl/pru_sram_256x64.sv \
-     rtl/pru_stream_in.sv rtl/pru_loader.sv rtl/pru_record_set.sv \
+     rtl/pru_stream_in.sv rtl/pru_depth_bound.sv rtl/pru_loader.sv rtl/pru_record_set.sv \
      rtl/pru_io_record_merge.sv rtl/pru_result_store.sv rtl/pru_stream_out.sv \
-     tests/unit/io_tb.sv
-   build/unit/io/obj/Vio_tb
+     tb/pru_rtl_checks.sv tests/unit/io_tb.sv
+   build/unit/io/obj/Vio_tb +depth_vectors=build/unit/io/depth_vectors.hex
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +508,44 @@ Verilator::
      - ports closed, the held problem intact
    * - core reset at each of 11 input beats, 6 output beats, and 3 times with both streams busy, ``tvalid`` held high
      - no transfer while the logic is in reset, ports closed at the third edge and open at the third edge after release, the waiting beat taken and its problem completed
+   * - 221 problems from the depth vectors: random legal poses and records, z_min 0 and 64 m, coordinates of 0, -1 LSB and +-512 m, records behind z_min, excluded or of prior weight 0, no counting record, records beyond the configured count and beyond 1,024, replacing configurations (whole, long and short) by the copy path, a record packet with no configuration, and 40 problems of random bit patterns
+     - ``prob_depth_bits`` equal to the model's bound, read after the 28 configuration words with ``depth_settled`` high, and the records used equal to the model's
+   * - every record packet that loads, in the depth bound phase
+     - ``prob_depth_bits`` is 31 in the cycle after the loader takes the first beat
+   * - every phase
+     - ``depth_settled`` is low exactly in the cycle after a counting record (not excluded, prior weight above 0) is on the set port
+
+The expected bound of each problem comes from the loading rules of the
+stream model and the bit-exact depth bound model. A missing vector file, a
+file without its trailer and a problem count that differs from the model's
+fail the bench. Each of these checks was seen to fail on one bad input: an
+expected bound changed, the exclude or prior test removed from the bound, a
+bound that is never emptied, ``depth_settled`` tied high or low, records
+beyond the count passed to the bound, and a vector file changed, cut short or
+left out.
+
+We check that the bound is safe on the model. ``python3 -m model.depth_bound``
+(in CI, about 17 seconds) projects 144,000 records of 3,000 legal
+configurations with the parameters that the solver writes. A third of the
+configurations are built to push the coarse depth's error to either end of
+its bound, and records are aimed at z_min, just below powers of two, at tiny
+depths and at the +-512 m limit. Every tracked record counts and none lies
+below the bound's bit length. The projected depth lies at least 2.45 U
+inside the upper end of the error bound and 4.47 U inside the lower end
+(U = 2^-8 m). With the error constant lowered from 7 to 4 the check fails on
+the error bound, and at 3 on tracked records that no longer count.
+
+The bound is coarse where the coordinates are large against the depth,
+because its error is about 2^-8 of the coordinates' sum, up to 1.76 m for a
+camera 256 m from the origin. It has the nearest record's bit length in 96%
+of the scenes in view whose camera lies within 8 m of the origin. For a
+camera 32 to 256 m from the origin it lies 13 or 14 bits below in 11% of the
+scenes, those whose nearest record lies within the error and whose z_min is
+near 0, because the bound then falls back to z_min. In 14% of these scenes
+the starting pass's scale, which is never below z_min's, lies more than four
+bits below the nearest record. Its translation columns then give that record
+fewer than the 2^10 of their 2^17 LSBs that the interface note
+(Refinement) states for any pass, and about 2^3 in the worst scenes.
 
 The bench also passes in the four-state simulator. Build and run take about
 18 seconds, nearly all of it the C++ compile.
