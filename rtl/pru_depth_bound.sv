@@ -17,7 +17,7 @@ module pru_depth_bound #(
   input  logic [127:0] rec_data,
 
   output logic [4:0]   depth_bits,            // 31 while no record counts
-  output logic         settled                // no record in flight
+  output logic         settled                // no record in flight, so depth_bits is final
 );
 
   localparam logic [4:0] BITS_EMPTY = 5'd31;
@@ -160,6 +160,6 @@ module pru_depth_bound #(
     end
   end
 
-  assign settled = !valid1_q;
+  assign settled = !valid1_q && !rec_valid;
 
 endmodule

@@ -605,13 +605,15 @@ module io_tb;
 
   // DEPTH BOUND MONITOR
   // The loader writes a record to the set port in the cycle after it takes the beat, and the bound
-  // holds it in its first stage one cycle later, so depth_settled is low in the cycle after each
-  // counting record (not excluded, prior above 0) on the set port. A record packet that loads
+  // holds it in its first stage one cycle later, so depth_settled is low while a record is on the
+  // set port and in the cycle after each counting record (not excluded, prior above 0) there. A
+  // record packet that loads
   // empties the bound at its first beat, which is seen in the next cycle.
   bit loader_boundary = 1;
   bit loader_records = 0;              // the packet at the loader is a record packet
   bit record_taken = 0;                // the loader took a record beat in the previous cycle
   bit counting_written = 0;            // a counting record was on the set port in the previous cycle
+  bit written_now;
   bit clear_due = 0;
   int depth_checks = 0;
   int settled_lows = 0;
@@ -624,8 +626,9 @@ module io_tb;
       counting_written = 0;
       clear_due = 0;
     end else begin
-      if (depth_settled !== !counting_written) begin
-        fail($sformatf("depth_settled is %b, expected %b", depth_settled, !counting_written));
+      written_now = load_valid && load_write && record_taken;
+      if (depth_settled !== !(written_now || counting_written)) begin
+        fail($sformatf("depth_settled is %b, expected %b", depth_settled, !(written_now || counting_written)));
       end
       if (!depth_settled) begin
         settled_lows++;
@@ -638,7 +641,7 @@ module io_tb;
       end
       clear_due = 0;
 
-      counting_written = load_valid && load_write && record_taken && !load_data[120] && load_data[119:104] != '0;
+      counting_written = written_now && !load_data[120] && load_data[119:104] != '0;
       record_taken = 0;
       if (beat_valid && beat_ready) begin
         if (loader_boundary) begin
