@@ -261,11 +261,6 @@ idle block with ``m_axis_tready`` high, and prints
 The difference removes the fixed cost of starting a problem and loading the
 header. Any per-pass cost of the solver (converting the pose for the front
 end) stays in the figure, which therefore slightly overstates the pass.
-The starting pass of ``pass_n1024`` is not repeated for its column scale:
-its nearest records lie at 2 to 4 m (depth bit length 16) under a z_min of
-0.1 m (bit length 11), and a repeat needs 17. No pass of the workload's two
-problems is repeated either (nearest records at 1 to 4 m), and a final pass
-never is.
 
 Two more cases time the pass on an ordinary scene at a small z_min.
 ``pass_scene_zmin0`` and ``pass_scene_zmin0p1`` hold the same 1,024 records
@@ -284,14 +279,12 @@ The lane count cannot be seen at the ports, so the bench takes it from
 prints the figures as not judged. ``+test=pass_length`` runs only the four
 pass length cases, on a block just out of reset.
 
-On release 4.1 both scenes give 13,947 cycles and the workload run fails.
-Their nearest records lie far more than 64 times z_min ahead, so the
-starting pass runs twice (interface note, Refinement). The same scene at a
-z_min of 2 m gives 9,309 cycles, like ``pass_n1024``.
+Both scenes give 9,309 cycles, like ``pass_n1024``, and fail on release
+4.1, which ran their starting pass twice (13,947 cycles).
 
 At the six lanes of the block a pass reads one record every 9 cycles. The
-workload run on the six-lane RTL prints ``pass_cycles`` 9,309, against the
-specification's limit of 9,400, and release 3.0 printed 14,429 at four
+workload run prints ``pass_cycles`` 9,309 for ``pass_n1024`` and both
+scenes, against the specification's limit of 9,400, and release 3.0 printed 14,429 at four
 lanes (run 27). The plan's chapter on release 4.0 takes the figure apart.
 
 Peak window
