@@ -23,7 +23,8 @@ class FrontEnd:
         self.scale.keep(zmin_bits(params))
 
     def run_pass(self, params, records, lanes):
-        """Returns (sums, cost, saturated, jac_exp, entries, missed) for one pass over the records."""
+        """Returns (sums, cost, saturated, jac_exp, entries, below) for one pass over the records, below
+        the number of tracked records nearer than the column scale."""
         zmin_exp = zmin_bits(params)
         self.scale.start_pass()
         projection = Projection(params, self.scale.exponent)
@@ -37,4 +38,4 @@ class FrontEnd:
             weighted.append(result)
             entries.append(result["entry"])
         sums, cost, saturated = accumulate(weighted, lanes)
-        return sums, cost, saturated, list(projection.jac_exp), entries, self.scale.missed(zmin_exp)
+        return sums, cost, saturated, list(projection.jac_exp), entries, self.scale.below

@@ -30,7 +30,7 @@ class PassFunction:
 
     def run_pass(self, params, records, lanes):
         result = tuple(self.function(params, records, lanes))
-        return result if len(result) == 6 else result + (False,)
+        return result if len(result) == 6 else result + (0,)
 
 
 class ProblemControl:
@@ -86,8 +86,7 @@ class ProblemControl:
         if name in ("pass_idle", "results_free"):
             return True
         if name == "saturated":
-            # a candidate pass that missed its column scale reads as saturated and is rejected
-            return bool(self.result[2]) or (bool(self.result[5]) and self.attempts != 0)
+            return bool(self.result[2])
         raise ValueError(name)
 
     def _run(self, final):
@@ -233,37 +232,87 @@ def _check():
 SCENE_COST_LIMIT = 1e-3
 
 
-def _check_depth_scale():
+def _scene_gap(config, records):
+    """Runs a problem and returns its summary, its cost gap to the double-precision optimum and the
+    records below its starting scale."""
     import numpy as np
 
     from model import lm_reference, make_cases
 
+    control = solve_problem(config, records, 0, 6)
+    summary = (control.header[3] >> 64) & 0xFFFFFFFF
+    problem = make_cases.reference_problem(config, records)
+    pose = [make_cases.fp32_value((control.header[row] >> (32 * column)) & 0xFFFFFFFF)
+            for row in range(3) for column in range(4)]
+    rotation = np.array([pose[0:3], pose[4:7], pose[8:11]])
+    translation = np.array([pose[3], pose[7], pose[11]])
+    cost, _, _ = lm_reference.evaluate(problem, rotation, translation)
+    optimum = lm_reference.refine(dict(problem, limit=200, eps=0.0))["cost"]
+    converged = bool((summary >> 24) & 1) and not (summary >> 25) & 1
+    return summary, converged, cost, optimum, control
+
+
+def _near_plane_scene(seed):
+    """The scene of the check with one more record 1 cm behind the starting camera, inside the depth
+    bound's error of the camera plane. The start lies within a few millimetres of the true pose, so
+    that the record stays behind the camera throughout."""
+    import numpy as np
+
+    from model import make_cases
+
+    scene = make_cases.make_scene(np.random.default_rng(seed), 100, noise=0.5, rotation_error=0.0005,
+                                  translation_error=0.002, depth=(8.0, 40.0))
+    camera = np.array([0.5, 0.2, -0.01])
+    scene["points"].append(scene["rotation"].T @ (camera - scene["translation"]))
+    scene["observed"].append(np.array([640.0, 360.0]))
+    scene["priors"].append(0.999)
+    scene["excluded"].append(False)
+    return scene
+
+
+def _crossing_scene(seed):
+    """Ten records 1.6 m in front of the true camera and 90 at 10 to 40 m, with a start 0.8 m
+    forward, so that the near ten lie behind a z_min of 1 m until the solve moves them across."""
+    import numpy as np
+
+    from model import make_cases
+
+    scene = make_cases.make_scene(np.random.default_rng(seed), 100, noise=0.3, rotation_error=0.0,
+                                  translation_error=0.0, behind=10, behind_depth=1.6, depth=(10.0, 40.0))
+    scene["translation"] = scene["translation"] + np.array([0.05, -0.03, -0.8])
+    return scene
+
+
+def _check_depth_scale():
+    import numpy as np
+
+    from model import make_cases
+
     worst = 0.0
     passed = True
+    scenes = []
     for z_min in (0.0, 2.0 ** -13, 0.5):
         for seed in (1, 2, 3):
             scene = make_cases.make_scene(np.random.default_rng(seed), 100, noise=0.5, rotation_error=0.01,
                                           translation_error=0.2, depth=(8.0, 40.0))
-            records = make_cases.scene_records(scene)
-            config = make_cases.encode_config(scene, len(records), 20, z_min=z_min)
-            control = solve_problem(config, records, 0, 6)
-            summary = (control.header[3] >> 64) & 0xFFFFFFFF
-            problem = make_cases.reference_problem(config, records)
-            pose = [make_cases.fp32_value((control.header[row] >> (32 * column)) & 0xFFFFFFFF)
-                    for row in range(3) for column in range(4)]
-            rotation = np.array([pose[0:3], pose[4:7], pose[8:11]])
-            translation = np.array([pose[3], pose[7], pose[11]])
-            cost, _, _ = lm_reference.evaluate(problem, rotation, translation)
-            optimum = lm_reference.refine(dict(problem, limit=200, eps=0.0))["cost"]
-            gap = cost / optimum - 1.0
-            worst = max(worst, gap)
-            converged = (summary >> 24) & 1 and not (summary >> 25) & 1
-            start_missed = bool(control.passes[0][1][5])
-            passed = passed and converged and gap <= SCENE_COST_LIMIT and not start_missed
-            print(f"z_min {z_min:g} m, seed {seed}: {(summary >> 16) & 0xFF} attempts, "
-                  f"{len(control.passes)} passes, starting pass {'missed' if start_missed else 'within'} "
-                  f"its scale, converged {int(converged)}, cost {cost:.3f} px^2 against {optimum:.3f}")
-    print(f"scenes at 8 to 40 m: worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g})")
+            scenes.append((f"z_min {z_min:g} m, seed {seed}", scene, z_min, True))
+    for seed in (1, 2, 3):
+        scenes.append((f"a record 1 cm behind the camera, z_min 0, seed {seed}", _near_plane_scene(seed), 0.0,
+                       False))
+    for seed in (1, 2, 3):
+        scenes.append((f"ten records cross a z_min of 1 m, seed {seed}", _crossing_scene(seed), 1.0, False))
+    for name, scene, z_min, whole_start in scenes:
+        records = make_cases.scene_records(scene)
+        config = make_cases.encode_config(scene, len(records), 40, z_min=z_min)
+        summary, converged, cost, optimum, control = _scene_gap(config, records)
+        gap = cost / optimum - 1.0
+        worst = max(worst, gap)
+        start_below = control.passes[0][1][5]
+        passed = passed and converged and gap <= SCENE_COST_LIMIT and (start_below == 0 or not whole_start)
+        print(f"{name}: {(summary >> 16) & 0xFF} attempts, {len(control.passes)} passes, "
+              f"{start_below} records below the starting scale, converged {int(converged)}, "
+              f"cost {cost:.3f} px^2 against {optimum:.3f}")
+    print(f"worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g})")
     return passed
 
 

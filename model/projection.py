@@ -12,10 +12,8 @@ CAMERA_BITS = 38                    # camera-frame point, LSB 2^-26 m
 INTRINSIC_MAX = (1 << 22) - 1       # fx fy cx cy held as unsigned 22 bits
 ZMIN_MAX = (1 << 23) - 1
 TANGENT_ONE = 1 << 18               # x'/z' and y'/z' carry 18 fraction bits
-FOCAL_RATIO_MAX = (1 << 24) - 1     # fx/z' and fy/z' of a depth below the column scale
 TRACKER_EMPTY = 31                  # above every depth bit length
 SCALE_HEADROOM = 1
-SCALE_SLACK = 4
 
 
 def signed(value, bits):
@@ -74,6 +72,7 @@ class DepthScale:
     def __init__(self):
         self.exponent = 0
         self.tracker = TRACKER_EMPTY
+        self.below = 0
 
     def tracker_scale(self, zmin_exp):
         return max(zmin_exp, self.tracker - SCALE_HEADROOM)
@@ -85,6 +84,7 @@ class DepthScale:
 
     def start_pass(self):
         self.tracker = TRACKER_EMPTY
+        self.below = 0
 
     def keep(self, zmin_exp):
         """The last pass is kept (the starting pass, or an accepted candidate) and sets the scale."""
@@ -92,13 +92,12 @@ class DepthScale:
             self.exponent = self.tracker_scale(zmin_exp)
 
     def track(self, result):
+        """Tracks a record's depth, and counts the tracked records below the scale, which add no
+        translation terms."""
         if tracked(result):
             self.tracker = min(self.tracker, result["depth_bits"])
-
-    def missed(self, zmin_exp):
-        if self.tracker == TRACKER_EMPTY:
-            return False
-        return self.tracker < self.exponent or self.tracker_scale(zmin_exp) > self.exponent + SCALE_SLACK
+            if result["depth_bits"] < self.exponent:
+                self.below += 1
 
 
 # Every value is an integer of the width of its register in the RTL, and every
@@ -171,8 +170,8 @@ class Projection:
         fx_over_z = (self.fx_scaled * (inverse >> inverse_shift_right)) >> 24
         fy_over_z = (self.fy_scaled * (inverse >> inverse_shift_right)) >> 24
         if near:
-            fx_over_z = FOCAL_RATIO_MAX
-            fy_over_z = FOCAL_RATIO_MAX
+            fx_over_z = 0
+            fy_over_z = 0
 
         # tangents at 2^-18, clamped at +-64
         x = saturate((x_ratio << 19) >> x_shift_right, OPERAND_BITS)

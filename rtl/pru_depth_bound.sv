@@ -130,32 +130,25 @@ module pru_depth_bound #(
   end
 
   // STAGE 2: BOUND AND NEAREST
-  logic signed [DEPTH_BITS:0] upper;
+  // Only a record whose lower end lies at or beyond z_min counts. A record that may lie on either
+  // side of z_min would pull the scale down to z_min's for every record, as one point behind the
+  // camera does at a z_min of 0, so it is left to the projection.
   logic signed [DEPTH_BITS:0] lower;
-  logic reaches;
+  logic sure;
   logic [B_BITS-1:0] bound;                    // U
   logic [4:0] bound_bits;                      // bit length at 2^-14 m
 
-  assign upper = (DEPTH_BITS + 1)'(depth1_q) + (DEPTH_BITS + 1)'($signed({1'b0, error1_q}));
   assign lower = (DEPTH_BITS + 1)'(depth1_q) - (DEPTH_BITS + 1)'($signed({1'b0, error1_q}));
-  assign reaches = upper >= (DEPTH_BITS + 1)'($signed({1'b0, zmin_q}));
+  assign sure = lower >= (DEPTH_BITS + 1)'($signed({1'b0, zmin_q}));
+  assign bound = (lower >= (DEPTH_BITS + 1)'(1 << B_BITS)) ? '1 : B_BITS'(lower);
 
-  always_comb begin
-    if (lower >= (DEPTH_BITS + 1)'(1 << B_BITS)) begin
-      bound = '1;
-    end else if (lower > (DEPTH_BITS + 1)'($signed({1'b0, zmin_q}))) begin
-      bound = B_BITS'(lower);
-    end else begin
-      bound = B_BITS'(zmin_q);
-    end
-    // a bound below U stands for the projection's smallest depth, one LSB
-    bound_bits = (bound == '0) ? 5'd1 : bit_length(25'(bound)) + 5'(POINT_SHIFT);
-  end
+  // a bound below U stands for the projection's smallest depth, one LSB
+  assign bound_bits = (bound == '0) ? 5'd1 : bit_length(25'(bound)) + 5'(POINT_SHIFT);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       depth_bits <= BITS_EMPTY;
-    end else if (valid1_q && reaches && bound_bits < depth_bits) begin
+    end else if (valid1_q && sure && bound_bits < depth_bits) begin
       depth_bits <= bound_bits;
     end
   end
