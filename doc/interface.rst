@@ -445,25 +445,23 @@ and a larger one is compared as given, to that rounding.
 
 The first three Jacobian columns are scaled by the bit length ``b`` of a
 depth at 2^-14 m. While the records load, the block bounds the depth of every
-record at the starting pose from below, and the starting pass uses
+record at the starting pose from below, to within E, about 2.7 cm plus 1/256
+of the sum of the record's coordinate magnitudes. The starting pass uses
 ``e = max(b(z_min), b_L)``, with ``b_L`` the shortest bit length of these
-bounds among the records that can lie in front of z_min, are not excluded
-and have a prior weight above 0. No record of the starting pass lies nearer
-than that scale. After the starting pass, and after every accepted
-candidate, ``e`` becomes ``max(b(z_min), b_t - 1)``, with ``b_t`` the
-smallest ``b(z')`` among that pass's records in front of z_min that are not
-excluded and have a prior weight above 0, and ``e`` stays when there is none.
-A candidate pass with ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4`` is
-rejected like one whose sums saturate. Every pass runs once, whatever z_min
-and the scene.
+bounds among the records that surely lie at or beyond z_min, are not
+excluded and have a prior weight above 0. After the starting pass, and after
+every accepted candidate, ``e`` becomes ``max(b(z_min), b_t - 1)``, with
+``b_t`` the smallest ``b(z')`` among that pass's records in front of z_min
+that are not excluded and have a prior weight above 0, and ``e`` stays when
+there is none. A record with ``b(z') < e`` adds no translation terms (its
+first three Jacobian entries are 0) in that pass. Every pass runs once,
+whatever z_min and the scene, and every candidate is judged by its cost.
 
-In every pass after the starting pass the nearest record uses at least 2^10
-of the columns' 2^17 LSBs, and at least 2^14 in a pass at the scale of a kept
-pose. The starting pass gives it 2^14 when every record lies at least 4E in front, where E
-is about 2.7 cm plus 1/256 of the sum of the record's coordinate magnitudes,
-and at least 2^10 when they lie 2.2E in front. Only a record nearer than
-about 2E (about 4 m for a camera 256 m from the world origin) can let the
-starting pass fall back to z_min's scale.
+A record can lie below the scale only within 2E of z_min in the starting
+pass, or in a candidate that brings it nearer than the scale. In a pass at
+the scale of a kept pose the nearest record uses at least 2^14 of the
+columns' 2^17 LSBs. The starting pass gives it the same when every record
+lies at least 4E beyond z_min.
 
 A problem runs as follows:
 
@@ -474,8 +472,7 @@ A problem runs as follows:
    Cholesky and solves ``H_damped delta = g``. A pivot that is not positive or
    not finite rejects the attempt without a pass.
 3. Otherwise a pass at the candidate pose gives its cost. If that cost is below
-   the accepted cost, no accumulator saturated and the pass met its column
-   scale (above), the candidate is accepted:
+   the accepted cost and no accumulator saturated, the candidate is accepted:
    its pose, cost and normal equations become the accepted ones and lambda is
    multiplied by the decrease factor, down to the minimum. Otherwise lambda is
    multiplied by the increase factor, up to the maximum, and the accepted

@@ -92,9 +92,9 @@ bench checks them. The points that the unit chapters depend on are:
   the camera.
 - Every pass runs once. The starting pass takes its translation columns'
   scale from a bound on the records' depths that the loader forms while they
-  load, and a candidate pass whose records miss the scale of the last kept
-  pose is rejected like one that saturates (Pass control and projection,
-  Column exponents).
+  load, the scale then follows the records of each kept pose, and a record
+  below the scale adds no translation terms in that pass (Pass control and
+  projection, Column exponents).
 - A pass takes ``n x P`` cycles plus the pipeline fill. The block is built
   with six lanes, where ``P`` is 9, so a 1,024-record pass takes 9,216
   cycles plus the fill, and the limit allows 184 cycles of fill (at most
@@ -642,9 +642,10 @@ synthesis):
   the bound (Stream ports, loader and result path, Depth bound). No record
   of the starting pass lies nearer than its scale.
 - The scale moves to the records of a kept pass only, the starting pass and
-  each accepted candidate, and a candidate pass that misses it is rejected
-  like one that saturates (Pass control and projection, Column exponents,
-  and Solver and problem control, Iteration control).
+  each accepted candidate. A record below the scale adds no translation
+  terms in that pass, where its columns saturated before, and every
+  candidate is judged by its cost alone (Pass control and projection,
+  Column exponents, and Solver and problem control, Iteration control).
 - The shadow configuration no longer holds the reserved words 25 to 27,
   which pays for part of the depth bound's 2,200 cells.
 

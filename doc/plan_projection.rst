@@ -62,10 +62,6 @@ Projection ports
    * - ``scale_keep``
      - in
      - the last pass is kept; the column scale moves to its records
-   * - ``scale_miss``
-     - out
-     - the records since the last ``pass_start`` missed the column scale;
-       held until the next ``pass_start``, z_min write or ``scale_keep``
    * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
      - in
      - a record, at least seven cycles after the previous one
@@ -426,41 +422,42 @@ The scale moves as follows:
 - ``jac_exp`` loads with ``e`` and after every parameter write, so it holds
   the exponents of a pass through the solver's conversions, which come
   before the next ``scale_keep``.
-- ``scale_miss`` is high while the tracker is not empty and either
-  ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``.
 
 A ``pass_start`` during a pass empties the tracker while records are still
 in flight, and they count toward the new pass, except one whose cycle 14
 falls in the cycle after ``pass_start``. The problem control starts a pass
 only after ``pass_done``, so this does not arise in the block.
 
-No tracked record of the starting pass lies nearer than its scale, because
-the loader's bound is no longer than the bit length of any depth that the
-pass tracks. A candidate pass misses its scale when a record comes nearer than
-the scale, whose columns 0 to 2 then saturate, or when the scale is more than
-four bits coarser than its records call for. The problem control then reports
-the pass as saturated and the solver rejects it (Solver and problem control,
-Iteration control), so the step is retried smaller from the same pose. No
-pass is ever run twice. The final pass's miss is not read, because its
-results do not use the Jacobian.
+A record whose depth lies below the scale (``b(z') < e``) adds no
+translation terms in that pass (below), and every other record keeps its
+bits. Every pass runs once, and the solver judges each candidate by its cost
+alone. A record lies below the scale only in two cases:
+
+- In the starting pass, when the loader could not tell it from a record at
+  or behind z_min, because its depth lies within the bound's error of z_min
+  (Stream ports, loader and result path, Depth bound). Every record whose
+  bound counts lies at or above the scale.
+- In a candidate pass, when the step brings it nearer than the scale, which
+  lies between a quarter and a half of the nearest depth of the kept pose,
+  for example from behind z_min to just in front of it. If the candidate is accepted, its normal
+  equations lack those records' translation terms for one step, and the
+  keep moves the scale to them.
 
 Rounding the bounds up to powers of two and the bit of headroom cost at most
 three of the 18 bits, so in a pass at a kept scale the nearest record uses at
-least 2^14 LSBs in the column of the larger focal length, and a pass that
-meets a scale up to four bits coarser, which the solver still accepts, gives
-it 2^10. The starting pass keeps the same bits when the depth bound is close
-(Stream ports, loader and result path, Depth bound). An 18 x 18 product is
-below 2^34 and a term sums at most 2,048 of them, so the 48-bit accumulators
-cannot overflow under this or any other scale.
+least 2^14 LSBs in the column of the larger focal length. A candidate whose
+records lie further than at the kept pose gives its nearest record fewer
+bits, one fewer for each doubling of the depth, until the next keep. The
+starting pass gives the nearest counting record at least 2^14 when the bound
+is within a bit of it (Depth bound). An 18 x 18 product is below 2^34 and a
+term sums at most 2,048 of them, so the 48-bit accumulators cannot overflow
+under this or any other scale.
 
 A record with ``b(z') < e`` (a record in front that is nearer than the scale,
 or a record behind z_min, which continues at z_min) takes
-``fx/z' = fy/z' = 2^24 - 1`` in cycle 17. Ju0 and Jv1 then saturate at
-131,071, and Ju2 and Jv2 are formed from that value and saturate when the
-tangent reaches 2. No such entry reaches the solver: the robust weight unit
-ignores a record behind z_min, the starting pass has no record in front below
-its scale, the solver rejects a candidate pass that has one, and the final
-pass does not use the Jacobian.
+``fx/z' = fy/z' = 0`` in cycle 17, so Ju0, Jv1, Ju2 and Jv2 are 0 and the
+record adds no translation terms. Its rotation columns and residual are
+exact. The robust weight unit ignores a record behind z_min in any case.
 
 Saturation
 ^^^^^^^^^^
@@ -470,8 +467,7 @@ Saturation
   residual as well.
 - A Jacobian entry saturates at +-131,071 LSBs without a flag. This happens
   only for points beyond the tangent bound, for example rotation columns at
-  wide angles, and in columns 0 to 2 for points nearer than the column
-  scale. Beyond a tangent of 64 the tangent terms saturate themselves, so
+  wide angles. Beyond a tangent of 64 the tangent terms saturate themselves, so
   such a point gets a clipped Jacobian, not an exact one. Its residual is
   exact up to its own saturation.
 - A point with ``z' < z_min`` continues with ``z' = z_min``, so that every
@@ -492,10 +488,10 @@ from the origin, and the points lie in the image within the tangent bound.
 In the first family z_min is 1/16 to 16 m and the points lie at z_min to
 8 z_min. In the second z_min is 2^-14 m and the points lie at d to 8 d, with
 d from 0.1 to 8 m. Each scene is projected with the scale that its own
-records give, which a kept pass has. A pass that meets a scale up to four
-bits coarser, as a starting pass may when its depth bound is loose and a
-candidate may after a pose step, gives its nearest record at least 2^10 LSBs,
-so its rounding alone
+records give, which a kept pass has. A pass at a scale four bits coarser,
+as a starting pass may have when its depth bound is loose and a candidate
+after a pose step, gives its nearest record at least 2^10 LSBs, so its
+rounding alone
 reaches 2^-11 (4.9e-4) of the column's largest value. The command is ``python3 -m model.projection_vectors
 --accuracy``.
 

@@ -229,22 +229,11 @@ These are the decisions that the note leaves to the design:
   pass may have been a rejected candidate.
 
 Every pass command starts exactly one pass. The projection's column scale
-(Pass control and projection, Column exponents) reaches the program only
-through the saturated condition and the keep pulse:
-
-- The saturated condition is ``pass_saturated``, the accumulator's
-  saturation ORed with ``scale_miss`` once an attempt has run. A candidate
-  pass that missed its scale is therefore rejected like one that saturated,
-  and the next attempt takes a smaller step from the same pose. The
-  starting pass is read before the first attempt, so its miss, which the
-  loader's depth bound allows only on the coarse side, never reads as a
-  saturated start. The final pass is not read.
-- ``scale_keep`` pulses after the first attempt command, which keeps the
-  starting pass, and after each accept command, so the scale moves to the
-  records of every pose that the solver keeps. The pulse comes after the
-  conversions of the kept pass.
-- ``scale_miss`` holds from the end of a pass until the next pass, z_min
-  write or keep, all of which come after the program has read it.
+(Pass control and projection, Column exponents) is invisible to the program
+except through ``scale_keep``, which pulses after the first attempt command,
+keeping the starting pass, and after each accept command. The scale thus
+moves to the records of every pose that the solver keeps, after the
+conversions of that pass.
 
 The problem control keeps the attempt count, the limit and the count from the
 control word (taken from the solver's own read of word 24), n as the
@@ -286,8 +275,8 @@ summary bits. Its commands and the branch conditions are:
      - source
    * - flag, bad pivot
      - solver
-   * - saturated (``pass_saturated``)
-     - accumulator, and ``scale_miss`` once an attempt has run
+   * - ``acc_saturated``
+     - accumulator
    * - limit reached (attempts at or above the limit), n is 0, pass idle,
        ``results_free``
      - problem control
@@ -343,7 +332,7 @@ The same command runs whole problems through the bit-accurate model: an
 0.01 rad and 0.2 m off and a limit of 20, for three scenes at each z_min of
 0, 2^-13 and 0.5 m. Every run must converge, and the double-precision cost
 at its pose must lie within 1e-3 of the double-precision optimum. The worst
-is 1.5e-4, and every starting pass lies within its scale.
+is 1.5e-4, and no record of a starting pass lies below its scale.
 
 Ports
 ^^^^^
@@ -383,8 +372,7 @@ Ports
    * - ``acc_sum[0:26][47:0]``, ``acc_cost[47:0]``, ``acc_saturated``
      - in
      - accumulator sums, stable from ``pass_done`` to the next
-       ``pass_start``; ``acc_saturated`` is the problem control's
-       ``pass_saturated``
+       ``pass_start``
    * - ``jac_exp[0:5][7:0]``
      - in
      - column exponents from the projection, signed
@@ -422,16 +410,6 @@ Ports
      - in
      - sums ready; a pulse, or a level that falls in the cycle after
        ``pass_start``
-   * - ``scale_miss``
-     - in
-     - from the projection: the pass's records missed the column scale,
-       held until the next pass, z_min write or keep
-   * - ``acc_saturated``
-     - in
-     - the accumulator's saturation of the pass
-   * - ``pass_saturated``
-     - out
-     - the solver's saturated condition
    * - ``scale_keep``
      - out
      - one cycle after the first attempt command and each accept command;

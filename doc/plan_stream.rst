@@ -143,27 +143,29 @@ the sum 1 U each, and the projection's own rounding of the pose less than
 0.1 U. The rest is margin.
 
 In the next cycle a record that is not excluded, has a prior above 0 and
-reaches z_min (``zc + E >= z_min``) counts with the bound
-``max(zc - E, z_min)``. Its bit length at 2^-14 m (the bound's bit length
-plus 6, or 1 for a bound of 0, at most 25) updates the smallest so far. The
+surely lies at or beyond z_min (``zc - E >= z_min``) counts with the bound
+``zc - E``. Its bit length at 2^-14 m (the bound's bit length plus 6, or 1
+for a bound of 0, at most 25) updates the smallest so far. A record that may
+lie on either side of z_min does not count, because it would pull the scale
+down to z_min's for every record, as a single record just behind the camera
+does at a z_min of 0. The
 value starts at 31 with the first beat of a record packet and holds until
 the next one. Records beyond the configured count or beyond 1,024 are not
 written and do not count.
 
-The projection tracks a record in its starting pass only when the record
-lies in front of z_min, is not excluded and has a prior above 0, and then its
-depth is at least both bounds above. No tracked depth therefore has a
-shorter bit length than ``prob_depth_bits``, whatever the pose and the
-points. The bound is close when E is small against the depths. Every record
-at least 4E in front keeps the starting scale within one bit of the scale
-that the pass's own records give, and a record at least 2.2E in front keeps
-it within the four bits that a pass may lose (Projection, Column exponents).
+The depth of a counting record is at least its bound, so no counting record
+lies below the starting scale, whatever the pose and the points. A tracked
+record that does not count lies within 2E of z_min, and if it lies below the
+scale it adds no translation terms in the starting pass (Projection, Column
+exponents). The bound is close when E is small against the depths. When
+every record lies at least 4E beyond z_min, the starting scale is within one
+bit of the scale that the pass's own records give.
 E is 2.7 cm plus 1/256 of the record's coordinate sum. Near the world
 origin that is a few percent of a record's distance, so every record in view
 keeps the starting scale within one bit. A camera 256 m from the origin, the
 farthest that a legal pose allows, has E of about 2 m, so records from about
-8 m keep it within one bit there and records nearer than about 4 m let the
-bound fall back to z_min's scale.
+8 m keep it within one bit there, and records within about 4 m of z_min do
+not count.
 
 The unit costs about 2,200 cells, most of them in the three products.
 
@@ -187,7 +189,7 @@ Problem hand-over
    * - ``prob_depth_bits[4:0]``
      - the depth bound's bit length for the starting pass (31 when no record
        counts); the projection takes it at the z_min write, which comes after
-       the bound has taken the last record (asserted)
+       the bound has taken the last record (asserted with ``depth_settled``)
    * - ``shadow_addr[4:0]``, ``shadow_data[31:0]``
      - word ``beat * 4 + word``, read combinationally (the reserved words 25 to
        27 are not held, and they and addresses 28 to 31 read 0)

@@ -56,6 +56,9 @@ Module list
      - input port flops and skid buffer
    * - ``pru_loader``
      - configuration parser, shadow configuration, record writes, errors
+   * - ``pru_depth_bound``
+     - in the loader: a lower bound on each record's depth at the starting
+       pose, and the bit length of the nearest
    * - ``pru_record_set``
      - one SRAM set: four record macros, bank mux, read register
    * - ``pru_io_record_merge``
@@ -203,7 +206,7 @@ One beat per record, a one-cycle ``pr_valid``.
 ``jac_exp[0:5]`` (signed 8 bits each) is set by the projection, columns 3 to
 5 from fx and fy and columns 0 to 2 from the column scale, which follows the
 records' depths (plan, Column exponents). It changes in the cycle after a
-parameter write or a ``pass_start`` and is constant through a pass. The
+parameter write or a ``scale_keep`` and is constant through a pass. The
 Jacobian columns are, with ``x' y' z'`` the camera-frame point:
 
 - ``Ju = [fx/z', 0, -fx x'/z'^2, -fx x'y'/z'^2, fx (1 + x'^2/z'^2), -fx y'/z']``
@@ -313,6 +316,11 @@ Problem control
      - problem control
      - a loaded set and its shadow configuration wait; errors are short packet,
        surplus, configuration error, in header bit order 27 to 29 (bit 3 spare)
+   * - ``prob_depth_bits[4:0]``, ``depth_settled``
+     - loader
+     - projection, top-level assertion
+     - the depth bound's bit length for the starting pass's column scale, and
+       no record in flight in the bound
    * - ``shadow_addr[4:0]``, ``shadow_data[31:0]``
      - problem control, loader
      - loader, solver and problem control
@@ -335,11 +343,11 @@ Problem control
      - accumulator
      - problem control
      - sums ready
-   * - ``scale_miss``
-     - projection
+   * - ``scale_keep``
      - problem control
-     - the pass's records missed the column scale; a pass that is not final
-       then runs once more
+     - projection
+     - the last pass is kept (the first attempt command, an accept command);
+       the column scale moves to its records
    * - ``results_free``
      - stream output
      - problem control
