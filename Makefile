@@ -57,7 +57,7 @@ IO_FILES := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.v tb/models
 unit-io:
 	mkdir -p $(UNIT)/io
 	$(PYTHON) -m model.depth_bound_vectors --out $(UNIT)/io >$(UNIT)/io/vectors.log
-	$(VERILATOR) $(VFLAGS) --top-module io_tb -Mdir $(UNIT)/io/obj $(IO_FILES) >$(UNIT)/io/build.log
+	$(VERILATOR) $(VFLAGS) --assert --top-module io_tb -Mdir $(UNIT)/io/obj $(IO_FILES) >$(UNIT)/io/build.log
 	$(UNIT)/io/obj/Vio_tb +depth_vectors=$(UNIT)/io/depth_vectors.hex >$(UNIT)/io/run.log
 	$(call bench_passed,$(UNIT)/io/run.log)
 

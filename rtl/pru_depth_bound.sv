@@ -5,11 +5,13 @@ module pru_depth_bound #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // CONFIGURATION, FP32 AS RECEIVED, HELD WHILE RECORDS LOAD
   input  logic [31:0]  rotation_word [0:2],   // R20, R21, R22
   input  logic [31:0]  translation_word,      // t2 (m)
   input  logic [31:0]  zmin_word,             // z_min (m)
+  input  logic         config_written,        // the words above changed at the last edge
 
   // RECORDS AS WRITTEN
   input  logic         clear,                 // a record packet starts
@@ -57,14 +59,35 @@ module pru_depth_bound #(
   endfunction
 
   // CONFIGURATION IN FIXED POINT
-  // Loaded every cycle from the held words. The rotation row and t2 settle by the cycle after
-  // the configuration's fourth beat, z_min by the cycle after its sixth, and the first record
-  // is written no earlier than the cycle after the seventh.
+  // Loaded at the edge after the shadow row that holds the words is written, so the rotation row
+  // and t2 are ready two edges after the configuration's fourth beat and z_min two after its
+  // sixth. The first record reaches stage 1 two edges after the seventh beat at the earliest.
   logic signed [R_BITS-1:0] rotation_q [0:2];
   logic signed [T_BITS-1:0] translation_q;
   logic [Z_BITS-1:0]        zmin_q;
+  logic signed [R_BITS-1:0] rotation_next [0:2];
+  logic signed [T_BITS-1:0] translation_next;
+  logic [Z_BITS-1:0]        zmin_next;
+  logic                     config_clk;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      rotation_next[k] = rotation_word[k][31] ? -$signed(R_BITS'(fp_magnitude(rotation_word[k], FRACTION, R_BITS - 1)))
+                                              : $signed(R_BITS'(fp_magnitude(rotation_word[k], FRACTION, R_BITS - 1)));
+    end
+    translation_next = translation_word[31] ? -$signed(T_BITS'(fp_magnitude(translation_word, 14 - POINT_SHIFT, T_BITS - 1)))
+                                            : $signed(T_BITS'(fp_magnitude(translation_word, 14 - POINT_SHIFT, T_BITS - 1)));
+    zmin_next = zmin_word[31] ? '0 : Z_BITS'(fp_magnitude(zmin_word, 14 - POINT_SHIFT, Z_BITS));
+  end
+
+  pru_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_written || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         rotation_q[k] <= '0;
@@ -72,13 +95,16 @@ module pru_depth_bound #(
       translation_q <= '0;
       zmin_q <= '0;
     end else begin
-      for (int k = 0; k < 3; k++) begin
-        rotation_q[k] <= rotation_word[k][31] ? -$signed(R_BITS'(fp_magnitude(rotation_word[k], FRACTION, R_BITS - 1)))
-                                              : $signed(R_BITS'(fp_magnitude(rotation_word[k], FRACTION, R_BITS - 1)));
-      end
-      translation_q <= translation_word[31] ? -$signed(T_BITS'(fp_magnitude(translation_word, 14 - POINT_SHIFT, T_BITS - 1)))
-                                            : $signed(T_BITS'(fp_magnitude(translation_word, 14 - POINT_SHIFT, T_BITS - 1)));
-      zmin_q <= zmin_word[31] ? '0 : Z_BITS'(fp_magnitude(zmin_word, 14 - POINT_SHIFT, Z_BITS));
+      rotation_q <= rotation_next;
+      translation_q <= translation_next;
+      zmin_q <= zmin_next;
+    end
+  end
+
+  // a closed gate holds what the words give
+  always_ff @(posedge clk) begin
+    if (rst_n && !config_written) begin
+      assert (rotation_q == rotation_next && translation_q == translation_next && zmin_q == zmin_next);
     end
   end
 
@@ -116,14 +142,29 @@ module pru_depth_bound #(
   logic                          valid1_q;
   logic signed [DEPTH_BITS-1:0]  depth1_q;     // floor of the sum, U
   logic [ERROR_BITS-1:0]         error1_q;     // (S >> FRACTION) + 7, U
+  logic                          stage1_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid1_q <= 1'b0;
+    end else begin
+      valid1_q <= counts && !clear;
+    end
+  end
+
+  // rec_valid is a flop that is high in the load cycle of a record
+  pru_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(rec_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    if (!rst_n) begin
       depth1_q <= '0;
       error1_q <= '0;
     end else begin
-      valid1_q <= counts && !clear;
       depth1_q <= DEPTH_BITS'(sum >>> FRACTION);
       error1_q <= ERROR_BITS'(coordinate_sum >> FRACTION) + ERROR_BITS'(7);
     end
