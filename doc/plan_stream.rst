@@ -377,7 +377,11 @@ Every gate is a ``pru_clock_gate`` with ``scan_en`` as its test enable and
      - each skid entry (130 bits)
    * - ``pru_loader``
      - 7
-     - each shadow row (128 bits)
+     - each shadow row (128 bits, the last 32)
+   * - ``pru_depth_bound``
+     - 2
+     - row, t2 and z_min (66 bits), loaded at the edge after their shadow
+       row is written; the first stage (35 bits), with each record
    * - ``pru_record_set``
      - 1
      - read register (128 bits)
@@ -434,7 +438,7 @@ Registers
      - 1
    * - ``pru_loader``
      - shadow configuration
-     - 7 x 128
+     - 6 x 128 + 32
      - 0
    * -
      - shadow state, packet kind, in packet, configuration beat, long
@@ -449,9 +453,21 @@ Registers
      - 11, 3, 2 x 3, 1
      - 0
    * -
-     - set port
-     - 1 + 1 + 1 + 10 + 128
+     - set port, record written, depth configuration written
+     - 1 + 1 + 1 + 10 + 128, 1, 1
      - 0
+   * - ``pru_depth_bound``
+     - row, t2, z_min
+     - 3 x 10, 19, 17
+     - 0
+   * -
+     - first stage: valid, coarse depth, error
+     - 1, 22, 13
+     - 0
+   * -
+     - depth bits
+     - 5
+     - 31
    * - ``pru_record_set``
      - read stage, read register
      - 12, 1 + 1 + 10 + 128
