@@ -656,6 +656,193 @@ findings were taken into the plan.
        one and one of prior weight 0 (segment 13 fails on a tracker that
        counts the latter).
 
+Release 4.2
+-----------
+
+The depth bound of the starting pass, the column scale that moves only with
+a kept pass and the rejection of a candidate that misses its scale (the
+commits after 74eaaf6, up to dc974d4) were reviewed against the
+requirements, the plan and the interface note, with the RTL and the model at
+hand. The fixes below are proposed and not yet taken.
+
+The bound is safe for every legal configuration. We recomputed its error
+term by term:
+
+- The truncation of t2, with the projection's rounding of it, gives less
+  than 1.01 U.
+- The floor of each coordinate to U gives less than the sum of the row's
+  magnitudes, at most 1.74 U for a legal row.
+- The truncated row gives less than (S + 3)/256 U, where the 3 stands for
+  the one's complement of negative coordinates.
+- The floors of the sum and of S give less than 1 U each, and the rest of
+  the projection's rounding less than 0.03 U.
+
+The total stays below ``(S >> 8) + 4.8`` U, which leaves 2.2 U of the 7 in
+E, and the same terms bound the upper end that decides whether a record
+reaches z_min. z_min truncated to U never lies above the projection's
+rounded z_min, and zero or negative values give a bound of 0 (bit length 1).
+t2 saturates at 1,024 m and z_min at 512 m, beyond the legal ranges and on
+the safe side, and the 25-bit cap meets the projection's own saturation at
+2,048 m. A model sweep of about 1.4 million records at random legal poses
+and z_min from -1 to 64 m, with coordinates at the edges of U, found no
+tracked depth shorter than its bound. The smallest margin seen was 7.4 U.
+
+The projection samples the bound of its own problem. The program writes
+z_min three instructions before its take command, through the same
+two-stage port, about 40 cycles after the bound has settled. While a problem
+is pending the loader refuses configuration beats and drops record packets,
+so nothing clears the bound before the take, and the next record packet
+needs seven configuration beats after it.
+
+No pass runs twice. Every pass command starts one pass, a rejected candidate
+leaves the scale, a bad pivot runs no pass, and a problem with a limit of 0,
+with n of 0 or with a saturated start keeps no scale and reads no miss.
+
+We ran the solver unit testbench on this RTL and on 74eaaf6. We also ran the
+top-level testbench, from a copy of this RTL with the assertions on, on the
+cases ``reject_r3`` and ``zmin_small`` and on the configurations of N1 and
+N2. The RTL matched the model bit for bit on all four. Synthesis, timing of
+the new unit and sign-off were not run in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - At a z_min of 0 a record within E of the camera plane counts with a
+       bound of 0, even when it lies behind the camera, so the starting
+       pass takes z_min's scale (bit length 1). Camera at the identity,
+       fx = fy = 800 px, cx 640 px, cy 360 px, limit 12, six records at 18
+       to 36 m and one at (0.5, 0.2, -0.01) m, 1 cm behind the camera. The
+       records in front lie 18 or more bit lengths above the scale, so
+       columns 0 to 2 of every record round to 0 and H00, H11 and H22 are 0.
+       Every attempt ends on a bad pivot, and the problem returns the start
+       pose with error bit 26 (summary 0x060C0007). The six records alone
+       converge in 10 attempts, and release 4.1 takes 9 steps with the
+       seventh record. The model's own scene check (100 records at 8 to 40 m,
+       z_min 0) fails the same way in all three seeds once such a record is
+       added (20 bad pivots, no step). E is about 3 cm near the world origin
+       and about 2 m for a camera 256 m from it. The host sees a bad-pivot
+       error for well-posed data.
+     - high
+     - A starting pass that misses its scale runs once more at the scale of
+       its own records before the solver reads it, as in release 4.1. The
+       bound confines that repeat to problems with a counted record within
+       about 2E of z_min, and the interface note gives the rule and its
+       cost of one pass. Counting only records whose lower end clears z_min
+       is not a fix, because a record just in front of z_min would then lie
+       below the scale.
+     - A bench case with this configuration, and the model's scene check
+       with a record 1 cm behind the camera added to each scene.
+   * - N2
+     - A candidate that brings a record from behind z_min to a depth below
+       the kept scale misses it and is rejected whatever its cost, so the
+       solve cannot move such a record across z_min. Identity rotation,
+       t = (0.05, -0.03, -0.8) m, fx = fy = 800 px, cx 640 px, cy 360 px,
+       z_min 1 m, limit 40, 60 records at 10 to 40 m and 10 at a true depth
+       of 1.6 m, which lie 0.8 m deep at the start. The kept scale is bit
+       length 17 (4 m), so no candidate may bring the ten in front below
+       4 m. The problem stops at t_z = -0.600 m with the ten at z_min, 19
+       of its 32 candidates rejected for a miss, and reports converged with
+       no error bit at a cost of 82,794 px^2. Release 4.1 reaches the
+       double-precision pose (t_z = -0.0003 m) at 5.71 px^2 in 11 attempts.
+       The integration notes promise that a problem at any legal z_min
+       refines to the optimum.
+     - high
+     - A missed candidate is judged by its cost like any other, since the
+       cost does not depend on the column scale. When it is accepted, the
+       pass at the accepted pose runs once more at its own scale before the
+       next solve and its sums replace the candidate's. A rejected
+       candidate never runs twice, so ordinary problems keep one pass per
+       command. With N1 this is one rule: a kept pass that missed its scale
+       runs once more.
+     - A bench case with this configuration, held to the double-precision
+       pose.
+   * - N3
+     - The change adds a unit and changes the solver's decisions, but the
+       plan has no release chapter for it and no run record holds its
+       synthesis. The commit messages give 74,716 cells with the bound,
+       74,877 with the rounded row and 74,329 after the shadow trim, against
+       sign-off's bar of 75,000, and these runs decided the revert of the
+       rounding and the trim. The run table ends at run 33. At 74,329 cells
+       the block keeps 671 cells (0.9%) under the bar. The bound forms three
+       10 x 18 products and a four-term sum in one cycle at 1.0 ns, and no
+       placement or timing of it has run.
+     - medium
+     - A release 4.2 chapter in the plan with the unit's size, its paths
+       and the remaining cell margin, reviewed before freeze. Records of the
+       synthesis runs, and a placement at 1.0 ns before the RTL is frozen.
+     - The run records, and the placement's worst paths through
+       ``pru_depth_bound``.
+   * - N4
+     - The bound's 107 flops run on the free clock and load in every cycle,
+       also while the block is idle. The configuration registers (66 bits)
+       change only after a write of shadow row 3 or 5, and ``depth1_q`` and
+       ``error1_q`` (35 bits) matter only in the cycle after
+       ``record_written``, which is a flop. Both groups fall under the
+       plan's rule for group gates (Clocks, resets and modes, Clock gates),
+       and the gate table of Stream ports, loader and result path lists
+       neither.
+     - low
+     - The configuration registers load behind a gate enabled one cycle
+       after the row writes, or are formed from the shadow without
+       registers. ``depth1_q`` and ``error1_q`` take a gate enabled from
+       ``record_written``. The gate table lists both.
+     - The enable assertions in every bench run, and the gate duty run.
+   * - N5
+     - The assertion at the z_min write checks only that no record is in
+       the bound's second stage. A write in the cycle after the last
+       record's write to the set, with ``record_written`` high, passes it
+       although the bound has not yet taken that record. Nothing checks
+       that the write comes before the take command, after which the next
+       record packet clears the bound. The program meets both with room to
+       spare, but a change of its order would go unseen.
+     - low
+     - ``settled`` also covers ``record_written``, and a second assertion
+       holds every z_min write to a cycle in which the problem is pending
+       (``prob_ready``).
+     - The assertions in every bench run on the RTL.
+   * - N6
+     - Several documents still describe release 4.1 or miss the new unit:
+
+       - Ixora-PRU units, Module list has no ``pru_depth_bound``, the
+         unit tables have no ``prob_depth_bits``, ``scale_keep`` or
+         ``pass_saturated``, and Problem control says that a pass that
+         misses runs once more.
+       - Test plan, Pass length explains why no pass of the workload
+         repeats.
+       - Stream ports, loader and result path, Clock gates and Registers
+         give the shadow as 7 x 128 bits and list neither the bound's
+         registers nor ``record_written``.
+       - Interface note, Refinement says that every pass after the starting
+         pass gives the nearest record at least 2^10 LSBs. A candidate that
+         misses on the coarse side gives less, and so can the final pass of
+         a problem with a limit of 0 or a saturated start, which runs at the
+         starting scale.
+       - The integration notes and the README still describe the repeat and
+         its cost for a host at a z_min of 0.
+     - low
+     - Each text is corrected with the RTL, and the integration notes and
+       the README gain the release 4.2 behaviour that a host sees.
+     - The documents.
+   * - N7
+     - Solver and problem control, Cycle counts says that its counts agree
+       with the unit bench and gives 798 cycles from an attempt to its
+       candidate pass. The bench prints 809 on this RTL in every attempt
+       that reaches its pass (mean 754, longest 809 over 71 attempts), and
+       the chapter leaves the 11 cycles untraced. On 74eaaf6 the same bench
+       prints a longest of 1,410 over 70 attempts, which the README reports,
+       while the chapter of that release said at most 798.
+     - low
+     - The 11 cycles are traced, the table is corrected, and the plan and
+       the README give the one measured figure.
+     - The solver unit testbench's attempt figure.
+
 Status
 ------
 
