@@ -90,19 +90,6 @@ def saturating(run_pass, index):
     return wrapped
 
 
-def missing(run_pass, chosen):
-    """The same passes with the passes numbered in chosen reported as missing the scale, every
-    pass when chosen is None. The count includes the final pass."""
-    state = {"count": 0}
-
-    def wrapped(params, records, lanes):
-        sums, cost, saturated, jac_exp, entries = run_pass(params, records, lanes)
-        missed = chosen is None or state["count"] in chosen
-        state["count"] += 1
-        return sums, cost, saturated, jac_exp, entries, missed
-    return wrapped
-
-
 def corner_word(rng, corners):
     if rng.uniform() < 0.4:
         return corners[rng.integers(len(corners))]
@@ -208,16 +195,6 @@ def problems():
     rotation, translation, records = scene(7, 100, rotation_error=0.1, translation_error=0.3)
     yield "cauchy", config(rotation, translation, 100, 20, cauchy=True, k=1.0, eps=2e-8), records, 0, synthetic_pass
 
-    # scale misses: the starting pass, two candidates that would be accepted, the final pass
-    rotation, translation, records = scene(11, 64)
-    yield "scale_missed", config(rotation, translation, 64, 12, eps=1e-5), records, 0, \
-        missing(synthetic_pass, {0, 1, 3, 5})
-
-    # every pass misses, so every candidate is rejected and the limit ends the problem at the start pose
-    rotation, translation, records = scene(12, 40)
-    yield "scale_missed_always", config(rotation, translation, 40, 6, eps=1e-10), records, 0, \
-        missing(synthetic_pass, None)
-
     # conversion corners: ties, saturation, zeros, subnormals, infinities, NaN
     rng = np.random.default_rng(9)
     corners = [0x30000000, 0xB0000000, 0x3F800000, 0xBF800000, 0x40000000, 0xC0000000,
@@ -240,9 +217,9 @@ def problem_lines(config_words, records, load_errors, control):
     lines = list(config_words)
     lines.append(len(records) | (load_errors << 16))
     lines.append(len(control.passes))
-    for final, (sums, cost, saturated, jac_exp, _, missed) in control.passes:
+    for final, (sums, cost, saturated, jac_exp, *_) in control.passes:
         exponents = sum((value & 0xFF) << (8 * index) for index, value in enumerate(jac_exp))
-        lines.append(int(bool(saturated)) | (int(final) << 1) | (int(bool(missed)) << 2) | (exponents << 8))
+        lines.append(int(bool(saturated)) | (int(final) << 1) | (exponents << 8))
         lines.append(cost & MASK48)
         lines += [term & MASK48 for term in sums]
     lines.append(len(control.param_writes))
@@ -266,7 +243,6 @@ def main():
         summary = (control.header[3] >> 64) & 0xFFFFFFFF
         counts = {event: control.events.count(event) for event in ("accept", "reject", "bad_pivot")}
         print(f"{name}: n={control.count} attempts={control.attempts} passes={len(control.passes)} "
-              f"missed={sum(bool(result[5]) for _, result in control.passes)} "
               f"accepted={counts['accept']} rejected={counts['reject']} bad pivots={counts['bad_pivot']} "
               f"summary=0x{summary:08x} solver cycles={control.solver_cycles}")
     lines.append((1 << 128) - 1)
