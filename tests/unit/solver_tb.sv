@@ -26,9 +26,7 @@ module solver_tb;
   logic         pass_final;
   logic [10:0]  pass_count;
   logic         pass_done;
-  logic         scale_miss;
   logic         scale_keep;
-  logic         pass_saturated;
   logic         results_free;
   logic         header_load;
   logic [127:0] header_data [0:3];
@@ -75,10 +73,7 @@ module solver_tb;
     .pass_final(pass_final),
     .pass_count(pass_count),
     .pass_done(pass_done),
-    .scale_miss(scale_miss),
     .scale_keep(scale_keep),
-    .acc_saturated(acc_saturated),
-    .pass_saturated(pass_saturated),
     .results_free(results_free),
     .header_load(header_load),
     .header_data(header_data),
@@ -119,7 +114,7 @@ module solver_tb;
     .param_data(param_data),
     .acc_sum(acc_sum),
     .acc_cost(acc_cost),
-    .acc_saturated(pass_saturated),
+    .acc_saturated(acc_saturated),
     .jac_exp(jac_exp),
     .pose_word(pose_word),
     .cost_word(cost_word),
@@ -191,8 +186,7 @@ module solver_tb;
   task automatic check_idle(input string when);
     if (ctrl_idle !== 1'b1 || solver_running !== 1'b0 || param_we !== 1'b0 || pass_start !== 1'b0
         || header_load !== 1'b0 || prob_take !== 1'b0 || set_release !== 1'b0 || solver_start !== 1'b0
-        || command_valid !== 1'b0 || config_read !== 1'b0 || pass_start_next !== 1'b0 || scale_keep !== 1'b0
-        || pass_saturated !== acc_saturated) begin
+        || command_valid !== 1'b0 || config_read !== 1'b0 || pass_start_next !== 1'b0 || scale_keep !== 1'b0) begin
       fail($sformatf("solver or problem control not idle %s", when));
     end
   endtask
@@ -266,19 +260,14 @@ module solver_tb;
   end
 
   // FRONT END
-  // The sums read as a marked pattern while a pass runs, so that a read
-  // before pass_done shows as a mismatch. The scale miss is random while a
-  // pass runs and takes the model's value with pass_done. From a final pass
-  // to the next pass it stays random, because nothing may read it then.
+  // The sums read as a marked pattern and the saturation as a random bit
+  // while a pass runs, so that a read before pass_done shows as a mismatch.
   int pass_line;
   int pass_wait;
-  bit after_final;
 
   always @(posedge clk) begin
     pass_done <= 1'b0;
     if (rst_n && pass_start) begin
-      scale_miss <= 1'($urandom);
-      after_final = pass_final;
       if (passes_seen >= pass_total[current]) begin
         fail($sformatf("problem %0d: pass %0d not in the model", current, passes_seen));
       end
@@ -296,16 +285,13 @@ module solver_tb;
         acc_sum[term] <= 48'hA5A5_A5A5_A5A5;
       end
       acc_cost <= 48'hA5A5_A5A5_A5A5;
-      acc_saturated <= 1'b0;
+      acc_saturated <= 1'($urandom);
       passes_seen++;
       pass_wait = PASS_DELAY;
     end else if (pass_wait > 0) begin
       pass_wait--;
-      scale_miss <= 1'($urandom);
+      acc_saturated <= 1'($urandom);
       if (pass_wait == 0) begin
-        if (!pass_final) begin
-          scale_miss <= lines[pass_line][2];
-        end
         acc_saturated <= lines[pass_line][0];
         acc_cost <= lines[pass_line + 1][47:0];
         for (int term = 0; term < 27; term++) begin
@@ -316,8 +302,6 @@ module solver_tb;
         end
         pass_done <= 1'b1;
       end
-    end else if (after_final) begin
-      scale_miss <= 1'($urandom);
     end
   end
 
@@ -333,17 +317,10 @@ module solver_tb;
   int keeps_in_problem;
   int keeps_seen;
 
-  // a candidate pass that missed its scale must read as saturated and be rejected
+  // a candidate pass that saturated must be rejected
   bit verdict_due;
   bit verdict_saturated;
-  bit verdict_missed;
-  int candidates_in_problem;
-  int missed_in_problem;
-  bit start_missed;
-  int missed_starts;
-  int missed_candidates;
-  int final_misses;
-  logic [31:0] start_word;           // configuration words 4 to 15 hold the start pose in header order
+  int saturated_rejects;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -356,9 +333,6 @@ module solver_tb;
         attempts_seen = 0;
         accepts_in_problem = 0;
         keeps_in_problem = 0;
-        candidates_in_problem = 0;
-        missed_in_problem = 0;
-        start_missed = 0;
       end
 
       // one pass_start for each pass command
@@ -398,37 +372,17 @@ module solver_tb;
                          passes_seen));
         end
         verdict_due = 1;
-        candidates_in_problem++;
       end
       if (pass_done && !pass_final) begin
-        verdict_missed = lines[pass_line][2] && attempts_seen != 0;
-        verdict_saturated = lines[pass_line][0] || verdict_missed;
-        if (pass_saturated !== verdict_saturated) begin
-          fail($sformatf("problem %0d pass %0d: pass_saturated %b at pass_done, scale_miss %b, %0d attempts",
-                         current, passes_seen - 1, pass_saturated, scale_miss, attempts_seen));
-        end
-        if (attempts_seen == 0 && lines[pass_line][2] && !lines[pass_line][0]) begin
-          start_missed = 1;
-          missed_starts++;
-        end
-      end
-      if (pass_done && pass_final && scale_miss) begin
-        final_misses++;
+        verdict_saturated = lines[pass_line][0];
       end
       if (command_valid && (command == 4'd5 || command == 4'd6) && verdict_due) begin
         if (verdict_saturated && command == 4'd6) begin
-          fail($sformatf("problem %0d pass %0d: candidate accepted with pass_saturated high (scale_miss %b)",
-                         current, passes_seen - 1, verdict_missed));
+          fail($sformatf("problem %0d pass %0d: candidate accepted with acc_saturated high", current,
+                         passes_seen - 1));
         end
-        if (verdict_missed) begin
-          missed_in_problem++;
-          missed_candidates++;
-        end
+        saturated_rejects += int'(verdict_saturated);
         verdict_due = 0;
-      end
-      if (command_valid && command == 4'd8 && lines[pass_line][2] && !lines[pass_line][0]) begin
-        fail($sformatf("problem %0d: starting pass that missed its scale reported as a saturated start",
-                       current));
       end
 
       // what the header shows
@@ -436,23 +390,6 @@ module solver_tb;
         if (keeps_in_problem != int'(attempts_seen > 0) + accepts_in_problem) begin
           fail($sformatf("problem %0d: %0d scale_keep pulses after %0d attempts and %0d accepts", current,
                          keeps_in_problem, attempts_seen, accepts_in_problem));
-        end
-        if (start_missed && header_data[3][94]) begin
-          fail($sformatf("problem %0d: summary %08h shows a saturated start after a scale miss", current,
-                         header_data[3][95:64]));
-        end
-        if (candidates_in_problem > 0 && missed_in_problem == candidates_in_problem) begin
-          for (int word = 0; word < 12; word++) begin
-            start_word = lines[config_base[current] + 4 + word][31:0];
-            if (header_data[word / 4][32 * (word % 4) +: 32] !== start_word) begin
-              fail($sformatf("problem %0d: every candidate missed its scale, but pose word %0d is %08h, not %08h",
-                             current, word, header_data[word / 4][32 * (word % 4) +: 32], start_word));
-            end
-          end
-          if (accepts_in_problem != 0 || int'(header_data[3][87:80]) != attempts_seen || header_data[3][88]) begin
-            fail($sformatf("problem %0d: every candidate missed its scale, but summary %08h, %0d attempts, %0d accepts",
-                           current, header_data[3][95:64], attempts_seen, accepts_in_problem));
-          end
         end
       end
     end
@@ -562,24 +499,16 @@ module solver_tb;
     prob_received = '0;
     prob_errors = '0;
     pass_done = 1'b0;
-    scale_miss = 1'b0;
-    after_final = 0;
     pass_commanded = 0;
     keep_due = 0;
     done_before = 0;
     verdict_due = 0;
     verdict_saturated = 0;
-    verdict_missed = 0;
+    saturated_rejects = 0;
     attempts_seen = 0;
     accepts_in_problem = 0;
     keeps_in_problem = 0;
     keeps_seen = 0;
-    candidates_in_problem = 0;
-    missed_in_problem = 0;
-    start_missed = 0;
-    missed_starts = 0;
-    missed_candidates = 0;
-    final_misses = 0;
     results_free = 1'b0;
     acc_cost = '0;
     acc_saturated = 1'b0;
@@ -645,16 +574,15 @@ module solver_tb;
     if (accepts_seen == 0) begin
       fail("no accepted step seen");
     end
-    if (missed_starts == 0 || missed_candidates == 0 || final_misses == 0 || keeps_seen == 0) begin
-      fail($sformatf("scale checks not run: %0d starting, %0d candidate, %0d final passes missed, %0d keeps",
-                     missed_starts, missed_candidates, final_misses, keeps_seen));
+    if (saturated_rejects == 0 || keeps_seen == 0) begin
+      fail($sformatf("verdict and scale checks not run: %0d saturated candidates rejected, %0d scale_keep pulses",
+                     saturated_rejects, keeps_seen));
     end
     if (attempt_count > 0) begin
       $display("FIGURE attempt_cycles mean %0d longest %0d over %0d attempts",
                attempt_cycles / attempt_count, attempt_longest, attempt_count);
     end
-    $display("scale misses: %0d starting passes, %0d candidates rejected, %0d final passes; %0d scale_keep pulses",
-             missed_starts, missed_candidates, final_misses, keeps_seen);
+    $display("%0d saturated candidates rejected, %0d scale_keep pulses", saturated_rejects, keeps_seen);
     if (!failed) begin
       $display("BENCH PASS");
     end
