@@ -502,21 +502,22 @@ whose configuration words are random patterns and corner values (rounding
 ties, saturation, zeros, subnormals, infinities, NaN), and four whose passes
 return random sums, one with random column exponents from -128 to 127 and
 three with a positive definite H, so that the solve and the exponential map
-run on random values. In two more the bench's front end reports scale
-misses. In one the starting pass, two candidates that would otherwise be
-accepted and the final pass miss. In the other every pass misses, and six
-rejections reach the limit at the start pose. The solver takes
-``pass_saturated`` from the problem control, as in the top level. In every
-cycle the bench checks that ``pass_start`` follows exactly the pass
-commands, that ``pass_idle`` returns after ``pass_done`` and that
-``scale_keep`` pulses exactly after the first attempt command of a problem
-and after each accept. A candidate that missed must end with
-``pass_saturated`` high and be rejected. A starting pass that missed must
-not read as saturated. When every candidate missed, the header must carry
-the start pose. ``scale_miss`` is random while a pass runs and from a final
-pass to the next pass, and the run fails if no starting, candidate or final
-pass missed. The run with rejections then starts again and is
-cut by ``rst_n`` in its second attempt; after the reset both units must be
-idle, and the problem must run again from the start to the same header. The bench sums come from a double-precision
-pinhole pass in ``model/solver_vectors.py``, so that the bench does not
-depend on the front-end models. It runs in Verilator and in the simulator.
+run on random values.
+
+The solver takes ``acc_saturated`` straight from the bench's front end, as it
+takes it from the accumulator in the top level. While a pass runs, the sums
+read as a marked pattern and ``acc_saturated`` as a random bit, so a read
+before ``pass_done`` shows in the writes or the header. In every cycle the
+bench checks that ``pass_start`` follows exactly the pass and final commands,
+that ``pass_idle`` returns after ``pass_done`` and that ``scale_keep`` pulses
+exactly one cycle after the first attempt command of a problem and after each
+accept. At each header the number of pulses must equal the accepts, plus one
+when an attempt has run. A candidate whose pass saturated must be rejected,
+and the run fails if it saw no such candidate or no ``scale_keep`` pulse. The
+run with rejections then starts again and is cut by ``rst_n`` in its second
+attempt. After the reset both units must be idle, and the problem must run
+again from the start to the same header.
+
+The bench sums come from a double-precision pinhole pass in
+``model/solver_vectors.py``, so that the bench does not depend on the
+front-end models. It runs in Verilator and in the simulator.
