@@ -311,7 +311,7 @@ agree with the unit bench.
 
 The unit bench measures 809 cycles from the attempt command to the
 candidate's ``pass_start`` in every attempt that reaches its pass, 454 to a
-bad-pivot command, and 754 on average over its 71 attempts. The 11 cycles
+bad-pivot command, and 744 on average over its 61 attempts. The 11 cycles
 between the parts above and the measured attempt were not traced. The factor
 dominates: each of its six pivots waits for ten dependent operations of the
 reciprocal square root.
