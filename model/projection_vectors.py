@@ -3,8 +3,8 @@ import sys
 
 import numpy as np
 
-from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, TRACKER_EMPTY, DepthScale, Projection,
-                              TERM_MAX, tracked, signed, zmin_bits)
+from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, TRACKER_EMPTY, DepthScale, Projection, TERM_MAX, tracked,
+                              signed, zmin_bits)
 
 SETS = 12
 RESET_SET = 3                       # the set that the testbench cuts with a reset part way
@@ -13,6 +13,7 @@ SCENES = 40
 POINTS_PER_SCENE = 400
 ACCURACY_LIMIT = 1e-3
 TANGENT_LIMIT = 2.0
+CANDIDATE_STEP = 5                  # bits that the candidate pose brings the nearest record nearer
 
 
 def to_fixed(value, fraction_bits, bits=32):
@@ -240,17 +241,19 @@ def nearest_tracked(params, records):
 
 def scale_segments(rng):
     """One camera with z_min at 2^-12 m and records at 2 to 12 m, the nearest tracked one of bit
-    length n. The starting pass is kept. A candidate pose that brings that record to
-    1.44 2^(n - 20) m misses the kept scale on the near side, is rejected, runs again and is kept,
-    and the first pose then misses that scale by five bits on the far side. z_min writes follow
-    with start_bits four bits below the records' scale, at n and n + 1, equal to and below z_min's
-    bit length, and over records that are all untracked, whose keep leaves the scale. Last, z_min
-    just below the candidate's nearest record holds the kept scale at z_min's."""
+    length n. The starting pass is kept. A candidate pose brings that record to 1.44 2^(n - 20) m,
+    five bits nearer, so its nearest records and its records behind z_min lie below the kept scale.
+    The candidate is not kept, runs again after a pass_start alone and is kept, and the next pass
+    at that pose puts its nearest record one bit above the scale. The first pose then lies five
+    bits above it. z_min writes follow with start_bits five bits below the records, at n and
+    n + 1, equal to and below z_min's bit length, and over records that are all untracked, whose
+    keep leaves the scale. Last, z_min just below the candidate's nearest record holds the kept
+    scale at z_min's."""
     camera = (1000.0, 980.0, 640.0, 360.0, 2.0 ** -12, random_rotation(rng), rng.uniform(-5.0, 5.0, 3))
     params = parameter_map(camera)
     records = depth_records(rng, camera, params, 80, (2.0, 12.0))
     nearest, depth, _ = nearest_tracked(params, records)
-    near_bits = nearest - SCALE_HEADROOM - SCALE_SLACK
+    near_bits = nearest - CANDIDATE_STEP
     step = depth - 1.44 * 2.0 ** (near_bits - 15)
     candidate = parameter_map(camera[:6] + (camera[6] - np.array([0.0, 0.0, step]),))
     candidate_writes = [(address, candidate[address]) for address in range(12)]
@@ -261,19 +264,25 @@ def scale_segments(rng):
 
     # pose writes carry a start_bits that would move the scale if it were taken without a z_min write
     return [
-        ("P", sorted(params.items()), TRACKER_EMPTY, 1, True, records, {"miss": 1, "moves": 1}),
-        ("P", candidate_writes, nearest + 4, 1, False, records, {"miss": 1, "near": 1, "tracker": near_bits}),
-        ("S", [], None, 1, True, records, {"miss": 1, "near": 1, "moves": 1}),
-        ("S", [], None, 1, False, records, {"miss": 0, "near": 0}),
-        ("P", start_writes, nearest + 9, 1, False, records, {"miss": 1, "slack": SCALE_SLACK + 1}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits, 0, False, records, {"miss": 0, "slack": SCALE_SLACK}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest, 1, False, records, {"miss": 0, "near": 0}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest + 1, 1, False, records, {"miss": 1, "near": 1}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp, 1, False, records[:30], {"miss": 1}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp - 1, 1, False, records[:30], {"miss": 1}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits + 2, 1, True, untracked, {"miss": 0, "moves": 0}),
+        ("P", sorted(params.items()), TRACKER_EMPTY, 1, True, records, {"below": 0, "moves": 1}),
+        ("P", candidate_writes, nearest + 4, 1, False, records,
+         {"below": 1, "behind_below": 1, "tracker": near_bits}),
+        ("S", [], None, 1, True, records, {"below": 1, "moves": 1}),
+        ("S", [], None, 1, False, records, {"below": 0, "above": 1}),
+        ("P", start_writes, nearest + 9, 1, False, records, {"below": 0, "rise": CANDIDATE_STEP}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits, 0, False, records,
+         {"below": 0, "rise": CANDIDATE_STEP - 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest, 1, False, records, {"below": 0, "at": 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest + 1, 1, False, records,
+         {"below": 1, "behind_below": 1}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp, 1, False, records[:30],
+         {"below": 0, "behind_below": 0}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp - 1, 1, False, records[:30],
+         {"below": 0, "behind_below": 0}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits + 2, 1, True, untracked,
+         {"below": 0, "behind_below": 1, "moves": 0}),
         ("P", candidate_writes + [(PARAM_ZMIN, zmin_near)], near_bits + 2, 1, True, records,
-         {"miss": 1, "near": 1, "moves": 1, "clamped": 1}),
+         {"below": 1, "moves": 1, "clamped": 1}),
     ]
 
 
@@ -287,13 +296,15 @@ def start_bits_of(rng, set_index, params, any_pattern):
             min(30, zmin_exp + 1 + int(rng.integers(0, 4)))][set_index % 4]
 
 
-def check_intent(number, intent, scale, zmin_exp, front_near):
+def check_intent(number, intent, scale, zmin_exp, below, behind_below):
     """Stops the generator when a model change moves a scale segment off the case it was made for."""
     found = {
-        "miss": int(scale.missed(zmin_exp)),
-        "near": int(front_near > 0),
+        "below": int(below > 0),
+        "behind_below": int(behind_below > 0),
         "tracker": scale.tracker,
-        "slack": scale.tracker_scale(zmin_exp) - scale.exponent,
+        "at": int(scale.tracker == scale.exponent),
+        "above": int(scale.tracker == scale.exponent + 1),
+        "rise": scale.tracker_scale(zmin_exp) - scale.exponent,
     }
     for key, value in intent.items():
         if key in found and found[key] != value:
@@ -312,9 +323,11 @@ def check_intent(number, intent, scale, zmin_exp, front_near):
 # cycle after them. Mode 1 runs the segment's records as a pass through the pass control, mode 0
 # drives them directly. Per record follows "R record terms prior flags": the terms are 14 fields
 # of 18 bits from the low end (res_u, res_v, jac_u[0:5], jac_v[0:5]) and the flags are
-# {near, res_sat, behind, excluded}. "Q exponents tracker miss" ends the segment with the state
-# after its records, and "K exponents tracker miss" follows when a scale_keep pulse comes next,
-# with the state after it. "E" ends the file.
+# {above, at, near, res_sat, behind, excluded}. Bits at and above mark a depth bit length equal
+# to the scale or one above it, under a focal length above 0. "Q exponents tracker below" ends the
+# segment with the state after its records and the model's count of its tracked records below the
+# scale, and "K exponents tracker" follows when a scale_keep pulse comes next, with the state after
+# it. "E" ends the file.
 def write_vectors(path, seed, any_pattern):
     rng = np.random.default_rng(seed)
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
@@ -353,7 +366,7 @@ def write_vectors(path, seed, any_pattern):
     total = 0
     scale = DepthScale()
     params = {}
-    near = 0
+    counts = {"front": 0, "behind": 0, "at": 0, "above": 0}
     keeps = 0
     for number, (kind, writes, start_bits, mode, keep, records, intent) in enumerate(segments):
         for address, value in writes:
@@ -363,12 +376,16 @@ def write_vectors(path, seed, any_pattern):
         if mode:
             scale.start_pass()
         projection = Projection(params, scale.exponent)
+        focused = max(projection.fx, projection.fy) > 0
         if kind == "P":
             lines.append("P %012x %d %02x" % (pack_exponents(projection.jac_exp), mode, start_bits))
             lines += ["W %02x %08x" % (address, value & 0xFFFFFFFF) for address, value in writes]
         else:
             lines.append("S %012x" % pack_exponents(projection.jac_exp))
-        front_near = 0
+
+        # records and the scale cases that they meet
+        below_before = scale.below
+        behind_below = 0
         for record in records:
             result = projection.project(record)
             scale.track(result)
@@ -376,28 +393,33 @@ def write_vectors(path, seed, any_pattern):
             packed = 0
             for k, term in enumerate(terms):
                 packed |= (term & 0x3FFFF) << (18 * k)
-            flags = ((result["near"] << 3) | (result["res_sat"] << 2) | (result["behind"] << 1)
-                     | result["excluded"])
-            lines.append("R %032x %063x %04x %x" % (record, packed, result["prior"], flags))
-            front_near += result["near"] and tracked(result)
-            near += result["near"]
+            at = int(focused and result["depth_bits"] == projection.scale_exp)
+            above = int(focused and result["depth_bits"] == projection.scale_exp + 1)
+            flags = ((above << 5) | (at << 4) | (result["near"] << 3) | (result["res_sat"] << 2)
+                     | (result["behind"] << 1) | result["excluded"])
+            lines.append("R %032x %063x %04x %02x" % (record, packed, result["prior"], flags))
+            behind_below += result["near"] and result["behind"]
+            counts["at"] += at
+            counts["above"] += above
             total += 1
+        below = scale.below - below_before
+        counts["front"] += below
+        counts["behind"] += behind_below
+
         zmin_exp = zmin_bits(params)
-        lines.append("Q %012x %02x %d" % (pack_exponents(projection.jac_exp), scale.tracker,
-                                          int(scale.missed(zmin_exp))))
-        check_intent(number, intent, scale, zmin_exp, front_near)
+        lines.append("Q %012x %02x %d" % (pack_exponents(projection.jac_exp), scale.tracker, below))
+        check_intent(number, intent, scale, zmin_exp, below, behind_below)
         if keep:
             scale.keep(zmin_exp)
             kept = Projection(params, scale.exponent)
-            lines.append("K %012x %02x %d" % (pack_exponents(kept.jac_exp), scale.tracker,
-                                              int(scale.missed(zmin_exp))))
+            lines.append("K %012x %02x" % (pack_exponents(kept.jac_exp), scale.tracker))
             keeps += 1
     lines.append("E")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    misses = sum(1 for line in lines if line.startswith("Q") and line.endswith(" 1"))
-    print("%d records over %d segments written to %s, %d of them nearer than the scale, %d segments "
-          "missing the scale, %d keeps" % (total, len(segments), path, near, misses, keeps))
+    print("%d records over %d segments written to %s, %d keeps" % (total, len(segments), path, keeps))
+    print("below the scale: %d tracked records and %d behind z_min; %d records at the scale, %d one bit above"
+          % (counts["front"], counts["behind"], counts["at"], counts["above"]))
 
 
 def pack_exponents(exponents):

@@ -13,6 +13,7 @@ module projection_tb;
   localparam int RESET_SET = 3;
   localparam logic [4:0] TRACKER_EMPTY = 5'd31;
   localparam int RESET_AFTER = 100;
+  localparam logic signed [17:0] SCALE_EDGE_MIN = 18'sd16384;   // column 0 or 1 one bit above the scale
 
   // DUT
   logic               clk;
@@ -29,7 +30,6 @@ module projection_tb;
   logic [4:0]         param_addr;
   logic [31:0]        param_data;
   logic [7:0]         jac_exp [0:5];
-  logic               scale_miss;
   logic               rec_valid;
   logic [9:0]         rec_index;
   logic [127:0]       rec_data;
@@ -70,7 +70,6 @@ module projection_tb;
     .pass_start(pass_start),
     .start_bits(start_bits),
     .scale_keep(scale_keep),
-    .scale_miss(scale_miss),
     .rec_valid(rec_valid),
     .rec_index(rec_index),
     .rec_data(rec_data),
@@ -94,8 +93,8 @@ module projection_tb;
 
   // VECTORS
   // Per segment: its parameter writes or a pass_start, the column exponents after them, a range of
-  // records, the exponents, depth tracker and scale miss after the records, and the same after a
-  // scale_keep when one follows.
+  // records, the exponents, depth tracker and count of tracked records below the scale after the
+  // records, and the exponents and tracker after a scale_keep when one follows.
   bit           segment_writes [MAX_SEGMENTS];      // 0 for a pass_start alone
   bit           segment_pass [MAX_SEGMENTS];        // records through the pass control
   logic [47:0]  segment_exponents [MAX_SEGMENTS];
@@ -106,12 +105,11 @@ module projection_tb;
   int           set_size [MAX_SEGMENTS];
   logic [47:0]  end_exponents [MAX_SEGMENTS];
   logic [4:0]   end_tracker [MAX_SEGMENTS];
-  logic         end_miss [MAX_SEGMENTS];
+  int           end_below [MAX_SEGMENTS];
   bit           segment_ended [MAX_SEGMENTS];
   bit           segment_keep [MAX_SEGMENTS];
   logic [47:0]  keep_exponents [MAX_SEGMENTS];
   logic [4:0]   keep_tracker [MAX_SEGMENTS];
-  logic         keep_miss [MAX_SEGMENTS];
   int           set_count;
   logic [4:0]   write_address [MAX_WRITES];
   logic [31:0]  write_data [MAX_WRITES];
@@ -121,8 +119,14 @@ module projection_tb;
   logic [15:0]  expected_prior [MAX_RECORDS];
   logic [2:0]   expected_flags [MAX_RECORDS];
   bit           expected_near [MAX_RECORDS];
+  bit           expected_at [MAX_RECORDS];         // depth bit length at the scale
+  bit           expected_above [MAX_RECORDS];      // one bit above it
   int           record_count;
-  int           near_checked;
+  int           below_tracked;
+  int           below_behind;
+  int           at_checked;
+  int           above_checked;
+  int           segment_below;                     // tracked records that the unit put below the scale
   int           keeps_moved;
   int           keeps_empty;
 
@@ -131,6 +135,7 @@ module projection_tb;
   int  base;                         // first record of the running set
   int  expected_queue [$];           // record numbers in flight, oldest first
   int  due_queue [$];                // cycle in which each must leave
+  bit  near_queue [$];               // the unit's below-scale flag of each, from cycle 17
   int  read_delay [2];               // requests on their way through the record set model, -1 for none
   int  reads_seen;
   int  last_read_cycle;
@@ -151,9 +156,8 @@ module projection_tb;
     int    handle;
     int    status;
     string kind;
-    logic [3:0]  flags;
+    logic [5:0]  flags;
     int          mode;
-    int          miss;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -187,18 +191,19 @@ module projection_tb;
         segment_write_count[set_count - 1]++;
         write_count++;
       end else if (kind == "Q") begin
-        status = $fscanf(handle, "%h %h %d", end_exponents[set_count - 1], end_tracker[set_count - 1], miss);
-        end_miss[set_count - 1] = 1'(miss);
+        status = $fscanf(handle, "%h %h %d", end_exponents[set_count - 1], end_tracker[set_count - 1],
+                         end_below[set_count - 1]);
         segment_ended[set_count - 1] = 1;
       end else if (kind == "K") begin
-        status = $fscanf(handle, "%h %h %d", keep_exponents[set_count - 1], keep_tracker[set_count - 1], miss);
-        keep_miss[set_count - 1] = 1'(miss);
+        status = $fscanf(handle, "%h %h", keep_exponents[set_count - 1], keep_tracker[set_count - 1]);
         segment_keep[set_count - 1] = 1;
       end else if (kind == "R") begin
         status = $fscanf(handle, "%h %h %h %h", records[record_count], expected_terms[record_count],
                          expected_prior[record_count], flags);
         expected_flags[record_count] = flags[2:0];
         expected_near[record_count] = flags[3];
+        expected_at[record_count] = flags[4];
+        expected_above[record_count] = flags[5];
         set_size[set_count - 1]++;
         record_count++;
       end else begin
@@ -211,40 +216,82 @@ module projection_tb;
   // Checks the outputs that the last rising edge produced.
   task automatic check_outputs();
     int    number;
+    bit    near;
+    logic [251:0] expected;
     logic [251:0] terms;
-    if ($isunknown(pr_valid) || $isunknown(pr_valid_next) || $isunknown(rd_valid) || $isunknown(scale_miss)) begin
+    if ($isunknown(pr_valid) || $isunknown(pr_valid_next) || $isunknown(rd_valid)) begin
       fail($sformatf("unknown valid at cycle %0d", cycle));
     end
     if (rst_n && pr_valid !== valid_ahead) begin
       fail($sformatf("pr_valid %b after pr_valid_next %b at cycle %0d", pr_valid, valid_ahead, cycle));
     end
     valid_ahead = pr_valid_next;
+
+    // near_q holds from cycle 15 until the next record's cycle 15, at least seven cycles on
+    if (u_projection.stage_q[17]) begin
+      near_queue.push_back(u_projection.near_q);
+    end
+
     if (due_queue.size() > 0 && due_queue[0] == cycle) begin
       if (!pr_valid) begin
         fail($sformatf("record %0d: no pr_valid %0d cycles after rec_valid", expected_queue[0], LATENCY));
       end
+      if (near_queue.size() == 0) begin
+        fail($sformatf("record %0d: left without passing cycle 17", expected_queue[0]));
+      end
       number = expected_queue.pop_front();
       void'(due_queue.pop_front());
+      near = near_queue.pop_front();
+      expected = expected_terms[number];
       terms = {pr_jac_v[5], pr_jac_v[4], pr_jac_v[3], pr_jac_v[2], pr_jac_v[1], pr_jac_v[0],
                pr_jac_u[5], pr_jac_u[4], pr_jac_u[3], pr_jac_u[2], pr_jac_u[1], pr_jac_u[0],
                pr_res_v, pr_res_u};
       if (pr_index !== 10'(number - base)) begin
         fail($sformatf("record %0d: pr_index %0d, expected %0d", number, pr_index, number - base));
       end
-      if (terms !== expected_terms[number]) begin
-        fail($sformatf("record %0d (%032h): terms\n  %063h, expected\n  %063h", number, records[number],
-                       terms, expected_terms[number]));
+
+      // scale cases
+      if (near !== expected_near[number]) begin
+        fail($sformatf("record %0d (%032h): below the scale %b in the unit, %b in the model", number,
+                       records[number], near, expected_near[number]));
+      end
+      if (expected_near[number] && {pr_jac_u[0], pr_jac_u[1], pr_jac_u[2], pr_jac_v[0], pr_jac_v[1], pr_jac_v[2]} !== '0) begin
+        fail($sformatf("record %0d: below the scale, but translation columns Ju %0d %0d %0d Jv %0d %0d %0d are not 0",
+                       number, pr_jac_u[0], pr_jac_u[1], pr_jac_u[2], pr_jac_v[0], pr_jac_v[1], pr_jac_v[2]));
+      end
+      if ((expected_at[number] || expected_above[number])
+          && pr_jac_u[0] < SCALE_EDGE_MIN && pr_jac_v[1] < SCALE_EDGE_MIN) begin
+        fail($sformatf("record %0d: %s the scale, but Ju0 %0d and Jv1 %0d are both below %0d", number,
+                       expected_at[number] ? "at" : "one bit above", pr_jac_u[0], pr_jac_v[1], SCALE_EDGE_MIN));
+      end
+
+      // residual, rotation columns 3 to 5, translation columns 0 to 2
+      if (terms[35:0] !== expected[35:0]) begin
+        fail($sformatf("record %0d (%032h): residual %0d %0d, expected %0d %0d", number, records[number],
+                       pr_res_u, pr_res_v, $signed(expected[17:0]), $signed(expected[35:18])));
+      end
+      if (terms[143:90] !== expected[143:90] || terms[251:198] !== expected[251:198]) begin
+        fail($sformatf("record %0d (%032h): rotation columns\n  %027h %027h, expected\n  %027h %027h", number,
+                       records[number], terms[143:90], terms[251:198], expected[143:90], expected[251:198]));
+      end
+      if (terms[89:36] !== expected[89:36] || terms[197:144] !== expected[197:144]) begin
+        fail($sformatf("record %0d (%032h): translation columns\n  %027h %027h, expected\n  %027h %027h", number,
+                       records[number], terms[89:36], terms[197:144], expected[89:36], expected[197:144]));
       end
       if (pr_prior !== expected_prior[number]
           || {pr_res_sat, pr_behind, pr_excluded} !== expected_flags[number]) begin
         fail($sformatf("record %0d: prior %04h flags %b, expected %04h %b", number, pr_prior,
                        {pr_res_sat, pr_behind, pr_excluded}, expected_prior[number], expected_flags[number]));
       end
-      if (expected_near[number] && (pr_jac_u[0] !== 18'sd131071 || pr_jac_v[1] !== 18'sd131071)) begin
-        fail($sformatf("record %0d: nearer than the scale, but Ju0 %0d Jv1 %0d are not saturated", number,
-                       pr_jac_u[0], pr_jac_v[1]));
+
+      // counts, from the unit's flags
+      if (near && !pr_behind && !pr_excluded && pr_prior != '0) begin
+        segment_below++;
+        below_tracked++;
       end
-      near_checked += int'(expected_near[number]);
+      below_behind += int'(near && pr_behind);
+      at_checked += int'(expected_at[number]);
+      above_checked += int'(expected_above[number]);
       checked++;
     end else if (pr_valid) begin
       fail($sformatf("pr_valid with no record due at cycle %0d", cycle));
@@ -342,20 +389,24 @@ module projection_tb;
   endtask
 
   task automatic check_scale_state(input int set, input logic [47:0] exponents, input logic [4:0] tracker,
-                                   input logic miss, input string when);
+                                   input string when);
     check_exponents(set, exponents, when);
-    if (u_projection.tracker_q !== tracker || scale_miss !== miss) begin
-      fail($sformatf("segment %0d %s: depth tracker %0d scale miss %b, expected %0d %b", set, when,
-                     u_projection.tracker_q, scale_miss, tracker, miss));
+    if (u_projection.tracker_q !== tracker) begin
+      fail($sformatf("segment %0d %s: depth tracker %0d, expected %0d", set, when, u_projection.tracker_q,
+                     tracker));
     end
   endtask
 
-  // Exponents, depth tracker and scale miss once the segment's records have left.
+  // Exponents, depth tracker and records below the scale once the segment's records have left.
   task automatic check_segment_end(input int set);
     if (!segment_ended[set]) begin
       fail($sformatf("segment %0d has no end line", set));
     end
-    check_scale_state(set, end_exponents[set], end_tracker[set], end_miss[set], "after its records");
+    check_scale_state(set, end_exponents[set], end_tracker[set], "after its records");
+    if (segment_below != end_below[set]) begin
+      fail($sformatf("segment %0d: %0d tracked records below the scale, the model counts %0d", set, segment_below,
+                     end_below[set]));
+    end
   endtask
 
   // One scale_keep pulse with the pipeline empty. The scale and exponents move in the cycle after it.
@@ -365,7 +416,7 @@ module projection_tb;
     next_cycle();
     check_exponents(set, end_exponents[set], "in the cycle after scale_keep");
     next_cycle();
-    check_scale_state(set, keep_exponents[set], keep_tracker[set], keep_miss[set], "after scale_keep");
+    check_scale_state(set, keep_exponents[set], keep_tracker[set], "after scale_keep");
     if (keep_exponents[set] != end_exponents[set]) begin
       keeps_moved++;
     end else if (keep_tracker[set] == TRACKER_EMPTY) begin
@@ -432,12 +483,13 @@ module projection_tb;
         end
         expected_queue.delete();
         due_queue.delete();
+        near_queue.delete();
         repeat (4) begin
           next_cycle();
         end
         rst_n = 1'b1;
         // the parameter write starts in the first cycle after reset
-        if (u_projection.tracker_q !== TRACKER_EMPTY || scale_miss !== 1'b0) begin
+        if (u_projection.tracker_q !== TRACKER_EMPTY) begin
           fail("depth tracker not empty after reset");
         end
         for (int write = 0; write < segment_write_count[set]; write++) begin
@@ -506,7 +558,10 @@ module projection_tb;
 
     cycle = 0;
     checked = 0;
-    near_checked = 0;
+    below_tracked = 0;
+    below_behind = 0;
+    at_checked = 0;
+    above_checked = 0;
     keeps_moved = 0;
     keeps_empty = 0;
     read_delay[0] = -1;
@@ -549,6 +604,7 @@ module projection_tb;
     count_reads(11'd3, 1'b1, 3);
 
     for (int set = 0; set < set_count; set++) begin
+      segment_below = 0;
       if (segment_writes[set]) begin
         write_params(set);
       end
@@ -566,15 +622,18 @@ module projection_tb;
     if (checked != record_count) begin
       fail($sformatf("%0d records checked of %0d", checked, record_count));
     end
-    if (near_checked == 0) begin
-      fail("no record nearer than the scale");
+    if (below_tracked == 0 || below_behind == 0 || at_checked == 0 || above_checked == 0) begin
+      fail($sformatf("%0d tracked records and %0d behind z_min below the scale, %0d at it and %0d one bit above, at least one each needed",
+                     below_tracked, below_behind, at_checked, above_checked));
     end
     if (keeps_moved == 0 || keeps_empty == 0) begin
       fail($sformatf("%0d scale_keep pulses moved the scale and %0d met an empty tracker, at least one each needed",
                      keeps_moved, keeps_empty));
     end
-    $display("%0d records in %0d segments checked at a read period of %0d, %0d of them nearer than the scale, one reset with records in flight",
-             checked, set_count, PERIOD, near_checked);
+    $display("%0d records in %0d segments checked at a read period of %0d, one reset with records in flight",
+             checked, set_count, PERIOD);
+    $display("below the scale: %0d tracked records and %0d behind z_min; %0d records at the scale, %0d one bit above",
+             below_tracked, below_behind, at_checked, above_checked);
     $display("%0d scale_keep pulses moved the scale, %0d met an empty tracker", keeps_moved, keeps_empty);
 
     // fail() ends the run only when time moves on, and none does from here
