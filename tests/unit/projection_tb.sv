@@ -259,10 +259,13 @@ module projection_tb;
         fail($sformatf("record %0d: below the scale, but translation columns Ju %0d %0d %0d Jv %0d %0d %0d are not 0",
                        number, pr_jac_u[0], pr_jac_u[1], pr_jac_u[2], pr_jac_v[0], pr_jac_v[1], pr_jac_v[2]));
       end
-      if ((expected_at[number] || expected_above[number])
-          && pr_jac_u[0] < SCALE_EDGE_MIN && pr_jac_v[1] < SCALE_EDGE_MIN) begin
-        fail($sformatf("record %0d: %s the scale, but Ju0 %0d and Jv1 %0d are both below %0d", number,
-                       expected_at[number] ? "at" : "one bit above", pr_jac_u[0], pr_jac_v[1], SCALE_EDGE_MIN));
+      if (expected_at[number] && pr_jac_u[0] < SCALE_EDGE_MIN && pr_jac_v[1] < SCALE_EDGE_MIN) begin
+        fail($sformatf("record %0d: at the scale, but Ju0 %0d and Jv1 %0d are both below %0d", number,
+                       pr_jac_u[0], pr_jac_v[1], SCALE_EDGE_MIN));
+      end
+      if (expected_above[number] && pr_jac_u[0] < SCALE_EDGE_MIN && pr_jac_v[1] < SCALE_EDGE_MIN) begin
+        fail($sformatf("record %0d: one bit above the scale, but Ju0 %0d and Jv1 %0d are both below %0d", number,
+                       pr_jac_u[0], pr_jac_v[1], SCALE_EDGE_MIN));
       end
 
       // residual, rotation columns 3 to 5, translation columns 0 to 2
