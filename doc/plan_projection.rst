@@ -571,8 +571,8 @@ the latency. A segment starts with parameter writes or with a ``pass_start``
 alone, and a ``scale_keep`` pulse may follow its records. The test checks the
 column exponents after the writes and after the ``pass_start``, which must
 also empty the depth tracker. Once the records have left it checks the
-exponents, the tracker and ``scale_miss``, and it checks them again after a
-``scale_keep``, whose exponents must not change before the cycle after it.
+exponents and the tracker, and it checks them again after a ``scale_keep``,
+whose exponents must not change before the cycle after it.
 ``start_bits`` is driven with the writes and in the cycle after them, and is
 random in every other cycle.
 
@@ -589,18 +589,17 @@ at every digit.
 The last twelve take one camera with z_min at 2^-12 m and records at 2 to
 12 m, whose nearest tracked record has a bit length n:
 
-- the starting pass at z_min's scale, which misses on the far side and is
-  kept;
-- a candidate pose that brings that record to a bit length of n - 5, so the
-  pass misses the kept scale on the near side and its nearest records
-  saturate. The pass is not kept, runs again after a ``pass_start`` alone at
-  the same scale, and is then kept;
-- the same pass at the scale that it set, which it meets;
+- the starting pass at z_min's scale, which is kept;
+- a candidate pose that brings that record to a bit length of n - 5, so its
+  nearest records and its records behind z_min lie below the kept scale.
+  The pass is not kept, runs again after a ``pass_start`` alone at the same
+  scale, and is then kept;
+- the same pass at the scale that it set, with its nearest record one bit
+  above it;
 - the first pose again, whose records call for a scale five bits above the
   kept one;
-- z_min writes with a ``start_bits`` of n - 5 (the records exactly four bits
-  above the scale), n (the nearest record at the scale), n + 1 (below it),
-  equal to b(z_min) and below it;
+- z_min writes with a ``start_bits`` of n - 5, n (the nearest record at the
+  scale), n + 1 (below it), equal to b(z_min) and below it;
 - a pass of untracked records alone, whose keep must leave the scale;
 - z_min just below the candidate pose's nearest record, whose keep must hold
   the scale at b(z_min).
@@ -608,9 +607,17 @@ The last twelve take one camera with z_min at 2^-12 m and records at 2 to
 An excluded record and a record of prior weight 0 lie nearest at the first
 pose, so that tracking either shows. The generator stops when a model change
 moves one of these segments off the case it was made for, and the test fails
-unless at least one keep moved the scale and one met an empty tracker. Across
-the segments 691 records lie below the scale, records behind z_min among
-them, and their Ju0 and Jv1 must saturate.
+unless at least one keep moved the scale and one met an empty tracker.
+
+The unit's flag for a depth below the scale (``near_q``, read in cycle 17)
+must match the model's for every record. A record below the scale must come
+out with Ju0 to Ju2 and Jv0 to Jv2 at exactly 0, while its residual and
+rotation columns are compared with the model on their own. A record at the
+scale or one bit above it, under a focal length above 0, must keep at least
+2^14 LSBs in Ju0 or Jv1. The tracked records below the scale are counted in
+each segment, and the count must equal the model's. Across the segments 473
+tracked records and 169 records behind z_min lie below the scale, 883 lie at
+it and 609 one bit above, and the test fails unless it meets each kind.
 
 Even sets and every segment that starts a pass run through the pass control,
 whose read cadence, indices and set are checked. Odd sets are driven directly
