@@ -9,7 +9,8 @@ the records of release 1.0 list. The release 2.0 rows come from a review of
 the plan's chapter on register clock gates, the release 2.1 rows from a
 review of its chapter on the ECO of the TAP's clock gates, the release 3.0
 rows from a review of its chapter on the 1 GHz speed grade, the release
-4.0 rows from a review of its chapter on six lanes, and the release 4.1 rows
+4.0 rows from a review of its chapter on six lanes, the release 4.2 rows
+from a review of its depth bound and column scale, and the release 4.1 rows
 from a review of the column scale that follows the records. Each row gives the
 failing case, its severity, the fix taken into the specification or the
 reason for none, and the test or run that must cover it. The status section
@@ -663,7 +664,8 @@ The depth bound of the starting pass, the column scale that moves only with
 a kept pass and the rejection of a candidate that misses its scale (the
 commits after 74eaaf6, up to dc974d4) were reviewed against the
 requirements, the plan and the interface note, with the RTL and the model at
-hand. The fixes below are proposed and not yet taken.
+hand. The fixes below are those proposed in the review; the status at the
+end of this document gives what was done.
 
 The bound is safe for every legal configuration. We recomputed its error
 term by term:
@@ -998,3 +1000,27 @@ commit 4b70290:
   bit-for-bit compare with the model passes on every case (run 33).
 - M5: the projection unit testbench fails at segment 13 on a tracker that
   counts a record of prior weight 0, and passes on the RTL.
+
+Release 4.2 took rows N1 to N7 as follows, on the RTL from commit c23cf8c:
+
+- N1, N2: not by the repeat that the rows propose, because every pass must
+  run once. Only a record whose lower end surely lies at or beyond z_min
+  sets the depth bound, and a record below the column scale adds no
+  translation terms in that pass, where its columns saturated before. Every
+  candidate is judged by its cost. ``python3 -m model.problem`` runs three
+  scenes of each row (a record 1 cm behind the camera at z_min 0, and ten
+  records crossing a z_min of 1 m), all converge within 3.6e-4 of the
+  double-precision optimum, and the check fails on either old rule (every
+  attempt a bad pivot, or costs of about 83,000 px^2 against 8).
+- N3: the plan has a release 4.2 chapter. The synthesized block is 74,491
+  cells at commit c23cf8c, and the first layout of that RTL meets +23.9 ps
+  of setup after routing at 1.0 ns in the flow's own report.
+- N4: the bound's converted row, t2 and z_min and its first stage are behind
+  two clock gates, and an assertion fires at cycle 129 of the io unit bench
+  when the enable misses a write of row 5.
+- N5: ``depth_settled`` also covers the record in the set port, and the
+  z_min write asserts ``prob_ready``; the io unit bench checks
+  ``depth_settled`` in every cycle and fails on the old definition.
+- N6: the documents were corrected with the RTL.
+- N7: the plan gives the unit bench's 809 cycles and leaves the 11 cycles
+  between its parts and the measured attempt untraced.
