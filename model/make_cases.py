@@ -394,21 +394,40 @@ def zmin_zero_packets():
     return packets
 
 
-def reference_words(beats):
-    """Per problem: the double-precision reference's cost and pose in header order, then the
-    radius of one standard deviation of its rotation (as a Frobenius norm) and of its translation
-    under the observation noise, from the noise variance times the inverse normal matrix."""
+# DOUBLE-PRECISION REFERENCE
+
+def front_cost(problem, rotation, translation, cost):
+    """The cost less the fixed term of the records behind z_min."""
+    z_min = max(problem["z_min"], lm_reference.Z_MIN_FLOOR)
+    rho, _ = lm_reference.rho_and_weight(lm_reference.MAX_RESIDUAL, problem["k"], problem["cauchy"])
+    for point, prior, excluded in zip(problem["points"], problem["priors"], problem["excluded"]):
+        if not excluded and (rotation @ point + translation)[2] < z_min:
+            cost -= prior * rho
+    return cost
+
+
+def reference_words(beats, noise):
+    """Per problem: the double-precision reference's cost and pose in header order, the radius of
+    one standard deviation of its rotation (as a Frobenius norm) and of its translation under the
+    observation noise, from the noise variance times the inverse normal matrix, and the cost bound."""
     problems, _ = stream.load_problems(beats)
     words = [len(problems)]
     for config, records, _ in problems:
         problem = reference_problem(config, records)
         reference = lm_reference.refine(problem)
         _, normal, _ = lm_reference.evaluate(problem, reference["rotation"], reference["translation"])
-        variance = np.diag(np.linalg.inv(normal)) * ZMIN_ZERO_NOISE ** 2
+        variance = np.diag(np.linalg.inv(normal)) * noise ** 2
         values = [reference["cost"]]
         for row in range(3):
             values += list(reference["rotation"][row]) + [reference["translation"][row]]
         values += [np.sqrt(2.0 * variance[3:].sum()), np.sqrt(variance[:3].sum())]
+
+        # The share leaves out the fixed term of records behind z_min (8,182 px^2 each at k = 2 px), which
+        # would swamp it. The block truncates every record's cost to 2^-8 px^2, so its cost can lie up to
+        # one LSB a record below the reference's.
+        front = front_cost(problem, reference["rotation"], reference["translation"], reference["cost"])
+        counted = sum(not excluded for excluded in problem["excluded"])
+        values.append(REFERENCE_COST_SHARE * front + counted * 2.0 ** -8)
         words += [struct.unpack("<Q", struct.pack("<d", float(value)))[0] for value in values]
     return words
 
@@ -419,8 +438,9 @@ def write_reference(path, words):
     path.write_text("\n".join(lines) + "\n")
 
 
-# cases whose bench run also holds the header to the double-precision reference
-REFERENCE_CASES = ("zmin_zero",)
+# cases whose bench run also holds the header to the double-precision reference, with their noise (px)
+REFERENCE_CASES = {"zmin_zero": ZMIN_ZERO_NOISE}
+REFERENCE_COST_SHARE = 0.005
 
 
 # SATURATED RESIDUALS
@@ -480,7 +500,7 @@ def main():
         if name in SATURATED_ENTRIES:
             check_saturated(name, output, SATURATED_ENTRIES[name])
         if name in REFERENCE_CASES:
-            write_reference(folder / f"{name}.ref.hex", reference_words(beats))
+            write_reference(folder / f"{name}.ref.hex", reference_words(beats, REFERENCE_CASES[name]))
         print(report[-1] if len(report) > 1 else name, flush=True)
     (folder / "summary.txt").write_text("\n".join(report) + "\n")
 
