@@ -249,6 +249,8 @@ def cases():
     yield "records_dropped", records_dropped_packets()
     yield "zmin_zero", zmin_zero_packets()
     yield "residual_saturated", residual_saturated_packets()
+    yield "zmin_zero_plane", zmin_zero_plane_packets()
+    yield "zmin_crossing", zmin_crossing_packets()
 
 
 # SMALL Z_MIN
@@ -394,6 +396,37 @@ def zmin_zero_packets():
     return packets
 
 
+# A RECORD AT THE CAMERA PLANE, AND RECORDS ACROSS Z_MIN
+
+ZMIN_PLANE_NOISE = 0.5
+ZMIN_CROSSING_NOISE = 0.3
+
+
+def zmin_zero_plane_packets():
+    """100 points at 8 to 40 m and a start about 2 mm and 0.0005 rad from the true pose, with one
+    more record 1 cm behind the starting camera (at (0.5, 0.2, -0.01) m in its frame), at a z_min of 0.
+    The start lies close enough that the record stays behind the camera throughout."""
+    scene = make_scene(np.random.default_rng(4100), 100, noise=ZMIN_PLANE_NOISE, rotation_error=0.0005,
+                       translation_error=0.002, depth=(8.0, 40.0))
+    camera = np.array([0.5, 0.2, -0.01])
+    scene["points"].append(scene["rotation"].T @ (camera - scene["translation"]))
+    scene["observed"].append(np.array([640.0, 360.0]))
+    scene["priors"].append(0.999)
+    scene["excluded"].append(False)
+    config = encode_config(scene, len(scene["points"]), 40, z_min=0.0)
+    return config_packet(config) + record_packet(scene_records(scene))
+
+
+def zmin_crossing_packets():
+    """Ten points 1.6 m in front of the true camera and 90 at 10 to 40 m, with a start 0.8 m forward
+    and 6 cm to the side, so that the near ten lie behind a z_min of 1 m until the solve moves them across."""
+    scene = make_scene(np.random.default_rng(4200), 100, noise=ZMIN_CROSSING_NOISE, rotation_error=0.0,
+                       translation_error=0.0, behind=10, behind_depth=1.6, depth=(10.0, 40.0))
+    scene["translation"] = scene["translation"] + np.array([0.05, -0.03, -0.8])
+    config = encode_config(scene, len(scene["points"]), 40, z_min=1.0)
+    return config_packet(config) + record_packet(scene_records(scene))
+
+
 # DOUBLE-PRECISION REFERENCE
 
 def front_cost(problem, rotation, translation, cost):
@@ -439,7 +472,8 @@ def write_reference(path, words):
 
 
 # cases whose bench run also holds the header to the double-precision reference, with their noise (px)
-REFERENCE_CASES = {"zmin_zero": ZMIN_ZERO_NOISE}
+REFERENCE_CASES = {"zmin_zero": ZMIN_ZERO_NOISE, "zmin_zero_plane": ZMIN_PLANE_NOISE,
+                   "zmin_crossing": ZMIN_CROSSING_NOISE}
 REFERENCE_COST_SHARE = 0.005
 
 
