@@ -144,12 +144,14 @@ Runs
      - ``huber_small``, ``cauchy_small``, ``outliers_r1``, ``reject_r3``,
        ``priors_unequal``, ``behind_camera``, ``camera_far``,
        ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small``,
-       ``depth_power_two``, ``residual_saturated`` and ``zmin_zero`` back
-       to back, then the reference check of ``zmin_zero``
+       ``depth_power_two`` and ``residual_saturated`` back to back, then
+       ``zmin_zero``, ``zmin_zero_plane`` and ``zmin_crossing``, each on a
+       drained block and followed by its reference check
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
        the damping limits, z_min below 0.0625 m and its 2^-14 m floor,
        depths of exactly a power of two, the residual-saturated flag,
-       refinement at a z_min of 0
+       refinement at a z_min of 0, a record at the camera plane, records
+       that cross z_min
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -337,9 +339,9 @@ Reference check
 ---------------
 
 The model and the RTL share their arithmetic, so a fault in both passes the
-bit-for-bit compare. ``zmin_zero`` is therefore also held to the
-double-precision reference (``model/lm_reference.py``). It is one scene sent
-twice, at a z_min of 0 and of 0.5 m:
+bit-for-bit compare. Three cases are therefore also held to the
+double-precision reference (``model/lm_reference.py``). ``zmin_zero`` is one
+scene sent twice, at a z_min of 0 and of 0.5 m:
 
 - fx 1,000 px, fy 1,040 px, cx 960 px, cy 540 px, Huber with k of 3 px
 - lambda0 1e-3, factors 10 and 0.1, damping from 1e-7 to 1e7, iteration
@@ -349,31 +351,89 @@ twice, at a z_min of 0 and of 0.5 m:
 - a start pose 0.3 to 1 degree and up to 0.3 m from the true pose
 
 No point comes near either z_min, so both problems have the same reference
-result. The generator writes ``zmin_zero.ref.hex`` beside the case. For each
-problem it holds the reference's cost, its pose in header order and two
-bounds, all as binary64. After the run the bench requires of each problem:
+result.
+
+``zmin_zero_plane`` and ``zmin_crossing`` place records where the column
+scale of the translation terms is hardest to choose. Both use fx and fy of
+800 px, cx 640 px, cy 360 px, Huber with k of 2 px, the damping of
+``zmin_zero``, an iteration limit of 40 and eps 1e-10:
+
+- ``zmin_zero_plane`` holds 100 points at 8 to 40 m with 0.5 px of noise
+  and a start about 2 mm and 0.0005 rad from the true pose, and one more
+  record at (0.5, 0.2, -0.01) m in the frame of the starting camera, at a
+  z_min of 0. That record stays behind the camera throughout and adds
+  8,182 px^2 to every cost.
+- ``zmin_crossing`` holds ten points 1.6 m in front of the true camera and
+  90 at 10 to 40 m, with 0.3 px of noise, and a start 0.8 m forward and
+  6 cm to the side, at a z_min of 1 m. The near ten start behind z_min, and
+  the optimum lies only where the solve has moved them in front of it.
+
+The generator writes ``NAME.ref.hex`` beside each case. For each problem it
+holds the reference's cost, its pose in header order, two pose bounds and a
+cost bound, all as binary64. After the run the bench requires of each
+problem:
 
 - converged, with no error bit
-- a cost within 0.5% of the reference's
+- a cost within the cost bound of the reference's
 - a rotation gap (the Frobenius norm of the difference of the rotation
   matrices) and a translation gap, in m, each within its bound
 
-The bounds are one standard deviation of the reference pose under the
-observation noise. The covariance of the twist is 0.25 px^2 times the
-inverse of the reference's normal matrix at its optimum. The rotation bound
-is the square root of twice the sum of the three rotation variances, and the
-translation bound the square root of the sum of the three translation
-variances. For this scene they are 1.6e-4 and 2.3 mm. The block's fixed-point
-arithmetic may therefore move the pose by less than the noise already does,
-while a start 0.3 degree away lies 7.4e-3 from the reference, 47 times the
-rotation bound.
+The pose bounds are one standard deviation of the reference pose under the
+observation noise. The covariance of the twist is the noise variance times
+the inverse of the reference's normal matrix at its optimum. The rotation
+bound is the square root of twice the sum of the three rotation variances,
+and the translation bound the square root of the sum of the three
+translation variances. The block's fixed-point arithmetic may therefore move
+the pose by less than the noise already does.
 
-We ran the release 4.0 model on 40 other seeds of the scene. At 0.5 m every
-problem converged with its pose within 12% of both bounds and its cost within
-0.09% of the reference's. At a z_min of 0, where that release scales the
-first three Jacobian columns to fx/2^-14 m, every problem ended after 40
-attempts with bit 26 set, at least 50 times the rotation bound from the
-reference.
+The cost bound is 0.5% of the reference's cost without the records behind
+z_min, plus 2^-8 px^2 for every record that is not excluded. The block
+truncates each record's cost to 2^-8 px^2, so its cost lies up to that much
+below the reference's at the same pose (about 0.002 px^2 a record in these
+cases). The fixed term of a record behind z_min is left out because 0.5% of
+it would be 41 px^2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - reference cost (px^2)
+     - cost bound (px^2)
+     - rotation bound
+     - translation bound (mm)
+   * - ``zmin_zero``
+     - 1,692.33
+     - 9.24
+     - 1.6e-4
+     - 2.3
+   * - ``zmin_zero_plane``
+     - 8,202.66
+     - 0.50
+     - 2.9e-4
+     - 3.9
+   * - ``zmin_crossing``
+     - 7.67
+     - 0.43
+     - 1.35e-4
+     - 0.50
+
+In ``zmin_zero`` a start 0.3 degree away lies 7.4e-3 from the reference, 47
+times the rotation bound. We ran the release 4.0 model on 40 other seeds of
+the scene. At 0.5 m every problem converged with its pose within 12% of both
+bounds and its cost within 0.09% of the reference's. At a z_min of 0, where
+that release scales the first three Jacobian columns to fx/2^-14 m, every
+problem ended after 40 attempts with bit 26 set, at least 50 times the
+rotation bound from the reference.
+
+The other two cases fail on the column-scale rule of commit 893aa29, which
+we built with its own model's expected outputs, so that every beat matched
+and only the reference check failed. In ``zmin_zero_plane`` the record
+behind the camera set the starting scale, every attempt was a bad pivot and
+the block returned the starting pose with bit 26 (8,206.4 px^2, rotation
+gap 8.7e-4). In ``zmin_crossing`` a candidate that brought the near ten
+in front of z_min, below the kept pose's column scale, was rejected whatever
+its cost, and the block stopped at 83,720 px^2, 0.60 m from the reference. From commit 3c366b8 both converge with every gap within
+an eighth of its bound.
 
 TAP in shift mode (release 2.1)
 -------------------------------

@@ -148,7 +148,8 @@ Open:
   packets only on an idle block, not around packets cut by a reset or sent
   while a problem is held, and its loading-rule check of the summary word
   skips the three cases whose packets it cannot split into problems. Only
-  `zmin_zero` is held to the double-precision reference in the bench.
+  `zmin_zero`, `zmin_zero_plane` and `zmin_crossing` are held to the
+  double-precision reference in the bench.
 - A configuration packet that ends short raises `status_busy` until the
   loader takes its last beat; the interface note does not say whether it
   should.
