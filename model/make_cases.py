@@ -249,6 +249,8 @@ def cases():
     yield "records_dropped", records_dropped_packets()
     yield "zmin_zero", zmin_zero_packets()
     yield "residual_saturated", residual_saturated_packets()
+    yield "zmin_zero_plane", zmin_zero_plane_packets()
+    yield "zmin_crossing", zmin_crossing_packets()
 
 
 # SMALL Z_MIN
@@ -394,21 +396,71 @@ def zmin_zero_packets():
     return packets
 
 
-def reference_words(beats):
-    """Per problem: the double-precision reference's cost and pose in header order, then the
-    radius of one standard deviation of its rotation (as a Frobenius norm) and of its translation
-    under the observation noise, from the noise variance times the inverse normal matrix."""
+# A RECORD AT THE CAMERA PLANE, AND RECORDS ACROSS Z_MIN
+
+ZMIN_PLANE_NOISE = 0.5
+ZMIN_CROSSING_NOISE = 0.3
+
+
+def zmin_zero_plane_packets():
+    """100 points at 8 to 40 m and a start about 2 mm and 0.0005 rad from the true pose, with one
+    more record 1 cm behind the starting camera (at (0.5, 0.2, -0.01) m in its frame), at a z_min of 0.
+    The start lies close enough that the record stays behind the camera throughout."""
+    scene = make_scene(np.random.default_rng(4100), 100, noise=ZMIN_PLANE_NOISE, rotation_error=0.0005,
+                       translation_error=0.002, depth=(8.0, 40.0))
+    camera = np.array([0.5, 0.2, -0.01])
+    scene["points"].append(scene["rotation"].T @ (camera - scene["translation"]))
+    scene["observed"].append(np.array([640.0, 360.0]))
+    scene["priors"].append(0.999)
+    scene["excluded"].append(False)
+    config = encode_config(scene, len(scene["points"]), 40, z_min=0.0)
+    return config_packet(config) + record_packet(scene_records(scene))
+
+
+def zmin_crossing_packets():
+    """Ten points 1.6 m in front of the true camera and 90 at 10 to 40 m, with a start 0.8 m forward
+    and 6 cm to the side, so that the near ten lie behind a z_min of 1 m until the solve moves them across."""
+    scene = make_scene(np.random.default_rng(4200), 100, noise=ZMIN_CROSSING_NOISE, rotation_error=0.0,
+                       translation_error=0.0, behind=10, behind_depth=1.6, depth=(10.0, 40.0))
+    scene["translation"] = scene["translation"] + np.array([0.05, -0.03, -0.8])
+    config = encode_config(scene, len(scene["points"]), 40, z_min=1.0)
+    return config_packet(config) + record_packet(scene_records(scene))
+
+
+# DOUBLE-PRECISION REFERENCE
+
+def front_cost(problem, rotation, translation, cost):
+    """The cost less the fixed term of the records behind z_min."""
+    z_min = max(problem["z_min"], lm_reference.Z_MIN_FLOOR)
+    rho, _ = lm_reference.rho_and_weight(lm_reference.MAX_RESIDUAL, problem["k"], problem["cauchy"])
+    for point, prior, excluded in zip(problem["points"], problem["priors"], problem["excluded"]):
+        if not excluded and (rotation @ point + translation)[2] < z_min:
+            cost -= prior * rho
+    return cost
+
+
+def reference_words(beats, noise):
+    """Per problem: the double-precision reference's cost and pose in header order, the radius of
+    one standard deviation of its rotation (as a Frobenius norm) and of its translation under the
+    observation noise, from the noise variance times the inverse normal matrix, and the cost bound."""
     problems, _ = stream.load_problems(beats)
     words = [len(problems)]
     for config, records, _ in problems:
         problem = reference_problem(config, records)
         reference = lm_reference.refine(problem)
         _, normal, _ = lm_reference.evaluate(problem, reference["rotation"], reference["translation"])
-        variance = np.diag(np.linalg.inv(normal)) * ZMIN_ZERO_NOISE ** 2
+        variance = np.diag(np.linalg.inv(normal)) * noise ** 2
         values = [reference["cost"]]
         for row in range(3):
             values += list(reference["rotation"][row]) + [reference["translation"][row]]
         values += [np.sqrt(2.0 * variance[3:].sum()), np.sqrt(variance[:3].sum())]
+
+        # The share leaves out the fixed term of records behind z_min (8,182 px^2 each at k = 2 px), which
+        # would swamp it. The block truncates every record's cost to 2^-8 px^2, so its cost can lie up to
+        # one LSB a record below the reference's.
+        front = front_cost(problem, reference["rotation"], reference["translation"], reference["cost"])
+        counted = sum(not excluded for excluded in problem["excluded"])
+        values.append(REFERENCE_COST_SHARE * front + counted * 2.0 ** -8)
         words += [struct.unpack("<Q", struct.pack("<d", float(value)))[0] for value in values]
     return words
 
@@ -419,8 +471,10 @@ def write_reference(path, words):
     path.write_text("\n".join(lines) + "\n")
 
 
-# cases whose bench run also holds the header to the double-precision reference
-REFERENCE_CASES = ("zmin_zero",)
+# cases whose bench run also holds the header to the double-precision reference, with their noise (px)
+REFERENCE_CASES = {"zmin_zero": ZMIN_ZERO_NOISE, "zmin_zero_plane": ZMIN_PLANE_NOISE,
+                   "zmin_crossing": ZMIN_CROSSING_NOISE}
+REFERENCE_COST_SHARE = 0.005
 
 
 # SATURATED RESIDUALS
@@ -480,7 +534,7 @@ def main():
         if name in SATURATED_ENTRIES:
             check_saturated(name, output, SATURATED_ENTRIES[name])
         if name in REFERENCE_CASES:
-            write_reference(folder / f"{name}.ref.hex", reference_words(beats))
+            write_reference(folder / f"{name}.ref.hex", reference_words(beats, REFERENCE_CASES[name]))
         print(report[-1] if len(report) > 1 else name, flush=True)
     (folder / "summary.txt").write_text("\n".join(report) + "\n")
 
