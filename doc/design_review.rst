@@ -1011,7 +1011,11 @@ Release 4.2 took rows N1 to N7 as follows, on the RTL from commit c23cf8c:
   scenes of each row (a record 1 cm behind the camera at z_min 0, and ten
   records crossing a z_min of 1 m), all converge within 3.6e-4 of the
   double-precision optimum, and the check fails on either old rule (every
-  attempt a bad pivot, or costs of about 83,000 px^2 against 8).
+  attempt a bad pivot, or costs of about 83,000 px^2 against 8). The bench
+  cases ``zmin_zero_plane`` and ``zmin_crossing`` hold one scene of each to
+  the double-precision reference; on the RTL of commit 893aa29 they end
+  unconverged after 40 attempts (costs 8,206 and 83,720 px^2 against 8,203
+  and 7.7), and on this RTL they converge in 9 and 13.
 - N3: the plan has a release 4.2 chapter. The synthesized block is 74,491
   cells at commit c23cf8c, and the first layout of that RTL meets +23.9 ps
   of setup after routing at 1.0 ns in the flow's own report.
