@@ -640,16 +640,16 @@ synthesis):
 - The loader bounds each record's depth at the starting pose from below
   while the records load, and the starting pass takes its column scale from
   the bound (Stream ports, loader and result path, Depth bound). No record
-  of the starting pass lies nearer than its scale.
+  whose bound counts lies nearer than that scale.
 - The scale moves to the records of a kept pass only, the starting pass and
   each accepted candidate. A record below the scale adds no translation
   terms in that pass, where its columns saturated before, and every
   candidate is judged by its cost alone (Pass control and projection,
   Column exponents, and Solver and problem control, Iteration control).
 - The shadow configuration no longer holds the reserved words 25 to 27,
-  which pays for part of the depth bound's 2,200 cells.
+  which pays for part of the depth bound's 2,100 cells.
 
-The RTL of release 4.2 is frozen from commit RTL_FREEZE. The block is built
+The RTL of release 4.2 is frozen from commit dc6d7f3. The block is built
 again from synthesis with the floorplan, grid and scripts of release 4.0.
 
 Unit chapters

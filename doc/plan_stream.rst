@@ -167,7 +167,8 @@ farthest that a legal pose allows, has E of about 2 m, so records from about
 8 m keep it within one bit there, and records within about 4 m of z_min do
 not count.
 
-The unit costs about 2,200 cells, most of them in the three products.
+The unit takes about 2,100 cells at synthesis, most of them in the three
+products.
 
 Problem hand-over
 ^^^^^^^^^^^^^^^^^
