@@ -1016,9 +1016,11 @@ Release 4.2 took rows N1 to N7 as follows, on the RTL from commit c23cf8c:
   the double-precision reference; on the RTL of commit 893aa29 they end
   unconverged after 40 attempts (costs 8,206 and 83,720 px^2 against 8,203
   and 7.7), and on this RTL they converge in 9 and 13.
-- N3: the plan has a release 4.2 chapter. The synthesized block is 74,491
-  cells at commit c23cf8c, and the first layout of that RTL meets +23.9 ps
-  of setup after routing at 1.0 ns in the flow's own report.
+- N3: the plan has a release 4.2 chapter, and run 34 records the synthesis
+  runs that decided the truncated row and the shadow trim. The block is
+  74,479 cells at synthesis and 74,240 by sign-off's count (run 34), and
+  the depth bound's worst endpoint meets with +44.5 ps at SS, against
+  +29.2 ps for the whole block.
 - N4: the bound's converted row, t2 and z_min and its first stage are behind
   two clock gates, and an assertion fires at cycle 129 of the io unit bench
   when the enable misses a write of row 5.

@@ -3,29 +3,29 @@ Ixora-PRU integration notes
 
 Ixora-PRU is one hard block, ``ixora_pru``, instantiated twice in the SoC, once
 per vision cluster. These notes give what chip integration needs to place,
-supply, clock and test it. They describe release 4.1, the block at the six
+supply, clock and test it. They describe release 4.2, the block at the six
 accumulator lanes that the specification plans, at 1 GHz. It replaces
-release 4.0, and with it every earlier release, in the same footprint.
+release 4.1, and with it every earlier release, in the same footprint.
 
-Changes from release 4.0
+Changes from release 4.1
 ------------------------
 
 - Nothing changes in the footprint, the pins, their order, the bump anchor,
   the power grid or the stream protocol.
-- Three port rules of the interface note now hold: a configured count above
-  1,024 with as many records reports surplus and not short, ``status_busy``
-  stays low while a record packet with no configuration is dropped, and a
-  problem at any legal z_min refines to the optimum.
-- A problem whose nearest record lies 64 times z_min or more ahead runs its
-  starting pass twice (interface note, Refinement). A host that sends a
-  z_min of 0 should allow one pass more per problem, about 9.3 us for 1,024
-  records.
+- Every pass runs once, so a problem takes the same time at any z_min. A
+  host that sends a z_min of 0 no longer pays a second starting pass, about
+  9.3 us for 1,024 records.
+- A record below the Jacobian's column scale adds no translation terms in
+  its pass, and a candidate is judged by its cost alone (interface note,
+  Refinement). The result of a problem can differ slightly from release
+  4.1's.
+- Configuration words 25 to 27 (reserved, sent as 0) are not held.
 - The layout is new, so the scan chains have a new order, and the mean clock
-  arrival at the port registers rises from 367 ps to 484 ps at SS (below).
+  arrival at the port registers falls from 484 ps to 466 ps at SS (below).
   The SoC's tree must be balanced to the new figure, and the timing models
   change with it.
-- Power over the peak window is 76.3 mW at 1 GHz (75.6 mW in release 4.0),
-  and the worst static drop 1.75% on VDD (1.64% on VSS in release 4.0).
+- Power over the peak window is 76.1 mW at 1 GHz (76.3 mW in release 4.1),
+  and the worst static drop 1.76% on VSS (1.75% on VDD in release 4.1).
 
 Placement
 ---------
@@ -50,10 +50,10 @@ Supply
   frozen outline, 24 feed points a rail under the bump pads.
 - The static drop budget is 3% per rail at 1.25 times the peak workload's
   power, or 2.4% at that power, and the whole of it is spent inside the
-  block. Release 4.1 reads 1.75% on VDD and 1.50% on VSS at the peak
-  window's 76.3 mW at 1 GHz, so 2.19% and 1.88% at 1.25 times that power
-  (run 32). The worst points are clock buffers of the accumulator array at
-  the west end of the logic band. A drop in the package, the bumps or a grid above the block
+  block. Release 4.2 reads 1.56% on VDD and 1.76% on VSS at the peak
+  window's 76.1 mW at 1 GHz, so 1.95% and 2.20% at 1.25 times that power
+  (run 34). The worst points are clock buffers of the accumulator array near
+  the east end of the logic band. A drop in the package, the bumps or a grid above the block
   comes on top and must be budgeted by the SoC out of the 3%, since the
   specification gives the whole of it to the block.
 - The macro power in the IR analysis is an estimate: 4.375 mW for each
@@ -69,7 +69,7 @@ Clocks
 - The SoC balances its tree against the mean clock arrival at the block's
   port registers, the latency from the ``clk`` pin to their clock pins with
   extracted parasitics and the midpoint of the early and late derates.
-  Sign-off reads it on the layout of release 4.1 (run 32) as:
+  Sign-off reads it on the layout of release 4.2 (run 34) as:
 
 .. list-table::
    :header-rows: 1
@@ -79,33 +79,30 @@ Clocks
      - TT
      - FF
    * - ``clk``, functional
-     - 484 ps
-     - 357 ps
-     - 284 ps
+     - 466 ps
+     - 346 ps
+     - 277 ps
    * - ``tck``, functional (TAP)
-     - 460 ps
-     - 343 ps
-     - 276 ps
+     - 442 ps
+     - 328 ps
+     - 262 ps
    * - ``tck``, shift (core tree)
-     - 506 ps
-     - 374 ps
-     - 297 ps
+     - 488 ps
+     - 362 ps
+     - 290 ps
 
-- The SS figure on ``clk``, 484 ps, is the one to balance against: SS,
+- The SS figure on ``clk``, 466 ps, is the one to balance against: SS,
   0.63 V, 100 C, functional mode, sign-off's extracted parasitics. It is
-  117 ps later than in release 4.0 (367 ps). The tree builder gave this
-  placement a deeper tree above the ungated registers: a port register's
-  clock passes the port buffer, the test clock multiplexer and 12 buffers,
-  14 cells in all, where release 4.0 had 10. Registers behind clock gates
-  are 13 to 18 cells deep, and a stage costs about 30 to 35 ps at SS.
+  18 ps earlier than in release 4.1 (484 ps). Registers behind clock gates
+  are 13 to 17 cells deep, and a stage costs about 30 to 35 ps at SS.
 - ``make check-targets`` prints a mean insertion delay over every register
   of ``clk``, not only the port registers. Inside ``make signoff`` it times
-  the tree with the sign-off run's extracted SS parasitics, and gives 484 ps
-  over all 14,095 registers (run 32), the same as sign-off's mean at the
+  the tree with the sign-off run's extracted SS parasitics, and gives 466 ps
+  over all 14,108 registers (run 34), the same as sign-off's mean at the
   port registers.
-- The port registers on ``clk`` lie within 12.2 ps of their mean at SS, 9.8
-  ps at TT and 8.2 ps at FF.
-- The worst hold slack inside the block is +4.6 ps at FF in both modes, on
+- The port registers on ``clk`` lie within 6.9 ps of their mean at SS, 7.3
+  ps at TT and 9.1 ps at FF.
+- The worst hold slack inside the block is +5.0 ps at FF in both modes, on
   the hop between the two stages of the TAP's ``trst_n`` synchronizer on
   ``tck``. The timing models carry each port's own setup, hold and
   clock-to-output arcs, which the SoC times against its own skew and wires.
@@ -137,10 +134,10 @@ specification's limits. Every input is held to a hold check from the edge
 (minimum input delay 0) in both modes, since the vision-fabric port keeps
 switching while the chains shift.
 
-At 1 GHz the block meets every port budget at SS (run 32). The outputs meet
-with at least +144.8 ps (``status_error``). The tightest input path is
-``m_axis_tready`` into the 128 output data registers, with +47.5 ps at SS,
-+161.5 ps at TT and +219.9 ps at FF. The clock-to-output of the timing
+At 1 GHz the block meets every port budget at SS (run 34). The outputs meet
+with at least +126.1 ps (``m_axis_tdata[47]``). The tightest input path is
+``m_axis_tready`` into the 128 output data registers, with +62.3 ps at SS,
++169.9 ps at TT and +224.4 ps at FF. The clock-to-output of the timing
 models, at the smallest load and clock slew, the larger of the model's two
 arcs, is:
 
@@ -152,17 +149,17 @@ arcs, is:
      - TT
      - FF
    * - ``status_done``
-     - 622.8 ps
-     - 453.1 ps
-     - 354.9 ps
-   * - latest ``m_axis_tdata`` bit (``[80]``)
-     - 724.0 ps
-     - 524.3 ps
-     - 412.3 ps
+     - 602.2 ps
+     - 439.7 ps
+     - 345.8 ps
+   * - latest ``m_axis_tdata`` bit (``[47]``)
+     - 708.8 ps
+     - 512.3 ps
+     - 399.0 ps
 
 These figures count from the clock pin, so they hold the block's clock
-insertion delay of the table in Clocks. They are about 120 ps later than
-release 4.0's (500.9 ps and 604.5 ps at SS), as the insertion delay is.
+insertion delay of the table in Clocks. They are about 20 ps earlier than
+release 4.1's (622.8 ps and 724.0 ps at SS), as the insertion delay is.
 
 Test
 ----
@@ -172,10 +169,10 @@ Test
   ``test_mode`` and ``scan_en`` low.
 - 16 scan chains run from ``scan_in[15:0]`` on the west edge to
   ``scan_out[15:0]`` on the east edge, shifted by ``tck`` with ``test_mode``
-  and ``scan_en`` high. In release 4.1 chains 0 to 14 hold 881 flops and
-  chain 15 holds 880, 14,095 in all. The scan flops have only an
+  and ``scan_en`` high. In release 4.2 chains 0 to 11 hold 882 flops and
+  chains 12 to 15 hold 881, 14,108 in all. The scan flops have only an
   inverted output, so a chain of 881 flops inverts its data and a chain of
-  880 does not.
+  882 does not.
 - The TAP and the ``tck`` side of the BIST crossing are not on the chains.
 - From release 2.1 the TAP works in shift mode as in functional mode: an
   IDCODE read, and the IDCODE register's path from ``tdi`` to ``tdo``, hold
@@ -186,10 +183,10 @@ Test
   mode, so a read through Pause-DR returned shifted bits. Release 2.1 made
   the change as an ECO on the 2.0 layout, and release 3.0 holds it in the
   RTL.
-- Release 4.1 is a new layout, so every chain has a new order. Within a
+- Release 4.2 is a new layout, so every chain has a new order. Within a
   chain a synchronizer's stages follow each other in stage order, and the
   flops under one clock gate of up to 96 flops follow each other where the
-  placement allows. The order is that of the 4.1 netlist (``ixora_pru.v``),
+  placement allows. The order is that of the 4.2 netlist (``ixora_pru.v``),
   and a pattern generator written for an earlier release must be
   regenerated from it.
 - Memory BIST is started and read through the TAP (interface note, Test access
@@ -228,8 +225,8 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of release 4.1 and
-from the sign-off run of the same layout. Release 4.1 is a new layout in
+``make views`` writes the views from the final database of release 4.2 and
+from the sign-off run of the same layout. Release 4.2 is a new layout in
 release 1.0's outline: the die, the north pins, the side pins, the bump feeds
 and the power grid are those of release 1.0, so the SoC's footprint and the
 abutting vision-fabric port are unchanged. The abstract's pin shapes equal
@@ -250,7 +247,7 @@ the layout's.
    * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the extracted wires for each corner
    * - ``ixora_pru.v``
-     - the final netlist, without fillers, with the 4.1 chain order
+     - the final netlist, without fillers, with the 4.2 chain order
    * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
      - the constraints of each mode as the final database reads them
    * - ``ixora_pru_north_pins.txt``
@@ -270,10 +267,10 @@ share a net are timed one by one, as sign-off times them. No port path passes
 through an SRAM.
 
 Both SDCs count their port delays from the register nearest the mean clock
-arrival in their own mode. In release 4.1 both are registers of the
-projection behind a clock gate (``u_projection.carry0_q[13]`` at 485.2 ps at
-SS in the functional mode, and ``u_projection.point_z_q[2]`` at 507.3 ps in
-shift mode). The kit's sequential
+arrival in their own mode. In release 4.2 both are registers of the stream
+output (``u_stream_out.m_axis_tdata[30]`` at 468.2 ps at SS in the
+functional mode, and ``u_stream_out.assembly_high[12]`` at 489.9 ps in shift
+mode). The kit's sequential
 Liberty puts the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK
 to GCLK arc, and OpenSTA read with it gives every gated register only a
 falling edge while ``scan_en`` is 1, so the reference pin has no arrival.
@@ -281,10 +278,11 @@ Time the shift SDC with a copy of the library without that condition, as
 sign-off and the read-back do.
 
 ``make views-check`` reads every view back in a fresh session. On release
-4.1 the abstract, every arc of the three models, both SDCs' exceptions and
+4.2 the abstract, every arc of the three models, both SDCs' exceptions and
 both modes' reference pins match the layout, the netlist's own port timing
-and the source constraints: 42 items pass (the views of run 32's layout). The models' arcs agree
-with the netlist's port timing within 1.0 ps at every corner.
+and the source constraints: 42 items pass (the views of run 34's layout).
+The models' arcs agree with the netlist's port timing within 0.7 ps at
+every corner.
 
 Not checked
 -----------
