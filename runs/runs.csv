@@ -39,3 +39,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_first_full_pass_4_1,make signoff with record at 1cd16bc (4.1 RTL) from a clean checkout,47.5,0.0,4.6,,0,12785,SIGNOFF PASS 29 passed; own checks 16 of 16; power 76.3 mW; IR 1.75% VDD 1.50% VSS; SLVT 26.5%; mean clk arrival 484 ps SS; mutants 26/30 18/20; pass 9309 cycles
 33_release_4_1,release sign-off of d4e37e8 from a clean checkout with the release bars,47.5,0.0,4.6,,0,12785,SIGNOFF PASS 30 passed with record 18 of 18 and faults 7 of 7; final DEF equal to run 32; own checks 16 of 16; views-check 42 passed; mutants 27/30 19/20
 34_first_full_pass_4_2,make signoff with record at c23cf8c (4.2 RTL) from a clean checkout,29.2,0.0,5.0,,0,13049,SIGNOFF PASS 29 passed; own checks 16 of 16; power 76.1 mW; IR 1.56% VDD 1.76% VSS; SLVT 19.3%; mean clk arrival 466 ps SS; 74479 cells at synthesis; mutants 28/30 18/20; pass 9309 cycles at z_min 0 and 0.1 m
+35_release_4_2,release sign-off of f4a61b8 from a clean checkout with the release bars,29.2,0.0,5.0,,0,13049,SIGNOFF PASS 30 passed with record 18 of 18 and faults 7 of 7; final DEF equal to run 34; own checks 16 of 16; views-check 42 passed; views-check-bad fails; mutants 28/30 18/20

@@ -39,12 +39,13 @@ such a z_min:
   pays for part of the bound's 2,100 cells.
 
 Sign-off is the machine's `signoff` command, and only its `SIGNOFF PASS`
-counts. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of the
-release 4.2 RTL rebuilt the layout from synthesis and ended in `SIGNOFF
-PASS`, with the project's own checks passing in the same run and the views
-read back 42 of 42 (`runs/34_first_full_pass_4_2.rst`).
+counts. Release 4.2 is commit f4a61b8. `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of it rebuilt the layout from synthesis, bit for bit the
+layout of the first full pass (run 34), and ended in `SIGNOFF PASS` with the
+release bars, with the project's own checks passing in the same run and the
+views read back 42 of 42 (`runs/35_release_4_2.rst`).
 
-| target | requirement | release 4.2 (run 34) | release 4.1 (runs 32 and 33) |
+| target | requirement | release 4.2 (runs 34 and 35) | release 4.1 (runs 32 and 33) |
 |---|---|---|---|
 | core clock, setup | 1 GHz at SS; 35 ps uncertainty, 5% OCV | +29.2 ps, in a robust weight scale multiplier | +47.5 ps, from `m_axis_tready` |
 | hold | met at FF, 10 ps uncertainty | +5.0 ps in both modes | +4.6 ps in both modes |
