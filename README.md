@@ -153,7 +153,7 @@ Open:
 - A configuration packet that ends short raises `status_busy` until the
   loader takes its last beat; the interface note does not say whether it
   should.
-- CI takes about 32 minutes against the 20 minute aim; the mutant step is
+- CI takes about 30 minutes against the 20 minute aim; the mutant step is
   most of it.
 
 Release 4.0 stays buildable from its own commit: `git checkout f457d40 &&
