@@ -148,9 +148,8 @@ surely lies at or beyond z_min (``zc - E >= z_min``) counts with the bound
 for a bound of 0, at most 25) updates the smallest so far. A record that may
 lie on either side of z_min does not count, because it would pull the scale
 down to z_min's for every record, as a single record just behind the camera
-does at a z_min of 0. The
-value starts at 31 with the first beat of a record packet and holds until
-the next one. Records beyond the configured count or beyond 1,024 are not
+does at a z_min of 0. The value starts at 31 with the first beat of a record
+packet and holds until the next one. Records beyond the configured count or beyond 1,024 are not
 written and do not count.
 
 The depth of a counting record is at least its bound, so no counting record
@@ -160,9 +159,11 @@ scale it adds no translation terms in the starting pass (Projection, Column
 exponents). The bound is close when E is small against the depths. When
 every record lies at least 4E beyond z_min, the starting scale is within one
 bit of the scale that the pass's own records give.
+
 E is 2.7 cm plus 1/256 of the record's coordinate sum. Near the world
-origin that is a few percent of a record's distance, so every record in view
-keeps the starting scale within one bit. A camera 256 m from the origin, the
+origin that is under 1% of a record's distance plus the 2.7 cm, so a scene
+whose records lie 11 cm or more beyond z_min keeps the starting scale within
+one bit. A camera 256 m from the origin, the
 farthest that a legal pose allows, has E of about 2 m, so records from about
 8 m keep it within one bit there, and records within about 4 m of z_min do
 not count.
