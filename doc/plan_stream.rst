@@ -161,8 +161,8 @@ every record lies at least 4E beyond z_min, the starting scale is within one
 bit of the scale that the pass's own records give.
 
 E is 2.7 cm plus 1/256 of the record's coordinate sum. Near the world
-origin that is under 1% of a record's distance plus the 2.7 cm, so a scene
-whose records lie 11 cm or more beyond z_min keeps the starting scale within
+origin that is about 1% of a record's distance plus the 2.7 cm, so a scene
+whose records lie 12 cm or more beyond z_min keeps the starting scale within
 one bit. A camera 256 m from the origin, the
 farthest that a legal pose allows, has E of about 2 m, so records from about
 8 m keep it within one bit there, and records within about 4 m of z_min do
