@@ -20,7 +20,7 @@ class FrontEnd:
             self.scale.write_zmin(zmin_bits({PARAM_ZMIN: value}), self.start_bits)
 
     def keep(self, params):
-        self.scale.keep(zmin_bits(params))
+        return self.scale.keep(zmin_bits(params))
 
     def run_pass(self, params, records, lanes):
         """Returns (sums, cost, saturated, jac_exp, entries, below) for one pass over the records, below

@@ -26,7 +26,7 @@ class PassFunction:
         pass
 
     def keep(self, params):
-        pass
+        return False
 
     def run_pass(self, params, records, lanes):
         result = tuple(self.function(params, records, lanes))
@@ -54,6 +54,8 @@ class ProblemControl:
         self.bad_streak = False
         self.fresh = True
         self.saturated_start = False
+        self.missed = False
+        self.kept = None
         self.result = None
         self.entries = []
         self.header = None
@@ -87,10 +89,16 @@ class ProblemControl:
             return True
         if name == "saturated":
             return bool(self.result[2])
+        if name == "missed":
+            return self.missed
         raise ValueError(name)
 
     def _run(self, final):
         self.result = tuple(self.front_end.run_pass(dict(self.params), self.records, self.lanes))
+        if self.kept is not None:
+            # a kept pass run again at its own scale: cost and saturation do not depend on the scale
+            assert self.result[1:3] == self.kept[1:3], "a repeated pass changed its cost"
+            self.kept = None
         self.passes.append((final, self.result))
         if final:
             self.entries = list(self.result[4])
@@ -103,9 +111,9 @@ class ProblemControl:
             self._run(False)
         elif name == "final":
             self._run(True)
+        elif name == "keep":
+            self._keep()
         elif name == "attempt":
-            if self.attempts == 0:
-                self.front_end.keep(dict(self.params))
             self.attempts += 1
         elif name == "bad_pivot":
             self.bad_streak = self.bad_streak or self.fresh
@@ -114,7 +122,7 @@ class ProblemControl:
             self.bad_streak = False
             self.fresh = False
         elif name == "accept":
-            self.front_end.keep(dict(self.params))
+            self._keep()
             self.bad_streak = False
             self.fresh = True
         elif name == "converged":
@@ -125,6 +133,10 @@ class ProblemControl:
             self.header = self.header_beats(solver)
         elif name == "release":
             self.released = True
+
+    def _keep(self):
+        self.missed = bool(self.front_end.keep(dict(self.params)))
+        self.kept = self.result if self.missed else None
 
     def summary(self):
         errors = (int(self.bad_streak) | (self.load_errors << 1) | (int(self.saturated_start) << 4)

@@ -14,6 +14,7 @@ ZMIN_MAX = (1 << 23) - 1
 TANGENT_ONE = 1 << 18               # x'/z' and y'/z' carry 18 fraction bits
 TRACKER_EMPTY = 31                  # above every depth bit length
 SCALE_HEADROOM = 1
+SCALE_SLACK = 4                     # bits a kept pass may lie below its nearest record's scale
 
 
 def signed(value, bits):
@@ -86,10 +87,20 @@ class DepthScale:
         self.tracker = TRACKER_EMPTY
         self.below = 0
 
+    def missed(self, zmin_exp):
+        """The last pass missed its records: a tracked record lay below the scale, or the scale lay
+        more than SCALE_SLACK bits below the one its nearest record sets."""
+        if self.tracker == TRACKER_EMPTY:
+            return False
+        return self.tracker < self.exponent or self.tracker_scale(zmin_exp) > self.exponent + SCALE_SLACK
+
     def keep(self, zmin_exp):
-        """The last pass is kept (the starting pass, or an accepted candidate) and sets the scale."""
+        """The last pass is kept (the starting pass, or an accepted candidate) and sets the scale.
+        Returns whether that pass missed its records."""
+        missed = self.missed(zmin_exp)
         if self.tracker != TRACKER_EMPTY:
             self.exponent = self.tracker_scale(zmin_exp)
+        return missed
 
     def track(self, result):
         """Tracks a record's depth, and counts the tracked records below the scale, which add no

@@ -59,6 +59,7 @@ CONDITIONS = {
     "empty": 5,
     "pass_idle": 6,
     "results_free": 7,
+    "missed": 8,
 }
 CONDNAMES = {code: name for name, code in CONDITIONS.items()}
 
@@ -75,6 +76,7 @@ COMMANDS = {
     "header": 9,
     "release": 10,
     "done": 11,
+    "keep": 12,
 }
 COMMANDNAMES = {code: name for name, code in COMMANDS.items()}
 
@@ -610,6 +612,13 @@ def problem_program():
     asm.branch("saturated_start", "saturated")
     convert_equations(asm)
 
+    # KEEP THE STARTING PASS
+    # Only a problem that attempts a solve keeps its starting pass. Where the pass's column scale
+    # missed its records, the pass runs again at the starting pose before the first attempt.
+    asm.branch("finish", "limit")
+    asm.command("keep")
+    asm.branch("repeat", "missed")
+
     # SOLVE ATTEMPT
     asm.label("attempt")
     asm.branch("finish", "limit")
@@ -643,6 +652,15 @@ def problem_program():
     convert_equations(asm)
     damping(asm, LAMBDA_DOWN, LAMBDA_MIN, asm.maximum)
     asm.command("accept")
+    asm.branch("attempt", "missed", invert=True)
+
+    # REPEAT
+    # A kept pass that missed its column scale runs again at the same pose and the scale of its
+    # nearest record. Cost and saturation do not depend on the scale, so only the equations are taken.
+    asm.label("repeat")
+    asm.command("pass")
+    asm.wait("pass_idle")
+    convert_equations(asm)
     asm.branch("attempt")
 
     # CONVERGED
