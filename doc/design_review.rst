@@ -1030,3 +1030,16 @@ Release 4.2 took rows N1 to N7 as follows, on the RTL from commit c23cf8c:
 - N6: the documents were corrected with the RTL.
 - N7: the plan gives the unit bench's 809 cycles and leaves the 11 cycles
   between its parts and the measured attempt untraced.
+
+Release 4.3 takes the repeat that rows N1 and N2 proposed, for kept passes
+only. Two scenes showed that a bound cannot always set the starting scale and
+that a candidate can leave its scale far behind: a record at 1.94 m with a
+camera 211.6 m from the origin, whose bound is 0 at a z_min of 0, and a step
+of about 30 m towards records 34 m away. On the RTL of release 4.2 both ended
+with every later attempt a bad pivot. The starting pass and an accepted
+candidate are now checked against their own records' scale when they are
+kept, and one that missed runs once more at the same pose before the solver
+factors its equations. The starting pass is still run once, and a problem
+with a limit of 0 never repeats it. The bench cases ``depth_bound_zero`` and
+``step_below_scale`` hold one scene of each kind to the double-precision
+reference.

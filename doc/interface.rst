@@ -454,28 +454,41 @@ every accepted candidate, ``e`` becomes ``max(b(z_min), b_t - 1)``, with
 ``b_t`` the smallest ``b(z')`` among that pass's records in front of z_min
 that are not excluded and have a prior weight above 0, and ``e`` stays when
 there is none. A record with ``b(z') < e`` adds no translation terms (its
-first three Jacobian entries are 0) in that pass. Every pass runs once,
-whatever z_min and the scene, and every candidate is judged by its cost.
+first three Jacobian entries are 0) in that pass.
 
-A record can lie below the scale only within 2E of z_min in the starting
-pass, or in a candidate that brings it nearer than the scale. In a pass at
-the scale of a kept pose the nearest record uses at least 2^14 of the
-columns' 2^17 LSBs. The starting pass gives it the same when every record
-lies at least 4E beyond z_min.
+The solver solves only the equations of a pass that fits its records. A
+pass misses its records when one of the records counted for ``b_t`` had
+``b(z') < e``, or when ``b_t - 1`` lies more than four above ``e``. A kept
+pass that missed runs once more at the same pose and its new ``e`` before any
+attempt solves its equations, and the solver takes the equations of that
+repeat. Cost and saturation do not depend on ``e``, so the repeat cannot change
+them and cannot miss again. A rejected candidate is judged by its cost alone
+and never repeats.
+
+The starting pass can miss only when a record lies within about 2E of z_min
+or nearer than about 2E to the camera, and a problem whose limit is 0 never
+repeats it. An accepted candidate can miss only when its step brings a
+record nearer than half the nearest depth at the kept pose, or takes the
+nearest record more than 16 times further. In every pass that the solver
+solves, the nearest record uses at least 2^10 of the columns' 2^17 LSBs, and
+at least 2^14 in a repeat. A problem takes one pass longer for each repeat.
 
 A problem runs as follows:
 
 1. A pass at the starting pose gives the accepted cost and the normal
    equations ``H = sum w J^T J``, ``g = sum w J^T r``, at the column scale of
-   the depth bound (above).
+   the depth bound (above). If the limit is above 0 and that pass missed its
+   records, it runs once more before the first attempt.
 2. Each solve attempt damps the diagonal (``H_jj (1 + lambda)``), factors by
    Cholesky and solves ``H_damped delta = g``. A pivot that is not positive or
    not finite rejects the attempt without a pass.
 3. Otherwise a pass at the candidate pose gives its cost. If that cost is below
    the accepted cost and no accumulator saturated, the candidate is accepted:
    its pose, cost and normal equations become the accepted ones and lambda is
-   multiplied by the decrease factor, down to the minimum. Otherwise lambda is
-   multiplied by the increase factor, up to the maximum, and the accepted
+   multiplied by the decrease factor, down to the minimum. If the
+   candidate's pass missed its records, the pass runs once more at the
+   accepted pose and its equations become the accepted ones. Otherwise
+   lambda is multiplied by the increase factor, up to the maximum, and the accepted
    equations are solved again.
 4. The problem converges when a solve attempt gives a step with
    ``|delta|^2 <= eps``. That step is not taken, runs no pass and leaves

@@ -90,11 +90,14 @@ bench checks them. The points that the unit chapters depend on are:
 - A point below z_min contributes no terms but a fixed cost (prior x rho at
   4,096 px), so that a step cannot lower the cost by pushing points behind
   the camera.
-- Every pass runs once. The starting pass takes its translation columns'
-  scale from a bound on the records' depths that the loader forms while they
-  load, the scale then follows the records of each kept pose, and a record
-  below the scale adds no translation terms in that pass (Pass control and
-  projection, Column exponents).
+- The starting pass takes its translation columns' scale from a bound on
+  the records' depths that the loader forms while they load, the scale then
+  follows the records of each kept pose, and a record below the scale adds
+  no translation terms in that pass. The solver solves only the equations of
+  a pass that fits its records: a kept pass that missed them runs once more
+  at its own scale before the next attempt (Pass control and projection,
+  Column exponents). The starting pass runs once, and a candidate pass
+  repeats only when it is accepted and missed.
 - A pass takes ``n x P`` cycles plus the pipeline fill. The block is built
   with six lanes, where ``P`` is 9, so a 1,024-record pass takes 9,216
   cycles plus the fill, and the limit allows 184 cycles of fill (at most
@@ -651,6 +654,32 @@ synthesis):
 
 The RTL of release 4.2 is frozen from commit dc6d7f3. The block is built
 again from synthesis with the floorplan, grid and scripts of release 4.0.
+
+Release 4.3: kept passes fit their scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.3 refines every legal problem that release 4.2 left with a zero
+pivot in every attempt, and keeps every figure of release 4.2 (1 GHz at SS,
+six lanes, one record every 9 cycles in every pass, the starting pass once
+and a pass of at most 9,400 cycles, the solver program's cycle counts, at
+most 75,000 cells at synthesis). In release 4.2 the solver could keep
+equations whose translation terms the column scale had lost, in two ways:
+
+- A record within the bound's error of the camera (at a z_min below 2^-8 m,
+  a bound of 0) set the starting scale to 2^-14 m, and the records metres
+  away kept no translation bits.
+- A candidate step that brought the records nearer than the kept scale was
+  accepted with no translation terms at all.
+
+No pass ran again at the moved scale, so every later attempt met a zero
+pivot. Release 4.3 checks each kept pass against the scale of its own
+records when it is kept, and a pass that missed runs once more at the same
+pose before the solver factors its equations (Pass control and projection,
+Column exponents, and Solver and problem control, Iteration control). The
+depth bound, the scale rules and the pass are unchanged. The program gains a
+keep command and a branch condition, the first attempt of a problem 11
+cycles, and a repeat 44 cycles besides its pass. A problem whose limit is 0
+runs its starting pass once, so the pass length is unchanged.
 
 Unit chapters
 -------------

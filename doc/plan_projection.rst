@@ -414,14 +414,17 @@ The scale moves as follows:
 - ``pass_start`` empties the tracker and leaves ``e``.
 - In the cycle after ``scale_keep``, ``e`` becomes ``max(b(z_min), b_t - 1)``
   when the tracker ``b_t`` is not empty. The problem control sends
-  ``scale_keep`` at the first attempt, which keeps the starting pass, and
-  when the solver accepts a candidate. A rejected candidate leaves ``e``, so
+  ``scale_keep`` when the solver keeps the starting pass, before its first
+  attempt, and when it accepts a candidate. A rejected candidate leaves ``e``, so
   every candidate is judged against the scale of the last kept pose. The bit
   of headroom lets a record come up to twice as near in the next pass and
   still lie within the scale.
 - ``jac_exp`` loads with ``e`` and after every parameter write, so it holds
   the exponents of a pass through the solver's conversions, which come
   before the next ``scale_keep``.
+- ``scale_miss`` is high when the tracker is not empty and either
+  ``b_t < e`` or ``max(b(z_min), b_t - 1) > e + 4``. The problem control
+  samples it with the keep, two cycles before ``e`` moves.
 
 A ``pass_start`` during a pass empties the tracker while records are still
 in flight, and they count toward the new pass, except one whose cycle 14
@@ -430,8 +433,8 @@ only after ``pass_done``, so this does not arise in the block.
 
 A record whose depth lies below the scale (``b(z') < e``) adds no
 translation terms in that pass (below), and every other record keeps its
-bits. Every pass runs once, and the solver judges each candidate by its cost
-alone. A record lies below the scale only in two cases:
+bits. The solver judges each candidate by its cost alone, which does not
+depend on the scale. A record lies below the scale only in two cases:
 
 - In the starting pass, when the loader could not tell it from a record at
   or behind z_min, because its depth lies within the bound's error of z_min
@@ -439,9 +442,18 @@ alone. A record lies below the scale only in two cases:
   bound counts lies at or above the scale.
 - In a candidate pass, when the step brings it nearer than the scale, which
   lies between a quarter and a half of the nearest depth of the kept pose,
-  for example from behind z_min to just in front of it. If the candidate is accepted, its normal
-  equations lack those records' translation terms for one step, and the
-  keep moves the scale to them.
+  for example from behind z_min to just in front of it.
+
+A kept pass (the starting pass, or an accepted candidate) in which a
+tracked record lay below the scale has missed its records. It also misses
+when its scale lies more than four bits below the one that its nearest
+record sets, so that the record could keep fewer than 2^10 LSBs. This happens in the starting pass when a loose bound lets one
+record pull the scale down (a record nearer than about 2E to the camera),
+and in a candidate whose records all lie more than 16 times further than at
+the kept pose. On a miss the solver runs the kept pass again at the same
+pose (Solver and problem control, Iteration control). The repeat runs at
+``max(b(z_min), b_t - 1)``, the scale of its own records, so it cannot miss,
+and the solver never factors equations from a pass that missed.
 
 Rounding the bounds up to powers of two and the bit of headroom cost at most
 three of the 18 bits, so in a pass at a kept scale the nearest record uses at

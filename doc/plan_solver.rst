@@ -202,12 +202,15 @@ The flow follows the interface note, Refinement:
 1. The start reads the configuration, writes the parameters, takes the
    configuration and runs the starting pass. With n of 0 it goes straight to
    the header, and after a saturated starting pass straight to the final
-   pass.
+   pass. Below the limit it keeps the starting pass, and runs the pass
+   again at the starting pose when the keep reports a miss.
 2. While the attempts are below the limit, an attempt factors the damped
    system. A bad pivot raises lambda and starts the next attempt. Otherwise
    a step with ``|delta|^2 <= eps`` ends the problem with lambda unchanged,
    and any other step runs the candidate pass and is accepted (lambda
-   lowered) or rejected (lambda raised).
+   lowered) or rejected (lambda raised). An accept keeps the candidate's
+   pass, and runs it again at the accepted pose when the keep reports a
+   miss.
 3. The final pass runs at the accepted pose once ``results_free`` is high,
    then the header is loaded and the set released.
 
@@ -229,11 +232,17 @@ These are the decisions that the note leaves to the design:
   pass may have been a rejected candidate.
 
 Every pass command starts exactly one pass. The projection's column scale
-(Pass control and projection, Column exponents) is invisible to the program
-except through ``scale_keep``, which pulses after the first attempt command,
-keeping the starting pass, and after each accept command. The scale thus
-moves to the records of every pose that the solver keeps, after the
-conversions of that pass.
+(Pass control and projection, Column exponents) reaches the program only
+through the keep and accept commands and the condition "missed". Each of the
+two commands pulses ``scale_keep`` and samples the projection's
+``scale_miss`` into ``scale_missed`` before the scale moves, so the scale
+follows the records of every pose that the solver keeps, after the
+conversions of that pass. On a miss the program issues one more pass
+command at the same pose, with no parameter write before it, and converts
+the 27 equation terms of that repeat but not its cost. The repeat runs at the
+scale of its own records, so it cannot miss, and its cost and saturation
+equal those of the pass it repeats (the model asserts this). A problem whose
+limit is 0 issues no keep, so its starting pass runs once.
 
 The problem control keeps the attempt count, the limit and the count from the
 control word (taken from the solver's own read of word 24), n as the
@@ -255,18 +264,21 @@ summary bits. Its commands and the branch conditions are:
        ``pass_done``
    * - 3
      - attempt
-     - attempts + 1; ``scale_keep`` pulse at the first attempt
+     - attempts + 1
    * - 4, 5, 6
      - bad pivot, reject, accept
      - bad-pivot run: set by a bad pivot if it is the first attempt since
-       the last accept; cleared by a reject or an accept; ``scale_keep``
-       pulse at an accept
+       the last accept; cleared by a reject or an accept; an accept also
+       keeps the candidate's pass as command 12 does
    * - 7, 8
      - converged, saturated start
      - summary bits 24 and 30
    * - 9, 10, 11
      - header, release, done
      - ``header_load``, ``set_release``, problem ends
+   * - 12
+     - keep
+     - ``scale_keep`` pulse, ``scale_miss`` sampled into ``scale_missed``
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +290,7 @@ summary bits. Its commands and the branch conditions are:
    * - ``acc_saturated``
      - accumulator
    * - limit reached (attempts at or above the limit), n is 0, pass idle,
-       ``results_free``
+       ``results_free``, missed (``scale_missed``)
      - problem control
 
 Cycle counts
@@ -294,6 +306,10 @@ agree with the unit bench.
      - cycles
    * - start, configuration to the starting pass
      - 94
+   * - keep of the starting pass, before the first attempt
+     - 11
+   * - repeat of a kept pass that missed, besides the pass
+     - 44
    * - damping and factor
      - 454
    * - substitution and ``|delta|^2``

@@ -154,11 +154,18 @@ written and do not count.
 
 The depth of a counting record is at least its bound, so no counting record
 lies below the starting scale, whatever the pose and the points. A tracked
-record that does not count lies within 2E of z_min, and if it lies below the
-scale it adds no translation terms in the starting pass (Projection, Column
-exponents). The bound is close when E is small against the depths. When
-every record lies at least 4E beyond z_min, the starting scale is within one
-bit of the scale that the pass's own records give.
+record that does not count lies within 2E of z_min. The bound is close when
+E is small against the depths. When every record lies at least 4E beyond
+z_min, the starting scale is within one bit of the scale that the pass's own
+records give.
+
+The bound only spares the starting pass a repeat. Where a record that does
+not count lies below the starting scale, or where a record nearer than about
+2E to the camera pulls the scale more than four bits below the pass's own,
+the starting pass misses its records, and a problem that attempts a solve
+runs it again at its own scale before the first attempt (Projection, Column
+exponents). The starting pass itself runs once, so the pass length does
+not depend on the bound.
 
 E is 2.7 cm plus 1/256 of the record's coordinate sum. Near the world
 origin that is about 1% of a record's distance plus the 2.7 cm, so a scene
@@ -166,7 +173,7 @@ whose records lie 12 cm or more beyond z_min keeps the starting scale within
 one bit. A camera 256 m from the origin, the
 farthest that a legal pose allows, has E of about 2 m, so records from about
 8 m keep it within one bit there, and records within about 4 m of z_min do
-not count.
+not count. Case ``depth_bound_zero`` of the test plan is such a scene.
 
 The unit takes about 2,100 cells at synthesis, most of them in the three
 products.
