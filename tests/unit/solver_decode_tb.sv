@@ -48,6 +48,7 @@ module solver_decode_tb;
     .problem_empty(1'b0),
     .pass_idle(1'b0),
     .results_free(1'b0),
+    .scale_missed(1'b0),
     .shadow_data(32'd0),
     .param_we(param_we),
     .param_addr(param_addr),
