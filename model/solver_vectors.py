@@ -5,19 +5,21 @@ front end plays back the sums that the model's passes return, so the solver
 and the problem control are checked apart from the front-end RTL. The sums
 come from a double-precision pinhole pass in this file, quantized to the
 accumulator formats, which keeps the bench independent of the front-end
-models.
+models. Some passes miss their column scale, and the pass after a kept miss
+repeats it with other sums.
 """
 
 import argparse
 import math
+import sys
 from pathlib import Path
 
 import numpy as np
 
 from model import lm_reference
 from model.fp32 import to_bits
-from model.problem import solve_problem
-from model.solver import MASK48, RES_EXP, COST_EXP
+from model.problem import ProblemControl
+from model.solver import MASK48, RES_EXP, COST_EXP, Solver
 
 LANES = 6
 ACC_LIMIT = (1 << 47) - 1
@@ -47,7 +49,7 @@ def quantize(value, exponent):
     return max(-ACC_LIMIT, min(ACC_LIMIT, scaled)), abs(scaled) > ACC_LIMIT
 
 
-def synthetic_pass(params, records, lanes):
+def scene_problem(params, records):
     rotation, translation, intrinsics, z_min, k, cauchy = decode_params(params)
     problem = {"intrinsics": intrinsics, "k": k, "cauchy": cauchy, "z_min": z_min,
                "points": [], "observed": [], "priors": [], "excluded": []}
@@ -57,9 +59,39 @@ def synthetic_pass(params, records, lanes):
         problem["observed"].append(observed)
         problem["priors"].append(prior)
         problem["excluded"].append(excluded)
+    return problem, rotation, translation
+
+
+def nearest_records(problem, rotation, translation):
+    """The nearest quarter of the records in front of z_min that carry weight."""
+    z_min = max(problem["z_min"], lm_reference.Z_MIN_FLOOR)
+    depths = []
+    for index, point in enumerate(problem["points"]):
+        depth = float(rotation[2] @ point + translation[2])
+        if not problem["excluded"][index] and problem["priors"][index] > 0 and depth >= z_min:
+            depths.append((depth, index))
+    depths.sort()
+    return [index for _, index in depths[:max(1, len(depths) // 4)]]
+
+
+def synthetic_pass(params, records, lanes, below=False, shift=0):
+    """With below set, the nearest records add no translation terms, as when they lie below the
+    column scale. shift moves the exponents of the translation columns."""
+    problem, rotation, translation = scene_problem(params, records)
     cost, normal, gradient = lm_reference.evaluate(problem, rotation, translation)
-    exponent = math.ceil(math.log2(max(intrinsics[0], intrinsics[1]) / max(z_min, 2 ** -14))) - 15
-    jac_exp = [exponent] * 6
+    if below:
+        near = nearest_records(problem, rotation, translation)
+        subset = dict(problem)
+        for key in ("points", "observed", "priors", "excluded"):
+            subset[key] = [problem[key][index] for index in near]
+        _, near_normal, near_gradient = lm_reference.evaluate(subset, rotation, translation)
+        translation_terms = np.ones((6, 6))
+        translation_terms[3:, 3:] = 0.0
+        normal = normal - near_normal * translation_terms
+        gradient = gradient - near_gradient * np.array([1.0] * 3 + [0.0] * 3)
+    intrinsics = problem["intrinsics"]
+    exponent = math.ceil(math.log2(max(intrinsics[0], intrinsics[1]) / max(problem["z_min"], 2 ** -14))) - 15
+    jac_exp = [exponent + shift] * 3 + [exponent] * 3
     sums = []
     saturated = False
     for row in range(6):
@@ -81,13 +113,80 @@ def saturating(run_pass, index):
     """The same passes with pass number index reported saturated."""
     state = {"count": 0}
 
-    def wrapped(params, records, lanes):
-        sums, cost, saturated, jac_exp, entries = run_pass(params, records, lanes)
+    def wrapped(params, records, lanes, **scale):
+        sums, cost, saturated, jac_exp, entries = run_pass(params, records, lanes, **scale)
         if state["count"] == index:
             saturated = True
         state["count"] += 1
         return sums, cost, saturated, jac_exp, entries
     return wrapped
+
+
+# FRONT END
+# How a pass misses its column scale, and how its repeat at the scale of its records differs:
+# (below, shift) of the missed pass and of the repeat.
+MISSES = {
+    "coarse": ((False, 0), (False, -5)),      # scale more than 4 bits below the records'
+    "below": ((True, 0), (False, 1)),         # nearest records below the scale
+}
+
+
+class SyntheticFrontEnd:
+    """The front end of the bench: a pass function whose passes miss their column scale where
+    miss(pass number) names a reason. keep() returns the miss of the last pass, and the pass that
+    follows a kept miss repeats it at its records' scale, with the cost and saturation of the pass
+    it repeats and other sums. With stale set, the repeat plays back the missed pass's own sums,
+    which is what a solver that kept the missed equations would see."""
+
+    def __init__(self, run_pass, miss=None, stale=False):
+        self.function = run_pass
+        self.miss = miss or (lambda number: None)
+        self.stale = stale
+        self.reasons = []
+        self.missed = []
+        self.repeats = []
+        self.repeat_due = False
+        self.last = None
+
+    def load(self, start_bits):
+        pass
+
+    def param(self, address, value):
+        pass
+
+    def keep(self, params):
+        self.repeat_due = self.missed[-1]
+        return self.missed[-1]
+
+    def run_pass(self, params, records, lanes):
+        if self.repeat_due:
+            below, shift = MISSES[self.reasons[-1]][1]
+            sums, _, _, jac_exp, entries = self.function(params, records, lanes, below=below, shift=shift)
+            kept = self.last
+            if self.stale:
+                sums, jac_exp = kept[0], kept[3]
+            result = (sums, kept[1], kept[2], jac_exp, entries, 0)
+            self.repeat_due = False
+            self.repeats.append(len(self.missed))
+            reason = None
+            missed = False
+        else:
+            reason = self.miss(len(self.missed))
+            below, shift = MISSES[reason][0] if reason else (False, 0)
+            result = tuple(self.function(params, records, lanes, below=below, shift=shift)) + (0,)
+            missed = reason is not None
+        self.reasons.append(reason)
+        self.missed.append(missed)
+        self.last = result
+        return result
+
+
+def solve(config_words, records, load_errors, front_end):
+    control = ProblemControl(config_words, records, load_errors, LANES, front_end)
+    solver = Solver()
+    solver.run(control)
+    control.solver_cycles = solver.cycles
+    return control
 
 
 def corner_word(rng, corners):
@@ -100,10 +199,11 @@ def random_pass(rng, definite):
     """Sums of random size and sign with random column exponents, so that the
     conversions meet rounding, overflow to infinity and flush to zero. With
     definite set, H is B B^T for a random integer B, so that the solve, the
-    exponential map and the candidate pose run on random values."""
+    exponential map and the candidate pose run on random values. A shift moves
+    the exponents of the translation columns."""
     state = {"jac_exp": None}
 
-    def run(params, records, lanes):
+    def run(params, records, lanes, below=False, shift=0):
         if definite:
             if state["jac_exp"] is None:
                 state["jac_exp"] = [int(rng.integers(-30, 4)) for _ in range(6)]
@@ -118,7 +218,8 @@ def random_pass(rng, definite):
             sums = [int(rng.integers(-(1 << bit), 1 << bit)) for bit in bits]
         cost = int(rng.integers(0, 1 << int(rng.integers(0, 48))))
         entries = [index for index in range(len(records))]
-        return sums, cost, False, list(state["jac_exp"]), entries
+        jac_exp = [value + shift for value in state["jac_exp"][:3]] + state["jac_exp"][3:]
+        return sums, cost, False, jac_exp, entries
     return run
 
 
@@ -168,32 +269,34 @@ def config(rotation, translation, count, limit, cauchy=False, k=2.0, lambda0=1e-
 
 
 def problems():
-    """(name, config words, records, load errors, pass function)"""
+    """(name, config words, records, load errors, pass function, passes that miss)"""
     rotation, translation, records = scene(1, 64)
-    yield "accepted", config(rotation, translation, 64, 12, eps=1e-5), records, 0, synthetic_pass
+    yield "accepted", config(rotation, translation, 64, 12, eps=1e-5), records, 0, synthetic_pass, None
 
     rotation, translation, records = scene(304, 16, rotation_error=0.6, translation_error=0.5,
                                            depth=(0.5, 1.5))
-    yield "rejected", config(rotation, translation, 16, 12, cauchy=True, lambda0=1e-9), records, 0, synthetic_pass
+    yield "rejected", config(rotation, translation, 16, 12, cauchy=True, lambda0=1e-9), records, 0, \
+        synthetic_pass, None
 
     rotation, translation, records = scene(3, 32, excluded=True)
-    yield "zero_normal", config(rotation, translation, 32, 5), records, 0, synthetic_pass
+    yield "zero_normal", config(rotation, translation, 32, 5), records, 0, synthetic_pass, None
 
     rotation, translation, records = scene(4, 8)
-    yield "empty", config(rotation, translation, 0, 4), [], 1, synthetic_pass
+    yield "empty", config(rotation, translation, 0, 4), [], 1, synthetic_pass, None
 
     rotation, translation, records = scene(5, 48)
-    yield "saturated_start", config(rotation, translation, 48, 6), records, 0, saturating(synthetic_pass, 0)
+    yield "saturated_start", config(rotation, translation, 48, 6), records, 0, saturating(synthetic_pass, 0), None
 
     rotation, translation, records = scene(6, 40)
-    yield "limit_zero", config(rotation, translation, 40, 0), records[:33], 0b101, synthetic_pass
+    yield "limit_zero", config(rotation, translation, 40, 0), records[:33], 0b101, synthetic_pass, None
 
     rotation, translation, records = scene(8, 64)
     yield "saturated_candidate", config(rotation, translation, 64, 6, eps=1e-5), records, 0, \
-        saturating(synthetic_pass, 1)
+        saturating(synthetic_pass, 1), None
 
     rotation, translation, records = scene(7, 100, rotation_error=0.1, translation_error=0.3)
-    yield "cauchy", config(rotation, translation, 100, 20, cauchy=True, k=1.0, eps=2e-8), records, 0, synthetic_pass
+    yield "cauchy", config(rotation, translation, 100, 20, cauchy=True, k=1.0, eps=2e-8), records, 0, \
+        synthetic_pass, None
 
     # conversion corners: ties, saturation, zeros, subnormals, infinities, NaN
     rng = np.random.default_rng(9)
@@ -202,24 +305,46 @@ def problems():
                0x4EFFFFFF, 0xCF000000, 0x38800000, 0x38C00000, 0xB8A00000, 0x46FFFE00, 0x3F000000]
     for index in range(4):
         words = [corner_word(rng, corners) for _ in range(24)] + [0x01000000 * (index & 1), 0, 0, 0]
-        yield f"random_config_{index}", words, [], 1, synthetic_pass
+        yield f"random_config_{index}", words, [], 1, synthetic_pass, None
 
     # random sums and exponents through the whole solve
     for index in range(4):
         rotation, translation, records = scene(10 + index, 10)
         words = config(rotation, translation, 10, 6, lambda0=1e-3)
-        yield f"random_sums_{index}", words, records, 0, random_pass(np.random.default_rng(20 + index), index > 0)
+        yield f"random_sums_{index}", words, records, 0, \
+            random_pass(np.random.default_rng(20 + index), index > 0), None
+
+    # kept passes that miss their column scale
+    rotation, translation, records = scene(14, 64, depth=(4.0, 30.0))
+    yield "start_missed", config(rotation, translation, 64, 12, eps=1e-5), records, 0, synthetic_pass, \
+        lambda number: "coarse" if number == 0 else None
+
+    rotation, translation, records = scene(15, 64, rotation_error=0.1, translation_error=0.3)
+    yield "candidate_missed", config(rotation, translation, 64, 16, eps=1e-6), records, 0, synthetic_pass, \
+        lambda number: "below" if number % 2 else None
+
+    rotation, translation, records = scene(16, 32, rotation_error=0.1, translation_error=0.3)
+    yield "missed_at_limit", config(rotation, translation, 32, 2), records, 0, synthetic_pass, \
+        lambda number: "coarse" if number == 0 else "below"
+
+    rotation, translation, records = scene(17, 40)
+    yield "limit_zero_missed", config(rotation, translation, 40, 0), records, 0, synthetic_pass, \
+        lambda number: "coarse" if number == 0 else None
+
+    rotation, translation, records = scene(18, 10)
+    yield "random_sums_missed", config(rotation, translation, 10, 6, lambda0=1e-3), records, 0, \
+        random_pass(np.random.default_rng(24), True), lambda number: "coarse" if number == 0 else "below"
 
 
 # VECTOR FILE
 
-def problem_lines(config_words, records, load_errors, control):
+def problem_lines(config_words, records, load_errors, control, missed):
     lines = list(config_words)
     lines.append(len(records) | (load_errors << 16))
     lines.append(len(control.passes))
-    for final, (sums, cost, saturated, jac_exp, *_) in control.passes:
+    for (final, (sums, cost, saturated, jac_exp, *_)), miss in zip(control.passes, missed):
         exponents = sum((value & 0xFF) << (8 * index) for index, value in enumerate(jac_exp))
-        lines.append(int(bool(saturated)) | (int(final) << 1) | (exponents << 8))
+        lines.append(int(bool(saturated)) | (int(final) << 1) | (int(miss) << 2) | (exponents << 8))
         lines.append(cost & MASK48)
         lines += [term & MASK48 for term in sums]
     lines.append(len(control.param_writes))
@@ -227,6 +352,18 @@ def problem_lines(config_words, records, load_errors, control):
     lines += control.header
     lines.append(control.count)
     return lines
+
+
+def kept_misses(control, missed):
+    """Missed passes kept at the start, kept at an accept, and rejected."""
+    counts = {"keep": 0, "accept": 0, "reject": 0}
+    passes = 0
+    for event in control.events:
+        if event in ("pass", "final"):
+            passes += 1
+        elif event in counts and missed[passes - 1]:
+            counts[event] += 1
+    return counts
 
 
 def main():
@@ -237,14 +374,31 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     cases = list(problems())
     lines = [len(cases)]
-    for name, config_words, records, load_errors, run_pass in cases:
-        control = solve_problem(config_words, records, load_errors, LANES, run_pass)
-        lines += problem_lines(config_words, records, load_errors, control)
+    totals = {"keep": 0, "accept": 0, "reject": 0}
+    for (name, config_words, records, load_errors, run_pass, miss), stale_case in zip(cases, problems()):
+        front_end = SyntheticFrontEnd(run_pass, miss)
+        control = solve(config_words, records, load_errors, front_end)
+        lines += problem_lines(config_words, records, load_errors, control, front_end.missed)
+        misses = kept_misses(control, front_end.missed)
+        for event, count in misses.items():
+            totals[event] += count
+
+        # The bench sees the repeat's equations only where a solver that kept the missed ones ends
+        # differently.
+        if front_end.repeats:
+            stale = solve(config_words, records, load_errors, SyntheticFrontEnd(stale_case[4], stale_case[5], True))
+            if stale.param_writes == control.param_writes and stale.header == control.header:
+                sys.exit(f"{name}: the repeated passes' equations change no parameter write or header")
+
         summary = (control.header[3] >> 64) & 0xFFFFFFFF
         counts = {event: control.events.count(event) for event in ("accept", "reject", "bad_pivot")}
         print(f"{name}: n={control.count} attempts={control.attempts} passes={len(control.passes)} "
               f"accepted={counts['accept']} rejected={counts['reject']} bad pivots={counts['bad_pivot']} "
-              f"summary=0x{summary:08x} solver cycles={control.solver_cycles}")
+              f"repeats={len(front_end.repeats)} summary=0x{summary:08x} solver cycles={control.solver_cycles}")
+    print(f"missed passes: {totals['keep']} kept at the start, {totals['accept']} accepted, "
+          f"{totals['reject']} rejected")
+    if min(totals.values()) == 0:
+        sys.exit("the problems do not miss at the start, at an accept and at a reject")
     lines.append((1 << 128) - 1)
     (folder / "vectors.hex").write_text("".join(f"{value:032x}\n" for value in lines))
 

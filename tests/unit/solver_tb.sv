@@ -8,6 +8,17 @@ module solver_tb;
   localparam int BUSY_RESULTS = 150;
   localparam int TIMEOUT = 2000000;
 
+  // problem control commands
+  localparam logic [3:0] CMD_PASS = 4'd1;
+  localparam logic [3:0] CMD_FINAL = 4'd2;
+  localparam logic [3:0] CMD_ATTEMPT = 4'd3;
+  localparam logic [3:0] CMD_BAD_PIVOT = 4'd4;
+  localparam logic [3:0] CMD_REJECT = 4'd5;
+  localparam logic [3:0] CMD_ACCEPT = 4'd6;
+  localparam logic [3:0] CMD_CONVERGED = 4'd7;
+  localparam logic [3:0] CMD_KEEP = 4'd12;
+  localparam logic [4:0] PARAM_ZMIN = 5'd16;
+
   // DUT
   logic         clk;
   logic         rst_n;
@@ -27,6 +38,7 @@ module solver_tb;
   logic [10:0]  pass_count;
   logic         pass_done;
   logic         scale_keep;
+  logic         scale_miss;
   logic         results_free;
   logic         header_load;
   logic [127:0] header_data [0:3];
@@ -49,6 +61,7 @@ module solver_tb;
   logic         limit_reached;
   logic         problem_empty;
   logic         pass_idle;
+  logic         scale_missed;
   logic         solver_results_free;
   logic [31:0]  pose_word [0:11];
   logic [31:0]  cost_word;
@@ -74,6 +87,7 @@ module solver_tb;
     .pass_count(pass_count),
     .pass_done(pass_done),
     .scale_keep(scale_keep),
+    .scale_miss(scale_miss),
     .results_free(results_free),
     .header_load(header_load),
     .header_data(header_data),
@@ -88,6 +102,7 @@ module solver_tb;
     .limit_reached(limit_reached),
     .problem_empty(problem_empty),
     .pass_idle(pass_idle),
+    .scale_missed(scale_missed),
     .solver_results_free(solver_results_free),
     .pose_word(pose_word),
     .cost_word(cost_word),
@@ -108,6 +123,7 @@ module solver_tb;
     .problem_empty(problem_empty),
     .pass_idle(pass_idle),
     .results_free(solver_results_free),
+    .scale_missed(scale_missed),
     .shadow_data(shadow_data),
     .param_we(param_we),
     .param_addr(param_addr),
@@ -186,7 +202,8 @@ module solver_tb;
   task automatic check_idle(input string when);
     if (ctrl_idle !== 1'b1 || solver_running !== 1'b0 || param_we !== 1'b0 || pass_start !== 1'b0
         || header_load !== 1'b0 || prob_take !== 1'b0 || set_release !== 1'b0 || solver_start !== 1'b0
-        || command_valid !== 1'b0 || config_read !== 1'b0 || pass_start_next !== 1'b0 || scale_keep !== 1'b0) begin
+        || command_valid !== 1'b0 || config_read !== 1'b0 || pass_start_next !== 1'b0 || scale_keep !== 1'b0
+        || scale_missed !== 1'b0) begin
       fail($sformatf("solver or problem control not idle %s", when));
     end
   endtask
@@ -260,13 +277,20 @@ module solver_tb;
   end
 
   // FRONT END
-  // The sums read as a marked pattern and the saturation as a random bit
-  // while a pass runs, so that a read before pass_done shows as a mismatch.
+  // The sums read as a marked pattern and the saturation and scale miss as
+  // random bits while a pass runs, so that a read before pass_done shows as a
+  // mismatch. scale_miss then shows the pass's own miss until a keep or a
+  // z_min write moves the scale, which the projection does two edges later.
   int pass_line;
   int pass_wait;
+  logic scale_moved;
 
   always @(posedge clk) begin
     pass_done <= 1'b0;
+    scale_moved <= scale_keep || (param_we && param_addr == PARAM_ZMIN);
+    if (!rst_n || scale_moved) begin
+      scale_miss <= 1'b0;
+    end
     if (rst_n && pass_start) begin
       if (passes_seen >= pass_total[current]) begin
         fail($sformatf("problem %0d: pass %0d not in the model", current, passes_seen));
@@ -286,13 +310,16 @@ module solver_tb;
       end
       acc_cost <= 48'hA5A5_A5A5_A5A5;
       acc_saturated <= 1'($urandom);
+      scale_miss <= 1'($urandom);
       passes_seen++;
       pass_wait = PASS_DELAY;
     end else if (pass_wait > 0) begin
       pass_wait--;
       acc_saturated <= 1'($urandom);
+      scale_miss <= 1'($urandom);
       if (pass_wait == 0) begin
         acc_saturated <= lines[pass_line][0];
+        scale_miss <= lines[pass_line][2];
         acc_cost <= lines[pass_line + 1][47:0];
         for (int term = 0; term < 27; term++) begin
           acc_sum[term] <= lines[pass_line + 2 + term][47:0];
@@ -308,12 +335,13 @@ module solver_tb;
   // PASS COMMANDS AND SCALE
   // Each cycle: pass_start exactly one cycle after a pass command and never
   // otherwise, pass_idle again after pass_done, and scale_keep exactly one
-  // cycle after the first attempt command of a problem or an accept.
+  // cycle after each keep or accept command.
   bit pass_commanded;
   bit keep_due;
   bit done_before;
   int attempts_seen;
   int accepts_in_problem;
+  int keep_commands;
   int keeps_in_problem;
   int keeps_seen;
 
@@ -322,16 +350,39 @@ module solver_tb;
   bit verdict_saturated;
   int saturated_rejects;
 
+  // A kept pass that missed its scale runs again before any attempt
+  bit missed_expected;
+  bit after_keep;
+  bit repeat_due;
+  bit repeat_commanded;
+  bit repeat_running;
+  bit equations_missed;
+  logic [3:0] keep_kind;
+  int start_repeats;
+  int accept_repeats;
+  int unkept_misses;
+
+  function automatic int limit_of(input int problem);
+    return int'(lines[config_base[problem] + 24][23:16]);
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       pass_commanded = 0;
       keep_due = 0;
       done_before = 0;
       verdict_due = 0;
+      missed_expected = 0;
+      after_keep = 0;
+      repeat_due = 0;
+      repeat_commanded = 0;
+      repeat_running = 0;
+      equations_missed = 0;
     end else begin
       if (solver_start) begin
         attempts_seen = 0;
         accepts_in_problem = 0;
+        keep_commands = 0;
         keeps_in_problem = 0;
       end
 
@@ -340,33 +391,85 @@ module solver_tb;
         fail($sformatf("problem %0d pass %0d: pass_start %b with%s a pass command in the cycle before", current,
                        passes_seen, pass_start, pass_commanded ? "" : "out"));
       end
-      if (pass_start_next !== (command_valid && (command == 4'd1 || command == 4'd2))) begin
+      if (pass_start_next !== (command_valid && (command == CMD_PASS || command == CMD_FINAL))) begin
         fail($sformatf("problem %0d: pass_start_next %b with command_valid %b command %0d", current,
                        pass_start_next, command_valid, command));
       end
       if (done_before && !pass_start && pass_idle !== 1'b1) begin
         fail($sformatf("problem %0d pass %0d: pass_idle low after pass_done", current, passes_seen));
       end
-      pass_commanded = command_valid && (command == 4'd1 || command == 4'd2);
+      pass_commanded = command_valid && (command == CMD_PASS || command == CMD_FINAL);
       done_before = pass_done;
 
       // scale_keep
       if (scale_keep !== keep_due) begin
-        fail($sformatf("problem %0d: scale_keep %b, expected %b, after %0d attempt commands and %0d accepts",
-                       current, scale_keep, keep_due, attempts_seen, accepts_in_problem));
+        fail($sformatf("problem %0d: scale_keep %b, expected %b, after %0d keep commands and %0d accepts",
+                       current, scale_keep, keep_due, keep_commands, accepts_in_problem));
       end
       keeps_in_problem += int'(scale_keep);
       keeps_seen += int'(scale_keep);
-      keep_due = command_valid && (command == 4'd6 || (command == 4'd3 && attempts_seen == 0));
-      if (command_valid && command == 4'd3) begin
+      keep_due = command_valid && (command == CMD_KEEP || command == CMD_ACCEPT);
+      if (command_valid && command == CMD_ATTEMPT) begin
         attempts_seen++;
       end
-      if (command_valid && command == 4'd6) begin
+      if (command_valid && command == CMD_ACCEPT) begin
         accepts_in_problem++;
+      end
+      if (command_valid && command == CMD_KEEP) begin
+        if (limit_of(current) == 0 || attempts_seen != 0 || keep_commands != 0) begin
+          fail($sformatf("problem %0d: keep command with limit %0d after %0d attempts and %0d keep commands",
+                         current, limit_of(current), attempts_seen, keep_commands));
+        end
+        keep_commands++;
+      end
+
+      // missed kept passes
+      if (scale_missed !== missed_expected) begin
+        fail($sformatf("problem %0d pass %0d: scale_missed %b, the last kept pass %s its scale", current,
+                       passes_seen, scale_missed, missed_expected ? "missed" : "met"));
+      end
+      if (pass_start) begin
+        repeat_running = repeat_commanded;
+        repeat_commanded = 0;
+      end
+      if (pass_done && repeat_running) begin
+        equations_missed = 0;
+      end
+      if (param_we && repeat_due) begin
+        fail($sformatf("problem %0d: parameter write to address %0d between a kept pass that missed its scale and its repeat",
+                       current, param_addr));
+      end
+      if (command_valid && after_keep) begin
+        if (repeat_due && command != CMD_PASS) begin
+          fail($sformatf("problem %0d pass %0d: command %0d after keeping a pass that missed its scale, not a pass",
+                         current, passes_seen, command));
+        end
+        if (!repeat_due && command == CMD_PASS) begin
+          fail($sformatf("problem %0d pass %0d: a pass command after keeping a pass that met its scale", current,
+                         passes_seen));
+        end
+        if (repeat_due) begin
+          repeat_commanded = 1;
+          start_repeats += int'(keep_kind == CMD_KEEP);
+          accept_repeats += int'(keep_kind == CMD_ACCEPT);
+        end
+        after_keep = 0;
+        repeat_due = 0;
+      end
+      if (command_valid && command == CMD_ATTEMPT && equations_missed) begin
+        fail($sformatf("problem %0d: attempt %0d on the equations of pass %0d, which missed its scale", current,
+                       attempts_seen, passes_seen - 1));
+      end
+      if (command_valid && (command == CMD_KEEP || command == CMD_ACCEPT)) begin
+        missed_expected = lines[pass_line][2];
+        after_keep = 1;
+        repeat_due = missed_expected;
+        equations_missed = missed_expected;
+        keep_kind = command;
       end
 
       // candidate pass verdict
-      if (pass_start && !pass_final && attempts_seen != 0) begin
+      if (pass_start && !pass_final && attempts_seen != 0 && !repeat_running) begin
         if (verdict_due) begin
           fail($sformatf("problem %0d pass %0d: candidate pass before the verdict on the last", current,
                          passes_seen));
@@ -376,8 +479,8 @@ module solver_tb;
       if (pass_done && !pass_final) begin
         verdict_saturated = lines[pass_line][0];
       end
-      if (command_valid && (command == 4'd5 || command == 4'd6) && verdict_due) begin
-        if (verdict_saturated && command == 4'd6) begin
+      if (command_valid && (command == CMD_REJECT || command == CMD_ACCEPT) && verdict_due) begin
+        if (verdict_saturated && command == CMD_ACCEPT) begin
           fail($sformatf("problem %0d pass %0d: candidate accepted with acc_saturated high", current,
                          passes_seen - 1));
         end
@@ -387,9 +490,15 @@ module solver_tb;
 
       // what the header shows
       if (header_load) begin
-        if (keeps_in_problem != int'(attempts_seen > 0) + accepts_in_problem) begin
-          fail($sformatf("problem %0d: %0d scale_keep pulses after %0d attempts and %0d accepts", current,
-                         keeps_in_problem, attempts_seen, accepts_in_problem));
+        if (keeps_in_problem != keep_commands + accepts_in_problem) begin
+          fail($sformatf("problem %0d: %0d scale_keep pulses after %0d keep commands and %0d accepts", current,
+                         keeps_in_problem, keep_commands, accepts_in_problem));
+        end
+        if (keep_commands != int'(attempts_seen > 0)) begin
+          fail($sformatf("problem %0d: %0d keep commands and %0d attempts", current, keep_commands, attempts_seen));
+        end
+        if (limit_of(current) == 0 && pass_total[current] > 0 && lines[pass_base[current]][2]) begin
+          unkept_misses++;
         end
       end
     end
@@ -452,10 +561,10 @@ module solver_tb;
   int accepts_seen;
 
   always @(posedge clk) begin
-    if (rst_n && command_valid && command == 4'd3) begin
+    if (rst_n && command_valid && command == CMD_ATTEMPT) begin
       cost_before = cost_word;
     end
-    if (rst_n && command_valid && command == 4'd6) begin
+    if (rst_n && command_valid && command == CMD_ACCEPT) begin
       if (cost_word >= cost_before || cost_word[31]) begin
         fail($sformatf("problem %0d: accepted cost %08h not below %08h", current, cost_word, cost_before));
       end
@@ -475,13 +584,14 @@ module solver_tb;
   // dropped. Left open it was closed by the next problem's starting pass.
   always @(posedge clk) begin
     cycle++;
-    if (!rst_n || solver_start || (command_valid && command == 4'd7)) begin
+    if (!rst_n || solver_start || (command_valid && command == CMD_CONVERGED)) begin
       attempt_start = -1;
     end
-    if (rst_n && command_valid && command == 4'd3) begin
+    if (rst_n && command_valid && command == CMD_ATTEMPT) begin
       attempt_start = cycle;
     end
-    if (rst_n && attempt_start >= 0 && ((pass_start && !pass_final) || (command_valid && command == 4'd4))) begin
+    if (rst_n && attempt_start >= 0
+        && ((pass_start && !pass_final) || (command_valid && command == CMD_BAD_PIVOT))) begin
       attempt_count++;
       attempt_cycles += cycle - attempt_start;
       if (cycle - attempt_start > attempt_longest) begin
@@ -507,8 +617,21 @@ module solver_tb;
     saturated_rejects = 0;
     attempts_seen = 0;
     accepts_in_problem = 0;
+    keep_commands = 0;
     keeps_in_problem = 0;
     keeps_seen = 0;
+    missed_expected = 0;
+    after_keep = 0;
+    repeat_due = 0;
+    repeat_commanded = 0;
+    repeat_running = 0;
+    equations_missed = 0;
+    keep_kind = '0;
+    start_repeats = 0;
+    accept_repeats = 0;
+    unkept_misses = 0;
+    scale_miss = 1'b0;
+    scale_moved = 1'b0;
     results_free = 1'b0;
     acc_cost = '0;
     acc_saturated = 1'b0;
@@ -578,11 +701,17 @@ module solver_tb;
       fail($sformatf("verdict and scale checks not run: %0d saturated candidates rejected, %0d scale_keep pulses",
                      saturated_rejects, keeps_seen));
     end
+    if (start_repeats == 0 || accept_repeats == 0 || unkept_misses == 0) begin
+      fail($sformatf("repeat checks not run: %0d repeats of a starting pass, %0d of an accepted candidate, %0d missed starting passes under limit 0",
+                     start_repeats, accept_repeats, unkept_misses));
+    end
     if (attempt_count > 0) begin
       $display("FIGURE attempt_cycles mean %0d longest %0d over %0d attempts",
                attempt_cycles / attempt_count, attempt_longest, attempt_count);
     end
     $display("%0d saturated candidates rejected, %0d scale_keep pulses", saturated_rejects, keeps_seen);
+    $display("%0d repeats of a starting pass and %0d of an accepted candidate, %0d missed starting passes under limit 0",
+             start_repeats, accept_repeats, unkept_misses);
     if (!failed) begin
       $display("BENCH PASS");
     end
