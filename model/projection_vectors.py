@@ -3,8 +3,8 @@ import sys
 
 import numpy as np
 
-from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, TRACKER_EMPTY, DepthScale, Projection, TERM_MAX, tracked,
-                              signed, zmin_bits)
+from model.projection import (PARAM_ZMIN, SCALE_HEADROOM, SCALE_SLACK, TRACKER_EMPTY, DepthScale, Projection,
+                              TERM_MAX, tracked, signed, zmin_bits)
 
 SETS = 12
 RESET_SET = 3                       # the set that the testbench cuts with a reset part way
@@ -14,6 +14,8 @@ POINTS_PER_SCENE = 400
 ACCURACY_LIMIT = 1e-3
 TANGENT_LIMIT = 2.0
 CANDIDATE_STEP = 5                  # bits that the candidate pose brings the nearest record nearer
+MISS_BELOW = 1                      # a tracked record lies below the scale
+MISS_SLACK = 2                      # the scale lies more than SCALE_SLACK bits below its nearest record's
 
 
 def to_fixed(value, fraction_bits, bits=32):
@@ -248,7 +250,8 @@ def scale_segments(rng):
     bits above it. z_min writes follow with start_bits five bits below the records, at n and
     n + 1, equal to and below z_min's bit length, and over records that are all untracked, whose
     keep leaves the scale. Last, z_min just below the candidate's nearest record holds the kept
-    scale at z_min's."""
+    scale at z_min's. The passes miss their scale by either reason, and meet it at a rise of
+    exactly SCALE_SLACK bits."""
     camera = (1000.0, 980.0, 640.0, 360.0, 2.0 ** -12, random_rotation(rng), rng.uniform(-5.0, 5.0, 3))
     params = parameter_map(camera)
     records = depth_records(rng, camera, params, 80, (2.0, 12.0))
@@ -264,25 +267,25 @@ def scale_segments(rng):
 
     # pose writes carry a start_bits that would move the scale if it were taken without a z_min write
     return [
-        ("P", sorted(params.items()), TRACKER_EMPTY, 1, True, records, {"below": 0, "moves": 1}),
+        ("P", sorted(params.items()), TRACKER_EMPTY, 1, True, records, {"below": 0, "moves": 1, "miss": MISS_SLACK}),
         ("P", candidate_writes, nearest + 4, 1, False, records,
-         {"below": 1, "behind_below": 1, "tracker": near_bits}),
-        ("S", [], None, 1, True, records, {"below": 1, "moves": 1}),
-        ("S", [], None, 1, False, records, {"below": 0, "above": 1}),
-        ("P", start_writes, nearest + 9, 1, False, records, {"below": 0, "rise": CANDIDATE_STEP}),
+         {"below": 1, "behind_below": 1, "tracker": near_bits, "miss": MISS_BELOW}),
+        ("S", [], None, 1, True, records, {"below": 1, "moves": 1, "miss": MISS_BELOW}),
+        ("S", [], None, 1, False, records, {"below": 0, "above": 1, "miss": 0}),
+        ("P", start_writes, nearest + 9, 1, False, records, {"below": 0, "rise": CANDIDATE_STEP, "miss": MISS_SLACK}),
         ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits, 0, False, records,
-         {"below": 0, "rise": CANDIDATE_STEP - 1}),
-        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest, 1, False, records, {"below": 0, "at": 1}),
+         {"below": 0, "rise": CANDIDATE_STEP - 1, "miss": 0}),
+        ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest, 1, False, records, {"below": 0, "at": 1, "miss": 0}),
         ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], nearest + 1, 1, False, records,
-         {"below": 1, "behind_below": 1}),
+         {"below": 1, "behind_below": 1, "miss": MISS_BELOW}),
         ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp, 1, False, records[:30],
-         {"below": 0, "behind_below": 0}),
+         {"below": 0, "behind_below": 0, "miss": MISS_SLACK}),
         ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], zmin_exp - 1, 1, False, records[:30],
-         {"below": 0, "behind_below": 0}),
+         {"below": 0, "behind_below": 0, "miss": MISS_SLACK}),
         ("P", [(PARAM_ZMIN, params[PARAM_ZMIN])], near_bits + 2, 1, True, untracked,
-         {"below": 0, "behind_below": 1, "moves": 0}),
+         {"below": 0, "behind_below": 1, "moves": 0, "miss": 0}),
         ("P", candidate_writes + [(PARAM_ZMIN, zmin_near)], near_bits + 2, 1, True, records,
-         {"below": 1, "moves": 1, "clamped": 1}),
+         {"below": 1, "moves": 1, "clamped": 1, "miss": MISS_BELOW}),
     ]
 
 
@@ -296,6 +299,18 @@ def start_bits_of(rng, set_index, params, any_pattern):
             min(30, zmin_exp + 1 + int(rng.integers(0, 4)))][set_index % 4]
 
 
+def miss_reasons(number, scale, zmin_exp):
+    """The model's miss with its reasons, for the testbench to count."""
+    reasons = 0
+    if scale.tracker != TRACKER_EMPTY:
+        reasons |= MISS_BELOW if scale.tracker < scale.exponent else 0
+        reasons |= MISS_SLACK if scale.tracker_scale(zmin_exp) > scale.exponent + SCALE_SLACK else 0
+    if bool(reasons) != scale.missed(zmin_exp):
+        sys.exit("segment %d: miss reasons %d, but the model's miss is %d" % (number, reasons,
+                                                                              scale.missed(zmin_exp)))
+    return reasons
+
+
 def check_intent(number, intent, scale, zmin_exp, below, behind_below):
     """Stops the generator when a model change moves a scale segment off the case it was made for."""
     found = {
@@ -305,6 +320,7 @@ def check_intent(number, intent, scale, zmin_exp, below, behind_below):
         "at": int(scale.tracker == scale.exponent),
         "above": int(scale.tracker == scale.exponent + 1),
         "rise": scale.tracker_scale(zmin_exp) - scale.exponent,
+        "miss": miss_reasons(number, scale, zmin_exp),
     }
     for key, value in intent.items():
         if key in found and found[key] != value:
@@ -317,17 +333,18 @@ def check_intent(number, intent, scale, zmin_exp, below, behind_below):
 
 
 # TESTBENCH VECTORS
-# A segment starts with "P exponents mode start_bits" and its lines "W address data", or with
+# A segment starts with "P exponents mode start_bits miss" and its lines "W address data", or with
 # "S exponents" for a pass_start with no parameter write. The exponents are those after the writes
 # or the pass_start (byte j is jac_exp[j]), and start_bits is driven with the writes and in the
 # cycle after them. Mode 1 runs the segment's records as a pass through the pass control, mode 0
 # drives them directly. Per record follows "R record terms prior flags": the terms are 14 fields
 # of 18 bits from the low end (res_u, res_v, jac_u[0:5], jac_v[0:5]) and the flags are
 # {above, at, near, res_sat, behind, excluded}. Bits at and above mark a depth bit length equal
-# to the scale or one above it, under a focal length above 0. "Q exponents tracker below" ends the
-# segment with the state after its records and the model's count of its tracked records below the
-# scale, and "K exponents tracker" follows when a scale_keep pulse comes next, with the state after
-# it. "E" ends the file.
+# to the scale or one above it, under a focal length above 0. "Q exponents tracker below miss" ends
+# the segment with the state after its records and the model's count of its tracked records below
+# the scale, and "K exponents tracker miss" follows when a scale_keep pulse comes next, with the
+# state after it. Each miss holds the model's reasons (MISS_BELOW, MISS_SLACK) for scale_miss after
+# the writes, the records or the keep. "E" ends the file.
 def write_vectors(path, seed, any_pattern):
     rng = np.random.default_rng(seed)
     kinds = ["inside", "near", "behind", "edge", "outside", "far", "excluded", "observation-edge"]
@@ -367,18 +384,20 @@ def write_vectors(path, seed, any_pattern):
     scale = DepthScale()
     params = {}
     counts = {"front": 0, "behind": 0, "at": 0, "above": 0}
+    misses = {0: 0, MISS_BELOW: 0, MISS_SLACK: 0, MISS_BELOW | MISS_SLACK: 0}
     keeps = 0
     for number, (kind, writes, start_bits, mode, keep, records, intent) in enumerate(segments):
         for address, value in writes:
             params[address] = value
             if address == PARAM_ZMIN:
                 scale.write_zmin(zmin_bits(params), start_bits)
+        written_miss = miss_reasons(number, scale, zmin_bits(params))
         if mode:
             scale.start_pass()
         projection = Projection(params, scale.exponent)
         focused = max(projection.fx, projection.fy) > 0
         if kind == "P":
-            lines.append("P %012x %d %02x" % (pack_exponents(projection.jac_exp), mode, start_bits))
+            lines.append("P %012x %d %02x %d" % (pack_exponents(projection.jac_exp), mode, start_bits, written_miss))
             lines += ["W %02x %08x" % (address, value & 0xFFFFFFFF) for address, value in writes]
         else:
             lines.append("S %012x" % pack_exponents(projection.jac_exp))
@@ -407,12 +426,15 @@ def write_vectors(path, seed, any_pattern):
         counts["behind"] += behind_below
 
         zmin_exp = zmin_bits(params)
-        lines.append("Q %012x %02x %d" % (pack_exponents(projection.jac_exp), scale.tracker, below))
+        miss = miss_reasons(number, scale, zmin_exp)
+        lines.append("Q %012x %02x %d %d" % (pack_exponents(projection.jac_exp), scale.tracker, below, miss))
         check_intent(number, intent, scale, zmin_exp, below, behind_below)
+        misses[miss] += 1
         if keep:
             scale.keep(zmin_exp)
             kept = Projection(params, scale.exponent)
-            lines.append("K %012x %02x" % (pack_exponents(kept.jac_exp), scale.tracker))
+            lines.append("K %012x %02x %d" % (pack_exponents(kept.jac_exp), scale.tracker,
+                                              miss_reasons(number, scale, zmin_exp)))
             keeps += 1
     lines.append("E")
     with open(path, "w") as handle:
@@ -420,6 +442,8 @@ def write_vectors(path, seed, any_pattern):
     print("%d records over %d segments written to %s, %d keeps" % (total, len(segments), path, keeps))
     print("below the scale: %d tracked records and %d behind z_min; %d records at the scale, %d one bit above"
           % (counts["front"], counts["behind"], counts["at"], counts["above"]))
+    print("scale missed after %d segments by a record below it and after %d by the slack, met after %d"
+          % (misses[MISS_BELOW], misses[MISS_SLACK], misses[0]))
 
 
 def pack_exponents(exponents):

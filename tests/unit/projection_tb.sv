@@ -14,6 +14,8 @@ module projection_tb;
   localparam logic [4:0] TRACKER_EMPTY = 5'd31;
   localparam int RESET_AFTER = 100;
   localparam logic signed [17:0] SCALE_EDGE_MIN = 18'sd16384;   // column 0 or 1 one bit above the scale
+  localparam logic [1:0] MISS_BELOW = 2'd1;                      // a tracked record below the scale
+  localparam logic [1:0] MISS_SLACK = 2'd2;                      // scale too far below its nearest record's
 
   // DUT
   logic               clk;
@@ -21,6 +23,7 @@ module projection_tb;
   logic               pass_start;
   logic [4:0]         start_bits;
   logic               scale_keep;
+  logic               scale_miss;
   logic               pass_set;
   logic [10:0]        pass_count;
   logic               rd_valid;
@@ -70,6 +73,7 @@ module projection_tb;
     .pass_start(pass_start),
     .start_bits(start_bits),
     .scale_keep(scale_keep),
+    .scale_miss(scale_miss),
     .rec_valid(rec_valid),
     .rec_index(rec_index),
     .rec_data(rec_data),
@@ -94,11 +98,13 @@ module projection_tb;
   // VECTORS
   // Per segment: its parameter writes or a pass_start, the column exponents after them, a range of
   // records, the exponents, depth tracker and count of tracked records below the scale after the
-  // records, and the exponents and tracker after a scale_keep when one follows.
+  // records, and the exponents and tracker after a scale_keep when one follows. The model's miss
+  // reasons come with the state after the writes, the records and the keep.
   bit           segment_writes [MAX_SEGMENTS];      // 0 for a pass_start alone
   bit           segment_pass [MAX_SEGMENTS];        // records through the pass control
   logic [47:0]  segment_exponents [MAX_SEGMENTS];
   logic [4:0]   segment_start_bits [MAX_SEGMENTS];
+  logic [1:0]   written_miss [MAX_SEGMENTS];
   int           segment_write_first [MAX_SEGMENTS];
   int           segment_write_count [MAX_SEGMENTS];
   int           set_first [MAX_SEGMENTS];
@@ -106,10 +112,12 @@ module projection_tb;
   logic [47:0]  end_exponents [MAX_SEGMENTS];
   logic [4:0]   end_tracker [MAX_SEGMENTS];
   int           end_below [MAX_SEGMENTS];
+  logic [1:0]   end_miss [MAX_SEGMENTS];
   bit           segment_ended [MAX_SEGMENTS];
   bit           segment_keep [MAX_SEGMENTS];
   logic [47:0]  keep_exponents [MAX_SEGMENTS];
   logic [4:0]   keep_tracker [MAX_SEGMENTS];
+  logic [1:0]   keep_miss [MAX_SEGMENTS];
   int           set_count;
   logic [4:0]   write_address [MAX_WRITES];
   logic [31:0]  write_data [MAX_WRITES];
@@ -129,6 +137,9 @@ module projection_tb;
   int           segment_below;                     // tracked records that the unit put below the scale
   int           keeps_moved;
   int           keeps_empty;
+  int           misses_below;                      // segment ends that miss by each reason, and that meet it
+  int           misses_slack;
+  int           misses_met;
 
   // SCOREBOARD
   int  cycle;
@@ -173,8 +184,10 @@ module projection_tb;
       if (kind == "P" || kind == "S") begin
         segment_writes[set_count] = kind == "P";
         segment_pass[set_count] = 1;
+        written_miss[set_count] = '0;
         if (kind == "P") begin
-          status = $fscanf(handle, "%h %d %h", segment_exponents[set_count], mode, segment_start_bits[set_count]);
+          status = $fscanf(handle, "%h %d %h %d", segment_exponents[set_count], mode, segment_start_bits[set_count],
+                           written_miss[set_count]);
           segment_pass[set_count] = mode != 0;
         end else begin
           status = $fscanf(handle, "%h", segment_exponents[set_count]);
@@ -191,11 +204,12 @@ module projection_tb;
         segment_write_count[set_count - 1]++;
         write_count++;
       end else if (kind == "Q") begin
-        status = $fscanf(handle, "%h %h %d", end_exponents[set_count - 1], end_tracker[set_count - 1],
-                         end_below[set_count - 1]);
+        status = $fscanf(handle, "%h %h %d %d", end_exponents[set_count - 1], end_tracker[set_count - 1],
+                         end_below[set_count - 1], end_miss[set_count - 1]);
         segment_ended[set_count - 1] = 1;
       end else if (kind == "K") begin
-        status = $fscanf(handle, "%h %h", keep_exponents[set_count - 1], keep_tracker[set_count - 1]);
+        status = $fscanf(handle, "%h %h %d", keep_exponents[set_count - 1], keep_tracker[set_count - 1],
+                         keep_miss[set_count - 1]);
         segment_keep[set_count - 1] = 1;
       end else if (kind == "R") begin
         status = $fscanf(handle, "%h %h %h %h", records[record_count], expected_terms[record_count],
@@ -385,19 +399,29 @@ module projection_tb;
     start_bits = segment_start_bits[set];
   endtask
 
+  task automatic check_miss(input int set, input logic [1:0] reasons, input string when);
+    if (scale_miss !== (reasons != '0)) begin
+      fail($sformatf("segment %0d %s: scale_miss %b, the model's miss %0d (%s)", set, when, scale_miss,
+                     reasons != '0, reasons == MISS_BELOW ? "a tracked record below the scale"
+                     : reasons == MISS_SLACK ? "scale more than 4 bits below its nearest record's" : "no reason"));
+    end
+  endtask
+
   task automatic write_params(input int set);
     drive_writes(set);
     next_cycle();
     check_exponents(set, segment_exponents[set], "after its writes");
+    check_miss(set, written_miss[set], "after its writes");
   endtask
 
   task automatic check_scale_state(input int set, input logic [47:0] exponents, input logic [4:0] tracker,
-                                   input string when);
+                                   input logic [1:0] reasons, input string when);
     check_exponents(set, exponents, when);
     if (u_projection.tracker_q !== tracker) begin
       fail($sformatf("segment %0d %s: depth tracker %0d, expected %0d", set, when, u_projection.tracker_q,
                      tracker));
     end
+    check_miss(set, reasons, when);
   endtask
 
   // Exponents, depth tracker and records below the scale once the segment's records have left.
@@ -405,21 +429,26 @@ module projection_tb;
     if (!segment_ended[set]) begin
       fail($sformatf("segment %0d has no end line", set));
     end
-    check_scale_state(set, end_exponents[set], end_tracker[set], "after its records");
+    check_scale_state(set, end_exponents[set], end_tracker[set], end_miss[set], "after its records");
     if (segment_below != end_below[set]) begin
       fail($sformatf("segment %0d: %0d tracked records below the scale, the model counts %0d", set, segment_below,
                      end_below[set]));
     end
+    misses_below += int'(end_miss[set] == MISS_BELOW);
+    misses_slack += int'(end_miss[set] == MISS_SLACK);
+    misses_met += int'(end_miss[set] == '0 && end_tracker[set] != TRACKER_EMPTY);
   endtask
 
-  // One scale_keep pulse with the pipeline empty. The scale and exponents move in the cycle after it.
+  // One scale_keep pulse with the pipeline empty. The scale and exponents move in the cycle after it,
+  // and scale_miss holds until then.
   task automatic keep_scale(input int set);
     next_cycle();
     scale_keep = 1'b1;
     next_cycle();
     check_exponents(set, end_exponents[set], "in the cycle after scale_keep");
+    check_miss(set, end_miss[set], "in the cycle after scale_keep");
     next_cycle();
-    check_scale_state(set, keep_exponents[set], keep_tracker[set], "after scale_keep");
+    check_scale_state(set, keep_exponents[set], keep_tracker[set], keep_miss[set], "after scale_keep");
     if (keep_exponents[set] != end_exponents[set]) begin
       keeps_moved++;
     end else if (keep_tracker[set] == TRACKER_EMPTY) begin
@@ -456,6 +485,7 @@ module projection_tb;
     if (u_projection.tracker_q !== TRACKER_EMPTY) begin
       fail($sformatf("segment %0d: depth tracker %0d after pass_start", set, u_projection.tracker_q));
     end
+    check_miss(set, '0, "after its pass_start");
 
     while (reads_seen < set_size[set]) begin
       next_cycle();
@@ -502,6 +532,7 @@ module projection_tb;
         start_bits = segment_start_bits[set];
         next_cycle();
         check_exponents(set, segment_exponents[set], "after the writes that follow its reset");
+        check_miss(set, written_miss[set], "after the writes that follow its reset");
         next_cycle();
       end
       next_cycle();
@@ -567,6 +598,9 @@ module projection_tb;
     above_checked = 0;
     keeps_moved = 0;
     keeps_empty = 0;
+    misses_below = 0;
+    misses_slack = 0;
+    misses_met = 0;
     read_delay[0] = -1;
     read_delay[1] = -1;
     rst_n = 1'b0;
@@ -633,11 +667,17 @@ module projection_tb;
       fail($sformatf("%0d scale_keep pulses moved the scale and %0d met an empty tracker, at least one each needed",
                      keeps_moved, keeps_empty));
     end
+    if (misses_below == 0 || misses_slack == 0 || misses_met == 0) begin
+      fail($sformatf("scale_miss after %0d segments by a record below the scale, %0d by the slack, met after %0d, at least one each needed",
+                     misses_below, misses_slack, misses_met));
+    end
     $display("%0d records in %0d segments checked at a read period of %0d, one reset with records in flight",
              checked, set_count, PERIOD);
     $display("below the scale: %0d tracked records and %0d behind z_min; %0d records at the scale, %0d one bit above",
              below_tracked, below_behind, at_checked, above_checked);
     $display("%0d scale_keep pulses moved the scale, %0d met an empty tracker", keeps_moved, keeps_empty);
+    $display("scale_miss after %0d segments by a record below the scale and after %0d by the slack, met after %0d",
+             misses_below, misses_slack, misses_met);
 
     // fail() ends the run only when time moves on, and none does from here
     if (!failed) begin
