@@ -400,10 +400,16 @@ module projection_tb;
   endtask
 
   task automatic check_miss(input int set, input logic [1:0] reasons, input string when);
+    string reason;
+    reason = "no reason";
+    if (reasons == MISS_BELOW) begin
+      reason = "a tracked record below the scale";
+    end else if (reasons == MISS_SLACK) begin
+      reason = "the scale more than 4 bits below its nearest record's";
+    end
     if (scale_miss !== (reasons != '0)) begin
       fail($sformatf("segment %0d %s: scale_miss %b, the model's miss %0d (%s)", set, when, scale_miss,
-                     reasons != '0, reasons == MISS_BELOW ? "a tracked record below the scale"
-                     : reasons == MISS_SLACK ? "scale more than 4 bits below its nearest record's" : "no reason"));
+                     reasons != '0, reason));
     end
   endtask
 

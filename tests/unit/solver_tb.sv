@@ -357,6 +357,7 @@ module solver_tb;
   bit repeat_commanded;
   bit repeat_running;
   bit equations_missed;
+  int kept_pass;
   logic [3:0] keep_kind;
   int start_repeats;
   int accept_repeats;
@@ -457,11 +458,12 @@ module solver_tb;
         repeat_due = 0;
       end
       if (command_valid && command == CMD_ATTEMPT && equations_missed) begin
-        fail($sformatf("problem %0d: attempt %0d on the equations of pass %0d, which missed its scale", current,
-                       attempts_seen, passes_seen - 1));
+        fail($sformatf("problem %0d: attempt %0d on the equations of pass %0d, which missed its scale, before its repeat ended",
+                       current, attempts_seen, kept_pass));
       end
       if (command_valid && (command == CMD_KEEP || command == CMD_ACCEPT)) begin
         missed_expected = lines[pass_line][2];
+        kept_pass = passes_seen - 1;
         after_keep = 1;
         repeat_due = missed_expected;
         equations_missed = missed_expected;
@@ -626,6 +628,7 @@ module solver_tb;
     repeat_commanded = 0;
     repeat_running = 0;
     equations_missed = 0;
+    kept_pass = 0;
     keep_kind = '0;
     start_repeats = 0;
     accept_repeats = 0;
