@@ -612,7 +612,7 @@ stay at the ports.
 A broken rule prints ``BENCH FAIL`` with the unit's name through ``$error``,
 which stops the run. We checked with temporary prints that the unit
 testbenches reach every rule: the I/O testbench runs six configuration
-copies, the solver testbench 17 halts and two core resets, and the
+copies, the solver testbench 22 halts and two core resets, and the
 projection testbench 30 divisions by exactly 2^23.
 
 The projection testbench has a thirteenth parameter set for this, with the
@@ -629,11 +629,158 @@ after reset. A fault prints ``BENCH FAIL: latency`` with the cycle and the
 operands. The run times 26,500 results, and the mid-stream reset flushes 4
 operations.
 
-The solver testbench forwards 8,981 multiply-add results into operand reads,
-8,131 of them over a different stored value. The latency and forwarding
+The solver testbench forwards 11,026 multiply-add results into operand reads,
+10,145 of them over a different stored value. The latency and forwarding
 checks were each seen to fail on a copy of the RTL: the first with a sixth
 register stage in the multiply-add, the second with the bypass taken out of
 the solver's read ports, at the first forwarded read.
+
+Kept passes that miss their scale
+---------------------------------
+
+The column scale of the translation columns moves only with a kept pass. The
+starting pass is kept by a keep command (12) when the problem goes on to an
+attempt, and every accepted candidate by its accept command (6). A kept pass
+misses its scale when a tracked record lay below the scale, so that the record
+added no translation terms, or when the scale lay more than 4 bits below the
+scale that the pass's nearest tracked record sets. The projection shows this on
+``scale_miss``, which follows its depth tracker and scale exponent. The problem
+control samples it into ``scale_missed`` at each keep and accept command and
+pulses ``scale_keep`` in the next cycle. The microcode branches on
+``scale_missed`` (condition 8) to a repeat of the pass at the same pose, with
+no parameter write in between, and solves the equations of the repeat. The
+repeat gives the cost and saturation of the pass it repeats. A problem with a
+limit of 0 keeps no pass.
+
+Solver testbench
+~~~~~~~~~~~~~~~~
+
+The front end of ``model/solver_vectors.py`` misses its scale in chosen passes
+and returns the miss from its keep, as the projection does. After a kept miss
+it plays the repeat with the cost and saturation of the missed pass and other
+sums. Where the nearest quarter of the records lay below the scale, the repeat
+adds their translation terms, and where the scale was too coarse, the repeat's
+translation exponents are 5 lower. The generator also runs every problem with
+a repeat a second time, with repeats that play back the missed pass's own
+sums, and stops if the parameter writes and the header come out the same. The
+bench can therefore tell which equations the solver took. Five problems follow
+the sixteen of the plan (Solver and problem control, Verification):
+
+.. list-table::
+   :header-rows: 1
+
+   * - problem
+     - passes that miss
+     - what the run shows
+   * - ``start_missed``
+     - the starting pass, scale too coarse
+     - the start repeated, then two accepts and convergence
+   * - ``candidate_missed``
+     - every other pass, nearest records below the scale
+     - two accepted candidates repeated
+   * - ``missed_at_limit``
+     - every pass, limit 2
+     - the start and both accepts repeated, the last repeat at the limit
+   * - ``limit_zero_missed``
+     - the starting pass, limit 0
+     - no keep command and no repeat
+   * - ``random_sums_missed``
+     - every pass, random positive definite sums
+     - the start and two accepts repeated, four missed candidates rejected
+
+The bench drives ``scale_miss`` as the projection would. It is a random bit
+while a pass runs, the pass's own miss from ``pass_done`` on, and low from the
+second edge after ``scale_keep`` or a z_min write, when the projection's scale
+or tracker has moved. In every cycle the bench checks that:
+
+- ``scale_keep`` comes exactly one cycle after each keep or accept command and
+  at no other time;
+- ``scale_missed`` equals the miss of the last kept pass (low after a reset);
+- the command after a keep or accept command is a pass exactly when the kept
+  pass missed, and no parameter write comes between them;
+- no attempt command comes between a missed keep and the ``pass_done`` of its
+  repeat;
+- no keep command comes in a problem with a limit of 0, after an attempt, or
+  twice in a problem.
+
+At each header the ``scale_keep`` pulses must equal the keep commands plus the
+accepts, and a problem must have one keep command exactly when an attempt ran.
+The run fails if it saw no repeat of a starting pass, none of an accepted
+candidate, or no missed starting pass under a limit of 0. The 21 problems, with
+the run cut by ``rst_n``, repeat 3 starting passes and 6 accepted candidates
+and give 52 ``scale_keep`` pulses. The pulse count at the header cannot fail on
+its own, because any pulse that it would count wrong already fails the check
+of every cycle.
+
+Projection testbench
+~~~~~~~~~~~~~~~~~~~~
+
+The vectors of ``model/projection_vectors.py`` give the model's miss with each
+state that the testbench checks, held to ``DepthScale.missed``. The testbench
+compares ``scale_miss`` with it after a segment's writes, after the segment's
+records and after a ``scale_keep``. It also checks that ``scale_miss`` is low
+after every ``pass_start`` and unchanged in the cycle after ``scale_keep``,
+before the scale moves. The scale segments include a miss by each reason and a
+scale that lies exactly 4 bits below its nearest record's, which is met. The
+run counts the segment ends by reason and fails if it saw no miss of either
+reason or no met scale. It sees 7 misses by a record below the scale, 4 by the
+slack and 13 met scales, at 8 lanes and at 6. Both testbenches also pass in the
+four-state simulator.
+
+Fault patches
+~~~~~~~~~~~~~
+
+Each patch in ``tests/faults/`` makes one change to a copy of the RTL, and
+the unit testbench must fail with the line given. The microcode patches edit
+words of the generated ROM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+     - what the run prints
+   * - ``problem_keep_at_attempt.patch``
+     - ``scale_keep`` also after the first attempt command
+     - ``make unit-solver``: "problem 0: scale_keep 1, expected 0, after 1
+       keep commands and 0 accepts"
+   * - ``problem_miss_unsampled.patch``
+     - ``scale_missed`` never sampled
+     - ``make unit-solver``: "problem 16 pass 1: scale_missed 0, the last
+       kept pass missed its scale"
+   * - ``solver_missed_condition.patch``
+     - branch condition 8 reads low
+     - ``make unit-solver``: "problem 16 pass 1: command 3 after keeping a
+       pass that missed its scale, not a pass"
+   * - ``solver_repeat_writes.patch``
+     - a missed start branches to ``candidate_pass``, which writes the pose
+       first
+     - ``make unit-solver``: "problem 16: parameter write to address 0
+       between a kept pass that missed its scale and its repeat"
+   * - ``solver_repeat_no_wait.patch``
+     - the repeat goes on to the attempt right after its pass command
+     - ``make unit-solver``: "problem 16: attempt 1 on the equations of pass
+       0, which missed its scale, before its repeat ended"
+   * - ``solver_keep_before_limit.patch``
+     - the keep command before the limit check
+     - ``make unit-solver``: "problem 5: keep command with limit 0 after 0
+       attempts and 0 keep commands"
+   * - ``solver_keep_lost.patch``
+     - the keep command carries code 13, which the problem control ignores
+     - ``make unit-solver``: "problem 0: 0 keep commands and 2 attempts"
+   * - ``projection_slack_five.patch``
+     - a slack of 5 bits
+     - ``make unit-projection``: "segment 17 after its records: scale_miss 0,
+       the model's miss 1 (the scale more than 4 bits below its nearest
+       record's)"
+   * - ``projection_slack_three.patch``
+     - a slack of 3 bits
+     - ``make unit-projection``: "segment 18 after its records: scale_miss 1,
+       the model's miss 0 (no reason)"
+   * - ``projection_miss_below.patch``
+     - ``scale_miss`` without the record below the scale
+     - ``make unit-projection``: "segment 3 after its records: scale_miss 0,
+       the model's miss 1 (a tracked record below the scale)"
 
 Accumulator testbench
 ---------------------
