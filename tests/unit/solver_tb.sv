@@ -350,7 +350,7 @@ module solver_tb;
   bit verdict_saturated;
   int saturated_rejects;
 
-  // A kept pass that missed its scale runs again before any attempt
+  // kept passes that missed their scale, and their repeats
   bit missed_expected;
   bit after_keep;
   bit repeat_due;
