@@ -678,7 +678,7 @@ pose before the solver factors its equations (Pass control and projection,
 Column exponents, and Solver and problem control, Iteration control). The
 depth bound, the scale rules and the pass are unchanged. The program gains a
 keep command and a branch condition, the first attempt of a problem 11
-cycles, and a repeat 44 cycles besides its pass. A problem whose limit is 0
+cycles, and a repeat 45 cycles besides its pass. A problem whose limit is 0
 runs its starting pass once, so the pass length is unchanged.
 
 Unit chapters

@@ -62,6 +62,9 @@ Projection ports
    * - ``scale_keep``
      - in
      - the last pass is kept; the column scale moves to its records
+   * - ``scale_miss``
+     - out
+     - the last pass missed its records' scale (Column exponents)
    * - ``rec_valid``, ``rec_index[9:0]``, ``rec_data[127:0]``
      - in
      - a record, at least seven cycles after the previous one

@@ -238,7 +238,8 @@ two commands pulses ``scale_keep`` and samples the projection's
 ``scale_miss`` into ``scale_missed`` before the scale moves, so the scale
 follows the records of every pose that the solver keeps, after the
 conversions of that pass. On a miss the program issues one more pass
-command at the same pose, with no parameter write before it, and converts
+command at the same pose, unless the limit leaves no attempt to solve it,
+with no parameter write before it, and converts
 the 27 equation terms of that repeat but not its cost. The repeat runs at the
 scale of its own records, so it cannot miss, and its cost and saturation
 equal those of the pass it repeats (the model asserts this). A problem whose
@@ -309,7 +310,7 @@ agree with the unit bench.
    * - keep of the starting pass, before the first attempt
      - 11
    * - repeat of a kept pass that missed, besides the pass
-     - 44
+     - 45
    * - damping and factor
      - 454
    * - substitution and ``|delta|^2``
@@ -428,8 +429,14 @@ Ports
        ``pass_start``
    * - ``scale_keep``
      - out
-     - one cycle after the first attempt command and each accept command;
-       the projection moves its column scale to the last pass
+     - one cycle after each keep and accept command; the projection moves
+       its column scale to the last pass
+   * - ``scale_miss``
+     - in
+     - the last pass missed its records' scale, sampled with ``scale_keep``
+   * - ``scale_missed``
+     - out
+     - the kept pass missed its scale (the solver's condition "missed")
    * - ``results_free``
      - in
      - previous header and results have drained
@@ -504,9 +511,10 @@ read as a marked pattern and ``acc_saturated`` as a random bit, so a read
 before ``pass_done`` shows in the writes or the header. In every cycle the
 bench checks that ``pass_start`` follows exactly the pass and final commands,
 that ``pass_idle`` returns after ``pass_done`` and that ``scale_keep`` pulses
-exactly one cycle after the first attempt command of a problem and after each
-accept. At each header the number of pulses must equal the accepts, plus one
-when an attempt has run. A candidate whose pass saturated must be rejected,
+exactly one cycle after each keep and accept command. At each header the
+number of pulses must equal the accepts, plus one when an attempt has run.
+The bench's checks of missed passes and their repeats are in the test plan
+(Kept passes that miss their scale). A candidate whose pass saturated must be rejected,
 and the run fails if it saw no such candidate or no ``scale_keep`` pulse. The
 run with rejections then starts again and is cut by ``rst_n`` in its second
 attempt. After the reset both units must be idle, and the problem must run

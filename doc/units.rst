@@ -346,8 +346,13 @@ Problem control
    * - ``scale_keep``
      - problem control
      - projection
-     - the last pass is kept (the first attempt command, an accept command);
-       the column scale moves to its records
+     - the last pass is kept (a keep or an accept command); the column
+       scale moves to its records
+   * - ``scale_miss``
+     - projection
+     - problem control
+     - the last pass missed its records' scale; sampled at a keep or an
+       accept command into ``scale_missed``, the solver's condition "missed"
    * - ``results_free``
      - stream output
      - problem control

@@ -656,8 +656,10 @@ def problem_program():
 
     # REPEAT
     # A kept pass that missed its column scale runs again at the same pose and the scale of its
-    # nearest record. Cost and saturation do not depend on the scale, so only the equations are taken.
+    # nearest record, unless no attempt is left to solve it. Cost and saturation do not depend on the
+    # scale, so only the equations are taken.
     asm.label("repeat")
+    asm.branch("finish", "limit")
     asm.command("pass")
     asm.wait("pass_idle")
     convert_equations(asm)
