@@ -133,10 +133,12 @@ MISSES = {
 
 class SyntheticFrontEnd:
     """The front end of the bench: a pass function whose passes miss their column scale where
-    miss(pass number) names a reason. keep() returns the miss of the last pass, and the pass that
-    follows a kept miss repeats it at its records' scale, with the cost and saturation of the pass
-    it repeats and other sums. With stale set, the repeat plays back the missed pass's own sums,
-    which is what a solver that kept the missed equations would see."""
+    miss(pass number) names a reason. keep() returns the miss of the last pass. A kept miss moves
+    the scale to that pass's records, so the next pass at the same pose meets it and plays back the
+    cost and saturation of the kept pass with other sums. That pass is a repeat when no parameter
+    write came before it, and the final pass when the limit left no attempt. With stale set, a
+    repeat plays back the missed pass's own sums, which is what a solver that kept the missed
+    equations would see."""
 
     def __init__(self, run_pass, miss=None, stale=False):
         self.function = run_pass
@@ -145,29 +147,33 @@ class SyntheticFrontEnd:
         self.reasons = []
         self.missed = []
         self.repeats = []
-        self.repeat_due = False
+        self.rescaled = False
+        self.written = False
         self.last = None
 
     def load(self, start_bits):
         pass
 
     def param(self, address, value):
-        pass
+        self.written = True
 
     def keep(self, params):
-        self.repeat_due = self.missed[-1]
+        self.rescaled = self.missed[-1]
+        self.written = False
         return self.missed[-1]
 
     def run_pass(self, params, records, lanes):
-        if self.repeat_due:
+        if self.rescaled:
             below, shift = MISSES[self.reasons[-1]][1]
             sums, _, _, jac_exp, entries = self.function(params, records, lanes, below=below, shift=shift)
             kept = self.last
-            if self.stale:
+            repeat = not self.written
+            if repeat and self.stale:
                 sums, jac_exp = kept[0], kept[3]
+            if repeat:
+                self.repeats.append(len(self.missed))
             result = (sums, kept[1], kept[2], jac_exp, entries, 0)
-            self.repeat_due = False
-            self.repeats.append(len(self.missed))
+            self.rescaled = False
             reason = None
             missed = False
         else:
@@ -355,14 +361,23 @@ def problem_lines(config_words, records, load_errors, control, missed):
 
 
 def kept_misses(control, missed):
-    """Missed passes kept at the start, kept at an accept, and rejected."""
-    counts = {"keep": 0, "accept": 0, "reject": 0}
+    """Missed passes kept at the start, accepted and repeated, accepted at the limit and rejected."""
+    counts = {"keep": 0, "accept": 0, "limit": 0, "reject": 0}
     passes = 0
+    kept = None
     for event in control.events:
         if event in ("pass", "final"):
+            if kept == "accept" and event == "final":
+                kept = "limit"
+            if kept:
+                counts[kept] += 1
+            kept = None
             passes += 1
         elif event in counts and missed[passes - 1]:
-            counts[event] += 1
+            if event == "reject":
+                counts[event] += 1
+            else:
+                kept = event
     return counts
 
 
@@ -374,7 +389,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     cases = list(problems())
     lines = [len(cases)]
-    totals = {"keep": 0, "accept": 0, "reject": 0}
+    totals = {"keep": 0, "accept": 0, "limit": 0, "reject": 0}
     for (name, config_words, records, load_errors, run_pass, miss), stale_case in zip(cases, problems()):
         front_end = SyntheticFrontEnd(run_pass, miss)
         control = solve(config_words, records, load_errors, front_end)
@@ -395,10 +410,10 @@ def main():
         print(f"{name}: n={control.count} attempts={control.attempts} passes={len(control.passes)} "
               f"accepted={counts['accept']} rejected={counts['reject']} bad pivots={counts['bad_pivot']} "
               f"repeats={len(front_end.repeats)} summary=0x{summary:08x} solver cycles={control.solver_cycles}")
-    print(f"missed passes: {totals['keep']} kept at the start, {totals['accept']} accepted, "
-          f"{totals['reject']} rejected")
+    print(f"missed passes: {totals['keep']} kept at the start, {totals['accept']} accepted and repeated, "
+          f"{totals['limit']} accepted at the limit, {totals['reject']} rejected")
     if min(totals.values()) == 0:
-        sys.exit("the problems do not miss at the start, at an accept and at a reject")
+        sys.exit("the problems do not miss at the start, at an accept, at an accept at the limit and at a reject")
     lines.append((1 << 128) - 1)
     (folder / "vectors.hex").write_text("".join(f"{value:032x}\n" for value in lines))
 
