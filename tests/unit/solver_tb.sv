@@ -354,6 +354,9 @@ module solver_tb;
   bit missed_expected;
   bit after_keep;
   bit repeat_due;
+  bit final_due;
+  int commands_after_keep;
+  int writes_after_keep;
   bit repeat_commanded;
   bit repeat_running;
   bit equations_missed;
@@ -361,6 +364,7 @@ module solver_tb;
   logic [3:0] keep_kind;
   int start_repeats;
   int accept_repeats;
+  int limit_misses;
   int unkept_misses;
 
   function automatic int limit_of(input int problem);
@@ -376,6 +380,7 @@ module solver_tb;
       missed_expected = 0;
       after_keep = 0;
       repeat_due = 0;
+      final_due = 0;
       repeat_commanded = 0;
       repeat_running = 0;
       equations_missed = 0;
@@ -385,6 +390,10 @@ module solver_tb;
         accepts_in_problem = 0;
         keep_commands = 0;
         keeps_in_problem = 0;
+        after_keep = 0;
+        repeat_due = 0;
+        final_due = 0;
+        equations_missed = 0;
       end
 
       // one pass_start for each pass command
@@ -440,22 +449,41 @@ module solver_tb;
         fail($sformatf("problem %0d: parameter write to address %0d between a kept pass that missed its scale and its repeat",
                        current, param_addr));
       end
+      writes_after_keep += int'(param_we);
+
+      // The next pass after a keep or accept is a repeat, a pass with no parameter write before
+      // it, exactly when the kept pass missed with an attempt left. A miss at the limit goes
+      // straight to the final pass.
       if (command_valid && after_keep) begin
         if (repeat_due && command != CMD_PASS) begin
           fail($sformatf("problem %0d pass %0d: command %0d after keeping a pass that missed its scale, not a pass",
                          current, passes_seen, command));
         end
-        if (!repeat_due && command == CMD_PASS) begin
+        if (final_due && command != CMD_FINAL) begin
+          fail($sformatf("problem %0d pass %0d: command %0d after keeping a pass that missed its scale at the limit of %0d attempts, not the final pass",
+                         current, passes_seen, command, limit_of(current)));
+        end
+        if (!repeat_due && !final_due && commands_after_keep == 0 && command == CMD_PASS) begin
           fail($sformatf("problem %0d pass %0d: a pass command after keeping a pass that met its scale", current,
                          passes_seen));
         end
-        if (repeat_due) begin
-          repeat_commanded = 1;
-          start_repeats += int'(keep_kind == CMD_KEEP);
-          accept_repeats += int'(keep_kind == CMD_ACCEPT);
+        if (command == CMD_PASS || command == CMD_FINAL) begin
+          if ((command == CMD_PASS && writes_after_keep == 0) != repeat_due) begin
+            fail($sformatf("problem %0d pass %0d: %s after keeping pass %0d, which %s its scale with %0d of %0d attempts run",
+                           current, passes_seen, repeat_due ? "no repeat" : "a repeat", kept_pass,
+                           missed_expected ? "missed" : "met", attempts_seen, limit_of(current)));
+          end
+          if (repeat_due) begin
+            repeat_commanded = 1;
+            start_repeats += int'(keep_kind == CMD_KEEP);
+            accept_repeats += int'(keep_kind == CMD_ACCEPT);
+          end
+          limit_misses += int'(final_due);
+          after_keep = 0;
+          repeat_due = 0;
+          final_due = 0;
         end
-        after_keep = 0;
-        repeat_due = 0;
+        commands_after_keep++;
       end
       if (command_valid && command == CMD_ATTEMPT && equations_missed) begin
         fail($sformatf("problem %0d: attempt %0d on the equations of pass %0d, which missed its scale, before its repeat ended",
@@ -465,7 +493,10 @@ module solver_tb;
         missed_expected = lines[pass_line][2];
         kept_pass = passes_seen - 1;
         after_keep = 1;
-        repeat_due = missed_expected;
+        commands_after_keep = 0;
+        writes_after_keep = 0;
+        repeat_due = missed_expected && attempts_seen < limit_of(current);
+        final_due = missed_expected && attempts_seen >= limit_of(current);
         equations_missed = missed_expected;
         keep_kind = command;
       end
@@ -625,6 +656,9 @@ module solver_tb;
     missed_expected = 0;
     after_keep = 0;
     repeat_due = 0;
+    final_due = 0;
+    commands_after_keep = 0;
+    writes_after_keep = 0;
     repeat_commanded = 0;
     repeat_running = 0;
     equations_missed = 0;
@@ -632,6 +666,7 @@ module solver_tb;
     keep_kind = '0;
     start_repeats = 0;
     accept_repeats = 0;
+    limit_misses = 0;
     unkept_misses = 0;
     scale_miss = 1'b0;
     scale_moved = 1'b0;
@@ -704,17 +739,17 @@ module solver_tb;
       fail($sformatf("verdict and scale checks not run: %0d saturated candidates rejected, %0d scale_keep pulses",
                      saturated_rejects, keeps_seen));
     end
-    if (start_repeats == 0 || accept_repeats == 0 || unkept_misses == 0) begin
-      fail($sformatf("repeat checks not run: %0d repeats of a starting pass, %0d of an accepted candidate, %0d missed starting passes under limit 0",
-                     start_repeats, accept_repeats, unkept_misses));
+    if (start_repeats == 0 || accept_repeats == 0 || limit_misses == 0 || unkept_misses == 0) begin
+      fail($sformatf("repeat checks not run: %0d repeats of a starting pass, %0d of an accepted candidate, %0d accepted candidates missed at the limit, %0d missed starting passes under limit 0",
+                     start_repeats, accept_repeats, limit_misses, unkept_misses));
     end
     if (attempt_count > 0) begin
       $display("FIGURE attempt_cycles mean %0d longest %0d over %0d attempts",
                attempt_cycles / attempt_count, attempt_longest, attempt_count);
     end
     $display("%0d saturated candidates rejected, %0d scale_keep pulses", saturated_rejects, keeps_seen);
-    $display("%0d repeats of a starting pass and %0d of an accepted candidate, %0d missed starting passes under limit 0",
-             start_repeats, accept_repeats, unkept_misses);
+    $display("%0d repeats of a starting pass and %0d of an accepted candidate, %0d accepted candidates missed at the limit, %0d missed starting passes under limit 0",
+             start_repeats, accept_repeats, limit_misses, unkept_misses);
     if (!failed) begin
       $display("BENCH PASS");
     end
