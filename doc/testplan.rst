@@ -649,22 +649,26 @@ control samples it into ``scale_missed`` at each keep and accept command and
 pulses ``scale_keep`` in the next cycle. The microcode branches on
 ``scale_missed`` (condition 8) to a repeat of the pass at the same pose, with
 no parameter write in between, and solves the equations of the repeat. The
-repeat gives the cost and saturation of the pass it repeats. A problem with a
-limit of 0 keeps no pass.
+repeat gives the cost and saturation of the pass it repeats. The repeat block
+first checks the limit. An accepted candidate that missed when the attempts
+have reached the limit is not repeated, and the problem goes on to the pose
+writes and its final pass. A problem with a limit of 0 keeps no pass.
 
 Solver testbench
 ~~~~~~~~~~~~~~~~
 
 The front end of ``model/solver_vectors.py`` misses its scale in chosen passes
-and returns the miss from its keep, as the projection does. After a kept miss
-it plays the repeat with the cost and saturation of the missed pass and other
-sums. Where the nearest quarter of the records lay below the scale, the repeat
-adds their translation terms, and where the scale was too coarse, the repeat's
-translation exponents are 5 lower. The generator also runs every problem with
-a repeat a second time, with repeats that play back the missed pass's own
-sums, and stops if the parameter writes and the header come out the same. The
-bench can therefore tell which equations the solver took. Five problems follow
-the sixteen of the plan (Solver and problem control, Verification):
+and returns the miss from its keep, as the projection does. The pass after a
+kept miss runs at the scale of the kept pass's records. It plays back the cost
+and saturation of the missed pass with other sums, and counts as a repeat when
+no parameter write came before it. At the limit that pass is the final pass.
+Where the nearest quarter of the records lay below the scale, the repeat adds
+their translation terms, and where the scale was too coarse, the repeat's
+translation exponents are 5 lower. The generator also runs every problem with a
+repeat a second time, with repeats that play back the missed pass's own sums,
+and stops if the parameter writes and the header come out the same. The bench
+can therefore tell which equations the solver took. Five problems follow the
+sixteen of the plan (Solver and problem control, Verification):
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +684,8 @@ the sixteen of the plan (Solver and problem control, Verification):
      - two accepted candidates repeated
    * - ``missed_at_limit``
      - every pass, limit 2
-     - the start and both accepts repeated, the last repeat at the limit
+     - the start and the first accept repeated, the second accept (at the
+       limit) not repeated and followed by the final pass
    * - ``limit_zero_missed``
      - the starting pass, limit 0
      - no keep command and no repeat
@@ -696,21 +701,30 @@ or tracker has moved. In every cycle the bench checks that:
 - ``scale_keep`` comes exactly one cycle after each keep or accept command and
   at no other time;
 - ``scale_missed`` equals the miss of the last kept pass (low after a reset);
-- the command after a keep or accept command is a pass exactly when the kept
-  pass missed, and no parameter write comes between them;
+- the next pass after a keep or accept command is a repeat (a pass command
+  with no parameter write before it) exactly when the kept pass missed and
+  fewer attempts than the limit have run;
+- a repeat's pass command is the command right after the keep or accept, and
+  no parameter write comes between them;
+- after a kept pass that missed at the limit, the next command is the final
+  pass;
+- the command right after keeping a pass that met its scale is not a pass;
 - no attempt command comes between a missed keep and the ``pass_done`` of its
-  repeat;
+  repeat, or the end of the problem when the miss was at the limit;
 - no keep command comes in a problem with a limit of 0, after an attempt, or
   twice in a problem.
 
 At each header the ``scale_keep`` pulses must equal the keep commands plus the
 accepts, and a problem must have one keep command exactly when an attempt ran.
 The run fails if it saw no repeat of a starting pass, none of an accepted
-candidate, or no missed starting pass under a limit of 0. The 21 problems, with
-the run cut by ``rst_n``, repeat 3 starting passes and 6 accepted candidates
-and give 52 ``scale_keep`` pulses. The pulse count at the header cannot fail on
-its own, because any pulse that it would count wrong already fails the check
-of every cycle.
+candidate, no accepted candidate that missed at the limit, or no missed
+starting pass under a limit of 0. The generator stops when no starting pass, no
+repeated candidate, no candidate at the limit or no rejected candidate missed.
+The 21 problems, with the run cut by ``rst_n``, repeat 3 starting passes and 5
+accepted candidates, take 1 accepted candidate that missed at the limit
+straight to its final pass and give 52 ``scale_keep`` pulses. The pulse count
+at the header cannot fail on its own, because any pulse that it would count
+wrong already fails the check of every cycle.
 
 Projection testbench
 ~~~~~~~~~~~~~~~~~~~~
@@ -768,6 +782,11 @@ words of the generated ROM.
    * - ``solver_keep_lost.patch``
      - the keep command carries code 13, which the problem control ignores
      - ``make unit-solver``: "problem 0: 0 keep commands and 2 attempts"
+   * - ``solver_repeat_at_limit.patch``
+     - the repeat's limit branch is never taken (condition always, inverted)
+     - ``make unit-solver``: "problem 18 pass 5: command 1 after keeping a
+       pass that missed its scale at the limit of 2 attempts, not the final
+       pass"
    * - ``projection_slack_five.patch``
      - a slack of 5 bits
      - ``make unit-projection``: "segment 17 after its records: scale_miss 0,
