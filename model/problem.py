@@ -95,10 +95,10 @@ class ProblemControl:
 
     def _run(self, final):
         self.result = tuple(self.front_end.run_pass(dict(self.params), self.records, self.lanes))
-        if self.kept is not None:
+        if self.kept is not None and not final:
             # a kept pass run again at its own scale: cost and saturation do not depend on the scale
             assert self.result[1:3] == self.kept[1:3], "a repeated pass changed its cost"
-            self.kept = None
+        self.kept = None
         self.passes.append((final, self.result))
         if final:
             self.entries = list(self.result[4])

@@ -50,3 +50,25 @@ says = "BENCH FAIL: term 1 pairs lanes 2 and 3 across the group boundary at lane
 patch = "tests/faults/accumulator_select_copy.patch"
 command = "make --no-print-directory unit-accumulator-6 || { grep -h 'differs from select_slot_q' build/unit/accumulator/run_6.log; false; }"
 says = "cycle word copy of lane group 1 differs from select_slot_q"
+
+# A kept pass that missed its column scale: the miss must reach the solver, the repeat must end before
+# the next attempt and must not run at the limit, and the projection's slack must be four bits.
+[[fault]]
+patch = "tests/faults/problem_miss_unsampled.patch"
+command = "make --no-print-directory unit-solver || { grep -h 'BENCH FAIL' build/unit/solver/run.log; false; }"
+says = "BENCH FAIL: problem 16 pass 1: scale_missed 0, the last kept pass missed its scale"
+
+[[fault]]
+patch = "tests/faults/solver_repeat_no_wait.patch"
+command = "make --no-print-directory unit-solver || { grep -h 'BENCH FAIL' build/unit/solver/run.log; false; }"
+says = "BENCH FAIL: problem 16: attempt 1 on the equations of pass 0, which missed its scale, before its repeat ended"
+
+[[fault]]
+patch = "tests/faults/solver_repeat_at_limit.patch"
+command = "make --no-print-directory unit-solver || { grep -h 'BENCH FAIL' build/unit/solver/run.log; false; }"
+says = "BENCH FAIL: problem 18 pass 5: command 1 after keeping a pass that missed its scale at the limit of 2 attempts, not the final pass"
+
+[[fault]]
+patch = "tests/faults/projection_slack_five.patch"
+command = "make --no-print-directory unit-projection || { grep -h 'BENCH FAIL' build/unit/projection/run.log; false; }"
+says = "BENCH FAIL: segment 17 after its records: scale_miss 0, the model's miss 1 (the scale more than 4 bits below its nearest record's)"
