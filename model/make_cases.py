@@ -12,6 +12,7 @@ from pathlib import Path
 import numpy as np
 
 from model import lm_reference, stream
+from model.depth_bound import DepthBound, depth_bound_bits
 from model.problem import run_problem
 
 LANES = 4
@@ -251,6 +252,8 @@ def cases():
     yield "residual_saturated", residual_saturated_packets()
     yield "zmin_zero_plane", zmin_zero_plane_packets()
     yield "zmin_crossing", zmin_crossing_packets()
+    yield "depth_bound_zero", depth_bound_zero_packets()
+    yield "step_below_scale", step_below_scale_packets()
 
 
 # SMALL Z_MIN
@@ -427,6 +430,192 @@ def zmin_crossing_packets():
     return config_packet(config) + record_packet(scene_records(scene))
 
 
+# A COLUMN SCALE THAT MISSES ITS RECORDS
+
+# damping and stopping of both cases
+SCALE_DAMPING = {"lambda0": 2.0 ** -10, "lambda_up": 4.0, "lambda_down": 0.25, "lambda_max": 65536.0, "eps": 1e-12}
+SCALE_LIMIT = 40
+
+DEPTH_BOUND_ZERO_INTRINSICS = (1096.72, 1117.62, 926.12, 501.44)
+DEPTH_BOUND_ZERO_POINT = (172.066, 82.848, 92.414)        # m, the nearest record of the bench case
+DEPTH_BOUND_ZERO_DEPTHS = (1.94, 1.98, 2.00)              # m ahead of the starting pose
+DEPTH_BOUND_ZERO_FAR = 200
+DEPTH_BOUND_ZERO_NOISE = 0.5
+DEPTH_BOUND_ZERO_CONFIG = dict(SCALE_DAMPING, lambda_min=2.0 ** -16, z_min=0.0)
+
+STEP_BELOW_SCALE_INTRINSICS = (1076.60, 1055.08, 930.34, 559.30)
+STEP_BELOW_SCALE_RECORDS = 120
+STEP_BELOW_SCALE_BACK = 32.85                             # m along the optical axis
+STEP_BELOW_SCALE_CONFIG = dict(SCALE_DAMPING, lambda_min=1e-7, z_min=0.0)
+
+# The observations are exact to their 2^-4 px field. The block truncates each record's cost to 2^-8 px^2, so it
+# sees no residual below 2^-3.5 px and may stop wherever all 120 stay below that. The pose bounds therefore take
+# the noise that spreads the pose as far, 2^-3.5 px times sqrt(120 / 6), 22 times the field's own 2^-4/sqrt(12) px.
+STEP_BELOW_SCALE_NOISE = 2.0 ** -3.5 * np.sqrt(STEP_BELOW_SCALE_RECORDS / 6.0)
+
+
+def grid_point(point):
+    """A point rounded to the record's 2^-14 m."""
+    return np.round(np.asarray(point, dtype=float) * 2 ** 14) / 2 ** 14
+
+
+def random_rotation(rng):
+    """A rotation drawn uniformly, from a unit quaternion."""
+    quaternion = rng.normal(size=4)
+    w, x, y, z = quaternion / np.linalg.norm(quaternion)
+    return np.array([[1 - 2 * (y * y + z * z), 2 * (x * y - z * w), 2 * (x * z + y * w)],
+                     [2 * (x * y + z * w), 1 - 2 * (x * x + z * z), 2 * (y * z - x * w)],
+                     [2 * (x * z - y * w), 2 * (y * z + x * w), 1 - 2 * (x * x + y * y)]])
+
+
+def bound_zero_start(rng, nearest, distance, depth):
+    """A starting pose whose camera lies distance from the origin and sees nearest depth ahead, within 250 px of
+    the principal point, drawn until the loader bounds that record's depth by exactly 0. Returns the pose, the
+    record's pixel and its coarse depth and error at 2^-8 m."""
+    fx, fy, cx, cy = DEPTH_BOUND_ZERO_INTRINSICS
+    for _ in range(200000):
+        rotation = random_rotation(rng)
+        ahead = rotation @ nearest
+        u = rng.uniform(cx - 250.0, cx + 250.0)
+        x = (u - cx) * depth / fx
+
+        # The camera centre is nearest - R^T (x, y, depth), and its distance fixes y through a quadratic.
+        rest = nearest @ nearest - 2.0 * (ahead[0] * x + ahead[2] * depth) + x * x + depth * depth - distance ** 2
+        if ahead[1] ** 2 < rest:
+            continue
+        for y in (ahead[1] - np.sqrt(ahead[1] ** 2 - rest), ahead[1] + np.sqrt(ahead[1] ** 2 - rest)):
+            v = y * fy / depth + cy
+            if abs(v - cy) > 250.0:
+                continue
+            translation = np.array([x, y, depth]) - ahead
+            scene = {"rotation": rotation, "translation": translation, "k": 3.0, "cauchy": False,
+                     "intrinsics": DEPTH_BOUND_ZERO_INTRINSICS}
+            bound = DepthBound(encode_config(scene, 1, SCALE_LIMIT, **DEPTH_BOUND_ZERO_CONFIG))
+            coarse, error = bound.coarse(encode_record(nearest, (u, v), 1.0, False))
+            if coarse == error:
+                return rotation, translation, (u, v), coarse, error
+    raise SystemExit(f"no starting pose bounds the record at {nearest} m by 0")
+
+
+def depth_bound_zero_scene(seed, distance=211.6, nearest=None):
+    """200 records over the image at 8 to 40 m and three 1.94, 1.98 and 2.00 m ahead of a starting camera
+    distance from the origin, the nearest of which the loader bounds at a depth of 0. The observations come
+    from a pose 0.5 to 1 degree and up to 0.2 m on each axis from the start, with 0.5 px of noise. Without
+    nearest, that record lies about distance from the origin in a random direction near a diagonal."""
+    rng = np.random.default_rng(seed)
+    fx, fy, cx, cy = DEPTH_BOUND_ZERO_INTRINSICS
+
+    # The bound's error grows with the sum of the coordinates, and only a large error leaves room for a bound of 0.
+    if nearest is None:
+        direction = rng.choice((-1.0, 1.0), 3) * rng.uniform(0.6, 1.0, 3)
+        nearest = direction / np.linalg.norm(direction) * (distance + rng.uniform(-1.0, 1.0))
+    nearest = grid_point(nearest)
+    rotation, translation, pixel, coarse, error = bound_zero_start(rng, nearest, distance, DEPTH_BOUND_ZERO_DEPTHS[0])
+
+    # records in the frame of the starting camera
+    pixels = [pixel] + [(pixel[0] + rng.uniform(-150.0, 150.0), pixel[1] + rng.uniform(-150.0, 150.0))
+                        for _ in DEPTH_BOUND_ZERO_DEPTHS[1:]]
+    depths = list(DEPTH_BOUND_ZERO_DEPTHS)
+    for _ in range(DEPTH_BOUND_ZERO_FAR):
+        pixels.append((rng.uniform(40.0, 2.0 * cx - 40.0), rng.uniform(40.0, 2.0 * cy - 40.0)))
+        depths.append(rng.uniform(8.0, 40.0))
+    points = [nearest]
+    for (u, v), depth in zip(pixels[1:], depths[1:]):
+        camera = np.array([(u - cx) * depth / fx, (v - cy) * depth / fy, depth])
+        points.append(grid_point(rotation.T @ (camera - translation)))
+
+    # observations from the true pose
+    axis = rng.normal(size=3)
+    true_rotation = rotation_from_vector(axis / np.linalg.norm(axis) * np.radians(rng.uniform(0.5, 1.0))) @ rotation
+    true_centre = -rotation.T @ translation + rng.uniform(-0.2, 0.2, 3)
+    true_translation = -true_rotation @ true_centre
+    observed = []
+    for point in points:
+        x, y, z = true_rotation @ point + true_translation
+        observed.append(np.array([fx * x / z + cx, fy * y / z + cy]) + rng.normal(0.0, DEPTH_BOUND_ZERO_NOISE, 2))
+    count = len(points)
+    return {"points": points, "observed": observed, "priors": [1.0] * count, "excluded": [False] * count,
+            "rotation": rotation, "translation": translation, "k": 3.0, "cauchy": False,
+            "intrinsics": DEPTH_BOUND_ZERO_INTRINSICS, "nearest_bound": (coarse, error)}
+
+
+def step_below_scale_scene(seed, back=STEP_BELOW_SCALE_BACK):
+    """120 records 1.5 to 3 m in front of the true camera, observed from it without noise, and a start moved back
+    along the optical axis, so that the records lie back + 1.5 to back + 3 m ahead of it."""
+    rng = np.random.default_rng(seed)
+    fx, fy, cx, cy = STEP_BELOW_SCALE_INTRINSICS
+    rotation = rotation_from_vector(rng.normal(0.0, 0.05, 3))
+    translation = rng.normal(0.0, 0.5, 3)
+    points = []
+    observed = []
+    for _ in range(STEP_BELOW_SCALE_RECORDS):
+        depth = rng.uniform(1.5, 3.0)
+        u = rng.uniform(40.0, 2.0 * cx - 40.0)
+        v = rng.uniform(40.0, 2.0 * cy - 40.0)
+        camera = np.array([(u - cx) * depth / fx, (v - cy) * depth / fy, depth])
+        point = grid_point(rotation.T @ (camera - translation))
+
+        # Each observation is the projection of the point as the record holds it, so that only the 2^-4 px
+        # field of the observation departs from the true pose.
+        x, y, z = rotation @ point + translation
+        points.append(point)
+        observed.append(np.array([fx * x / z + cx, fy * y / z + cy]))
+    count = len(points)
+    return {"points": points, "observed": observed, "priors": [1.0] * count, "excluded": [False] * count,
+            "rotation": rotation, "translation": translation + np.array([0.0, 0.0, back]), "k": 3.0,
+            "cauchy": False, "intrinsics": STEP_BELOW_SCALE_INTRINSICS}
+
+
+def start_depths(scene):
+    return [(scene["rotation"] @ point + scene["translation"])[2] for point in scene["points"]]
+
+
+def check_in_image(name, scene):
+    fx, fy, cx, cy = scene["intrinsics"]
+    seen = np.array(scene["observed"])
+    if seen.min() < 0.0 or seen[:, 0].max() > 2.0 * cx or seen[:, 1].max() > 2.0 * cy:
+        raise SystemExit(f"{name}: observations reach {seen.min(axis=0)} to {seen.max(axis=0)} px, outside the image")
+
+
+def depth_bound_zero_packets():
+    """The scene at z_min 0. A bound of 0 alone would give the starting pass the column scale of z_min, far below
+    the records at 8 to 40 m."""
+    scene = depth_bound_zero_scene(6100, nearest=DEPTH_BOUND_ZERO_POINT)
+    records = scene_records(scene)
+    config = encode_config(scene, len(records), SCALE_LIMIT, **DEPTH_BOUND_ZERO_CONFIG)
+    check_in_image("depth_bound_zero", scene)
+
+    # The draw stops only at a bound of 0, but the problem's bound is checked again over every record.
+    depths = start_depths(scene)
+    coarse, error = scene["nearest_bound"]
+    centre = -scene["rotation"].T @ scene["translation"]
+    bits = depth_bound_bits(config, records)
+    print(f"depth_bound_zero: camera {np.linalg.norm(centre):.2f} m from the origin, record at "
+          f"({', '.join(f'{value:.3f}' for value in scene['points'][0])}) m {depths[0]:.3f} m ahead, coarse depth "
+          f"{coarse} and error {error} at 2^-8 m, so zc - E = {coarse - error}; problem bound bit length {bits}; "
+          f"near depths {', '.join(f'{depth:.3f}' for depth in depths[:3])} m, far {min(depths[3:]):.2f} to "
+          f"{max(depths[3:]):.2f} m")
+    if coarse != error or bits != 1:
+        raise SystemExit("depth_bound_zero: the loader does not bound the nearest record at 0")
+    if min(depths[3:]) < 8.0 or max(depths[3:]) > 40.0:
+        raise SystemExit("depth_bound_zero: far records outside 8 to 40 m at the start")
+    return config_packet(config) + record_packet(records)
+
+
+def step_below_scale_packets():
+    """The scene at z_min 0. A step accepted from this start can bring every record below the column scale kept
+    from the starting pass."""
+    scene = step_below_scale_scene(6200)
+    records = scene_records(scene)
+    config = encode_config(scene, len(records), SCALE_LIMIT, **STEP_BELOW_SCALE_CONFIG)
+    check_in_image("step_below_scale", scene)
+    depths = start_depths(scene)
+    print(f"step_below_scale: records {min(depths):.2f} to {max(depths):.2f} m ahead of the start")
+    if min(depths) < 34.0 or max(depths) > 36.0:
+        raise SystemExit("step_below_scale: records outside 34 to 36 m at the start")
+    return config_packet(config) + record_packet(records)
+
+
 # DOUBLE-PRECISION REFERENCE
 
 def front_cost(problem, rotation, translation, cost):
@@ -473,7 +662,8 @@ def write_reference(path, words):
 
 # cases whose bench run also holds the header to the double-precision reference, with their noise (px)
 REFERENCE_CASES = {"zmin_zero": ZMIN_ZERO_NOISE, "zmin_zero_plane": ZMIN_PLANE_NOISE,
-                   "zmin_crossing": ZMIN_CROSSING_NOISE}
+                   "zmin_crossing": ZMIN_CROSSING_NOISE, "depth_bound_zero": DEPTH_BOUND_ZERO_NOISE,
+                   "step_below_scale": STEP_BELOW_SCALE_NOISE}
 REFERENCE_COST_SHARE = 0.005
 
 
