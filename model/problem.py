@@ -231,6 +231,18 @@ def _check():
 # whatever z_min lies below them.
 SCENE_COST_LIMIT = 1e-3
 
+# A noiseless scene's optimum is a few hundredths of a px^2, so it is held to an absolute gap instead. The
+# block truncates each record's cost to 2^-8 px^2, and so cannot tell apart poses whose costs differ by less
+# than that a record.
+NOISELESS_COST_LSB = 2.0 ** -8
+
+# cameras whose nearest records the loader bounds at a depth of 0, (seed, m from the origin)
+BOUND_ZERO_CAMERAS = ((11, 203.5), (12, 227.0), (13, 246.5))
+
+# Starts behind the pose that observed the noiseless records, (seed, m along the optical axis). The seeds are
+# ones at which an accepted step can bring every record below the kept column scale.
+BEHIND_STARTS = ((2, 25.0), (1, 32.85), (3, 40.0))
+
 
 def _scene_gap(config, records):
     """Runs a problem and returns its summary, its cost gap to the double-precision optimum and the
@@ -289,30 +301,54 @@ def _check_depth_scale():
     from model import make_cases
 
     worst = 0.0
+    worst_noiseless = 0.0
     passed = True
     scenes = []
     for z_min in (0.0, 2.0 ** -13, 0.5):
         for seed in (1, 2, 3):
             scene = make_cases.make_scene(np.random.default_rng(seed), 100, noise=0.5, rotation_error=0.01,
                                           translation_error=0.2, depth=(8.0, 40.0))
-            scenes.append((f"z_min {z_min:g} m, seed {seed}", scene, z_min, True))
+            scenes.append((f"z_min {z_min:g} m, seed {seed}", scene, {"z_min": z_min}, True, False))
     for seed in (1, 2, 3):
-        scenes.append((f"a record 1 cm behind the camera, z_min 0, seed {seed}", _near_plane_scene(seed), 0.0,
+        scenes.append((f"a record 1 cm behind the camera, z_min 0, seed {seed}", _near_plane_scene(seed),
+                       {"z_min": 0.0}, False, False))
+    for seed in (1, 2, 3):
+        scenes.append((f"ten records cross a z_min of 1 m, seed {seed}", _crossing_scene(seed), {"z_min": 1.0}, False,
                        False))
-    for seed in (1, 2, 3):
-        scenes.append((f"ten records cross a z_min of 1 m, seed {seed}", _crossing_scene(seed), 1.0, False))
-    for name, scene, z_min, whole_start in scenes:
+    for seed, distance in BOUND_ZERO_CAMERAS:
+        scenes.append((f"a depth bound of 0, camera {distance:g} m from the origin, seed {seed}",
+                       make_cases.depth_bound_zero_scene(seed, distance), make_cases.DEPTH_BOUND_ZERO_CONFIG, False,
+                       False))
+    for z_min in (0.0, 0.5):
+        for seed, back in BEHIND_STARTS:
+            scenes.append((f"start {back:g} m behind, z_min {z_min:g} m, seed {seed}",
+                           make_cases.step_below_scale_scene(seed, back),
+                           dict(make_cases.STEP_BELOW_SCALE_CONFIG, z_min=z_min), False, True))
+    scenes.append(("start 36 m behind, lambda0 1e-6, seed 1", make_cases.step_below_scale_scene(1, 36.0),
+                   dict(make_cases.STEP_BELOW_SCALE_CONFIG, lambda0=1e-6), False, True))
+
+    for name, scene, options, whole_start, noiseless in scenes:
         records = make_cases.scene_records(scene)
-        config = make_cases.encode_config(scene, len(records), 40, z_min=z_min)
+        config = make_cases.encode_config(scene, len(records), 40, **options)
         summary, converged, cost, optimum, control = _scene_gap(config, records)
-        gap = cost / optimum - 1.0
-        worst = max(worst, gap)
         start_below = control.passes[0][1][5]
-        passed = passed and converged and gap <= SCENE_COST_LIMIT and (start_below == 0 or not whole_start)
-        print(f"{name}: {(summary >> 16) & 0xFF} attempts, {len(control.passes)} passes, "
-              f"{start_below} records below the starting scale, converged {int(converged)}, "
-              f"cost {cost:.3f} px^2 against {optimum:.3f}")
-    print(f"worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g})")
+        line = (f"{name}: {(summary >> 16) & 0xFF} attempts, {len(control.passes)} passes, "
+                f"{start_below} records below the starting scale, converged {int(converged)}, "
+                f"cost {cost:.3f} px^2 against {optimum:.3f}")
+        if noiseless:
+            gap = cost - optimum
+            limit = len(records) * NOISELESS_COST_LSB
+            worst_noiseless = max(worst_noiseless, gap)
+            line += f", {gap:.3g} px^2 above it (limit {limit:.3g})"
+        else:
+            gap = cost / optimum - 1.0
+            limit = SCENE_COST_LIMIT
+            worst = max(worst, gap)
+        fine = converged and gap <= limit and (start_below == 0 or not whole_start)
+        passed = passed and fine
+        print(line if fine else line + " FAIL")
+    print(f"worst cost {worst:.2e} above the optimum (limit {SCENE_COST_LIMIT:g}), "
+          f"{worst_noiseless:.3g} px^2 on the noiseless scenes")
     return passed
 
 
