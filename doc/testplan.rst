@@ -145,13 +145,15 @@ Runs
        ``priors_unequal``, ``behind_camera``, ``camera_far``,
        ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small``,
        ``depth_power_two`` and ``residual_saturated`` back to back, then
-       ``zmin_zero``, ``zmin_zero_plane`` and ``zmin_crossing``, each on a
-       drained block and followed by its reference check
+       ``zmin_zero``, ``zmin_zero_plane``, ``zmin_crossing``,
+       ``depth_bound_zero`` and ``step_below_scale``, each on a drained
+       block and followed by its reference check
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
        the damping limits, z_min below 0.0625 m and its 2^-14 m floor,
        depths of exactly a power of two, the residual-saturated flag,
        refinement at a z_min of 0, a record at the camera plane, records
-       that cross z_min
+       that cross z_min, a starting depth bound of 0, an accepted step
+       that brings every record below the column scale
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -339,7 +341,7 @@ Reference check
 ---------------
 
 The model and the RTL share their arithmetic, so a fault in both passes the
-bit-for-bit compare. Three cases are therefore also held to the
+bit-for-bit compare. Five cases are therefore also held to the
 double-precision reference (``model/lm_reference.py``). ``zmin_zero`` is one
 scene sent twice, at a z_min of 0 and of 0.5 m:
 
@@ -368,6 +370,31 @@ scale of the translation terms is hardest to choose. Both use fx and fy of
   6 cm to the side, at a z_min of 1 m. The near ten start behind z_min, and
   the optimum lies only where the solve has moved them in front of it.
 
+``depth_bound_zero`` and ``step_below_scale`` check that the column scale
+follows the records after a pass is kept. In the first the starting scale
+comes from a depth bound of 0, and in the second an accepted step brings
+every record below the scale of the starting pass. Both use Huber with k of
+3 px, lambda0 2^-10, factors 4 and 0.25, a damping maximum of 65,536, eps
+1e-12, an iteration limit of 40, a z_min of 0 and a prior weight of 1.0 on
+every record (held as 0xFFFF):
+
+- ``depth_bound_zero`` has fx 1,096.72 px, fy 1,117.62 px, cx 926.12 px,
+  cy 501.44 px and a damping minimum of 2^-16. The starting camera lies
+  211.6 m from the world origin, and the true pose 0.5 to 1 degree and up
+  to 0.2 m on each axis from it. 200 points lie over the image at 8 to
+  40 m in front of the start, and three more at 1.94, 1.98 and 2.00 m, all
+  observed with 0.5 px of noise. The nearest, (172.066, 82.848, 92.414) m,
+  has a coarse depth equal to its error E in the loader (354 at 2^-8 m,
+  about 1.38 m), so its depth bound is 0. The generator draws the starting
+  pose until that holds, prints it, and fails if the problem's bound over
+  all records is not 0.
+- ``step_below_scale`` has fx 1,076.60 px, fy 1,055.08 px, cx 930.34 px,
+  cy 559.30 px and a damping minimum of 1e-7. 120 points lie 1.5 to 3 m in
+  front of the true camera, each observed at the projection of the point
+  as its record holds it, so the 2^-4 px observation field is the only
+  error. The start is the true pose moved 32.85 m back along its optical
+  axis, which puts the records 34.4 to 35.8 m ahead of it.
+
 The generator writes ``NAME.ref.hex`` beside each case. For each problem it
 holds the reference's cost, its pose in header order, two pose bounds and a
 cost bound, all as binary64. After the run the bench requires of each
@@ -385,6 +412,17 @@ bound is the square root of twice the sum of the three rotation variances,
 and the translation bound the square root of the sum of the three
 translation variances. The block's fixed-point arithmetic may therefore move
 the pose by less than the noise already does.
+
+``step_below_scale`` has no noise, so its bounds use the block's own
+resolution instead. The block truncates each record's cost to 2^-8 px^2 and
+so sees no residual below 2^-3.5 px. Every pose at which all N residuals
+stay below that is an optimum to it, and that spread of the pose is about
+the one that a noise of 2^-3.5 sqrt(N/6) px gives over the six pose
+parameters. For 120 records that is 0.40 px. The observation field's own 2^-4/sqrt(12) px
+would make the bounds 22 times tighter. We ran the release 4.2 model on 80
+noiseless scenes of this kind with starts 0 to 28 m behind, all of which
+converged: their poses lay up to 20 times the tighter bounds from the
+reference, and within 0.9 of the bounds used.
 
 The cost bound is 0.5% of the reference's cost without the records behind
 z_min, plus 2^-8 px^2 for every record that is not excluded. The block
@@ -416,6 +454,16 @@ it would be 41 px^2.
      - 0.43
      - 1.35e-4
      - 0.50
+   * - ``depth_bound_zero``
+     - 48.57
+     - 1.04
+     - 1.14e-4
+     - 1.3
+   * - ``step_below_scale``
+     - 0.035
+     - 0.47
+     - 2.4e-4
+     - 0.40
 
 In ``zmin_zero`` a start 0.3 degree away lies 7.4e-3 from the reference, 47
 times the rotation bound. We ran the release 4.0 model on 40 other seeds of
@@ -434,6 +482,40 @@ gap 8.7e-4). In ``zmin_crossing`` a candidate that brought the near ten
 in front of z_min, below the kept pose's column scale, was rejected whatever
 its cost, and the block stopped at 83,720 px^2, 0.60 m from the reference. From commit 3c366b8 both converge with every gap within
 an eighth of its bound.
+
+``depth_bound_zero`` and ``step_below_scale`` fail on release 4.2, and are
+expected to fail until its column scale is repaired. We built the converge
+run in Verilator on the release 4.2 RTL. Every result beat matched the
+model, and each reference check failed on cost, rotation, translation and
+summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 4.2
+     - reference
+   * - ``depth_bound_zero``
+     - the starting pass takes the column scale of z_min, every attempt is
+       a bad pivot, and the block returns the starting pose with bit 26 and
+       lambda 65,536 at 12,234 px^2, 2.0 m and 2.1e-2 from the reference
+     - 48.57 px^2, converged after 4 attempts
+   * - ``step_below_scale``
+     - attempts 1 to 7 are rejected, attempt 8 is accepted (201,688 to
+       120,332 px^2) with all 120 records below the kept scale, and 9 to 40
+       are bad pivots, so the block stops with bit 26 at 120,332 px^2,
+       2.75 m from the reference
+     - 0.035 px^2, converged after 17 attempts
+
+The bench prints, for example, "depth_bound_zero problem 0: cost 12234.035
+px^2 is not within 1.036 px^2 of the reference's 48.571" and
+"step_below_scale problem 0: translation 2.75e+00 m from the reference,
+bound 3.95e-04 m". ``python3 -m model.problem`` holds three more scenes like
+``depth_bound_zero`` (cameras 203.5, 227 and 246.5 m from the origin) and
+seven like ``step_below_scale`` (starts 25, 32.85 and 40 m behind at z_min 0
+and 0.5 m, and 36 m behind with lambda0 1e-6) to the double-precision
+optimum, the noiseless ones within 2^-8 px^2 a record. All ten fail on the
+release 4.2 model.
 
 TAP in shift mode (release 2.1)
 -------------------------------
