@@ -12,8 +12,9 @@ step microcode python3 -m model.solver_program --check --rom rtl/pru_solver_rom.
 step cases bash -c 'rm -rf build/ci/cases && python3 -m model.make_cases --out build/ci/cases && diff -r tests/cases build/ci/cases'
 
 # MODEL CHECKS
-# About 17 seconds.
+# About 17 and 12 seconds.
 step depth-bound python3 -m model.depth_bound
+step problem python3 -m model.problem
 
 # UNIT TESTS
 for unit in fma dft io solver solver-decode projection robust accumulator; do
