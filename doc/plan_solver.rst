@@ -243,7 +243,9 @@ with no parameter write before it, and converts
 the 27 equation terms of that repeat but not its cost. The repeat runs at the
 scale of its own records, so it cannot miss, and its cost and saturation
 equal those of the pass it repeats (the model asserts this). A problem whose
-limit is 0 issues no keep, so its starting pass runs once.
+limit is 0 issues no keep, so its starting pass runs once. ``scale_missed``
+is not cleared when a problem starts, because the program reads it only
+after a keep or an accept, which sample it first.
 
 The problem control keeps the attempt count, the limit and the count from the
 control word (taken from the solver's own read of word 24), n as the
@@ -328,7 +330,7 @@ agree with the unit bench.
 
 The unit bench measures 809 cycles from the attempt command to the
 candidate's ``pass_start`` in every attempt that reaches its pass, 454 to a
-bad-pivot command, and 744 on average over its 61 attempts. The 11 cycles
+bad-pivot command, and 755 on average over its 73 attempts. The 11 cycles
 between the parts above and the measured attempt were not traced. The factor
 dominates: each of its six pivots waits for ten dependent operations of the
 reciprocal square root.
@@ -347,9 +349,15 @@ map of the same twist, against a limit of 1e-5.
 The same command runs whole problems through the bit-accurate model: an
 800 px camera with 100 records at 8 to 40 m, 0.5 px of noise, a start
 0.01 rad and 0.2 m off and a limit of 20, for three scenes at each z_min of
-0, 2^-13 and 0.5 m. Every run must converge, and the double-precision cost
-at its pose must lie within 1e-3 of the double-precision optimum. The worst
-is 1.5e-4, and no record of a starting pass lies below its scale.
+0, 2^-13 and 0.5 m, three with a record 1 cm behind the camera at a z_min
+of 0, three with ten records that cross a z_min of 1 m, three with a camera
+200 to 250 m from the origin and a depth bound of 0, and seven noiseless
+starts 25 to 40 m behind their records. Every run must converge, and the
+double-precision cost at its pose must lie within 1e-3 of the
+double-precision optimum, or within 2^-8 px^2 a record of it for the
+noiseless starts. The worst is 9.2e-4 (ten records crossing z_min, seed 3),
+and 0.078 px^2 on the noiseless starts. On release 4.2's model the ten
+scenes of a bound of 0 and of a far start end unconverged after 40 attempts.
 
 Ports
 ^^^^^
