@@ -483,11 +483,10 @@ in front of z_min, below the kept pose's column scale, was rejected whatever
 its cost, and the block stopped at 83,720 px^2, 0.60 m from the reference. From commit 3c366b8 both converge with every gap within
 an eighth of its bound.
 
-``depth_bound_zero`` and ``step_below_scale`` fail on release 4.2, and are
-expected to fail until its column scale is repaired. We built the converge
-run in Verilator on the release 4.2 RTL. Every result beat matched the
-model, and each reference check failed on cost, rotation, translation and
-summary:
+``depth_bound_zero`` and ``step_below_scale`` fail on release 4.2. We
+built the converge run in Verilator on the release 4.2 RTL. Every result beat
+matched the model, and each reference check failed on cost, rotation,
+translation and summary:
 
 .. list-table::
    :header-rows: 1
@@ -516,6 +515,28 @@ seven like ``step_below_scale`` (starts 25, 32.85 and 40 m behind at z_min 0
 and 0.5 m, and 36 m behind with lambda0 1e-6) to the double-precision
 optimum, the noiseless ones within 2^-8 px^2 a record. All ten fail on the
 release 4.2 model.
+
+On release 4.3, where a kept pass that missed its scale runs again, both
+cases converge with every gap within half its bound (run 36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cost (px^2)
+     - rotation gap
+     - translation gap (mm)
+     - attempts
+   * - ``depth_bound_zero``
+     - 47.87 (reference 48.57)
+     - 8.2e-6
+     - 0.56
+     - 16
+   * - ``step_below_scale``
+     - 0.000 (reference 0.035)
+     - 8.1e-6
+     - 0.022
+     - 25
 
 TAP in shift mode (release 2.1)
 -------------------------------
