@@ -3,29 +3,30 @@ Ixora-PRU integration notes
 
 Ixora-PRU is one hard block, ``ixora_pru``, instantiated twice in the SoC, once
 per vision cluster. These notes give what chip integration needs to place,
-supply, clock and test it. They describe release 4.2, the block at the six
+supply, clock and test it. They describe release 4.3, the block at the six
 accumulator lanes that the specification plans, at 1 GHz. It replaces
-release 4.1, and with it every earlier release, in the same footprint.
+release 4.2, and with it every earlier release, in the same footprint.
 
-Changes from release 4.1
+Changes from release 4.2
 ------------------------
 
 - Nothing changes in the footprint, the pins, their order, the bump anchor,
   the power grid or the stream protocol.
-- Every pass runs once, so a problem takes the same time at any z_min. A
-  host that sends a z_min of 0 no longer pays a second starting pass, about
-  9.3 us for 1,024 records.
-- A record below the Jacobian's column scale adds no translation terms in
-  its pass, and a candidate is judged by its cost alone (interface note,
-  Refinement). The result of a problem can differ slightly from release
-  4.1's.
-- Configuration words 25 to 27 (reserved, sent as 0) are not held.
+- A problem that release 4.2 left with a zero pivot in every attempt now
+  refines. A kept pass whose column scale missed its records runs once more
+  at the same pose before it is solved (interface note, Refinement), which
+  adds one pass, about 9.3 us for 1,024 records, to the problems that need
+  it. The starting pass runs once, so the pass length and the time of a
+  problem with a limit of 0 are unchanged, and the first attempt of a
+  problem takes 11 cycles more.
+- The results of problems that repeat a pass differ from release 4.2's.
+  Every other problem gives the results of release 4.2.
 - The layout is new, so the scan chains have a new order, and the mean clock
-  arrival at the port registers falls from 484 ps to 466 ps at SS (below).
+  arrival at the port registers falls from 466 ps to 421 ps at SS (below).
   The SoC's tree must be balanced to the new figure, and the timing models
   change with it.
-- Power over the peak window is 76.1 mW at 1 GHz (76.3 mW in release 4.1),
-  and the worst static drop 1.76% on VSS (1.75% on VDD in release 4.1).
+- Power over the peak window is 76.6 mW at 1 GHz (76.1 mW in release 4.2),
+  and the worst static drop 1.91% on VDD (1.76% on VSS in release 4.2).
 
 Placement
 ---------
@@ -50,9 +51,9 @@ Supply
   frozen outline, 24 feed points a rail under the bump pads.
 - The static drop budget is 3% per rail at 1.25 times the peak workload's
   power, or 2.4% at that power, and the whole of it is spent inside the
-  block. Release 4.2 reads 1.56% on VDD and 1.76% on VSS at the peak
-  window's 76.1 mW at 1 GHz, so 1.95% and 2.20% at 1.25 times that power
-  (run 34). The worst points are clock buffers of the accumulator array near
+  block. Release 4.3 reads 1.91% on VDD and 1.60% on VSS at the peak
+  window's 76.6 mW at 1 GHz, so 2.39% and 2.00% at 1.25 times that power
+  (run 36). The worst points are clock buffers of the accumulator array near
   the east end of the logic band. A drop in the package, the bumps or a grid above the block
   comes on top and must be budgeted by the SoC out of the 3%, since the
   specification gives the whole of it to the block.
@@ -69,7 +70,7 @@ Clocks
 - The SoC balances its tree against the mean clock arrival at the block's
   port registers, the latency from the ``clk`` pin to their clock pins with
   extracted parasitics and the midpoint of the early and late derates.
-  Sign-off reads it on the layout of release 4.2 (run 34) as:
+  Sign-off reads it on the layout of release 4.3 (run 36) as:
 
 .. list-table::
    :header-rows: 1
@@ -79,32 +80,32 @@ Clocks
      - TT
      - FF
    * - ``clk``, functional
-     - 466 ps
-     - 346 ps
-     - 277 ps
+     - 421 ps
+     - 312 ps
+     - 250 ps
    * - ``tck``, functional (TAP)
      - 442 ps
-     - 328 ps
-     - 262 ps
+     - 330 ps
+     - 266 ps
    * - ``tck``, shift (core tree)
-     - 488 ps
-     - 362 ps
-     - 290 ps
+     - 443 ps
+     - 329 ps
+     - 263 ps
 
-- The SS figure on ``clk``, 466 ps, is the one to balance against: SS,
+- The SS figure on ``clk``, 421 ps, is the one to balance against: SS,
   0.63 V, 100 C, functional mode, sign-off's extracted parasitics. It is
-  18 ps earlier than in release 4.1 (484 ps). Registers behind clock gates
-  are 13 to 17 cells deep, and a stage costs about 30 to 35 ps at SS.
+  45 ps earlier than in release 4.2 (466 ps). Registers behind clock gates
+  are 13 to 18 cells deep, and a stage costs about 30 to 35 ps at SS.
 - ``make check-targets`` prints a mean insertion delay over every register
   of ``clk``, not only the port registers. Inside ``make signoff`` it times
-  the tree with the sign-off run's extracted SS parasitics, and gives 466 ps
-  over all 14,108 registers (run 34), the same as sign-off's mean at the
+  the tree with the sign-off run's extracted SS parasitics, and gives 421 ps
+  over all 14,109 registers (run 36), the same as sign-off's mean at the
   port registers.
-- The port registers on ``clk`` lie within 6.9 ps of their mean at SS, 7.3
-  ps at TT and 9.1 ps at FF.
-- The worst hold slack inside the block is +5.0 ps at FF in both modes, on
-  the hop between the two stages of the TAP's ``trst_n`` synchronizer on
-  ``tck``. The timing models carry each port's own setup, hold and
+- The port registers on ``clk`` lie within 18.3 ps of their mean at SS,
+  15.5 ps at TT and 13.7 ps at FF.
+- The worst hold slack inside the block is +5.5 ps at FF in both modes, on
+  the hop between the two stages of the BIST link's acknowledge
+  synchronizer on ``clk``. The timing models carry each port's own setup, hold and
   clock-to-output arcs, which the SoC times against its own skew and wires.
   Flat timing of a block inside its top can read hold a few ps worse than the
   block alone.
@@ -134,10 +135,10 @@ specification's limits. Every input is held to a hold check from the edge
 (minimum input delay 0) in both modes, since the vision-fabric port keeps
 switching while the chains shift.
 
-At 1 GHz the block meets every port budget at SS (run 34). The outputs meet
-with at least +126.1 ps (``m_axis_tdata[47]``). The tightest input path is
-``m_axis_tready`` into the 128 output data registers, with +62.3 ps at SS,
-+169.9 ps at TT and +224.4 ps at FF. The clock-to-output of the timing
+At 1 GHz the block meets every port budget at SS (run 36). The outputs meet
+with at least +111.5 ps (``status_converged``). The tightest input path is
+``m_axis_tready`` into the 128 output data registers, with +55.2 ps at SS,
++166.9 ps at TT and +225.7 ps at FF. The clock-to-output of the timing
 models, at the smallest load and clock slew, the larger of the model's two
 arcs, is:
 
@@ -149,17 +150,17 @@ arcs, is:
      - TT
      - FF
    * - ``status_done``
-     - 602.2 ps
-     - 439.7 ps
-     - 345.8 ps
-   * - latest ``m_axis_tdata`` bit (``[47]``)
-     - 708.8 ps
-     - 512.3 ps
-     - 399.0 ps
+     - 593.8 ps
+     - 435.2 ps
+     - 344.5 ps
+   * - latest ``m_axis_tdata`` bit (``[1]`` at SS and TT, ``[33]`` at FF)
+     - 674.5 ps
+     - 493.9 ps
+     - 395.1 ps
 
 These figures count from the clock pin, so they hold the block's clock
-insertion delay of the table in Clocks. They are about 20 ps earlier than
-release 4.1's (622.8 ps and 724.0 ps at SS), as the insertion delay is.
+insertion delay of the table in Clocks. They are 8 to 34 ps earlier than
+release 4.2's (602.2 ps and 708.8 ps at SS), with the insertion delay.
 
 Test
 ----
@@ -169,8 +170,8 @@ Test
   ``test_mode`` and ``scan_en`` low.
 - 16 scan chains run from ``scan_in[15:0]`` on the west edge to
   ``scan_out[15:0]`` on the east edge, shifted by ``tck`` with ``test_mode``
-  and ``scan_en`` high. In release 4.2 chains 0 to 11 hold 882 flops and
-  chains 12 to 15 hold 881, 14,108 in all. The scan flops have only an
+  and ``scan_en`` high. In release 4.3 chains 0 to 12 hold 882 flops and
+  chains 13 to 15 hold 881, 14,109 in all. The scan flops have only an
   inverted output, so a chain of 881 flops inverts its data and a chain of
   882 does not.
 - The TAP and the ``tck`` side of the BIST crossing are not on the chains.
@@ -183,10 +184,10 @@ Test
   mode, so a read through Pause-DR returned shifted bits. Release 2.1 made
   the change as an ECO on the 2.0 layout, and release 3.0 holds it in the
   RTL.
-- Release 4.2 is a new layout, so every chain has a new order. Within a
+- Release 4.3 is a new layout, so every chain has a new order. Within a
   chain a synchronizer's stages follow each other in stage order, and the
   flops under one clock gate of up to 96 flops follow each other where the
-  placement allows. The order is that of the 4.2 netlist (``ixora_pru.v``),
+  placement allows. The order is that of the 4.3 netlist (``ixora_pru.v``),
   and a pattern generator written for an earlier release must be
   regenerated from it.
 - Memory BIST is started and read through the TAP (interface note, Test access
@@ -225,8 +226,8 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database of release 4.2 and
-from the sign-off run of the same layout. Release 4.2 is a new layout in
+``make views`` writes the views from the final database of release 4.3 and
+from the sign-off run of the same layout. Release 4.3 is a new layout in
 release 1.0's outline: the die, the north pins, the side pins, the bump feeds
 and the power grid are those of release 1.0, so the SoC's footprint and the
 abutting vision-fabric port are unchanged. The abstract's pin shapes equal
@@ -247,7 +248,7 @@ the layout's.
    * - ``ixora_pru_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the extracted wires for each corner
    * - ``ixora_pru.v``
-     - the final netlist, without fillers, with the 4.2 chain order
+     - the final netlist, without fillers, with the 4.3 chain order
    * - ``ixora_pru_func.sdc``, ``ixora_pru_shift.sdc``
      - the constraints of each mode as the final database reads them
    * - ``ixora_pru_north_pins.txt``
@@ -267,10 +268,10 @@ share a net are timed one by one, as sign-off times them. No port path passes
 through an SRAM.
 
 Both SDCs count their port delays from the register nearest the mean clock
-arrival in their own mode. In release 4.2 both are registers of the stream
-output (``u_stream_out.m_axis_tdata[30]`` at 468.2 ps at SS in the
-functional mode, and ``u_stream_out.assembly_high[12]`` at 489.9 ps in shift
-mode). The kit's sequential
+arrival in their own mode. In release 4.3 these are an accumulator
+register (``u_accumulator.g_group[0].g_operand[13].g_used.copy_q[12]`` at
+422.8 ps at SS in the functional mode) and a solver register
+(``u_solver.g_row[15].row_inverted[23]`` at 444.7 ps in shift mode). The kit's sequential
 Liberty puts the condition ``(ENA) + (!ENA * SE)`` on the clock gates' CLK
 to GCLK arc, and OpenSTA read with it gives every gated register only a
 falling edge while ``scan_en`` is 1, so the reference pin has no arrival.
@@ -278,10 +279,10 @@ Time the shift SDC with a copy of the library without that condition, as
 sign-off and the read-back do.
 
 ``make views-check`` reads every view back in a fresh session. On release
-4.2 the abstract, every arc of the three models, both SDCs' exceptions and
+4.3 the abstract, every arc of the three models, both SDCs' exceptions and
 both modes' reference pins match the layout, the netlist's own port timing
-and the source constraints: 42 items pass (the views of run 34's layout).
-The models' arcs agree with the netlist's port timing within 0.7 ps at
+and the source constraints: 42 items pass (the views of run 36's layout).
+The models' arcs agree with the netlist's port timing within 0.5 ps at
 every corner.
 
 Not checked

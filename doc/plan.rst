@@ -679,7 +679,10 @@ Column exponents, and Solver and problem control, Iteration control). The
 depth bound, the scale rules and the pass are unchanged. The program gains a
 keep command and a branch condition, the first attempt of a problem 11
 cycles, and a repeat 45 cycles besides its pass. A problem whose limit is 0
-runs its starting pass once, so the pass length is unchanged.
+runs its starting pass once, so the pass length is unchanged. The bench's
+``pass_cycles`` reads 9,308, one below release 4.2's, because such a problem
+now leaves the start through a limit check that no branch targets, which
+waits one cycle less (run 36).
 
 Unit chapters
 -------------

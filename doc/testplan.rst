@@ -283,13 +283,15 @@ The lane count cannot be seen at the ports, so the bench takes it from
 prints the figures as not judged. ``+test=pass_length`` runs only the four
 pass length cases, on a block just out of reset.
 
-Both scenes give 9,309 cycles, like ``pass_n1024`` (run 34), and fail on
+Both scenes give 9,308 cycles, like ``pass_n1024`` (run 36), and fail on
 release 4.1, which ran their starting pass twice (13,947 cycles).
 
 At the six lanes of the block a pass reads one record every 9 cycles. The
-workload run prints ``pass_cycles`` 9,309 for ``pass_n1024`` and both
-scenes, against the specification's limit of 9,400 (run 34), and release
-3.0 printed 14,429 at four lanes (run 27). The plan's chapter on release 4.0 takes the figure apart.
+workload run prints ``pass_cycles`` 9,308 for ``pass_n1024`` and both
+scenes, against the specification's limit of 9,400 (run 36), and release
+3.0 printed 14,429 at four lanes (run 27). The plan's chapter on release
+4.0 takes the figure apart, and its chapter on release 4.3 gives the one
+cycle that release 4.3 saves.
 
 Peak window
 -----------

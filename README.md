@@ -13,84 +13,98 @@ from the package bumps, memory BIST and a test access port.
 
 ![Routed block](runs/ixora_pru_route.png)
 
-The routed block of release 4.2 (`runs/34_first_full_pass_4_2.rst`): the
+The routed block of release 4.3 (`runs/36_first_full_pass_4_3.rst`): the
 record and result macros along the south edge, the 268 vision-fabric pins on
 the north edge, and under them the port strip that holds the stream and
 status pin flops and the input skid buffer.
 
-## Release 4.2
+## Release 4.3
 
-Release 4.2 is the block at the six accumulator lanes that the specification
+Release 4.3 is the block at the six accumulator lanes that the specification
 plans, at 1 GHz at SS, 0.63 V, 100 C, in the outline, pins, bump feeds and
-power grid of release 1.0. Every pass runs once for every legal problem, so
-a pass over 1,024 correspondences takes 9,309 cycles, 9.3 us at 1 GHz, at
-any z_min. Release 4.1 ran the starting pass of an ordinary scene twice when
-z_min lay far below its records (13,947 cycles a pass by the test plan's
-formula at a z_min of 0 or 0.1 m). Release 4.2 keeps 4.1's refinement at
-such a z_min:
+power grid of release 1.0. It refines every legal problem that release 4.2
+left with a zero pivot in every attempt. In release 4.2 the solver could keep
+normal equations whose translation terms the Jacobian's column scale had
+lost. A record within the depth bound's error of the camera set the starting
+scale to 2^-14 m (a camera 211.6 m from the world origin and a record 1.94 m
+ahead, at z_min 0), or an accepted step brought every record nearer than the
+kept scale (a step of about 30 m towards records 34 m away), and no pass ran
+again at the moved scale.
 
-- While the records load, the loader bounds each record's depth at the
-  starting pose from below, and the starting pass takes the scale of the
-  Jacobian's translation columns from the bound.
-- The scale then follows the records of each pose that the solver keeps. A
-  record below the scale adds no translation terms in that pass, and every
-  candidate is judged by its cost.
-- The shadow configuration no longer holds the three reserved words, which
-  pays for part of the bound's 2,100 cells.
+- Each kept pass, the starting pass before the first attempt and each
+  accepted candidate, is checked against the scale of its own records. A
+  pass that missed them runs once more at the same pose before the solver
+  factors its equations, unless the limit leaves no attempt.
+- The starting pass runs once, and a problem with a limit of 0 never repeats
+  it, so a pass over 1,024 correspondences takes 9,308 cycles, 9.3 us at
+  1 GHz, at any z_min.
+- The first attempt of a problem takes 11 cycles more, and a repeat one
+  pass and 45 cycles. Only problems with a record within about 2E of z_min
+  or of the camera, or with a step that halves the nearest depth or
+  multiplies it by 16, repeat a pass (interface note, Refinement).
 
 Sign-off is the machine's `signoff` command, and only its `SIGNOFF PASS`
-counts. Release 4.2 is commit f4a61b8. `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone of it rebuilt the layout from synthesis, bit for bit the
-layout of the first full pass (run 34), and ended in `SIGNOFF PASS` with the
-release bars, with the project's own checks passing in the same run and the
-views read back 42 of 42 (`runs/35_release_4_2.rst`).
+counts. Run 36 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+cb67f0a) rebuilt the layout from synthesis and ended in `SIGNOFF PASS`, with
+the project's own checks passing in the same run.
 
-| target | requirement | release 4.2 (runs 34 and 35) | release 4.1 (runs 32 and 33) |
+| target | requirement | release 4.3 (run 36) | release 4.2 (runs 34 and 35) |
 |---|---|---|---|
-| core clock, setup | 1 GHz at SS; 35 ps uncertainty, 5% OCV | +29.2 ps, in a robust weight scale multiplier | +47.5 ps, from `m_axis_tready` |
-| hold | met at FF, 10 ps uncertainty | +5.0 ps in both modes | +4.6 ps in both modes |
-| scan shift clock | 100 MHz, every input timed from the edge | +868.9 ps setup | +862.5 ps setup |
-| scan hops between gated subtrees | hold at FF | +10.4 ps over 416 hops | +7.0 ps over 440 hops |
-| port budgets | 500 ps in, 550 ps out, 625 ps status | met; `m_axis_tready` +62.3 ps, outputs +126.1 ps or more at SS | met; `m_axis_tready` +47.5 ps, outputs +144.8 ps or more |
-| port registers | within 30 ps of the mean clock arrival | 6.9 ps at SS on clk (sign-off's bar 50 ps); mean 466 ps | 12.2 ps; mean 484 ps |
-| outline | about 1.8:1 at 54% starting utilization, frozen at the 1.0 RTL freeze; die at most 49,818 um2 | same die and pins, 49,817 um2; 54.5% starting utilization | 49,817 um2; 54.0% |
+| core clock, setup | 1 GHz at SS; 35 ps uncertainty, 5% OCV | +41.4 ps, in the robust weight unit's square root | +29.2 ps, in a robust weight scale multiplier |
+| hold | met at FF, 10 ps uncertainty | +5.5 ps in both modes | +5.0 ps in both modes |
+| scan shift clock | 100 MHz, every input timed from the edge | +852.0 ps setup | +868.9 ps setup |
+| scan hops between gated subtrees | hold at FF | +9.7 ps over 406 hops | +10.4 ps over 416 hops |
+| port budgets | 500 ps in, 550 ps out, 625 ps status | met; outputs +111.5 ps or more at SS | met; `m_axis_tready` +62.3 ps, outputs +126.1 ps or more at SS |
+| port registers | within 30 ps of the mean clock arrival | 18.3 ps at SS on clk (sign-off's bar 50 ps); mean 421 ps | 6.9 ps; mean 466 ps |
+| outline | about 1.8:1 at 54% starting utilization, frozen at the 1.0 RTL freeze; die at most 49,818 um2 | same die and pins, 49,817 um2; 54.5% starting utilization | 49,817 um2; 54.5% |
 | layers | signals on M1 to M7 | none above M7 | none above M7 |
-| power over the peak window | no limit; the IR analysis uses it | 76.1 mW, with 45.0 mW of scaled macro estimates | 76.3 mW, with 45.0 mW of scaled macro estimates |
-| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.56% VDD, 1.76% VSS | 1.75% VDD, 1.50% VSS |
-| Vt mix | SLVT at most 35% of cells | 19.3% | 26.5% |
+| power over the peak window | no limit; the IR analysis uses it | 76.6 mW, with 45.0 mW of scaled macro estimates | 76.1 mW, with 45.0 mW of scaled macro estimates |
+| static IR drop | 3% at 1.25 x peak power, 2.4% at peak | 1.91% VDD, 1.60% VSS | 1.56% VDD, 1.76% VSS |
+| Vt mix | SLVT at most 35% of cells | 24.7% | 19.3% |
 | DRC, LVS | no class beyond a stock block's | 0 new markers; LVS 7 of 7 | 0 new markers; LVS 7 of 7 |
-| throughput | at most 9,400 cycles a pass at 6 lanes | 9,309 cycles, 9.3 us, at every legal z_min (`pass_n1024` and the scenes at z_min 0 and 0.1 m) | 9,309 cycles on `pass_n1024`; 13,947 on the scenes at z_min 0 and 0.1 m |
-| FP32 multiply-add | dependent result within 5 cycles | 5 stages, each +53.1 ps or more | 5 stages, each +59.3 ps or more |
+| throughput | at most 9,400 cycles a pass at 6 lanes | 9,308 cycles, 9.3 us, at every legal z_min | 9,309 cycles at every legal z_min |
+| FP32 multiply-add | dependent result within 5 cycles | 5 stages | 5 stages |
 | TAP in shift mode | IEEE 1149.1: data register held outside Capture-DR and Shift-DR | passes on the RTL and the final netlist, and the scan shift check reads IDCODE through Pause-DR | the same |
-| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 99.0% lines, 97.7% branches; 28 of 30 and 18 of 20 mutants (run 34); 7 fault patches caught | 12 runs; 98.9%, 97.8%; 27 of 30 and 19 of 20; 7 fault patches |
-| size | about 50,000 cells planned, at most 75,000 at sign-off | 74,240 by sign-off's count (74,479 at synthesis), 14,182 registers | 72,499 (72,750 at synthesis), 14,169 registers |
+| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 99.0% lines, 97.8% branches; 27 of 30 and 18 of 20 mutants; 11 fault patches caught | 12 runs; 99.0%, 97.7%; 28 of 30 and 18 of 20; 7 fault patches |
+| size | about 50,000 cells planned, at most 75,000 at sign-off | 74,204 by sign-off's count (74,441 at synthesis), 14,183 registers | 74,240 (74,479 at synthesis), 14,182 registers |
 
-Closed in 4.2: the starting pass that ran twice at a small z_min, with the
-cases `pass_scene_zmin0` and `pass_scene_zmin0p1`, which time the pass by
-the test plan's formula and fail on release 4.1 (13,947 cycles); design
-review rows N1 to N7 on the first version of the repair, with the cases
-`zmin_zero_plane` and `zmin_crossing` held to the double-precision
-reference; the interface note's sentence on `status_busy` during memory
-BIST; the plan's attempt figure, whose 1,410 cycles were a measurement of
-the solver's unit testbench across converged attempts (809 at most).
+Closed in 4.3: the solver that stopped refining when a kept pass's column
+scale missed its records, with the bench cases `depth_bound_zero` and
+`step_below_scale` held to the double-precision reference (on release 4.2
+they end after 40 attempts with bit 26 at 12,234 and 120,332 px^2, against
+48.6 and 0.035), and ten more such scenes in `python3 -m model.problem`,
+which now runs in CI. This is the repeat that design review rows N1 and N2
+proposed, for kept passes only.
 
 Open:
 
-- The block is 74,240 cells by sign-off's count (74,479 at synthesis)
+- The block is 74,204 cells by sign-off's count (74,441 at synthesis)
   against the requirements' planned 50,000, within sign-off's bar of 75,000
-  by about 760 cells. The six lanes cost 1,925 cells over release 3.0's four
+  by about 800 cells. The six lanes cost 1,925 cells over release 3.0's four
   (run 28), the port repairs about 500 (run 32), and the depth bound about
-  2,100, of which the trimmed shadow gives back about 100 (run 34).
+  2,100, of which the trimmed shadow gives back about 100 (run 34). The
+  repeat of missed passes added about 40 (run 36).
   Synthesis moved by up to 400 cells between runs of nearly the same RTL,
   so a later RTL change may meet the bar.
 - The depth bound's error E is 2.7 cm plus 1/256 of a record's coordinate
-  sum, about 2 m for a camera 256 m from the world origin. A record within
-  2E of z_min does not count, and if it lies below the starting scale it
-  adds no translation terms in the starting pass. A candidate that brings
-  records nearer than the kept scale (a quarter to a half of the nearest
-  depth) gives normal equations without their translation terms for one
-  step if it is accepted, and a candidate whose records move further keeps
-  fewer bits for one step.
+  sum, about 2 m for a camera 256 m from the world origin. A problem with a
+  record within about 2E of z_min or of the camera runs the pass at its
+  starting pose twice when it attempts a solve, and an accepted step that
+  halves the nearest depth or multiplies it by 16 adds a pass. Such a
+  problem takes one pass longer for each repeat.
+- One column scale serves every record of a pass, so a record 2^k times
+  further than the nearest keeps about 17 - k bits in its translation
+  columns. A scene whose depths span more than about 2^12 (one record at
+  1 cm and the rest at 40 m) refines its translation from the near records
+  alone, as releases 4.1 and 4.2 did. No test holds such a scene to the
+  double-precision reference.
+- The repeat of a missed pass must give the cost and saturation of the pass
+  it repeats, because neither depends on the scale; the model asserts it,
+  and the RTL takes neither from the repeat and does not check it.
+- In `python3 -m model.problem` the scene of ten records crossing z_min
+  (seed 3) ends 9.2e-4 above the double-precision optimum against a limit
+  of 1e-3 (3.6e-4 at worst in release 4.2), so the check has little margin
+  there.
 - The bound's safety rests on the error analysis in the plan and a model
   sweep of 3,000 configurations and 144,000 records
   (`python3 -m model.depth_bound`, in CI), not on a formal proof.
@@ -112,10 +126,12 @@ Open:
   lanes but is bounded to the first 10 cycles, with the multipliers replaced
   in both copies, and is not a proof. It cannot see the group boundary,
   which the accumulator's unit testbench checks.
-- The mutant check leaves 2 of 30 and 2 of 20 alive on the release 4.2
-  RTL and testbench (mutants 0, 1, 92 and 104; run 34). Mutants 0, 92 and
-  104 are planted by fault patches that their unit testbenches catch, and
-  mutant 1 changes only an opcode that no program word holds. Sign-off's own
+- The mutant check leaves 3 of 30 and 2 of 20 alive on the release 4.3
+  RTL and testbench of run 36 (mutants 0, 1, 7, 92 and 104). Mutants 0, 92
+  and 104 are planted by fault patches that their unit testbenches catch,
+  mutant 1 changes only an opcode that no program word holds, and mutant 7
+  (a bit of the depth bound's product) is hidden where a starting pass that
+  it moves repeats. MUTANT7 Sign-off's own
   mutant runs use the top-level testbench on a flattened copy without
   assertions, so the unit checks do not move its count.
 - At five and seven lanes some pair sums still cross between the groups,
@@ -124,15 +140,15 @@ Open:
 - The plan's restaging for 1 GHz (a third multiply stage, faster recurrences,
   a faster multiply-add datapath and a buffered `m_axis_tready` spine) was
   not built, because sizing at 1.0 ns closed every path. The worst margin is
-  +29.2 ps (run 34).
+  +41.4 ps (run 36).
 - Groups that still hold through a multiplexer, because their load is not
   known a cycle ahead in their unit: the parameter registers of the
   projection and the robust weight unit, the projection's point capture on
   `rec_valid` (131 flops), the pass counters of the accumulator and pass
   control, and, by design review G1, the result stream's output stage. The
   unit gates of release 1.1 stay open through a whole pass.
-- The worst hold slack is +5.0 ps at FF, between the two stages of the TAP's
-  `trst_n` synchronizer on `tck`, which the flow does not buffer.
+- The worst hold slack is +5.5 ps at FF, between the two stages of the BIST
+  link's acknowledge synchronizer, which the flow does not buffer.
 - The port strip is a placement region that keeps other logic out of its
   15 um, so about 3,200 um2 under the north pins hold only the 530 pin and
   skid-buffer flops and their two clock gates.
@@ -148,8 +164,9 @@ Open:
   packets only on an idle block, not around packets cut by a reset or sent
   while a problem is held, and its loading-rule check of the summary word
   skips the three cases whose packets it cannot split into problems. Only
-  three cases (`zmin_zero`, `zmin_zero_plane` and `zmin_crossing`) are held
-  to the double-precision reference in the bench.
+  five cases (`zmin_zero`, `zmin_zero_plane`, `zmin_crossing`,
+  `depth_bound_zero` and `step_below_scale`) are held to the
+  double-precision reference in the bench.
 - A configuration packet that ends short raises `status_busy` until the
   loader takes its last beat; the interface note does not say whether it
   should.
@@ -166,10 +183,11 @@ builds the same way from commit f049432 (`runs/21_release_2_0.rst`) and
 release 1.1 from commit 7aa24a4 (`runs/17_release_1_1.rst`).
 
 Release 4.1 builds the same way from commit d4e37e8
-(`runs/33_release_4_1.rst`).
+(`runs/33_release_4_1.rst`), and release 4.2 from commit f4a61b8
+(`runs/35_release_4_2.rst`).
 
 The IR drop maps of the six-lane peak window are `runs/ixora_pru_ir_vdd.png`
-and `runs/ixora_pru_ir_vss.png`, from run 34's layout.
+and `runs/ixora_pru_ir_vss.png`, from run 36's layout.
 
 ## Repository
 
@@ -201,8 +219,8 @@ The test command is:
 
     make ci
 
-It checks that the generated files match their generators, runs the unit
-benches, compares the six-lane accumulator array with release 1.1's for the
+It checks that the generated files match their generators, runs the
+model's checks against double precision and the unit benches, compares the six-lane accumulator array with release 1.1's for the
 first 10 cycles, takes the block through synthesis, floorplan and global placement,
 runs sign-off's early checks on the placed DEF, proves the placed netlist
 equal to the RTL, holds the placement to the floorplan and scan targets, and
