@@ -12,8 +12,9 @@ from pathlib import Path
 import numpy as np
 
 from model import lm_reference, stream
-from model.depth_bound import DepthBound, depth_bound_bits
+from model.depth_bound import DepthBound, depth_bound_bits, solver_params
 from model.problem import run_problem
+from model.projection import Projection
 
 LANES = 4
 DEPTH = 8192
@@ -254,6 +255,7 @@ def cases():
     yield "zmin_crossing", zmin_crossing_packets()
     yield "depth_bound_zero", depth_bound_zero_packets()
     yield "step_below_scale", step_below_scale_packets()
+    yield "depth_bound_edge", depth_bound_edge_packets()
 
 
 # SMALL Z_MIN
@@ -616,6 +618,86 @@ def step_below_scale_packets():
     return config_packet(config) + record_packet(records)
 
 
+# A DEPTH BOUND AT THE TOP OF ITS BIT LENGTH
+
+DEPTH_BOUND_EDGE_INTRINSICS = (1210.0, 1190.0, 960.0, 540.0)
+DEPTH_BOUND_EDGE_LOWER = (1 << 11) - 1                   # 2^-8 m, just under 8 m
+DEPTH_BOUND_EDGE_FAR = 150
+DEPTH_BOUND_EDGE_NOISE = 0.5
+DEPTH_BOUND_EDGE_CONFIG = {"lambda0": 1e-3, "lambda_up": 10.0, "lambda_down": 0.1, "lambda_min": 1e-7,
+                           "lambda_max": 1e7, "z_min": 0.1, "eps": 1e-12}
+
+
+def depth_bound_edge_scene(seed):
+    """150 records over the image at 9 to 40 m ahead of a starting camera near the origin, and one just beyond
+    8 m whose lower end in the loader, zc - E, is exactly 2^11 - 1 units of 2^-8 m. The observations come from a
+    pose 0.3 to 1 degree and up to 0.3 m from the start, with 0.5 px of noise."""
+    rng = np.random.default_rng(seed)
+    fx, fy, cx, cy = DEPTH_BOUND_EDGE_INTRINSICS
+    rotation = rotation_from_vector(rng.normal(0.0, 0.05, 3))
+    translation = rng.normal(0.0, 0.5, 3)
+    start = {"rotation": rotation, "translation": translation, "k": 3.0, "cauchy": False,
+             "intrinsics": DEPTH_BOUND_EDGE_INTRINSICS}
+    bound = DepthBound(encode_config(start, 1, SCALE_LIMIT, **DEPTH_BOUND_EDGE_CONFIG))
+
+    # nearest record, moved out along its ray in steps of 2^-14 m until its lower end is the target
+    u, v = rng.uniform(cx - 300.0, cx + 300.0), rng.uniform(cy - 200.0, cy + 200.0)
+    for step in range(1 << 12):
+        depth = 8.0 + step * 2.0 ** -14
+        camera = np.array([(u - cx) * depth / fx, (v - cy) * depth / fy, depth])
+        nearest = grid_point(rotation.T @ (camera - translation))
+        coarse, error = bound.coarse(encode_record(nearest, (u, v), 1.0, False))
+        if coarse - error == DEPTH_BOUND_EDGE_LOWER:
+            break
+    else:
+        raise SystemExit(f"depth_bound_edge: no depth from 8 to 8.25 m gives a lower end of {DEPTH_BOUND_EDGE_LOWER}")
+
+    points = [nearest]
+    for _ in range(DEPTH_BOUND_EDGE_FAR):
+        u, v = rng.uniform(40.0, 2.0 * cx - 40.0), rng.uniform(40.0, 2.0 * cy - 40.0)
+        depth = rng.uniform(9.0, 40.0)
+        camera = np.array([(u - cx) * depth / fx, (v - cy) * depth / fy, depth])
+        points.append(grid_point(rotation.T @ (camera - translation)))
+
+    # observations from the true pose
+    axis = rng.normal(size=3)
+    true_rotation = rotation_from_vector(axis / np.linalg.norm(axis) * np.radians(rng.uniform(0.3, 1.0))) @ rotation
+    direction = rng.normal(size=3)
+    true_centre = -rotation.T @ translation + direction / np.linalg.norm(direction) * rng.uniform(0.0, 0.3)
+    true_translation = -true_rotation @ true_centre
+    observed = []
+    for point in points:
+        x, y, z = true_rotation @ point + true_translation
+        observed.append(np.array([fx * x / z + cx, fy * y / z + cy]) + rng.normal(0.0, DEPTH_BOUND_EDGE_NOISE, 2))
+    count = len(points)
+    return dict(start, points=points, observed=observed, priors=[1.0] * count, excluded=[False] * count,
+                nearest_bound=(coarse, error))
+
+
+def depth_bound_edge_packets():
+    """The scene at z_min 0.1 m. The loader bounds the nearest record at 2^11 - 1 units, the largest bound of bit
+    length 17, while the record itself lies beyond 8 m at bit length 18, so the starting pass runs one bit below
+    its nearest record's scale and does not miss. One unit more in the coarse depth would give it that scale."""
+    scene = depth_bound_edge_scene(6300)
+    records = scene_records(scene)
+    config = encode_config(scene, len(records), SCALE_LIMIT, **DEPTH_BOUND_EDGE_CONFIG)
+    check_in_image("depth_bound_edge", scene)
+
+    depths = start_depths(scene)
+    coarse, error = scene["nearest_bound"]
+    bits = depth_bound_bits(config, records)
+    own = Projection(solver_params(config)).project(records[0])["depth_bits"]
+    print(f"depth_bound_edge: record at ({', '.join(f'{value:.4f}' for value in scene['points'][0])}) m "
+          f"{depths[0]:.4f} m ahead, coarse depth {coarse} and error {error} at 2^-8 m, so zc - E = {coarse - error}; "
+          f"problem bound bit length {bits}, the record's own {own}; far {min(depths[1:]):.2f} to "
+          f"{max(depths[1:]):.2f} m")
+    if bits != 17 or own != 18:
+        raise SystemExit("depth_bound_edge: the starting scale is not one bit below the nearest record's")
+    if min(depths[1:]) < 9.0 or max(depths[1:]) > 40.0:
+        raise SystemExit("depth_bound_edge: far records outside 9 to 40 m at the start")
+    return config_packet(config) + record_packet(records)
+
+
 # DOUBLE-PRECISION REFERENCE
 
 def front_cost(problem, rotation, translation, cost):
@@ -663,7 +745,7 @@ def write_reference(path, words):
 # cases whose bench run also holds the header to the double-precision reference, with their noise (px)
 REFERENCE_CASES = {"zmin_zero": ZMIN_ZERO_NOISE, "zmin_zero_plane": ZMIN_PLANE_NOISE,
                    "zmin_crossing": ZMIN_CROSSING_NOISE, "depth_bound_zero": DEPTH_BOUND_ZERO_NOISE,
-                   "step_below_scale": STEP_BELOW_SCALE_NOISE}
+                   "step_below_scale": STEP_BELOW_SCALE_NOISE, "depth_bound_edge": DEPTH_BOUND_EDGE_NOISE}
 REFERENCE_COST_SHARE = 0.005
 
 
