@@ -146,14 +146,15 @@ Runs
        ``camera_near``, ``zmin_64``, ``damping_clamps``, ``zmin_small``,
        ``depth_power_two`` and ``residual_saturated`` back to back, then
        ``zmin_zero``, ``zmin_zero_plane``, ``zmin_crossing``,
-       ``depth_bound_zero`` and ``step_below_scale``, each on a drained
-       block and followed by its reference check
+       ``depth_bound_zero``, ``step_below_scale`` and ``depth_bound_edge``,
+       each on a drained block and followed by its reference check
      - R1, R3, R16, both robust functions, other intrinsics and z_min,
        the damping limits, z_min below 0.0625 m and its 2^-14 m floor,
        depths of exactly a power of two, the residual-saturated flag,
        refinement at a z_min of 0, a record at the camera plane, records
        that cross z_min, a starting depth bound of 0, an accepted step
-       that brings every record below the column scale
+       that brings every record below the column scale, a depth bound at
+       the top of its bit length
    * - ``+test=backpressure +seed=N``
      - ``back_to_back`` with random gaps on the source and random
        ``m_axis_tready`` with single-cycle pulses and long holds. Odd seeds
@@ -341,7 +342,7 @@ Reference check
 ---------------
 
 The model and the RTL share their arithmetic, so a fault in both passes the
-bit-for-bit compare. Five cases are therefore also held to the
+bit-for-bit compare. Six cases are therefore also held to the
 double-precision reference (``model/lm_reference.py``). ``zmin_zero`` is one
 scene sent twice, at a z_min of 0 and of 0.5 m:
 
@@ -394,6 +395,24 @@ every record (held as 0xFFFF):
   as its record holds it, so the 2^-4 px observation field is the only
   error. The start is the true pose moved 32.85 m back along its optical
   axis, which puts the records 34.4 to 35.8 m ahead of it.
+
+``depth_bound_edge`` holds the loader's depth bound at the top of its bit
+length, where one unit more in the coarse depth would raise the starting
+scale by a bit. It has fx 1,210 px, fy 1,190 px, cx 960 px, cy 540 px,
+Huber with k of 3 px, the damping of ``zmin_zero``, an iteration limit of
+40, eps 1e-12, a z_min of 0.1 m and a prior weight of 1.0 on every record.
+The starting camera lies 1.38 m from the world origin, and the true pose
+0.3 to 1 degree and up to 0.3 m from it. 150 points lie over the image at
+9.06 to 39.46 m in front of the start and one at 8.074 m, all observed with
+0.5 px of noise. The generator moves the near record out along its ray in
+steps of 2^-14 m until its lower end in the loader is 2,047 units of
+2^-8 m (a coarse depth of 2,064 and an error E of 17), the largest bound of
+bit length 17. Its own depth has bit length 18, so the starting pass runs
+one bit below the scale of its nearest record, meets it, and the first
+attempt solves its equations. The generator fails if the problem's bound is
+not 17 or the record's bit length is not 18. The model converges after 11
+attempts at 44.58 px^2, with a rotation gap of 2.5e-6 and a translation gap
+of 0.12 mm.
 
 The generator writes ``NAME.ref.hex`` beside each case. For each problem it
 holds the reference's cost, its pose in header order, two pose bounds and a
@@ -464,6 +483,11 @@ it would be 41 px^2.
      - 0.47
      - 2.4e-4
      - 0.40
+   * - ``depth_bound_edge``
+     - 44.79
+     - 0.81
+     - 1.6e-4
+     - 2.3
 
 In ``zmin_zero`` a start 0.3 degree away lies 7.4e-3 from the reference, 47
 times the rotation bound. We ran the release 4.0 model on 40 other seeds of
@@ -1091,3 +1115,41 @@ never stops the program, or in which the branch, wait, register write,
 compare, pivot, ``pclr``, ``par``, ``ctl`` or ``ldc`` decode ignores one
 opcode bit. Each failed at the word of the unused opcode that the change
 reaches, or for a flag at the end of the run.
+
+Depth bound operand
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check on the release 4.3 RTL kept mutant 7 alive. It
+holds bit 2 of the z coordinate operand of the depth bound's product for
+k = 2 at 1. The operand is the record's z truncated to 2^-8 m, so the bit
+is 4 units (about 1.6 cm), and for a record whose bit is 0 the coarse depth
+rises by up to 4 units times R22. Where that lifts the bound's bit length
+above the nearest record's own, the starting pass misses, and its repeat at
+the record's scale gives the equations of the true design. The change shows
+at the ports only when the starting scale moves and the starting pass still
+meets its records.
+
+``depth_bound_edge`` is such a problem. Its near record has the bit at 0 and
+R22 is 254/256, so the mutant raises the coarse depth from 2,064 to 2,068
+units and the bound from bit length 17 to 18, which the record's own bit
+length of 18 still meets. The first attempt then solves equations at
+another column scale, and 9 of the 12 pose words in the header differ in
+their low bits. Cost, lambda, summary and entries are unchanged, and the
+reference check still passes.
+
+``depth_bound_point_bit.patch`` makes the change in the product alone, so
+the error sum keeps the true coordinate. We built the top-level testbench
+in Verilator on a copy with the patch and ran ``+test=converge`` at 1.0 ns.
+It failed with "BENCH FAIL 3 check(s) failed in test converge" on the first
+three beats of packet 22, the header of ``depth_bound_edge``, for example
+"m_axis: beat 0 of packet 22: got tuser 1 tlast 0
+3f7f02b93cb2dc0c3cf47d9d3f7fd32d, expected tuser 1 tlast 0
+3f7f02a63cb2dc253cf47d7f3f7fd32d". The three beats are those that the model
+gives with the same change in its coarse depth. The run passes on the
+unpatched RTL. ``make unit-io`` fails on the patch as well, with "problem
+172 depth bound 14, expected 15" and "problem 210 depth bound 16, expected
+15", but sign-off's mutant runs use the top-level testbench alone.
+
+The case adds 27,000 cycles to the converge run (567,000 to 594,000 at
+1.0 ns), about 0.5 s in Verilator. The twelve runs take 31 to 34 s
+together, against sign-off's 40 s.
