@@ -148,7 +148,12 @@ the depth bound's product. It moves a record's coarse depth by up to
 1.6 cm, and so the starting scale by one bit in a few problems. In run 34
 that changed the results. Here every such problem of the bench either keeps
 its starting pass's scale or misses and repeats it at its own records'
-scale, which hides the change. MUTANT7
+scale, which hides the change. After this run the case ``depth_bound_edge``
+joined the converge run: its nearest record's bound lies at the top of its
+bit length, so the mutant moves the starting scale by one bit without a
+miss, and three header beats differ from the model's (the fault patch
+``depth_bound_point_bit`` on the RTL). The io unit testbench catches the
+same patch ("BENCH FAIL: 2 errors"), and sign-off's fault list holds it.
 
 Views
 -----

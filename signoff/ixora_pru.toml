@@ -72,3 +72,10 @@ says = "BENCH FAIL: problem 18 pass 5: command 1 after keeping a pass that misse
 patch = "tests/faults/projection_slack_five.patch"
 command = "make --no-print-directory unit-projection || { grep -h 'BENCH FAIL' build/unit/projection/run.log; false; }"
 says = "BENCH FAIL: segment 17 after its records: scale_miss 0, the model's miss 1 (the scale more than 4 bits below its nearest record's)"
+
+# Mutant 7 of run 36's draw (bit 2 of the depth bound's z operand stuck at 1); the top-level bench catches it
+# in depth_bound_edge, the io unit bench in its comparison with the model.
+[[fault]]
+patch = "tests/faults/depth_bound_point_bit.patch"
+command = "make --no-print-directory unit-io || { grep -h 'BENCH FAIL' build/unit/io/run.log; false; }"
+says = "BENCH FAIL: 2 errors"

@@ -65,7 +65,7 @@ the project's own checks passing in the same run.
 | throughput | at most 9,400 cycles a pass at 6 lanes | 9,308 cycles, 9.3 us, at every legal z_min | 9,309 cycles at every legal z_min |
 | FP32 multiply-add | dependent result within 5 cycles | 5 stages | 5 stages |
 | TAP in shift mode | IEEE 1149.1: data register held outside Capture-DR and Shift-DR | passes on the RTL and the final netlist, and the scan shift check reads IDCODE through Pause-DR | the same |
-| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 99.0% lines, 97.8% branches; 27 of 30 and 18 of 20 mutants; 11 fault patches caught | 12 runs; 99.0%, 97.7%; 28 of 30 and 18 of 20; 7 fault patches |
+| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 99.0% lines, 97.8% branches; 27 of 30 and 18 of 20 mutants; 11 fault patches caught (12 after run 36) | 12 runs; 99.0%, 97.7%; 28 of 30 and 18 of 20; 7 fault patches |
 | size | about 50,000 cells planned, at most 75,000 at sign-off | 74,204 by sign-off's count (74,441 at synthesis), 14,183 registers | 74,240 (74,479 at synthesis), 14,182 registers |
 
 Closed in 4.3: the solver that stopped refining when a kept pass's column
@@ -130,8 +130,10 @@ Open:
   RTL and testbench of run 36 (mutants 0, 1, 7, 92 and 104). Mutants 0, 92
   and 104 are planted by fault patches that their unit testbenches catch,
   mutant 1 changes only an opcode that no program word holds, and mutant 7
-  (a bit of the depth bound's product) is hidden where a starting pass that
-  it moves repeats. MUTANT7 Sign-off's own
+  (a bit of the depth bound's product) was hidden where a starting pass that
+  it moves repeats. The case `depth_bound_edge`, added after run 36, catches
+  mutant 7 in the top-level testbench, and the fault patch
+  `depth_bound_point_bit` plants it for the io unit testbench. Sign-off's own
   mutant runs use the top-level testbench on a flattened copy without
   assertions, so the unit checks do not move its count.
 - At five and seven lanes some pair sums still cross between the groups,
@@ -164,9 +166,9 @@ Open:
   packets only on an idle block, not around packets cut by a reset or sent
   while a problem is held, and its loading-rule check of the summary word
   skips the three cases whose packets it cannot split into problems. Only
-  five cases (`zmin_zero`, `zmin_zero_plane`, `zmin_crossing`,
-  `depth_bound_zero` and `step_below_scale`) are held to the
-  double-precision reference in the bench.
+  six cases (`zmin_zero`, `zmin_zero_plane`, `zmin_crossing`,
+  `depth_bound_zero`, `step_below_scale` and `depth_bound_edge`) are held to
+  the double-precision reference in the bench.
 - A configuration packet that ends short raises `status_busy` until the
   loader takes its last beat; the interface note does not say whether it
   should.
