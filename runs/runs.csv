@@ -41,3 +41,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 34_first_full_pass_4_2,make signoff with record at c23cf8c (4.2 RTL) from a clean checkout,29.2,0.0,5.0,,0,13049,SIGNOFF PASS 29 passed; own checks 16 of 16; power 76.1 mW; IR 1.56% VDD 1.76% VSS; SLVT 19.3%; mean clk arrival 466 ps SS; 74479 cells at synthesis; mutants 28/30 18/20; pass 9309 cycles at z_min 0 and 0.1 m
 35_release_4_2,release sign-off of f4a61b8 from a clean checkout with the release bars,29.2,0.0,5.0,,0,13049,SIGNOFF PASS 30 passed with record 18 of 18 and faults 7 of 7; final DEF equal to run 34; own checks 16 of 16; views-check 42 passed; views-check-bad fails; mutants 28/30 18/20
 36_first_full_pass_4_3,make signoff with record at cb67f0a (4.3 RTL) from a clean checkout,41.4,0.0,5.5,,0,13047,SIGNOFF PASS 29 passed; own checks 16 of 16; power 76.6 mW; IR 1.91% VDD 1.60% VSS; SLVT 24.7%; mean clk arrival 421 ps SS; 74441 cells at synthesis; mutants 27/30 18/20; pass 9308 cycles
+37_release_4_3,release sign-off of 6236815 from a clean checkout with the release bars,41.4,0.0,5.5,,0,13047,SIGNOFF PASS 30 passed with record 18 of 18 and faults 12 of 12; final DEF equal to run 36; own checks 16 of 16; views-check 42 passed; views-check-bad fails; mutants 28/30 18/20

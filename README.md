@@ -44,11 +44,13 @@ again at the moved scale.
   multiplies it by 16, repeat a pass (interface note, Refinement).
 
 Sign-off is the machine's `signoff` command, and only its `SIGNOFF PASS`
-counts. Run 36 (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-cb67f0a) rebuilt the layout from synthesis and ended in `SIGNOFF PASS`, with
-the project's own checks passing in the same run.
+counts. Release 4.3 is commit 6236815. `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone of it rebuilt the layout from synthesis, bit for bit the
+layout of the first full pass (run 36), and ended in `SIGNOFF PASS` with the
+release bars, with the project's own checks passing in the same run and the
+views read back 42 of 42 (`runs/37_release_4_3.rst`).
 
-| target | requirement | release 4.3 (run 36) | release 4.2 (runs 34 and 35) |
+| target | requirement | release 4.3 (runs 36 and 37) | release 4.2 (runs 34 and 35) |
 |---|---|---|---|
 | core clock, setup | 1 GHz at SS; 35 ps uncertainty, 5% OCV | +41.4 ps, in the robust weight unit's square root | +29.2 ps, in a robust weight scale multiplier |
 | hold | met at FF, 10 ps uncertainty | +5.5 ps in both modes | +5.0 ps in both modes |
@@ -65,7 +67,7 @@ the project's own checks passing in the same run.
 | throughput | at most 9,400 cycles a pass at 6 lanes | 9,308 cycles, 9.3 us, at every legal z_min | 9,309 cycles at every legal z_min |
 | FP32 multiply-add | dependent result within 5 cycles | 5 stages | 5 stages |
 | TAP in shift mode | IEEE 1149.1: data register held outside Capture-DR and Shift-DR | passes on the RTL and the final netlist, and the scan shift check reads IDCODE through Pause-DR | the same |
-| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 99.0% lines, 97.8% branches; 27 of 30 and 18 of 20 mutants; 11 fault patches caught (12 after run 36) | 12 runs; 99.0%, 97.7%; 28 of 30 and 18 of 20; 7 fault patches |
+| verification | bench on RTL and netlists, 90% coverage, mutants 26 of 30 and 14 of 20 | 12 runs pass on the RTL and both netlists; 99.0% lines, 97.8% branches; 28 of 30 and 18 of 20 mutants (run 37); 12 fault patches caught | 12 runs; 99.0%, 97.7%; 28 of 30 and 18 of 20; 7 fault patches |
 | size | about 50,000 cells planned, at most 75,000 at sign-off | 74,204 by sign-off's count (74,441 at synthesis), 14,183 registers | 74,240 (74,479 at synthesis), 14,182 registers |
 
 Closed in 4.3: the solver that stopped refining when a kept pass's column
@@ -126,14 +128,12 @@ Open:
   lanes but is bounded to the first 10 cycles, with the multipliers replaced
   in both copies, and is not a proof. It cannot see the group boundary,
   which the accumulator's unit testbench checks.
-- The mutant check leaves 3 of 30 and 2 of 20 alive on the release 4.3
-  RTL and testbench of run 36 (mutants 0, 1, 7, 92 and 104). Mutants 0, 92
-  and 104 are planted by fault patches that their unit testbenches catch,
-  mutant 1 changes only an opcode that no program word holds, and mutant 7
-  (a bit of the depth bound's product) was hidden where a starting pass that
-  it moves repeats. The case `depth_bound_edge`, added after run 36, catches
-  mutant 7 in the top-level testbench, and the fault patch
-  `depth_bound_point_bit` plants it for the io unit testbench. Sign-off's own
+- The mutant check leaves 2 of 30 and 2 of 20 alive on the release 4.3
+  RTL and testbench (mutants 0, 1, 92 and 104; run 37). Mutants 0, 92 and
+  104 are planted by fault patches that their unit testbenches catch, and
+  mutant 1 changes only an opcode that no program word holds. Mutant 7 (a
+  bit of the depth bound's product) survived run 36, because a repeat hid
+  it, and the case `depth_bound_edge` catches it from run 37. Sign-off's own
   mutant runs use the top-level testbench on a flattened copy without
   assertions, so the unit checks do not move its count.
 - At five and seven lanes some pair sums still cross between the groups,
@@ -172,8 +172,8 @@ Open:
 - A configuration packet that ends short raises `status_busy` until the
   loader takes its last beat; the interface note does not say whether it
   should.
-- CI takes about 30 minutes against the 20 minute aim; the mutant step is
-  most of it.
+- CI takes about 31 minutes against the 20 minute aim (on 6236815); the
+  mutant step is most of it.
 
 Release 4.0 stays buildable from its own commit: `git checkout f457d40 &&
 make signoff` rebuilds it and signs it off (`runs/30_release_4_0.rst`).
