@@ -461,8 +461,9 @@ pass misses its records when one of the records counted for ``b_t`` had
 ``b(z') < e``, or when ``b_t - 1`` lies more than four above ``e``. A kept
 pass that missed runs once more at the same pose and its new ``e`` before any
 attempt solves its equations, and the solver takes the equations of that
-repeat. When the limit leaves no attempt, the pass does not repeat. Cost and saturation do not depend on ``e``, so the repeat cannot change
-them and cannot miss again. A rejected candidate is judged by its cost alone
+repeat. When the limit leaves no attempt, the pass does not repeat. Cost
+and saturation do not depend on ``e``, so the repeat cannot change them and
+cannot miss again. A rejected candidate is judged by its cost alone
 and never repeats.
 
 The starting pass can miss only when a record lies within about 2E of z_min
